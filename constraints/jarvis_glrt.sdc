@@ -117,6 +117,11 @@ set_input_delay {*}$core_edge -max $core_test_delay $test_inputs
 set_input_delay {*}$core_edge -min 0.0 $test_inputs
 set_input_delay {*}$reg_edge -max $reg_test_delay -add_delay $test_inputs
 set_input_delay {*}$reg_edge -min 0.0 -add_delay $test_inputs
+if {$test_controls eq "free"} {
+  # scan_en changes only in shift, whose 40 ns clocks the sign-off's shift mode times it at. Here
+  # it would meet the crossing bound of 7.692 ns instead, so the flow leaves its setup untimed.
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # Asynchronous resets
 # Both resets assert asynchronously and release through a two-stage synchronizer on their own clock,

@@ -41,6 +41,7 @@ export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
@@ -71,6 +72,15 @@ export HOLD_SLACK_MARGIN = 0.1
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
-export CTS_CLUSTER_SIZE = 8
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+# The tree and the repair behind it run in the design's own stage script,
+# which starts from the repaired placement.
+export CTS_SCRIPT = $(FLOW_DIR)/cts.tcl
+
+# Routing
+export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_REPORT_METRICS = 1
+
+# Fill cells only; the decap cells break the Metal1 spacing rule
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,91 @@
+# Clock trees of core_clk and reg_clk, then timing repair behind them
+source $::env(SCRIPTS_DIR)/load.tcl
+erase_non_stage_variables cts
+load_design 3_6_place_repair_timing.odb 3_place.sdc
+
+set block [ord::get_db_block]
+source [file join $::env(GRADE_DIR) clock_ndr.tcl]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Tree
+# The kit's fanout limit of 8 binds the leaves. The skew bound keeps the
+# builder from spending skew on data paths, well inside the 0.6 ns limit.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+
+# Trunk nets
+# A clock net is above the final buffer level when every load is a buffer,
+# an inverter or a clock gate of the tree. These get the double-width rule
+# and keep to Metal4 and Metal5.
+proc tree_cell { inst } {
+  set master [[$inst getMaster] getName]
+  return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]
+}
+
+proc trunk_nets { } {
+  set trunk {}
+  set pending {}
+  foreach port {clk reg_clk} {
+    lappend pending [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set above 1
+    set next {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { ![tree_cell $inst] } {
+        set above 0
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend next [$out getNet]
+        }
+      }
+    }
+    if { $above } {
+      lappend trunk $net
+    }
+    lappend pending {*}$next
+  }
+  return $trunk
+}
+
+set trunk [trunk_nets]
+foreach net $trunk {
+  assign_ndr -ndr CLOCK_TRUNK -net [$net getName]
+}
+set_net_routing -layers Metal4-Metal5 [get_nets [lmap net $trunk { $net getName }]]
+utl::report "[llength $trunk] clock nets above the final buffer level take CLOCK_TRUNK on Metal4 and Metal5"
+
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+
+# Constraints again behind the tree
+# The port budgets count from the mean clock arrival, which the constraints
+# read from the built tree only once clock_tree_built is set.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Timing repair
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

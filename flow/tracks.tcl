@@ -1,0 +1,7 @@
+# Routing tracks on the cells' grid
+# Vertical layers follow the 0.48 um site and horizontal ones the 0.42 um
+# pitch that divides the 3.78 um row, so that pins and tracks line up.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
