@@ -1,6 +1,6 @@
 # Layout with laypnr, which runs the stock flow's stages and our own Tcl,
 # included by the main Makefile
-#   make floorplan | place [LAYOUT_THREADS=4]
+#   make floorplan | place | route | gds [LAYOUT_THREADS=4]
 
 LAYOUT_EXE ?= $(shell command -v laypnr)
 LAYOUT_THREADS ?= 4
@@ -75,6 +75,20 @@ $(eval $(call layout_stage,3_place,$(LAYOUT_RESULTS)/3_4_place_resized.odb flow/
 $(eval $(call layout_stage,3_6_place_repair_timing,$(LAYOUT_RESULTS)/3_place.odb flow/report_place.tcl \
   tools/hooks/routability.tcl,\
   do-3_6_place_repair_timing))
+
+$(GRADE_DIR)/clock_ndr.tcl: $(GRADE_DIR)/grade.tcl ;
+
+# The tree runs in the design's own stage script, on the stock flow's set-up
+$(eval $(call layout_stage,4_cts,$(LAYOUT_RESULTS)/3_6_place_repair_timing.odb flow/cts.tcl \
+  $(GRADE_DIR)/clock_ndr.tcl,run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts do-4_cts))
+$(eval $(call layout_stage,5_1_grt,$(LAYOUT_RESULTS)/4_cts.odb flow/routing_layers.tcl,do-5_1_grt))
+$(eval $(call layout_stage,5_route,$(LAYOUT_RESULTS)/5_1_grt.odb,\
+  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+$(eval $(call layout_stage,6_final,$(LAYOUT_RESULTS)/5_route.odb,\
+  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+$(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
+	$(FLOW_MAKE) do-gds
 
 $(LAYOUT_DIR)/jarvis_glrt.floorplan.def: $(LAYOUT_RESULTS)/2_floorplan.odb
 	$(call layout_def,$<,$@)
