@@ -8,6 +8,7 @@ import sys
 import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import estimator  # noqa: E402
 import lane  # noqa: E402
 
 PULSES = 12
@@ -157,6 +158,51 @@ def cases(seed, count_per_kind):
     return loads
 
 
+# Steady clutter: the secondary cells hold one zero-Doppler return each, constant over the
+# burst apart from the beam shape, so the averaged r(1) equals r(0) before loading.
+STEADY_CELLS = 32
+STEADY_ETA = 7027
+TARGET_BIN = 6
+TARGET_DB = -30
+
+
+def steady_clutter_loads(edge, seed, cuts):
+    """CUT loads from the front end's model for steady clutter with end pulses at edge amplitude.
+
+    The CUT holds clutter at the rms level of its window and a target in bin 6, 30 dB below it.
+    Also returns the secondary cells and the CUT for the reference.
+    """
+    rng = np.random.default_rng(seed)
+    shape = np.ones(PULSES)
+    shape[0] = shape[-1] = edge
+    loads = []
+    for _ in range(cuts):
+        amplitudes = rng.uniform(15000, 25000, STEADY_CELLS) * np.exp(2j * np.pi * rng.uniform(0, 1, STEADY_CELLS))
+        cells = np.round(np.outer(shape, amplitudes))
+        sums = [[0, 0] for _ in range(PULSES)]
+        for column in cells.T:
+            words = [estimator.pack(int(v.real), int(v.imag)) for v in column]
+            for lag, (re, im) in enumerate(estimator.cell_lags(words)):
+                sums[lag][0] += re
+                sums[lag][1] += im
+        lag_re, lag_im, exp, blank = estimator.normalize([tuple(pair) for pair in sums], STEADY_CELLS, FLOOR)
+        level = np.sqrt(np.mean(np.abs(amplitudes) ** 2))
+        clutter = level * np.exp(2j * np.pi * rng.uniform()) * shape
+        target = level * 10 ** (TARGET_DB / 20) * steering(TARGET_BIN) * np.exp(2j * np.pi * rng.uniform())
+        cut = np.round(clutter + target)
+        load = dict(lags_re=lag_re, lags_im=lag_im, exp=exp, k=STEADY_CELLS, smp=[(int(v.real), int(v.imag)) for v in cut],
+                    eta=[STEADY_ETA] * PULSES, blank=blank, kind="steady%.1f" % edge)
+        loads.append((load, cells, cut))
+    return loads
+
+
+def steady_cases(seed=5, cuts=8):
+    loads = []
+    for edge in (1.0, 0.9):
+        loads.extend(load for load, _, _ in steady_clutter_loads(edge, seed, cuts))
+    return loads
+
+
 def word(value, bits):
     return format(value & ((1 << bits) - 1), "0%dx" % ((bits + 3) // 4))
 
@@ -189,6 +235,9 @@ def main():
     loads = cases(args.seed, args.per_kind)
     write_cases(os.path.join(args.out, "loads.txt"), loads)
     print("wrote %d CUT loads" % len(loads))
+    steady = steady_cases()
+    write_cases(os.path.join(args.out, "steady_clutter.txt"), steady)
+    print("wrote %d steady clutter CUT loads" % len(steady))
 
 
 if __name__ == "__main__":

@@ -3,7 +3,7 @@
 #
 #   tests/unit/lane/run.sh                  everything
 #   RTL_DIR=DIR tests/unit/lane/run.sh      the lane's RTL taken from DIR instead of rtl/
-#   CASES=FILE tests/unit/lane/run.sh       another vector file
+#   CASES=FILE tests/unit/lane/run.sh       another vector file in place of loads.txt
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -11,6 +11,7 @@ here=$root/tests/unit/lane
 rtl_dir=${RTL_DIR:-$root/rtl}
 build=${LANE_BUILD:-$root/build/lane}
 cases=${CASES:-$root/tests/cases/lane/loads.txt}
+steady_cases=$root/tests/cases/lane/steady_clutter.txt
 mkdir -p "$build"
 
 lane_files=(
@@ -30,6 +31,10 @@ failed=0
 # model against its double-precision twin
 echo "== model"
 python3 "$here/model_test.py" || failed=1
+
+# steady clutter with a weak target: order reached and detection
+echo "== steady clutter"
+python3 "$here/steady_clutter.py" || failed=1
 
 # reciprocal: exhaustive check of the model, then the RTL against the model's table
 echo "== reciprocal"
@@ -54,6 +59,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top lane_tb -Mdir 
   "${lane_files[@]}" "$here/lane_tb.sv" > "$build/lane_build.log" 2>&1 || { tail -20 "$build/lane_build.log"; exit 1; }
 "$build/lane_obj/Vlane_tb" +cases="$cases" | grep -v "^- " || failed=1
 "$build/lane_obj/Vlane_tb" +cases="$cases" +stall=30 | grep -v "^- " || failed=1
+"$build/lane_obj/Vlane_tb" +cases="$steady_cases" | grep -v "^- " || failed=1
 
 if [ "$failed" -ne 0 ]; then
   echo "lane unit tests FAILED"
