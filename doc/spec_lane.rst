@@ -72,13 +72,31 @@ predictor of order m has coefficients a_m[0..m] with a_m[0] = 1, and
 * a_m[i] = a_(m-1)[i] + k_m conj(a_(m-1)[m - i]) for i = 1 to m - 1, and a_m[m] = k_m,
 * E_m = E_(m-1) (1 - \|k_m\|^2), with E_0 = L(0).
 
-An order is bad when \|k_m\|^2 reaches (1 - 2^-10)^2 or when the exponent of the
-new error power before its mantissa product, e_E + top - 32 (defined below),
-falls under 2, which puts the floor of E at about 2^-18 of 2^20. From the first bad order
-on, nothing is written any more: later orders keep the predictor and the error
-power of the last good order. That is the same as k = 0 for every later order,
-so the rows of later orders are the last good predictor shifted one place an
+The recursion keeps \|k_m\| under the limit 1 - 2^-10. When \|k_m\|^2 reaches
+(1 - 2^-10)^2 but stays under 2, k_m is scaled by the real factor
+
+  f = 1 - (\|k_m\|^2 - T) / 2, with T = (1 - 2^-10)^2 - 2^-13,
+
+which is one Newton step of sqrt(T / \|k_m\|^2) started at 1. The phase is kept.
+A k just at the limit comes out 4 LSBs (2^-16) under it, and a k of 1.013 comes
+out 22 LSBs under it. Order m is then completed with the scaled k, and every later
+order keeps its predictor and error power. An order is bad when \|k_m\|^2 is 2 or
+more, when the scaled k still reaches the limit (which the rounding never
+produces, by an exhaustive check of the model), or when the exponent of the new
+error power before its mantissa product, e_E + top - 32 (defined below), falls
+under 2, which puts the floor of E at about 2^-18 of 2^20. A bad order writes
+nothing, and later orders keep the predictor and the error power of the last
+completed order. Keeping a predictor is the same as k = 0 for every later
+order, so the rows of later orders are that predictor shifted one place an
 order, and the whitening sums still run over all twelve orders.
+
+The scaling matters in strong steady clutter. With every secondary cell at zero
+Doppler and constant over the burst, the averaged L(1) equals L(0) before
+loading, so \|k_1\| = 1 / (1 + 2^-10), just above the limit. Holding order 0
+there would leave R'' = L(0) I and whiten nothing. With end pulses at 0.9 of the
+others (a beam shape) the Toeplitz estimate is no longer positive definite and
+\|k_1\| is 1.013. In both cases the scaled k_1 gives a first-order predictor that
+cancels the clutter, and order 1 is kept for the rest of the CUT.
 
 The arithmetic is integer throughout, and ``>>`` below is an arithmetic shift
 that rounds toward minus infinity.
@@ -96,6 +114,10 @@ that rounds toward minus infinity.
   is the position of its leading one, G = g >> (top - 15), and the product M G
   gives the new mantissa (its top 16 bits) and
   e_E + top - 32 + 1 or e_E + top - 32 as the new exponent.
+* A k at the limit is scaled with F = (2^33 + T' - s) >> 17, where
+  T' = 4286058496 is T at 2^-32, and k = (F Re(k) + 2^15) >> 16 and
+  (F Im(k) + 2^15) >> 16, saturated to 18 bits. s and g are then formed
+  again from the scaled k.
 * a[i] is updated with (Re(k) Re(b) + Im(k) Im(b) + 2^15) >> 16 and
   (Im(k) Re(b) - Re(k) Im(b) + 2^15) >> 16, b = a_(m-1)[m - i], added to
   a_(m-1)[i] and saturated. a[m] = (k + 4) >> 3.
@@ -268,6 +290,16 @@ k launch). From order 3 on the Delta sets it. The next k is launched two
 cycles after the last Delta product has been added, once the scaled Delta is
 in its register, so order m takes about 4m + 10 cycles.
 
+A k at the limit is scaled on the pool. Its square is known in slot 8, and if
+it reaches the limit, slot 8 launches F k on both multipliers in place of the
+update due there, through the rounding and saturation that k itself takes. The
+order then restarts from that launch as if it were the k launch, and the
+updates launched in slots 6 and 7 are dropped from the tag pipeline before
+they can write. The scaled k is in the k register 10 cycles after the first
+one, so a scaled order takes 10 cycles more. That happens at most once per CUT,
+because the orders after it are held. The chain from E to k keeps its 12
+cycles, and in a scaled order the final k_m follows 10 cycles later.
+
 The whitening stage needs m + 23 cycles for order m: m + 1 cycles of z terms
 and DFT terms, the squares of t and w = z / E while z and t settle, twelve
 cycles in which U and Q take one bin each, and the X product, with the next
@@ -278,26 +310,36 @@ the four whitening multipliers run the test of the twelve bins and
 operands take three cycles (sum of products, leading one, shift), so their
 results arrive two cycles after the products.
 
-The schedule does not depend on the data. The unit testbench measures it with
-the loads back to back, one beat a cycle, and no stalls on the result:
+The schedule depends on the data only through the scaling of k, which adds 10
+cycles to a CUT. The unit testbench measures it with the loads back to back,
+one beat a cycle, and no stalls on the result:
 
-.. list-table:: Cycles of one CUT (unit test, commit 20153b9)
+.. list-table:: Cycles of one CUT (unit test, commit 83d93b8)
    :header-rows: 1
 
    * - step
-     - cycles
+     - without a scaled k
+     - with a scaled k
    * - load, twelve beats
+     - 12
      - 12
    * - from the last beat to ``res_valid`` (``FIGURE lane_service_cycles``)
      - 455
+     - 465
    * - worst interval between two results
      - 466
+     - 476
    * - margin of that interval to 480
      - 14
+     - 4
 
 A blank CUT takes about 5 cycles after its load. If the lane bus delivers a
 beat every other cycle, the load takes 24 cycles and the interval grows to
-about 478, still within 480.
+about 478, or 488 with a scaled k. That CUT then overruns the 480 cycles that
+the lane aims at, while the sustained figure stays within the specification's
+512. The testbench's workload run, whose detection words change in 261 of 880
+cells with the scaling, measured 481.9 lane cycles a cell at ``LANES`` = 2 (commit 83d93b8),
+against 479.5 with the earlier rule.
 
 Clock gates
 -----------
@@ -359,6 +401,59 @@ agreement only for well-conditioned windows. Wider coefficients (24 bits with
 about four in a model trial, at the cost of wider multipliers in the Levinson
 stage, and have not been taken.
 
+A scaled order is the worst conditioned of all, because 1 - \|k\|^2 is only
+about 2^-9 there and an LSB of k moves it by about 1.5%. On the clutter sweep of
+``model/reference.py --against-model`` (30 dB clutter, 700 cells), the
+bit-accurate lane differs from its double-precision twin in 96 bin decisions
+farther than 2^-10 from the threshold at commit 83d93b8, against 55 when those
+orders were dropped, and the check fails as before. The twin agrees with the
+detector reference in every cell.
+
+The scaling has a cost in Gaussian clutter, where the Toeplitz estimate is
+often indefinite and a k beyond the limit comes from estimation error rather
+than from the clutter. A scaled order there puts a deep null on a noisy
+estimate, and the detector grows more sensitive to clutter. ``model/loss_study.py``
+(seed 2026, about two minutes) at commits 9a5e1e0 and 83d93b8 gives, for
+example:
+
+.. list-table:: Loss study of the Toeplitz detector, before and after the scaling
+   :header-rows: 1
+
+   * - CNR, width, bin
+     - detection loss (dB), 9a5e1e0
+     - detection loss (dB), 83d93b8
+     - clutter false alarms at ETA, 9a5e1e0
+     - clutter false alarms at ETA, 83d93b8
+   * - 20 dB, 0.005, 6
+     - 12.5
+     - 20.4
+     - 7.7 10^-2
+     - 1.6 10^-1
+   * - 30 dB, 0.005, 6
+     - 12.5
+     - 15.2
+     - 6.1 10^-2
+     - 1.3 10^-1
+   * - 40 dB, 0.02, 6
+     - 16.7
+     - 24.2
+     - 1.9 10^-3
+     - 1.2 10^-2
+   * - 60 dB, 0.02, 6
+     - 24.5
+     - 29.4
+     - 8.3 10^-5
+     - 5.0 10^-4
+
+Detection loss rises by 2.7 to 8.7 dB in every one of the study's 30 rows,
+and the clutter false alarms at ETA by a factor of 1.8 to 6.3. In noise alone the
+false-alarm probability at ETA stays at 1.01 10^-4 with K = 32, and goes from
+6.3 10^-5 to 9.3 10^-5 with K = 16. The median SINR loss moves by less than
+1 dB in 24 of the 30 rows, either way. A shallower target, 2^-6 under the limit's square, was tried
+in the model and gives up the steady-clutter case (bin-6 statistic 2.2 with end
+pulses at 0.9), so the depth of the scaled null trades steady clutter against
+Gaussian clutter. That trade is open.
+
 Verification
 ------------
 
@@ -368,35 +463,98 @@ table, and ``glrt_lane`` in Verilator on the vectors of
 ``tests/cases/lane/loads.txt``. ``model/gen_lane_cases.py`` writes those from
 the model: 183 CUT loads of white noise, random covariances, clutter at 30 and
 60 dB clutter-to-noise ratio, one tone in every cell (\|k_1\| reaches
-1 - 2^-10), two tones, quiet and loud windows, strong targets that saturate
+1 - 2^-10 and is scaled), two tones, quiet and loud windows, strong targets that saturate
 ``x_power``, two blank windows and one under the floor, with K from 16 to 34
 and e from -11 to 10. The loads go in back to back, once with every result
 taken at once and once with ``res_ready`` low 30% of the time, and every result
 is compared bit for bit. In the run without stalls the testbench also fails when
 two results lie more than 480 cycles apart (``+max_gap`` changes the bound).
 
-.. list-table:: Unit test results at commit 20153b9
+The steady-clutter case has its own vectors (``tests/cases/lane/steady_clutter.txt``,
+from the same generator) and check (``tests/unit/lane/steady_clutter.py``). Its
+16 CUTs come from the front end's model for 32 secondary cells of steady
+zero-Doppler clutter at amplitudes of 15,000 to 25,000, eight with flat end
+pulses and eight with end pulses at 0.9. Each CUT holds clutter at the window's
+rms level and a target in bin 6, 30 dB below it, with K = 32 and ETA = 7027.
+The check requires order 1 or more, a hit in bin 6 and at least half the
+statistic of a detector with the full sample covariance, loaded like the
+front end's lag 0 (2^-10 of the mean power, plus the floor). The RTL runs the
+same vectors back to back and is compared bit for bit.
+
+.. list-table:: Steady-clutter case, figures per CUT (ranges over eight CUTs)
+   :header-rows: 1
+
+   * - end pulses
+     - commit
+     - \|k_1\|
+     - order kept
+     - bin-6 statistic
+     - sample covariance
+     - bin 6
+   * - 1.0
+     - 9a5e1e0
+     - 0.9990234 to 0.9990387
+     - 0
+     - 0.0087 to 0.0088
+     - 8.68 to 8.69
+     - miss
+   * - 0.9
+     - 9a5e1e0
+     - 1.0129
+     - 0
+     - 0.0090
+     - 8.88 to 8.89
+     - miss
+   * - 1.0
+     - 83d93b8
+     - 0.9989624 (scaled)
+     - 1
+     - 12.50 to 12.51
+     - 8.68 to 8.69
+     - hit
+   * - 0.9
+     - 83d93b8
+     - 0.9986877 (scaled)
+     - 1
+     - 9.53 to 9.54
+     - 8.88 to 8.89
+     - hit
+
+The threshold is 6.862. At commit 9a5e1e0 the check failed on all 16 CUTs while
+the RTL matched the model, because the RTL, the model and its twin shared the
+rule that held order 0. Those CUTs also hit bin 0, since the unwhitened
+clutter of the CUT passes the test there.
+
+.. list-table:: Unit test results at commit 83d93b8
    :header-rows: 1
 
    * - check
      - result
    * - model against double precision
      - 3 passed
+   * - steady clutter
+     - 2 passed (16 CUTs hit bin 6)
    * - reciprocal model, every mantissa
      - 2^-10.01 seed, 0.654 ulp
    * - ``recip16``, every mantissa
      - 32,768 checked, 0 mismatches
    * - ``glrt_lane``, 183 CUTs, twice
      - 0 mismatches
+   * - ``glrt_lane``, 16 steady-clutter CUTs
+     - 0 mismatches, 475 cycles a CUT
    * - cycles from the last beat to the result, not blank
-     - 455 (``FIGURE lane_service_cycles``)
+     - mean 456.6, worst 465 (``FIGURE lane_service_cycles``)
    * - worst interval between results, back to back
-     - 466, bound 480
+     - 476, bound 480
 
 With one sign flipped in the predictor update of a copy of the RTL
 (``RTL_DIR`` pointing at the copy), the lane test reports 132 mismatches in
-183 CUTs and the script fails. With ``+max_gap=460`` the interval check fails
-on the worst interval of 466.
+183 CUTs and the script fails. With ``+max_gap=470`` the interval check fails
+on the worst interval of 476 (commit 83d93b8). With the Levinson stage of
+commit 9a5e1e0, which holds order 0 instead of scaling k, the lane test at
+commit 83d93b8 reports 31 mismatches in the 183 CUTs and 16 in the 16
+steady-clutter CUTs (a hit in bin 0 where the model hits bin 6), and the script
+fails.
 
 Size
 ----
@@ -408,6 +566,13 @@ UNIT=glrt_lane`` at commit 20153b9. It comes to 44,716 cells, 7,190 of them
 registers, and 0.711 mm2 of cell area, against 54,913 cells and 8,191
 registers for the same run at commit 33daa20. The synthesis keeps the
 hierarchy, so the parts below come from the same run.
+
+The scaling of k (commit 83d93b8) brings the lane to 44,795 cells and 7,192
+registers in the same run, against 44,716 cells for the Levinson stage of
+commit 9a5e1e0 synthesized alongside. The Levinson stage's own logic grows
+from 5,635 to 5,738 cells for the factor's adder, the operand multiplexers and
+two flags. The estimate of the layout still meets the clock, with 0.03 ns to
+spare against 0.04 ns.
 
 .. list-table:: Cells of the lane by part
    :header-rows: 1
