@@ -450,9 +450,11 @@ and the clutter false alarms at ETA by a factor of 1.8 to 6.3. In noise alone th
 false-alarm probability at ETA stays at 1.01 10^-4 with K = 32, and goes from
 6.3 10^-5 to 9.3 10^-5 with K = 16. The median SINR loss moves by less than
 1 dB in 24 of the 30 rows, either way. A shallower target, 2^-6 under the limit's square, was tried
-in the model and gives up the steady-clutter case (bin-6 statistic 2.2 with end
-pulses at 0.9), so the depth of the scaled null trades steady clutter against
-Gaussian clutter. That trade is open.
+in the model and the study. It gives up the steady-clutter case (bin-6
+statistic 2.2 with end pulses at 0.9) and wins back little in Gaussian clutter
+(15.9 dB and 1.5 10^-1 in the first row of the table), so the cost comes from
+completing the order at all more than from the depth of its null. How to keep
+the steady-clutter case without that cost is open.
 
 Verification
 ------------
