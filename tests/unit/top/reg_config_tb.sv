@@ -72,6 +72,26 @@ module reg_config_tb;
   logic        cfg_valid;
   glrt_pkg::glrt_cfg_t cfg;
 
+  // Extra delay on single crossing levels. A level may reach its synchronizer up to one core period
+  // late, and a first stage may resolve one cycle late, so a level can be seen up to two cycles
+  // after another level that changed at the same instant. The directed runs below set these.
+  realtime valid_delay = 0.0;
+  realtime seq_delay = 0.0;
+  realtime core_levels_delay = 0.0;
+  logic    valid_to_core = 1'b0;
+  logic    seq_to_core = 1'b0;
+  logic    req_to_reg = 1'b0;
+  logic    busy_to_reg = 1'b0;
+  logic    current_to_reg = 1'b0;
+  logic    held_seq_to_reg = 1'b0;
+
+  always @(cfg_set_valid) valid_to_core <= #(valid_delay) cfg_set_valid;
+  always @(cfg_set_seq) seq_to_core <= #(seq_delay) cfg_set_seq;
+  always @(cfg_req) req_to_reg <= #(core_levels_delay) cfg_req;
+  always @(cfg_busy) busy_to_reg <= #(core_levels_delay) cfg_busy;
+  always @(set_current) current_to_reg <= #(core_levels_delay) set_current;
+  always @(held_seq) held_seq_to_reg <= #(core_levels_delay) held_seq;
+
   reset_sync u_core_reset (
     .clk      (clk),
     .rst_n_in (rst_n),
@@ -116,11 +136,11 @@ module reg_config_tb;
     .cfg_set_seq  (cfg_set_seq),
     .cfg_word     (cfg_word),
     .cfg_ack      (cfg_ack),
-    .cfg_req      (cfg_req),
+    .cfg_req      (req_to_reg),
     .cfg_index    (cfg_index),
-    .cfg_busy     (cfg_busy),
-    .set_current  (set_current),
-    .held_seq     (held_seq),
+    .cfg_busy     (busy_to_reg),
+    .set_current  (current_to_reg),
+    .held_seq     (held_seq_to_reg),
     .frame_error  (frame_error_reg)
   );
 
@@ -128,8 +148,8 @@ module reg_config_tb;
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (1'b0),
-    .cfg_set_valid(cfg_set_valid),
-    .cfg_set_seq  (cfg_set_seq),
+    .cfg_set_valid(valid_to_core),
+    .cfg_set_seq  (seq_to_core),
     .cfg_word     (cfg_word),
     .cfg_ack      (cfg_ack),
     .cfg_req      (cfg_req),
@@ -209,10 +229,16 @@ module reg_config_tb;
   int ack_timeout = 4000;
   realtime ack_seen_at = 0;
 
+  // The fast master raises its next request right after the edge at which it samples reg_ack low,
+  // the earliest that a master clocked by reg_clk can, so its accesses start every fourth edge.
+  logic fast_master = 1'b0;
+
   task automatic reg_access(input logic write, input logic [7:0] addr, input logic [31:0] data,
                             output logic [31:0] rdata);
     int waited;
-    @(posedge reg_clk);
+    if (!fast_master) begin
+      @(posedge reg_clk);
+    end
     #2;
     reg_req = 1'b1;
     reg_write = write;
@@ -335,7 +361,10 @@ module reg_config_tb;
     history.push_back(committed);
   endtask
 
+  realtime core_reset_at = -1000.0;
+
   task automatic pulse_core_reset();
+    core_reset_at = $realtime;
     rst_n = 1'b0;
     #(core_reset_ns);
     rst_n = 1'b1;
@@ -355,14 +384,36 @@ module reg_config_tb;
   end
 
   // Every set the core presents must be one that was committed, never a mix
+  word_set_t applied[$];
+
   always @(posedge clk) begin
     if (u_pull.complete) begin
       #0.1;
+      applied.push_back(words_of(cfg));
       checks++;
       if (!committed_before(words_of(cfg))) begin
         fail($sformatf("core presents a set that was never committed: %h", words_of(cfg)));
       end
     end
+  end
+
+  // SET_CURRENT may read 1 only while the core holds the committed bank. This is sampled at every
+  // register edge at which the port could take a read (reg_ack low), so also at the first read that
+  // a master can place after a commit. A core reset reaches the register side only through the
+  // synchronizer, so the check rests for 120 ns after one.
+  always @(posedge reg_clk) begin
+    if (monitors_on && reg_side_rst_n && !reg_ack && u_reg.set_is_current && ($realtime - core_reset_at > 120.0)) begin
+      checks++;
+      if (!cfg_valid || words_of(cfg) !== u_reg.committed_words) begin
+        fail("SET_CURRENT is 1 while the core does not hold the committed bank");
+      end
+    end
+  end
+
+  realtime core_edge_at = 0;
+
+  always @(posedge clk) begin
+    core_edge_at = $realtime;
   end
 
   // Time the last pull ended, to show a held commit waited for it
@@ -540,6 +591,89 @@ module reg_config_tb;
     check_banks();
   endtask
 
+  // SWEEP_CELLS goes from 2,200 (10 tiles) to 4,096 (19 tiles), and STATUS is polled from the
+  // acknowledge of the commit on. Every read must return SET_CURRENT = 0 until the core holds the
+  // whole new set. A second commit of the same bank right after the first must not let the old
+  // held level through either.
+  task automatic scenario_commit_visibility(int commits, realtime to_core, realtime to_reg);
+    logic [31:0] status;
+    int polls;
+    stage_word(1, 16'd2200);
+    commit();
+    wait_current();
+    for (int word = 0; word < 15; word++) begin
+      stage_word(word, (word == 1) ? 16'd4096 : random_word(word));
+    end
+    seq_delay = to_core;
+    core_levels_delay = to_reg;
+    fast_master = 1'b1;
+    for (int count = 0; count < commits; count++) begin
+      commit();
+    end
+    polls = 0;
+    do begin
+      reg_read(8'h02, status);
+      polls++;
+      if (polls == 1) begin
+        expect_equal($sformatf("SET_CURRENT in the first read after %0d commits", commits), {31'd0, status[0]}, 32'd0);
+      end
+      if (status[0]) begin
+        checks++;
+        if (!cfg_valid || words_of(cfg) !== committed) begin
+          fail($sformatf("SET_CURRENT read 1 with SWEEP_CELLS %0d in the core, %0d committed", cfg.sweep_cells, committed[1]));
+        end
+      end
+    end while (!status[0] && polls < 2000);
+    fast_master = 1'b0;
+    seq_delay = 0.0;
+    core_levels_delay = 0.0;
+    checks++;
+    if (!status[0]) begin
+      fail("SET_CURRENT never rose after the commit");
+    end
+  endtask
+
+  // The register reset is asserted 0.2 ns before a core edge near the capture of the given word. Edge
+  // 0 is the edge after the register side raises the acknowledge, at which the first synchronizer
+  // stage takes it, and edge 2 is the capture. Edge -1 puts the reset right after the acknowledge.
+  // The core must apply only complete sets, keep the old one, and pull the reset values afterwards.
+  task automatic scenario_reg_reset_at_capture(int word, int offset, realtime valid_late);
+    word_set_t previous;
+    word_set_t interrupted;
+    realtime reset_at;
+    stage_random_set();
+    commit();
+    wait_current();
+    previous = committed;
+    stage_random_set();
+    commit();
+    interrupted = committed;
+    valid_delay = valid_late;
+    applied.delete();
+    do begin
+      @(posedge cfg_ack);
+    end while (cfg_index != 4'(word));
+    if (offset >= 0) begin
+      reset_at = core_edge_at + (offset + 1) * 2.0 * CORE_HALF - 0.2;
+      if (reset_at > $realtime) begin
+        #(reset_at - $realtime);
+      end
+    end
+    pulse_reg_reset();
+    wait_current();
+    foreach (applied[entry]) begin
+      checks++;
+      if (applied[entry] !== previous && applied[entry] !== interrupted && applied[entry] !== defaults) begin
+        fail($sformatf("register reset at edge %0d of word %0d, set-valid %.1f ns late: core applied %h", offset, word, valid_late, applied[entry]));
+      end
+    end
+    checks++;
+    if (words_of(cfg) !== defaults) begin
+      fail($sformatf("register reset at edge %0d of word %0d: the core did not pull the reset values", offset, word));
+    end
+    valid_delay = 0.0;
+  endtask
+
   task automatic pulse_frame_error();
     @(posedge clk);
     #0.5;
@@ -579,6 +713,8 @@ module reg_config_tb;
     $finish;
   end
 
+  realtime valid_lateness[3] = '{0.0, 7.0, 15.0};
+
   initial begin
     defaults = default_set();
     staging = defaults;
@@ -609,6 +745,25 @@ module reg_config_tb;
     end
     scenario_commit_in_core_reset();
     scenario_frame_error();
+
+    // Commit visibility, with no crossing delay and with 15 ns toward the core and 27 ns toward the
+    // register side, just under one core period plus one period of the receiving clock
+    scenario_commit_visibility(1, 0.0, 0.0);
+    scenario_commit_visibility(2, 0.0, 0.0);
+    scenario_commit_visibility(1, 15.0, 27.0);
+    scenario_commit_visibility(2, 15.0, 27.0);
+
+    // Register reset around the capture of a word, with set-valid on time and late
+    foreach (valid_lateness[late]) begin
+      for (int offset = -1; offset <= 12; offset++) begin
+        scenario_reg_reset_at_capture(14, offset, valid_lateness[late]);
+      end
+      for (int offset = -1; offset <= 3; offset++) begin
+        scenario_reg_reset_at_capture(0, offset, valid_lateness[late]);
+        scenario_reg_reset_at_capture(7, offset, valid_lateness[late]);
+        scenario_reg_reset_at_capture(13, offset, valid_lateness[late]);
+      end
+    end
 
     $display("seed %0d: %0d checks, %0d errors", seed, checks, errors);
     if (errors == 0) begin
