@@ -3,6 +3,7 @@
 // pull the 15 committed words one at a time over a four-phase level handshake into a pull buffer.
 // Only a complete pull is copied into the set presented to the front end, and a pull is thrown
 // away and restarted from word 0 if set-valid drops or the commit sequence changes under it.
+// After the last word the pull waits three cycles with set-valid still high before it is applied.
 module config_pull (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -23,6 +24,11 @@ module config_pull (
 );
 
   localparam logic [3:0] PULL_DONE = 4'd15;
+
+  // A register reset drops the acknowledge and set-valid together and may corrupt the last word
+  // as it is captured. The two levels can be seen up to two cycles apart (one period of path delay
+  // and one late first stage), so the pull waits one cycle longer than that before it is applied.
+  localparam logic [1:0] CONFIRM_LAST = 2'd2;
 
   // Crossing inputs from the register side
   logic valid_sync;
@@ -51,16 +57,19 @@ module config_pull (
   );
 
   // Pull sequence
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
     REQUEST,
     RELEASE,
+    CONFIRM,
     ABANDON
   } pull_state_t;
 
   pull_state_t state;
   pull_state_t state_next;
   logic [3:0]  index_next;
+  logic [1:0]  confirm_count;
+  logic [1:0]  confirm_next;
   logic        stale;
   logic        stale_next;
   logic        pull_seq;
@@ -80,6 +89,7 @@ module config_pull (
   always_comb begin
     state_next = state;
     index_next = cfg_index;
+    confirm_next = confirm_count;
     stale_next = stale || !valid_sync;
     seq_next = pull_seq;
     held_seq_next = held_seq;
@@ -108,12 +118,23 @@ module config_pull (
           state_next = ABANDON;
           stale_next = 1'b1;
         end else if (!ack_sync && (cfg_index == PULL_DONE)) begin
+          state_next = CONFIRM;
+          confirm_next = CONFIRM_LAST;
+        end else if (!ack_sync) begin
+          state_next = REQUEST;
+        end
+      end
+      CONFIRM: begin
+        if (discard) begin
+          state_next = IDLE;
+          stale_next = 1'b1;
+        end else if (confirm_count == 2'd0) begin
           state_next = IDLE;
           stale_next = 1'b0;
           held_seq_next = pull_seq;
           complete = 1'b1;
-        end else if (!ack_sync) begin
-          state_next = REQUEST;
+        end else begin
+          confirm_next = confirm_count - 2'd1;
         end
       end
       ABANDON: begin
@@ -131,6 +152,7 @@ module config_pull (
     if (!rst_n) begin
       state <= IDLE;
       cfg_index <= 4'd0;
+      confirm_count <= 2'd0;
       stale <= 1'b1;
       pull_seq <= 1'b0;
       held_seq <= 1'b0;
@@ -141,11 +163,12 @@ module config_pull (
     end else begin
       state <= state_next;
       cfg_index <= index_next;
+      confirm_count <= confirm_next;
       stale <= stale_next;
       pull_seq <= seq_next;
       held_seq <= held_seq_next;
       cfg_req <= (state_next == REQUEST);
-      cfg_busy <= (state_next == REQUEST) || (state_next == RELEASE);
+      cfg_busy <= (state_next == REQUEST) || (state_next == RELEASE) || (state_next == CONFIRM);
       set_current <= (cfg_valid || complete) && !stale_next && (state_next == IDLE);
       cfg_valid <= cfg_valid || complete;
     end
