@@ -271,8 +271,8 @@ read-only or unused address, which has no effect.
      - ``STATUS``
      - RO, W1C
      - 0x0
-     - bit 0 ``SET_CURRENT`` (RO), bit 1 ``FRAME_ERR`` (W1C), bit 2
-       ``WINDOW_ERR`` (W1C)
+     - bit 0 ``SET_CURRENT`` (RO, 1 while the core holds the committed
+       bank), bit 1 ``FRAME_ERR`` (W1C), bit 2 ``WINDOW_ERR`` (W1C)
    * - 0x03
      - ``WINDOW``
      - RW staging
@@ -330,15 +330,24 @@ Configuration sets
 Writes go to the staging bank and change nothing in the detector. A write of 1
 to ``CONTROL.COMMIT`` copies the whole staging bank into the committed bank, and
 the core then pulls the committed set across the clock boundary, one word at a
-time. ``SET_CURRENT`` reads 0 from the commit until the core holds the
-committed set, and 1 once it does. A pull takes about 3 us, and
-``SET_CURRENT`` is back at 1 within 8 us of the commit's acknowledge.
+time. ``SET_CURRENT`` reads 0 in every read acknowledged after the commit's
+acknowledge, until the core holds the whole committed set, and 1 from then on.
+A pull takes about 3 us, and ``SET_CURRENT`` is back at 1 within 8 us of the
+commit's acknowledge.
 
 A set applies to whole sweeps. A sweep whose ``smp_first`` is taken after
 ``SET_CURRENT`` has been read as 1 uses the committed set. A sweep that starts
 between the commit and that point uses either the previous set or the new one,
-never a mix of the two. A sweep in flight keeps its set to its last word, also
-its ``SWEEP_CELLS``, while the next sweep may already run with the new set.
+never a mix of the two, and nothing at the ports tells which. Software that
+needs the new set for a sweep must therefore poll ``STATUS`` after the commit
+and send the sweep's first beat only once ``SET_CURRENT`` reads 1. For example,
+when ``SWEEP_CELLS`` goes from 2,200 (10 tiles) to 4,096 (19 tiles), a sweep
+sent right after the commit's acknowledge may still be cut into 10 tiles. Its
+eleventh tile then arrives without ``smp_first``, which is a framing error, and
+cells 2,200 to 4,095 are lost.
+
+A sweep in flight keeps its set to its last word, also its ``SWEEP_CELLS``,
+while the next sweep may already run with the new set.
 
 Framing errors
 --------------
@@ -393,8 +402,11 @@ Requests that meet
      - served at once. The pull reads the committed bank only, so the write
        goes into the next set.
    * - two commits in a row
-     - the second waits for the pull of the first, then the core pulls again.
-       Sweeps that start in between use one complete set.
+     - the second is held off while the register side sees the pull of the
+       first, then the core pulls again. A second commit that comes before the
+       pull is seen makes the core throw that pull away and start again.
+       ``SET_CURRENT`` reads 0 until the core holds the bank of the second
+       commit, and sweeps that start in between use one complete set.
    * - read of ``STATUS`` while an event arrives
      - the read returns the bits before the event, and the event shows in the
        next read.
@@ -463,8 +475,8 @@ commit.
      - access lost, ``reg_ack`` low; a request still high after the release is
        served as new
    * - ``reg_rst_n`` during a pull
-     - pull thrown away, core keeps its set, pulls the reset values after the
-       release
+     - pull thrown away, also when the reset meets the capture of the last
+       word; core keeps its set, pulls the reset values after the release
    * - ``reg_rst_n`` during samples or detections
      - no effect on either stream; the reset values apply from the first sweep
        that starts after the core has pulled them

@@ -480,10 +480,43 @@ applies only a complete pull. The register side drives a set-valid level that
 its own reset drops, and a commit sequence bit that toggles on every commit.
 The core throws a partial pull away and starts again from word 0 when set-valid
 drops or the sequence bit changes under it, and a commit is held off while the
-core reports a pull in progress. A new set applies from the next sweep, because
-the tile writer latches it with ``smp_first`` into the sweep's tile descriptors
-and every later stage switches when the first tile or CUT of the new sweep
-reaches it. Each crossing is bounded by one core period of delay.
+core reports a pull in progress. Each crossing is bounded by one core period of
+delay.
+
+A new set applies from the first sweep whose ``smp_first`` comes after the core
+has applied it, because the tile writer latches the set with ``smp_first`` into
+the sweep's tile descriptors and every later stage switches when the first tile
+or CUT of the new sweep reaches it. The register side shows this moment as
+``SET_CURRENT``. The core returns the sequence bit of the set it holds together
+with a set-current level, and ``SET_CURRENT`` is 1 only while that bit equals
+the register side's own. A commit toggles the register side's bit at the edge
+of its acknowledge, so ``SET_CURRENT`` reads 0 from then on, also while the
+core's level is still on its way through the synchronizer, and it reads 1 again
+only once the core holds the whole new set. A sweep that starts before that
+may use either set, so software waits for ``SET_CURRENT`` before it sends a
+sweep that needs the new one.
+
+Two commits four register cycles apart, the fastest that a master clocked by
+``reg_clk`` can issue, may toggle the bit back before the register side has
+seen the core react to the first. The second commit is then not held off, and
+the core throws the pull it had begun away and pulls the bank of the second.
+With both crossing paths at their longest, the core's old level still meets a
+matching bit in the register cycle after the second acknowledge, but the port
+cannot take a read in that cycle, and by the next one the level has dropped.
+
+A register reset drops set-valid and the acknowledge together and changes the
+held word at once, possibly just as the core captures the last word of a pull.
+The core must therefore see set-valid fall before it applies the pull. The two
+levels pass separate synchronizers and can be seen up to two core cycles apart,
+one cycle because either path may take up to one core period and one because a
+first stage that goes metastable can resolve a cycle late. After the
+acknowledge of the last word has fallen, the core keeps the pull in its buffer
+for three more cycles, one more than that skew, and applies it only if
+set-valid and the sequence bit stayed unchanged throughout. Otherwise the pull
+is thrown away and started again once set-valid returns. The wait adds 23 ns to
+a pull of about 3 us. The unit testbench of the crossing delays set-valid by 7
+and 15 ns and asserts the register reset just before each core edge around the
+capture of words 0, 7, 13 and 14.
 
 **A reset of the core alone** clears the core. It drops ``smp_ready`` and
 ``det_valid``, discards every tile and word in flight, and abandons a pull in
