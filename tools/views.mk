@@ -23,7 +23,8 @@ $(VIEWS_WORK)/views.sdc: $(SYNTH_SDC)
 # Timing view and abstract of one corner
 # Each corner runs in a session of its own, in a copy folder of the final
 # database (FLOW_VARIANT), because with several corners loaded the fast view
-# takes the slow corner's clock-to-output. The slow view carries the grade.
+# takes the slow corner's clock-to-output. The slow view gets the grade's
+# transition limits but not its derates, which write_timing_model ignores.
 define view_corner
 $(VIEW_RESULTS)/$(1)/jarvis_glrt_$(1).lib: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
   $(VIEWS_WORK)/views.sdc $(GRADE_DIR)/grade.tcl
@@ -36,15 +37,15 @@ $(VIEW_RESULTS)/$(1)/jarvis_glrt_$(1).lib: $(LAYOUT_RESULTS)/6_final.odb $(LAYOU
 	  FLOW_VARIANT=$(1) CORNERS=$(1) do-generate_abstract > $$(@D)/generate_abstract.log 2>&1 \
 	  || { tail -20 $$(@D)/generate_abstract.log; exit 1; }
 	@test -s $$@ || { echo "views: no $$@"; exit 1; }
+
+$(VIEWS_DIR)/jarvis_glrt_$(1).lib: $(VIEW_RESULTS)/$(1)/jarvis_glrt_$(1).lib
+	cp $$< $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
 # Hand-off set
 $(VIEWS_DIR)/jarvis_glrt.lef: $(VIEW_RESULTS)/slow/jarvis_glrt_slow.lib
 	cp $(VIEW_RESULTS)/slow/jarvis_glrt.lef $@
-
-$(VIEWS_DIR)/jarvis_glrt_%.lib: $(VIEW_RESULTS)/%/jarvis_glrt_%.lib
-	cp $< $@
 
 $(VIEWS_DIR)/jarvis_glrt.gds: $(LAYOUT_RESULTS)/6_final.gds
 	cp $< $@
@@ -65,7 +66,8 @@ VIEW_FILES := $(VIEWS_DIR)/jarvis_glrt.gds $(VIEWS_DIR)/jarvis_glrt.lef $(VIEW_L
 # Corner order of the timing views
 $(VIEWS_DIR)/liberty_check.txt: $(VIEW_LIBERTY) scripts/check_views.py
 	$(PYTHON) scripts/check_views.py --slow $(VIEWS_DIR)/jarvis_glrt_slow.lib \
-	  --typical $(VIEWS_DIR)/jarvis_glrt_typ.lib --fast $(VIEWS_DIR)/jarvis_glrt_fast.lib --report $@
+	  --typical $(VIEWS_DIR)/jarvis_glrt_typ.lib --fast $(VIEWS_DIR)/jarvis_glrt_fast.lib --report $@ \
+	  || { rm -f $@; exit 1; }
 
 views: $(VIEW_FILES) $(VIEWS_DIR)/liberty_check.txt
 
