@@ -4,8 +4,10 @@ Design review
 The plan was reviewed against the requirements alone, before any design work,
 in three independent passes: ordinary operation, limits and errors, and the
 budgets. Each finding below was shown by a failing case. The plan was then
-fixed, and the specification describes the fixed design. The last row is a
-fault that the loss study found later in the fix of R1, and it is open.
+fixed, and the specification describes the fixed design. The row after R18
+is a fault that the loss study found later in the fix of R1, and it is open.
+Rows S1 to S3 come from a second reading of the plan against the
+requirements, each then run as a directed test on the design as it stood.
 
 A bench run is named by its plusarg (``+test=NAME``, run by ``tb/run.sh NAME``).
 All ten bench runs passed on the complete RTL at commits 3d1b939 and 4733097
@@ -174,10 +176,54 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
    * - loss study
      - In clutter at 20 to 60 dB CNR the loaded diagonal average has a
        negative eigenvalue in 38 to 99% of windows. The Toeplitz detector then
-       needs 11 to 36 dB more SINR than the full sample covariance at a false-
+       needs 15 to 40 dB more SINR than the full sample covariance at a false-
        alarm probability of 1e-3, and at the default threshold its false-alarm
-       probability reaches 0.13 (above 1e-4 in 29 of the 30 cases).
+       probability reaches 0.24, above 1e-4 in all 30 cases (11 to 36 dB and
+       0.13 before the fix of S1).
      - serious
      - Open. The loading (2^-10 of lag 0) and the estimate must be chosen
        again against the sample-covariance reference.
-     - ``python3 model/loss_study.py`` at 71665e4
+     - ``python3 model/loss_study.py`` at 71665e4 and b172157
+   * - S1
+     - Steady zero-Doppler clutter in every secondary cell makes r'(1) equal
+       to the unloaded lag 0, so \|k_1\| = 1/(1 + 2^-10) lands just over the
+       keep limit of 1 - 2^-10, and 0.9 end pulses give 1.013. The lane kept
+       order 0, so nothing was whitened. A bin-6 target 30 dB under the
+       clutter gave a statistic of 0.009 against eta = 6.86 (8.7 with the
+       sample covariance), and bin 0 was flagged instead.
+     - serious
+     - A k at the limit is scaled to just under it with its phase kept, the
+       order is completed with it, and the predictor is held from there. The
+       statistic is now 12.5 (9.5 with the end pulses). The scaled order takes
+       10 cycles more once per CUT, 22 cycles from the error power to the
+       final k in that order against the 12 planned, and the bench's lane
+       figure rose from 479.5 to 481.9 cycles a cell. In Gaussian clutter the
+       completed orders on indefinite estimates raise the loss study's
+       figures, which stay open with the row above.
+     - ``tests/unit/lane/steady_clutter.py`` in ``tests/unit/lane/run.sh``
+       (failed on 16 of 16 CUTs at 9a5e1e0, passes at 83d93b8)
+   * - S2
+     - A commit is acknowledged before the core has pulled the new set, so a
+       sweep that starts at once may run with the old one (2,200 cells for
+       4,096) and end in a framing error.
+     - minor
+     - None needed in the RTL: ``SET_CURRENT`` compares the core's held
+       sequence bit with the register side's, so it reads 0 from the
+       acknowledge until the core holds the whole new set. The interface
+       document now says that a sweep starting before it reads 1 may use
+       either set, so software waits for it.
+     - ``scenario_commit_visibility`` in ``tests/unit/top/run.sh`` (passes on
+       the design as it stood, fails with the sequence compare removed)
+   * - S3
+     - A register reset just before the core captures the last word of a
+       pull changes the held word under the capture. When set-valid reaches
+       the core one or two cycles after the acknowledge, the pull completed
+       and the core applied a mixed set, with ``ETA11`` at 0.
+     - serious
+     - The pull waits three core cycles after its last acknowledge and is
+       applied only if set-valid and the sequence bit stay unchanged, which
+       covers the two cycles of skew between the two synchronizers and one
+       of margin. It costs 10 cells and 23 ns a pull.
+     - ``scenario_reg_reset_at_capture`` in ``tests/unit/top/run.sh`` (failed
+       on 10 of 10 seeds with 7 and 15 ns of crossing skew at a945399,
+       passes at 3ec38fb)

@@ -582,7 +582,7 @@ The full sample covariance needs 11.36 for the same rate (the closed form
 The Toeplitz estimate averages more products a lag and is closer to the true
 covariance in white noise, so it needs a lower threshold. Near the sweep ends,
 where K is smaller, the same threshold gives a lower false-alarm probability,
-6.3e-5 at K = 16 and 4.0e-5 at K = 24 in the same run.
+9.3e-5 at K = 16 and 4.0e-5 at K = 24 in the same run.
 
 Loss study
 ==========
@@ -605,8 +605,8 @@ its own threshold set in that clutter, over the full sample covariance. The
 false-alarm column gives the Toeplitz detector in that clutter at the default
 threshold, which is set for noise alone.
 
-The table comes from ``python3 model/loss_study.py`` at commit 71665e4 (seed
-2026, 102 s on two threads), with 12,000 trials a case for the thresholds and
+The table comes from ``python3 model/loss_study.py`` at commit b172157 (seed
+2026, 108 s), with the lane's scaling of k at the limit, with 12,000 trials a case for the thresholds and
 3,000 for the losses. The last column is the share of windows in which the
 loaded Toeplitz estimate has a negative eigenvalue before the recursion's keep
 rule acts.
@@ -619,79 +619,83 @@ rule acts.
    |      |       |     +----------+--------+--------+----------+--------+ at ETA   | estimates  |
    |      |       |     | Toeplitz | biased | sample | Toeplitz | biased |          |            |
    +======+=======+=====+==========+========+========+==========+========+==========+============+
-   | 20   | 0.005 | 1   | 2.2      | 8.7    | 1.7    | 12.4     | 5.7    | 1.1e-01  | 94%        |
+   | 20   | 0.005 | 1   | 3.1      | 8.7    | 1.7    | 19.3     | 5.7    | 2.2e-01  | 94%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.005 | 3   | 2.2      | 0.6    | 1.7    | 12.4     | -1.9   | 1.3e-01  | 94%        |
+   | 20   | 0.005 | 3   | 3.6      | 0.6    | 1.7    | 18.6     | -1.9   | 2.4e-01  | 94%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.005 | 6   | 2.0      | 0.1    | 1.7    | 12.5     | -2.2   | 7.7e-02  | 94%        |
+   | 20   | 0.005 | 6   | 3.5      | 0.1    | 1.7    | 20.4     | -2.2   | 1.6e-01  | 94%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.02  | 1   | 1.4      | 3.1    | 1.8    | 14.1     | 0.5    | 7.4e-02  | 72%        |
+   | 20   | 0.02  | 1   | 1.9      | 3.1    | 1.8    | 21.0     | 0.5    | 1.6e-01  | 72%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.02  | 3   | 1.3      | 0.5    | 1.7    | 12.5     | -1.9   | 1.1e-01  | 72%        |
+   | 20   | 0.02  | 3   | 2.0      | 0.5    | 1.7    | 21.0     | -1.9   | 2.1e-01  | 72%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.02  | 6   | 1.6      | 0.1    | 1.7    | 13.7     | -1.7   | 6.6e-02  | 72%        |
+   | 20   | 0.02  | 6   | 2.6      | 0.1    | 1.7    | 22.0     | -1.7   | 1.3e-01  | 72%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.005 | 1   | 2.7      | 16.8   | 1.7    | 11.8     | 13.2   | 2.7e-02  | 99%        |
+   | 30   | 0.005 | 1   | 3.2      | 16.8   | 1.7    | 16.3     | 13.2   | 7.4e-02  | 99%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.005 | 3   | 1.5      | 3.1    | 1.8    | 11.2     | 0.0    | 8.1e-02  | 99%        |
+   | 30   | 0.005 | 3   | 2.2      | 3.1    | 1.8    | 14.8     | 0.0    | 1.7e-01  | 99%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.005 | 6   | 1.7      | 0.2    | 1.7    | 12.5     | -2.4   | 6.1e-02  | 99%        |
+   | 30   | 0.005 | 6   | 2.6      | 0.2    | 1.7    | 15.2     | -2.4   | 1.3e-01  | 99%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.02  | 1   | 3.2      | 7.0    | 1.7    | 14.3     | 4.1    | 2.7e-02  | 66%        |
+   | 30   | 0.02  | 1   | 3.0      | 7.0    | 1.7    | 18.9     | 4.1    | 6.9e-02  | 66%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.02  | 3   | 2.0      | 2.7    | 1.7    | 17.2     | -0.0   | 2.9e-02  | 66%        |
+   | 30   | 0.02  | 3   | 1.5      | 2.7    | 1.7    | 21.1     | -0.0   | 6.6e-02  | 66%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.02  | 6   | 0.7      | 0.8    | 1.7    | 14.0     | -1.7   | 3.2e-02  | 66%        |
+   | 30   | 0.02  | 6   | 0.6      | 0.8    | 1.7    | 20.2     | -1.7   | 8.6e-02  | 66%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.005 | 1   | 2.9      | 24.1   | 1.7    | 17.4     | 20.2   | 2.2e-02  | 77%        |
+   | 40   | 0.005 | 1   | 3.7      | 24.1   | 1.7    | 21.1     | 20.2   | 7.4e-02  | 77%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.005 | 3   | 2.6      | 10.4   | 1.7    | 17.5     | 6.9    | 1.7e-02  | 77%        |
+   | 40   | 0.005 | 3   | 2.4      | 10.4   | 1.7    | 22.6     | 6.9    | 6.5e-02  | 77%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.005 | 6   | 2.3      | 1.0    | 1.7    | 17.5     | -1.2   | 8.9e-03  | 77%        |
+   | 40   | 0.005 | 6   | 2.3      | 1.0    | 1.7    | 21.5     | -1.2   | 3.9e-02  | 77%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.02  | 1   | 6.2      | 10.7   | 1.7    | 16.2     | 8.3    | 2.9e-02  | 53%        |
+   | 40   | 0.02  | 1   | 5.7      | 10.7   | 1.7    | 19.8     | 8.3    | 6.6e-02  | 53%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.02  | 3   | 3.7      | 9.7    | 1.7    | 21.5     | 7.6    | 4.3e-03  | 53%        |
+   | 40   | 0.02  | 3   | 3.0      | 9.7    | 1.7    | 26.2     | 7.6    | 1.4e-02  | 53%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.02  | 6   | 2.1      | 4.9    | 1.7    | 16.7     | 2.6    | 1.9e-03  | 53%        |
+   | 40   | 0.02  | 6   | 1.7      | 4.9    | 1.7    | 24.2     | 2.6    | 1.2e-02  | 53%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.005 | 1   | 9.6      | 32.6   | 1.7    | 28.2     | 29.1   | 2.2e-02  | 41%        |
+   | 50   | 0.005 | 1   | 9.6      | 32.6   | 1.7    | 33.7     | 29.1   | 5.4e-02  | 41%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.005 | 3   | 3.2      | 20.0   | 1.7    | 24.3     | 16.6   | 2.7e-03  | 41%        |
+   | 50   | 0.005 | 3   | 3.5      | 20.0   | 1.7    | 29.2     | 16.6   | 9.1e-03  | 41%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.005 | 6   | 1.4      | 5.2    | 1.7    | 21.8     | 3.1    | 1.4e-03  | 41%        |
+   | 50   | 0.005 | 6   | 1.7      | 5.2    | 1.7    | 30.0     | 3.1    | 4.6e-03  | 41%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.02  | 1   | 9.1      | 13.4   | 1.7    | 20.6     | 11.5   | 3.2e-02  | 53%        |
+   | 50   | 0.02  | 1   | 8.4      | 13.4   | 1.7    | 25.2     | 11.5   | 7.7e-02  | 53%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.02  | 3   | 11.1     | 19.2   | 1.7    | 25.7     | 16.4   | 9.2e-04  | 53%        |
+   | 50   | 0.02  | 3   | 9.6      | 19.2   | 1.7    | 32.9     | 16.4   | 4.0e-03  | 53%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.02  | 6   | 7.2      | 13.3   | 1.7    | 18.0     | 10.4   | 3.3e-04  | 53%        |
+   | 50   | 0.02  | 6   | 6.4      | 13.3   | 1.7    | 26.7     | 10.4   | 1.4e-03  | 53%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.005 | 1   | 16.5     | 39.6   | 1.7    | 36.0     | 36.5   | 2.1e-02  | 38%        |
+   | 60   | 0.005 | 1   | 16.5     | 39.6   | 1.7    | 40.2     | 36.5   | 4.7e-02  | 38%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.005 | 3   | 8.4      | 29.8   | 1.7    | 30.8     | 26.0   | 1.8e-03  | 38%        |
+   | 60   | 0.005 | 3   | 8.6      | 29.8   | 1.7    | 35.0     | 26.0   | 5.1e-03  | 38%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.005 | 6   | 4.1      | 13.7   | 1.7    | 29.1     | 11.3   | 9.2e-04  | 38%        |
+   | 60   | 0.005 | 6   | 4.4      | 13.7   | 1.7    | 33.5     | 11.3   | 1.9e-03  | 38%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.02  | 1   | 11.4     | 15.7   | 1.7    | 21.8     | 13.4   | 3.2e-02  | 54%        |
+   | 60   | 0.02  | 1   | 10.7     | 15.7   | 1.7    | 26.2     | 13.4   | 7.6e-02  | 54%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.02  | 3   | 20.7     | 28.9   | 1.7    | 34.3     | 25.9   | 4.2e-04  | 54%        |
+   | 60   | 0.02  | 3   | 19.0     | 28.9   | 1.7    | 38.9     | 25.9   | 2.3e-03  | 54%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.02  | 6   | 16.0     | 22.9   | 1.7    | 24.5     | 20.8   | 8.3e-05  | 54%        |
+   | 60   | 0.02  | 6   | 15.0     | 22.9   | 1.7    | 29.4     | 20.8   | 5.0e-04  | 54%        |
    +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
 
 The sample covariance loses 1.7 dB everywhere, the expected loss of a
 sample-covariance filter with K = 32 and 12 pulses (22/33, or 1.76 dB), which
 checks the simulation. The biased estimate loses 29.8 dB on bin 3 at 60 dB in
 narrow clutter, the case that made us drop it. The median loss of the Toeplitz
-estimate stays at 1.3 to 3.7 dB up to 40 dB, but grows to 8 to 21 dB at 60 dB,
+estimate stays at 0.6 to 5.7 dB up to 40 dB, but grows to 4 to 19 dB at 60 dB,
 where the loading of 2^-10 lifts the estimate's noise floor to 30 dB below the
 clutter and the recursion stops at an error power of 2^-18 of lag 0.
 
 The detection loss at a fixed false-alarm probability tells a harder story.
-The Toeplitz detector needs 11 to 36 dB more SINR than the full sample
+The Toeplitz detector needs 15 to 40 dB more SINR than the full sample
 covariance, and at the default threshold its false-alarm probability in clutter
-reaches 0.13 and stays above the design's 1e-4 in all but one case. The reason
+reaches 0.24 and stays above the design's 1e-4 in every case. Before the
+lane scaled k at the keep limit (commit 71665e4) these figures were 11 to
+36 dB and 0.13. Completing an order whose k reaches the limit, which steady
+clutter needs (design review S1), whitens more deeply on estimates that are
+not positive definite, so the cost comes from the estimate, not the scaling. The reason
 is in the last column. With K = 32 the diagonal average has a negative
 eigenvalue in 38 to 99% of the clutter windows, since the lags of the long
 delays are averaged over only a few products while the clutter is strong. The loading of 2^-10 of lag 0 does not cover this, and
