@@ -209,13 +209,14 @@ def main():
         return found
 
     def source(net, through_gates=True):
-        """Port behind a clock or enable pin, through buffers, inverters and clock gates"""
+        """Port behind a clock or enable pin, through buffers, inverters and clock gates,
+        and the number of cells on the way"""
         net = root(net)
-        for _ in range(1000):
+        for cells in range(1000):
             if net in port_of:
-                return port_of[net]
+                return port_of[net], cells
             if net not in driver:
-                return "undriven"
+                return "undriven", cells
             name, pin = driver[net]
             cell, pins = netlist.instances[name]
             if BUFFER.match(cell) or INVERTER.match(cell):
@@ -223,8 +224,8 @@ def main():
             elif "GCLK" in pins and through_gates:
                 net = root(pins["CLK"][0])
             else:
-                return f"{cell} {name}"
-        return "loop"
+                return f"{cell} {name}", cells
+        return "loop", cells
 
     errors = []
     scan_in = [port for port in netlist.inputs if port.startswith("scan_in[")]
@@ -263,11 +264,14 @@ def main():
         if end is not None and not members:
             errors.append(f"chain {index} holds no flops")
         clocks = defaultdict(int)
+        clock_cells = set()
         enables = set()
         for name in members:
             pins = netlist.instances[name][1]
-            clocks[source(pins["CLK"][0])] += 1
-            enables.add(source(pins["SCE"][0], through_gates=False))
+            clock, cells = source(pins["CLK"][0])
+            clocks[clock] += 1
+            clock_cells.add(cells)
+            enables.add(source(pins["SCE"][0], through_gates=False)[0])
         if enables and enables != {"scan_en"}:
             errors.append(f"chain {index}: scan enables from {', '.join(sorted(enables))}")
         if len(clocks) > 1:
@@ -278,10 +282,12 @@ def main():
             "clock": next(iter(clocks), ""),
             "inverted": inverted,
             "buffers": buffers,
+            "clock_cells": [min(clock_cells, default=0), max(clock_cells, default=0)],
             "complete": end == f"scan_out[{index}]",
             "flops": members,
         })
-        print(f"chain {index:2d}: {len(members):5d} flops, clock {chains[-1]['clock']}, "
+        print(f"chain {index:2d}: {len(members):5d} flops, clock {chains[-1]['clock']} through "
+              f"{min(clock_cells, default=0)} to {max(clock_cells, default=0)} cells, "
               f"{buffers} buffers and inverters on its links" + (", inverted" if inverted else ""))
 
     missed = scan_flops - visited
