@@ -403,7 +403,7 @@ def main():
         f"Rule {args.rule}:",
         *rule_lines,
         "",
-        "Length in um by layer and width (um)",
+        "Length by layer and width (um)",
         "",
         f"{'net':<{name_width}}  {'clock':<8} {'rule':<12} {'loads':>5} {'total':>10}  "
         + "  ".join(f"{heading:>12}" for heading in headings),
