@@ -1,0 +1,133 @@
+#!/usr/bin/env bash
+# Scan shift flush of the stitched netlist with poppy (--bad: on broken copies)
+set -euo pipefail
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+build=${SCAN_BUILD:-$root/build/scan}
+results=${LAYOUT_RESULTS:-$root/build/flow/results/ihp-sg13g2/jarvis_glrt/base}
+threads=${SCAN_THREADS:-4}
+time_limit=${SCAN_TIME_LIMIT:-900}
+mode=${1:-good}
+kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
+
+fail() {
+  echo "scan shift: $*"
+  exit 1
+}
+
+case $mode in
+  good | --bad) ;;
+  *) fail "unknown option $mode" ;;
+esac
+command -v poppy > /dev/null || fail "poppy not found"
+models=(
+  "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
+  "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+  "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+)
+for model in "${models[@]}"; do
+  [ -f "$model" ] || fail "$model not found"
+done
+mkdir -p "$build"
+
+# Netlist: the given one, or the newest of the layout's databases and final
+# netlist. A database is written out as Verilog by laypnr.
+if [ -n "${SCAN_NETLIST:-}" ]; then
+  [ -f "$SCAN_NETLIST" ] || fail "$SCAN_NETLIST not found"
+  source_file=$SCAN_NETLIST
+else
+  source_file=$(ls -t "$results"/6_final.v "$results"/5_route.odb "$results"/4_cts.odb \
+    "$results"/3_6_place_repair_timing.odb 2> /dev/null | head -1 || true)
+  [ -n "$source_file" ] || fail "no stitched netlist or database in $results"
+fi
+netlist=$source_file
+if [[ $source_file == *.odb ]]; then
+  command -v laypnr > /dev/null || fail "laypnr not found"
+  netlist=$build/jarvis_glrt.v
+  SCAN_ODB=$source_file SCAN_NETLIST=$netlist laypnr -exit "$root/tests/scan/write_netlist.tcl" \
+    > "$build/write_netlist.log" 2>&1 || { tail -5 "$build/write_netlist.log"; fail "netlist not written"; }
+fi
+echo "netlist from $source_file ($(date -u -r "$source_file" '+%Y-%m-%d %H:%M UTC'))"
+
+# Chains traced from scan_in to scan_out
+trace() {
+  mkdir -p "$2"
+  python3 "$root/tests/scan/trace_chains.py" "$1" --models "${models[@]}" \
+    --json "$2/chains.json" --include "$2/chains.svh" > "$2/trace.log" 2>&1
+}
+
+# Flush of one netlist with the chain lengths in DIR/chains.svh; leaves
+# DIR/flush.log, and returns poppy's exit code (124 on the time limit)
+flush() {
+  local netlist=$1 dir=$2 status=0 start
+  {
+    echo "+define+FUNCTIONAL"
+    echo "+incdir+$dir"
+    printf '%s\n' "${models[@]}"
+    echo "$netlist"
+    echo "$root/tests/scan/scan_shift_tb.sv"
+  } > "$dir/files.f"
+  start=$(date +%s.%N)
+  timeout "$time_limit" poppy sim -f "$dir/files.f" --top scan_shift_tb -nospecify --timescale 1ns/1ps \
+    --threads "$threads" --build-threads "$threads" > "$dir/flush.log" 2>&1 || status=$?
+  printf 'flush of %s: %.1f s, poppy exit %d\n' "$(basename "$netlist")" \
+    "$(echo "$(date +%s.%N) - $start" | bc)" "$status"
+  return "$status"
+}
+
+# Chains with mismatches in a flush log
+failed_chains() {
+  awk '/^chain [0-9]+: length/ { sub(":", "", $2); if ($(NF - 1) != 0) printf "%s ", $2 }' "$1"
+}
+
+start=$(date +%s.%N)
+good=$build/good
+if ! trace "$netlist" "$good"; then
+  cat "$good/trace.log"
+  fail "the chains do not trace from scan_in to scan_out"
+fi
+cat "$good/trace.log"
+
+if [ "$mode" = good ]; then
+  status=0
+  flush "$netlist" "$good" || status=$?
+  grep -E "^chain [0-9]+: length|^chain [0-9]+ cycle" "$good/flush.log" | head -40 || true
+  verdict=$(grep -E "^SCAN SHIFT (PASS|FAIL)" "$good/flush.log" | tail -1 || true)
+  printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+  [ "$status" -eq 124 ] && fail "the flush ran out of its $time_limit s"
+  if [ "$status" -ne 0 ] || [[ "$verdict" != "SCAN SHIFT PASS"* ]]; then
+    fail "${verdict:-no verdict, see $good/flush.log}"
+  fi
+  echo "$verdict"
+  exit 0
+fi
+
+# Broken copies, flushed with the real netlist's chain lengths
+for kind in skip cross; do
+  bad=$build/bad_$kind
+  mkdir -p "$bad"
+  python3 "$root/tests/cases/scan/break_chain.py" "$netlist" "$good/chains.json" --kind "$kind" \
+    --output "$bad/jarvis_glrt.v" --record "$bad/case.json"
+  broken=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["chain"])' "$bad/case.json")
+
+  if trace "$bad/jarvis_glrt.v" "$bad/trace"; then
+    fail "$kind: the trace accepts the broken netlist"
+  fi
+  grep -m 2 "^trace:" "$bad/trace/trace.log" || true
+
+  cp "$good/chains.svh" "$bad/chains.svh"
+  status=0
+  flush "$bad/jarvis_glrt.v" "$bad" || status=$?
+  grep -m 4 -E "^chain [0-9]+ cycle" "$bad/flush.log" || true
+  verdict=$(grep -E "^SCAN SHIFT (PASS|FAIL)" "$bad/flush.log" | tail -1 || true)
+  failed=$(failed_chains "$bad/flush.log")
+  echo "$verdict"
+  [ "$status" -eq 124 ] && fail "$kind: the flush ran out of its $time_limit s"
+  if [ "$status" -eq 0 ] || [[ "$verdict" != "SCAN SHIFT FAIL"* ]]; then
+    fail "$kind: the flush did not fail on the broken netlist"
+  fi
+  [ "$failed" = "$broken " ] || fail "$kind: chain $broken was broken, but the flush failed chains '$failed'"
+  echo "$kind: the flush fails chain $broken alone, as it must"
+done
+printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
