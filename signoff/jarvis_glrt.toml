@@ -1,12 +1,16 @@
 # Sign-off of jarvis_glrt, the one flat level of the detector
 
-include = "signoff/jarvis_glrt.limits.toml"
+include = ["signoff/jarvis_glrt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+
+# A copy of a run's results can be judged with -D results=FOLDER
+[vars]
+results = "build/flow/results/ihp-sg13g2/jarvis_glrt/base"
 
 [files]
 synth = "build/synth/jarvis_glrt.synth.v"
-def = "build/flow/results/ihp-sg13g2/jarvis_glrt/base/6_final.def"
-gds = "build/flow/results/ihp-sg13g2/jarvis_glrt/base/6_final.gds"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
