@@ -77,7 +77,8 @@
       "+test=noise",
       "+test=commit_sweep",
       "+test=sweep_ends",
-      "+test=resets"
+      "+test=resets",
+      "+test=limits"
     ]
   },
   "spec": "doc/specification.rst",

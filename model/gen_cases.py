@@ -36,6 +36,7 @@ OP_MARK = 0x0E
 OP_END = 0x0F
 OP_REPLAY = 0x10
 OP_WAIT_PS = 0x11
+OP_TEST_MODE = 0x12
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -160,6 +161,9 @@ class Case:
 
     def det_ready(self, mode, percent=100):
         self.op(OP_DET_READY, percent, mode)
+
+    def test_mode(self, value):
+        self.op(OP_TEST_MODE, 0, value)
 
     # Resets
     def reset_assert(self, which):
@@ -832,6 +836,52 @@ def case_resets():
     return case
 
 
+def case_limits():
+    case = Case("limits", 1500)
+    cells = 48
+
+    # Test mode takes both resets straight from their pins. It is dropped only
+    # after some register clocks, once the synchronizers already hold the release.
+    case.test_mode(1)
+    case.reset_pulse(BOTH)
+    case.read(gm.ADDR_ID)
+    case.settle()
+
+    # Every sample power in pulses 0 and 11, in phase in the first half of the
+    # sweep and in opposition in the second, so lags 1 to 11 clamp both ways.
+    field = field_for(cells)
+    for cell in range(cells):
+        sign = 1.0 if cell < cells // 2 else -1.0
+        field.values[0, cell - field.first_cell] = 20000.0
+        field.values[11, cell - field.first_cell] = sign * 20000.0
+    cfg = gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0))
+    loads, _ = est.run(est.sweep_beats(field.word, cfg), cfg)
+    lags = [value for load in loads for value in load.lag_re[1:] + load.lag_im[1:]]
+    assert est.LAG_MAX in lags and -est.LAG_MAX in lags, "no lag reaches the clamp"
+    case.configure(cfg)
+    case.send(sweep(field, cells))
+    case.wait_words()
+    case.test_mode(0)
+    case.mark()
+
+    # Full-scale tones in windows of a single weak sample: x_power saturates and
+    # the compare caps its shift, while X stays well below its own limit
+    field = sparse_window_field(cells, 30.0)
+    case.configure(gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0)))
+    case.send(sweep(field, cells))
+    case.wait_words()
+    return case
+
+
+def sparse_window_field(cells, weak):
+    field = field_for(cells)
+    field.values[0, 5 - field.first_cell] = weak
+    field.values[0, 36 - field.first_cell] = weak * 1j
+    field.add_target(12, 3, 30000.0)
+    field.add_target(40, 8, 30000.0, phase=1.0)
+    return field
+
+
 CASES = {
     "workload": case_workload,
     "regport": case_regport,
@@ -843,6 +893,7 @@ CASES = {
     "commit_sweep": case_commit_sweep,
     "sweep_ends": case_sweep_ends,
     "resets": case_resets,
+    "limits": case_limits,
 }
 
 

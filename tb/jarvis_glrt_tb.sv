@@ -29,6 +29,7 @@ module jarvis_glrt_tb;
   localparam logic [7:0] OP_END = 8'h0F;
   localparam logic [7:0] OP_REPLAY = 8'h10;
   localparam logic [7:0] OP_WAIT_PS = 8'h11;
+  localparam logic [7:0] OP_TEST_MODE = 8'h12;
 
   // det_ready modes
   localparam logic [7:0] READY_HIGH = 8'd0;
@@ -481,6 +482,7 @@ module jarvis_glrt_tb;
       end
       OP_POLL: poll(argument[7:0], data[31:0], data[63:32], 2000, int'(flags) * 1000);
       OP_WAIT_PS: #(real'(data[31:0]) / 1000.0);
+      OP_TEST_MODE: test_mode = flags[0];
       OP_REPLAY: begin
         if (data[31:0] == 0 || data[31:0] + data[63:32] > op_count) fatal("replay outside the operation list");
         for (int i = int'(data[31:0]); i < int'(data[31:0] + data[63:32]); i++) begin

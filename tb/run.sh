@@ -13,7 +13,7 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 period_ns=7.692
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload regport backpressure framing blanked clutter60 noise commit_sweep sweep_ends resets)
+  tests=(workload regport backpressure framing blanked clutter60 noise commit_sweep sweep_ends resets limits)
 fi
 
 # design files in the order of design.json, and the kit's models of the cells that the RTL instantiates
