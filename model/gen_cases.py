@@ -882,6 +882,17 @@ def sparse_window_field(cells, weak):
     return field
 
 
+def case_x_saturation():
+    """Listed miss: the lane's X accumulator saturates at 2^48 - 1, and 1 + X then
+    needs a normalizer shift of 32, which wraps in its 5-bit field in the RTL."""
+    case = Case("x_saturation", 500)
+    cells = 48
+    case.configure(gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0)))
+    case.send(sweep(sparse_window_field(cells, 1.0), cells))
+    case.wait_words()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "regport": case_regport,
@@ -894,6 +905,7 @@ CASES = {
     "sweep_ends": case_sweep_ends,
     "resets": case_resets,
     "limits": case_limits,
+    "x_saturation": case_x_saturation,
 }
 
 

@@ -16,6 +16,13 @@ if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload regport backpressure framing blanked clutter60 noise commit_sweep sweep_ends resets limits)
 fi
 
+# Known misses: cases that fail on the current RTL. They run with the rest when
+# no case is named and are reported as MISS, without failing the script.
+misses=(x_saturation)
+if [ $# -eq 0 ]; then
+  tests+=("${misses[@]}")
+fi
+
 # design files in the order of design.json, and the kit's models of the cells that the RTL instantiates
 mapfile -t files < <(python3 - "$root/design.json" "$rtl_dir" <<'EOF'
 import json, os, sys
@@ -59,6 +66,7 @@ echo "build: $(echo "$(date +%s.%N) - $start" | bc) s"
 
 passed=0
 failed=0
+missed=0
 total=0
 cd "$root"
 for test in "${tests[@]}"; do
@@ -69,14 +77,25 @@ for test in "${tests[@]}"; do
   total=$(echo "$total + $seconds" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1 || true)
   figure=$(grep -E "^FIGURE" "$log" || true)
+  listed=0
+  for miss in "${misses[@]}"; do
+    [ "$miss" = "$test" ] && listed=1
+  done
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     printf '%-14s PASS  %6.2f s  %s\n' "$test" "$seconds" "$figure"
+    if [ "$listed" -eq 1 ]; then
+      echo "$test passes now: take it off the known misses"
+    fi
+  elif [ "$listed" -eq 1 ]; then
+    missed=$((missed + 1))
+    printf '%-14s MISS  %6.2f s  %s\n' "$test" "$seconds" "${verdict:-no verdict, see $log}"
   else
     failed=$((failed + 1))
     printf '%-14s FAIL  %6.2f s  %s\n' "$test" "$seconds" "${verdict:-no verdict, see $log}"
   fi
 done
 printf 'runs together: %.2f s\n' "$total"
+echo "known misses: $missed"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
