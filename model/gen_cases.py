@@ -870,15 +870,22 @@ def case_limits():
     case.configure(gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0)))
     case.send(sweep(field, cells))
     case.wait_words()
+    case.mark()
+
+    # X saturates with a tone exactly on bin 3, whose U is zero in every other bin.
+    # The x_saturation case shows what goes wrong when it is not.
+    field = sparse_window_field(cells, 1.0, [(12, 3, 0.0)])
+    case.send(sweep(field, cells))
+    case.wait_words()
     return case
 
 
-def sparse_window_field(cells, weak):
+def sparse_window_field(cells, weak, tones=((12, 3, 0.0), (40, 8, 1.0))):
     field = field_for(cells)
     field.values[0, 5 - field.first_cell] = weak
     field.values[0, 36 - field.first_cell] = weak * 1j
-    field.add_target(12, 3, 30000.0)
-    field.add_target(40, 8, 30000.0, phase=1.0)
+    for cell, doppler_bin, phase in tones:
+        field.add_target(cell, doppler_bin, 30000.0, phase=phase)
     return field
 
 
