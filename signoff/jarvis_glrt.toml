@@ -66,3 +66,29 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in by the layout flow after synthesis; the ports stand in the RTL with scan_out tied low"
+
+# Coverage
+[[coverage.exclude]]
+module = "lane_dispatch"
+text = ["assign lane_group = (lane < 3'd2)"]
+reason = "the design has two lanes, so the lane pointer is only ever 0 or 1 and the group is always 0"
+
+[[coverage.exclude]]
+module = "output_stage"
+text = ["assign lane_group = (lane < 3'd2)"]
+reason = "the design has two lanes, so the lane pointer is only ever 0 or 1 and the group is always 0"
+
+[[coverage.exclude]]
+module = "reg_port"
+text = ["answer <= (cfg_index < 4'd15) ? committed_words[cfg_index] : 16'd0;"]
+reason = "the core requests only words 0 to 14 and moves its index to 15 in the cycle its request falls, so the register side never answers index 15"
+
+[[coverage.exclude]]
+module = "recip16"
+text = ["end else if (delta_shifted < -30'sd2048) begin"]
+reason = "for every one of the 65,536 mantissas the seed keeps delta at -524 or above, so the low clamp is never taken"
+
+[[coverage.exclude]]
+module = "lane_whiten"
+text = ["end else if (amount < -8'sd48) begin", "result = term[39] ? -50'sd1 : 50'sd0;"]
+reason = "the window exponent is at most 17, so the smallest shift a caller asks for is -47 (the X term of order 0 with full-scale samples)"
