@@ -78,7 +78,7 @@
       "+test=commit_sweep",
       "+test=sweep_ends",
       "+test=resets",
-      "+test=limits"
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

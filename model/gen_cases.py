@@ -836,8 +836,9 @@ def case_resets():
     return case
 
 
-def case_limits():
-    case = Case("limits", 1500)
+def case_corners():
+    rng = np.random.default_rng(1111)
+    case = Case("corners", 3000)
     cells = 48
 
     # Test mode takes both resets straight from their pins. It is dropped only
@@ -877,6 +878,26 @@ def case_limits():
     field = sparse_window_field(cells, 1.0, [(12, 3, 0.0)])
     case.send(sweep(field, cells))
     case.wait_words()
+    case.mark()
+
+    # Core resets a cycle apart around the point where lane 0 takes the last beat
+    # of CUT 2 (19 cycles after word 0 leaves), so one of them finds that beat
+    # still in the dispatcher's group register
+    cells = 8
+    field = field_for(cells)
+    field.add_noise(rng, 8.0)
+    field.add_target(2, 5, 60.0)
+    beats = sweep(field, cells)
+    case.configure(gm.config_with(sweep_cells=cells, eta=thresholds(3.0, 6.0)))
+    for delay in range(14, 26):
+        case.send(beats)
+        case.op(OP_WAIT_WORDS, data=case.detector.count_words() - cells + 1)
+        case.wait_core(delay)
+        case.wait_ps(EDGE_OFFSET_PS)
+        case.reset_pulse(CORE)
+        case.settle()
+    case.send(beats)
+    case.wait_words()
     return case
 
 
@@ -911,7 +932,7 @@ CASES = {
     "commit_sweep": case_commit_sweep,
     "sweep_ends": case_sweep_ends,
     "resets": case_resets,
-    "limits": case_limits,
+    "corners": case_corners,
     "x_saturation": case_x_saturation,
 }
 

@@ -13,7 +13,7 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 period_ns=7.692
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload regport backpressure framing blanked clutter60 noise commit_sweep sweep_ends resets limits)
+  tests=(workload regport backpressure framing blanked clutter60 noise commit_sweep sweep_ends resets corners)
 fi
 
 # Known misses: cases that fail on the current RTL. They run with the rest when
