@@ -36,6 +36,7 @@ OP_MARK = 0x0E
 OP_END = 0x0F
 OP_REPLAY = 0x10
 OP_WAIT_PS = 0x11
+OP_TEST_MODE = 0x12
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -160,6 +161,9 @@ class Case:
 
     def det_ready(self, mode, percent=100):
         self.op(OP_DET_READY, percent, mode)
+
+    def test_mode(self, value):
+        self.op(OP_TEST_MODE, 0, value)
 
     # Resets
     def reset_assert(self, which):
@@ -832,6 +836,91 @@ def case_resets():
     return case
 
 
+def case_corners():
+    rng = np.random.default_rng(1111)
+    case = Case("corners", 3000)
+    cells = 48
+
+    # Test mode takes both resets straight from their pins. It is dropped only
+    # after some register clocks, once the synchronizers already hold the release.
+    case.test_mode(1)
+    case.reset_pulse(BOTH)
+    case.read(gm.ADDR_ID)
+    case.settle()
+
+    # Every sample power in pulses 0 and 11, in phase in the first half of the
+    # sweep and in opposition in the second, so lags 1 to 11 clamp both ways.
+    field = field_for(cells)
+    for cell in range(cells):
+        sign = 1.0 if cell < cells // 2 else -1.0
+        field.values[0, cell - field.first_cell] = 20000.0
+        field.values[11, cell - field.first_cell] = sign * 20000.0
+    cfg = gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0))
+    loads, _ = est.run(est.sweep_beats(field.word, cfg), cfg)
+    lags = [value for load in loads for value in load.lag_re[1:] + load.lag_im[1:]]
+    assert est.LAG_MAX in lags and -est.LAG_MAX in lags, "no lag reaches the clamp"
+    case.configure(cfg)
+    case.send(sweep(field, cells))
+    case.wait_words()
+    case.test_mode(0)
+    case.mark()
+
+    # Full-scale tones in windows of a single weak sample: x_power saturates and
+    # the compare caps its shift, while X stays well below its own limit
+    field = sparse_window_field(cells, 30.0)
+    case.configure(gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0)))
+    case.send(sweep(field, cells))
+    case.wait_words()
+    case.mark()
+
+    # X saturates with a tone exactly on bin 3, whose U is zero in every other bin.
+    # The x_saturation case shows what goes wrong when it is not.
+    field = sparse_window_field(cells, 1.0, [(12, 3, 0.0)])
+    case.send(sweep(field, cells))
+    case.wait_words()
+    case.mark()
+
+    # Core resets a cycle apart around the point where lane 0 takes the last beat
+    # of CUT 2 (19 cycles after word 0 leaves), so one of them finds that beat
+    # still in the dispatcher's group register
+    cells = 8
+    field = field_for(cells)
+    field.add_noise(rng, 8.0)
+    field.add_target(2, 5, 60.0)
+    beats = sweep(field, cells)
+    case.configure(gm.config_with(sweep_cells=cells, eta=thresholds(3.0, 6.0)))
+    for delay in range(14, 26):
+        case.send(beats)
+        case.op(OP_WAIT_WORDS, data=case.detector.count_words() - cells + 1)
+        case.wait_core(delay)
+        case.wait_ps(EDGE_OFFSET_PS)
+        case.reset_pulse(CORE)
+        case.settle()
+    case.send(beats)
+    case.wait_words()
+    return case
+
+
+def sparse_window_field(cells, weak, tones=((12, 3, 0.0), (40, 8, 1.0))):
+    field = field_for(cells)
+    field.values[0, 5 - field.first_cell] = weak
+    field.values[0, 36 - field.first_cell] = weak * 1j
+    for cell, doppler_bin, phase in tones:
+        field.add_target(cell, doppler_bin, 30000.0, phase=phase)
+    return field
+
+
+def case_x_saturation():
+    """Listed miss: the lane's X accumulator saturates at 2^48 - 1, and 1 + X then
+    needs a normalizer shift of 32, which wraps in its 5-bit field in the RTL."""
+    case = Case("x_saturation", 500)
+    cells = 48
+    case.configure(gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0)))
+    case.send(sweep(sparse_window_field(cells, 1.0), cells))
+    case.wait_words()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "regport": case_regport,
@@ -843,6 +932,8 @@ CASES = {
     "commit_sweep": case_commit_sweep,
     "sweep_ends": case_sweep_ends,
     "resets": case_resets,
+    "corners": case_corners,
+    "x_saturation": case_x_saturation,
 }
 
 
