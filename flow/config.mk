@@ -69,6 +69,10 @@ export TNS_END_PERCENT = 100
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/report_place.tcl
 export PLACE_ROUTABILITY_TCL = $(PROJECT_DIR)/tools/hooks/routability.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Repairs keep a fifth of each slew and load limit in hand for the
+# difference between estimated and extracted wires
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Clock tree
@@ -81,6 +85,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/routing_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_repair.tcl
 
 # Fill cells only; the decap cells break the Metal1 spacing rule
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
