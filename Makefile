@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/jarvis_glrt.toml
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/views.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
@@ -21,6 +22,10 @@ KIT_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
 floorplan: $(FLOORPLAN_DEF)
 
 place: $(PLACED_DEF)
+
+route: $(LAYOUT_RESULTS)/6_final.odb
+
+gds: $(LAYOUT_RESULTS)/6_final.gds
 
 # Pictures of the placed design
 PICTURE_DIR := $(LAYOUT_DIR)/pictures
@@ -55,13 +60,97 @@ check: check-bad-case $(FLOORPLAN_DEF) $(PLACED_DEF)
 	  --netlist $(SYNTH_DIR)/jarvis_glrt.synth.v \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(PLACED_DEF)
 
+# The same check on the routed design
+ROUTED_DEF := $(LAYOUT_RESULTS)/6_final.def
+
+check-routed: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/check_floorplan.py --config flow/config.mk --lef $(KIT_LEFS) \
+	  --netlist $(SYNTH_DIR)/jarvis_glrt.synth.v \
+	  --floorplan $(FLOORPLAN_DEF) --placed $(ROUTED_DEF)
+
+# A check of our own that fails passes here only while signoff/pending lists
+# its miss under the check's key
+define pending_miss
+{ grep -q '^$(1) ' signoff/pending && echo "$(1): the miss is listed in signoff/pending"; }
+endef
+
+# Clock trunk and skew of the routed design
+CLOCK_DIR := $(BUILD)/clock
+CELL_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell
+SRAM_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
+LIBERTY_slow := $(CELL_LIBERTY)_slow_1p08V_125C.lib $(SRAM_LIBERTY)_slow_1p08V_125C.lib
+LIBERTY_typical := $(CELL_LIBERTY)_typ_1p20V_25C.lib $(SRAM_LIBERTY)_typ_1p20V_25C.lib
+LIBERTY_fast := $(CELL_LIBERTY)_fast_1p32V_m40C.lib $(SRAM_LIBERTY)_fast_1p32V_m55C.lib
+
+trunk: $(LAYOUT_RESULTS)/6_final.odb
+	@mkdir -p $(CLOCK_DIR)
+	$(PYTHON) scripts/trunk_report.py --lef $(KIT_LEFS) --def $(ROUTED_DEF) --report $(CLOCK_DIR)/trunk.txt \
+	  || $(call pending_miss,trunk)
+
+# One corner a session, with the design's constraints in mode func
+skew-%: $(LAYOUT_RESULTS)/6_final.odb
+	@mkdir -p $(CLOCK_DIR)
+	SDC_MODE=func SDC_ROLE=$* SKEW_CORNER=$* SKEW_LIBERTY="$(LIBERTY_$*)" \
+	  SKEW_NETLIST=$(LAYOUT_RESULTS)/6_final.v SKEW_TOP=jarvis_glrt SKEW_SDC=$(SYNTH_SDC) \
+	  SKEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef SKEW_MACROS=12 \
+	  SKEW_REPORT=$(CLOCK_DIR)/skew_$*.txt SKEW_PINS=$(CLOCK_DIR)/skew_$*.pins \
+	  sta -no_splash -exit scripts/clock_skew.tcl > $(CLOCK_DIR)/skew_$*.log 2>&1 \
+	  || { tail -5 $(CLOCK_DIR)/skew_$*.log; exit 1; }
+	@grep '^skew' $(CLOCK_DIR)/skew_$*.log
+
+skew: skew-slow skew-typical skew-fast
+
+# The trunk, skew and view checks must first reject their bad cases
+define expect_failures
+	@if $(1) > $(2); then echo "$(3) passed its bad case"; exit 1; fi
+	@while IFS= read -r line; do grep -qF -- "$$line" $(2) \
+	  || { echo "$(3) missed: $$line"; exit 1; }; done < $(4)
+	@echo "$(3) rejects its bad case with every expected failure"
+endef
+
+check-trunk-case:
+	@mkdir -p $(CLOCK_DIR)
+	$(call expect_failures,$(PYTHON) scripts/trunk_report.py --lef $(KIT_LEFS) --def tests/cases/trunk/bad.def \
+	  --report $(CLOCK_DIR)/trunk_case.txt,$(CLOCK_DIR)/trunk_case.log,trunk_report,tests/cases/trunk/expected_failures.txt)
+
+check-skew-case:
+	@mkdir -p $(CLOCK_DIR)
+	$(call expect_failures,SKEW_CORNER=slow SKEW_LIBERTY="$(LIBERTY_slow)" SKEW_NETLIST=tests/cases/skew/bad.v \
+	  SKEW_TOP=skew_case SKEW_SDC=tests/cases/skew/bad.sdc SKEW_MACROS=1 SKEW_REPORT=$(CLOCK_DIR)/skew_case.txt \
+	  SKEW_PINS=$(CLOCK_DIR)/skew_case.pins sta -no_splash -exit scripts/clock_skew.tcl,$(CLOCK_DIR)/skew_case.log,clock_skew,\
+	  tests/cases/skew/expected_failures.txt)
+
+check-views-case:
+	@mkdir -p $(VIEWS_DIR)
+	$(call expect_failures,$(PYTHON) scripts/check_views.py --slow tests/cases/views/slow.lib \
+	  --typical tests/cases/views/typical.lib --fast tests/cases/views/fast.lib \
+	  --report $(VIEWS_DIR)/views_case.txt,$(VIEWS_DIR)/views_case.log,check_views,tests/cases/views/expected_failures.txt)
+
+# Every scan chain flushed in the simulator on the final netlist, and the
+# flush shown failing on broken copies
+scan-shift: $(LAYOUT_RESULTS)/6_final.odb
+	SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v SCAN_BUILD=$(BUILD)/scan bash tools/scan_shift.sh
+
+scan-shift-bad: $(LAYOUT_RESULTS)/6_final.odb
+	SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v SCAN_BUILD=$(BUILD)/scan bash tools/scan_shift.sh --bad
+
+# The routed design against the sign-off's layout and timing checks. It
+# passes while every failing item is listed in signoff/pending (SIGNOFF OPEN).
+routed-signoff: $(LAYOUT_RESULTS)/6_final.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks \
+	  --out $(BUILD)/signoff-routed
+
+# The whole sign-off on the routed design and its GDS
+signoff: gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
 # Sign-off on the placed design's constraints and taps
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
 
 # Testbench and the locked limits
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
 
 # Unit tests of our own: the grade, the register port and pull, the front end and the lane
 unit:
@@ -74,6 +163,8 @@ unit:
 four-state:
 	bash tools/four_state.sh
 
-ci: unit four-state bench place early check
+ci: unit four-state bench place early check check-trunk-case check-skew-case check-views-case \
+  route check-routed trunk skew scan-shift scan-shift-bad routed-signoff
 
-.PHONY: floorplan place picture check check-bad-case early bench unit four-state ci
+.PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-skew-case \
+  check-views-case scan-shift scan-shift-bad routed-signoff signoff early bench unit four-state ci

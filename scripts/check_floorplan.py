@@ -56,7 +56,7 @@ def area(master):
 def utilization(design, masters):
     x0, y0, x1, y1 = design.core()
     used = sum(area(masters[component.master]) for component in design.components.values()
-               if masters[component.master].kind in ("CORE", "BLOCK"))
+               if masters[component.master].kind in ("CORE", "BLOCK") and not masters[component.master].spacer)
     return 100.0 * used / ((x1 - x0) * (y1 - y0))
 
 

@@ -10,6 +10,7 @@ class Master:
     kind: str = ""
     width: float = 0.0
     height: float = 0.0
+    spacer: bool = False
     pins: dict = field(default_factory=dict)
 
 
@@ -52,6 +53,7 @@ def read_lef(paths):
                     continue
                 elif words[0] == "CLASS" and pin is None and master.kind != "SITE":
                     master.kind = words[1]
+                    master.spacer = len(words) > 2 and words[2] == "SPACER"
                 elif words[0] == "SIZE":
                     master.width, master.height = float(words[1]), float(words[3])
                 elif words[0] == "PIN":
@@ -152,7 +154,9 @@ class Design:
         elif section == "NETS":
             match = re.match(r"- (\S+)", text)
             name = match.group(1)
-            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", text[match.end():])
+            # Connections come before the first option; the routing after it has points in parentheses too
+            connections = text[match.end():].split(" + ")[0]
+            self.nets[name] = re.findall(r"\( (\S+) (\S+) \)", connections)
             for layer in re.findall(r"(?:ROUTED|NEW) (\S+)", text):
                 self.routed_layers.add(layer)
         elif section == "SPECIALNETS":
