@@ -51,6 +51,11 @@ if {$test_controls eq "held"} {
 
 # Long-life grade: derates of this corner and the transition limits
 source [file join $grade_dir grade.tcl]
+if {$test_controls eq "free"} {
+  # The flow aims 10% under the data transition limit, which the sign-off's
+  # extraction at 1.12 times the capacitance otherwise overruns by a few ps
+  set_max_transition 0.54 [current_design]
+}
 
 # Port drive and load
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
