@@ -56,8 +56,13 @@ $(VIEWS_DIR)/jarvis_glrt.v: $(LAYOUT_RESULTS)/6_final.odb
 $(VIEWS_DIR)/jarvis_glrt.spef: $(LAYOUT_RESULTS)/6_final.spef
 	cp $< $@
 
-$(VIEWS_DIR)/jarvis_glrt.sdc: $(LAYOUT_RESULTS)/6_final.odb
-	cp $(LAYOUT_RESULTS)/6_final.sdc $@
+# The design's constraints in mode func at the slow corner, with the port
+# budgets counted from the built tree; the flow's own file leaves scan_en free
+$(VIEWS_DIR)/jarvis_glrt.sdc: $(LAYOUT_RESULTS)/6_final.odb scripts/write_sdc.tcl $(SYNTH_SDC) $(GRADE_DIR)/grade.tcl
+	@mkdir -p $(@D)
+	VIEW_LIBERTY="$(LIBERTY_slow)" VIEW_NETLIST=$(LAYOUT_RESULTS)/6_final.v VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(SYNTH_SDC) VIEW_OUT=$@ sta -no_splash -exit scripts/write_sdc.tcl > $(VIEWS_DIR)/write_sdc.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/write_sdc.log; rm -f $@; exit 1; }
 
 VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/jarvis_glrt_$(corner).lib)
 VIEW_FILES := $(VIEWS_DIR)/jarvis_glrt.gds $(VIEWS_DIR)/jarvis_glrt.lef $(VIEW_LIBERTY) \
