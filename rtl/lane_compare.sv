@@ -14,7 +14,7 @@ module lane_compare (
   input  logic [7:0]  right_exp,
   input  logic        power_valid,
   input  logic [22:0] power_product,
-  input  logic [4:0]  power_shift,
+  input  logic [5:0]  power_shift,
   output logic [11:0] hit,
   output logic [14:0] x_power
 );

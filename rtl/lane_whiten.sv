@@ -73,7 +73,7 @@ module lane_whiten (
 
   // squares of t waiting for their Q multiply
   logic [16:0] power_man [12];
-  logic [4:0] power_shift [12];
+  logic [5:0] power_shift [12];
   logic [3:0] power_write;
   logic [3:0] power_read;
 
@@ -98,12 +98,12 @@ module lane_whiten (
     return length;
   endfunction
 
-  function automatic logic [21:0] float17(input logic [49:0] value);
+  function automatic logic [22:0] float17(input logic [49:0] value);
     logic [5:0] length;
     logic [5:0] amount;
     length = bit_length50(value);
     amount = (length > 6'd17) ? length - 6'd17 : 6'd0;
-    return {5'(amount), 17'(value >> amount)};
+    return {amount, 17'(value >> amount)};
   endfunction
 
   function automatic logic [5:0] float17_shift(input logic [49:0] value);
@@ -322,17 +322,17 @@ module lane_whiten (
 
   // final test operands
   logic [16:0] x_man;
-  logic [4:0] x_shift;
+  logic [5:0] x_shift;
   logic [16:0] xp_man;
-  logic [4:0] xp_shift;
+  logic [5:0] xp_shift;
   logic [40:0] u_float;
-  logic [21:0] q_float;
+  logic [22:0] q_float;
   logic [3:0] test_index;
   logic [3:0] test_bin;
   logic [16:0] s_man_q;
-  logic [4:0] s_shift_q;
+  logic [5:0] s_shift_q;
   logic [16:0] a_man_q;
-  logic [4:0] a_shift_q;
+  logic [5:0] a_shift_q;
   logic [4:0] u_shift_q;
   logic [3:0] right_index;
   logic test_phase;
@@ -534,8 +534,8 @@ module lane_whiten (
 
   // |t|^2 as 17-bit mantissas, two a cycle, read back one a cycle in bin order
   // two normalizers serve the squares of t and, in the final test, |U|^2 and x_man eta
-  logic [21:0] float_a;
-  logic [21:0] float_b;
+  logic [22:0] float_a;
+  logic [22:0] float_b;
   logic signed [37:0] square_high;
 
   logic x_sum_step;
@@ -581,8 +581,10 @@ module lane_whiten (
     float_shift <= sum_shift;
   end
 
-  assign float_a = {5'(amount_a), 17'(value_a >> amount_a)};
-  assign float_b = {5'(amount_b), 17'(value_b >> amount_b)};
+  // Once X saturates, 1 + X is 2^48 + 2^16 - 1 and needs a shift of 32, so the shift
+  // field is six bits wide all the way to the compare.
+  assign float_a = {amount_a, 17'(value_a >> amount_a)};
+  assign float_b = {amount_b, 17'(value_b >> amount_b)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -616,9 +618,9 @@ module lane_whiten (
 
     always_ff @(posedge gated_clk) begin
       power_man[2 * pair] <= float_a[16:0];
-      power_shift[2 * pair] <= float_a[21:17];
+      power_shift[2 * pair] <= float_a[22:17];
       power_man[2 * pair + 1] <= float_b[16:0];
-      power_shift[2 * pair + 1] <= float_b[21:17];
+      power_shift[2 * pair + 1] <= float_b[22:17];
     end
   end
 
@@ -730,9 +732,9 @@ module lane_whiten (
 
   always_ff @(posedge x_float_clk) begin
     x_man <= float_a[16:0];
-    x_shift <= float_a[21:17];
+    x_shift <= float_a[22:17];
     xp_man <= float_b[16:0];
-    xp_shift <= float_b[21:17];
+    xp_shift <= float_b[22:17];
   end
 
   // |U|^2 and x_man eta as mantissas, then K |U|^2 and the right side's exponent
@@ -747,9 +749,9 @@ module lane_whiten (
 
   always_ff @(posedge test_clk) begin
     a_man_q <= float_a[16:0];
-    a_shift_q <= float_a[21:17];
+    a_shift_q <= float_a[22:17];
     s_man_q <= float_b[16:0];
-    s_shift_q <= float_b[21:17];
+    s_shift_q <= float_b[22:17];
     u_shift_q <= float_shift;
   end
 
@@ -764,7 +766,7 @@ module lane_whiten (
 
   assign left_launch = 23'(a_man_q) * 23'(cell_count);
   assign left_exp_launch = 8'(a_shift_q) + 8'(2 * u_shift_q) + 8'd10;
-  assign right_exp_launch = 8'(q_float[21:17]) + 8'(s_shift_q) + 8'(x_shift) + 8'(half_r);
+  assign right_exp_launch = 8'(q_float[22:17]) + 8'(s_shift_q) + 8'(x_shift) + 8'(half_r);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
