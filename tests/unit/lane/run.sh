@@ -12,6 +12,7 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 build=${LANE_BUILD:-$root/build/lane}
 cases=${CASES:-$root/tests/cases/lane/loads.txt}
 steady_cases=$root/tests/cases/lane/steady_clutter.txt
+saturation_cases=$root/tests/cases/lane/x_saturation.txt
 mkdir -p "$build"
 
 lane_files=(
@@ -60,6 +61,10 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top lane_tb -Mdir 
 "$build/lane_obj/Vlane_tb" +cases="$cases" | grep -v "^- " || failed=1
 "$build/lane_obj/Vlane_tb" +cases="$cases" +stall=30 | grep -v "^- " || failed=1
 "$build/lane_obj/Vlane_tb" +cases="$steady_cases" | grep -v "^- " || failed=1
+
+# X held at its 48-bit limit, where 1 + X needs a normalizer shift of 32
+echo "== X saturation"
+"$build/lane_obj/Vlane_tb" +cases="$saturation_cases" | grep -v "^- " || failed=1
 
 if [ "$failed" -ne 0 ]; then
   echo "lane unit tests FAILED"
