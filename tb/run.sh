@@ -13,12 +13,12 @@ rtl_dir=${RTL_DIR:-$root/rtl}
 period_ns=7.692
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload regport backpressure framing blanked clutter60 noise commit_sweep sweep_ends resets corners)
+  tests=(workload regport backpressure framing blanked clutter60 noise commit_sweep sweep_ends resets corners x_saturation)
 fi
 
 # Known misses: cases that fail on the current RTL. They run with the rest when
 # no case is named and are reported as MISS, without failing the script.
-misses=(x_saturation)
+misses=()
 if [ $# -eq 0 ]; then
   tests+=("${misses[@]}")
 fi
