@@ -214,6 +214,14 @@ block floating pair, \|U_d\|^2 a 17-bit mantissa A, and K A is the left side.
 is the product of the last two. The two sides are then compared exactly with
 their exponents, so the decision depends only on these truncated mantissas.
 
+Every one of these mantissas carries its shift in six bits. Five would hold
+all shifts but one. X saturates at 2^48 - 1 once X'' reaches 2^(32 + e), which a
+full-scale CUT over a window of single weak samples does at the lowest
+exponents, and 1 + X is then 2^48 + 2^16 - 1 at 2^-16 and needs a shift of 32.
+In a five-bit field that shift wrapped to 0 and lowered the right side by
+2^32, so every bin with a small nonzero U_d became a hit (0x111 where the model
+gives 0x100 in the bench's ``x_saturation`` run).
+
 ``x_power`` encodes K X. X is reduced to a 17-bit mantissa x with shift s_x,
 P = K x, and with n the bit length of P the exponent is n + s_x - 7. An
 exponent of 0 or less, or P = 0, gives 0, so every K X below 2^-9 reads 0. An
@@ -243,7 +251,7 @@ mantissa is the ten bits of P below its leading one, truncated.
    * - X, Q_d, U_d
      - 48-bit, 16 fraction bits, saturating
    * - test operands
-     - 17-bit mantissas
+     - 17-bit mantissas with 6-bit shifts
    * - ``x_power``
      - 5-bit exponent, 10-bit truncated mantissa
 
@@ -527,6 +535,15 @@ the RTL matched the model, because the RTL, the model and its twin shared the
 rule that held order 0. Those CUTs also hit bin 0, since the unwhitened
 clutter of the CUT passes the test there.
 
+The X-saturation case (``tests/cases/lane/x_saturation.txt``, written from the
+model by ``tests/unit/lane/x_saturation.py``) holds X at its limit. Its 20 loads
+are full-scale tones on and between bins over windows of one or two weak
+samples, near-identity lags with e from -32 to -16, and sparse noise windows
+with a strong CUT. 16 of them end with X at 2^48 - 1, and the generator stops
+with an error when fewer than 12 do. Each load goes in twice, with every
+threshold at half or twice its bin's statistic, alternating over the bins and
+swapped the second time, so each decision depends on the exponent of 1 + X.
+
 .. list-table:: Unit test results at commit 83d93b8
    :header-rows: 1
 
@@ -558,6 +575,11 @@ commit 83d93b8 reports 31 mismatches in the 183 CUTs and 16 in the 16
 steady-clutter CUTs (a hit in bin 0 where the model hits bin 6), and the script
 fails.
 
+The X-saturation case gives 0 mismatches in its 40 CUTs at commit 9afd619, at
+466 cycles a CUT. The same case on the RTL of commit 8c9dc18, where the shifts
+had five bits, reports 28 mismatches (for example 0xfff where the model gives
+0x55d, and 0x111 where it gives 0x100), and the script fails.
+
 Size
 ----
 
@@ -575,6 +597,14 @@ commit 9a5e1e0 synthesized alongside. The Levinson stage's own logic grows
 from 5,635 to 5,738 cells for the factor's adder, the operand multiplexers and
 two flags. The estimate of the layout still meets the clock, with 0.03 ns to
 spare against 0.04 ns.
+
+The six-bit shifts of the test operands (commit fe82b50) bring the lane to
+45,036 cells and 7,208 registers, against 44,795 cells and 7,192 registers for
+the RTL of commit 8c9dc18 in the same run. ``lane_whiten`` grows by 67 cells and
+``lane_compare`` by 13 for the 16 register bits and the wider exponent sums.
+The other 161 cells lie in modules that did not change, within the synthesis's
+scatter. The estimate of the layout meets the clock with 0.01 ns to spare, on
+a path inside the Levinson stage.
 
 .. list-table:: Cells of the lane by part
    :header-rows: 1
