@@ -78,7 +78,8 @@
       "+test=commit_sweep",
       "+test=sweep_ends",
       "+test=resets",
-      "+test=corners"
+      "+test=corners",
+      "+test=x_saturation"
     ]
   },
   "spec": "doc/specification.rst",

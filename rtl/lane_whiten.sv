@@ -616,12 +616,24 @@ module lane_whiten (
       .gated_clk(gated_clk)
     );
 
+    // Each pair keeps registers of its own, because one array written under six
+    // gated clocks reads as a memory with several write clocks.
+    logic [16:0] man_even;
+    logic [16:0] man_odd;
+    logic [5:0] shift_even;
+    logic [5:0] shift_odd;
+
     always_ff @(posedge gated_clk) begin
-      power_man[2 * pair] <= float_a[16:0];
-      power_shift[2 * pair] <= float_a[22:17];
-      power_man[2 * pair + 1] <= float_b[16:0];
-      power_shift[2 * pair + 1] <= float_b[22:17];
+      man_even <= float_a[16:0];
+      shift_even <= float_a[22:17];
+      man_odd <= float_b[16:0];
+      shift_odd <= float_b[22:17];
     end
+
+    assign power_man[2 * pair] = man_even;
+    assign power_shift[2 * pair] = shift_even;
+    assign power_man[2 * pair + 1] = man_odd;
+    assign power_shift[2 * pair + 1] = shift_odd;
   end
 
   // aligned terms, one cycle before they meet the accumulators
