@@ -32,9 +32,12 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS = slow fast
 
 # Floorplan
-# The core is sized from the netlist in floorplan.tcl, so no utilization
-# or area is given here.
+# floorplan.tcl sized the core from the netlist at the target utilization
+# until RTL freeze. The outline is now frozen at the size that the frozen
+# netlist gave (61.88% at the floorplan), a die of 4941.60 x 1111.32 um.
 export CORE_UTILIZATION_TARGET = 62
+export CORE_WIDTH = 4932.96
+export CORE_HEIGHT = 1096.20
 export CORE_ASPECT_WIDTH = 4.5
 export CORE_MARGIN = 4.2
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl

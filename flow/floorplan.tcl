@@ -37,6 +37,14 @@ set row_height [expr { [$site getHeight] / double($dbu) }]
 set height [expr { round(sqrt($core_area / $aspect) / $row_height) * $row_height }]
 set width [expr { round($aspect * $height / $site_width) * $site_width }]
 
+# Frozen outline
+# From RTL freeze on, the core keeps the size given in the settings, so that a
+# later netlist does not move the pins, straps and macros.
+if { [info exists ::env(CORE_WIDTH)] && $::env(CORE_WIDTH) ne "" } {
+  set width $::env(CORE_WIDTH)
+  set height $::env(CORE_HEIGHT)
+}
+
 set margin_x [expr { ceil($::env(CORE_MARGIN) / $site_width) * $site_width }]
 set margin_y [expr { ceil($::env(CORE_MARGIN) / $row_height) * $row_height }]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
