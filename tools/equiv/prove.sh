@@ -1,0 +1,48 @@
+#!/bin/bash
+# Equivalence of a layout netlist with the RTL, by eqcheck in two jobs
+#   tools/equiv/prove.sh RUN_DIR REF_DIR SYNTH_NETLIST STAGES LAYOUT_NETLIST [CELL REPLACEMENT PREFIX]
+# The optional three words plant a fault in the copy of the layout netlist.
+set -uo pipefail
+run_dir=$1 ref_dir=$2 synth=$3 stages=$4 layout=$5
+shift 5
+fault=("$@")
+tools=$(cd "$(dirname "$0")" && pwd)
+threads=${EQUIV_THREADS:-4}
+wall=${EQUIV_WALL:-900}
+
+command -v eqcheck >/dev/null || { echo "equiv: eqcheck is not installed"; exit 5; }
+for input in "$ref_dir/ref.v" "$ref_dir/ref.v.boxes" "$synth" "$stages/hints.lec" "$layout"; do
+  [ -f "$input" ] || { echo "equiv: $input is missing"; exit 5; }
+done
+
+# Fresh run folder. eqcheck refuses paths through symbolic links and inputs in
+# its working folder, so it runs in the real path with its inputs in in/.
+rm -rf "$run_dir"
+mkdir -p "$run_dir/in"
+run_dir=$(readlink -f "$run_dir")
+cp "$ref_dir/ref.v" "$ref_dir/ref.v.boxes" "$run_dir/in/"
+cp -r "$stages" "$run_dir/in/stages"
+
+# Netlists without the scan outputs, which the RTL ties off and layout drives
+python3 "$tools/netlist_copy.py" "$synth" "$run_dir/in/synth.v" --remove-port scan_out || exit 5
+copy=(python3 "$tools/netlist_copy.py" "$layout" "$run_dir/in/layout.v" --remove-port scan_out)
+if [ ${#fault[@]} -eq 3 ]; then
+  copy+=(--fault "${fault[@]}")
+fi
+"${copy[@]}" || exit 5
+sha256sum "$ref_dir/ref.v" "$synth" "$layout" > "$run_dir/inputs.sha256"
+
+cd "$run_dir"
+for job in rtl_synth synth_layout; do
+  sed -e "s|@KIT@|$PDK_ROOT/ihp-sg13g2/libs.ref|g" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
+    "$tools/$job.yaml" > "$job.yaml"
+
+  # The budget is the checker's own; the time-out behind it only catches a hang
+  start=$SECONDS
+  timeout $((wall + 300)) eqcheck --config "$job.yaml" > "$job.out" 2>&1
+  status=$?
+  echo "equiv: $job exit $status after $((SECONDS - start)) s"
+  grep -h "Verdict" "$job.out" | tail -1
+  [ $status -eq 0 ] || exit $status
+done
+echo "equiv: $layout equals the RTL"
