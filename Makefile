@@ -10,6 +10,7 @@ SIGNOFF_CONFIG := signoff/jarvis_glrt.toml
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/equiv.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
