@@ -37,7 +37,7 @@ for job in rtl_synth synth_layout; do
   sed -e "s|@KIT@|$PDK_ROOT/ihp-sg13g2/libs.ref|g" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
     "$tools/$job.yaml" > "$job.yaml"
 
-  # The budget is the checker's own; the time-out behind it only catches a hang
+  # The checker keeps its own budget. The time-out behind it only catches a hang.
   start=$SECONDS
   timeout $((wall + 300)) eqcheck --config "$job.yaml" > "$job.out" 2>&1
   status=$?

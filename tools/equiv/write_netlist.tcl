@@ -1,7 +1,7 @@
 # Netlist of a layout database for the equivalence proof, run by laypnr
 read_db $::env(EQUIV_ODB)
 
-# Fill, decap, tap and antenna cells carry no signal
+# Fill, decap and tap cells, which have no signal pins
 set physical {}
 foreach library [[ord::get_db] getLibs] {
   foreach master [$library getMasters] {
