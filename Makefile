@@ -11,6 +11,7 @@ SIGNOFF_CONFIG := signoff/jarvis_glrt.toml
 include tools/synth.mk
 include tools/layout.mk
 include tools/views.mk
+include tools/equiv.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
@@ -164,7 +165,7 @@ four-state:
 	bash tools/four_state.sh
 
 ci: unit four-state bench place early check check-trunk-case check-skew-case check-views-case \
-  route check-routed trunk skew scan-shift scan-shift-bad routed-signoff
+  route check-routed trunk skew scan-shift scan-shift-bad equiv equiv-bad routed-signoff
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-skew-case \
   check-views-case scan-shift scan-shift-bad routed-signoff signoff early bench unit four-state ci
