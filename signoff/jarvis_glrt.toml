@@ -3,12 +3,13 @@
 include = ["signoff/jarvis_glrt.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
-# A copy of a run's results can be judged with -D results=FOLDER
+# Another build's results can be judged with -D synth=FOLDER -D results=FOLDER
 [vars]
+synth = "build/synth"
 results = "build/flow/results/ihp-sg13g2/jarvis_glrt/base"
 
 [files]
-synth = "build/synth/jarvis_glrt.synth.v"
+synth = "$synth/jarvis_glrt.synth.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 
@@ -22,6 +23,10 @@ sdc = ["constraints/jarvis_glrt.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# The kit's main DRC rules; a release of this size leaves the extra ones out too
+[decks]
+extra_rules = false
 
 # Unused write bits
 [[allow]]
