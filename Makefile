@@ -41,7 +41,13 @@ $(PICTURE_DIR)/density.png: $(PLACED_DEF) scripts/density_map.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/density_map.py --lef $(KIT_LEFS) --def $< --png $@ --report $(@D)/density.txt
 
-picture: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/density.png
+# Picture of the routed design, from its GDS
+$(PICTURE_DIR)/routed.png: $(LAYOUT_RESULTS)/6_final.gds scripts/gds_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --layers $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	  --png $@ --width 1600 --hide TopMetal1 TopMetal2
+
+picture: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/density.png $(PICTURE_DIR)/routed.png
 
 # Floorplan and scan targets of the placed design. The check must first
 # reject a floorplan that breaks them, with each expected failure.

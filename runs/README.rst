@@ -209,3 +209,43 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - 3,553,074
      - 150,502
+   * - route F, first pass to routing (route.rst)
+     - before e50ae7f
+     - detailed route
+     - -0.621 (func, sign-off)
+     - n/a
+     - -0.025 (fast)
+     - 0% of die over capacity
+     - 0
+     - n/a
+     - n/a
+   * - route G, ``scan_en`` setup left to shift (route.rst)
+     - e50ae7f
+     - detailed route
+     - met (sign-off)
+     - 0
+     - met
+     - 0% of die over capacity
+     - 0
+     - n/a
+     - n/a
+   * - route H, RTL of S1 and S3, limits in hand (route.rst)
+     - 07e8856
+     - detailed route
+     - met (sign-off)
+     - 0
+     - met
+     - 0% of die over capacity
+     - 0
+     - n/a
+     - n/a
+   * - route K, frozen RTL and outline (route.rst, signoff.rst)
+     - 62a2496
+     - GDS, whole sign-off
+     - met (sign-off)
+     - 0
+     - met
+     - 0% of die over capacity
+     - 0
+     - 3,636,889
+     - 158,232
