@@ -69,6 +69,16 @@ scheme = "qualified"
 from = ["u_pull.cfg_index"]
 reason = "the word index is held while the request is high, and the register side reads it only once the request has passed its synchronizer"
 
+# Registers that synthesis dropped or merged
+# Synthesis removes the lag normalizer's registers that are constant from
+# reset (u_lagk.value[4][0..6]) and merges equal ones, so the registers that
+# they feed in the normalizer and the output pairing have no partner with the
+# same next state. The equivalence proof of the final netlist (make equiv)
+# proves the whole design equal to the RTL.
+[[retimed]]
+registers = ["u_front.u_estimator.u_normalizer.*", "u_front.u_estimator.u_output.*"]
+reason = "synthesis drops the normalizer's registers that are constant from reset and merges equal ones; the final netlist is proved equal to the RTL as a whole by the equivalence checker"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
