@@ -1,9 +1,9 @@
 # Layout with laypnr, which runs the stock flow's stages and our own Tcl,
 # included by the main Makefile
-#   make floorplan | place | route | gds [LAYOUT_THREADS=4]
+#   make floorplan | place | route | gds [LAYOUT_THREADS=8]
 
 LAYOUT_EXE ?= $(shell command -v laypnr)
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT_DIR ?= $(BUILD)/flow
 LAYOUT_RESULTS := $(LAYOUT_DIR)/results/ihp-sg13g2/jarvis_glrt/base
 LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/jarvis_glrt/base
