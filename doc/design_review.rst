@@ -163,8 +163,8 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - Skew by our own script, crossings by design, the grade by our own test,
        the clock transition in the SDC.
      - grade test: passes; the crossing bound: the constrained check of
-       ``signoff run --early``, passes; skew script and electrical check: not
-       yet run
+       ``signoff run --early``, passes; ``make skew`` (0.315 ns at the slow
+       corner) and the sign-off's electrical check pass on run K
    * - R18
      - At ``LANES`` = 3 a 4,096-cell sweep takes 5.38 ms against a 5 ms burst,
        so the block keeps up only to 2.23 kHz.
