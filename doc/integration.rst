@@ -149,6 +149,330 @@ another pitch or offset moves them, and then the block's analysis must be run
 again on the new points before the chip counts on 35.1 mV. For example, straps
 every 151.2 um would feed the block at about half the points.
 
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - clock in the constraints
+     - function
+     - scan shift
+   * - ``clk``
+     - ``core_clk``
+     - 7.692 ns (130 MHz)
+     - 40 ns
+   * - ``reg_clk``
+     - ``reg_clk``
+     - 20 ns (50 MHz)
+     - 40 ns
+
+The two clocks are asynchronous to each other, and every crossing between them
+is synchronized inside the block, so the chip does not have to relate them.
+Both trees are inside the block. The block was timed with a clock uncertainty
+of 0.23 ns for setup and 0.05 ns for hold on both clocks, which has to cover the
+jitter of the chip's clock sources.
+
+The table gives the clock arrival at every register and macro clock pin,
+measured from the clock pin with the pin driven by ``sg13g2_buf_2``. It comes
+from ``make skew`` on run K, which times the final netlist with its SPEF and the
+design's constraints in mode func, with the derates of each corner.
+``core_clk`` reaches 21,541 registers and 12 macro clock pins, ``reg_clk`` 529
+registers. Skew is the larger of the two spreads, which is the late one
+everywhere, and the specification's limit is 0.6 ns.
+
+.. list-table:: Clock arrival in run K (``make skew``)
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - late arrival (ns)
+     - early arrival (ns)
+     - skew (ns)
+   * - slow
+     - ``core_clk``
+     - 1.845 to 2.160
+     - 1.537 to 1.798
+     - 0.315
+   * - slow
+     - ``reg_clk``
+     - 2.029 to 2.235
+     - 1.691 to 1.869
+     - 0.207
+   * - fast
+     - ``core_clk``
+     - 0.755 to 0.862
+     - 0.667 to 0.760
+     - 0.107
+   * - fast
+     - ``reg_clk``
+     - 0.837 to 0.925
+     - 0.730 to 0.811
+     - 0.088
+
+Inside the block every clock net above the final buffer level carries the
+non-default rule ``CLOCK_TRUNK`` and is routed on Metal4 and Metal5 only, at
+0.40 um width and 0.42 um spacing, twice the kit's minimum of 0.20 um and
+0.21 um. The grade script derives the rule from the kit (see `Long-life
+grade`_), and the trunk report measures it (see `Clock trunk report`_). The
+grade is a change of the technology, so the chip's own clock nets above its
+final buffer level should take the same rule, the nets that bring ``clk`` and
+``reg_clk`` to the block included. The pins are on Metal2 and Metal3, so the
+last step down to a pin is at single width, as it is inside the block.
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - edge
+     - clears
+     - released through
+   * - ``rst_n``
+     - south
+     - the core, on ``clk``
+     - a two-stage synchronizer on ``clk``
+   * - ``reg_rst_n``
+     - west
+     - the register port, on ``reg_clk``
+     - a two-stage synchronizer on ``reg_clk``
+
+Both resets are active low and may be asserted asynchronously at any time. The
+block synchronizes the release itself, and the logic leaves reset at the second
+rising edge of its clock after the pin rises, so the chip needs no synchronizer
+in front of either pin. Each reset must be held low for at least 80 ns (four
+``reg_clk`` periods) with both clocks running, alone or together with the
+other, and both clocks must run while it is released. The specification
+derives this length (Clocks and resets), and the interface document gives what
+each reset does on its own (Resets). The constraints bound each reset input to
+one core period from the pin to its synchronizers and give it no hold check.
+
+Scan test
+=========
+
+The block has 16 scan chains with all 22,070 of its flops. They were stitched
+after placement and traced in run K's final netlist by
+``tests/scan/trace_chains.py``. No chain inverts its data.
+
+.. list-table:: Scan chains of run K
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 13
+     - ``clk``
+     - 1,436
+   * - 14
+     - ``clk``
+     - 1,437
+   * - 15
+     - ``reg_clk``
+     - 529
+
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. To shift:
+
+1. Hold ``rst_n`` and ``reg_rst_n`` high. ``test_mode`` bypasses the reset
+   synchronizers, so a reset pin then clears its flops directly.
+2. Set ``test_mode`` to 1 and keep it there for the whole test.
+3. Set ``scan_en`` to 1. It puts every flop on its scan input and opens every
+   clock gate.
+4. Run ``clk`` and ``reg_clk`` at 40 ns (25 MHz). No chain crosses between the
+   clocks, and they may run in phase, as in the flush below.
+5. Change ``scan_in[i]`` between a rising edge and 10 ns after it, and sample
+   ``scan_out[i]`` between 30 ns after an edge and the next edge. The block was
+   timed in shift with a quarter of the period as input and output delay on
+   every port.
+
+A chain of L flops returns the bit applied to ``scan_in[i]`` at ``scan_out[i]``
+L cycles later. ``make scan-shift`` simulates the final netlist this way, all
+chains at once, for 1,501 cycles (the longest chain and 64 more), and checks a
+marker and a pattern of its own at every output. It passed on all 16 chains of
+run K and failed on both broken copies that it builds. Capture (``scan_en``
+low with ``test_mode`` high) was neither simulated nor timed on its own. Its
+data paths are the functional ones, which are timed at 7.692 ns in mode func.
+In functional use ``test_mode`` and ``scan_en`` must be tied low.
+
+Port budgets
+============
+
+The constraints (``constraints/jarvis_glrt.sdc``) give every port a share of
+the period, counted from the clock's arrival at the register nearest the mean
+arrival of the clock's registers. The block's insertion delay is therefore not
+part of a budget, and the chip should clock the pulse compressor, the plot
+extractor and the register master in step with the block's registers, with the
+latencies of `Clocks`_ as the block's insertion delay. Every minimum delay is
+0 ns. An input must therefore hold until the clock edge at the block's
+registers, and an output holds at least until that edge.
+
+.. list-table:: Port budgets in function
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay (ns)
+     - output delay (ns)
+   * - ``smp_valid``, ``smp_first``, ``smp_last``, ``smp_data``, ``smp_ready``
+     - ``core_clk``
+     - 3.5
+     - 3.5
+   * - ``det_ready``, ``det_valid``, ``det_data``
+     - ``core_clk``
+     - 3.1
+     - 3.1
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 10
+     - 10
+
+An input delay is the time after the edge at which the chip's logic delivers
+the signal at the pin, and an output delay is the time that the chip's logic
+needs after the pin before the next edge. For example, a stream input may
+arrive 3.5 ns after the edge, which leaves the block 7.692 - 3.5 - 0.23 =
+3.96 ns to its first register. The budgets assume that every input is driven
+by the kit's ``sg13g2_buf_2`` and that every output drives 20 fF. A weaker
+driver or a larger load must be timed with the block's own views. The scan
+ports get a quarter of the period of their clock in both modes, and in shift
+every port gets a quarter of the 40 ns period, 10 ns.
+
+Long-life grade
+===============
+
+The block signs off with end-of-life margins. At the slow corner every cell
+delay carries a late derate of 1.07 on top of 5% OCV, 1.05 x 1.07 = 1.1235,
+while the early derate stays at 0.95. Scaling the Liberty tables instead would
+slow the early paths as well and give hold repair false credit. The data
+transition limit is 0.6 ns and the clock transition limit 0.3 ns, at every
+corner and in every mode.
+
+.. list-table:: Derates by corner
+   :header-rows: 1
+
+   * - corner
+     - cell late
+     - cell early
+     - net late
+     - net early
+   * - slow (1.08 V, 125 C)
+     - 1.1235
+     - 0.95
+     - 1.05
+     - 0.95
+   * - typical (1.20 V, 25 C)
+     - 1.05
+     - 0.95
+     - 1.05
+     - 0.95
+   * - fast (1.32 V, -40 C)
+     - 1.05
+     - 0.95
+     - 1.05
+     - 0.95
+
+The constraints apply these derates and limits in every mode. The slow
+Liberty view of run K carries the transition limits, but the timing model
+writer leaves the derates out (listed in ``signoff/pending`` under ``views``).
+The chip must therefore apply the table above to the block's arcs at its own
+level.
+
+Grade script
+------------
+
+``scripts/grade.py`` writes the grade from the installed kit at build time. It
+reads the kit's technology LEF (the minimum width, minimum spacing and spacing
+table of Metal4 and Metal5), the standard-cell Liberty of each corner that the
+sign-off limits name (for its default transition limit, 2.5074 ns), and the
+macro's Liberty of each corner. The macro's fast view is characterized at
+-55 C, so the script takes the view at the same voltage. It writes four files
+into ``build/grade``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``grade.tcl``
+     - the derates by corner and the two transition limits, which the
+       constraints source
+   * - ``clock_ndr.tcl``
+     - the rule ``CLOCK_TRUNK``, 0.40 um width and 0.42 um spacing on Metal4
+       and Metal5
+   * - ``sg13g2_tech_grade.lef``
+     - a copy of the kit's technology LEF with the same rule added, for tools
+       that read rules from LEF only
+   * - ``grade.json``
+     - every value above and the kit files that it was read from
+
+The script only tightens the kit, and it stops with an error when a value would
+not. A transition limit must be below the kit's, the clock limit must not be
+looser than the data limit, no derate may be looser than 5% OCV, and the
+doubled spacing must meet what the kit's spacing table asks of a wire of the
+doubled width. It never changes the installed kit.
+
+``tests/grade/test_grade.py`` runs the script into a temporary folder and times
+a buffer and its wire from ``tests/cases/grade`` at each corner with and
+without the grade. The ratios must match the table above within 5e-5. It also
+checks that a wrong derate (1.07 alone at the slow corner) is caught and that an
+unknown corner stops the timing run. ``make unit`` runs it, and CI runs
+``make unit`` on every landing. On the base commit of these notes (6a897a3) it
+printed ``6 passed, 0 failed``.
+
+Clock trunk report
+==================
+
+``make trunk`` runs ``scripts/trunk_report.py`` on the kit's LEFs and the
+routed DEF and writes ``build/clock/trunk.txt``. A trunk net is a clock net
+reached from ``clk`` or ``reg_clk`` whose loads are all buffers, inverters or
+clock gates, which are the nets above the final buffer level. The report lists:
+
+* the rule ``CLOCK_TRUNK`` against twice the kit's minimum width and spacing
+  on Metal4 and Metal5
+* every trunk net with its clock, rule, loads, total length and length on each
+  layer at each width
+* the totals by layer and width, and the share on Metal4 and Metal5 at the
+  rule's width
+* trunk nets without the rule, and nets with the rule that are no trunk nets
+* every piece of a trunk net that lies off those two layers or below the
+  rule's width
+
+.. list-table:: Trunk report of run K
+   :header-rows: 1
+
+   * - layer and width
+     - length (um)
+     - share
+   * - Metal4 at 0.40 um
+     - 121,622
+     - 43.96%
+   * - Metal5 at 0.40 um
+     - 153,119
+     - 55.34%
+   * - Metal4 at 0.20 um
+     - 1,134
+     - 0.41%
+   * - Metal3 at 0.20 um
+     - 455
+     - 0.16%
+   * - Metal2 at 0.20 um
+     - 354
+     - 0.13%
+   * - Metal5 at 0.20 um
+     - 2
+     - 0.00%
+   * - all 865 trunk nets
+     - 276,686
+     - 100%
+
+Every one of the 865 trunk nets carries the rule, and 99.30% of their length is
+on Metal4 and Metal5 at the rule's width. The rest is pin access, a few um a
+net where the router steps down to a buffer's input pin. The report therefore
+ends with FAIL and 1,805 such pieces, and the miss stands in
+``signoff/pending`` under ``trunk``.
+
 Over the block
 ==============
 
@@ -161,32 +485,7 @@ runs its supply straps there (see `Chip straps`_).
 The GDS of run K has no metal fill, and the kit's density rules were not run
 on it. The density of the block's area is therefore still open at chip level.
 
-Clocks and resets
-=================
-
-``clk`` enters at the middle of the south edge and ``reg_clk`` on the west
-edge. Both clock trees are inside the block, and the timing views give the
-latency from each clock pin to the registers. The two clocks are asynchronous
-to each other. The chip's clock skew between this block and the stream and
-register masters must stay inside the port budgets of the specification.
-
-Each reset must be held for at least 80 ns with both clocks running, as the
-specification derives. The reset pins may be asserted asynchronously, and are
-released inside the block through synchronizers.
-
-Test
-====
-
-``test_mode`` high selects shift: it bypasses the reset synchronizers, and
-``scan_en`` then shifts the 16 chains from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 14 run on ``clk`` and chain 15 on ``reg_clk``, both at 40 ns. In
-functional use ``test_mode`` and ``scan_en`` must be tied low.
-
 Hand-off views
 ==============
 
-``make views`` writes the views of the routed block into ``build/views``: the
-GDS, the LEF abstract, a Liberty timing model for each corner (the slow one
-with the long-life grade in force), the netlist, the parasitics as SPEF and
-the constraints. The slow corner's Liberty is the one to time the chip with
-under the long-life grade.
+``make views`` writes the views of the routed block into ``build/views``.
