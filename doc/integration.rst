@@ -12,8 +12,8 @@ pins are on the east edge. The ports and their protocols are specified in the
 interface document, and the function, floorplan and long-life grade in the
 specification.
 
-These notes give what the chip must provide around the block. Every layout
-figure comes from run K, the frozen layout of commit 62a2496, unless a section
+These notes give what the chip must provide around the block. The layout
+figures come from run K, the frozen layout of commit 62a2496, unless a section
 names another run or command.
 
 Outline and pins
@@ -25,7 +25,7 @@ left corner of the die. The block is placed as drawn (orientation N), so that
 the stream pins face the pulse compressor.
 
 ``flow/pins.tcl`` sorts the ports into four interfaces by name and gives each
-interface its own stretch of one edge. The stream and detection pins stay
+interface a stretch of one edge. The stream and detection pins stay
 within the middle gaps of the two macro rows, and the register and test pins
 stay between the macro rows. Only ``clk`` has a fixed place, the middle of the
 south edge under the clock trunk. The other positions were chosen by the pin
@@ -71,10 +71,10 @@ placer inside those stretches, and the LEF abstract gives each one.
 
 The counts agree with the pin table of the specification (Floorplan and
 clocking, Placement). We checked them against the PINS section of run K's
-routed DEF, which holds these 223 signal pins and the two supply pins, every
+routed DEF, which holds these 223 signal pins and the two supply pins, each
 signal pin on the stated edge and layer. A pin is 0.20 um wide and 0.72 um deep
 on Metal2, and 0.72 by 0.20 um on Metal3, and it touches the die edge. ``clk``
-is at x = 2471.04 um. The block never reads ``reg_wdata[31:16]``, because no
+is at x = 2471.04 um. The block does not read ``reg_wdata[31:16]``, because no
 register field is wider than 16 bits.
 
 Supplies
@@ -82,9 +82,8 @@ Supplies
 
 The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Their pins
 are vertical TopMetal1 straps, 2.2 um wide, that run the full height of the core
-(y = 7.34 um to 1103.98 um).
-Inside, the grid has Metal1 rails and horizontal Metal5 straps, and a Metal5
-grid over each macro.
+(y = 7.34 um to 1103.98 um). Inside, the grid has Metal1 rails and horizontal
+Metal5 straps, and a Metal5 grid over each macro.
 
 .. list-table:: TopMetal1 supply straps
    :header-rows: 1
@@ -110,11 +109,11 @@ Chip straps
 
 The chip must run horizontal TopMetal2 straps of both nets across the whole
 block, each net at a pitch of 75.6 um, with the two nets half a pitch apart.
-Every crossing with a TopMetal1 strap of the same net needs a via stack. The
-static drop analysis of the block fed the grid at exactly these crossings,
-which ``scripts/power_sources.py`` finds in the routed DEF and writes to
-``signoff/power_sources.toml``. The analysis takes every feed point as an ideal
-source, so the resistance of the TopMetal2 straps themselves belongs to the
+Each crossing with a TopMetal1 strap of the same net needs a via stack. The
+static drop analysis of the block fed the grid at these crossings, which
+``scripts/power_sources.py`` finds in the routed DEF and writes to
+``signoff/power_sources.toml``. The analysis takes each feed point as an ideal
+source, and the resistance of the TopMetal2 straps themselves belongs to the
 chip.
 
 .. list-table:: TopMetal2 straps and feed points, die coordinates
@@ -137,11 +136,11 @@ Drop budget
 -----------
 
 The specification's static drop limit is 3% a rail, 36 mV at 1.2 V. In a
-hierarchy the drops of the levels add, so the limit is shared between the chip
-and the block. In run K the block's own share, from the feed points to the
+hierarchy the limit is shared between the chip and the block, because the
+drops of the levels add. In run K the block's share, from the feed points to the
 cells, was 0.84 mV on ``VDD`` and 0.86 mV on ``VSS``, 0.07% on each rail (the
-sign-off's ``ir`` check, with 105.5 mW from the testbench workload at the
-typical corner). That leaves the chip 2.93% of each rail, 35.1 mV, for its own
+``ir`` check of the whole sign-off of run K, with 105.5 mW from the testbench
+workload at the typical corner). That leaves the chip 2.93% of each rail, 35.1 mV, for its
 drop from the supply to the feed points.
 
 The block's share holds only for the feed points above. A chip grid with
@@ -168,13 +167,13 @@ Clocks
      - 20 ns (50 MHz)
      - 40 ns
 
-The two clocks are asynchronous to each other, and every crossing between them
-is synchronized inside the block, so the chip does not have to relate them.
+The two clocks are asynchronous to each other. The block synchronizes each
+crossing between them, and the chip need not relate them.
 Both trees are inside the block. The block was timed with a clock uncertainty
 of 0.23 ns for setup and 0.05 ns for hold on both clocks, which has to cover the
 jitter of the chip's clock sources.
 
-The table gives the clock arrival at every register and macro clock pin,
+The table gives the clock arrival at the register and macro clock pins,
 measured from the clock pin with the pin driven by ``sg13g2_buf_2``. It comes
 from ``make skew`` on run K, which times the final netlist with its SPEF and the
 design's constraints in mode func, with the derates of each corner.
@@ -211,15 +210,15 @@ everywhere, and the specification's limit is 0.6 ns.
      - 0.730 to 0.811
      - 0.088
 
-Inside the block every clock net above the final buffer level carries the
+Inside the block each clock net above the final buffer level carries the
 non-default rule ``CLOCK_TRUNK`` and is routed on Metal4 and Metal5 only, at
 0.40 um width and 0.42 um spacing, twice the kit's minimum of 0.20 um and
 0.21 um. The grade script derives the rule from the kit (see `Long-life
-grade`_), and the trunk report measures it (see `Clock trunk report`_). The
-grade is a change of the technology, so the chip's own clock nets above its
-final buffer level should take the same rule, the nets that bring ``clk`` and
-``reg_clk`` to the block included. The pins are on Metal2 and Metal3, so the
-last step down to a pin is at single width, as it is inside the block.
+grade`_), and the trunk report measures it (see `Clock trunk report`_). Because
+the grade changes the technology, the chip's clock nets above its final buffer
+level should take the same rule, the nets that bring ``clk`` and ``reg_clk`` to
+the block included. Since the pins are on Metal2 and Metal3, the last step down
+to a pin is at single width, as it is inside the block.
 
 Resets
 ======
@@ -242,12 +241,12 @@ Resets
 
 Both resets are active low and may be asserted asynchronously at any time. The
 block synchronizes the release itself, and the logic leaves reset at the second
-rising edge of its clock after the pin rises, so the chip needs no synchronizer
+rising edge of its clock after the pin rises. The chip needs no synchronizer
 in front of either pin. Each reset must be held low for at least 80 ns (four
 ``reg_clk`` periods) with both clocks running, alone or together with the
 other, and both clocks must run while it is released. The specification
 derives this length (Clocks and resets), and the interface document gives what
-each reset does on its own (Resets). The constraints bound each reset input to
+each reset does alone (Resets). The constraints bound each reset input to
 one core period from the pin to its synchronizers and give it no hold check.
 
 Scan test
@@ -278,28 +277,28 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. To shift:
 1. Hold ``rst_n`` and ``reg_rst_n`` high. ``test_mode`` bypasses the reset
    synchronizers, so a reset pin then clears its flops directly.
 2. Set ``test_mode`` to 1 and keep it there for the whole test.
-3. Set ``scan_en`` to 1. It puts every flop on its scan input and opens every
-   clock gate.
+3. Set ``scan_en`` to 1. It puts each flop on its scan input and opens the
+   clock gates.
 4. Run ``clk`` and ``reg_clk`` at 40 ns (25 MHz). No chain crosses between the
    clocks, and they may run in phase, as in the flush below.
 5. Change ``scan_in[i]`` between a rising edge and 10 ns after it, and sample
    ``scan_out[i]`` between 30 ns after an edge and the next edge. The block was
    timed in shift with a quarter of the period as input and output delay on
-   every port.
+   all ports.
 
 A chain of L flops returns the bit applied to ``scan_in[i]`` at ``scan_out[i]``
 L cycles later. ``make scan-shift`` simulates the final netlist this way, all
 chains at once, for 1,501 cycles (the longest chain and 64 more), and checks a
-marker and a pattern of its own at every output. It passed on all 16 chains of
+marker and a pattern at each output. It passed on all 16 chains of
 run K and failed on both broken copies that it builds. Capture (``scan_en``
-low with ``test_mode`` high) was neither simulated nor timed on its own. Its
+low with ``test_mode`` high) was neither simulated nor timed separately. Its
 data paths are the functional ones, which are timed at 7.692 ns in mode func.
 In functional use ``test_mode`` and ``scan_en`` must be tied low.
 
 Port budgets
 ============
 
-The constraints (``constraints/jarvis_glrt.sdc``) give every port a share of
+The constraints (``constraints/jarvis_glrt.sdc``) give each port a share of
 the period, counted from the clock's arrival at the register nearest the mean
 arrival of the clock's registers. The block's insertion delay is therefore not
 part of a budget, and the chip should clock the pulse compressor, the plot
@@ -333,21 +332,69 @@ An input delay is the time after the edge at which the chip's logic delivers
 the signal at the pin, and an output delay is the time that the chip's logic
 needs after the pin before the next edge. For example, a stream input may
 arrive 3.5 ns after the edge, which leaves the block 7.692 - 3.5 - 0.23 =
-3.96 ns to its first register. The budgets assume that every input is driven
-by the kit's ``sg13g2_buf_2`` and that every output drives 20 fF. A weaker
-driver or a larger load must be timed with the block's own views. The scan
+3.96 ns to its first register. The budgets assume that each input is driven
+by the kit's ``sg13g2_buf_2`` and that each output drives 20 fF. A weaker
+driver or a larger load must be timed with the block's views. The scan
 ports get a quarter of the period of their clock in both modes, and in shift
-every port gets a quarter of the 40 ns period, 10 ns.
+all ports get a quarter of the 40 ns period, 10 ns.
+
+The table shows how much of each budget run K kept in hand. The slacks are the
+worst path of each group in one timing read of run K's final netlist and the
+flow's SPEF per corner, with the design's constraints in mode func and the
+grade's derates. The sign-off's extraction differs by a few ps (1.823 ns
+against 1.855 ns on ``smp_ready`` at the slow corner). The stream inputs have
+the least in hand, so a pulse compressor that delivers more than about 0.48 ns
+after its 3.5 ns fails setup at the slow corner. The other interfaces keep
+over 1.7 ns.
+
+.. list-table:: Port slack in run K (ns)
+   :header-rows: 1
+
+   * - ports
+     - setup, slow
+     - hold, slow
+     - setup, fast
+     - hold, fast
+   * - stream inputs
+     - 0.485
+     - 0.436
+     - 2.607
+     - 0.190
+   * - ``smp_ready``
+     - 1.855
+     - 0.797
+     - 3.152
+     - 0.296
+   * - ``det_ready``
+     - 1.710
+     - 0.492
+     - 3.350
+     - 0.222
+   * - ``det_valid``, ``det_data``
+     - 3.342
+     - 0.660
+     - 3.973
+     - 0.241
+   * - register inputs
+     - 4.966
+     - 0.524
+     - 7.909
+     - 0.276
+   * - ``reg_ack``, ``reg_rdata``
+     - 6.424
+     - 0.974
+     - 8.483
+     - 0.386
 
 Long-life grade
 ===============
 
-The block signs off with end-of-life margins. At the slow corner every cell
+The block signs off with end-of-life margins. At the slow corner each cell
 delay carries a late derate of 1.07 on top of 5% OCV, 1.05 x 1.07 = 1.1235,
 while the early derate stays at 0.95. Scaling the Liberty tables instead would
 slow the early paths as well and give hold repair false credit. The data
-transition limit is 0.6 ns and the clock transition limit 0.3 ns, at every
-corner and in every mode.
+transition limit is 0.6 ns and the clock transition limit 0.3 ns, at all
+corners and in both modes.
 
 .. list-table:: Derates by corner
    :header-rows: 1
@@ -373,10 +420,10 @@ corner and in every mode.
      - 1.05
      - 0.95
 
-The constraints apply these derates and limits in every mode. The slow
+The constraints apply these derates and limits in both modes. The slow
 Liberty view of run K carries the transition limits, but the timing model
 writer leaves the derates out (listed in ``signoff/pending`` under ``views``).
-The chip must therefore apply the table above to the block's arcs at its own
+The chip must therefore apply the table above to the block's arcs at its
 level.
 
 Grade script
@@ -386,8 +433,8 @@ Grade script
 reads the kit's technology LEF (the minimum width, minimum spacing and spacing
 table of Metal4 and Metal5), the standard-cell Liberty of each corner that the
 sign-off limits name (for its default transition limit, 2.5074 ns), and the
-macro's Liberty of each corner. The macro's fast view is characterized at
--55 C, so the script takes the view at the same voltage. It writes four files
+macro's Liberty of each corner. The kit characterizes the macro's fast view at
+-55 C, and the script then takes the view at the same voltage. It writes four files
 into ``build/grade``.
 
 .. list-table::
@@ -411,14 +458,14 @@ The script only tightens the kit, and it stops with an error when a value would
 not. A transition limit must be below the kit's, the clock limit must not be
 looser than the data limit, no derate may be looser than 5% OCV, and the
 doubled spacing must meet what the kit's spacing table asks of a wire of the
-doubled width. It never changes the installed kit.
+doubled width. It does not change the installed kit.
 
 ``tests/grade/test_grade.py`` runs the script into a temporary folder and times
 a buffer and its wire from ``tests/cases/grade`` at each corner with and
 without the grade. The ratios must match the table above within 5e-5. It also
 checks that a wrong derate (1.07 alone at the slow corner) is caught and that an
 unknown corner stops the timing run. ``make unit`` runs it, and CI runs
-``make unit`` on every landing. On the base commit of these notes (6a897a3) it
+``make unit`` on each landing. On the base commit of these notes (6a897a3) it
 printed ``6 passed, 0 failed``.
 
 Clock trunk report
@@ -436,7 +483,7 @@ clock gates, which are the nets above the final buffer level. The report lists:
 * the totals by layer and width, and the share on Metal4 and Metal5 at the
   rule's width
 * trunk nets without the rule, and nets with the rule that are no trunk nets
-* every piece of a trunk net that lies off those two layers or below the
+* each piece of a trunk net that lies off those two layers or below the
   rule's width
 
 .. list-table:: Trunk report of run K
@@ -467,7 +514,7 @@ clock gates, which are the nets above the final buffer level. The report lists:
      - 276,686
      - 100%
 
-Every one of the 865 trunk nets carries the rule, and 99.30% of their length is
+All 865 trunk nets carry the rule, and 99.30% of their length is
 on Metal4 and Metal5 at the rule's width. The rest is pin access, a few um a
 net where the router steps down to a buffer's input pin. The report therefore
 ends with FAIL and 1,805 such pieces, and the miss stands in
@@ -476,9 +523,9 @@ ends with FAIL and 1,805 such pieces, and the miss stands in
 Over the block
 ==============
 
-The block uses every layer from Metal1 to TopMetal1, and its LEF abstract
+The block uses all layers from Metal1 to TopMetal1, and its LEF abstract
 blocks all of them over the whole outline. The chip must route nothing on
-TopMetal1 or below over the block, its own supply straps included, and reaches
+TopMetal1 or below over the block, its supply straps included, and reaches
 the signal pins from outside the outline. TopMetal2 belongs to the chip, which
 runs its supply straps there (see `Chip straps`_).
 
