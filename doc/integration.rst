@@ -137,11 +137,11 @@ Drop budget
 
 The specification's static drop limit is 3% a rail, 36 mV at 1.2 V. In a
 hierarchy the limit is shared between the chip and the block, because the
-drops of the levels add. In run K the block's share, from the feed points to the
-cells, was 0.84 mV on ``VDD`` and 0.86 mV on ``VSS``, 0.07% on each rail (the
-``ir`` check of the whole sign-off of run K, with 105.5 mW from the testbench
-workload at the typical corner). That leaves the chip 2.93% of each rail, 35.1 mV, for its
-drop from the supply to the feed points.
+drops of the levels add. In run K the block's share, from the feed points to
+the cells, was 0.84 mV on ``VDD`` and 0.86 mV on ``VSS``, 0.07% on each rail
+(the ``ir`` check of the whole sign-off of run K, with 105.5 mW from the
+testbench workload at the typical corner). That leaves the chip 2.93% of each
+rail, 35.1 mV, for its drop from the supply to the feed points.
 
 The block's share holds only for the feed points above. A chip grid with
 another pitch or offset moves them, and then the block's analysis must be run
@@ -168,8 +168,8 @@ Clocks
      - 40 ns
 
 The two clocks are asynchronous to each other. The block synchronizes each
-crossing between them, and the chip need not relate them.
-Both trees are inside the block. The block was timed with a clock uncertainty
+crossing between them, and the chip need not relate them. Both trees are inside
+the block. The block was timed with a clock uncertainty
 of 0.23 ns for setup and 0.05 ns for hold on both clocks, which has to cover the
 jitter of the chip's clock sources.
 
@@ -433,9 +433,9 @@ Grade script
 reads the kit's technology LEF (the minimum width, minimum spacing and spacing
 table of Metal4 and Metal5), the standard-cell Liberty of each corner that the
 sign-off limits name (for its default transition limit, 2.5074 ns), and the
-macro's Liberty of each corner. The kit characterizes the macro's fast view at
--55 C, and the script then takes the view at the same voltage. It writes four files
-into ``build/grade``.
+macro's Liberty of each corner. The kit characterizes the macro's fast view
+at -55 C, and the script then takes the view at the same voltage. It writes
+four files into ``build/grade``.
 
 .. list-table::
    :header-rows: 1
