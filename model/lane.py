@@ -30,11 +30,6 @@ DELTA_BITS = 20
 K_LIMIT_SQUARED = ((1 << K_FRACTION) - (1 << (K_FRACTION - 10))) ** 2
 E_EXP_FLOOR = LAG0_EXP - 18
 
-# A k at the limit with |k|^2 under 2 is scaled by 1 - (|k|^2 - T)/2, one Newton step of
-# sqrt(T / |k|^2) from 1. T lies 2^-13 under the limit so that the rounded k stays below it.
-K_TARGET_SQUARED = K_LIMIT_SQUARED - (1 << (2 * K_FRACTION - 13))
-K_SCALE_LIMIT = 2 << (2 * K_FRACTION)
-
 # Block-floating mantissas of z, w, the whitened steering terms and the accumulators
 MAN_BITS = 18
 POWER_MAN_BITS = 17
@@ -152,17 +147,6 @@ def update_power(e_man, e_exp, k_re, k_im):
     return new_man, e_exp + top - 2 * K_FRACTION + adjust, False
 
 
-def scale_reflection(k_re, k_im):
-    """k scaled under the limit with its phase kept, or None when |k|^2 is 2 or more."""
-    square = k_re * k_re + k_im * k_im
-    if square >= K_SCALE_LIMIT:
-        return None
-    factor = ((1 << (2 * K_FRACTION + 1)) + K_TARGET_SQUARED - square) >> (K_FRACTION + 1)
-    half = 1 << (K_FRACTION - 1)
-    return (saturate((factor * k_re + half) >> K_FRACTION, K_BITS),
-            saturate((factor * k_im + half) >> K_FRACTION, K_BITS))
-
-
 def update_coefficients(coef, m, k_re, k_im):
     """Order-m predictor from order m-1; coef[0] is 1.0 and is not stored."""
     half = 1 << (K_FRACTION - 1)
@@ -201,25 +185,15 @@ def levinson(lags_re, lags_im, trace=None):
         d_re, d_im = delta(coef, m, lags_re, lags_im)
         ds_re, ds_im = scale_delta(d_re, d_im, e_exp)
         k_re, k_im = reflection(ds_re, ds_im, y)
-        scaled = None
         if not bad:
             new_man, new_exp, bad = update_power(e_man, e_exp, k_re, k_im)
-            if k_re * k_re + k_im * k_im >= K_LIMIT_SQUARED:
-                scaled = scale_reflection(k_re, k_im)
-            if scaled is not None:
-                k_re, k_im = scaled
-                new_man, new_exp, bad = update_power(e_man, e_exp, k_re, k_im)
         if trace is not None:
-            trace.append(dict(order=m, delta=(d_re, d_im), ds=(ds_re, ds_im), k=(k_re, k_im), bad=bad,
-                              scaled=scaled is not None))
+            trace.append(dict(order=m, delta=(d_re, d_im), ds=(ds_re, ds_im), k=(k_re, k_im), bad=bad))
         if not bad:
             coef = update_coefficients(coef, m, k_re, k_im)
             e_man, e_exp = new_man, new_exp
             y = recip_model.recip(e_man)
             last_good = m
-        # the predictor of a scaled order is kept for every later order
-        if scaled is not None:
-            bad = True
         orders.append((list(coef), y, e_exp))
     return orders, last_good
 
@@ -392,11 +366,7 @@ def lane_float(lags_re, lags_im, exp, k, smp, eta, blank, detail=None):
     for m in range(1, ORDERS):
         d = np.sum(a * lags[m:0:-1])
         kk = -d / power
-        scaled = False
         if not bad:
-            if abs(kk) >= 1 - 2.0 ** -10 and abs(kk) ** 2 < 2:
-                kk *= 1 - (abs(kk) ** 2 - K_TARGET_SQUARED * 2.0 ** (-2 * K_FRACTION)) / 2
-                scaled = True
             new_power = power * (1 - abs(kk) ** 2)
             if abs(kk) >= 1 - 2.0 ** -10 or new_power < 2.0 ** E_EXP_FLOOR:
                 bad = True
@@ -408,8 +378,6 @@ def lane_float(lags_re, lags_im, exp, k, smp, eta, blank, detail=None):
             power = new_power
         else:
             a = np.append(a, 0)
-        if scaled:
-            bad = True
         rows.append(a.copy())
         powers.append(power)
 

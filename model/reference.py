@@ -8,9 +8,6 @@ import numpy as np
 PULSES = 12
 LOADING = 2.0 ** -10
 KEEP_LIMIT = 1.0 - 2.0 ** -10
-# A reflection coefficient at the limit is scaled towards this |k|^2, 2^-13 under the limit's
-SCALE_TARGET = KEEP_LIMIT ** 2 - 2.0 ** -13
-SCALE_RANGE = 2.0
 ENERGY_RANGE = 18
 
 
@@ -73,11 +70,8 @@ def levinson(lags, keep_limit=KEEP_LIMIT, floor=0.0):
 
     Returns the backward predictors b (..., m, n), with b_m in row m and b_m[m] = 1,
     and the error powers E (..., m), so that R^-1 = sum_m b_m b_m^H / E_m.
-    A k_m with |k_m| at keep_limit or more and |k_m|^2 under 2 is scaled by
-    1 - (|k_m|^2 - SCALE_TARGET) / 2 with its phase kept, and order m is completed
-    with it. From then on, and from any order whose |k_m| stays at keep_limit or
-    whose E_m would fall below floor, k is zero, which keeps the predictor of the
-    last completed order.
+    Once |k_m| reaches keep_limit, or E_m would fall below floor, k is zero from
+    that order on, which keeps the predictor of the last good order.
     """
     lags = np.asarray(lags, complex)
     shape = lags.shape[:-1]
@@ -93,9 +87,6 @@ def levinson(lags, keep_limit=KEEP_LIMIT, floor=0.0):
     for order in range(1, PULSES):
         delta = np.sum(forward[..., :order] * lags[..., order:0:-1], axis=-1)
         reflection = -delta / energy
-        square = np.abs(reflection) ** 2
-        scaled = ~frozen & (np.abs(reflection) >= keep_limit) & (square < SCALE_RANGE)
-        reflection = np.where(scaled, reflection * (1.0 - (square - SCALE_TARGET) / 2.0), reflection)
         frozen |= np.abs(reflection) >= keep_limit
         frozen |= energy * (1.0 - np.abs(reflection) ** 2) < floor
         reflection = np.where(frozen, 0.0, reflection)
@@ -106,7 +97,6 @@ def levinson(lags, keep_limit=KEEP_LIMIT, floor=0.0):
 
         backward[..., order, :order + 1] = np.conj(forward[..., :order + 1][..., ::-1])
         energies[..., order] = energy
-        frozen |= scaled
 
     return backward, energies
 

@@ -1,10 +1,8 @@
 // Order-11 complex Levinson-Durbin recursion of one lane on two pooled 18x24 multipliers.
 // Each order takes the reflection coefficient k = -Delta / E from the reciprocal, updates the
 // predictor from the whitening stage's snapshot of the previous order, updates E (1 - |k|^2) and
-// then accumulates the next Delta. A k that reaches 1 - 2^-10 is scaled under that limit with its
-// phase kept, and the order restarts from the k register with it, once per CUT. After that order,
-// or once an order is bad (|k| still at the limit or E under the floor), nothing is written any
-// more, so later orders keep the last completed predictor.
+// then accumulates the next Delta. Once an order is bad (|k| reaches 1 - 2^-10 or E falls under
+// the floor) nothing is written any more, so later orders keep the last good predictor.
 module lane_levinson (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -23,8 +21,6 @@ module lane_levinson (
 );
 
   localparam logic [35:0] K_LIMIT_SQUARED = 36'd4286582784;
-  // 2^32 plus the target of the scaled |k|^2, 2^-13 under the limit's
-  localparam logic [34:0] SCALE_BASE = 35'd8581025792;
   localparam int POWER_FLOOR = 2;
 
   typedef enum logic [1:0] {
@@ -47,8 +43,6 @@ module lane_levinson (
   logic [5:0] step;
   logic [5:0] slot;
   logic bad_sticky;
-  logic rescale;
-  logic rescaled;
 
   logic [15:0] power_man;
   logic signed [17:0] k_re;
@@ -58,7 +52,6 @@ module lane_levinson (
   logic signed [19:0] scaled_re;
   logic signed [19:0] scaled_im;
   logic bad_k_q;
-  logic far_k_q;
   logic [32:0] g_q;
   logic [15:0] g_man_q;
   logic [5:0] g_top_q;
@@ -112,10 +105,6 @@ module lane_levinson (
     end
   end
 
-  // A k at the limit is scaled on the pool in slot 8, where its square is known, and the order
-  // restarts as if that multiply were the k launch. The updates already launched are dropped.
-  assign rescale = running && slot == 6'd8 && bad_k_q && !far_k_q && !rescaled && !bad_sticky;
-
   // sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,21 +112,15 @@ module lane_levinson (
       order <= '0;
       step <= '0;
       ready_count <= '0;
-      rescaled <= 1'b0;
     end else begin
       if (start) begin
         state <= FIRST;
         order <= '0;
         step <= '0;
         ready_count <= '0;
-        rescaled <= 1'b0;
       end else begin
         if (step != 6'd63) begin
           step <= step + 6'd1;
-        end
-        if (rescale) begin
-          step <= '0;
-          rescaled <= 1'b1;
         end
         if (k_go) begin
           state <= RUN;
@@ -172,13 +155,6 @@ module lane_levinson (
   assign lag_pick_re = lag_re[lag_index];
   assign lag_pick_im = lag_im[lag_index];
 
-  // scale factor 1 - (|k|^2 - target) / 2 at 2^-16, from g = 2^32 - |k|^2
-  logic [34:0] scale_sum;
-  logic [16:0] scale_factor;
-
-  assign scale_sum = SCALE_BASE + 35'($signed(g_q));
-  assign scale_factor = {1'b0, scale_sum[32:17]};
-
   always_comb begin
     op_launch = OP_NONE;
     phase_launch = 1'b0;
@@ -187,13 +163,7 @@ module lane_levinson (
     mul_b[0] = '0;
     mul_a[1] = '0;
     mul_b[1] = '0;
-    if (rescale) begin
-      op_launch = OP_K;
-      mul_a[0] = {1'b0, scale_factor};
-      mul_b[0] = -24'(k_re);
-      mul_a[1] = {1'b0, scale_factor};
-      mul_b[1] = -24'(k_im);
-    end else if (k_go) begin
+    if (k_go) begin
       op_launch = OP_K;
       mul_a[0] = {1'b0, reciprocal};
       mul_b[0] = 24'(scaled_re);
@@ -244,8 +214,8 @@ module lane_levinson (
       end
     end else begin
       op_pipe[0] <= op_launch;
-      op_pipe[1] <= rescale ? OP_NONE : op_pipe[0];
-      op_pipe[2] <= rescale ? OP_NONE : op_pipe[1];
+      op_pipe[1] <= op_pipe[0];
+      op_pipe[2] <= op_pipe[1];
       op_pipe[3] <= op_pipe[2];
     end
   end
@@ -309,7 +279,6 @@ module lane_levinson (
 
   always_ff @(posedge square_clk) begin
     bad_k_q <= (k_squared >= K_LIMIT_SQUARED);
-    far_k_q <= (k_squared[35:33] != 3'd0);
     g_q <= 33'(36'd4294967296 - k_squared);
   end
 
@@ -347,8 +316,6 @@ module lane_levinson (
     end else if (start) begin
       bad_sticky <= 1'b0;
     end else if (running && slot == 6'd10 && bad_order_q) begin
-      bad_sticky <= 1'b1;
-    end else if (k_go && rescaled) begin
       bad_sticky <= 1'b1;
     end
   end
