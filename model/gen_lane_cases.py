@@ -203,6 +203,41 @@ def steady_cases(seed=5, cuts=8):
     return loads
 
 
+# Chain case: lags built backwards from chosen reflection coefficients, with |k_4| = 1.05 beyond
+# the limit, so the lag set is not positive definite and order 4 reaches the limit.
+CHAIN_REFLECTIONS = [0.6, -0.45j, 0.3 + 0.2j, 1.05 * np.exp(0.7j), 0.2, -0.1, 0.1j, 0.05, 0.1, -0.2, 0.1]
+CHAIN_LIMIT_ORDER = 4
+
+
+def lags_from_reflections(reflections, power):
+    """Lags r(0..11) whose recursion, in double precision, gives the reflection coefficients."""
+    lags = [complex(power)]
+    forward = np.array([1 + 0j])
+    for m, k in enumerate(reflections, 1):
+        lags.append(-np.sum(forward[1:] * np.array(lags[m - 1:0:-1])) - k * power)
+        grown = np.zeros(m + 1, complex)
+        grown[:m] = forward
+        grown[1:] += k * np.conj(forward[::-1])
+        forward = grown
+        power *= 1 - abs(k) ** 2
+    return lags
+
+
+def chain_cases():
+    lags = lags_from_reflections(CHAIN_REFLECTIONS, 1.5 * 2 ** 20)
+    lags_re = [int(round(value.real)) for value in lags]
+    lags_im = [0] + [int(round(value.imag)) for value in lags[1:]]
+    smp = [(1000 * (n % 3), -500 * (n % 5)) for n in range(PULSES)]
+    load = dict(lags_re=lags_re, lags_im=lags_im, exp=0, k=32, smp=smp, eta=[STEADY_ETA] * PULSES, blank=0,
+                kind="chain")
+    trace = {}
+    lane.lane_result(lags_re, lags_im, 0, 32, smp, load["eta"], 0, trace=trace)
+    first = next(step["order"] for step in trace["levinson"] if step["bad"])
+    if first != CHAIN_LIMIT_ORDER or trace["last_good"] != CHAIN_LIMIT_ORDER - 1:
+        raise SystemExit("chain case: the model stops at order %d, not at order %d" % (first, CHAIN_LIMIT_ORDER))
+    return [load]
+
+
 def word(value, bits):
     return format(value & ((1 << bits) - 1), "0%dx" % ((bits + 3) // 4))
 
@@ -238,6 +273,9 @@ def main():
     steady = steady_cases()
     write_cases(os.path.join(args.out, "steady_clutter.txt"), steady)
     print("wrote %d steady clutter CUT loads" % len(steady))
+    chain = chain_cases()
+    write_cases(os.path.join(args.out, "chain_limit.txt"), chain)
+    print("wrote %d chain CUT load" % len(chain))
 
 
 if __name__ == "__main__":

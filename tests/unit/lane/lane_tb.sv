@@ -242,6 +242,16 @@ module lane_tb;
       $display("FIGURE lane_service_cycles mean %0.1f worst %0d over %0d CUTs", real'(service_sum) / real'(service_count),
                worst_service, service_count);
     end
+    // chain from E to k, from the monitor bound into the Levinson stage
+    $display("FIGURE lane_chain_cycles worst %0d over %0d orders (%0d not measured), k at the limit in %0d of %0d recursions",
+             dut.u_levinson.u_chain_monitor.worst_chain, dut.u_levinson.u_chain_monitor.orders_checked,
+             dut.u_levinson.u_chain_monitor.unmeasured, dut.u_levinson.u_chain_monitor.limit_recursions,
+             dut.u_levinson.u_chain_monitor.recursions);
+    errors += dut.u_levinson.u_chain_monitor.failures;
+    if ($test$plusargs("chain_limit") && dut.u_levinson.u_chain_monitor.recursions == 0) begin
+      $display("no recursion ran, so the chain at the k limit was not measured");
+      errors++;
+    end
     if (stall_percent == 0 && worst_gap > max_gap) begin
       $display("worst gap of %0d cycles between results exceeds %0d", worst_gap, max_gap);
       errors++;

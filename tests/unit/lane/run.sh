@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lane unit tests: the model checks, recip16 over every mantissa, and glrt_lane against the model's vectors
+# Lane unit tests: the model checks, recip16 over every mantissa, glrt_lane against the model's vectors and the chain from E to k
 #
 #   tests/unit/lane/run.sh                  everything
 #   RTL_DIR=DIR tests/unit/lane/run.sh      the lane's RTL taken from DIR instead of rtl/
@@ -13,6 +13,7 @@ build=${LANE_BUILD:-$root/build/lane}
 cases=${CASES:-$root/tests/cases/lane/loads.txt}
 steady_cases=$root/tests/cases/lane/steady_clutter.txt
 saturation_cases=$root/tests/cases/lane/x_saturation.txt
+chain_cases=$root/tests/cases/lane/chain_limit.txt
 mkdir -p "$build"
 
 lane_files=(
@@ -57,7 +58,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top recip_tb -Mdir
 echo "== lane"
 rm -rf "$build/lane_obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top lane_tb -Mdir "$build/lane_obj" \
-  "${lane_files[@]}" "$here/lane_tb.sv" > "$build/lane_build.log" 2>&1 || { tail -20 "$build/lane_build.log"; exit 1; }
+  "${lane_files[@]}" "$here/chain_monitor.sv" "$here/lane_tb.sv" > "$build/lane_build.log" 2>&1 || { tail -20 "$build/lane_build.log"; exit 1; }
 "$build/lane_obj/Vlane_tb" +cases="$cases" | grep -v "^- " || failed=1
 "$build/lane_obj/Vlane_tb" +cases="$cases" +stall=30 | grep -v "^- " || failed=1
 "$build/lane_obj/Vlane_tb" +cases="$steady_cases" | grep -v "^- " || failed=1
@@ -65,6 +66,10 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top lane_tb -Mdir 
 # X held at its 48-bit limit, where 1 + X needs a normalizer shift of 32
 echo "== X saturation"
 "$build/lane_obj/Vlane_tb" +cases="$saturation_cases" | grep -v "^- " || failed=1
+
+# one CUT whose order 4 reaches the k limit: the chain from E to k in every order, at most 12 cycles
+echo "== chain at the k limit"
+"$build/lane_obj/Vlane_tb" +cases="$chain_cases" +chain_limit +chain_report | grep -v "^- " || failed=1
 
 if [ "$failed" -ne 0 ]; then
   echo "lane unit tests FAILED"
