@@ -1,12 +1,4 @@
-// Chain from E_(m-1) to k_m in every order, measured on the Levinson stage's own signals
-//
-// E_(m-1) is counted from the cycle at whose end the E register takes it: start for E_0, and the
-// E product with write_ok for later orders. k_m is counted to the first cycle in which the k
-// register holds the value that order m keeps, one cycle after its last write (op_pipe[3] ==
-// OP_K) before the next k launch or the end of order 11. A launch that waits for the scaled
-// Delta or the snapshot while the reciprocal of E_(m-1) is already at the multiplier input adds
-// cycles that are not on the chain, so those are taken off: the reciprocal is ready from the
-// first cycle after the E write from which it holds the value that the launch takes.
+// Chain from E_(m-1) to k_m in every order, on the Levinson stage's own signals
 module lane_chain_monitor (
   input logic               clk,
   input logic               start,
@@ -31,7 +23,7 @@ module lane_chain_monitor (
   longint launch_power_cycle;
   longint launch_ready_cycle;
   longint launch_cycle;
-  longint held_cycle;
+  longint k_cycle;
   logic [16:0] reciprocal_q;
   logic pending;
   logic first_write;
@@ -78,13 +70,13 @@ module lane_chain_monitor (
     if (!measured) begin
       return;
     end
-    if (held_cycle < 0) begin
+    if (k_cycle < 0) begin
       $display("order %0d launched k in cycle %0d but never wrote it", launched_order, launch_cycle - cut_start);
       failures++;
       return;
     end
     wait_cycles = launch_cycle - launch_ready_cycle;
-    chain = held_cycle - launch_power_cycle - wait_cycles;
+    chain = k_cycle - launch_power_cycle - wait_cycles;
     note = order_held ? " (predictor held)" : at_limit ? " (k at the limit)" : "";
     orders_checked++;
     if (chain > worst_chain) begin
@@ -93,7 +85,7 @@ module lane_chain_monitor (
     if (report) begin
       $display("chain order %0d: E in cycle %0d, reciprocal ready in %0d, k launched in %0d, k in %0d, wait %0d, chain %0d%s",
                launched_order, launch_power_cycle - cut_start, launch_ready_cycle - cut_start,
-               launch_cycle - cut_start, held_cycle - cut_start, wait_cycles, chain, note);
+               launch_cycle - cut_start, k_cycle - cut_start, wait_cycles, chain, note);
     end
     if (chain > CHAIN_BOUND) begin
       $display("chain order %0d takes %0d cycles from E to k, over %0d", launched_order, chain, CHAIN_BOUND);
@@ -111,6 +103,13 @@ module lane_chain_monitor (
     end
   endtask
 
+  // E_(m-1) counts from the cycle at whose end the E register takes it (start for E_0, the E
+  // product with write_ok later). k_m counts to the first cycle in which the k register holds the
+  // value that order m keeps, one cycle after its last write (op_pipe[3] == OP_K) before the next
+  // launch or the end of order 11. Cycles in which the launch waits for the scaled Delta or the
+  // snapshot, with the reciprocal of E_(m-1) already at the multiplier input, are not on the
+  // chain and are taken off. The reciprocal is ready from the first cycle after the E write from
+  // which it holds the value that the launch takes.
   always @(posedge clk) begin
     // the k register was written at the last edge
     if (check_k) begin
@@ -155,14 +154,14 @@ module lane_chain_monitor (
       launch_power_cycle = power_cycle;
       launch_ready_cycle = ready_cycle;
       launch_cycle = cycle;
-      held_cycle = -1;
+      k_cycle = -1;
       first_write = 1'b1;
       at_limit = 1'b0;
       pending = 1'b1;
     end
 
     if (k_write && pending) begin
-      held_cycle = cycle + 1;
+      k_cycle = cycle + 1;
       check_k = 1'b1;
     end
 
