@@ -6,6 +6,7 @@ in three independent passes: ordinary operation, limits and errors, and the
 budgets. Each finding below was shown by a failing case. The plan was then
 fixed, and the specification describes the fixed design. The row after R18
 is a fault that the loss study found later in the fix of R1, and it is open.
+The row after S1 is a fault that the fix of S1 brought in.
 Rows S1 to S3 come from a second reading of the plan against the
 requirements, each then run as a directed test on the design as it stood.
 
@@ -192,16 +193,29 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
        clutter gave a statistic of 0.009 against eta = 6.86 (8.7 with the
        sample covariance), and bin 0 was flagged instead.
      - serious
-     - A k at the limit is scaled to just under it with its phase kept, the
-       order is completed with it, and the predictor is held from there. The
-       statistic is now 12.5 (9.5 with the end pulses). The scaled order takes
-       10 cycles more once per CUT, 22 cycles from the error power to the
-       final k in that order against the 12 planned, and the bench's lane
-       figure rose from 479.5 to 481.9 cycles a cell. In Gaussian clutter the
-       completed orders on indefinite estimates raise the loss study's
-       figures, which stay open with the row above.
+     - Open. Scaling a k at the limit to just under it (commit 83d93b8) gave
+       a statistic of 12.5 (9.5 with the end pulses), but broke the chain
+       bound (next row) and raised the loss study's figures, so it was
+       dropped. The lane holds order 0 again. The fix must come from the
+       estimate, which must keep \|k_1\| of steady clutter under the limit.
      - ``tests/unit/lane/steady_clutter.py`` in ``tests/unit/lane/run.sh``
-       (failed on 16 of 16 CUTs at 9a5e1e0, passes at 83d93b8)
+       (failed on 16 of 16 CUTs at 9a5e1e0, passed at 83d93b8, fails again
+       at ef69bbc with a bin-6 statistic of 0.0087 to 0.0090)
+   * - chain bound
+     - With the fix of S1 a reflection coefficient at the limit is scaled by
+       a second multiply on the Levinson pool once its square is known, so
+       that order's chain from the error power to k takes 22 cycles against
+       the specification's 12. A CUT with \|k_4\| = 1.05 shows it in order
+       4, and the worst interval between results grows from 466 to 476.
+     - serious
+     - A k at the limit, or an error power under the floor, ends the
+       recursion, and later orders keep the last completed predictor. The
+       rule only drops writes, so every order's chain is 12 cycles and the
+       interval 466, whatever the data. On a positive semidefinite estimate
+       the limit only guards rounding.
+     - chain case of ``tests/unit/lane/run.sh`` (``+chain_limit`` on
+       ``tests/cases/lane/chain_limit.txt``): fails at 6a897a3 with 22
+       cycles in order 4, passes at 24b4ec9 with 12 in every order
    * - S2
      - A commit is acknowledged before the core has pulled the new set, so a
        sweep that starts at once may run with the old one (2,200 cells for

@@ -72,31 +72,33 @@ predictor of order m has coefficients a_m[0..m] with a_m[0] = 1, and
 * a_m[i] = a_(m-1)[i] + k_m conj(a_(m-1)[m - i]) for i = 1 to m - 1, and a_m[m] = k_m,
 * E_m = E_(m-1) (1 - \|k_m\|^2), with E_0 = L(0).
 
-The recursion keeps \|k_m\| under the limit 1 - 2^-10. When \|k_m\|^2 reaches
-(1 - 2^-10)^2 but stays under 2, k_m is scaled by the real factor
+The recursion keeps \|k_m\| under the limit 1 - 2^-10. An order is bad when
+\|k_m\|^2 reaches (1 - 2^-10)^2, or when the exponent of the new error power
+before its mantissa product, e_E + top - 32 (defined below), falls under 2,
+which puts the floor of E at about 2^-18 of 2^20. A bad order writes nothing,
+and neither does any later order, so the predictor and the error power of the
+last completed order are kept to the end of the CUT. Keeping a predictor is the
+same as k = 0 for every later order, so the rows of later orders are that
+predictor shifted one place an order, and the whitening sums still run over
+all twelve orders. For example, a CUT whose k_4 reaches the limit is whitened
+with the order-3 predictor in orders 3 to 11, each row shifted one place
+further, and with E_3 in all of them.
 
-  f = 1 - (\|k_m\|^2 - T) / 2, with T = (1 - 2^-10)^2 - 2^-13,
+The rule only drops writes, so it costs no cycles. The decision is registered
+in slot 9 and gates the first coefficient write of the order, in slot 10, and k
+itself goes through the chain exactly as in a good order. On a positive
+semidefinite estimate with loading, \|k_m\| stays under 1 in exact arithmetic,
+and the limit guards against rounding. The diagonal average that the front end
+forms now is not always positive semidefinite. Steady zero-Doppler clutter in
+every secondary cell makes the averaged L(1) equal to L(0) before loading, so
+\|k_1\| = 1 / (1 + 2^-10) lands just over the limit, and with end pulses at 0.9
+of the others (a beam shape) \|k_1\| is 1.013. The lane then keeps order 0 and
+whitens nothing (see the steady-clutter case under Verification).
 
-which is one Newton step of sqrt(T / \|k_m\|^2) started at 1. The phase is kept.
-A k just at the limit comes out 4 LSBs (2^-16) under it, and a k of 1.013 comes
-out 22 LSBs under it. Order m is then completed with the scaled k, and every later
-order keeps its predictor and error power. An order is bad when \|k_m\|^2 is 2 or
-more, when the scaled k still reaches the limit (which the rounding never
-produces, by an exhaustive check of the model), or when the exponent of the new
-error power before its mantissa product, e_E + top - 32 (defined below), falls
-under 2, which puts the floor of E at about 2^-18 of 2^20. A bad order writes
-nothing, and later orders keep the predictor and the error power of the last
-completed order. Keeping a predictor is the same as k = 0 for every later
-order, so the rows of later orders are that predictor shifted one place an
-order, and the whitening sums still run over all twelve orders.
-
-The scaling matters in strong steady clutter. With every secondary cell at zero
-Doppler and constant over the burst, the averaged L(1) equals L(0) before
-loading, so \|k_1\| = 1 / (1 + 2^-10), just above the limit. Holding order 0
-there would leave R'' = L(0) I and whiten nothing. With end pulses at 0.9 of the
-others (a beam shape) the Toeplitz estimate is no longer positive definite and
-\|k_1\| is 1.013. In both cases the scaled k_1 gives a first-order predictor that
-cancels the clutter, and order 1 is kept for the rest of the CUT.
+An earlier rule (commit 83d93b8) scaled a k at the limit to just under it and
+completed the order. That needed a second multiply on the Levinson pool after
+the limit was known, so that order's chain from E to k took 22 cycles against
+the specification's 12, and it was dropped.
 
 The arithmetic is integer throughout, and ``>>`` below is an arithmetic shift
 that rounds toward minus infinity.
@@ -114,10 +116,6 @@ that rounds toward minus infinity.
   is the position of its leading one, G = g >> (top - 15), and the product M G
   gives the new mantissa (its top 16 bits) and
   e_E + top - 32 + 1 or e_E + top - 32 as the new exponent.
-* A k at the limit is scaled with F = (2^33 + T' - s) >> 17, where
-  T' = 4286058496 is T at 2^-32, and k = (F Re(k) + 2^15) >> 16 and
-  (F Im(k) + 2^15) >> 16, saturated to 18 bits. s and g are then formed
-  again from the scaled k.
 * a[i] is updated with (Re(k) Re(b) + Im(k) Im(b) + 2^15) >> 16 and
   (Im(k) Re(b) - Re(k) Im(b) + 2^15) >> 16, b = a_(m-1)[m - i], added to
   a_(m-1)[i] and saturated. a[m] = (k + 4) >> 3.
@@ -298,15 +296,65 @@ k launch). From order 3 on the Delta sets it. The next k is launched two
 cycles after the last Delta product has been added, once the scaled Delta is
 in its register, so order m takes about 4m + 10 cycles.
 
-A k at the limit is scaled on the pool. Its square is known in slot 8, and if
-it reaches the limit, slot 8 launches F k on both multipliers in place of the
-update due there, through the rounding and saturation that k itself takes. The
-order then restarts from that launch as if it were the k launch, and the
-updates launched in slots 6 and 7 are dropped from the tag pipeline before
-they can write. The scaled k is in the k register 10 cycles after the first
-one, so a scaled order takes 10 cycles more. That happens at most once per CUT,
-because the orders after it are held. The chain from E to k keeps its 12
-cycles, and in a scaled order the final k_m follows 10 cycles later.
+The lane testbench measures the chain in every order. It counts from the
+cycle at whose end the E register takes E_(m-1) (``start`` for E_0, the E
+product with ``write_ok`` later) to the first cycle in which the k register
+holds the k that order m keeps. Cycles in which the launch waits for the
+scaled Delta or the snapshot, with the reciprocal of E_(m-1) already at the
+multiplier input, are not on the chain and are taken off. In a held order the
+E register keeps E of the last completed order, so its chain counts from that
+write. The chain case below is a CUT whose \|k_4\| is 1.05 (cycles from the
+CUT's ``start``):
+
+.. list-table:: Chain from E to k per order, CUT with k_4 at the limit
+   :header-rows: 1
+
+   * - order
+     - E written
+     - reciprocal ready
+     - k launched
+     - k in register
+     - wait
+     - chain
+   * - 1
+     - 0
+     - 7
+     - 8
+     - 13
+     - 1
+     - 12
+   * - 2
+     - 22
+     - 29
+     - 31
+     - 36
+     - 2
+     - 12
+   * - 3
+     - 45
+     - 52
+     - 55
+     - 60
+     - 3
+     - 12
+   * - 4, at the limit
+     - 70
+     - 77
+     - 80
+     - 85
+     - 3
+     - 12
+   * - 5 to 11, held
+     - 70
+     - 77
+     - 107 to 353
+     - 112 to 358
+     - 30 to 276
+     - 12
+
+With the scaling rule of commit 83d93b8 the same CUT gives the same figures up
+to order 3, and in order 4 the scaled k reaches the k register in cycle 95, a
+chain of 22 cycles.
 
 The whitening stage needs m + 23 cycles for order m: m + 1 cycles of z terms
 and DFT terms, the squares of t and w = z / E while z and t settle, twelve
@@ -318,16 +366,15 @@ the four whitening multipliers run the test of the twelve bins and
 operands take three cycles (sum of products, leading one, shift), so their
 results arrive two cycles after the products.
 
-The schedule depends on the data only through the scaling of k, which adds 10
-cycles to a CUT. The unit testbench measures it with the loads back to back,
-one beat a cycle, and no stalls on the result:
+The schedule does not depend on the data. The unit testbench measures it with
+the loads back to back, one beat a cycle, and no stalls on the result:
 
-.. list-table:: Cycles of one CUT (unit test, commit 83d93b8)
+.. list-table:: Cycles of one CUT (unit test)
    :header-rows: 1
 
    * - step
-     - without a scaled k
-     - with a scaled k
+     - commit 24b4ec9
+     - commit 83d93b8, scaled k
    * - load, twelve beats
      - 12
      - 12
@@ -343,11 +390,9 @@ one beat a cycle, and no stalls on the result:
 
 A blank CUT takes about 5 cycles after its load. If the lane bus delivers a
 beat every other cycle, the load takes 24 cycles and the interval grows to
-about 478, or 488 with a scaled k. That CUT then overruns the 480 cycles that
-the lane aims at, while the sustained figure stays within the specification's
-512. The testbench's workload run, whose detection words change in 261 of 880
-cells with the scaling, measured 481.9 lane cycles a cell at ``LANES`` = 2 (commit 83d93b8),
-against 479.5 with the earlier rule.
+about 478, which still fits the specification's 512. The testbench's workload
+run measured 479.5 lane cycles a cell at ``LANES`` = 2 with this rule (commit
+20d0b92), and 481.9 with the scaling of commit 83d93b8.
 
 Clock gates
 -----------
@@ -409,20 +454,21 @@ agreement only for well-conditioned windows. Wider coefficients (24 bits with
 about four in a model trial, at the cost of wider multipliers in the Levinson
 stage, and have not been taken.
 
-A scaled order is the worst conditioned of all, because 1 - \|k\|^2 is only
-about 2^-9 there and an LSB of k moves it by about 1.5%. On the clutter sweep of
-``model/reference.py --against-model`` (30 dB clutter, 700 cells), the
-bit-accurate lane differs from its double-precision twin in 96 bin decisions
-farther than 2^-10 from the threshold at commit 83d93b8, against 55 when those
-orders were dropped, and the check fails as before. The twin agrees with the
-detector reference in every cell.
+On the clutter sweep of ``model/reference.py --against-model`` (30 dB
+clutter, 700 cells), the bit-accurate lane differs from its double-precision
+twin in 55 bin decisions farther than 2^-10 from the threshold (commit
+ef69bbc), and the check fails. The twin agrees with the detector reference in
+every cell. The scaling rule of commit 83d93b8 raised the count to 96, because
+a scaled order is the worst conditioned of all: 1 - \|k\|^2 is only about 2^-9
+there, and an LSB of k moves it by about 1.5%.
 
-The scaling has a cost in Gaussian clutter, where the Toeplitz estimate is
-often indefinite and a k beyond the limit comes from estimation error rather
-than from the clutter. A scaled order there puts a deep null on a noisy
-estimate, and the detector grows more sensitive to clutter. ``model/loss_study.py``
-(seed 2026, about two minutes) at commits 9a5e1e0 and 83d93b8 gives, for
-example:
+Completing an order at the limit also had a cost in Gaussian clutter, where
+the diagonal average is often indefinite and a k beyond the limit comes from
+estimation error rather than from the clutter. A scaled order put a deep null
+on a noisy estimate, and the detector grew more sensitive to clutter.
+``model/loss_study.py`` (seed 2026, about two minutes) gives, for example,
+with the present rule (commit 9a5e1e0, and the same figures again at ef69bbc)
+and with the scaling (commit 83d93b8):
 
 .. list-table:: Loss study of the Toeplitz detector, before and after the scaling
    :header-rows: 1
@@ -458,11 +504,10 @@ and the clutter false alarms at ETA by a factor of 1.8 to 6.3. In noise alone th
 false-alarm probability at ETA stays at 1.01 10^-4 with K = 32, and goes from
 6.3 10^-5 to 9.3 10^-5 with K = 16. The median SINR loss moves by less than
 1 dB in 24 of the 30 rows, either way. A shallower target, 2^-6 under the limit's square, was tried
-in the model and the study. It gives up the steady-clutter case (bin-6
-statistic 2.2 with end pulses at 0.9) and wins back little in Gaussian clutter
-(15.9 dB and 1.5 10^-1 in the first row of the table), so the cost comes from
-completing the order at all more than from the depth of its null. How to keep
-the steady-clutter case without that cost is open.
+in the model and the study. It gave up the steady-clutter case (bin-6
+statistic 2.2 with end pulses at 0.9) and won back little in Gaussian clutter
+(15.9 dB and 1.5 10^-1 in the first row of the table), so the cost came from
+completing the order at all more than from the depth of its null.
 
 Verification
 ------------
@@ -473,12 +518,23 @@ table, and ``glrt_lane`` in Verilator on the vectors of
 ``tests/cases/lane/loads.txt``. ``model/gen_lane_cases.py`` writes those from
 the model: 183 CUT loads of white noise, random covariances, clutter at 30 and
 60 dB clutter-to-noise ratio, one tone in every cell (\|k_1\| reaches
-1 - 2^-10 and is scaled), two tones, quiet and loud windows, strong targets that saturate
+1 - 2^-10 and order 0 is kept), two tones, quiet and loud windows, strong targets that saturate
 ``x_power``, two blank windows and one under the floor, with K from 16 to 34
 and e from -11 to 10. The loads go in back to back, once with every result
 taken at once and once with ``res_ready`` low 30% of the time, and every result
 is compared bit for bit. In the run without stalls the testbench also fails when
 two results lie more than 480 cycles apart (``+max_gap`` changes the bound).
+
+In every run a monitor bound into ``lane_levinson``
+(``tests/unit/lane/chain_monitor.sv``) measures the chain from E to k of each
+order as the Schedule section defines it, and the testbench fails when one
+exceeds 12 cycles. An order whose new E has the same reciprocal as the old one
+cannot be measured and is only counted. The chain case
+(``tests/cases/lane/chain_limit.txt``, from ``model/gen_lane_cases.py``) is one
+CUT whose lags are built backwards from chosen reflection coefficients, with
+\|k_4\| = 1.05, so the lag set is not positive definite and order 4 reaches
+the limit. It runs with ``+chain_limit``, which also fails the test when no
+order before the hold reaches the limit or when any order cannot be measured.
 
 The steady-clutter case has its own vectors (``tests/cases/lane/steady_clutter.txt``,
 from the same generator) and check (``tests/unit/lane/steady_clutter.py``). Its
@@ -502,14 +558,14 @@ same vectors back to back and is compared bit for bit.
      - sample covariance
      - bin 6
    * - 1.0
-     - 9a5e1e0
+     - 9a5e1e0, ef69bbc
      - 0.9990234 to 0.9990387
      - 0
      - 0.0087 to 0.0088
      - 8.68 to 8.69
      - miss
    * - 0.9
-     - 9a5e1e0
+     - 9a5e1e0, ef69bbc
      - 1.0129
      - 0
      - 0.0090
@@ -530,10 +586,12 @@ same vectors back to back and is compared bit for bit.
      - 8.88 to 8.89
      - hit
 
-The threshold is 6.862. At commit 9a5e1e0 the check failed on all 16 CUTs while
-the RTL matched the model, because the RTL, the model and its twin shared the
-rule that held order 0. Those CUTs also hit bin 0, since the unwhitened
-clutter of the CUT passes the test there.
+The threshold is 6.862. With the rule of this specification the check fails
+on all 16 CUTs while the RTL matches the model, because the diagonal average
+puts \|k_1\| at the limit and order 0 is kept. Those CUTs also hit bin 0,
+since the unwhitened clutter of the CUT passes the test there. The check stays
+in the run as a known miss, and it will pass only with an estimate that keeps
+\|k_1\| of steady clutter under the limit.
 
 The X-saturation case (``tests/cases/lane/x_saturation.txt``, written from the
 model by ``tests/unit/lane/x_saturation.py``) holds X at its limit. Its 20 loads
@@ -544,7 +602,7 @@ with an error when fewer than 12 do. Each load goes in twice, with every
 threshold at half or twice its bin's statistic, alternating over the bins and
 swapped the second time, so each decision depends on the exponent of 1 + X.
 
-.. list-table:: Unit test results at commit 83d93b8
+.. list-table:: Unit test results at commit 24b4ec9
    :header-rows: 1
 
    * - check
@@ -552,7 +610,7 @@ swapped the second time, so each decision depends on the exponent of 1 + X.
    * - model against double precision
      - 3 passed
    * - steady clutter
-     - 2 passed (16 CUTs hit bin 6)
+     - 0 passed, 2 failed (16 CUTs keep order 0 and miss bin 6)
    * - reciprocal model, every mantissa
      - 2^-10.01 seed, 0.654 ulp
    * - ``recip16``, every mantissa
@@ -560,20 +618,30 @@ swapped the second time, so each decision depends on the exponent of 1 + X.
    * - ``glrt_lane``, 183 CUTs, twice
      - 0 mismatches
    * - ``glrt_lane``, 16 steady-clutter CUTs
-     - 0 mismatches, 475 cycles a CUT
+     - 0 mismatches, 466 cycles a CUT
+   * - ``glrt_lane``, 40 X-saturation CUTs
+     - 0 mismatches
    * - cycles from the last beat to the result, not blank
-     - mean 456.6, worst 465 (``FIGURE lane_service_cycles``)
+     - mean 455.0, worst 455 (``FIGURE lane_service_cycles``)
    * - worst interval between results, back to back
-     - 476, bound 480
+     - 466, bound 480
+   * - chain from E to k, 183 CUTs
+     - 12 at worst over 1,903 orders, 57 CUTs reach the limit
+   * - chain from E to k, chain case
+     - 12 in each of the 11 orders, order 4 at the limit
+
+The X-saturation CUTs leave 173 of their 440 orders unmeasured, because their
+near-identity lags leave E unchanged.
 
 With one sign flipped in the predictor update of a copy of the RTL
 (``RTL_DIR`` pointing at the copy), the lane test reports 132 mismatches in
-183 CUTs and the script fails. With ``+max_gap=470`` the interval check fails
-on the worst interval of 476 (commit 83d93b8). With the Levinson stage of
-commit 9a5e1e0, which holds order 0 instead of scaling k, the lane test at
-commit 83d93b8 reports 31 mismatches in the 183 CUTs and 16 in the 16
-steady-clutter CUTs (a hit in bin 0 where the model hits bin 6), and the script
-fails.
+183 CUTs and the script fails. With ``+max_gap=460`` the interval check fails
+on the worst interval of 466. The Levinson stage of commit 6a897a3, which
+scales k at the limit, fails the chain case with a chain of 22 cycles in order
+4, and on the 183 CUTs it gives 31 mismatches, chains of 22 cycles in 32 CUTs
+and a worst interval of 476. The chain case also fails on the present lane
+when the first CUT of ``loads.txt``, which never reaches the limit, is run
+with ``+chain_limit``.
 
 The X-saturation case gives 0 mismatches in its 40 CUTs at commit 9afd619, at
 466 cycles a CUT. The same case on the RTL of commit 8c9dc18, where the shifts
@@ -596,7 +664,8 @@ registers in the same run, against 44,716 cells for the Levinson stage of
 commit 9a5e1e0 synthesized alongside. The Levinson stage's own logic grows
 from 5,635 to 5,738 cells for the factor's adder, the operand multiplexers and
 two flags. The estimate of the layout still meets the clock, with 0.03 ns to
-spare against 0.04 ns.
+spare against 0.04 ns. Commit ef69bbc takes that logic out again, and the lane
+has not been synthesized since, so the figures below still include it.
 
 The six-bit shifts of the test operands (commit fe82b50) bring the lane to
 45,036 cells and 7,208 registers, against 44,795 cells and 7,192 registers for
