@@ -291,7 +291,7 @@ read-only or unused address, which has no effect.
    * - 0x10 to 0x1B
      - ``ETA0`` to ``ETA11``
      - RW staging
-     - 0x00001B73 each
+     - 0x000018B0 each
      - bits 15:0, threshold of Doppler bin d (address 0x10 + d), eta = ETA/1024
    * - 0x20 to 0x2E
      - committed set
@@ -309,7 +309,7 @@ read-only or unused address, which has no effect.
 (``GUARD`` = 0 is legal), and a ``SWEEP_CELLS`` write is legal when bits 12:0
 lie in 1 to 4096. An illegal write leaves the staging register as it was, sets
 ``WINDOW_ERR`` and is acknowledged like any other. Every value of ``FLOOR`` and
-``ETA`` is legal. The reset thresholds (7,027, that is eta = 6.86) give a
+``ETA`` is legal. The reset thresholds (6,320, that is eta = 6.17) give a
 false-alarm probability of 1e-4 a bin for noise alone with the reset window.
 
 The committed set is 15 words in this order: 0 ``WINDOW``, 1 ``SWEEP_CELLS``,

@@ -44,7 +44,7 @@ STATUS_WINDOW_ERR = 1 << 2
 WINDOW_RESET = (2 << 8) | 16
 SWEEP_CELLS_RESET = 4096
 FLOOR_RESET = 16
-ETA_RESET = [7027] * 12
+ETA_RESET = [6320] * 12
 
 
 def config_words(cfg: estimator.Config) -> List[int]:

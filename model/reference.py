@@ -36,25 +36,23 @@ def window_lag_sums(cells):
     return np.sum(cell_lag_products(cells), axis=-2)
 
 
-def toeplitz_lags(sums, count, floor=0.0, loading=LOADING):
-    """Diagonal-average Toeplitz estimate with loading and floor, and the blank flag.
+def toeplitz_lags(sums, count, floor=0.0, loading=LOADING, weights=None):
+    """Lag-tapered Toeplitz estimate with loading and floor, and the blank flag.
 
-    Returns r-hat(k) in input LSB^2 and a flag that is true where the window gives no hits.
+    Every lag is r(k) / (12 K), the mean of the cells' own biased autocorrelations,
+    times weights[k] where given (weights[0] must be 1). Returns r-hat(k) in input
+    LSB^2 and a flag that is true where the window gives no hits.
     """
     sums = np.asarray(sums, complex)
     count = np.asarray(count, float)
     power = sums[..., 0].real
     blank = (count == 0) | (power == 0) | (power < PULSES * count * floor)
     safe_count = np.where(count == 0, 1.0, count)
-    divisors = (PULSES - np.arange(PULSES)) * safe_count[..., None]
-    lags = sums / divisors
+    lags = sums / (PULSES * safe_count[..., None])
+    if weights is not None:
+        lags = lags * np.asarray(weights, float)
     lags[..., 0] = power / (PULSES * safe_count) * (1.0 + loading) + floor
     return lags, blank
-
-
-def biased_lags(sums, count):
-    """Every lag divided by 12 K, the estimate that the first plan used."""
-    return np.asarray(sums, complex) / (PULSES * np.asarray(count, float)[..., None])
 
 
 def energy_floor(lags, count):
@@ -139,12 +137,12 @@ def statistic(power, steer_power, cross, count):
     return count * np.abs(cross) ** 2 / (steer_power * (count + power[..., None]))
 
 
-def toeplitz_terms(secondary, cut, count=None, floor=0.0, loading=LOADING):
+def toeplitz_terms(secondary, cut, count=None, floor=0.0, loading=LOADING, weights=None):
     """X, Q_d, u_d and blank of the Toeplitz detector for windows (..., K, 12)."""
     secondary = np.asarray(secondary, complex)
     if count is None:
         count = np.full(secondary.shape[:-2], secondary.shape[-2])
-    lags, blank = toeplitz_lags(window_lag_sums(secondary), count, floor, loading)
+    lags, blank = toeplitz_lags(window_lag_sums(secondary), count, floor, loading, weights)
     backward, energies = levinson(lags, floor=energy_floor(lags, count))
     power, steer_power, cross = whitened_terms(backward, energies, cut)
     return power, steer_power, cross, blank
@@ -208,7 +206,7 @@ def detect_sweep(sweep, train=16, guard=2, floor=16, eta=None):
 
 # Default threshold of every bin, in units of 2^-10, for a false-alarm
 # probability of 1e-4 a bin with K = 32 in noise alone (loss study).
-DEFAULT_ETA = 7027
+DEFAULT_ETA = 6320
 
 
 def check_white_noise(first_order=0):

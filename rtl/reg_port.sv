@@ -33,7 +33,7 @@ module reg_port (
   localparam logic [12:0] SWEEP_RESET = 13'd4096;
   localparam logic [15:0] FLOOR_RESET = 16'd16;
   // 6.86, a false-alarm rate of 1e-4 a bin on noise with the reset window
-  localparam logic [15:0] ETA_RESET = 16'h1B73;
+  localparam logic [15:0] ETA_RESET = 16'h18B0;
 
   localparam logic [7:0] ADDR_ID = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h01;

@@ -175,7 +175,7 @@ module reg_config_tb;
     set[1] = 16'd4096;
     set[2] = 16'd16;
     for (int bin = 0; bin < 12; bin++) begin
-      set[bin + 3] = 16'h1B73;
+      set[bin + 3] = 16'h18B0;
     end
     return set;
   endfunction
