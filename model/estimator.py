@@ -12,23 +12,18 @@ BEATS_PER_LINE = TILE_CELLS // 2
 
 # Lag formats
 LAG_BITS = 24
-LAG_MAX = (1 << (LAG_BITS - 1)) - 1
 LAG0_LOW = 1 << 20
 LAG0_FRACTION = 16
 GUARD_BITS = 8
 EXP_MIN = -32
 EXP_MAX = 31
 
-# Shift-and-add chains for 1/m, m odd: stages (shift, sign) and the final right shift.
+# Shift-and-add chain for 1/3: stages (shift, sign) and the final right shift.
 # Every stage does u = u + sign * (u >> shift) with an arithmetic (floor) shift.
-RECIPROCAL_CHAINS = {
-    1: ([], 0),
-    3: ([(2, 1), (4, 1), (8, 1), (16, 1)], 2),
-    5: ([(2, -1), (4, 1), (8, 1), (16, 1)], 2),
-    7: ([(3, 1), (6, 1), (12, 1), (24, 1)], 3),
-    9: ([(3, -1), (6, 1), (12, 1), (24, 1)], 3),
-    11: ([(1, 1), (5, -1), (10, 1), (20, 1)], 4),
-}
+THIRD_STAGES = [(2, 1), (4, 1), (8, 1), (16, 1)]
+THIRD_SHIFT = 2
+# Lags 1 to 11 are divided by 12 = 3 x 2^2
+LAG_SHIFT = GUARD_BITS + THIRD_SHIFT + 2
 
 
 @dataclass
@@ -111,28 +106,19 @@ def blank_rule(r0: int, k: int, floor: int) -> int:
 
 
 # Constant division
-def divide_chain(value: int, odd: int) -> Tuple[int, int]:
-    """Runs the shift-and-add chain of 1/odd; returns the chain output and its pending right shift."""
-    stages, shift = RECIPROCAL_CHAINS[odd]
+def divide_by_three(value: int) -> int:
+    """Runs the shift-and-add chain of 1/3; the output still needs the right shift THIRD_SHIFT."""
     u = value
-    for amount, sign in stages:
+    for amount, sign in THIRD_STAGES:
         u = u + sign * (u >> amount)
-    return u, shift
-
-
-def split_divisor(divisor: int) -> Tuple[int, int]:
-    power = 0
-    while divisor % 2 == 0:
-        divisor //= 2
-        power += 1
-    return divisor, power
+    return u
 
 
 def lag0_fixed(r0: int, k: int, floor: int) -> int:
     """Loaded lag 0 as an integer with LAG0_FRACTION fraction bits."""
     loaded = r0 + (r0 << 10)
-    u, shift = divide_chain(loaded << (LAG0_FRACTION - 10), 3)
-    return (u >> (shift + 2)) + ((k * floor) << LAG0_FRACTION)
+    u = divide_by_three(loaded << (LAG0_FRACTION - 10))
+    return (u >> (THIRD_SHIFT + 2)) + ((k * floor) << LAG0_FRACTION)
 
 
 def normalize(sums: List[Tuple[int, int]], k: int, floor: int):
@@ -153,17 +139,14 @@ def normalize(sums: List[Tuple[int, int]], k: int, floor: int):
     lag_re = [lag0]
     lag_im = [0]
 
-    # lags 1 to 11
+    # lags 1 to 11, each r(k) / 12
     for lag in range(1, LAGS):
-        odd, power = split_divisor(LAGS - lag)
         parts = []
         for value in sums[lag]:
             move = GUARD_BITS - exp
             scaled = value << move if move >= 0 else value >> -move
-            u, shift = divide_chain(scaled, odd)
-            total = GUARD_BITS + shift + power
-            rounded = (u + (1 << (total - 1))) >> total
-            parts.append(max(-LAG_MAX, min(LAG_MAX, rounded)))
+            u = divide_by_three(scaled)
+            parts.append((u + (1 << (LAG_SHIFT - 1))) >> LAG_SHIFT)
         lag_re.append(parts[0])
         lag_im.append(parts[1])
     return lag_re, lag_im, exp, 0
@@ -264,8 +247,8 @@ def cut_beats(load: CutLoad):
     for k in range(LAGS):
         beats.append({
             "beat": k,
-            "lag_re": load.lag_re[k] & 0xFFFFFF,
-            "lag_im": load.lag_im[k] & 0xFFFFFF,
+            "lag_re": load.lag_re[k] & ((1 << LAG_BITS) - 1),
+            "lag_im": load.lag_im[k] & ((1 << LAG_BITS) - 1),
             "smp": load.smp[k],
             "eta": load.eta[k],
             "exp": load.exp & 0x3F,

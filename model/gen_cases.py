@@ -849,7 +849,8 @@ def case_corners():
     case.settle()
 
     # Every sample power in pulses 0 and 11, in phase in the first half of the
-    # sweep and in opposition in the second, so lags 1 to 11 clamp both ways.
+    # sweep and in opposition in the second, so lag 11 reaches its bound of half
+    # of lag 0 both ways.
     field = field_for(cells)
     for cell in range(cells):
         sign = 1.0 if cell < cells // 2 else -1.0
@@ -857,8 +858,8 @@ def case_corners():
         field.values[11, cell - field.first_cell] = sign * 20000.0
     cfg = gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0))
     loads, _ = est.run(est.sweep_beats(field.word, cfg), cfg)
-    lags = [value for load in loads for value in load.lag_re[1:] + load.lag_im[1:]]
-    assert est.LAG_MAX in lags and -est.LAG_MAX in lags, "no lag reaches the clamp"
+    ratios = [load.lag_re[11] / load.lag_re[0] for load in loads]
+    assert max(ratios) > 0.499 and min(ratios) < -0.499, "lag 11 stays short of its bound"
     case.configure(cfg)
     case.send(sweep(field, cells))
     case.wait_words()

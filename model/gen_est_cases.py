@@ -73,7 +73,7 @@ def clutter(rng, scale):
 
 
 def two_pulse(rng):
-    """Only pulses 0 and 11 carry signal, equal in each cell, which drives lag 11 into the clamp."""
+    """Only pulses 0 and 11 carry signal, equal in each cell, which gives lag 11 its largest share of lag 0."""
     def word_of(p, cell):
         if p in (0, 11):
             amplitude = 6000 + 97 * (cell % 256)
@@ -132,7 +132,7 @@ def build_cases(rng):
     cfg_b = config(rng, train=2, guard=16, cells=230, floor=2)
     beats = [(0, b) for b in est.sweep_beats(two_pulse(rng), cfg_a)]
     beats += [(1, b) for b in est.sweep_beats(two_pulse(rng), cfg_b)]
-    cases["tiny_and_clamp"] = ([cfg_a, cfg_b], beats)
+    cases["tiny_and_long_lag"] = ([cfg_a, cfg_b], beats)
 
     cfg = config(rng, train=16, guard=2, cells=260, floor=4000)
     cases["blanked"] = ([cfg], [(0, b) for b in est.sweep_beats(zeros_with_target(rng), cfg)])

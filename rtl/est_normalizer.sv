@@ -102,7 +102,6 @@ module est_normalizer (
     .clk      (lagk_clk),
     .rst_n    (rst_n),
     .in_valid (streaming),
-    .in_lag   (part_lag),
     .in_value (part_value),
     .in_shift (shift),
     .out_valid(out_valid),
