@@ -5,7 +5,7 @@ The plan was reviewed against the requirements alone, before any design work,
 in three independent passes: ordinary operation, limits and errors, and the
 budgets. Each finding below was shown by a failing case. The plan was then
 fixed, and the specification describes the fixed design. The row after R18
-is a fault that the loss study found later in the fix of R1, and it is open.
+is a fault that the loss study found later in the fix of R1.
 Rows S1 to S3 come from a second reading of the plan against the
 requirements, each then run as a directed test on the design as it stood.
 
@@ -181,9 +181,15 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
        probability reaches 0.24, above 1e-4 in all 30 cases (11 to 36 dB and
        0.13 before the fix of S1).
      - serious
-     - Open. The loading (2^-10 of lag 0) and the estimate must be chosen
-       again against the sample-covariance reference.
-     - ``python3 model/loss_study.py`` at 71665e4 and b172157
+     - The lag-tapered estimate r(k)/(12 K), positive semidefinite for any
+       data, with the same loading and floor, chosen among four estimates by
+       the false alarms at the default threshold and the detection loss. No
+       clutter case now gives a false alarm at the default threshold. The
+       taper's bias still costs more than 10 dB in 13 of the 30 cases, most at
+       50 and 60 dB, and it breaks the steady-clutter case of S1 again, which
+       stays open.
+     - ``python3 model/loss_study.py`` at 71665e4 and b172157 (the finding)
+       and at 55e562d (the fix)
    * - S1
      - Steady zero-Doppler clutter in every secondary cell makes r'(1) equal
        to the unloaded lag 0, so \|k_1\| = 1/(1 + 2^-10) lands just over the
@@ -201,7 +207,8 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
        completed orders on indefinite estimates raise the loss study's
        figures, which stay open with the row above.
      - ``tests/unit/lane/steady_clutter.py`` in ``tests/unit/lane/run.sh``
-       (failed on 16 of 16 CUTs at 9a5e1e0, passes at 83d93b8)
+       (failed on 16 of 16 CUTs at 9a5e1e0, passes at 83d93b8, fails again
+       on 16 of 16 with the lag-tapered estimate at e432517)
    * - S2
      - A commit is acknowledged before the core has pulled the new set, so a
        sweep that starts at once may run with the old one (2,200 cells for

@@ -116,50 +116,18 @@ Normalization
 -------------
 
 The lane receives L(k), an approximation of r'(k) 2^-e, with one shared
-exponent e (``cut_exp``, 6-bit two's complement). The diagonal averages are
+exponent e (``cut_exp``, 6-bit two's complement). The lags of the lag-tapered
+estimate (the specification, Covariance estimate) are
 
 * r'(0) = (r(0)/12)(1 + 2^-10) + K FLOOR (the loaded lag 0),
-* r'(k) = r(k)/(12 - k) for k = 1 to 11.
+* r'(k) = r(k)/12 for k = 1 to 11.
 
-Every division by a constant is done with shifts and adds. Write the divisor as
-m 2^p with m odd. A chain for 1/m replaces u by u + s(u >> h) for each stage
-(h, s) in turn, where ``>>`` is an arithmetic shift that rounds toward minus
-infinity, and the result is then shifted right by the chain's own shift plus p.
-
-.. list-table:: Chains for 1/m
-   :header-rows: 1
-
-   * - m
-     - stages (h, s)
-     - chain shift
-     - divisors
-   * - 1
-     - none
-     - 0
-     - 1, 2, 4, 8
-   * - 3
-     - (2, +1) (4, +1) (8, +1) (16, +1)
-     - 2
-     - 3, 6, 12
-   * - 5
-     - (2, -1) (4, +1) (8, +1) (16, +1)
-     - 2
-     - 5, 10
-   * - 7
-     - (3, +1) (6, +1) (12, +1) (24, +1)
-     - 3
-     - 7
-   * - 9
-     - (3, -1) (6, +1) (12, +1) (24, +1)
-     - 3
-     - 9
-   * - 11
-     - (1, +1) (5, -1) (10, +1) (20, +1)
-     - 4
-     - 11
-
-The chains use 1/(1 - x) = (1 + x)(1 + x^2)(1 + x^4)..., so their relative
-error is below 2^-32.
+The division by 12 is done with shifts and adds, as a division by 3 and a shift
+of 2. The chain for 1/3 replaces u by u + (u >> h) for h = 2, 4, 8 and 16 in
+turn, where ``>>`` is an arithmetic shift that rounds toward minus infinity.
+It uses 1/(1 - x) = (1 + x)(1 + x^2)(1 + x^4)(1 + x^8) with x = 1/4, so its
+output is 4/3 of its input with a relative error below 2^-32, and a further
+right shift of 2 gives the third.
 
 **Lag 0 and the exponent.** The loaded lag 0 is formed with 16 fraction bits:
 
@@ -173,11 +141,11 @@ L(0) = R0 >> (m - 20), or R0 << (20 - m) when m < 20. So L(0) always lies in
 to 16 for every CUT that is not blanked.
 
 **Lags 1 to 11.** Each part v of r(k) is first scaled to 8 guard bits,
-y = v << (8 - e), or v >> (e - 8) when e > 8. Then the chain for the divisor
-12 - k runs on y, and its output u gives L = (u + 2^(t-1)) >> t with
-t = 8 + chain shift + p, which rounds half up. L is then clamped to
-[-(2^23 - 1), 2^23 - 1]. Because ``|r(k)| <= r(0)``, ``|y|`` stays below 2^33, and only
-lags with ``|r'(k)| > 4 r'(0)`` can reach the clamp.
+y = v << (8 - e), or v >> (e - 8) when e > 8. Then the chain for 1/3 runs on y,
+and its output u gives L = (u + 2^11) >> 12, which rounds half up (the shift is
+the 8 guard bits, the chain's 2 and the 2 of 12 = 3 x 4). Because
+``|r(k)| <= r(0)``, ``|L(k)|`` is at most 2^21, well inside the 24-bit format,
+so no clamp is needed, and ``|y|`` stays below 2^33.
 
 The error against r'(k) 2^-e is below 1 LSB for lags 1 to 11 and below 1 LSB of
 L(0) when e >= -16. Smaller exponents only occur with FLOOR = 0 and r'(0) below

@@ -64,26 +64,37 @@ Covariance estimate
 
 For a cell with samples x[0] to x[11], one per pulse, the lag products are
 x[n+k] conj(x[n]) for k = 0 to 11. The window sum r(k) adds them over n = 0 to
-11 - k and over the K real cells of the window. The estimate is the diagonal
-average of the sample covariance, a Hermitian Toeplitz matrix with the lags::
+11 - k and over the K real cells of the window. The estimate is the lag-tapered
+Toeplitz matrix with the lags::
 
-    r-hat(k) = r(k) / ((12 - k) K)             for k = 1 to 11
+    r-hat(k) = r(k) / (12 K)                   for k = 1 to 11
     r-hat(0) = (r(0) / (12 K)) (1 + 2^-10) + FLOOR
 
-Each lag is the mean of all products that share its lag, which keeps the deep
-spectral notches of narrow sea clutter. Dividing every lag by 12 K instead
-would taper the lags like a triangular window and cost up to 30 dB of clutter
-suppression (see `Loss study`_). The diagonal average is not always positive
-definite, so lag 0 is loaded by 2^-10 of itself and by the absolute floor
-``FLOOR`` (in input LSB squared), and the recursion stops growing the predictor
-when a reflection coefficient gets too close to 1. The Toeplitz form already
-contains the forward-backward average, so no backward pass is needed.
+Without the loading this is the mean over the window of each cell's own biased
+autocorrelation, (1/12) times the sum over n of x[n+k] conj(x[n]). For one cell
+that sequence is the autocorrelation of a finite signal, so its Toeplitz matrix
+is positive semidefinite, and a sum of such matrices is too. The estimate is
+therefore positive semidefinite for any data, and the loading makes it positive
+definite with a smallest eigenvalue of at least 2^-10 r(0)/(12 K) + ``FLOOR``.
+That margin also covers the rounding of the normalized lags, which moves an
+eigenvalue by at most 23 LSB of L(0), less than 2^-15 of lag 0. The Toeplitz form already contains the
+forward-backward average, so no backward pass is needed.
+
+The price is a bias. The expected lag k is the true one times (12 - k)/12, a
+triangular taper, which widens the clutter notch to about one Doppler bin each
+side and spreads strong clutter over the whole band. The diagonal average
+r(k)/((12 - k) K), which the design used before, has no such bias but is
+indefinite in most clutter windows with K = 32. A per-lag weight w(k) keeps
+every estimate positive semidefinite when the Toeplitz matrix of w is itself
+positive semidefinite (the Schur product theorem), and then no weight exceeds
+w(0), so such a weighting can only taper the lags further. `Loss study`_
+compares the choices.
 
 A window whose mean power r(0)/(12 K) is below ``FLOOR``, or whose r(0) is 0,
 or which holds no real cell (K = 0), is blanked. A blanked CUT reports no hits
 and ``x_power`` = 0, which makes a blanked sector of zeros safe.
 
-Since the divisors 12 - k are constants, the normalization costs only shifts and
+Since the divisor 12 is a constant, the normalization costs only shifts and
 adds. The lane never divides by K. It receives L(k) = r'(k) 2^-e with
 r'(k) = K r-hat(k) and one shared exponent e per CUT, and works on the Toeplitz
 matrix R'' of L. Then the quantities of the test below scale as
@@ -149,8 +160,8 @@ This is the cross-multiplied form of the GLRT statistic
 real cell count K. No division is needed. The threshold of bin d is its
 register value over 1024 (``ETA0`` to ``ETA11``), and the lane takes the twelve
 thresholds with each CUT.
-For example, with the reset thresholds (eta = 6.86) and K = 32, a bin detects
-when its normalized statistic exceeds 0.214 of its largest possible value.
+For example, with the reset thresholds (eta = 6.17) and K = 32, a bin detects
+when its normalized statistic exceeds 0.193 of its largest possible value.
 
 The detection word carries the range index, the twelve hit bits, the
 ``sweep_start`` flag of cell 0 and X as ``x_power``, as the interface document
@@ -568,144 +579,247 @@ Registers at reset
      - 16
      - mean window power below 16 LSB squared is blanked
    * - ``ETA0`` to ``ETA11``
-     - 7027 (0x1B73)
-     - eta = 6.86, false-alarm probability 1e-4 a bin in noise alone
+     - 6320 (0x18B0)
+     - eta = 6.17, false-alarm probability 1e-4 a bin in noise alone
    * - ``STATUS``
      - 0
      - no set held yet, no errors
 
 The default threshold comes from the loss study below. For noise alone, K = 32
-and the reset window, the Toeplitz detector exceeds eta = 6.862 in 1e-4 of the
-1.8 million bin tests, and the register value is that eta times 1024, rounded.
-The full sample covariance needs 11.36 for the same rate (the closed form
-(1 - eta/K)^(K - 11) of that detector, against 11.45 measured in the same run).
-The Toeplitz estimate averages more products a lag and is closer to the true
+and the reset window, the detector exceeds eta = 6.172 in 1e-4 of the 1.8
+million bin tests, and the register value is that eta times 1024, rounded
+(1.01e-4 measured at 6320). The full sample covariance needs 11.45 for the same
+rate (11.36 in the closed form (1 - eta/K)^(K - 11) of that detector). The
+Toeplitz estimate averages more products a lag and is closer to the true
 covariance in white noise, so it needs a lower threshold. Near the sweep ends,
 where K is smaller, the same threshold gives a lower false-alarm probability,
-9.3e-5 at K = 16 and 4.0e-5 at K = 24 in the same run.
+none in 600,000 bin tests at K = 16 and 2.7e-5 at K = 24 in the same run.
 
 Loss study
 ==========
 
-The study measures what the Toeplitz estimate costs against the full sample
-covariance in sea clutter, and what the biased estimate of the first plan would
-have cost (every lag divided by 12 K). The clutter has a Gaussian spectrum at
-zero Doppler with a standard deviation of 0.005 or 0.02 of the PRF, at clutter-
-to-noise ratios (CNR) of 20 to 60 dB over unit noise, with K = 32 secondary
-cells that share the CUT's covariance. Three detectors are run on the same
-data: the Toeplitz estimate as specified above (loading 2^-10, floor 0 in this
-scaling, and the keep rule at 1 - 2^-10 and at 2^-18 of lag 0), the biased
-estimate through the same recursion, and the full 12 x 12 sample covariance.
+The study measures what the estimate costs against the full sample covariance
+in sea clutter, and compares it with the diagonal average that the design used
+before and with two further tapers that the normalizer could form with a few
+more adds. The clutter has a Gaussian spectrum at zero Doppler with a standard
+deviation of 0.005 or 0.02 of the PRF, at clutter-to-noise ratios (CNR) of 20
+to 60 dB over unit noise, with K = 32 secondary cells that share the CUT's
+covariance. Every detector runs on the same data. The four Toeplitz estimates
+weight the lags r(k)/(12 K) by w(k), each with the loading of 2^-10, floor 0 in
+this scaling and the lane's keep rule (at 1 - 2^-10 and at 2^-18 of lag 0), and
+the fifth detector uses the full 12 x 12 sample covariance.
 
-The median SINR loss is the output SINR of the adaptive filter R-hat^-1 s_d
-against that of the known covariance, median over trials. The detection loss
-is the extra SINR that the Toeplitz or the biased detector needs to reach a
-detection probability of 0.5 at a false-alarm probability of 1e-3, each with
-its own threshold set in that clutter, over the full sample covariance. The
-false-alarm column gives the Toeplitz detector in that clutter at the default
-threshold, which is set for noise alone.
+.. list-table:: Estimates in the study
+   :header-rows: 1
 
-The table comes from ``python3 model/loss_study.py`` at commit b172157 (seed
-2026, 108 s), with the lane's scaling of k at the limit, with 12,000 trials a case for the thresholds and
-3,000 for the losses. The last column is the share of windows in which the
-loaded Toeplitz estimate has a negative eigenvalue before the recursion's keep
-rule acts.
+   * - name
+     - w(k)
+     - smallest eigenvalue of the Toeplitz matrix of w
+     - cost in the normalizer
+   * - diagonal
+     - 12/(12 - k), the design's previous estimate
+     - -14.7, so not positive semidefinite
+     - a chain for each odd part of 12 - k
+   * - tapered
+     - 1, the specified estimate
+     - 0 (rank one)
+     - one fixed 1/3 chain
+   * - triangle
+     - (12 - k)/12
+     - 0.042
+     - a multiply by 12 - k (two adds at most) and a 1/9 chain
+   * - exponential
+     - (1 - 2^-4)^k rounded to three signed digits of 2^-10 (1024, 960, 900,
+       840, 792, 740, 696, 648, 608, 572, 536 and 503, over 1024)
+     - 0.030
+     - three more stages a lag
 
-.. table:: Loss study results
+The false-alarm columns give each detector in that clutter at its own default
+threshold, set in noise alone as ``ETA`` is (6320 for the tapered estimate,
+6143 for the triangle, 6189 for the exponential and 7027 for the diagonal
+average). The detection loss is the extra SINR that a detector needs to reach a
+detection probability of 0.5 at a false-alarm probability of 1e-3, each with its
+own threshold set in that clutter, over the full sample covariance. The median
+SINR loss is the output SINR of the adaptive filter R-hat^-1 s_d against that
+of the known covariance, median over trials. The indefinite columns give the
+share of windows in which the loaded estimate has a negative eigenvalue before
+the recursion's keep rule acts.
 
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | CNR  | width | bin | median SINR loss (dB)      | detection loss    | false    | indefinite |
-   | (dB) |       |     |                            | (dB)              | alarms   | Toeplitz   |
-   |      |       |     +----------+--------+--------+----------+--------+ at ETA   | estimates  |
-   |      |       |     | Toeplitz | biased | sample | Toeplitz | biased |          |            |
-   +======+=======+=====+==========+========+========+==========+========+==========+============+
-   | 20   | 0.005 | 1   | 3.1      | 8.7    | 1.7    | 19.3     | 5.7    | 2.2e-01  | 94%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.005 | 3   | 3.6      | 0.6    | 1.7    | 18.6     | -1.9   | 2.4e-01  | 94%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.005 | 6   | 3.5      | 0.1    | 1.7    | 20.4     | -2.2   | 1.6e-01  | 94%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.02  | 1   | 1.9      | 3.1    | 1.8    | 21.0     | 0.5    | 1.6e-01  | 72%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.02  | 3   | 2.0      | 0.5    | 1.7    | 21.0     | -1.9   | 2.1e-01  | 72%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 20   | 0.02  | 6   | 2.6      | 0.1    | 1.7    | 22.0     | -1.7   | 1.3e-01  | 72%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.005 | 1   | 3.2      | 16.8   | 1.7    | 16.3     | 13.2   | 7.4e-02  | 99%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.005 | 3   | 2.2      | 3.1    | 1.8    | 14.8     | 0.0    | 1.7e-01  | 99%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.005 | 6   | 2.6      | 0.2    | 1.7    | 15.2     | -2.4   | 1.3e-01  | 99%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.02  | 1   | 3.0      | 7.0    | 1.7    | 18.9     | 4.1    | 6.9e-02  | 66%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.02  | 3   | 1.5      | 2.7    | 1.7    | 21.1     | -0.0   | 6.6e-02  | 66%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 30   | 0.02  | 6   | 0.6      | 0.8    | 1.7    | 20.2     | -1.7   | 8.6e-02  | 66%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.005 | 1   | 3.7      | 24.1   | 1.7    | 21.1     | 20.2   | 7.4e-02  | 77%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.005 | 3   | 2.4      | 10.4   | 1.7    | 22.6     | 6.9    | 6.5e-02  | 77%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.005 | 6   | 2.3      | 1.0    | 1.7    | 21.5     | -1.2   | 3.9e-02  | 77%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.02  | 1   | 5.7      | 10.7   | 1.7    | 19.8     | 8.3    | 6.6e-02  | 53%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.02  | 3   | 3.0      | 9.7    | 1.7    | 26.2     | 7.6    | 1.4e-02  | 53%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 40   | 0.02  | 6   | 1.7      | 4.9    | 1.7    | 24.2     | 2.6    | 1.2e-02  | 53%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.005 | 1   | 9.6      | 32.6   | 1.7    | 33.7     | 29.1   | 5.4e-02  | 41%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.005 | 3   | 3.5      | 20.0   | 1.7    | 29.2     | 16.6   | 9.1e-03  | 41%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.005 | 6   | 1.7      | 5.2    | 1.7    | 30.0     | 3.1    | 4.6e-03  | 41%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.02  | 1   | 8.4      | 13.4   | 1.7    | 25.2     | 11.5   | 7.7e-02  | 53%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.02  | 3   | 9.6      | 19.2   | 1.7    | 32.9     | 16.4   | 4.0e-03  | 53%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 50   | 0.02  | 6   | 6.4      | 13.3   | 1.7    | 26.7     | 10.4   | 1.4e-03  | 53%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.005 | 1   | 16.5     | 39.6   | 1.7    | 40.2     | 36.5   | 4.7e-02  | 38%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.005 | 3   | 8.6      | 29.8   | 1.7    | 35.0     | 26.0   | 5.1e-03  | 38%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.005 | 6   | 4.4      | 13.7   | 1.7    | 33.5     | 11.3   | 1.9e-03  | 38%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.02  | 1   | 10.7     | 15.7   | 1.7    | 26.2     | 13.4   | 7.6e-02  | 54%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.02  | 3   | 19.0     | 28.9   | 1.7    | 38.9     | 25.9   | 2.3e-03  | 54%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
-   | 60   | 0.02  | 6   | 15.0     | 22.9   | 1.7    | 29.4     | 20.8   | 5.0e-04  | 54%        |
-   +------+-------+-----+----------+--------+--------+----------+--------+----------+------------+
+The tables come from ``python3 model/loss_study.py`` at commit 55e562d (seed
+2026, 220 s), with 12,000 trials a case for the thresholds, 3,000 for the
+losses and 150,000 noise windows for the default thresholds. A false-alarm
+figure of 0 means none in 12,000 trials, that is below about 8e-5.
+
+.. table:: False alarms at the default threshold and detection loss
+
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | CNR (dB) | width | bin | false alarms at the default ETA                       | detection loss (dB)                         |
+   |          |       |     +----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   |          |       |     | diagonal | tapered | triangle | exponential | sample  | diagonal | tapered | triangle | exponential |
+   +==========+=======+=====+==========+=========+==========+=============+=========+==========+=========+==========+=============+
+   | 20       | 0.005 | 1   | 2.2e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 19.2     | 5.6     | 7.0      | 6.3         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 20       | 0.005 | 3   | 2.4e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 18.5     | -1.7    | -1.5     | -1.5        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 20       | 0.005 | 6   | 1.6e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 20.4     | -2.3    | -2.2     | -2.2        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 20       | 0.02  | 1   | 1.5e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 21.5     | 0.8     | 2.2      | 1.9         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 20       | 0.02  | 3   | 2.1e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 21.8     | -1.0    | -0.5     | -0.6        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 20       | 0.02  | 6   | 1.4e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 21.3     | -1.7    | -1.5     | -1.6        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 30       | 0.005 | 1   | 7.6e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 15.6     | 12.9    | 14.6     | 13.9        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 30       | 0.005 | 3   | 1.7e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 15.2     | 0.4     | 1.4      | 1.2         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 30       | 0.005 | 6   | 1.3e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 15.3     | -2.1    | -1.8     | -1.9        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 30       | 0.02  | 1   | 6.6e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 19.0     | 4.5     | 6.2      | 5.8         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 30       | 0.02  | 3   | 6.5e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 21.3     | -0.4    | 1.8      | 1.3         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 30       | 0.02  | 6   | 9.0e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 19.5     | -1.6    | -0.4     | -0.6        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 40       | 0.005 | 1   | 8.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 22.0     | 20.7    | 22.6     | 21.8        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 40       | 0.005 | 3   | 6.5e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 22.8     | 6.9     | 8.7      | 8.4         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 40       | 0.005 | 6   | 4.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 23.2     | -1.3    | 0.2      | -0.3        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 40       | 0.02  | 1   | 6.4e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 20.2     | 8.4     | 10.3     | 9.8         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 40       | 0.02  | 3   | 1.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 22.0     | 6.8     | 10.4     | 9.6         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 40       | 0.02  | 6   | 1.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 20.8     | 2.7     | 5.8      | 5.1         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 50       | 0.005 | 1   | 5.5e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 33.9     | 29.4    | 31.1     | 30.2        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 50       | 0.005 | 3   | 9.8e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 30.8     | 16.5    | 18.4     | 18.1        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 50       | 0.005 | 6   | 4.6e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 29.8     | 3.4     | 7.5      | 6.6         |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 50       | 0.02  | 1   | 7.4e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 2.5e-04 | 24.1     | 11.0    | 12.9     | 12.5        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 50       | 0.02  | 3   | 4.9e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 31.5     | 16.6    | 20.4     | 19.6        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 50       | 0.02  | 6   | 1.0e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 22.8     | 11.3    | 14.9     | 14.3        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 60       | 0.005 | 1   | 5.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 40.2     | 36.3    | 38.2     | 37.3        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 60       | 0.005 | 3   | 5.3e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 35.7     | 26.1    | 28.2     | 27.9        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 60       | 0.005 | 6   | 1.8e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 33.7     | 11.9    | 16.9     | 15.9        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 60       | 0.02  | 1   | 7.7e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 24.8     | 13.2    | 15.2     | 14.7        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 60       | 0.02  | 3   | 3.2e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 39.4     | 26.3    | 29.9     | 29.1        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+   | 60       | 0.02  | 6   | 8.3e-04  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 30.0     | 21.3    | 25.0     | 24.4        |
+   +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
+
+.. table:: Median SINR loss and indefinite estimates
+
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | CNR (dB) | width | bin | median SINR loss (dB)                                | indefinite estimates                        |
+   |          |       |     +----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   |          |       |     | diagonal | tapered | triangle | exponential | sample | diagonal | tapered | triangle | exponential |
+   +==========+=======+=====+==========+=========+==========+=============+========+==========+=========+==========+=============+
+   | 20       | 0.005 | 1   | 3.1      | 8.7     | 10.6     | 9.7         | 1.7    | 94%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 20       | 0.005 | 3   | 3.6      | 0.6     | 0.8      | 0.8         | 1.7    | 94%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 20       | 0.005 | 6   | 3.5      | 0.1     | 0.1      | 0.1         | 1.7    | 94%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 20       | 0.02  | 1   | 2.0      | 3.1     | 4.8      | 4.3         | 1.7    | 72%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 20       | 0.02  | 3   | 2.0      | 0.5     | 1.0      | 0.8         | 1.7    | 72%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 20       | 0.02  | 6   | 2.6      | 0.1     | 0.3      | 0.2         | 1.7    | 72%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 30       | 0.005 | 1   | 3.1      | 16.8    | 18.9     | 17.9        | 1.7    | 99%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 30       | 0.005 | 3   | 2.4      | 3.1     | 4.4      | 4.1         | 1.8    | 99%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 30       | 0.005 | 6   | 2.6      | 0.2     | 0.4      | 0.3         | 1.8    | 99%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 30       | 0.02  | 1   | 3.0      | 7.0     | 8.9      | 8.4         | 1.7    | 68%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 30       | 0.02  | 3   | 1.5      | 2.7     | 5.0      | 4.4         | 1.7    | 68%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 30       | 0.02  | 6   | 0.6      | 0.8     | 1.9      | 1.6         | 1.7    | 68%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 40       | 0.005 | 1   | 3.7      | 24.1    | 26.3     | 25.3        | 1.7    | 78%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 40       | 0.005 | 3   | 2.6      | 10.4    | 12.5     | 12.2        | 1.7    | 78%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 40       | 0.005 | 6   | 2.5      | 1.0     | 2.5      | 2.1         | 1.7    | 78%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 40       | 0.02  | 1   | 5.7      | 10.7    | 12.7     | 12.2        | 1.7    | 54%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 40       | 0.02  | 3   | 3.0      | 9.8     | 13.4     | 12.6        | 1.7    | 54%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 40       | 0.02  | 6   | 1.7      | 4.9     | 8.3      | 7.6         | 1.7    | 54%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 50       | 0.005 | 1   | 9.6      | 32.6    | 34.7     | 33.8        | 1.7    | 40%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 50       | 0.005 | 3   | 3.5      | 20.0    | 22.3     | 21.9        | 1.7    | 40%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 50       | 0.005 | 6   | 1.7      | 5.2     | 9.4      | 8.5         | 1.7    | 40%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 50       | 0.02  | 1   | 8.4      | 13.4    | 15.4     | 14.9        | 1.7    | 52%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 50       | 0.02  | 3   | 9.7      | 19.2    | 23.1     | 22.2        | 1.8    | 52%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 50       | 0.02  | 6   | 6.4      | 13.3    | 17.5     | 16.7        | 1.7    | 52%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 60       | 0.005 | 1   | 16.5     | 39.6    | 41.8     | 40.8        | 1.7    | 36%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 60       | 0.005 | 3   | 8.5      | 29.8    | 32.0     | 31.6        | 1.7    | 36%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 60       | 0.005 | 6   | 4.3      | 13.8    | 18.8     | 17.8        | 1.7    | 36%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 60       | 0.02  | 1   | 10.8     | 15.7    | 17.7     | 17.2        | 1.7    | 52%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 60       | 0.02  | 3   | 19.2     | 29.0    | 32.9     | 32.0        | 1.7    | 52%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
+   | 60       | 0.02  | 6   | 15.2     | 23.0    | 27.3     | 26.4        | 1.8    | 52%      | 0%      | 0%       | 0%          |
+   +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
 
 The sample covariance loses 1.7 dB everywhere, the expected loss of a
-sample-covariance filter with K = 32 and 12 pulses (22/33, or 1.76 dB), which
-checks the simulation. The biased estimate loses 29.8 dB on bin 3 at 60 dB in
-narrow clutter, the case that made us drop it. The median loss of the Toeplitz
-estimate stays at 0.6 to 5.7 dB up to 40 dB, but grows to 4 to 19 dB at 60 dB,
-where the loading of 2^-10 lifts the estimate's noise floor to 30 dB below the
-clutter and the recursion stops at an error power of 2^-18 of lag 0.
+sample-covariance filter with K = 32 and 12 pulses (22/33, or 1.76 dB), and
+keeps its false-alarm rate near 1e-4 in every case, which checks the
+simulation. The diagonal column repeats the earlier study (indefinite in 36 to
+99% of the windows, false alarms up to 0.24 and 15 to 40 dB of detection loss).
 
-The detection loss at a fixed false-alarm probability tells a harder story.
-The Toeplitz detector needs 15 to 40 dB more SINR than the full sample
-covariance, and at the default threshold its false-alarm probability in clutter
-reaches 0.24 and stays above the design's 1e-4 in every case. Before the
-lane scaled k at the keep limit (commit 71665e4) these figures were 11 to
-36 dB and 0.13. Completing an order whose k reaches the limit, which steady
-clutter needs (design review S1), whitens more deeply on estimates that are
-not positive definite, so the cost comes from the estimate, not the scaling. The reason
-is in the last column. With K = 32 the diagonal average has a negative
-eigenvalue in 38 to 99% of the clutter windows, since the lags of the long
-delays are averaged over only a few products while the clutter is strong. The loading of 2^-10 of lag 0 does not cover this, and
-the windows whose recursion stops just short of the keep limit give a
-statistic close to its largest value whatever the CUT holds. The sample
-covariance detector keeps its false-alarm rate in every clutter case. The
-specified detector is therefore not a constant false-alarm rate detector in
-clutter, and the default threshold holds for noise alone. The design review
-table lists this as an open finding, with the loading and the estimate to be
-chosen again.
+We choose by the false alarms at the default threshold and the detection loss,
+not by the median SINR loss, on which the diagonal average looks better in 24
+of the 30 rows while being unusable. The three positive semidefinite estimates
+give no false alarm in any clutter case at their default thresholds. Of the
+three, the tapered estimate needs the least SINR in all 30 rows, by 0.1 to
+5.0 dB over the triangle and 0.1 to 4.0 dB over the exponential weighting, and
+1.3 to 26.4 dB less than the diagonal average. The two extra tapers only add
+bias. Away from the clutter at 20 and 30 dB the tapered estimate even beats the
+sample covariance by up to 2.3 dB, because it estimates 12 lags rather than a
+full matrix.
+
+The tapered estimate still loses more than 10 dB in 13 rows: bin 1 in narrow
+clutter from 30 dB (12.9 to 36.3 dB), bin 1 in wide clutter from 50 dB, bin 3
+from 50 dB (16.5 to 26.3 dB) and bin 6 at 50 dB in wide clutter and at 60 dB
+(11.3 to 21.3 dB). The cause is the taper's bias, not estimation noise or the
+loading. Whitening with the expected estimate itself (the true lags times
+(12 - k)/12, loaded, without noise) gives the table's median SINR losses from
+40 to 60 dB to within 0.1 dB (29.8 dB for bin 3 at 60 dB in narrow clutter),
+with or without the loading. At narrow widths the taper widens the clutter notch over
+bin 1. From 50 dB on, it turns nearly rank-one clutter into a full-rank matrix
+whose smallest eigenvalue is 0.042 of the clutter power (the triangle's own,
+about 46 dB above the noise at 60 dB), so the filter no longer sees the noise
+floor and does not null the true clutter direction deeply. Steady clutter is
+the limit of this case. The lane's steady-clutter check, which puts a bin-6
+target 30 dB under zero-Doppler clutter with no noise in the window, misses
+the target in all 16 CUTs with this estimate (statistic 0.24 with flat end
+pulses and 0.37 at 0.9, against 8.7 and 8.9 with the sample covariance), and it
+stays in as a listed miss.
 
 The study also checks that white noise (R = I) gives Q_d = 12 in every bin,
 the order-0 finding of the design review. The reference model runs this check

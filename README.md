@@ -82,12 +82,11 @@ Open, each with its figure in `signoff/pending`:
   because the layout tool's timing model writer ignores them.
 - The lane is 45,036 cells against the planned 22,000, so only two lanes fit near the planned
   size. Two lanes cover 4,096-cell sweeps up to a PRF of 1.49 kHz, not the radar's 2.4 kHz.
-- The loss study (`model/loss_study.py`) shows that the diagonal-average Toeplitz estimate with
-  2^-10 loading is indefinite in most clutter windows, so the detector is far from constant
-  false-alarm rate in clutter, with false alarms up to 0.24 since the lane completes an order at
-  the keep limit (review S1). The estimate and its loading need a new choice and a new review.
-- The bit-accurate lane differs from the double-precision reference in 96 bin decisions inside
-  a 30 dB clutter patch.
+- The estimate is now the lag-tapered Toeplitz matrix r(k)/(12 K), positive semidefinite for
+  any data. In the loss study (`model/loss_study.py`) it gives no false alarm in clutter at the
+  default threshold, but its taper still costs more than 10 dB of detection against the sample
+  covariance in 13 of the 30 clutter cases, and the lane's steady-clutter check misses its
+  target again. The change of estimate has not been reviewed yet.
 
 ## Building and testing
 
