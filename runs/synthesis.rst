@@ -243,3 +243,36 @@ give about 80,000, and three lanes about 170,000). The estimate of the layout mi
 by 1.02 ns, on the estimator's normalizer; the placed design of run D in placement.rst meets the
 placement goal.
 
+
+Lag-tapered normalizer
+----------------------
+
+With every lag divided by 12, the normalizer's part pipeline runs one fixed 1/3 chain instead of
+a chain chosen per lag, and it no longer clamps. We synthesized ``lag_estimator`` alone with
+``make synth-unit UNIT=lag_estimator`` (3 threads, about 75 s each) at the branch point 6a897a3
+and at e432517, on the trial constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - commit 6a897a3 (cells)
+     - commit e432517 (cells)
+   * - ``lag_estimator``
+     - 28,285
+     - 27,472
+   * - of it the normalizer (``u_normalizer``)
+     - 5,417
+     - 4,570
+   * - of it the lags 1 to 11 (``u_lagk``)
+     - 2,920
+     - 2,218
+   * - of it lag 0 (``u_lag0``, RTL unchanged)
+     - 2,304
+     - 2,166
+
+Registers fell from 4,732 to 4,668 and the area from 455,822 to 445,205 um2. The estimate of
+the layout meets the clock in both, by 1 ps before and 8 ps after, on the first stage of a
+complex multiplier. Lag 0 moved by 138 cells without an RTL change, since synthesis optimizes
+across the kept hierarchy. The whole design was not synthesized again, and no test ran on these
+netlists.
