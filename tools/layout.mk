@@ -80,9 +80,11 @@ $(GRADE_DIR)/clock_ndr.tcl: $(GRADE_DIR)/grade.tcl ;
 
 # The tree runs in the design's own stage script, on the stock flow's set-up
 $(eval $(call layout_stage,4_cts,$(LAYOUT_RESULTS)/3_6_place_repair_timing.odb flow/cts.tcl \
-  $(GRADE_DIR)/clock_ndr.tcl,run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts do-4_cts))
+  tools/hooks/clock_tree.tcl tools/hooks/trunk_layers.tcl $(GRADE_DIR)/clock_ndr.tcl,\
+  run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts do-4_cts))
 $(eval $(call layout_stage,5_1_grt,$(LAYOUT_RESULTS)/4_cts.odb flow/routing_layers.tcl,do-5_1_grt))
-$(eval $(call layout_stage,5_route,$(LAYOUT_RESULTS)/5_1_grt.odb flow/routed_repair.tcl,\
+$(eval $(call layout_stage,5_route,$(LAYOUT_RESULTS)/5_1_grt.odb flow/routed_repair.tcl \
+  tools/hooks/routed_repair.tcl,\
   do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call layout_stage,6_final,$(LAYOUT_RESULTS)/5_route.odb,\
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
