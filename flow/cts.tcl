@@ -8,10 +8,8 @@ source [file join $::env(GRADE_DIR) clock_ndr.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Tree
-# The kit's fanout limit of 8 binds the leaves. The skew bound keeps the
-# builder from spending skew on data paths, well inside the 0.6 ns limit.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.3 -apply_ndr none
+source $::env(CLOCK_TREE_TCL)
 
 # Trunk nets
 # A clock net is above the final buffer level when every load is a buffer,
@@ -60,7 +58,8 @@ set trunk [trunk_nets]
 foreach net $trunk {
   assign_ndr -ndr CLOCK_TRUNK -net [$net getName]
 }
-set_net_routing -layers Metal4-Metal5 [get_nets [lmap net $trunk { $net getName }]]
+set trunk_names [lmap net $trunk { $net getName }]
+source $::env(TRUNK_LAYERS_TCL)
 utl::report "[llength $trunk] clock nets above the final buffer level take CLOCK_TRUNK on Metal4 and Metal5"
 
 set_placement_padding -global \
