@@ -240,7 +240,10 @@ class RoutedDesign:
 
 
 def trunk_nets(design, masters, ports, tree_cell):
-    """Clock nets from each port through tree cells, with the nets above the final buffer level marked."""
+    """Clock nets from each port through tree cells, with the nets above the final buffer level marked.
+
+    A net's level counts the tree cells between it and its port, so the port's own net is level 0.
+    """
     outputs = defaultdict(list)
     for net_name, net in design.nets.items():
         for component, pin in net["pins"]:
@@ -257,9 +260,9 @@ def trunk_nets(design, masters, ports, tree_cell):
     for port in ports:
         if port not in design.port_nets:
             raise InputError(f"clock port {port} is not in the DEF")
-        pending = deque([design.port_nets[port]])
+        pending = deque([(design.port_nets[port], 0)])
         while pending:
-            net_name = pending.popleft()
+            net_name, level = pending.popleft()
             if net_name in clock_nets:
                 continue
             if net_name not in design.nets:
@@ -274,9 +277,9 @@ def trunk_nets(design, masters, ports, tree_cell):
                     continue
                 loads.append(master.name)
                 if tree_cell.match(master.name):
-                    pending.extend(outputs[component])
+                    pending.extend((output, level + 1) for output in outputs[component])
             if loads and all(tree_cell.match(name) for name in loads):
-                trunk[net_name] = (port, len(loads))
+                trunk[net_name] = (port, len(loads), level)
     return clock_nets, trunk
 
 
@@ -355,9 +358,11 @@ def main():
     columns = set()
     rows = []
     totals = defaultdict(int)
+    groups = defaultdict(lambda: defaultdict(int))
+    group_nets = defaultdict(int)
     for net_name in sorted(trunk, key=lambda name: (trunk[name][0], name)):
         net = design.nets[net_name]
-        port, loads = trunk[net_name]
+        port, loads, level = trunk[net_name]
         lengths = defaultdict(int)
         for layer, taper, length in net["segments"]:
             lengths[(layer, segment_width(net, layer, taper))] += length
@@ -373,6 +378,11 @@ def main():
                 failures.append(f"trunk net {net_name} has {microns(length):.2f} um on {layer} "
                                 f"at {microns(width):.2f} um, not the rule's {microns(required[layer][0]):.2f} um")
         rows.append((net_name, port, net["rule"] or "-", loads, lengths))
+        for group in ((port, None), (port, level)):
+            group_nets[group] += 1
+            groups[group]
+            for column, length in lengths.items():
+                groups[group][column] += length
     if not trunk:
         failures.append("no clock net above the final buffer level was found")
 
@@ -383,6 +393,28 @@ def main():
     if total == 0 or on_rule != total:
         failures.append(f"trunk share on {' and '.join(args.layers)} at the rule's width is "
                         f"{share:.2f} %, not 100 %")
+
+    def rule_share(lengths):
+        length = sum(lengths.values())
+        good = sum(part for (layer, width), part in lengths.items()
+                   if layer in args.layers and width == required[layer][0])
+        return length, good, (100.0 * good / length if length else 0.0)
+
+    # Share by clock and by level
+    group_lines = []
+    for group in sorted(groups, key=lambda key: (args.ports.index(key[0]), -1 if key[1] is None else key[1])):
+        port, level = group
+        length, good, part = rule_share(groups[group])
+        off = [f"{microns(groups[group][column]):.2f} on {column[0]}@{microns(column[1]):.2f}"
+               for column in sorted(groups[group], key=lambda column: (layer_order.index(column[0]), column[1]))
+               if groups[group][column] and not (column[0] in args.layers and column[1] == required[column[0]][0])]
+        name = f"{port}" if level is None else f"{port} level {level}"
+        figure = f"{part:6.2f} %" if length else "   n/a  "
+        group_lines.append(f"  {name:<18} {group_nets[group]:>5} nets {microns(length):>12.2f} um  {figure}"
+                           + (f"  (off the rule: {', '.join(off)})" if off else ""))
+        if level is None and good != length:
+            failures.append(f"clock {port}: {part:.2f} % of {microns(length):.2f} um at the rule's width "
+                            f"on {' and '.join(args.layers)}")
 
     # Rule holders
     holders = sorted(name for name, net in design.nets.items() if net["rule"] == args.rule)
@@ -426,6 +458,7 @@ def main():
     if patches:
         lines.append("  Patches (not counted as length): "
                      + ", ".join(f"{count} on {layer}" for layer, count in sorted(patches.items())))
+    lines += ["", "Share at the rule's width by clock, then by level (level 0 is the port's net)", "", *group_lines]
     lines += [
         "",
         f"Share on {' and '.join(args.layers)} at the rule's width: {share:.2f} % "
