@@ -13,7 +13,9 @@ Outline and pins
 
 The die is 4941.60 by 1111.32 um. Every signal pin is on Metal2 (south and
 north edges) or Metal3 (west and east edges), at the sides that the
-specification's pin table gives. The block uses every layer up to TopMetal1
+specification's pin table gives, except the two clock pins. ``clk`` is on
+Metal4 and ``reg_clk`` on Metal5, the layers of the clock trunk that starts at
+each of them. The block uses every layer up to TopMetal1
 and leaves TopMetal2 to the chip. Nothing of the chip may be routed on
 TopMetal1 or below over the block.
 

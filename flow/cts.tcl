@@ -8,6 +8,11 @@ source [file join $::env(GRADE_DIR) clock_ndr.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Tree
+# Every buffer above the leaves is sg13g2_buf_16 and every leaf driver
+# sg13g2_buf_8, for the pins' sake (see the resize below), so that the builder
+# balances the tree with the cells that stay in it.
+set tree_buffer sg13g2_buf_16
+set leaf_buffer sg13g2_buf_8
 repair_clock_inverters
 source $::env(CLOCK_TREE_TCL)
 
@@ -61,6 +66,29 @@ foreach net $trunk {
 set trunk_names [lmap net $trunk { $net getName }]
 source $::env(TRUNK_LAYERS_TCL)
 utl::report "[llength $trunk] clock nets above the final buffer level take CLOCK_TRUNK on Metal4 and Metal5"
+
+# Tree cells on the trunk
+# The router tapers the rule to single width wherever the trunk runs along a
+# vertical strip of an output pin, and jogs on Metal2 and Metal3 into narrow
+# inputs. sg13g2_buf_16 has a wide output bar on a Metal3 track, where a via
+# stack lands clear of its strips, and the x8 cells have wide inputs. Any
+# other cell that the builder left on a trunk net is resized to these.
+set db [ord::get_db]
+set resized 0
+foreach net $trunk {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [$iterm isOutputSignal] && [regexp {^sg13g2_buf_(1|2|4|8)$} $master] } {
+      $inst swapMaster [$db findMaster $tree_buffer]
+      incr resized
+    } elseif { [regexp {^sg13g2_(buf|inv)_(1|2|4)$} $master -> kind] } {
+      $inst swapMaster [$db findMaster sg13g2_${kind}_8]
+      incr resized
+    }
+  }
+}
+utl::report "$resized tree cells on the trunk nets resized for pin access"
 
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \

@@ -41,6 +41,10 @@ set band_high [expr { $y1 - $height - $inset }]
 set_io_pin_constraint -pin_names $register -region [format "left:%.2f-%.2f" $band_low $band_high]
 set_io_pin_constraint -pin_names $test -region [format "right:%.2f-%.2f" $band_low $band_high]
 
-# The core clock enters at the middle of the south edge, under the trunk
+# Clock pins on the trunk layers
+# Each clock port's net is the first trunk net, so its pin sits on the layer
+# that the trunk leaves it on, Metal4 going north and Metal5 going east. On
+# Metal2 or Metal3 the router steps down and tapers the rule at the pin.
 set middle [expr { ($x0 + $x1) / 2.0 }]
-place_pin -pin_name clk -layer Metal2 -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name clk -layer Metal4 -location [list $middle 0] -force_to_die_boundary
+place_pin -pin_name reg_clk -layer Metal5 -location [list 0 [expr { ($y0 + $y1) / 2.0 }]] -force_to_die_boundary
