@@ -1,6 +1,7 @@
 """Routed length of the clock trunk nets by layer and width, from the kit's LEFs and a routed DEF."""
 
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict, deque
@@ -409,7 +410,8 @@ def main():
                for column in sorted(groups[group], key=lambda column: (layer_order.index(column[0]), column[1]))
                if groups[group][column] and not (column[0] in args.layers and column[1] == required[column[0]][0])]
         name = f"{port}" if level is None else f"{port} level {level}"
-        figure = f"{part:6.2f} %" if length else "   n/a  "
+        # Round down, so that a share short of all reads below 100.00
+        figure = f"{math.floor(part * 100) / 100:6.2f} %" if length else "   n/a  "
         group_lines.append(f"  {name:<18} {group_nets[group]:>5} nets {microns(length):>12.2f} um  {figure}"
                            + (f"  (off the rule: {', '.join(off)})" if off else ""))
         if level is None and good != length:
