@@ -249,3 +249,33 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 3,636,889
      - 158,232
+   * - trunk attempt 1, room around the trunk cells, on run K's tree (trunk.rst)
+     - 35d94ed
+     - detailed route, without timing
+     - n/a
+     - n/a
+     - n/a
+     - 0% of die over capacity
+     - 0
+     - n/a
+     - n/a
+   * - trunk attempt 2, trunk cells resized after the tree (trunk.rst)
+     - 0708575 and the resize
+     - final database, no sign-off
+     - +0.468 (flow)
+     - 0
+     - +0.072 (flow)
+     - 0% of die over capacity
+     - 0
+     - 3,697,092
+     - 157,958
+   * - trunk attempt 3, tree built from buf_16 and buf_8, clock pins on Metal4 and Metal5 (trunk.rst)
+     - e48b49b
+     - final database, sign-off slack, electrical and clocks
+     - met (sign-off), +0.532 (flow)
+     - 0
+     - met (sign-off), +0.055 (flow)
+     - 0% of die over capacity
+     - 0
+     - 3,679,745
+     - 156,077

@@ -1,0 +1,216 @@
+Clock trunk
+===========
+
+Every clock net above the final buffer level must lie on Metal4 and Metal5 at
+the CLOCK_TRUNK rule's double width (0.40 um) for all of its length. The
+trunk report (``make trunk``) measures that on the final DEF, now also by clock
+and by level from the clock port. On run K it found 99.30% of 276,686 um. These
+runs looked for the cause and tried three fixes, each on the whole design.
+
+Where the trunk left the rule
+-----------------------------
+
+Run K had 1,945 um off the rule, in pieces of a few um at the pins of the tree
+cells. We sorted every off-rule piece by the nearest pin of its net:
+
+==================================  ======  ===============  ==============
+Pin                                 pins    off the rule     per pin
+==================================  ======  ===============  ==============
+``sg13g2_buf_8`` output ``X``       368     690 um           1.88 um
+``sg13g2_buf_4`` output ``X``       172     298 um           1.73 um
+``sg13g2_buf_16`` output ``X``      73      2 um             0.03 um
+``sg13g2_buf_2`` input ``A``        1,467   271 um           0.18 um
+``sg13g2_inv_2`` input ``A``        826     193 um           0.23 um
+``sg13g2_buf_4`` input ``A``        601     130 um           0.22 um
+``sg13g2_buf_8`` input ``A``        460     52 um            0.11 um
+``sg13g2_slgcp_1`` ``CLK``          145     98 um            0.68 um
+``sg13g2_slgcp_1`` ``GCLK``         145     52 um            0.36 um
+==================================  ======  ===============  ==============
+
+Three causes show in the DEF:
+
+- The router draws the rule at single width (``TAPER``) wherever the wire runs
+  over a shape of the pin it connects. The outputs of ``buf_4`` and ``buf_8``
+  are vertical Metal1 strips, 2.5 um tall, with no point on a Metal3 track
+  along their horizontal bars, so the via lands on a strip and the Metal4 wire
+  that leaves it runs along the strip at single width. ``buf_16`` has a wide
+  bar on a Metal3 track (x 1.79 to 3.07 um, y 1.52 to 1.85 um), where the
+  stack lands between two strips. That is why its outputs lose almost nothing.
+- At an input, the first via sits on the track grid, but in about 30% of
+  the cases the Metal2 or Metal3 track straight above it is taken, so the
+  stack steps one track sideways on Metal2 or Metal3 (0.42 or 0.48 um).
+- The clock gate's ``CLK`` and ``GCLK`` shapes are often too narrow for a via
+  centred on a track, and the clock ports were on Metal2 and Metal3. The ``reg_clk``
+  port net lost 12 um next to its pin.
+
+The Metal5 straps are no cause: 13% of the off-rule length lay in the rows
+under a strap pair, which is their share of the rows.
+
+Attempt 1, room around the trunk cells
+--------------------------------------
+
+If neighbouring pins and wires took the tracks above the trunk pins, room
+around the cells would free them. We padded the 3,872 cells on trunk nets by
+three sites a side, legalized, and ran global and detailed routing on run K's
+tree. Two more trials on the same tree let the router slide wires off the
+tracks (``-spread_off_track``) and routed the trunk nets first. None of them
+moved the share (99.30 to 99.31%, with 300 to 360 um on Metal2, 440 to 460 um
+on Metal3 and 1,100 to 1,130 um at single width). The losses come from the pin
+shapes, not from crowding.
+
+Attempt 2, trunk cells resized after the tree
+---------------------------------------------
+
+On the same tree we made every buffer that drives a trunk net a ``buf_16`` and
+every smaller buffer or inverter on a trunk net its x8. In the trial route this
+cut the single-width length from 1,106 to 205 um and the Metal3 length from
+444 to 249 um (99.73%). The whole flow with the resize in the tree stage gave
+99.70%. The resize came after the builder had balanced the tree, though, and
+it shifted the latencies: the skew of ``reg_clk`` at the slow corner rose from
+0.207 to 0.422 ns, and hold repair needed 3,752 buffers against 2,752.
+
+Attempt 3, the tree built from those cells
+------------------------------------------
+
+The tree stage now names ``sg13g2_buf_16`` for every buffer above the leaves
+and ``sg13g2_buf_8`` for the leaves, and the builder uses no inverters, so the
+tree is balanced with the cells that stay in it. The resize remains for any
+other cell that ends up on a trunk net, and found none. The clock pins moved
+to the trunk's layers (``clk`` on Metal4, ``reg_clk`` on Metal5). This is the
+run that we keep.
+
+The trunk report on the final DEF::
+
+   trunk: 844 nets, 266479.5 um, 99.75 % on Metal4 and Metal5 at the rule's width
+     clk                  793 nets    255927.80 um   99.75 %
+     clk level 8          466 nets    130637.46 um   99.69 %  (off the rule: 235.62 on Metal2@0.20, 157.44 on Metal3@0.20, ...)
+     reg_clk               51 nets     10551.67 um   99.66 %
+     reg_clk level 0        1 nets        16.50 um   94.90 %  (off the rule: 0.84 on Metal5@0.20)
+
+Levels 0 to 4 of ``clk`` are at 99.9% or better. Most of what is left lies at
+level 8, the nets into the leaf buffers, and is the sideways step at their
+inputs (the second cause above).
+
+Results
+-------
+
+Slack is from the flow (after the tree, and the routed repair's first round
+on extracted wires). Skew is ``make skew`` on the final netlist and SPEF,
+registers and macro clock pins, ``core_clk`` / ``reg_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run K
+     - attempt 1 (trial)
+     - attempt 2
+     - attempt 3
+   * - trunk share at the rule's width
+     - 99.30%
+     - 99.31%
+     - 99.70%
+     - 99.75%
+   * - trunk nets, length
+     - 865, 276,686 um
+     - 865, 275,515 um
+     - 865, 276,327 um
+     - 844, 266,480 um
+   * - on Metal2, on Metal3
+     - 354 um, 455 um
+     - 304 um, 463 um
+     - 326 um, 278 um
+     - 288 um, 273 um
+   * - single width on Metal4 and Metal5
+     - 1,136 um
+     - 1,134 um
+     - 212 um
+     - 107 um
+   * - skew, slow
+     - 0.315 / 0.207 ns
+     - n/a
+     - 0.358 / 0.422 ns
+     - 0.448 / 0.099 ns
+   * - skew, typical
+     - 0.186 / 0.126 ns
+     - n/a
+     - 0.223 / 0.265 ns
+     - 0.271 / 0.061 ns
+   * - skew, fast
+     - 0.107 / 0.088 ns
+     - n/a
+     - 0.151 / 0.178 ns
+     - 0.182 / 0.041 ns
+   * - tree stage: setup, hold slack
+     - +0.348, +0.100 ns
+     - n/a
+     - +0.43, +0.10 ns
+     - +0.52, +0.10 ns
+   * - tree stage: repair and hold buffers
+     - 0, 2,752
+     - n/a
+     - 1,326, 3,752
+     - 1,798, 2,667
+   * - routed repair: setup, hold slack
+     - +0.365, +0.064 ns
+     - n/a
+     - +0.468, +0.072 ns
+     - +0.532, +0.055 ns
+   * - global route overflow
+     - 0% of the die
+     - 18 tracks on 18 edges
+     - 15 tracks on 14 edges
+     - 35 tracks on 33 edges
+   * - detailed route violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cells, area (no fill)
+     - 158,232, 3,636,889 um2
+     - n/a
+     - 157,958, 3,697,092 um2
+     - 156,077, 3,679,745 um2
+
+Global-route overflow is a few dozen tracks on as many gcell edges, 0.0% of
+the die in every run, and detailed routing closed each time. The
+builder's own figure for the ``core_clk`` tree in attempt 3 is 343 ps (latency
+1.50 to 1.85 ns), against 182 ps in run K, because it has only one buffer size
+a level to balance with. The skew stays inside the 0.6 ns limit at every
+corner.
+
+Sign-off on attempt 3
+---------------------
+
+``signoff run --only slack,electrical,clocks`` on the final DEF of attempt 3
+passed all three checks::
+
+   PASS  electrical   19 of 19 items passed, 664 s
+   PASS  slack        39 of 39 items passed, 669 s
+   PASS  clocks       16 of 16 items passed, 1335 s
+   figures: period_ns=7.692 setup_slack_ns=0.62316 hold_slack_ns=0.069851
+
+Its other figures were a clock skew of 0.251 ns, a port skew of 0.081 ns, a
+clock slew of 70 ps and a ``core_clk`` latency of 1.98 ns at the slow corner.
+Run K's whole sign-off had given +0.347 ns of setup and +0.055 ns of hold.
+
+What is left
+------------
+
+The trunk still misses all of its length by 0.25% (667 um). The rest is the
+sideways step at about 30% of the leaf-buffer inputs, where other nets hold
+the Metal2 or Metal3 track above the pin, the off-track vias at the clock
+gates, and 0.96 um at the ``clk`` pin, where the router narrows the rule beside
+the port's own shape. Padding did not free those tracks, and routing the trunk
+first did not change the route, so ``signoff/pending`` keeps the ``trunk`` row
+with this figure.
+
+We did not build an own trunk of placed buffers along the middle band. Its
+levels would replace levels 0 to 4 of ``clk``, which are already at 99.9% and
+hold under 2% of the miss.
+
+Attempt 1 was judged on global and detailed routing alone, without timing.
+The sign-off's ``slack``, ``electrical`` and ``clocks`` checks ran on attempt 3
+only, and none of its other checks (DRC, LVS, antennas, the grid) ran on these
+layouts. The equivalence proof and the scan flush were not run again, since
+the changes touch only the clock tree's buffers and the pins' layers.
