@@ -205,6 +205,11 @@ the port's own shape. Padding did not free those tracks, and routing the trunk
 first did not change the route, so ``signoff/pending`` keeps the ``trunk`` row
 with this figure.
 
+The leaf buffers' inputs are the next place to look. In attempt 3, 29% of the
+1,532 ``buf_8`` inputs on trunk nets stepped sideways, against 14% of the 602
+``buf_16`` inputs, whose pin offers two points on the track grid. ``buf_16``
+leaves would cost about 64,000 um2 of area and were not tried.
+
 We did not build an own trunk of placed buffers along the middle band. Its
 levels would replace levels 0 to 4 of ``clk``, which are already at 99.9% and
 hold under 2% of the miss.
