@@ -271,7 +271,7 @@ Area is standard-cell area plus macros, in um2.
      - 157,958
    * - trunk attempt 3, tree built from buf_16 and buf_8, clock pins on Metal4 and Metal5 (trunk.rst)
      - e48b49b
-     - final database, sign-off slack, electrical and clocks
+     - final database, sign-off slack, electrical, clocks, placement, macros, grid, routing and antenna
      - met (sign-off), +0.532 (flow)
      - 0
      - met (sign-off), +0.055 (flow)

@@ -190,7 +190,16 @@ passed all three checks::
    PASS  clocks       16 of 16 items passed, 1335 s
    figures: period_ns=7.692 setup_slack_ns=0.62316 hold_slack_ns=0.069851
 
-Its other figures were a clock skew of 0.251 ns, a port skew of 0.081 ns, a
+A second run, ``--only placement,macros,grid,routing,antenna``, passed all
+five::
+
+   PASS  placement    3 of 3 items passed, 113 s
+   PASS  grid         7 of 7 items passed, 266 s
+   PASS  macros       7 of 7 items passed, 275 s
+   PASS  antenna      1 of 1 items passed, 352 s
+   PASS  routing      6 of 6 items passed, 1325 s
+
+The first run's other figures were a clock skew of 0.251 ns, a port skew of 0.081 ns, a
 clock slew of 70 ps and a ``core_clk`` latency of 1.98 ns at the slow corner.
 Run K's whole sign-off had given +0.347 ns of setup and +0.055 ns of hold.
 
@@ -215,7 +224,7 @@ levels would replace levels 0 to 4 of ``clk``, which are already at 99.9% and
 hold under 2% of the miss.
 
 Attempt 1 was judged on global and detailed routing alone, without timing.
-The sign-off's ``slack``, ``electrical`` and ``clocks`` checks ran on attempt 3
-only, and none of its other checks (DRC, LVS, antennas, the grid) ran on these
-layouts. The equivalence proof and the scan flush were not run again, since
+The sign-off checks above ran on attempt 3 only, and its DRC, LVS, IR drop and
+the checks of the RTL and netlists did not run on these layouts, nor did the
+GDS merge. The equivalence proof and the scan flush were not run again, since
 the changes touch only the clock tree's buffers and the pins' layers.

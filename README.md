@@ -56,10 +56,10 @@ or a failing test, and is made as an ECO on the frozen database.
 | mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 caught (`mutants`) | sign-off of run K, 13598b4 |
 | start-up | no control output unknown after reset | four-state run passes (`make four-state`) | CI of this commit |
 | equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | run K |
-| skew | 0.6 ns, macro clock pins included | 0.315 ns slow, 0.186 ns typical, 0.107 ns fast (`make skew`) | run K |
+| skew | 0.6 ns, macro clock pins included | 0.448 ns slow, 0.271 ns typical, 0.182 ns fast (`make skew`) | trunk attempt 3, runs/trunk.rst |
 | transition | 0.6 ns data, 0.3 ns clock | met (`electrical`, 19 of 19 items) | sign-off of run K, 13598b4 |
 | static IR drop | 3% a rail | 0.07% on VDD and VSS, fed at the chip's TopMetal2 crossings every 75.6 um (`ir`); 105.5 mW on the workload at the typical corner | sign-off of run K, 13598b4 |
-| clock trunk | all on Metal4 and Metal5 at double width | 99.30% (`make trunk`), open | run K |
+| clock trunk | all on Metal4 and Metal5 at double width | 99.75% (`make trunk`), open | trunk attempt 3, runs/trunk.rst |
 | DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`) | sign-off of run K, 13598b4 |
 | scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | run K |
 
@@ -75,9 +75,9 @@ design review table (S1 to S3).
 
 Open, each with its figure in `signoff/pending`:
 
-- The clock trunk report finds 99.30% of the trunk on Metal4 and Metal5 at double width, not
-  all of it: the router steps down to Metal3 and Metal2 and narrows the wire where it reaches
-  the buffers' pins.
+- The clock trunk report finds 99.75% of the trunk on Metal4 and Metal5 at double width, not
+  all of it: at about 30% of the leaf buffers' inputs the via stack steps one track sideways on
+  Metal2 or Metal3, where another net holds the track above the pin.
 - The slow corner's hand-off Liberty has the grade's transition limits but not its derates,
   because the layout tool's timing model writer ignores them.
 - The lane is 45,036 cells against the planned 22,000, so only two lanes fit near the planned
