@@ -53,7 +53,7 @@ If neighbouring pins and wires took the tracks above the trunk pins, room
 around the cells would free them. We padded the 3,872 cells on trunk nets by
 three sites a side, legalized, and ran global and detailed routing on run K's
 tree. Two more trials on the same tree let the router slide wires off the
-tracks (``-spread_off_track``) and routed the trunk nets first. None of them
+tracks and routed the trunk nets first. None of them
 moved the share (99.30 to 99.31%, with 300 to 360 um on Metal2, 440 to 460 um
 on Metal3 and 1,100 to 1,130 um at single width). The losses come from the pin
 shapes, not from crowding.
