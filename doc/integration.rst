@@ -73,7 +73,9 @@ The counts agree with the pin table of the specification (Floorplan and
 clocking, Placement). We checked them against the PINS section of run K's
 routed DEF, which holds these 223 signal pins and the two supply pins, each
 signal pin on the stated edge and layer. A pin is 0.20 um wide and 0.72 um deep
-on Metal2, and 0.72 by 0.20 um on Metal3, and it touches the die edge. ``clk``
+on Metal2, and 0.72 by 0.20 um on Metal3, and it touches the die edge. The clock pins are the exception. ``clk`` is on Metal4 and ``reg_clk`` on
+Metal5, the layers of the clock trunk that starts at each of them (from the
+layout after run K). ``clk``
 is at x = 2471.04 um. The block does not read ``reg_wdata[31:16]``, because no
 register field is wider than 16 bits.
 
