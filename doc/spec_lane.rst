@@ -670,6 +670,13 @@ real multiplies. By a count of the products (about 1,600 real multiplies a
 CUT), three or four shared multipliers would then fit 480 cycles with little
 slack. That restructure has not been tried.
 
+Four lanes within the 106,000 cells that the requirements planned would need
+lanes of about 17,700 cells beside the shared part of run K. That is less
+than the 28,300 cells that the lane keeps without its multipliers and
+reciprocal, so even the shared-multiplier schedule above would not get there,
+and the design keeps two lanes. The specification's Cell count section gives
+the whole block.
+
 The synthesis meets the clock by its estimate of the layout with 0.04 ns to
 spare. Without the layout estimate the worst slack is -1.18 ns, into the
 threshold compare's decision register, followed by the first stages of the
@@ -677,7 +684,10 @@ multipliers at about -1.17 ns.
 
 In the synthesis of the whole design at ``LANES`` = 2 (commit 20153b9, with the
 lane's submodules added to the design's file list on the command line) each
-lane comes to 45,021 cells. The ten worst paths without the layout estimate
+lane comes to 45,021 cells. In that of run K (layout commit 62a2496, RTL of
+commit 1ac0a79) each lane comes to 44,979 cells: 13,943 in the Levinson stage,
+29,473 in the whitening stage and 1,563 in the CUT bank, its clock gates and
+the control. The ten worst paths without the layout estimate
 all lie in the estimator (-2.45 to -2.40 ns), while at commit 33daa20 the worst
 ones ran into k at about -2.0 ns. At commit 6e1abea, before the normalizers got
 their second register stage, the worst lane path ran through a 17-bit

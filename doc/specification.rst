@@ -237,9 +237,16 @@ that each lane count covers.
 
 The radar needs 2.4 kHz, which is 819,200 cells/s. Only four or five lanes
 cover it. At three lanes a sweep takes 5.38 ms against a 5 ms burst, so the
-block keeps up only to 2.23 kHz. At the chosen ``LANES`` = 2 the block covers
-4,096-cell sweeps only up to 1.49 kHz, or 2.4 kHz for sweeps of up to 2,539
-cells, and the README states this.
+block keeps up only to 2.23 kHz.
+
+The block is built with ``LANES`` = 2, the accepted count that the corrected
+size gives (see Cell count below). Two lanes carry 507,800 cells/s at the bound
+of 512 cycles a cell, which covers 4,096-cell sweeps up to a PRF of 1.49 kHz,
+or 2.4 kHz for sweeps of up to 2,539 cells. The README states this. The
+testbench's workload run in the sign-off of run K measured 481.9 lane cycles a
+cell sustained, which is 539,500 cells/s and would carry 4,096-cell sweeps to
+1.58 kHz. We quote the PRF at the bound, because the sustained figure depends
+on the data (a blank CUT finishes early).
 
 The input side is not the limit. A sweep of 4,096 cells is 19 tiles of 1,536
 beats, and at two cycles a beat that is 58,368 cycles, against
@@ -253,6 +260,49 @@ busy cycles alone would pass while the estimator starves the lanes.
 
 Sizes and margins
 =================
+
+Cell count
+----------
+
+The requirements planned about 106,000 cells at four lanes, 22,000 a lane and
+18,000 shared. The first synthesis gave more than twice that a lane, so the
+planned size was corrected to the count that synthesis gives, and the lane
+count to the accepted count nearest the old plan, which is two. The size of
+the block is that of run K (layout commit 62a2496, RTL frozen at commit
+1ac0a79), whose synthesis gave 125,033 cells, 22,070 of them registers.
+
+.. list-table:: Synthesized cells of run K by unit
+   :header-rows: 1
+   :widths: 75 25
+
+   * - unit
+     - cells
+   * - front end (``u_front``)
+     - 31,431
+   * - of it the lag estimator
+     - 27,770
+   * - of it the corner-turn store, its 12 macros included
+     - 2,450
+   * - of it the tile writer
+     - 1,146
+   * - two lanes (``u_lane[i].lane``), 44,979 each
+     - 89,958
+   * - register port (``u_reg``)
+     - 1,554
+   * - dispatch, configuration pull and output stage
+     - 1,802
+   * - reset synchronizers, frame-error toggle and top level
+     - 288
+   * - whole design
+     - 125,033
+
+The shared part (everything but the lanes) comes to 35,075 cells against the
+18,000 planned, and a lane to 44,979 against 22,000. Four lanes in the old
+plan of 106,000 cells would therefore need lanes of about 17,700 cells, 39% of
+the present lane. The lane's section gives the lane's cells by
+part and what a smaller lane would take. Layout adds scan twins in place of
+the flops, the clock trees and the repair and hold buffers, so the routed
+block of run K holds 158,232 cells without fill.
 
 Outline
 -------
