@@ -81,11 +81,21 @@ failed_chains() {
   awk '/^chain [0-9]+: length/ { sub(":", "", $2); if ($(NF - 1) != 0) printf "%s ", $2 }' "$1"
 }
 
+# The trace of the real netlist is reused while the netlist and the trace
+# script are unchanged, so that --bad after the flush does not trace it again
 start=$(date +%s.%N)
 good=$build/good
-if ! trace "$netlist" "$good"; then
-  cat "$good/trace.log"
-  fail "the chains do not trace from scan_in to scan_out"
+mkdir -p "$good"
+netlist_hash=$(cat "$netlist" "$root/tests/scan/trace_chains.py" | sha256sum | cut -d' ' -f1)
+if [ -f "$good/chains.json" ] && [ "$(cat "$good/netlist.sha256" 2> /dev/null)" = "$netlist_hash" ]; then
+  echo "trace of $(basename "$netlist") reused from $good"
+else
+  rm -f "$good/netlist.sha256"
+  if ! trace "$netlist" "$good"; then
+    cat "$good/trace.log"
+    fail "the chains do not trace from scan_in to scan_out"
+  fi
+  echo "$netlist_hash" > "$good/netlist.sha256"
 fi
 cat "$good/trace.log"
 

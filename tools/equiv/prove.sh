@@ -32,8 +32,15 @@ fi
 "${copy[@]}" || exit 5
 sha256sum "$ref_dir/ref.v" "$synth" "$layout" > "$run_dir/inputs.sha256"
 
+# A planted fault lies in the layout copy, which only synth_layout reads. The
+# rtl_synth job would repeat the one of make equiv, so it is left out then.
+jobs=(rtl_synth synth_layout)
+if [ ${#fault[@]} -eq 3 ]; then
+  jobs=(synth_layout)
+fi
+
 cd "$run_dir"
-for job in rtl_synth synth_layout; do
+for job in "${jobs[@]}"; do
   sed -e "s|@KIT@|$PDK_ROOT/ihp-sg13g2/libs.ref|g" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
     "$tools/$job.yaml" > "$job.yaml"
 
