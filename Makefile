@@ -170,8 +170,21 @@ unit:
 four-state:
 	bash tools/four_state.sh
 
-ci: unit four-state bench place early check check-trunk-case check-skew-case check-views-case \
+# CI steps in order, each with its time. A failed step does not stop the
+# later ones, as with make -k, except that a failed layout stops the steps
+# behind it, which would only build it again.
+CI_STEPS := unit four-state bench place early check check-trunk-case check-skew-case check-views-case \
   route check-routed trunk skew scan-shift scan-shift-bad equiv equiv-bad routed-signoff
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	  case "$$result $$step" in "FAILED place" | "FAILED route") echo "ci: steps after $$step skipped"; break ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-skew-case \
   check-views-case scan-shift scan-shift-bad routed-signoff signoff early bench unit four-state ci
