@@ -143,8 +143,10 @@ scan-shift-bad: $(LAYOUT_RESULTS)/6_final.odb
 
 # The routed design against the sign-off's layout and timing checks. It
 # passes while every failing item is listed in signoff/pending (SIGNOFF OPEN).
+# Antennas are left to the whole sign-off here, because the route stage has
+# already run the same check_antennas on the same wires.
 routed-signoff: $(LAYOUT_RESULTS)/6_final.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical,clocks \
 	  --out $(BUILD)/signoff-routed
 
 # The whole sign-off on the routed design and its GDS
