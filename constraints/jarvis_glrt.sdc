@@ -44,9 +44,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 set test_level [expr {$mode eq "shift" ? 1 : 0}]
 # The reset bypass is off in func and on in shift, so test_mode starts no timed path in either mode
 set_case_analysis $test_level [get_ports test_mode]
-if {$test_controls eq "held"} {
-  # Scan flops load their scan input in shift only
-  set_case_analysis $test_level [get_ports scan_en]
+if {$test_controls eq "held" && $mode eq "func"} {
+  # Scan flops take their functional input in func. In shift scan_en stays free, so that its
+  # change before each capture edge is timed at the shift clocks against its port budget.
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # Long-life grade: derates of this corner and the transition limits
@@ -117,15 +118,28 @@ set_output_delay {*}$reg_edge -max $reg_test_delay [get_ports {scan_out[15]}]
 set_output_delay {*}$reg_edge -min 0.0 [get_ports {scan_out[15]}]
 
 # Test controls reach registers of both clocks
-set test_inputs [get_ports {test_mode scan_en}]
-set_input_delay {*}$core_edge -max $core_test_delay $test_inputs
-set_input_delay {*}$core_edge -min 0.0 $test_inputs
-set_input_delay {*}$reg_edge -max $reg_test_delay -add_delay $test_inputs
-set_input_delay {*}$reg_edge -min 0.0 -add_delay $test_inputs
+set shift_period 40.0
+set enable_core_delay $core_test_delay
+set enable_reg_delay $reg_test_delay
 if {$test_controls eq "free"} {
-  # scan_en changes only in shift, whose 40 ns clocks the sign-off's shift mode times it at. Here
-  # it would meet the crossing bound of 7.692 ns instead, so the flow leaves its setup untimed.
-  set_false_path -setup -from [get_ports scan_en]
+  set enable_core_delay [expr {0.25 * $shift_period}]
+  set enable_reg_delay $enable_core_delay
+}
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_edge -max $core_test_delay [get_ports test_mode]
+set_input_delay {*}$core_edge -min 0.0 [get_ports test_mode]
+set_input_delay {*}$reg_edge -max $reg_test_delay -add_delay [get_ports test_mode]
+set_input_delay {*}$reg_edge -min 0.0 -add_delay [get_ports test_mode]
+set_input_delay {*}$core_edge -max $enable_core_delay $scan_enable
+set_input_delay {*}$core_edge -min 0.0 $scan_enable
+set_input_delay {*}$reg_edge -max $enable_reg_delay -add_delay $scan_enable
+set_input_delay {*}$reg_edge -min 0.0 -add_delay $scan_enable
+if {$test_controls eq "free" || $mode eq "shift"} {
+  # The tester changes scan_en within its budget after the edges of both shift clocks, which it runs in
+  # step at 40 ns, so each path from the port is bounded by one shift period with that budget counted.
+  # Between the clocks the crossing bound would otherwise pair the reg_clk budget with core_clk flops
+  # and the other way round, and the flow would time the enable at the func periods.
+  set_max_delay $shift_period -from $scan_enable
 }
 
 # Asynchronous resets

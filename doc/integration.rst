@@ -56,6 +56,13 @@ Test
 Chains 0 to 14 run on ``clk`` and chain 15 on ``reg_clk``, both at 40 ns. In
 functional use ``test_mode`` and ``scan_en`` must be tied low.
 
+In shift the tester runs ``clk`` and ``reg_clk`` in step. It may change
+``scan_en`` between shift and capture in any cycle, as long as it drives it,
+like ``scan_in[i]``, within 10 ns (a quarter of the 40 ns period) of the clock
+edge. The shift mode's constraints time the change before the next capture
+edge at every flop of both clocks. On run K the enable reaches its farthest
+flop 8.75 ns after the port at the slow corner.
+
 Hand-off views
 ==============
 
