@@ -249,3 +249,23 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 3,636,889
      - 158,232
+   * - sign-off ``--only sdc,constrained,exceptions,slack,electrical,crossings`` of run K with ``scan_en`` free in shift (scan_enable.rst)
+     - de3d208
+     - routed (layout of run K)
+     - +0.347 (func); ``scan_en`` +20.10 (shift)
+     - 0
+     - +0.055; ``scan_en`` +0.22 (shift, fast)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - route L, run K's RTL with ``scan_en`` timed in shift, four threads (scan_enable.rst)
+     - de3d208
+     - detailed route
+     - +0.284 (flow, extracted)
+     - 0
+     - +0.094 (flow)
+     - 0% of die over capacity
+     - 0
+     - 3,622,705
+     - 125,356 synthesized
