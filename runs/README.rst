@@ -261,10 +261,10 @@ Area is standard-cell area plus macros, in um2.
      - n/a
    * - route L, run K's RTL with ``scan_en`` timed in shift, four threads (scan_enable.rst)
      - de3d208
-     - detailed route
-     - +0.284 (flow, extracted)
+     - detailed route, sign-off slack and electrical
+     - +0.307 (sign-off)
      - 0
-     - +0.094 (flow)
+     - +0.081 (sign-off)
      - 0% of die over capacity
      - 0
      - 3,622,705

@@ -174,11 +174,19 @@ differ from run L in detail.
 
 The routed design passes the floorplan and scan check, flushes all 16 chains,
 and is proved equal to the RTL (``rtl_synth`` in 141 s, ``synth_layout`` in
-11 s on two threads).
+11 s on two threads). The sign-off's slack and electrical groups pass on it in
+both modes::
+
+   PASS  electrical   19 of 19 items passed, 871 s
+   PASS  slack        39 of 39 items passed, 874 s
+   figures: period_ns=7.692 setup_slack_ns=0.30673 hold_slack_ns=0.081206
+
+against +0.347 ns of setup and +0.055 ns of hold for run K.
 
 Not run
 -------
 
-Run L has not had the whole sign-off, nor DRC, LVS, the trunk report or the
-skew report, and its GDS was not written. Run K remains the signed-off
+Run L has had only the slack and electrical groups of the sign-off, not the
+whole run, nor DRC, LVS, the trunk report or the skew report, and its GDS was
+not written. Run K remains the signed-off
 database until it has.
