@@ -143,8 +143,10 @@ scan-shift-bad: $(LAYOUT_RESULTS)/6_final.odb
 
 # The routed design against the sign-off's layout and timing checks. It
 # passes while every failing item is listed in signoff/pending (SIGNOFF OPEN).
+# Antennas are left to the whole sign-off here, because the route stage has
+# already run the same check_antennas on the same wires.
 routed-signoff: $(LAYOUT_RESULTS)/6_final.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,antenna,slack,electrical,clocks \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical,clocks \
 	  --out $(BUILD)/signoff-routed
 
 # The whole sign-off on the routed design and its GDS
@@ -170,8 +172,21 @@ unit:
 four-state:
 	bash tools/four_state.sh
 
-ci: unit four-state bench place early check check-trunk-case check-skew-case check-views-case \
+# CI steps in order, each with its time. A failed step does not stop the
+# later ones, as with make -k, except that a failed layout stops the steps
+# behind it, which would only build it again.
+CI_STEPS := unit four-state bench place early check check-trunk-case check-skew-case check-views-case \
   route check-routed trunk skew scan-shift scan-shift-bad equiv equiv-bad routed-signoff
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	  case "$$result $$step" in "FAILED place" | "FAILED route") echo "ci: steps after $$step skipped"; break ;; esac; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-skew-case \
   check-views-case scan-shift scan-shift-bad routed-signoff signoff early bench unit four-state ci

@@ -534,6 +534,13 @@ runs its supply straps there (see `Chip straps`_).
 The GDS of run K has no metal fill, and the kit's density rules were not run
 on it. The density of the block's area is therefore still open at chip level.
 
+In shift the tester runs ``clk`` and ``reg_clk`` in step. It may change
+``scan_en`` between shift and capture in any cycle, as long as it drives it,
+like ``scan_in[i]``, within 10 ns (a quarter of the 40 ns period) of the clock
+edge. The shift mode's constraints time the change before the next capture
+edge at every flop of both clocks. On run K the enable reaches its farthest
+flop 8.75 ns after the port at the slow corner.
+
 Hand-off views
 ==============
 
