@@ -149,9 +149,24 @@ routed-signoff: $(LAYOUT_RESULTS)/6_final.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical,clocks \
 	  --out $(BUILD)/signoff-routed
 
-# The whole sign-off on the routed design and its GDS
+# The whole sign-off on the routed design and its GDS, with every check of
+# our own, each with its time. The sign-off records its figures in
+# runs/signoff.csv. A failed own check does not stop the sign-off, whose
+# verdict comes last.
+SIGNOFF_STEPS := unit four-state check check-routed trunk skew scan-shift equiv views
+
 signoff: gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "signoff: $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	start=$$(date +%s); \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record; status=$$?; \
+	echo "signoff: sign-off run ended with $$status in $$(($$(date +%s) - start)) s"; \
+	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi; \
+	exit $$status
 
 # Sign-off on the placed design's constraints and taps
 early: $(PLACED_DEF)
