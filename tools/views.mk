@@ -1,6 +1,7 @@
-# Hand-off views of the routed block, written by laypnr through the stock flow's
-# generate_abstract step, included by the main Makefile after tools/layout.mk
-#   make views
+# Hand-off views that laypnr writes from the final database: the timing
+# model and abstract of each corner, through the stock flow's
+# generate_abstract step, and the two final netlists. Included by the main
+# Makefile, which builds and checks the rest of the hand-off (make views).
 
 VIEWS_DIR := $(BUILD)/views
 VIEWS_WORK := $(VIEWS_DIR)/work
@@ -9,6 +10,10 @@ VIEW_CORNERS := slow typ fast
 VIEW_ROLE_slow := slow
 VIEW_ROLE_typ := typical
 VIEW_ROLE_fast := fast
+
+# Content stamp of the final layout, which the main Makefile writes. The views
+# take the final database as the build holds it and never rerun a layout stage.
+VIEW_FINAL := $(VIEWS_DIR)/final.sha256
 
 # Views SDC
 # The design's constraints without the port driving cells, which the timing
@@ -20,14 +25,13 @@ $(VIEWS_WORK)/views.sdc: $(SYNTH_SDC)
 	@if grep -q 'set_driving_cell' $@.new; then echo "views: $@ still sets a driving cell"; exit 1; fi
 	mv $@.new $@
 
-# Timing view and abstract of one corner
+# Timing model and abstract of one corner
 # Each corner runs in a session of its own, in a copy folder of the final
 # database (FLOW_VARIANT), because with several corners loaded the fast view
-# takes the slow corner's clock-to-output. The slow view gets the grade's
-# transition limits but not its derates, which write_timing_model ignores.
+# takes the slow corner's clock-to-output. write_timing_model leaves the
+# grade's derates out, so the slow model is derated afterwards.
 define view_corner
-$(VIEW_RESULTS)/$(1)/jarvis_glrt_$(1).lib: $(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_RESULTS)/6_final.spef \
-  $(VIEWS_WORK)/views.sdc $(GRADE_DIR)/grade.tcl
+$(VIEW_RESULTS)/$(1)/jarvis_glrt_$(1).lib: $(VIEW_FINAL) $(VIEWS_WORK)/views.sdc $(GRADE_DIR)/grade.tcl
 	@mkdir -p $$(@D)
 	rm -f $$@ $$(@D)/jarvis_glrt.lef
 	ln -sf $$(abspath $(LAYOUT_RESULTS)/6_final.odb) $$(@D)/6_final.odb
@@ -37,43 +41,23 @@ $(VIEW_RESULTS)/$(1)/jarvis_glrt_$(1).lib: $(LAYOUT_RESULTS)/6_final.odb $(LAYOU
 	  FLOW_VARIANT=$(1) CORNERS=$(1) do-generate_abstract > $$(@D)/generate_abstract.log 2>&1 \
 	  || { tail -20 $$(@D)/generate_abstract.log; exit 1; }
 	@test -s $$@ || { echo "views: no $$@"; exit 1; }
-
-$(VIEWS_DIR)/jarvis_glrt_$(1).lib: $(VIEW_RESULTS)/$(1)/jarvis_glrt_$(1).lib
-	cp $$< $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
-# Hand-off set
-$(VIEWS_DIR)/jarvis_glrt.lef: $(VIEW_RESULTS)/slow/jarvis_glrt_slow.lib
+VIEW_MODEL_slow := $(VIEW_RESULTS)/slow/jarvis_glrt_slow.lib
+VIEW_MODEL_typ := $(VIEW_RESULTS)/typ/jarvis_glrt_typ.lib
+VIEW_MODEL_fast := $(VIEW_RESULTS)/fast/jarvis_glrt_fast.lib
+
+$(VIEWS_DIR)/jarvis_glrt.lef: $(VIEW_MODEL_slow)
 	cp $(VIEW_RESULTS)/slow/jarvis_glrt.lef $@
 
-$(VIEWS_DIR)/jarvis_glrt.gds: $(LAYOUT_RESULTS)/6_final.gds
-	cp $< $@
-
-$(VIEWS_DIR)/jarvis_glrt.v: $(LAYOUT_RESULTS)/6_final.odb
-	cp $(LAYOUT_RESULTS)/6_final.v $@
-
-$(VIEWS_DIR)/jarvis_glrt.spef: $(LAYOUT_RESULTS)/6_final.spef
-	cp $< $@
-
-# The design's constraints in mode func at the slow corner, with the port
-# budgets counted from the built tree; the flow's own file leaves scan_en free
-$(VIEWS_DIR)/jarvis_glrt.sdc: $(LAYOUT_RESULTS)/6_final.odb scripts/write_sdc.tcl $(SYNTH_SDC) $(GRADE_DIR)/grade.tcl
+# Final netlists, without and with the physical-only cells
+$(VIEWS_DIR)/jarvis_glrt.v: $(VIEW_FINAL) scripts/write_netlists.tcl | layout-tool
 	@mkdir -p $(@D)
-	VIEW_LIBERTY="$(LIBERTY_slow)" VIEW_NETLIST=$(LAYOUT_RESULTS)/6_final.v VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
-	  VIEW_SDC=$(SYNTH_SDC) VIEW_OUT=$@ sta -no_splash -exit scripts/write_sdc.tcl > $(VIEWS_DIR)/write_sdc.log 2>&1 \
-	  || { tail -5 $(VIEWS_DIR)/write_sdc.log; rm -f $@; exit 1; }
+	NETLIST_ODB=$(LAYOUT_RESULTS)/6_final.odb NETLIST_LOGICAL=$@.new NETLIST_PHYSICAL=$(VIEWS_DIR)/jarvis_glrt_physical.v.new \
+	  $(LAYOUT_EXE) -exit -threads $(LAYOUT_THREADS) scripts/write_netlists.tcl > $(VIEWS_DIR)/write_netlists.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/write_netlists.log; exit 1; }
+	mv $(VIEWS_DIR)/jarvis_glrt_physical.v.new $(VIEWS_DIR)/jarvis_glrt_physical.v
+	mv $@.new $@
 
-VIEW_LIBERTY := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/jarvis_glrt_$(corner).lib)
-VIEW_FILES := $(VIEWS_DIR)/jarvis_glrt.gds $(VIEWS_DIR)/jarvis_glrt.lef $(VIEW_LIBERTY) \
-  $(VIEWS_DIR)/jarvis_glrt.v $(VIEWS_DIR)/jarvis_glrt.spef $(VIEWS_DIR)/jarvis_glrt.sdc
-
-# Corner order of the timing views
-$(VIEWS_DIR)/liberty_check.txt: $(VIEW_LIBERTY) scripts/check_views.py
-	$(PYTHON) scripts/check_views.py --slow $(VIEWS_DIR)/jarvis_glrt_slow.lib \
-	  --typical $(VIEWS_DIR)/jarvis_glrt_typ.lib --fast $(VIEWS_DIR)/jarvis_glrt_fast.lib --report $@ \
-	  || { rm -f $@; exit 1; }
-
-views: $(VIEW_FILES) $(VIEWS_DIR)/liberty_check.txt
-
-.PHONY: views
+$(VIEWS_DIR)/jarvis_glrt_physical.v: $(VIEWS_DIR)/jarvis_glrt.v ;
