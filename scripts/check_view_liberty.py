@@ -1,9 +1,12 @@
-"""Corner order of the block's timing views: operating point and clock-to-output delays."""
+"""Timing views of the block: its ports, and the corners in order of operating point and clock-to-output delay."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from view_ports import rtl_ports  # noqa: E402
 
 TOKEN = re.compile(r'"(?:[^"\\]|\\.)*"|[{}();:,]|[^\s{}();:,"]+')
 
@@ -61,6 +64,23 @@ def parse_liberty(path):
     return libraries[0]
 
 
+def cell_pins(library, cell_name):
+    """Pin name to direction of the cell, bus bits included."""
+    cells = [group for group in library.groups if group.kind == "cell" and group.arguments == [cell_name]]
+    if len(cells) != 1:
+        raise ValueError(f"library {library.arguments} has no cell {cell_name}")
+    pins = {}
+    for group in cells[0].groups:
+        if group.kind == "pin":
+            pins[group.arguments[0]] = group.attributes.get("direction")
+        elif group.kind == "bus":
+            direction = group.attributes.get("direction")
+            for pin in group.groups:
+                if pin.kind == "pin":
+                    pins[pin.arguments[0]] = pin.attributes.get("direction", direction)
+    return pins
+
+
 def clock_to_output(library, cell_name):
     """Late clock-to-output delay of each output pin: the largest table value of its edge arcs."""
     cells = [group for group in library.groups if group.kind == "cell" and group.arguments == [cell_name]]
@@ -96,24 +116,41 @@ def main():
     parser.add_argument("--slow", required=True)
     parser.add_argument("--typical", required=True)
     parser.add_argument("--fast", required=True)
+    parser.add_argument("--rtl", required=True, help="RTL file of the top module")
     parser.add_argument("--cell", default="jarvis_glrt")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     corners = [("slow", args.slow), ("typical", args.typical), ("fast", args.fast)]
     views = {}
+    pins = {}
     try:
+        ports = rtl_ports(args.rtl, args.cell)
         for corner, path in corners:
             library = parse_liberty(path)
             voltage = float(library.attributes["nom_voltage"])
             temperature = float(library.attributes["nom_temperature"])
             views[corner] = (path, voltage, temperature, clock_to_output(library, args.cell))
+            pins[corner] = cell_pins(library, args.cell)
     except (OSError, ValueError, KeyError) as error:
-        print(f"check_views: {error}", file=sys.stderr)
-        print("views: FAIL, Liberty not read")
+        print(f"check_view_liberty: {error}", file=sys.stderr)
+        print("liberty: FAIL, Liberty not read")
         return 2
 
     failures = []
+
+    # Ports of the block in every view
+    for corner, found in pins.items():
+        missing = sorted(set(ports) - set(found))
+        turned = sorted(name for name in set(ports) & set(found) if found[name] != ports[name])
+        for name in missing[:5]:
+            failures.append(f"{corner} view has no pin {name}")
+        if len(missing) > 5:
+            failures.append(f"{corner} view lacks {len(missing) - 5} more ports")
+        for name in turned[:5]:
+            failures.append(f"{corner} view has {name} as {found[name]}, the RTL as {ports[name]}")
+        for name in sorted(set(found) - set(ports))[:5]:
+            failures.append(f"{corner} view has pin {name}, which the RTL does not")
     lines = ["Timing views by corner", ""]
     lines.append(f"{'corner':<8} {'voltage':>7} {'temp':>6} {'arcs':>5} {'worst clock-to-output':>22}  file")
     for corner, (path, voltage, temperature, delays) in views.items():
@@ -149,11 +186,11 @@ def main():
     lines += [f"  {failure}" for failure in failures]
     Path(args.report).write_text("\n".join(lines) + "\n")
     ratio = max(fast[3].values()) / max(slow[3].values())
-    print(f"views: {len(arcs) - len(missing)} clock-to-output arcs, worst slow {max(slow[3].values()):.3f} ns, "
+    print(f"liberty: {len(arcs) - len(missing)} clock-to-output arcs, worst slow {max(slow[3].values()):.3f} ns, "
           f"typical {max(typical[3].values()):.3f} ns, fast {max(fast[3].values()):.3f} ns "
           f"(fast/slow {ratio:.2f}): {'FAIL' if failures else 'PASS'}")
     for failure in failures:
-        print(f"views: {failure}")
+        print(f"liberty: {failure}")
     return 1 if failures else 0
 
 

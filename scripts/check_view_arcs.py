@@ -1,0 +1,187 @@
+"""Port arcs of a block timing view against the block's own timing at the same corner."""
+
+import argparse
+import re
+import sys
+from bisect import bisect_right
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from check_view_liberty import parse_liberty  # noqa: E402
+
+GROUPS = [
+    ("sample stream in", r"^smp_(valid|first|last|data)"),
+    ("sample stream out", r"^smp_ready$"),
+    ("detections in", r"^det_ready$"),
+    ("detections out", r"^det_"),
+    ("register port in", r"^reg_(req|write|addr|wdata)"),
+    ("register port out", r"^reg_(ack|rdata)"),
+    ("scan in", r"^scan_in"),
+    ("scan out", r"^scan_out"),
+    ("resets", r"^(rst_n|reg_rst_n)$"),
+    ("clocks", r"^(clk|reg_clk)$"),
+]
+CHECK_TYPES = {"setup_rising": "setup", "hold_rising": "hold", "max_clock_tree_path": "latency_late",
+               "min_clock_tree_path": "latency_early"}
+TABLES = {"setup": ("rise_constraint", "fall_constraint"), "hold": ("rise_constraint", "fall_constraint"),
+          "late": ("cell_rise", "cell_fall"), "early": ("cell_rise", "cell_fall"),
+          "latency_late": ("cell_rise", "cell_fall"), "latency_early": ("cell_rise", "cell_fall")}
+
+
+def group_of(port):
+    for name, pattern in GROUPS:
+        if re.match(pattern, port):
+            return name
+    return "other"
+
+
+def numbers(text):
+    return [float(value) for value in text.replace('"', "").split(",") if value.strip()]
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    index = min(max(bisect_right(axis, point) - 1, 0), len(axis) - 2)
+    low, high = axis[index], axis[index + 1]
+    share = (point - low) / (high - low)
+    return values[index] + share * (values[index + 1] - values[index])
+
+
+def table_value(library, table, point):
+    """Value of a one- or two-dimensional table at the operating point, interpolated as a timer does."""
+    rows = [numbers(row) for row in table.attributes["values"]]
+    template = next((group for group in library.groups
+                     if group.kind == "lu_table_template" and group.arguments == table.arguments), None)
+    if table.arguments == ["scalar"] or template is None:
+        return rows[0][0]
+    variables = [template.attributes.get(f"variable_{n}") for n in (1, 2)]
+    axes = [numbers(" ".join(table.attributes.get(f"index_{n}", template.attributes.get(f"index_{n}", ["0"]))))
+            for n in (1, 2)]
+    wanted = [point[variable] if variable else 0.0 for variable in variables]
+    if variables[1] is None:
+        return interpolate(axes[0], rows[0], wanted[0])
+    column = [interpolate(axes[1], row, wanted[1]) for row in rows]
+    return interpolate(axes[0], column, wanted[0])
+
+
+def model_arcs(library, cell_name, slew, load):
+    """Setup, hold, late, early and latency arcs of each port at the given input slew and output load."""
+    cells = [group for group in library.groups if group.kind == "cell" and group.arguments == [cell_name]]
+    if len(cells) != 1:
+        raise ValueError(f"library has no cell {cell_name}")
+    pins = []
+    for group in cells[0].groups:
+        if group.kind == "pin":
+            pins.append(group)
+        elif group.kind == "bus":
+            pins += [pin for pin in group.groups if pin.kind == "pin"]
+    point = {"related_pin_transition": slew, "constrained_pin_transition": slew, "input_net_transition": slew,
+             "total_output_net_capacitance": load}
+    arcs = {}
+    for pin in pins:
+        for timing in pin.groups:
+            if timing.kind != "timing":
+                continue
+            kind = timing.attributes.get("timing_type")
+            if kind in CHECK_TYPES:
+                kind = CHECK_TYPES[kind]
+            elif kind == "rising_edge":
+                # The writer puts the early times in the groups with an sdf_cond
+                kind = "early" if "sdf_cond" in timing.attributes else "late"
+            else:
+                continue
+            for edge, table_name in zip(("rise", "fall"), TABLES[kind]):
+                tables = [table for table in timing.groups if table.kind == table_name]
+                if tables:
+                    key = (pin.arguments[0], timing.attributes.get("related_pin", pin.arguments[0]), kind, edge)
+                    arcs[key] = table_value(library, tables[0], point)
+    return arcs
+
+
+def block_arcs(path):
+    """Arcs that the block's timing gave: port, clock port, kind and edge to value in ns."""
+    arcs = {}
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("port "):
+        raise ValueError(f"{path}: not a table of arcs")
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) < 5:
+            continue
+        port, clock, kind, edge, value = words[:5]
+        arcs[(port, clock, kind, edge)] = float(value)
+    if not arcs:
+        raise ValueError(f"{path}: no arcs")
+    return arcs
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--liberty", required=True, help="timing view of the block")
+    parser.add_argument("--arcs", required=True, help="arcs of the block's own timing (scripts/view_arcs.tcl)")
+    parser.add_argument("--slew", type=float, default=0.0, help="input slew that the arcs were timed at, ns")
+    parser.add_argument("--load", type=float, default=0.020, help="output load that the arcs were timed at, pF")
+    parser.add_argument("--tolerance", type=float, default=0.01, help="largest mismatch as a share of the arc")
+    parser.add_argument("--floor", type=float, default=0.005, help="mismatch allowed on any arc, ns")
+    parser.add_argument("--cell", default="jarvis_glrt")
+    parser.add_argument("--report", required=True)
+    args = parser.parse_args()
+
+    try:
+        model = model_arcs(parse_liberty(args.liberty), args.cell, args.slew, args.load)
+        measured = block_arcs(args.arcs)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"check_view_arcs: {error}", file=sys.stderr)
+        print("view arcs: FAIL, inputs not read")
+        return 2
+
+    rows = []
+    failures = []
+    for (port, clock, kind, edge), value in sorted(measured.items()):
+        key = (port, clock, kind, edge)
+        if key not in model:
+            failures.append(f"{port} {kind} {edge} to {key[1]}: {value:.3f} ns in the block, no arc in the view")
+            continue
+        mismatch = model[key] - value
+        allowed = max(args.tolerance * abs(value), args.floor)
+        rows.append((group_of(port), port, key[1], kind, edge, value, model[key], mismatch, allowed))
+        if abs(mismatch) > allowed:
+            failures.append(f"{port} {kind} {edge} to {key[1]}: view {model[key]:.4f}, block {value:.4f} ns "
+                            f"({mismatch:+.4f}, {100 * mismatch / abs(value) if value else 0:+.2f}%)")
+
+    lines = [f"View {args.liberty} against {args.arcs}", f"Input slew {args.slew} ns, output load {args.load} pF",
+             f"Allowed mismatch: {100 * args.tolerance:g}% of the arc, at least {1000 * args.floor:g} ps",
+             "", f"{'group':<18} {'kind':<6} {'arcs':>5} {'worst port':<16} {'block':>8} {'view':>8} "
+             f"{'mismatch':>9} {'share':>7}"]
+    summary = {}
+    for row in rows:
+        group, port, clock, kind, edge, value, view, mismatch, allowed = row
+        key = (group, kind)
+        share = abs(mismatch) / abs(value) if value else 0.0
+        count = summary.get(key, (0, None))[0] + 1
+        worst = summary.get(key, (0, None))[1]
+        if worst is None or abs(mismatch) / allowed > abs(worst[7]) / worst[8]:
+            worst = row
+        summary[key] = (count, worst)
+    for (group, kind), (count, worst) in sorted(summary.items()):
+        value, view, mismatch = worst[5], worst[6], worst[7]
+        share = 100 * mismatch / abs(value) if value else 0.0
+        lines.append(f"{group:<18} {kind:<6} {count:>5} {worst[1] + ' ' + worst[4]:<16} {value:>8.4f} {view:>8.4f} "
+                     f"{mismatch:>+9.4f} {share:>+6.2f}%")
+    worst_share = max((abs(row[7]) / abs(row[5]) for row in rows if row[5]), default=0.0)
+    lines += ["", f"Arcs compared: {len(rows)}, worst mismatch {100 * worst_share:.2f}% of its arc", ""]
+    lines.append("FAIL" if failures else "PASS")
+    lines += [f"  {failure}" for failure in failures[:40]]
+    if len(failures) > 40:
+        lines.append(f"  {len(failures) - 40} more arcs outside the tolerance")
+    Path(args.report).write_text("\n".join(lines) + "\n")
+    print(f"view arcs: {len(rows)} arcs, worst mismatch {100 * worst_share:.2f}%, "
+          f"{len(failures)} outside {100 * args.tolerance:g}%: {'FAIL' if failures else 'PASS'}")
+    for failure in failures[:10]:
+        print(f"view arcs: {failure}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
