@@ -127,11 +127,125 @@ check-skew-case:
 	  SKEW_PINS=$(CLOCK_DIR)/skew_case.pins sta -no_splash -exit scripts/clock_skew.tcl,$(CLOCK_DIR)/skew_case.log,clock_skew,\
 	  tests/cases/skew/expected_failures.txt)
 
+# Hand-off views
+# The layout tool writes the timing models, the abstract and the netlists
+# (tools/views.mk). The slow model is then derated to the grade, and each
+# view is checked by a script of its own.
+VIEW_CHECKS := $(VIEWS_DIR)/checks
+VIEW_RTL := rtl/jarvis_glrt.sv
+VIEW_LYP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp
+STDCELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+
+FINAL_FILES := $(foreach kind,odb def gds spef v,$(LAYOUT_RESULTS)/6_final.$(kind))
+
+$(VIEW_FINAL): FORCE
+	@mkdir -p $(@D)
+	@for file in $(FINAL_FILES); do test -s $$file || { echo "views: no $$file"; exit 1; }; done
+	@sha256sum $(FINAL_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(VIEWS_DIR)/jarvis_glrt_typ.lib: $(VIEW_MODEL_typ)
+	cp $< $@
+
+$(VIEWS_DIR)/jarvis_glrt_fast.lib: $(VIEW_MODEL_fast)
+	cp $< $@
+
+$(VIEWS_DIR)/jarvis_glrt.gds: $(VIEW_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.gds $@
+
+$(VIEWS_DIR)/jarvis_glrt.spef: $(VIEW_FINAL)
+	cp $(LAYOUT_RESULTS)/6_final.spef $@
+
+$(VIEWS_DIR)/jarvis_glrt.sdc: $(VIEW_FINAL) scripts/write_sdc.tcl $(SYNTH_SDC) $(GRADE_DIR)/grade.tcl
+	@mkdir -p $(@D)
+	VIEW_LIBERTY="$(LIBERTY_slow)" VIEW_NETLIST=$(LAYOUT_RESULTS)/6_final.v VIEW_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  VIEW_SDC=$(SYNTH_SDC) VIEW_OUT=$@ sta -no_splash -exit scripts/write_sdc.tcl > $(VIEWS_DIR)/write_sdc.log 2>&1 \
+	  || { tail -5 $(VIEWS_DIR)/write_sdc.log; rm -f $@; exit 1; }
+	@grep '^write_sdc' $(VIEWS_DIR)/write_sdc.log
+	@test -s $@ || { echo "views: no $@"; exit 1; }
+
+# Port arcs of the routed block at the slow corner under the grade, at the
+# constraints' own operating point and at a second one with slow inputs and
+# a heavier load
+ARCS_POINT_anchor := 0 0.020
+ARCS_POINT_check := 0.2 0.1
+
+define view_arcs
+$(VIEW_CHECKS)/arcs_$(1).txt: $(VIEW_FINAL) $(VIEWS_WORK)/views.sdc scripts/view_arcs.tcl \
+  $(GRADE_DIR)/grade.tcl
+	@mkdir -p $$(@D)
+	ARCS_LIBERTY="$(LIBERTY_slow)" ARCS_NETLIST=$(LAYOUT_RESULTS)/6_final.v ARCS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	  ARCS_SDC=$(VIEWS_WORK)/views.sdc ARCS_ROLE=slow ARCS_SLEW=$(word 1,$(ARCS_POINT_$(1))) \
+	  ARCS_LOAD=$(word 2,$(ARCS_POINT_$(1))) ARCS_OUT=$$@.new \
+	  sta -no_splash -exit scripts/view_arcs.tcl > $(VIEW_CHECKS)/arcs_$(1).log 2>&1 \
+	  || { tail -5 $(VIEW_CHECKS)/arcs_$(1).log; exit 1; }
+	mv $$@.new $$@
+endef
+$(eval $(call view_arcs,anchor))
+$(eval $(call view_arcs,check))
+
+# The layout tool leaves the grade's derates out of its clock-to-output and
+# latency arcs, so the slow model is derated here to the block's own arcs
+$(VIEWS_DIR)/jarvis_glrt_slow.lib: $(VIEW_MODEL_slow) $(VIEW_CHECKS)/arcs_anchor.txt scripts/derate_view.py
+	$(PYTHON) scripts/derate_view.py --model $(VIEW_MODEL_slow) --arcs $(VIEW_CHECKS)/arcs_anchor.txt \
+	  --grade $(GRADE_DIR)/grade.json --load $(word 2,$(ARCS_POINT_anchor)) --out $@.new --report $(VIEW_CHECKS)/derate.txt
+	mv $@.new $@
+
+VIEW_FILES := $(VIEWS_DIR)/jarvis_glrt.gds $(VIEWS_DIR)/jarvis_glrt.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/jarvis_glrt_$(corner).lib) \
+  $(VIEWS_DIR)/jarvis_glrt.v $(VIEWS_DIR)/jarvis_glrt_physical.v $(VIEWS_DIR)/jarvis_glrt.spef $(VIEWS_DIR)/jarvis_glrt.sdc
+
+# Checks of the views
+view-checks: $(VIEW_FILES) $(VIEW_CHECKS)/arcs_anchor.txt $(VIEW_CHECKS)/arcs_check.txt
+	@mkdir -p $(VIEW_CHECKS)
+	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(VIEWS_DIR)/jarvis_glrt.gds --rtl $(VIEW_RTL) --layers $(VIEW_LYP) \
+	  --def $(LAYOUT_RESULTS)/6_final.def --report $(VIEW_CHECKS)/gds.txt
+	$(PYTHON) scripts/check_view_lef.py --lef $(VIEWS_DIR)/jarvis_glrt.lef --rtl $(VIEW_RTL) \
+	  --def $(LAYOUT_RESULTS)/6_final.def --report $(VIEW_CHECKS)/lef.txt
+	$(PYTHON) scripts/check_view_liberty.py --slow $(VIEWS_DIR)/jarvis_glrt_slow.lib \
+	  --typical $(VIEWS_DIR)/jarvis_glrt_typ.lib --fast $(VIEWS_DIR)/jarvis_glrt_fast.lib --rtl $(VIEW_RTL) \
+	  --report $(VIEW_CHECKS)/liberty.txt
+	$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib --arcs $(VIEW_CHECKS)/arcs_anchor.txt \
+	  --slew $(word 1,$(ARCS_POINT_anchor)) --load $(word 2,$(ARCS_POINT_anchor)) --report $(VIEW_CHECKS)/arcs_anchor_check.txt \
+	  || $(call pending_miss,views)
+	$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib --arcs $(VIEW_CHECKS)/arcs_check.txt \
+	  --slew $(word 1,$(ARCS_POINT_check)) --load $(word 2,$(ARCS_POINT_check)) --report $(VIEW_CHECKS)/arcs_check_check.txt \
+	  || $(call pending_miss,views)
+	$(PYTHON) scripts/check_view_netlist.py --logical $(VIEWS_DIR)/jarvis_glrt.v \
+	  --physical $(VIEWS_DIR)/jarvis_glrt_physical.v --rtl $(VIEW_RTL) --lef $(STDCELL_LEF) --report $(VIEW_CHECKS)/netlist.txt
+	$(PYTHON) scripts/check_view_spef.py --spef $(VIEWS_DIR)/jarvis_glrt.spef --rtl $(VIEW_RTL) \
+	  --report $(VIEW_CHECKS)/spef.txt
+	$(PYTHON) scripts/check_view_sdc.py --sdc $(VIEWS_DIR)/jarvis_glrt.sdc --rtl $(VIEW_RTL) --report $(VIEW_CHECKS)/sdc.txt
+
+views: view-checks
+
+# Each view check must first reject its bad case
+VIEW_CASE := tests/cases/views
+
 check-views-case:
-	@mkdir -p $(VIEWS_DIR)
-	$(call expect_failures,$(PYTHON) scripts/check_views.py --slow tests/cases/views/slow.lib \
-	  --typical tests/cases/views/typical.lib --fast tests/cases/views/fast.lib \
-	  --report $(VIEWS_DIR)/views_case.txt,$(VIEWS_DIR)/views_case.log,check_views,tests/cases/views/expected_failures.txt)
+	@mkdir -p $(VIEW_CHECKS)
+	$(PYTHON_EXE) $(VIEW_CASE)/bad_gds.py $(VIEW_CHECKS)/bad.gds
+	$(call expect_failures,$(PYTHON_EXE) scripts/check_view_gds.py --gds $(VIEW_CHECKS)/bad.gds --rtl $(VIEW_CASE)/top.sv \
+	  --layers $(VIEW_LYP) --def $(VIEW_CASE)/die.def --report $(VIEW_CHECKS)/gds_case.txt,$(VIEW_CHECKS)/gds_case.log,\
+	  check_view_gds,$(VIEW_CASE)/expected_gds.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_lef.py --lef $(VIEW_CASE)/bad.lef --rtl $(VIEW_CASE)/top.sv \
+	  --def $(VIEW_CASE)/die.def --report $(VIEW_CHECKS)/lef_case.txt,$(VIEW_CHECKS)/lef_case.log,\
+	  check_view_lef,$(VIEW_CASE)/expected_lef.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_liberty.py --slow $(VIEW_CASE)/slow.lib \
+	  --typical $(VIEW_CASE)/typical.lib --fast $(VIEW_CASE)/fast.lib --rtl $(VIEW_CASE)/top.sv \
+	  --report $(VIEW_CHECKS)/liberty_case.txt,$(VIEW_CHECKS)/liberty_case.log,check_view_liberty,\
+	  $(VIEW_CASE)/expected_liberty.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEW_CASE)/slow.lib \
+	  --arcs $(VIEW_CASE)/arcs.txt --report $(VIEW_CHECKS)/arcs_case.txt,$(VIEW_CHECKS)/arcs_case.log,\
+	  check_view_arcs,$(VIEW_CASE)/expected_arcs.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_netlist.py --logical $(VIEW_CASE)/bad_logical.v \
+	  --physical $(VIEW_CASE)/bad_physical.v --rtl $(VIEW_CASE)/top.sv --lef $(STDCELL_LEF) \
+	  --report $(VIEW_CHECKS)/netlist_case.txt,$(VIEW_CHECKS)/netlist_case.log,check_view_netlist,\
+	  $(VIEW_CASE)/expected_netlist.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_spef.py --spef $(VIEW_CASE)/bad.spef --rtl $(VIEW_CASE)/top.sv \
+	  --report $(VIEW_CHECKS)/spef_case.txt,$(VIEW_CHECKS)/spef_case.log,check_view_spef,$(VIEW_CASE)/expected_spef.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_sdc.py --sdc $(VIEW_CASE)/bad.sdc --rtl $(VIEW_CASE)/top.sv \
+	  --report $(VIEW_CHECKS)/sdc_case.txt,$(VIEW_CHECKS)/sdc_case.log,check_view_sdc,$(VIEW_CASE)/expected_sdc.txt)
 
 # Every scan chain flushed in the simulator on the final netlist, and the
 # flush shown failing on broken copies
@@ -174,4 +288,4 @@ ci: unit four-state bench place early check check-trunk-case check-skew-case che
   route check-routed trunk skew scan-shift scan-shift-bad equiv equiv-bad routed-signoff
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-skew-case \
-  check-views-case scan-shift scan-shift-bad routed-signoff signoff early bench unit four-state ci
+  check-views-case views view-checks scan-shift scan-shift-bad routed-signoff signoff early bench unit four-state ci
