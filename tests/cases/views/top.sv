@@ -1,4 +1,4 @@
-// Ports of a small stand-in for the block, for the bad cases of the view checks
+// Port list for the bad cases of the view checks
 module jarvis_glrt (
   input  logic       clk,
   input  logic       smp_valid,
