@@ -253,7 +253,8 @@ def check_against_model(eta_code=DEFAULT_ETA):
     """Decisions of the bit-accurate front end and lane against this reference on one sweep.
 
     The lane's double-precision twin must agree in every bin, and the bit-accurate lane
-    wherever the statistic lies more than 2^-10 from the threshold.
+    wherever the statistic lies more than 2^-10 from the threshold. Also returns the
+    count of bin decisions and of those where the bit-accurate lane differs from the reference.
     """
     import estimator
     import lane
@@ -271,6 +272,8 @@ def check_against_model(eta_code=DEFAULT_ETA):
     hits, _, _, _ = detect_sweep(sweep[:, margin:margin + cells], eta=np.array(eta) / 1024.0)
     twin_differ = 0
     fixed_differ = 0
+    reference_differ = 0
+    decisions = 0
     for load in loads:
         arguments = (load.lag_re, load.lag_im, load.exp, load.k, load.smp, load.eta, load.blank)
         fixed_hits, _ = lane.lane_result(*arguments)
@@ -278,6 +281,8 @@ def check_against_model(eta_code=DEFAULT_ETA):
         expected = sum(int(hit) << bin_index for bin_index, hit in enumerate(hits[load.range]))
         if twin_hits != expected:
             twin_differ += 1
+        decisions += PULSES
+        reference_differ += bin(fixed_hits ^ expected).count("1")
         for bin_index in range(PULSES):
             if (fixed_hits ^ twin_hits) >> bin_index & 1:
                 distance = abs(np.log2(max(ratio[bin_index], 1e-300) * 1024.0 / eta[bin_index]))
@@ -289,7 +294,10 @@ def check_against_model(eta_code=DEFAULT_ETA):
     if fixed_differ:
         failures.append(f"the bit-accurate lane differs in {fixed_differ} bin decisions farther than 2^-10 "
                         f"from the threshold, of {len(loads)} cells")
-    return failures
+    summary = (f"ETA {eta_code}: {decisions} bin decisions, {int(hits.sum())} reference hits, "
+               f"{reference_differ} bit-accurate decisions differ from the reference, "
+               f"{fixed_differ} decisions differ from the twin farther than 2^-10 from the threshold")
+    return failures, summary
 
 
 def main(argv=None):
@@ -298,6 +306,8 @@ def main(argv=None):
                         help="first order of the whitening sums (1 reproduces the omission of order 0)")
     parser.add_argument("--against-model", action="store_true",
                         help="also compare decisions with the bit-accurate model on a sweep with clutter")
+    parser.add_argument("--eta", type=int, nargs="+", default=[1024, 2048, 4096, DEFAULT_ETA],
+                        help="threshold codes of the comparison with the model (default %(default)s)")
     args = parser.parse_args(argv)
 
     checks = {
@@ -305,7 +315,10 @@ def main(argv=None):
         "inverse": check_inverse(first_order=args.first_order),
     }
     if args.against_model:
-        checks["bit-accurate model"] = check_against_model()
+        for eta_code in args.eta:
+            failures, summary = check_against_model(eta_code)
+            print(summary)
+            checks[f"bit-accurate model, ETA {eta_code}"] = failures
     for name, failures in checks.items():
         for failure in failures:
             print(f"FAIL {name}: {failure}")
