@@ -315,19 +315,26 @@ def median_edges(loads):
     return [int(np.median(values)) for values in edges]
 
 
-def fine_edges(loads, base, flip):
+def fine_edges(loads, base, flip, skip=0):
     """Per bin, an eta at which the first CUT whose decision depends on bits flip of the
-    left operand sits right at the edge. Bins with no such CUT keep their base value."""
+    left operand sits right at the edge, passing over the first skip such CUTs. Bins with
+    no such CUT keep their base value."""
     eta = list(base)
     picked = {}
+    passed = [0] * est.PULSES
     for index, load in enumerate(loads):
         sums = lane_sums(load)
         if sums is None:
             continue
         for d in range(est.PULSES):
+            if d in picked:
+                continue
             exact = edge_eta(load, sums, d)
             changed = edge_eta(load, sums, d, flip)
-            if exact != changed and 0 < exact < 0xFFFF and d not in picked:
+            if exact != changed and 0 < exact < 0xFFFF:
+                if passed[d] < skip:
+                    passed[d] += 1
+                    continue
                 picked[d] = index
                 eta[d] = max(exact, changed)
 
@@ -622,8 +629,28 @@ def case_clutter60():
     field.add_clutter(rng, 2.0 * noise_sigma ** 2 * 10 ** 6.0, 0.005, 0.02)
     for cell, doppler_bin, amplitude in [(8, 3, 30.0), (40, 6, 20.0), (41, 9, 25.0), (77, 1, 200.0), (100, 4, 15.0), (115, 11, 60.0)]:
         field.add_target(cell, doppler_bin, amplitude, phase=rng.uniform(0, 2 * np.pi))
-    case.send(sweep(field, cells))
+    beats = sweep(field, cells)
+    case.send(beats)
     case.wait_words()
+    case.mark()
+
+    # Thresholds at each bin's median and then at single CUTs' edges, because at the
+    # first thresholds no CUT of this sweep hits. In clutter every predictor coefficient
+    # is large, so a fault in any rotation of the steering transform moves a decision.
+    loads, _ = est.run(beats, gm.config_with(sweep_cells=cells, floor=2))
+    middle = median_edges(loads)
+    case.configure(gm.config_with(sweep_cells=cells, floor=2, eta=middle))
+    case.send(beats)
+    case.wait_words()
+    case.mark()
+
+    # Two sets of edges, each on other CUTs
+    for skip in range(2):
+        fine = fine_edges(loads, middle, 16, skip)
+        case.configure(gm.config_with(sweep_cells=cells, floor=2, eta=fine))
+        case.send(beats)
+        case.wait_words()
+        case.mark()
     return case
 
 
