@@ -300,12 +300,74 @@ def check_against_model(eta_code=DEFAULT_ETA):
     return failures, summary
 
 
+def check_edges(eta_code=DEFAULT_ETA):
+    """Threshold edges of the bit-accurate lane against its twin on the clutter sweep.
+
+    For every cell and bin, the ETA codes at which the bit-accurate decision differs
+    from the twin's must all lie within 2^-10 of the twin's statistic. Returns the
+    failures and a summary of the codes that break this, in all and from 1024 up.
+    """
+    import estimator
+    import lane
+
+    sweep, margin = clutter_sweep()
+    config = estimator.Config(train=16, guard=2, sweep_cells=700, floor=16, eta=[eta_code] * PULSES)
+
+    def word_of(pulse, cell):
+        value = sweep[pulse, cell + margin]
+        return estimator.pack(int(value.real), int(value.imag))
+
+    loads, _ = estimator.run(estimator.sweep_beats(word_of, config), config)
+    broken = []
+    for load in loads:
+        arguments = (load.lag_re, load.lag_im, load.exp, load.k, load.smp, load.eta, load.blank)
+        trace = {}
+        lane.lane_result(*arguments, trace=trace)
+        if "x" not in trace:
+            continue
+        _, _, ratio = lane.lane_float(*arguments)
+        _, r = trace["half_shift"]
+        for bin_index in range(PULSES):
+
+            def fixed_hit(code):
+                codes = [0] * PULSES
+                codes[bin_index] = code
+                return lane.compare(load.k, codes, trace["x"], trace["q"], trace["u"], r) >> bin_index & 1
+
+            # largest code that still hits, in the lane and in its twin
+            low, high = 0, 0xFFFF
+            while low < high:
+                middle = (low + high + 1) // 2
+                if fixed_hit(middle):
+                    low = middle
+                else:
+                    high = middle - 1
+            statistic = ratio[bin_index] * 1024.0
+            twin_edge = min(0xFFFF, int(np.ceil(statistic)) - 1)
+            for code in range(min(low, twin_edge) + 1, max(low, twin_edge) + 1):
+                distance = abs(np.log2(statistic / code))
+                if distance > 2.0 ** -10:
+                    broken.append((load.range, bin_index, code, distance))
+    failures = []
+    pairs = {(cell, bin_index) for cell, bin_index, _, _ in broken}
+    upper = {(cell, bin_index) for cell, bin_index, code, _ in broken if code >= 1024}
+    if broken:
+        worst = max(distance for _, _, _, distance in broken)
+        failures.append(f"{len(pairs)} cell and bin pairs have ETA codes whose decision differs from the twin "
+                        f"farther than 2^-10 from the threshold, {len(upper)} of them from code 1024 up, "
+                        f"worst 2^{np.log2(worst):.2f}")
+    summary = f"threshold edges: {len(loads)} cells, {len(pairs)} cell and bin pairs break the 2^-10 rule"
+    return failures, summary
+
+
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--first-order", type=int, default=0,
                         help="first order of the whitening sums (1 reproduces the omission of order 0)")
     parser.add_argument("--against-model", action="store_true",
                         help="also compare decisions with the bit-accurate model on a sweep with clutter")
+    parser.add_argument("--edges", action="store_true",
+                        help="also find every threshold at which the bit-accurate lane and its twin differ")
     parser.add_argument("--eta", type=int, nargs="+", default=[1024, 2048, 4096, DEFAULT_ETA],
                         help="threshold codes of the comparison with the model (default %(default)s)")
     args = parser.parse_args(argv)
@@ -319,6 +381,10 @@ def main(argv=None):
             failures, summary = check_against_model(eta_code)
             print(summary)
             checks[f"bit-accurate model, ETA {eta_code}"] = failures
+    if args.edges:
+        failures, summary = check_edges()
+        print(summary)
+        checks["threshold edges"] = failures
     for name, failures in checks.items():
         for failure in failures:
             print(f"FAIL {name}: {failure}")
