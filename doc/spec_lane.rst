@@ -392,7 +392,8 @@ A blank CUT takes about 5 cycles after its load. If the lane bus delivers a
 beat every other cycle, the load takes 24 cycles and the interval grows to
 about 478, which still fits the specification's 512. The testbench's workload
 run measured 479.5 lane cycles a cell at ``LANES`` = 2 with this rule (commit
-20d0b92), and 481.9 with the scaling of commit 83d93b8.
+20d0b92, and the same on the lag-tapered estimate at commit 1580aa0), and 481.9
+with the scaling of commit 83d93b8.
 
 Clock gates
 -----------
@@ -455,12 +456,83 @@ about four in a model trial, at the cost of wider multipliers in the Levinson
 stage, and have not been taken.
 
 On the clutter sweep of ``model/reference.py --against-model`` (30 dB
-clutter, 700 cells), the bit-accurate lane differs from its double-precision
-twin in 55 bin decisions farther than 2^-10 from the threshold (commit
-ef69bbc), and the check fails. The twin agrees with the detector reference in
-every cell. The scaling rule of commit 83d93b8 raised the count to 96, because
-a scaled order is the worst conditioned of all: 1 - \|k\|^2 is only about 2^-9
-there, and an LSB of k moves it by about 1.5%.
+clutter, 700 cells), the bit-accurate lane gives exactly the reference's
+decisions on the lag-tapered estimate (commit 13849dd). The command runs the
+sweep at four thresholds, because at the default ETA alone the statistic
+nearest to the threshold lies 2^-7.4 from it and the comparison would prove
+little.
+
+.. list-table:: Bit-accurate lane against the reference on the clutter sweep, commit 13849dd
+   :header-rows: 1
+
+   * - ETA
+     - bin decisions
+     - reference hits
+     - decisions that differ
+   * - 1024
+     - 8,400
+     - 1,280
+     - 0
+   * - 2048
+     - 8,400
+     - 327
+     - 0
+   * - 4096
+     - 8,400
+     - 31
+     - 0
+   * - 6320
+     - 8,400
+     - 4
+     - 0
+
+The lane's double-precision twin agrees with the reference in every cell, so
+the 24-bit lag rounding moves no decision either. With the reciprocal cut to
+6 bits in the model the check fails with 12 decisions at ETA 1024, all farther
+than 2^-10 from the threshold. On the diagonal average the same sweep gave 55
+differing decisions farther than 2^-10 with the hold rule (commit ef69bbc) and
+96 with the scaling of commit 83d93b8. On the lag-tapered estimate the largest
+\|k\| of the sweep is 0.915, every recursion reaches order 11, and E_11 stays
+above 0.158 E_0.
+
+No decision differs at those four thresholds, but that is partly where the
+thresholds fall. ``model/reference.py --edges`` searches, for every cell and
+bin of the sweep, all the ETA codes at which the bit-accurate lane and its
+twin decide differently (commit 79e6665). In 588 of the 8,400 cell and bin
+pairs some of those codes lie farther than 2^-10 from the statistic, 108 of
+them at codes of 1024 and up, where the farthest lies 2^-8.44 from it (2^-4.90
+below 1024). 65 of the 108 are in the clutter patch. Of the 1,280 statistics
+above 1, 226 are off by more than 2^-10 (the 90th percentile is 2^-9.61, the
+largest 2^-6.81).
+
+A trial on the model, which widened one format at a time, shows the cause:
+
+.. list-table:: Statistics above 1 off by more than 2^-10, clutter sweep
+   :header-rows: 1
+
+   * - lane model
+     - count of 1,280
+     - largest error
+   * - as built
+     - 226
+     - 2^-6.81
+   * - reciprocal exactly rounded instead of seed and Newton step
+     - 224
+     - 2^-6.82
+   * - z and w mantissas of 24 bits
+     - 226
+     - 2^-6.81
+   * - coefficients of 24 bits (19 fraction bits) and k of 24 bits (22)
+     - 50
+     - 2^-8.88
+
+So the 18-bit coefficients and reflection coefficients make most of the error,
+and the lag rounding makes none, since the twin, which takes the 24-bit lags,
+agrees with the reference. The remaining 50 come from formats that we did not
+widen in the trial (the 16-bit mantissas of E and of 1 - \|k\|^2, and the
+steering terms at 2^-12). The specification's rule that a decision may differ
+only within 2^-10 of the threshold is therefore not met in clutter, and the
+miss stays open as ``reference_match``.
 
 Completing an order at the limit also had a cost in Gaussian clutter, where
 the diagonal average is often indefinite and a k beyond the limit comes from
@@ -585,13 +657,29 @@ same vectors back to back and is compared bit for bit.
      - 9.53 to 9.54
      - 8.88 to 8.89
      - hit
+   * - 1.0
+     - affd9e0
+     - 0.9157715 to 0.9157867
+     - 11
+     - 0.242 to 0.243
+     - 8.68 to 8.69
+     - miss
+   * - 0.9
+     - affd9e0
+     - 0.9285126 to 0.9285431
+     - 11
+     - 0.366 to 0.367
+     - 8.88 to 8.89
+     - miss
 
-The threshold is 6.862. With the rule of this specification the check fails
-on all 16 CUTs while the RTL matches the model, because the diagonal average
-puts \|k_1\| at the limit and order 0 is kept. Those CUTs also hit bin 0,
-since the unwhitened clutter of the CUT passes the test there. The check stays
-in the run as a known miss, and it will pass only with an estimate that keeps
-\|k_1\| of steady clutter under the limit.
+The threshold is 6.862. On the diagonal average (commits 9a5e1e0 and ef69bbc)
+the check failed on all 16 CUTs because \|k_1\| reached the limit and order 0
+was kept, and those CUTs also hit bin 0, since the unwhitened clutter of the
+CUT passes the test there. The lag-tapered estimate keeps \|k_1\| well under
+the limit and every CUT reaches order 11, but the taper spreads the noise-free
+clutter over the whole band, so the bin-6 statistic falls to about 1/25 of the
+sample covariance's and the check still fails on all 16 CUTs. The RTL matches
+the model on every one of them. The check stays in the run as a known miss.
 
 The X-saturation case (``tests/cases/lane/x_saturation.txt``, written from the
 model by ``tests/unit/lane/x_saturation.py``) holds X at its limit. Its 20 loads
@@ -602,7 +690,7 @@ with an error when fewer than 12 do. Each load goes in twice, with every
 threshold at half or twice its bin's statistic, alternating over the bins and
 swapped the second time, so each decision depends on the exponent of 1 + X.
 
-.. list-table:: Unit test results at commit 24b4ec9
+.. list-table:: Unit test results at commit affd9e0
    :header-rows: 1
 
    * - check
@@ -610,7 +698,7 @@ swapped the second time, so each decision depends on the exponent of 1 + X.
    * - model against double precision
      - 3 passed
    * - steady clutter
-     - 0 passed, 2 failed (16 CUTs keep order 0 and miss bin 6)
+     - 0 passed, 2 failed (16 CUTs reach order 11 and miss bin 6)
    * - reciprocal model, every mantissa
      - 2^-10.01 seed, 0.654 ulp
    * - ``recip16``, every mantissa

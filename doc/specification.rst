@@ -175,12 +175,18 @@ lane's ``model/lane.py`` and ``model/recip.py``) fixes every width, and a
 double-precision version of the same algorithm (``model/reference.py``) gives
 the same decisions except where the statistic lies within 2^-10 of the
 threshold. ``python3 model/reference.py --against-model`` checks this on a
-700-cell sweep with a 30 dB clutter patch. At commit 7788098 the lane's own
-double-precision twin agrees with the reference in every cell, but the
-bit-accurate lane differs in 55 bin decisions that lie farther than 2^-10 from
-the threshold, all inside the clutter patch, so the check fails. The lane's
-section explains the cause (rounding of the recursion grows with the condition
-number) and gives the error of its statistic in clutter. The table summarizes the formats, and
+700-cell sweep with a 30 dB clutter patch at four thresholds (ETA 1024, 2048,
+4096 and 6320). At commit 79e6665, on the lag-tapered estimate, the
+bit-accurate lane gives exactly the reference's decisions at all four, and its
+own double-precision twin agrees with the reference in every cell. With
+``--edges`` the command searches every threshold code of every cell and bin
+instead, and there 588 of the 8,400 cell and bin pairs have codes farther than
+2^-10 from the statistic at which the bit-accurate lane and its twin decide
+differently (108 at codes of
+1024 and up, the farthest 2^-8.44 from the statistic). So the rule is not met
+in clutter, and the check fails. The lane's section gives the cause (mainly
+the 18-bit coefficients and reflection coefficients) and the error of its
+statistic in clutter. The table summarizes the formats, and
 the two sections that follow give the details.
 
 .. list-table::
@@ -373,7 +379,7 @@ load beat to the result whatever its data, with at most 466 cycles between two
 results in the unit test, 14 below the target and 46 below the limit. The
 lane's section gives both tables. The workload run of the testbench measured 479.5
 cycles a cell sustained at the chosen ``LANES`` = 2 with this schedule (commit
-20d0b92), just inside the target and close to the 478 cycles that the lane's
+20d0b92, and again on the lag-tapered estimate at commit 1580aa0), just inside the target and close to the 478 cycles that the lane's
 section gives for a load beat every other cycle. With the earlier 448-cycle schedule the same run gave 446.9
 at ``LANES`` = 2 (commit 07e9b47), 449.4 at ``LANES`` = 4 (commit 3d1b939),
 and 447.6 at ``LANES`` = 5 with a copy of the testbench set to that count
