@@ -119,6 +119,16 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - n/a
      - n/a
+   * - sign-off ``--only lock,design,bench,mutants,coverage`` on the lag-tapered estimate (bench.rst): PARTIAL, all five pass, bench_lane_cycles_per_cell 479.5, 27 of 30 mutants
+     - affd9e0, 1580aa0
+     - RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - sign-off ``--early`` on the two-lane netlist: PARTIAL, lock, sdc, constrained and exceptions pass
      - 3d1b939
      - synthesis
