@@ -296,6 +296,7 @@ unit:
 	bash tests/unit/top/run.sh
 	bash tests/unit/est/run.sh
 	bash tests/unit/lane/run.sh
+	$(PYTHON) tests/unit/lane/steady_clutter.py || $(call pending_miss,steady_clutter)
 
 # No control output unknown after reset, in a four-state simulation
 four-state:

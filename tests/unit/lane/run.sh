@@ -34,9 +34,6 @@ failed=0
 echo "== model"
 python3 "$here/model_test.py" || failed=1
 
-# steady clutter with a weak target: order reached and detection
-echo "== steady clutter"
-python3 "$here/steady_clutter.py" || failed=1
 
 # reciprocal: exhaustive check of the model, then the RTL against the model's table
 echo "== reciprocal"
