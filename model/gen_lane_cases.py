@@ -161,7 +161,7 @@ def cases(seed, count_per_kind):
 # Steady clutter: the secondary cells hold one zero-Doppler return each, constant over the
 # burst apart from the beam shape, so the averaged r(1) equals r(0) before loading.
 STEADY_CELLS = 32
-STEADY_ETA = 7027
+DEFAULT_ETA = 6320
 TARGET_BIN = 6
 TARGET_DB = -30
 
@@ -191,7 +191,7 @@ def steady_clutter_loads(edge, seed, cuts):
         target = level * 10 ** (TARGET_DB / 20) * steering(TARGET_BIN) * np.exp(2j * np.pi * rng.uniform())
         cut = np.round(clutter + target)
         load = dict(lags_re=lag_re, lags_im=lag_im, exp=exp, k=STEADY_CELLS, smp=[(int(v.real), int(v.imag)) for v in cut],
-                    eta=[STEADY_ETA] * PULSES, blank=blank, kind="steady%.1f" % edge)
+                    eta=[DEFAULT_ETA] * PULSES, blank=blank, kind="steady%.1f" % edge)
         loads.append((load, cells, cut))
     return loads
 
@@ -228,7 +228,7 @@ def chain_cases():
     lags_re = [int(round(value.real)) for value in lags]
     lags_im = [0] + [int(round(value.imag)) for value in lags[1:]]
     smp = [(1000 * (n % 3), -500 * (n % 5)) for n in range(PULSES)]
-    load = dict(lags_re=lags_re, lags_im=lags_im, exp=0, k=32, smp=smp, eta=[STEADY_ETA] * PULSES, blank=0,
+    load = dict(lags_re=lags_re, lags_im=lags_im, exp=0, k=32, smp=smp, eta=[DEFAULT_ETA] * PULSES, blank=0,
                 kind="chain")
     trace = {}
     lane.lane_result(lags_re, lags_im, 0, 32, smp, load["eta"], 0, trace=trace)
