@@ -34,6 +34,10 @@ failed=0
 echo "== model"
 python3 "$here/model_test.py" || failed=1
 
+# window under the floor: no hits and x_power 0, also with a target in the CUT
+echo "== floor blank"
+python3 "$here/floor_blank.py" || failed=1
+
 
 # reciprocal: exhaustive check of the model, then the RTL against the model's table
 echo "== reciprocal"
