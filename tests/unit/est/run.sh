@@ -46,6 +46,9 @@ if ! diff -rq "$build/cases" "$cases" > /dev/null; then
   exit 1
 fi
 
+# normalized lags against their exact values
+python3 "$repo/tests/unit/est/lag_error.py" || exit 1
+
 passed=0
 failed=0
 for lanes in 4 5; do
