@@ -51,6 +51,20 @@ def make_load(cells, cut, eta, floor=FLOOR):
     return dict(lags_re=lags_re, lags_im=lags_im, exp=exp, k=count, smp=smp, eta=list(eta), blank=blank)
 
 
+def front_end_load(cells, cut, eta, floor=FLOOR):
+    """One CUT load from the front end's model, with the lag-tapered estimate."""
+    count = cells.shape[1]
+    sums = [[0, 0] for _ in range(PULSES)]
+    for column in cells.T:
+        words = [estimator.pack(int(v.real), int(v.imag)) for v in column]
+        for lag, (re, im) in enumerate(estimator.cell_lags(words)):
+            sums[lag][0] += re
+            sums[lag][1] += im
+    lags_re, lags_im, exp, blank = estimator.normalize([tuple(pair) for pair in sums], count, floor)
+    smp = [(int(v.real), int(v.imag)) for v in cut]
+    return dict(lags_re=lags_re, lags_im=lags_im, exp=exp, k=count, smp=smp, eta=list(eta), blank=blank)
+
+
 def gaussian(rng, covariance, count, scale):
     root = np.linalg.cholesky(covariance)
     noise = (rng.standard_normal((PULSES, count)) + 1j * rng.standard_normal((PULSES, count))) / np.sqrt(2)

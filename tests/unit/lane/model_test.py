@@ -96,7 +96,7 @@ def survey(seed, per_kind):
         frozen_apart = 0
         for _ in range(per_kind):
             cells, cut = gen_lane_cases.scenario(rng, kind, int(rng.integers(16, 35)))
-            load = gen_lane_cases.make_load(cells, cut, [4096] * 12)
+            load = gen_lane_cases.front_end_load(cells, cut, [4096] * 12)
             if load["blank"]:
                 continue
             trace = {}
