@@ -312,6 +312,19 @@ lie in 1 to 4096. An illegal write leaves the staging register as it was, sets
 ``ETA`` is legal. The reset thresholds (6,320, that is eta = 6.17) give a
 false-alarm probability of 1e-4 a bin for noise alone with the reset window.
 
+``FLOOR`` is compared with the window's mean power per sample, r(0)/(12 K),
+that is I^2 + Q^2 in input LSB squared averaged over the 12 K samples of the
+window. A window under it gives no hits, whatever the CUT holds, so software
+must set ``FLOOR`` at least 3 dB under the receiver's noise power per sample.
+The reset value of 16 suits noise of 32 LSB squared and more (4 LSB rms on I
+and on Q). Closer to the noise, windows are blanked at random, because the
+mean over 384 samples (K = 32) scatters by about 5%, and more at the sweep
+ends. For example, with ``FLOOR`` = 16, noise of 15, 17 and 18 LSB squared
+blanks 86%, 8.8% and 0.8% of the CUTs. Over noise of 8 LSB squared a bin-6
+target of amplitude 40 (20 dB a pulse above the noise) is blanked, although
+its statistic without the blank rule is 30.7 against eta = 6.17. With
+``FLOOR`` = 0 only a window of zeros or without real cells is blanked.
+
 The committed set is 15 words in this order: 0 ``WINDOW``, 1 ``SWEEP_CELLS``,
 2 ``FLOOR``, 3 to 14 ``ETA0`` to ``ETA11``, each in the layout of its staging
 register. Address 0x20 + i reads word i of the register side's committed bank.
