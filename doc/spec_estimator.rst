@@ -147,9 +147,14 @@ the 8 guard bits, the chain's 2 and the 2 of 12 = 3 x 4). Because
 ``|r(k)| <= r(0)``, ``|L(k)|`` is at most 2^21, well inside the 24-bit format,
 so no clamp is needed, and ``|y|`` stays below 2^33.
 
-The error against r'(k) 2^-e is below 1 LSB for lags 1 to 11 and below 1 LSB of
-L(0) when e >= -16. Smaller exponents only occur with FLOOR = 0 and r'(0) below
-1, where L(0) has fewer significant bits.
+The error against r'(k) 2^-e is below 1 LSB for lags 1 to 11 and below
+1 + 2^-10 LSB of L(0) when e >= -16. The truncation of L(0) can take almost
+1 LSB, and the 1/3 chain adds a little. For example, r(0) = 100,432,899,835
+with K = 6 and FLOOR = 0 gives e = 12 and an L(0) 1.00046 LSB under the exact
+value. ``tests/unit/est/lag_error.py`` checks both bounds in exact fractions on
+20,000 windows and that case, and fails with the bound of L(0) set to 1 LSB.
+Smaller exponents only occur with FLOOR = 0 and r'(0) below 1, where L(0) has
+fewer significant bits.
 
 Blank rule
 ----------
