@@ -88,12 +88,15 @@ The rule only drops writes, so it costs no cycles. The decision is registered
 in slot 9 and gates the first coefficient write of the order, in slot 10, and k
 itself goes through the chain exactly as in a good order. On a positive
 semidefinite estimate with loading, \|k_m\| stays under 1 in exact arithmetic,
-and the limit guards against rounding. The diagonal average that the front end
-forms now is not always positive semidefinite. Steady zero-Doppler clutter in
-every secondary cell makes the averaged L(1) equal to L(0) before loading, so
-\|k_1\| = 1 / (1 + 2^-10) lands just over the limit, and with end pulses at 0.9
-of the others (a beam shape) \|k_1\| is 1.013. The lane then keeps order 0 and
-whitens nothing (see the steady-clutter case under Verification).
+and the limit guards against rounding. The lag-tapered estimate that the front
+end forms is such an estimate, so on its loads the limit and the floor of E are
+pure guards. Steady zero-Doppler clutter in every secondary cell, the hardest
+case for the limit, gives \|k_1\| = 0.9158 (0.9285 with end pulses at 0.9 of
+the others, a beam shape), and every CUT completes all 11 orders (see the
+steady-clutter case under Verification). The diagonal average that the front
+end formed before was not always positive semidefinite. On the same clutter
+it gave \|k_1\| = 1 / (1 + 2^-10), just over the limit, and 1.013 with the end
+pulses, so the lane kept order 0 and whitened nothing.
 
 An earlier rule (commit 83d93b8) scaled a k at the limit to just under it and
 completed the order. That needed a second multiply on the Levinson pool after
@@ -422,7 +425,8 @@ white-noise CUTs whose thresholds lie within 2^-12 to 2^-4 of the
 double-precision statistic (for statistics of 1 and more), the decisions that
 differ all lie within 2^-10 of the threshold (8 of 1,596, the farthest at
 6.7 10^-4). With ``--survey`` it prints the relative error of the statistic
-for statistics between 1 and 50. At commit 5159487:
+for statistics between 1 and 50, on loads that the front end's model forms
+with the lag-tapered estimate. At commit ccdc6bb:
 
 .. list-table:: Relative error of the statistic against double precision
    :header-rows: 1
@@ -434,26 +438,29 @@ for statistics between 1 and 50. At commit 5159487:
      - 1.6 10^-4
      - 5.7 10^-4
    * - random covariance
-     - 6.9 10^-4
-     - 2.6 10^-3
+     - 1.7 10^-4
+     - 8.7 10^-4
    * - clutter at 30 dB
-     - 2.0 10^-2
-     - 0.44
+     - 9.2 10^-4
+     - 2.3 10^-3
    * - clutter at 60 dB
-     - 4.7 10^-3
-     - 0.18
+     - 6.7 10^-4
+     - 1.9 10^-3
    * - two tones
-     - 1.2 10^-2
-     - 0.28
+     - 6.4 10^-4
+     - 1.2 10^-3
 
 In clutter the recursion's rounding errors grow with the condition number of
 R'': an error of one coefficient LSB (2^-14) in Delta becomes an error of
 2^-14 E_0 / E_(m-1) in k, and the 16-bit reciprocal and error power add theirs.
 The 18-bit coefficients and the 16-bit reciprocal therefore hold the 2^-10
-agreement only for well-conditioned windows. Wider coefficients (24 bits with
-19 fraction bits, and 24-bit k) cut the 90th percentile in 30 dB clutter by
-about four in a model trial, at the cost of wider multipliers in the Levinson
-stage, and have not been taken.
+agreement only for well-conditioned windows. In clutter the 90th percentile
+is two to three times 2^-10, and a decision can flip at the default threshold
+(the specification, Number formats, gives a case). On the diagonal average
+used before, the survey gave 0.44 at the 90th percentile in 30 dB clutter.
+Wider coefficients (24 bits with 19 fraction bits, and 24-bit k) cut that by
+about four in a model trial on the diagonal average, at the cost of wider
+multipliers in the Levinson stage, and have not been taken.
 
 On the clutter sweep of ``model/reference.py --against-model`` (30 dB
 clutter, 700 cells), the bit-accurate lane gives exactly the reference's
@@ -535,11 +542,11 @@ only within 2^-10 of the threshold is therefore not met in clutter, and the
 miss stays open as ``reference_match``.
 
 Completing an order at the limit also had a cost in Gaussian clutter, where
-the diagonal average is often indefinite and a k beyond the limit comes from
-estimation error rather than from the clutter. A scaled order put a deep null
-on a noisy estimate, and the detector grew more sensitive to clutter.
-``model/loss_study.py`` (seed 2026, about two minutes) gives, for example,
-with the present rule (commit 9a5e1e0, and the same figures again at ef69bbc)
+the diagonal average used then is often indefinite and a k beyond the limit
+comes from estimation error rather than from the clutter. A scaled order put a
+deep null on a noisy estimate, and the detector grew more sensitive to clutter.
+``model/loss_study.py`` (seed 2026) gave, for example, on the diagonal average
+with the hold rule (commit 9a5e1e0, and the same figures again at ef69bbc)
 and with the scaling (commit 83d93b8):
 
 .. list-table:: Loss study of the Toeplitz detector, before and after the scaling
@@ -573,8 +580,10 @@ and with the scaling (commit 83d93b8):
 
 Detection loss rises by 2.7 to 8.7 dB in every one of the study's 30 rows,
 and the clutter false alarms at ETA by a factor of 1.8 to 6.3. In noise alone the
-false-alarm probability at ETA stays at 1.01 10^-4 with K = 32, and goes from
-6.3 10^-5 to 9.3 10^-5 with K = 16. The median SINR loss moves by less than
+false-alarm probability at that estimate's ETA of 7027 stayed at 1.01 10^-4 with
+K = 32, and went from 6.3 10^-5 to 9.3 10^-5 with K = 16. These are not the
+figures of the lag-tapered estimate, whose false alarms at the sweep ends the
+specification gives under Registers at reset. The median SINR loss moves by less than
 1 dB in 24 of the 30 rows, either way. A shallower target, 2^-6 under the limit's square, was tried
 in the model and the study. It gave up the steady-clutter case (bin-6
 statistic 2.2 with end pulses at 0.9) and won back little in Gaussian clutter
@@ -592,7 +601,14 @@ the model: 183 CUT loads of white noise, random covariances, clutter at 30 and
 60 dB clutter-to-noise ratio, one tone in every cell (\|k_1\| reaches
 1 - 2^-10 and order 0 is kept), two tones, quiet and loud windows, strong targets that saturate
 ``x_power``, two blank windows and one under the floor, with K from 16 to 34
-and e from -11 to 10. The loads go in back to back, once with every result
+and e from -11 to 10. Their lags are the diagonal average r(k)/((12 - k) K)
+that the front end formed before, not the lag-tapered estimate. We keep them
+as a stress set, because that estimate is often indefinite and 57 of the 173
+recursions reach the k limit, which loads of the lag-tapered estimate never
+do. The lane takes any lag set, so the comparison with the model is just as
+strict. Loads of the lag-tapered estimate come from the front end's model in
+the steady-clutter case below and in the front end's and the top-level
+testbenches. The loads go in back to back, once with every result
 taken at once and once with ``res_ready`` low 30% of the time, and every result
 is compared bit for bit. In the run without stalls the testbench also fails when
 two results lie more than 480 cycles apart (``+max_gap`` changes the bound).
@@ -613,7 +629,8 @@ from the same generator) and check (``tests/unit/lane/steady_clutter.py``). Its
 16 CUTs come from the front end's model for 32 secondary cells of steady
 zero-Doppler clutter at amplitudes of 15,000 to 25,000, eight with flat end
 pulses and eight with end pulses at 0.9. Each CUT holds clutter at the window's
-rms level and a target in bin 6, 30 dB below it, with K = 32 and ETA = 7027.
+rms level and a target in bin 6, 30 dB below it, with K = 32 and the reset
+threshold ETA = 6320 (commit 27fcdda, the same results as at 7027).
 The check requires order 1 or more, a hit in bin 6 and at least half the
 statistic of a detector with the full sample covariance, loaded like the
 front end's lag 0 (2^-10 of the mean power, plus the floor). The RTL runs the
@@ -672,14 +689,50 @@ same vectors back to back and is compared bit for bit.
      - 8.88 to 8.89
      - miss
 
-The threshold is 6.862. On the diagonal average (commits 9a5e1e0 and ef69bbc)
+The threshold was 6.862 up to affd9e0 and is 6.172 since. On the diagonal average (commits 9a5e1e0 and ef69bbc)
 the check failed on all 16 CUTs because \|k_1\| reached the limit and order 0
 was kept, and those CUTs also hit bin 0, since the unwhitened clutter of the
 CUT passes the test there. The lag-tapered estimate keeps \|k_1\| well under
 the limit and every CUT reaches order 11, but the taper spreads the noise-free
 clutter over the whole band, so the bin-6 statistic falls to about 1/25 of the
 sample covariance's and the check still fails on all 16 CUTs. The RTL matches
-the model on every one of them. The check stays in the run as a known miss.
+the model on every one of them.
+
+The check also runs the same clutter as the receiver delivers it, in the
+model only: noise of 8 LSB rms on I and on Q, clutter 50 dB above it with
+amplitudes of 0.5 to 1.5 of its level from cell to cell, and four CUTs for
+each target, in bin 1, 3 or 6 at 30, 20 or 10 dB under the clutter. Every CUT
+completes order 11, and the lane detects only the targets 10 dB under the
+clutter in bins 3 and 6 (commit 7c3e62e):
+
+.. list-table:: Steady clutter with noise, bin statistic over four CUTs
+   :header-rows: 1
+
+   * - target
+     - -30 dB
+     - -20 dB
+     - -10 dB
+     - sample covariance at -30, -20 and -10 dB
+   * - bin 1
+     - 0.07 to 0.27, miss
+     - 0.37 to 0.66, miss
+     - 0.94 to 2.75, miss
+     - 8.2 to 8.7, 25.1 to 25.3, 31.2
+   * - bin 3
+     - 0.05 to 0.12, miss
+     - 0.99 to 1.38, miss
+     - 8.80 to 9.41, hit
+     - 8.0 to 8.6, 25.1 to 25.2, 31.2
+   * - bin 6
+     - 0.22 to 0.25, miss
+     - 2.25 to 2.27, miss
+     - 13.85 to 13.87, hit
+     - 8.0 to 8.6, 25.1 to 25.2, 31.2
+
+The sample covariance detects all of them, so the noise does not rescue the
+taper's bias. Even the hits stay under half of the sample covariance's
+statistic, and all nine groups fail. The check stays in the run as a known
+miss.
 
 The X-saturation case (``tests/cases/lane/x_saturation.txt``, written from the
 model by ``tests/unit/lane/x_saturation.py``) holds X at its limit. Its 20 loads
