@@ -94,14 +94,14 @@ def sinr_loss(inverse, covariance, steering):
     return -10.0 * np.log10(gain / (output_power * optimum))
 
 
-def required_sinr(terms, eta, phase, optimum):
+def required_sinr(terms, eta, phase, optimum, count=CELLS):
     """Clairvoyant SINR (dB) at which each trial's target of the given phase first crosses the threshold."""
     power, steer_power, cross = terms
     projection = (np.conj(phase) * cross).real
-    margin = CELLS - eta
+    margin = count - eta
     quadratic = margin * steer_power ** 2
     linear = 2.0 * margin * steer_power * projection
-    constant = CELLS * np.abs(cross) ** 2 - eta * steer_power * (CELLS + power)
+    constant = count * np.abs(cross) ** 2 - eta * steer_power * (count + power)
     discriminant = np.maximum(linear ** 2 - 4.0 * quadratic * constant, 0.0)
     amplitude = np.maximum((-linear + np.sqrt(discriminant)) / (2.0 * quadratic), 1e-12)
     return 10.0 * np.log10(amplitude ** 2 * optimum)
@@ -189,6 +189,30 @@ def sweep_end_false_alarms(rng, eta, counts=(16, 24), trials=50000, chunk=25000)
             exceeded += np.count_nonzero(reference.statistic(power, steer_power, cross, count) > eta)
         rates[count] = exceeded / (trials * reference.PULSES)
     return rates
+
+
+def sweep_end_detection(rng, eta, counts=(32, 16), bin_index=3, trials=20000, noise_trials=50000):
+    """SNR a pulse (dB) that gives a detection probability of 0.5 in white noise, at ETA and at each count's own threshold."""
+    steering = reference.STEERING[:, bin_index]
+    optimum = float(reference.PULSES)
+    root = np.eye(reference.PULSES)
+    results = {}
+    for count in counts:
+        window = draw(rng, root, (noise_trials, count + 1))
+        power, steer_power, cross, _ = reference.toeplitz_terms(window[:, 1:], window[:, 0], weights=CANDIDATES[CHOSEN])
+        own = np.quantile(reference.statistic(power, steer_power, cross, count).ravel(), 1.0 - NOISE_FALSE_ALARM)
+
+        window = draw(rng, root, (trials, count + 1))
+        power, steer_power, cross, _ = reference.toeplitz_terms(window[:, 1:], window[:, 0], weights=CANDIDATES[CHOSEN])
+        terms = (power, steer_power[:, bin_index], cross[:, bin_index])
+        phase = np.exp(2j * np.pi * rng.random(trials))
+        per_pulse = 10.0 * np.log10(reference.PULSES)
+        results[count] = {
+            "own": own,
+            "at_eta": np.median(required_sinr(terms, eta, phase, optimum, count)) - per_pulse,
+            "at_own": np.median(required_sinr(terms, own, phase, optimum, count)) - per_pulse,
+        }
+    return results
 
 
 def grid_table(title, groups, rows):
@@ -291,6 +315,11 @@ def main(argv=None):
     end_rates = sweep_end_false_alarms(np.random.default_rng(args.seed + 2), chosen["code"] / 1024.0)
     for count, rate in end_rates.items():
         print(f"  {CHOSEN} estimate at ETA with K = {count} (sweep ends): false-alarm probability {rate:.1e}")
+    detection = sweep_end_detection(np.random.default_rng(args.seed + 3), chosen["code"] / 1024.0)
+    print(f"  {CHOSEN} estimate, white noise, bin 3, SNR a pulse for a detection probability of 0.5:")
+    for count, result in detection.items():
+        print(f"    K = {count}: {result['at_eta']:.2f} dB at ETA, {result['at_own']:.2f} dB at its own "
+              f"threshold for {NOISE_FALSE_ALARM:g} (eta = {result['own']:.3f})")
     if chosen["code"] != reference.DEFAULT_ETA:
         failures.append(f"the reference's default ETA is {reference.DEFAULT_ETA}, the study gives {chosen['code']}")
     for name in CANDIDATES:
