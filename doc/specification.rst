@@ -92,7 +92,11 @@ compares the choices.
 
 A window whose mean power r(0)/(12 K) is below ``FLOOR``, or whose r(0) is 0,
 or which holds no real cell (K = 0), is blanked. A blanked CUT reports no hits
-and ``x_power`` = 0, which makes a blanked sector of zeros safe.
+and ``x_power`` = 0, also when the CUT holds a strong target. The loading alone
+would keep a sector of zeros well conditioned, but we keep the rule because a
+window under the floor carries no usable estimate of the interference. So
+``FLOOR`` must sit below the receiver's noise power, and the interface document
+gives the setting with the ``FLOOR`` register.
 
 Since the divisor 12 is a constant, the normalization costs only shifts and
 adds. The lane never divides by K. It receives L(k) = r'(k) 2^-e with
@@ -172,9 +176,10 @@ Number formats
 
 The bit-accurate Python model (the front end's ``model/estimator.py`` and the
 lane's ``model/lane.py`` and ``model/recip.py``) fixes every width, and a
-double-precision version of the same algorithm (``model/reference.py``) gives
-the same decisions except where the statistic lies within 2^-10 of the
-threshold. ``python3 model/reference.py --against-model`` checks this on a
+double-precision version of the same algorithm (``model/reference.py``) must
+give the same decisions except where the statistic lies within 2^-10 of the
+threshold, measured as \|log2(statistic / eta)\|.
+``python3 model/reference.py --against-model`` checks this on a
 700-cell sweep with a 30 dB clutter patch at four thresholds (ETA 1024, 2048,
 4096 and 6320). At commit 79e6665, on the lag-tapered estimate, the
 bit-accurate lane gives exactly the reference's decisions at all four, and its
@@ -184,7 +189,11 @@ instead, and there 588 of the 8,400 cell and bin pairs have codes farther than
 2^-10 from the statistic at which the bit-accurate lane and its twin decide
 differently (108 at codes of
 1024 and up, the farthest 2^-8.44 from the statistic). So the rule is not met
-in clutter, and the check fails. The lane's section gives the cause (mainly
+in clutter, and the check fails. It fails at the default threshold too. In
+30 dB clutter of width 0.02 with K = 32 and ETA 6320, a bin-7 target whose
+double-precision statistic is 6.17782 (1.39 10^-3 in log2 above eta) gives no
+hit in the bit-accurate lane and a hit in its twin, and such flips were found
+up to 1.95 10^-3 from eta. The lane's section gives the cause (mainly
 the 18-bit coefficients and reflection coefficients) and the error of its
 statistic in clutter. The table summarizes the formats, and
 the two sections that follow give the details.
@@ -650,6 +659,11 @@ Toeplitz estimate averages more products a lag and is closer to the true
 covariance in white noise, so it needs a lower threshold. Near the sweep ends,
 where K is smaller, the same threshold gives a lower false-alarm probability,
 none in 600,000 bin tests at K = 16 and 2.7e-5 at K = 24 in the same run.
+That costs sensitivity there. In the same run, in white noise with a bin-3
+target, a detection probability of 0.5 needs an SNR of -0.92 dB a pulse at
+K = 32, 1.35 dB at K = 16 with the same threshold and -0.58 dB at K = 16 with
+its own threshold for 1e-4 (eta = 4.64). So the first and last 18 cells of a sweep, where K is
+16 to 31, lose up to 1.9 dB. We accept this rather than scale eta by K.
 
 Loss study
 ==========
@@ -685,10 +699,11 @@ the fifth detector uses the full 12 x 12 sample covariance.
      - 0.042
      - a multiply by 12 - k (two adds at most) and a 1/9 chain
    * - exponential
-     - (1 - 2^-4)^k rounded to three signed digits of 2^-10 (1024, 960, 900,
-       840, 792, 740, 696, 648, 608, 572, 536 and 503, over 1024)
+     - (1 - 2^-4)^k within 0.6%, as codes of at most four nonzero signed digits
+       (1024, 960, 900, 840, 792, 740, 696, 648, 608, 572, 536 and 503, over
+       1024)
      - 0.030
-     - three more stages a lag
+     - a constant multiply a lag, up to three adds
 
 The false-alarm columns give each detector in that clutter at its own default
 threshold, set in noise alone as ``ETA`` is (6320 for the tapered estimate,
@@ -701,8 +716,9 @@ of the known covariance, median over trials. The indefinite columns give the
 share of windows in which the loaded estimate has a negative eigenvalue before
 the recursion's keep rule acts.
 
-The tables come from ``python3 model/loss_study.py`` at commit 55e562d (seed
-2026, 220 s), with 12,000 trials a case for the thresholds, 3,000 for the
+The tables are copied from the output of ``python3 model/loss_study.py`` at
+commit 304bbd2 (seed 2026, 234 s) and are regenerated only from it. The study
+takes 12,000 trials a case for the thresholds, 3,000 for the
 losses and 150,000 noise windows for the default thresholds. A false-alarm
 figure of 0 means none in 12,000 trials, that is below about 8e-5.
 
@@ -713,65 +729,65 @@ figure of 0 means none in 12,000 trials, that is below about 8e-5.
    |          |       |     +----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
    |          |       |     | diagonal | tapered | triangle | exponential | sample  | diagonal | tapered | triangle | exponential |
    +==========+=======+=====+==========+=========+==========+=============+=========+==========+=========+==========+=============+
-   | 20       | 0.005 | 1   | 2.2e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 19.2     | 5.6     | 7.0      | 6.3         |
+   | 20       | 0.005 | 1   | 1.1e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 12.3     | 5.6     | 7.0      | 6.3         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 20       | 0.005 | 3   | 2.4e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 18.5     | -1.7    | -1.5     | -1.5        |
+   | 20       | 0.005 | 3   | 1.3e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 12.4     | -1.7    | -1.5     | -1.5        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 20       | 0.005 | 6   | 1.6e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 20.4     | -2.3    | -2.2     | -2.2        |
+   | 20       | 0.005 | 6   | 7.7e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 12.4     | -2.3    | -2.2     | -2.2        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 20       | 0.02  | 1   | 1.5e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 21.5     | 0.8     | 2.2      | 1.9         |
+   | 20       | 0.02  | 1   | 7.4e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 14.0     | 0.8     | 2.2      | 1.9         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 20       | 0.02  | 3   | 2.1e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 21.8     | -1.0    | -0.5     | -0.6        |
+   | 20       | 0.02  | 3   | 1.2e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 14.7     | -1.0    | -0.5     | -0.6        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 20       | 0.02  | 6   | 1.4e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 21.3     | -1.7    | -1.5     | -1.6        |
+   | 20       | 0.02  | 6   | 6.8e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 15.5     | -1.7    | -1.5     | -1.6        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 30       | 0.005 | 1   | 7.6e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 15.6     | 12.9    | 14.6     | 13.9        |
+   | 30       | 0.005 | 1   | 3.0e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 12.2     | 12.9    | 14.6     | 13.9        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 30       | 0.005 | 3   | 1.7e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 15.2     | 0.4     | 1.4      | 1.2         |
+   | 30       | 0.005 | 3   | 8.5e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 12.5     | 0.4     | 1.4      | 1.2         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 30       | 0.005 | 6   | 1.3e-01  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 15.3     | -2.1    | -1.8     | -1.9        |
+   | 30       | 0.005 | 6   | 6.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 12.2     | -2.1    | -1.8     | -1.9        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 30       | 0.02  | 1   | 6.6e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 19.0     | 4.5     | 6.2      | 5.8         |
+   | 30       | 0.02  | 1   | 2.6e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 11.7     | 4.5     | 6.2      | 5.8         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 30       | 0.02  | 3   | 6.5e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 21.3     | -0.4    | 1.8      | 1.3         |
+   | 30       | 0.02  | 3   | 2.6e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 15.7     | -0.4    | 1.8      | 1.3         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 30       | 0.02  | 6   | 9.0e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 19.5     | -1.6    | -0.4     | -0.6        |
+   | 30       | 0.02  | 6   | 3.5e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 15.9     | -1.6    | -0.4     | -0.6        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 40       | 0.005 | 1   | 8.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 22.0     | 20.7    | 22.6     | 21.8        |
+   | 40       | 0.005 | 1   | 2.2e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 17.3     | 20.7    | 22.6     | 21.8        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 40       | 0.005 | 3   | 6.5e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 22.8     | 6.9     | 8.7      | 8.4         |
+   | 40       | 0.005 | 3   | 1.7e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 17.2     | 6.9     | 8.7      | 8.4         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 40       | 0.005 | 6   | 4.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 23.2     | -1.3    | 0.2      | -0.3        |
+   | 40       | 0.005 | 6   | 8.9e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 16.4     | -1.3    | 0.2      | -0.3        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 40       | 0.02  | 1   | 6.4e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 20.2     | 8.4     | 10.3     | 9.8         |
+   | 40       | 0.02  | 1   | 2.7e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 16.3     | 8.4     | 10.3     | 9.8         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 40       | 0.02  | 3   | 1.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 22.0     | 6.8     | 10.4     | 9.6         |
+   | 40       | 0.02  | 3   | 2.9e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 18.7     | 6.8     | 10.4     | 9.6         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 40       | 0.02  | 6   | 1.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 20.8     | 2.7     | 5.8      | 5.1         |
+   | 40       | 0.02  | 6   | 2.2e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 16.5     | 2.7     | 5.8      | 5.1         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 50       | 0.005 | 1   | 5.5e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 33.9     | 29.4    | 31.1     | 30.2        |
+   | 50       | 0.005 | 1   | 2.3e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 28.2     | 29.4    | 31.1     | 30.2        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 50       | 0.005 | 3   | 9.8e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 30.8     | 16.5    | 18.4     | 18.1        |
+   | 50       | 0.005 | 3   | 2.4e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 22.7     | 16.5    | 18.4     | 18.1        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 50       | 0.005 | 6   | 4.6e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 29.8     | 3.4     | 7.5      | 6.6         |
+   | 50       | 0.005 | 6   | 8.3e-04  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 19.2     | 3.4     | 7.5      | 6.6         |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 50       | 0.02  | 1   | 7.4e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 2.5e-04 | 24.1     | 11.0    | 12.9     | 12.5        |
+   | 50       | 0.02  | 1   | 3.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 2.5e-04 | 20.4     | 11.0    | 12.9     | 12.5        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 50       | 0.02  | 3   | 4.9e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 31.5     | 16.6    | 20.4     | 19.6        |
+   | 50       | 0.02  | 3   | 1.0e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 26.0     | 16.6    | 20.4     | 19.6        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 50       | 0.02  | 6   | 1.0e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 22.8     | 11.3    | 14.9     | 14.3        |
+   | 50       | 0.02  | 6   | 3.3e-04  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 0.0e+00 | 17.2     | 11.3    | 14.9     | 14.3        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 60       | 0.005 | 1   | 5.1e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 40.2     | 36.3    | 38.2     | 37.3        |
+   | 60       | 0.005 | 1   | 2.3e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 34.5     | 36.3    | 38.2     | 37.3        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 60       | 0.005 | 3   | 5.3e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 35.7     | 26.1    | 28.2     | 27.9        |
+   | 60       | 0.005 | 3   | 1.7e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 31.8     | 26.1    | 28.2     | 27.9        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 60       | 0.005 | 6   | 1.8e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 33.7     | 11.9    | 16.9     | 15.9        |
+   | 60       | 0.005 | 6   | 4.2e-04  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 26.5     | 11.9    | 16.9     | 15.9        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 60       | 0.02  | 1   | 7.7e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 24.8     | 13.2    | 15.2     | 14.7        |
+   | 60       | 0.02  | 1   | 3.3e-02  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 22.2     | 13.2    | 15.2     | 14.7        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 60       | 0.02  | 3   | 3.2e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 39.4     | 26.3    | 29.9     | 29.1        |
+   | 60       | 0.02  | 3   | 1.1e-03  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 1.7e-04 | 36.3     | 26.3    | 29.9     | 29.1        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
-   | 60       | 0.02  | 6   | 8.3e-04  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 30.0     | 21.3    | 25.0     | 24.4        |
+   | 60       | 0.02  | 6   | 8.3e-05  | 0.0e+00 | 0.0e+00  | 0.0e+00     | 8.3e-05 | 27.0     | 21.3    | 25.0     | 24.4        |
    +----------+-------+-----+----------+---------+----------+-------------+---------+----------+---------+----------+-------------+
 
 .. table:: Median SINR loss and indefinite estimates
@@ -781,81 +797,89 @@ figure of 0 means none in 12,000 trials, that is below about 8e-5.
    |          |       |     +----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
    |          |       |     | diagonal | tapered | triangle | exponential | sample | diagonal | tapered | triangle | exponential |
    +==========+=======+=====+==========+=========+==========+=============+========+==========+=========+==========+=============+
-   | 20       | 0.005 | 1   | 3.1      | 8.7     | 10.6     | 9.7         | 1.7    | 94%      | 0%      | 0%       | 0%          |
+   | 20       | 0.005 | 1   | 2.2      | 8.7     | 10.6     | 9.7         | 1.7    | 94%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 20       | 0.005 | 3   | 3.6      | 0.6     | 0.8      | 0.8         | 1.7    | 94%      | 0%      | 0%       | 0%          |
+   | 20       | 0.005 | 3   | 2.2      | 0.6     | 0.8      | 0.8         | 1.7    | 94%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 20       | 0.005 | 6   | 3.5      | 0.1     | 0.1      | 0.1         | 1.7    | 94%      | 0%      | 0%       | 0%          |
+   | 20       | 0.005 | 6   | 2.0      | 0.1     | 0.1      | 0.1         | 1.7    | 94%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 20       | 0.02  | 1   | 2.0      | 3.1     | 4.8      | 4.3         | 1.7    | 72%      | 0%      | 0%       | 0%          |
+   | 20       | 0.02  | 1   | 1.5      | 3.1     | 4.8      | 4.3         | 1.7    | 72%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 20       | 0.02  | 3   | 2.0      | 0.5     | 1.0      | 0.8         | 1.7    | 72%      | 0%      | 0%       | 0%          |
+   | 20       | 0.02  | 3   | 1.3      | 0.5     | 1.0      | 0.8         | 1.7    | 72%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 20       | 0.02  | 6   | 2.6      | 0.1     | 0.3      | 0.2         | 1.7    | 72%      | 0%      | 0%       | 0%          |
+   | 20       | 0.02  | 6   | 1.6      | 0.1     | 0.3      | 0.2         | 1.7    | 72%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 30       | 0.005 | 1   | 3.1      | 16.8    | 18.9     | 17.9        | 1.7    | 99%      | 0%      | 0%       | 0%          |
+   | 30       | 0.005 | 1   | 2.7      | 16.8    | 18.9     | 17.9        | 1.7    | 99%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 30       | 0.005 | 3   | 2.4      | 3.1     | 4.4      | 4.1         | 1.8    | 99%      | 0%      | 0%       | 0%          |
+   | 30       | 0.005 | 3   | 1.4      | 3.1     | 4.4      | 4.1         | 1.8    | 99%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 30       | 0.005 | 6   | 2.6      | 0.2     | 0.4      | 0.3         | 1.8    | 99%      | 0%      | 0%       | 0%          |
+   | 30       | 0.005 | 6   | 1.7      | 0.2     | 0.4      | 0.3         | 1.8    | 99%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 30       | 0.02  | 1   | 3.0      | 7.0     | 8.9      | 8.4         | 1.7    | 68%      | 0%      | 0%       | 0%          |
+   | 30       | 0.02  | 1   | 3.2      | 7.0     | 8.9      | 8.4         | 1.7    | 68%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 30       | 0.02  | 3   | 1.5      | 2.7     | 5.0      | 4.4         | 1.7    | 68%      | 0%      | 0%       | 0%          |
+   | 30       | 0.02  | 3   | 2.0      | 2.7     | 5.0      | 4.4         | 1.7    | 68%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
    | 30       | 0.02  | 6   | 0.6      | 0.8     | 1.9      | 1.6         | 1.7    | 68%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 40       | 0.005 | 1   | 3.7      | 24.1    | 26.3     | 25.3        | 1.7    | 78%      | 0%      | 0%       | 0%          |
+   | 40       | 0.005 | 1   | 3.0      | 24.1    | 26.3     | 25.3        | 1.7    | 78%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
    | 40       | 0.005 | 3   | 2.6      | 10.4    | 12.5     | 12.2        | 1.7    | 78%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 40       | 0.005 | 6   | 2.5      | 1.0     | 2.5      | 2.1         | 1.7    | 78%      | 0%      | 0%       | 0%          |
+   | 40       | 0.005 | 6   | 2.3      | 1.0     | 2.5      | 2.1         | 1.7    | 78%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 40       | 0.02  | 1   | 5.7      | 10.7    | 12.7     | 12.2        | 1.7    | 54%      | 0%      | 0%       | 0%          |
+   | 40       | 0.02  | 1   | 6.3      | 10.7    | 12.7     | 12.2        | 1.7    | 54%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 40       | 0.02  | 3   | 3.0      | 9.8     | 13.4     | 12.6        | 1.7    | 54%      | 0%      | 0%       | 0%          |
+   | 40       | 0.02  | 3   | 3.7      | 9.8     | 13.4     | 12.6        | 1.7    | 54%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 40       | 0.02  | 6   | 1.7      | 4.9     | 8.3      | 7.6         | 1.7    | 54%      | 0%      | 0%       | 0%          |
+   | 40       | 0.02  | 6   | 2.3      | 4.9     | 8.3      | 7.6         | 1.7    | 54%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
    | 50       | 0.005 | 1   | 9.6      | 32.6    | 34.7     | 33.8        | 1.7    | 40%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 50       | 0.005 | 3   | 3.5      | 20.0    | 22.3     | 21.9        | 1.7    | 40%      | 0%      | 0%       | 0%          |
+   | 50       | 0.005 | 3   | 3.1      | 20.0    | 22.3     | 21.9        | 1.7    | 40%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 50       | 0.005 | 6   | 1.7      | 5.2     | 9.4      | 8.5         | 1.7    | 40%      | 0%      | 0%       | 0%          |
+   | 50       | 0.005 | 6   | 1.4      | 5.2     | 9.4      | 8.5         | 1.7    | 40%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 50       | 0.02  | 1   | 8.4      | 13.4    | 15.4     | 14.9        | 1.7    | 52%      | 0%      | 0%       | 0%          |
+   | 50       | 0.02  | 1   | 9.0      | 13.4    | 15.4     | 14.9        | 1.7    | 52%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 50       | 0.02  | 3   | 9.7      | 19.2    | 23.1     | 22.2        | 1.8    | 52%      | 0%      | 0%       | 0%          |
+   | 50       | 0.02  | 3   | 10.8     | 19.2    | 23.1     | 22.2        | 1.8    | 52%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 50       | 0.02  | 6   | 6.4      | 13.3    | 17.5     | 16.7        | 1.7    | 52%      | 0%      | 0%       | 0%          |
+   | 50       | 0.02  | 6   | 7.1      | 13.3    | 17.5     | 16.7        | 1.7    | 52%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 60       | 0.005 | 1   | 16.5     | 39.6    | 41.8     | 40.8        | 1.7    | 36%      | 0%      | 0%       | 0%          |
+   | 60       | 0.005 | 1   | 16.4     | 39.6    | 41.8     | 40.8        | 1.7    | 36%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 60       | 0.005 | 3   | 8.5      | 29.8    | 32.0     | 31.6        | 1.7    | 36%      | 0%      | 0%       | 0%          |
+   | 60       | 0.005 | 3   | 8.3      | 29.8    | 32.0     | 31.6        | 1.7    | 36%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 60       | 0.005 | 6   | 4.3      | 13.8    | 18.8     | 17.8        | 1.7    | 36%      | 0%      | 0%       | 0%          |
+   | 60       | 0.005 | 6   | 4.0      | 13.8    | 18.8     | 17.8        | 1.7    | 36%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 60       | 0.02  | 1   | 10.8     | 15.7    | 17.7     | 17.2        | 1.7    | 52%      | 0%      | 0%       | 0%          |
+   | 60       | 0.02  | 1   | 11.4     | 15.7    | 17.7     | 17.2        | 1.7    | 52%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 60       | 0.02  | 3   | 19.2     | 29.0    | 32.9     | 32.0        | 1.7    | 52%      | 0%      | 0%       | 0%          |
+   | 60       | 0.02  | 3   | 20.7     | 29.0    | 32.9     | 32.0        | 1.7    | 52%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
-   | 60       | 0.02  | 6   | 15.2     | 23.0    | 27.3     | 26.4        | 1.8    | 52%      | 0%      | 0%       | 0%          |
+   | 60       | 0.02  | 6   | 16.1     | 23.0    | 27.3     | 26.4        | 1.8    | 52%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
 
 The sample covariance loses 1.7 dB everywhere, the expected loss of a
 sample-covariance filter with K = 32 and 12 pulses (22/33, or 1.76 dB), and
 keeps its false-alarm rate near 1e-4 in every case, which checks the
-simulation. The diagonal column repeats the earlier study (indefinite in 36 to
-99% of the windows, false alarms up to 0.24 and 15 to 40 dB of detection loss).
+simulation. The diagonal column is the diagonal average with the present keep
+rule. It is indefinite in 36 to 99% of the windows, gives false alarms of up to
+0.13 at its own default threshold (above 1e-4 in 29 of the 30 cases) and loses
+11.7 to 36.3 dB. Earlier versions of the table carried the diagonal
+average's figures with k scaled at the limit (commit 83d93b8, false alarms up
+to 0.24 and 15 to 40 dB of loss), which the present study does not reproduce.
 
 We choose by the false alarms at the default threshold and the detection loss,
 not by the median SINR loss, on which the diagonal average looks better in 24
 of the 30 rows while being unusable. The three positive semidefinite estimates
 give no false alarm in any clutter case at their default thresholds. Of the
 three, the tapered estimate needs the least SINR in all 30 rows, by 0.1 to
-5.0 dB over the triangle and 0.1 to 4.0 dB over the exponential weighting, and
-1.3 to 26.4 dB less than the diagonal average. The two extra tapers only add
-bias. Away from the clutter at 20 and 30 dB the tapered estimate even beats the
+5.0 dB over the triangle and 0.1 to 4.0 dB over the exponential weighting. The
+two extra tapers only add bias. The tapered estimate also needs 5.7 to 17.7 dB
+less than the diagonal average in 26 rows. In the other four, bin 1 in narrow
+clutter from 30 dB, it needs 0.7 to 3.4 dB more, because the taper widens the
+notch over bin 1 there. The choice still stands, because in those rows the
+diagonal average gives false alarms of 2.2e-2 to 3.0e-2 at its default
+threshold. Away from the clutter at 20 and 30 dB the tapered estimate even beats the
 sample covariance by up to 2.3 dB, because it estimates 12 lags rather than a
 full matrix.
 
@@ -874,8 +898,13 @@ floor and does not null the true clutter direction deeply. Steady clutter is
 the limit of this case. The lane's steady-clutter check, which puts a bin-6
 target 30 dB under zero-Doppler clutter with no noise in the window, misses
 the target in all 16 CUTs with this estimate (statistic 0.24 with flat end
-pulses and 0.37 at 0.9, against 8.7 and 8.9 with the sample covariance), and it
-stays in as a listed miss.
+pulses and 0.37 at 0.9, against 8.7 and 8.9 with the sample covariance). With
+receiver noise and the clutter 50 dB above it, the lane still misses targets 30
+and 20 dB under the clutter in bins 1, 3 and 6, and detects only those 10 dB
+under it in bins 3 and 6, where the sample covariance detects all of them.
+The lane's section gives the figures. Every lag weighting that keeps the
+estimate positive semidefinite tapers at least as much, so no such weighting
+can fix this, and the check stays in as a listed miss.
 
 The study also checks that white noise (R = I) gives Q_d = 12 in every bin,
 the order-0 finding of the design review. The reference model runs this check
