@@ -176,11 +176,12 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - throughput table of the specification
    * - loss study
      - In clutter at 20 to 60 dB CNR the loaded diagonal average has a
-       negative eigenvalue in 38 to 99% of windows. The Toeplitz detector then
-       needs 15 to 40 dB more SINR than the full sample covariance at a false-
-       alarm probability of 1e-3, and at the default threshold its false-alarm
-       probability reaches 0.24, above 1e-4 in all 30 cases (11 to 36 dB and
-       0.13 before the fix of S1).
+       negative eigenvalue in 38 to 99% of windows. With k scaled at the limit
+       (the first fix of S1) the Toeplitz detector then needed 15 to 40 dB
+       more SINR than the full sample covariance at a false-alarm probability
+       of 1e-3, and at the default threshold its false-alarm probability
+       reached 0.24, above 1e-4 in all 30 cases. With the hold rule it needs
+       11.7 to 36.3 dB and reaches 0.13, above 1e-4 in 29 cases.
      - serious
      - The lag-tapered estimate r(k)/(12 K), positive semidefinite for any
        data, with the same loading and floor, chosen among four estimates by
@@ -190,7 +191,7 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
        50 and 60 dB, and it breaks the steady-clutter case of S1 again, which
        stays open.
      - ``python3 model/loss_study.py`` at 71665e4 and b172157 (the finding)
-       and at 55e562d (the fix)
+       and at 55e562d (the fix), and at 304bbd2 with the hold rule (row T5)
    * - S1
      - Steady zero-Doppler clutter in every secondary cell makes r'(1) equal
        to the unloaded lag 0, so \|k_1\| = 1/(1 + 2^-10) lands just over the
@@ -248,3 +249,125 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - ``scenario_reg_reset_at_capture`` in ``tests/unit/top/run.sh`` (failed
        on 10 of 10 seeds with 7 and 15 ns of crossing skew at a945399,
        passes at 3ec38fb)
+
+Review of the lag-tapered estimate
+----------------------------------
+
+The change to the lag-tapered estimate r(k)/(12 K), with its loading, floor
+and blank rule, the default ETA of 6320 and the return to holding the last
+completed predictor at the k limit, was reviewed in the same way, against the
+requirements and the changed sections of the specification only. Each case
+below was worked in the model. Rows T1 to T8 are the findings in the order
+found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - T1
+     - Noise of 8 LSB squared (2 LSB rms on I and on Q) with K = 32 lies under
+       the reset ``FLOOR`` of 16, so a CUT with a bin-6 target of amplitude 40
+       (20 dB a pulse) is blanked, with no hits and ``x_power`` = 0. Its
+       statistic without the blank is 30.7 against 6.17. Near the floor,
+       windows blank at random: 86%, 8.8% and 0.8% of CUTs at 15, 17 and
+       18 LSB squared.
+     - serious
+     - None in the design. A window under the floor carries no usable
+       estimate, so the specification keeps the rule. The interface document
+       now says that ``FLOOR`` must sit at least 3 dB under the receiver's
+       noise power per sample, with these figures.
+     - ``tests/unit/lane/floor_blank.py`` in ``tests/unit/lane/run.sh``
+       (passes at fed1922, and fails on the quiet window, the all-zero window
+       and the rule's edge when only K = 0, or r(0) = 0 with ``FLOOR`` = 0,
+       blanks)
+   * - T2
+     - Steady zero-Doppler clutter with amplitudes of 0.5 to 1.5 of its level
+       from cell to cell, 50 dB above noise of 8 LSB rms on I and on Q, with
+       K = 32. Targets 30 and 20 dB under the clutter are missed in bins 1, 3
+       and 6 (bin 6 at 0.22 and 2.25 against 6.17), and without noise a hit
+       in bin 6 needs a target no more than 15 dB under the clutter. The
+       clutter's own DFT is zero in those bins.
+     - serious
+     - Open. Every lag weighting that keeps the estimate positive
+       semidefinite tapers at least as much, so none can fix it. The
+       specification states the miss with its figures, and it stays listed
+       as ``steady_clutter``.
+     - ``tests/unit/lane/steady_clutter.py`` with the noisy case (fails at
+       7c3e62e, 0 of 11 groups pass, hits only 10 dB under the clutter in
+       bins 3 and 6)
+   * - T3
+     - In 30 dB clutter of width 0.02 with noise of 20 LSB rms, K = 32 and
+       ETA 6320, a bin-7 target whose double-precision statistic is 6.17782
+       (1.39 10^-3 in log2 above eta) gives no hit in the bit-accurate lane
+       and a hit in its twin. Three such flips came from ten trials, up to
+       1.95 10^-3 from eta.
+     - minor
+     - Open. The tolerance of 2^-10 stays, now defined in log2 of the
+       statistic over eta, and the specification says that clutter breaks
+       it. The 18-bit coefficients and k cause most of the error.
+     - ``model/reference.py --edges`` (fails); ``model_test.py --survey`` at
+       ccdc6bb (2.3 10^-3 at the 90th percentile in 30 dB clutter); listed as
+       ``reference_match``
+   * - T4
+     - Text left from the diagonal average: (a) steady clutter said to put
+       \|k_1\| over the limit and keep order 0, where the model gives 0.9158
+       and order 11, (b) ``--against-model`` said to fail with 55 decisions,
+       (c) a survey with 0.44 at the 90th percentile in 30 dB clutter,
+       (d) false alarms of 6.3 10^-5 to 9.3 10^-5 at K = 16 and (e) the
+       steady-clutter vectors at ETA 7027, the diagonal average's default.
+     - minor
+     - (a), (c) and (d) rewritten for the tapered estimate, with the old
+       figures marked as the diagonal average's. (b) had been corrected at
+       b5f3b28. (e) The generator uses 6320 and the vectors were
+       regenerated. ``loads.txt`` keeps the diagonal average as a stated
+       stress set for the k limit.
+     - ``tests/unit/lane/run.sh`` at 27fcdda (0 mismatches on all 240 CUTs);
+       ``model_test.py --survey`` at ccdc6bb; ``model/reference.py
+       --against-model`` (passes at a279811)
+   * - T5
+     - ``python3 model/loss_study.py`` reproduces every column but the
+       diagonal one, which differs in all 30 rows (20 dB, 0.005, bin 1 gives
+       12.3 dB and 0.11, not 19.2 dB and 0.22). Those figures came from k
+       scaled at the limit. Reproduced, the tapered estimate needs 0.7 to
+       3.4 dB more than the diagonal average in four bin-1 rows, so "1.3 to
+       26.4 dB less" was false.
+     - minor
+     - Tables regenerated from the study and the comparison restated. The
+       choice stands, because the diagonal average gives false alarms of
+       8.3 10^-5 to 0.13 at its own default threshold.
+     - ``python3 model/loss_study.py`` at 304bbd2 (234 s, the finding's
+       tables exactly)
+   * - T6
+     - The exponential weight codes 840, 792, 740 and 696 need four nonzero
+       signed digits (840 = 1024 - 256 + 64 + 8), and several codes are not
+       the nearest to 1024 (1 - 2^-4)^k (844, 791, 742 and others).
+     - minor
+     - Wording corrected to codes of at most four signed digits within 0.6%
+       of the weight, at up to three adds a lag. The candidate was rejected,
+       so its codes and figures stay.
+     - none needed
+   * - T7
+     - In white noise with a bin-3 target, a detection probability of 0.5
+       needs -0.93 dB of SNR a pulse at K = 32 with ETA 6320, 1.32 dB at
+       K = 16 with the same ETA, and -0.57 dB at K = 16 with its own
+       threshold for 1e-4 (eta = 4.67). The fixed threshold costs 1.9 dB in
+       the first and last 18 cells of a sweep, and the specification named
+       only the lower false alarms there.
+     - minor
+     - None in the design. The specification states the loss with the reset
+       thresholds, and eta is not scaled by K.
+     - ``python3 model/loss_study.py`` at 304bbd2 (-0.92, 1.35 and -0.58 dB,
+       eta 4.64)
+   * - T8
+     - r(0) = 100,432,899,835 with K = 6 and ``FLOOR`` = 0 gives e = 12 and
+       L(0) = 2,045,307 against an exact 2,045,308.00046, an error of
+       1.00046 LSB where the front end's Normalization stated less than 1.
+     - minor (the positive semidefinite margin exceeds 500 LSB)
+     - Bound restated as 1 + 2^-10 LSB of L(0) for e >= -16.
+     - ``tests/unit/est/lag_error.py`` in ``tests/unit/est/run.sh`` (passes
+       at 947dac8 on 20,001 windows, fails with ``--lag0-bound 1``)
