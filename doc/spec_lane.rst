@@ -689,7 +689,8 @@ same vectors back to back and is compared bit for bit.
      - 8.88 to 8.89
      - miss
 
-The threshold was 6.862 up to affd9e0 and is 6.172 since. On the diagonal average (commits 9a5e1e0 and ef69bbc)
+The threshold was 6.862 up to commit 27fcdda and is 6.172 since. On the
+diagonal average (commits 9a5e1e0 and ef69bbc)
 the check failed on all 16 CUTs because \|k_1\| reached the limit and order 0
 was kept, and those CUTs also hit bin 0, since the unwhitened clutter of the
 CUT passes the test there. The lag-tapered estimate keeps \|k_1\| well under
@@ -743,15 +744,19 @@ with an error when fewer than 12 do. Each load goes in twice, with every
 threshold at half or twice its bin's statistic, alternating over the bins and
 swapped the second time, so each decision depends on the exponent of 1 + X.
 
-.. list-table:: Unit test results at commit affd9e0
+.. list-table:: Unit test results at commit 2d2f3b6
    :header-rows: 1
 
    * - check
      - result
    * - model against double precision
      - 3 passed
+   * - floor blank rule (``floor_blank.py``)
+     - 5 cases pass
    * - steady clutter
-     - 0 passed, 2 failed (16 CUTs reach order 11 and miss bin 6)
+     - 0 passed, 11 failed (all 52 CUTs reach order 11, and only the noisy
+       targets 10 dB under the clutter in bins 3 and 6 are detected, at less
+       than half the sample covariance's statistic)
    * - reciprocal model, every mantissa
      - 2^-10.01 seed, 0.654 ulp
    * - ``recip16``, every mantissa
