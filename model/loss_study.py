@@ -23,7 +23,7 @@ NOISE_FLOOR = 16
 
 # Weights of r(k) / (12 K) for each candidate estimate
 LAG = np.arange(reference.PULSES)
-# (1 - 2^-4)^k rounded to at most three signed digits of 2^-10, in units of 2^-10
+# (1 - 2^-4)^k within 0.6%, as codes of at most four signed digits, in units of 2^-10
 EXPONENTIAL_CODES = (1024, 960, 900, 840, 792, 740, 696, 648, 608, 572, 536, 503)
 CANDIDATES = {
     "diagonal": reference.PULSES / (reference.PULSES - LAG),
