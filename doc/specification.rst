@@ -178,25 +178,8 @@ The bit-accurate Python model (the front end's ``model/estimator.py`` and the
 lane's ``model/lane.py`` and ``model/recip.py``) fixes every width, and a
 double-precision version of the same algorithm (``model/reference.py``) must
 give the same decisions except where the statistic lies within 2^-10 of the
-threshold, measured as \|log2(statistic / eta)\|.
-``python3 model/reference.py --against-model`` checks this on a
-700-cell sweep with a 30 dB clutter patch at four thresholds (ETA 1024, 2048,
-4096 and 6320). At commit 79e6665, on the lag-tapered estimate, the
-bit-accurate lane gives exactly the reference's decisions at all four, and its
-own double-precision twin agrees with the reference in every cell. With
-``--edges`` the command searches every threshold code of every cell and bin
-instead, and there 588 of the 8,400 cell and bin pairs have codes farther than
-2^-10 from the statistic at which the bit-accurate lane and its twin decide
-differently (108 at codes of
-1024 and up, the farthest 2^-8.44 from the statistic). So the rule is not met
-in clutter, and the check fails. It fails at the default threshold too. In
-30 dB clutter of width 0.02 with K = 32 and ETA 6320, a bin-7 target whose
-double-precision statistic is 6.17782 (1.39 10^-3 in log2 above eta) gives no
-hit in the bit-accurate lane and a hit in its twin, and such flips were found
-up to 1.95 10^-3 from eta. The lane's section gives the cause (mainly
-the 18-bit coefficients and reflection coefficients) and the error of its
-statistic in clutter. The table summarizes the formats, and
-the two sections that follow give the details.
+threshold, measured as \|log2(statistic / eta)\|. The table summarizes the
+formats, and the front end's and the lane's sections give the details.
 
 .. list-table::
    :header-rows: 1
@@ -224,6 +207,22 @@ the two sections that follow give the details.
      - 16-bit unsigned, eta = ETA/1024
    * - ``x_power``
      - 5-bit exponent, 10-bit truncated mantissa
+
+``python3 model/reference.py --against-model`` checks the rule on a
+700-cell sweep with a 30 dB clutter patch at four thresholds (ETA 1024, 2048,
+4096 and 6320). At commit 79e6665, on the lag-tapered estimate, the
+bit-accurate lane gives exactly the reference's decisions at all four, and its
+own double-precision twin agrees with the reference in every cell. With
+``--edges`` the command searches every threshold code of every cell and bin
+instead. There some cell and bin pairs have codes farther than 2^-10 from the
+statistic at which the bit-accurate lane and its twin decide differently, so
+the rule is not met in clutter and the check fails. It fails at the default
+threshold too. In 30 dB clutter of width 0.02 with K = 32 and ETA 6320, a bin-7 target whose
+double-precision statistic is 6.17782 (1.39 10^-3 in log2 above eta) gives no
+hit in the bit-accurate lane and a hit in its twin, and such flips were found
+up to 1.95 10^-3 from eta. The lane's section gives the cause (mainly
+the 18-bit coefficients and reflection coefficients) and the error of its
+statistic in clutter, with the counts of the threshold search.
 
 .. include:: spec_estimator.rst
 
@@ -342,7 +341,7 @@ and repair buffers, is reported beside it.
 The requirements estimated 1.9 mm2 of cells and 0.957 mm2 of macros (twelve
 of 416.64 um x 191.34 um), which gave a core of (1.9 + 0.957) / 0.62 = 4.61 mm2,
 about 4.55 mm by 1.01 mm. The first synthesis of the whole design
-(``runs/synthesis.rst``, commit 3d1b939) replaced that estimate. One lane came
+(the run record Synthesis, commit 3d1b939) replaced that estimate. One lane came
 to about 55,000 cells against 22,000 planned, so no lane count in the accepted
 range comes near the planned 106,000 cells. The lane and the estimator were
 then made smaller with the same results, and the synthesis of commit 92c865f
@@ -372,7 +371,7 @@ frozen at RTL freeze.
 The floorplan script makes the same derivation from the netlist it is given.
 For that synthesis it set a core of 4,932.96 by 1,096.20 um (a die of 4,941.60
 by 1,111.32 um) and measured 61.84%, and placement with repair, before the
-clock tree, ended at 65.96% (``runs/placement.rst``, run D).
+clock tree, ended at 65.96% (the run record Placement, run D).
 
 Six macros line each long edge with their long side along the strip, at an
 even pitch of one sixth of the core width. A row takes 6 x 416.64 um = 2.50 mm
@@ -432,17 +431,12 @@ The lane has 512 cycles a cell, and we aim at 480 so that tile changes and the
 estimator's start of a tile still fit in a sustained 512. A 16-bit multiply no
 longer fits one derated period, so every multiply takes two pipeline stages,
 and the chain from E_(m-1) to k_m (normalize, seed, Newton step, multiply by
-Delta_m, round) is bounded at 12 cycles. The lane's schedule meets both bounds:
-the chain takes exactly 12 cycles, and a CUT takes 455 cycles from its last
-load beat to the result whatever its data, with at most 466 cycles between two
-results in the unit test, 14 below the target and 46 below the limit. The
-lane's section gives both tables. The workload run of the testbench measured 479.5
-cycles a cell sustained at the chosen ``LANES`` = 2 with this schedule (commit
-20d0b92, and again on the lag-tapered estimate at commit 1580aa0), just inside the target and close to the 478 cycles that the lane's
-section gives for a load beat every other cycle. With the earlier 448-cycle schedule the same run gave 446.9
-at ``LANES`` = 2 (commit 07e9b47), 449.4 at ``LANES`` = 4 (commit 3d1b939),
-and 447.6 at ``LANES`` = 5 with a copy of the testbench set to that count
-(commit 1fb95dd).
+Delta_m, round) is bounded at 12 cycles. The lane's schedule meets both
+bounds whatever the data, and the lane's section gives the measured chain,
+service time and sustained rate. With the earlier 448-cycle
+schedule the testbench's workload run gave 446.9 cycles a cell at ``LANES`` = 2
+(commit 07e9b47), 449.4 at ``LANES`` = 4 (commit 3d1b939), and 447.6 at
+``LANES`` = 5 with a copy of the testbench set to that count (commit 1fb95dd).
 
 Long-life grade
 ---------------
@@ -452,8 +446,8 @@ end-of-life margins. A build-time script reads the installed kit and writes the
 grade. It only tightens the kit:
 
 * a late derate of 1.05 x 1.07 = 1.1235 on every cell and macro delay at the
-  slow corner, with the early derate left at 0.95;
-* a maximum transition of 0.6 ns on data nets and 0.3 ns on clock nets;
+  slow corner, with the early derate left at 0.95
+* a maximum transition of 0.6 ns on data nets and 0.3 ns on clock nets
 * a non-default rule of twice the minimum width and spacing of Metal4 and
   Metal5, taken from the technology LEF, for every clock net above the final
   buffer level, which is routed on those two layers only.
@@ -573,7 +567,7 @@ may use either set, so software waits for ``SET_CURRENT`` before it sends a
 sweep that needs the new one.
 
 Two commits four register cycles apart, the fastest that a master clocked by
-``reg_clk`` can issue, may toggle the bit back before the register side has
+``reg_clk`` can send, may toggle the bit back before the register side has
 seen the core react to the first. The second commit is then not held off, and
 the core throws the pull it had begun away and pulls the bank of the second.
 With both crossing paths at their longest, the core's old level still meets a
@@ -897,8 +891,8 @@ about 46 dB above the noise at 60 dB), so the filter no longer sees the noise
 floor and does not null the true clutter direction deeply. Steady clutter is
 the limit of this case. The lane's steady-clutter check, which puts a bin-6
 target 30 dB under zero-Doppler clutter with no noise in the window, misses
-the target in all 16 CUTs with this estimate (statistic 0.24 with flat end
-pulses and 0.37 at 0.9, against 8.7 and 8.9 with the sample covariance). With
+the target in all 16 CUTs with this estimate, where the sample covariance
+detects it. With
 receiver noise and the clutter 50 dB above it, the lane still misses targets 30
 and 20 dB under the clutter in bins 1, 3 and 6, and detects only those 10 dB
 under it in bins 3 and 6, where the sample covariance detects all of them.
