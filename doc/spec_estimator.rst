@@ -37,8 +37,7 @@ Tiles and sweeps
 A sweep of ``SWEEP_CELLS`` = N cells (1 to 4096) arrives as ceil(N/220) tiles.
 Tile t holds tile positions 0 to 255, which are sweep cells 220t - 18 to
 220t + 237. Positions 18 to 237 (cells 220t to 220t + 219) are the tile's CUTs,
-and only those below N are processed. The 18 positions at each edge only train,
-so neighbouring tiles overlap by 36 cells.
+and only those below N are processed. The 18 positions at each edge only train.
 
 A tile arrives as pulse lines 0 to 11, each of 128 beats. Beat b of a line
 carries positions 2b (``smp_data[31:0]``) and 2b + 1 (``smp_data[63:32]``), each
@@ -53,20 +52,16 @@ For example, a sweep of N = 500 takes three tiles. Tile 0 covers cells -18 to
 Window
 ------
 
-The window of CUT c has ``TRAIN`` cells a side behind ``GUARD`` guard cells a
-side: cells c - GUARD - TRAIN to c - GUARD - 1 and c + GUARD + 1 to
-c + GUARD + TRAIN. Only cells in 0 to N - 1 are members, and K is the number of
-members, from 0 to 2 TRAIN. The legal settings are 1 <= TRAIN and
-GUARD + TRAIN <= 18, which keeps every window inside its tile. GUARD = 0 is
-legal, so K reaches 36 at GUARD = 0 and TRAIN = 18.
+The window and its legal settings are those of the specification's Window
+section. Only cells in 0 to N - 1 are members, and K is the number of members,
+from 0 to 2 TRAIN. GUARD = 0 is legal, so K reaches 36 at GUARD = 0 and
+TRAIN = 18.
 
 Near the sweep ends K is smaller. With the reset window (TRAIN 16, GUARD 2),
-CUT 0 has K = 16 and CUT 5 has K = 19.
+CUT 5 has K = 19, for example.
 
-When the CUT moves from c to c + 1, cells c - GUARD and c + GUARD + TRAIN + 1
-enter the window and cells c - GUARD - TRAIN and c + GUARD + 1 leave it. Cells
-outside the sweep are skipped, and K changes by the number of real cells that
-enter less the number that leave.
+As the CUT moves on, cells outside the sweep are skipped, and K changes by the
+number of real cells that enter less the number that leave.
 
 Lag sums
 --------
@@ -107,8 +102,7 @@ negative.
      - 36
      - 38
 
-A removed cell takes out exactly what it added, so the sums never drift. The
-order of the additions and subtractions within a step does not matter, because
+The order of the additions and subtractions within a step does not matter, because
 the result of modular arithmetic is exact whenever the final value fits. The
 unit test case ``peak_power`` drives every lag to within 0.01% of its bound.
 
@@ -327,7 +321,7 @@ a = x[n+k] and b = x[n] the pipeline forms
 
 in three register stages: the operand sums (taken straight from the work
 vector), the three 16 x 17 products, and the two differences. The sum of a lag
-is updated in the next cycle, three cycles after its product is issued. The
+is updated in the next cycle, three cycles after its product is started. The
 differences are exact modulo 2^33 because re and im both lie within
 [-2^31, 2^31]. Every pipeline owns
 a fixed set of lags, so the accumulators need no arbitration, and the 78
@@ -360,7 +354,7 @@ window (up to 2 ``TRAIN``). Each later CUT needs up to four cell updates, and a
 cell outside the sweep costs no pipeline cycles. The next cell's vector is read
 while the pipelines work on the current one, so updates follow each other
 without a gap. The last real cell of a step carries the step's marker. Three
-cycles after that cell's last product has been issued, the sums are copied into
+cycles after that cell's last product has been started, the sums are copied into
 a snapshot register, in the same clock edge in which the first product of the
 next step lands, so the copy costs no cycle. A step without any real cell
 (possible only in sweeps of a few cells) sends a marker of its own.
