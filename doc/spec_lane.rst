@@ -27,7 +27,7 @@ Ports
      - one beat of a CUT load is taken when both are high
    * - ``ld_beat[3:0]``
      - in
-     - beat 0 to 11, in order; beat k carries lag k, sample k and threshold k
+     - beat 0 to 11 in order, beat k with lag k, sample k and threshold k
    * - ``ld_lag_re[23:0]``, ``ld_lag_im[23:0]``
      - in
      - L(k), two's complement
@@ -42,7 +42,7 @@ Ports
      - header, taken from beat 0
    * - ``res_valid``, ``res_ready``
      - out, in
-     - result handshake; ``res_valid`` stays high until ``res_ready``
+     - result handshake (``res_valid`` stays high until ``res_ready``)
    * - ``res_hit[11:0]``, ``res_xpow[14:0]``, ``res_range[11:0]``, ``res_sweep_start``
      - out
      - decisions (bit d is bin d), ``x_power`` and the header of the CUT
@@ -98,17 +98,12 @@ end formed before was not always positive semidefinite. On the same clutter
 it gave \|k_1\| = 1 / (1 + 2^-10), just over the limit, and 1.013 with the end
 pulses, so the lane kept order 0 and whitened nothing.
 
-An earlier rule (commit 83d93b8) scaled a k at the limit to just under it and
-completed the order. That needed a second multiply on the Levinson pool after
-the limit was known, so that order's chain from E to k took 22 cycles against
-the specification's 12, and it was dropped.
-
 The arithmetic is integer throughout, and ``>>`` below is an arithmetic shift
 that rounds toward minus infinity.
 
 * Coefficients a[i] are 18-bit with 13 fraction bits, saturating. a[0] is not
   stored.
-* Delta is accumulated exactly: L(m) 2^13 plus the complex products a[i] L(m - i)
+* Delta is accumulated exactly as L(m) 2^13 plus the complex products a[i] L(m - i)
   (46 bits). It is then scaled to Ds = Delta 2^(3 - e_E) and saturated to 20
   bits, where e_E is the exponent of E_(m-1).
 * E is kept as a 16-bit mantissa M in [2^15, 2^16) and an exponent e_E, with
@@ -122,6 +117,11 @@ that rounds toward minus infinity.
 * a[i] is updated with (Re(k) Re(b) + Im(k) Im(b) + 2^15) >> 16 and
   (Im(k) Re(b) - Re(k) Im(b) + 2^15) >> 16, b = a_(m-1)[m - i], added to
   a_(m-1)[i] and saturated. a[m] = (k + 4) >> 3.
+
+An earlier rule (commit 83d93b8) scaled a k at the limit to just under it and
+completed the order. That needed a second multiply on the Levinson pool after
+the limit was known, so that order's chain from E to k took 22 cycles against
+the specification's 12, and it was dropped.
 
 Reciprocal
 ----------
@@ -190,7 +190,8 @@ U = u'' 2^(20 - q). The test K \|u''_d\|^2 > eta_d Q''_d (2^e + X'') then become
 K \|U_d\|^2 > eta_d Q_d 2^r (1 + X), with no dependence on the input level left.
 
 * z is summed exactly (39 bits, 13 fraction bits) and turned into a block
-  floating value: the smallest shift s_z that brings both parts into 18 bits.
+  floating value with the smallest shift s_z that brings both parts into 18
+  bits.
 * w = z / E_m has the mantissas (z_man Y + 2^15) >> 16 and the exponent
   s_z + (20 - e_E) - q - 13.
 * t is formed from v = a[m - n] with v << 2, v << 1 and (v 14189) >> 12, all
@@ -204,7 +205,7 @@ K \|U_d\|^2 > eta_d Q_d 2^r (1 + X), with no dependence on the input level left.
   multiplied with three real products, w_re (t_re - t_im), t_re (w_im - w_re)
   and t_im (w_re + w_im).
 * Each product is shifted by its exponent into a 48-bit saturating
-  accumulator with 16 fraction bits: X and Q unsigned, U signed.
+  accumulator with 16 fraction bits (X and Q unsigned, U signed).
 
 Test and x_power
 ----------------
@@ -419,7 +420,7 @@ Accuracy
 ``tests/unit/lane/model_test.py`` compares the bit-accurate model with its
 double-precision twin ``lane_float``, which runs the same recursion, bad-order
 rule and sums in floating point. On an identity covariance (L(0) = 2^20, other
-lags 0) every Q_d lies between 11.99915 and 12, so order 0 is in the sums; with
+lags 0) every Q_d lies between 11.99915 and 12, so order 0 is in the sums. With
 order 0 left out (``--without-order0``) the check reads 11 and fails. On 150
 white-noise CUTs whose thresholds lie within 2^-12 to 2^-4 of the
 double-precision statistic (for statistics of 1 and more), the decisions that
@@ -451,7 +452,7 @@ with the lag-tapered estimate. At commit ccdc6bb:
      - 1.2 10^-3
 
 In clutter the recursion's rounding errors grow with the condition number of
-R'': an error of one coefficient LSB (2^-14) in Delta becomes an error of
+R''. An error of one coefficient LSB (2^-14) in Delta becomes an error of
 2^-14 E_0 / E_(m-1) in k, and the 16-bit reciprocal and error power add theirs.
 The 18-bit coefficients and the 16-bit reciprocal therefore hold the 2^-10
 agreement only for well-conditioned windows. In clutter the 90th percentile
@@ -885,12 +886,11 @@ real multiplies. By a count of the products (about 1,600 real multiplies a
 CUT), three or four shared multipliers would then fit 480 cycles with little
 slack. That restructure has not been tried.
 
-Four lanes within the 106,000 cells that the requirements planned would need
-lanes of about 17,700 cells beside the shared part of run K. That is less
-than the 28,300 cells that the lane keeps without its multipliers and
-reciprocal, so even the shared-multiplier schedule above would not get there,
-and the design keeps two lanes. The specification's Cell count section gives
-the whole block.
+The lane that four lanes within the planned size would allow (the
+specification's Cell count section) is smaller than the 28,300 cells that the
+lane keeps without its multipliers and reciprocal, so even the
+shared-multiplier schedule above would not get there, and the design keeps two
+lanes.
 
 The synthesis meets the clock by its estimate of the layout with 0.04 ns to
 spare. Without the layout estimate the worst slack is -1.18 ns, into the
