@@ -226,7 +226,7 @@ for any time, and then the block stops taking samples but loses nothing.
 the largest, exponent 31 and mantissa 1023, is also the value of every X above
 it. The mantissa is truncated, and an X below 2^-9 encodes as 0. A cell whose
 window holds no real cell, or whose mean window power is below ``FLOOR``, is
-blanked: its word has no hits and ``x_power`` is 0. The test that sets a hit bit
+blanked, and its word has no hits and ``x_power`` = 0. The test that sets a hit bit
 and the exact computation of X are given in the specification, and the
 bit-accurate model of the block gives the expected word of every cell.
 
@@ -266,7 +266,7 @@ read-only or unused address, which has no effect.
      - ``CONTROL``
      - WO
      - reads 0
-     - bit 0 ``COMMIT``: writing 1 commits the staging bank
+     - bit 0 ``COMMIT``, writing 1 commits the staging bank
    * - 0x02
      - ``STATUS``
      - RO, W1C
@@ -433,7 +433,7 @@ Requests that meet
    * - write to a read-only or unused address
      - ignored, acknowledged.
    * - new set committed while a sweep is in flight
-     - the sweep finishes with its own set; see `Configuration sets`_.
+     - the sweep finishes with its own set (see `Configuration sets`_).
    * - framing error while ``det_ready`` is low
      - the words of complete tiles wait and are all sent, none is dropped.
 
@@ -445,7 +445,7 @@ synchronizer on its own clock, so the logic leaves reset at the second rising
 edge of its clock after the pin rises. Both clocks must run while a reset is
 released. Each reset pulse must be at least 80 ns long (four ``reg_clk``
 periods), with both clocks running. The specification derives this length.
-While a domain is in reset its ports accept nothing: ``smp_ready`` and
+While a domain is in reset its ports accept nothing. ``smp_ready`` and
 ``det_valid`` are low while the core is in reset, and ``reg_ack`` is low while
 the register port is in reset.
 
@@ -475,24 +475,27 @@ commit.
    * - case
      - outcome
    * - ``rst_n`` during a beat or a tile
-     - beat and tile discarded, no framing error; restart with ``smp_first``
+     - beat and tile discarded without a framing error. The source restarts
+       with ``smp_first``.
    * - ``rst_n`` while ``det_valid`` is high
-     - ``det_valid`` drops without a transfer and the word is lost; the next
-       word after reset is the first word of a new sweep
+     - ``det_valid`` drops without a transfer and the word is lost. The next
+       word after reset is the first word of a new sweep.
    * - ``rst_n`` during a pull
      - pull abandoned, a new pull after the release
    * - ``rst_n`` during a register access
-     - the access completes normally, since the register port is not reset; a
-       commit is made at once and the core pulls the new set after the release
+     - the access completes normally, since the register port is not reset. A
+       commit is made at once, and the core pulls the new set after the
+       release.
    * - ``reg_rst_n`` during a register access
-     - access lost, ``reg_ack`` low; a request still high after the release is
-       served as new
+     - access lost and ``reg_ack`` low, and a request still high after the
+       release is served as new
    * - ``reg_rst_n`` during a pull
      - pull thrown away, also when the reset meets the capture of the last
-       word; core keeps its set, pulls the reset values after the release
+       word. The core keeps its set and pulls the reset values after the
+       release.
    * - ``reg_rst_n`` during samples or detections
-     - no effect on either stream; the reset values apply from the first sweep
-       that starts after the core has pulled them
+     - no effect on either stream. The reset values apply from the first
+       sweep that starts after the core has pulled them.
    * - both resets together
      - as a core reset, and ``smp_ready`` rises only after both have ended and
        the pull of the reset values has completed
