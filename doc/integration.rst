@@ -295,6 +295,12 @@ marker and a pattern at each output. It passed on all 16 chains of
 run K and failed on both broken copies that it builds. Capture (``scan_en``
 low with ``test_mode`` high) was neither simulated nor timed separately. Its
 data paths are the functional ones, which are timed at 7.692 ns in mode func.
+
+In shift the tester runs ``clk`` and ``reg_clk`` in step. It may change
+``scan_en`` between shift and capture in any cycle, as long as it drives the
+enable within 10 ns of the clock edge, like ``scan_in[i]``. The shift mode's constraints time
+the change before the next capture edge at every flop of both clocks. On run K
+the enable reaches its farthest flop 8.75 ns after the port at the slow corner.
 In functional use ``test_mode`` and ``scan_en`` must be tied low.
 
 Port budgets
@@ -534,13 +540,6 @@ runs its supply straps there (see `Chip straps`_).
 The GDS of run K has no metal fill, and the kit's density rules were not run
 on it. The density of the block's area is therefore still open at chip level.
 
-In shift the tester runs ``clk`` and ``reg_clk`` in step. It may change
-``scan_en`` between shift and capture in any cycle, as long as it drives it,
-like ``scan_in[i]``, within 10 ns (a quarter of the 40 ns period) of the clock
-edge. The shift mode's constraints time the change before the next capture
-edge at every flop of both clocks. On run K the enable reaches its farthest
-flop 8.75 ns after the port at the slow corner.
-
 Hand-off views
 ==============
 
@@ -580,12 +579,11 @@ Timing models
 
 Each model was written in a session with its own corner alone, because with
 several corners loaded the fast model takes the slow corner's
-clock-to-output. Each clock-to-output arc comes in two groups: the plain group
+clock-to-output. Each clock-to-output arc comes in two groups. The plain group
 holds the late times and the group with ``sdf_cond`` the early ones, so a
 timer takes the late group for setup and the early group for hold.
 
-The slow model carries the grade, that is a cell derate of 1.1235 late and
-0.95 early (the 1.07 end-of-life factor on top of the 5% OCV). A setup arc
+The slow model carries the slow corner's derates of `Long-life grade`_. A setup arc
 holds late data against early capture latency, and a hold arc the reverse, so
 no single scale of the model is right. Instead every port arc of the slow
 model equals the block's own timing under the grade at the constraints'
@@ -593,7 +591,7 @@ operating point (ideal input slew, 0.020 pF on each output), and each slope
 of a table carries the derate of the side that it belongs to. For example,
 ``clk`` to ``det_valid`` rises after 2.81 ns late and 2.33 ns early, against
 2.51 and 2.45 ns without the grade. Away from that point the tables keep the
-shape that the layout tool wrote: at 0.2 ns input slew and 0.1 pF the register
+shape that the layout tool wrote. At 0.2 ns input slew and 0.1 pF the register
 port outputs come out up to 3.7% later in the model than in the block's own
 timing. That is pessimistic for setup but optimistic for hold by up to
 0.13 ns (``reg_rdata[7]`` early, 3.75 against 3.62 ns), so hold at the chip on
@@ -626,10 +624,10 @@ Constraints
 -----------
 
 ``jarvis_glrt.sdc`` is the block's constraints in mode func at the slow
-corner, written without the sign-off's helper file. The design's own
+corner, written without the sign-off's support file. The design's own
 constraints count each port budget from the clock arrival at a reference
 register inside the block. In the hand-off file that arrival is folded into
-the number, since the chip sees the clock at the port: an input budget grows
+the number, since the chip sees the clock at the port. An input budget grows
 by the reference register's late arrival (early for ``-min``), and an output
 budget shrinks by its early arrival (late for ``-min``). The file is written
 only if every port then shows the same slack as with the design's own
