@@ -4,11 +4,11 @@ Design review
 The plan was reviewed against the requirements alone, before any design work,
 in three independent passes: ordinary operation, limits and errors, and the
 budgets. Each finding below was shown by a failing case. The plan was then
-fixed, and the specification describes the fixed design. The row after R18
-is a fault that the loss study found later in the fix of R1.
-The row after S1 is a fault that the fix of S1 brought in.
-Rows S1 to S3 come from a second reading of the plan against the
-requirements, each then run as a directed test on the design as it stood.
+fixed, and the specification describes the fixed design. Rows S1 to S3 come
+from a second reading of the plan against the requirements, each then run as a
+directed test on the design as it stood. Two rows are named, not numbered. The row
+after R18 is a fault that the loss study found later in the fix of R1, and the
+row after S1 is a fault that the fix of S1 brought in.
 
 A bench run is named by its plusarg (``+test=NAME``, run by ``tb/run.sh NAME``).
 All ten bench runs passed on the complete RTL at commits 3d1b939 and 4733097
@@ -33,15 +33,15 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
        floor on lag 0, keep rule at 1 - 2^-10, and a second reference with the
        full sample covariance.
      - ``python3 model/loss_study.py`` at 71665e4 (biased 29.8 dB, Toeplitz
-       8.4 dB on that case); ``+test=clutter60``
+       8.4 dB on that case) and ``+test=clutter60``
    * - R2
      - The whitening sums left out order 0, so white noise gave Q_d = 11
        instead of 12.
      - serious
      - Sums over m = 0 to 11 with b_0 = e_0 and E_0 = r(0).
      - ``python3 model/reference.py`` (passes, fails with
-       ``--first-order 1``); ``python3 tests/unit/lane/model_test.py``
-       (passes); ``+test=noise``
+       ``--first-order 1``), ``python3 tests/unit/lane/model_test.py``
+       (passes) and ``+test=noise``
    * - R3
      - A blanked sector of zeros gave r = 0 and k_1 = 0/0, so hits and
        ``x_power`` were undefined.
@@ -65,8 +65,8 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - serious
      - Set-valid level dropped by the register reset, partial pulls discarded,
        commit held off during a pull.
-     - ``tests/unit/top/run.sh`` (resets and commits at every word of a pull);
-       ``+test=resets`` and ``+test=regport``
+     - ``tests/unit/top/run.sh`` (resets and commits at every word of a
+       pull), ``+test=resets`` and ``+test=regport``
    * - R6
      - GUARD = 4 and TRAIN = 16 reach cell -2 of a tile, which wraps into the
        half being written. TRAIN = 0 gives K = 0.
@@ -81,16 +81,16 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - Late-only derate, 1.1235 late and 0.95 early at the slow corner, set by
        the SDC.
      - the grade test (``tests/grade/test_grade.py``, passes in ``make unit``,
-       and fails on a case with a wrong derate); sign-off hold at the slow
-       corner: not yet run
+       and fails on a case with a wrong derate). Sign-off hold at the slow
+       corner is not yet run.
    * - R8
      - A lane with a multiplier for every step needs about 28,000 cells, so
        four lanes and the estimator exceed 134,000 cells.
      - serious
      - The lane shares its multipliers over 512 cycles. The units are
        synthesized alone first and ``LANES`` follows.
-     - ``runs/synthesis.rst`` at 3d1b939: one lane 54,175 cells and the
-       front end 35,886, so the fix did not reach the estimate. The whole
+     - the run record Synthesis at 3d1b939, with one lane of 54,175 cells and
+       the front end of 35,886, so the fix did not reach the estimate. The whole
        design was 151,891 cells at ``LANES`` = 2, the count chosen, and
        125,391 after the lane and estimator were made smaller (92c865f).
    * - R9
@@ -99,10 +99,10 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - serious
      - Soft lane regions that take in the gaps between macros, utilization
        counted as the floorplan does.
-     - ``runs/placement.rst``: the regions held through legalization left a
-       full strip along each lane region, and released after global placement
-       they gave 65.98%; ``scripts/check_floorplan.py`` measured 61.92% at the
-       floorplan
+     - the run record Placement. The regions held through legalization left
+       a full strip along each lane region, and released after global
+       placement they gave 65.98%. ``scripts/check_floorplan.py`` measured
+       61.92% at the floorplan.
    * - R10
      - At ``LANES`` = 5 three estimator pipelines take 104 cycles a step
        against 102.4, so each lane gets a cell every 537 cycles.
@@ -117,8 +117,8 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - serious
      - Not changed. The limit is a ceiling against runaway synthesis, and the
        planned size is set by ``LANES`` and measured by the size report.
-     - size report of each synthesis (``runs/synthesis.rst``, 125,391 cells
-       at ``LANES`` = 2, commit 92c865f)
+     - size report of each synthesis (the run record Synthesis, 125,391
+       cells at ``LANES`` = 2, commit 92c865f)
    * - R12
      - With ``smp_first`` alone, a 127-beat pulse line shifted every later
        beat until the next sweep.
@@ -133,15 +133,15 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - minor
      - Cells outside the sweep never enter a window, and the real K goes to
        the lane.
-     - ``+test=sweep_ends`` (first and last tiles, sweeps of 1 to 37 cells);
-       ``detect_sweep`` of the reference model
+     - ``+test=sweep_ends`` (first and last tiles, sweeps of 1 to 37 cells)
+       and ``detect_sweep`` of the reference model
    * - R14
      - A single quadratic seed on [1, 2) gives 5.4 bits, and one Newton step
        only about 11.
      - minor
      - At least four segments, seed error at most 2^-9.
-     - ``python3 model/recip.py --check`` (every mantissa, worst 0.654 ulp);
-       ``tests/unit/lane/run.sh`` at 3d1b939 (``recip16`` on every mantissa,
+     - ``python3 model/recip.py --check`` (every mantissa, worst 0.654 ulp)
+       and ``tests/unit/lane/run.sh`` at 3d1b939 (``recip16`` on every mantissa,
        no mismatch)
    * - R15
      - A count of a lane's busy cycles would pass while the estimator starves
@@ -163,9 +163,9 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - minor
      - Skew by our own script, crossings by design, the grade by our own test,
        the clock transition in the SDC.
-     - grade test: passes; the crossing bound: the constrained check of
-       ``signoff run --early``, passes; ``make skew`` (0.315 ns at the slow
-       corner) and the sign-off's electrical check pass on run K
+     - The grade test passes, and so does the constrained check of
+       ``signoff run --early`` for the crossing bound. ``make skew`` (0.315 ns
+       at the slow corner) and the sign-off's electrical check pass on run K.
    * - R18
      - At ``LANES`` = 3 a 4,096-cell sweep takes 5.38 ms against a 5 ms burst,
        so the block keeps up only to 2.23 kHz.
@@ -222,14 +222,14 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
        interval 466, whatever the data. On a positive semidefinite estimate
        the limit only guards rounding.
      - chain case of ``tests/unit/lane/run.sh`` (``+chain_limit`` on
-       ``tests/cases/lane/chain_limit.txt``): fails at 6a897a3 with 22
-       cycles in order 4, passes at 24b4ec9 with 12 in every order
+       ``tests/cases/lane/chain_limit.txt``), which fails at 6a897a3 with 22
+       cycles in order 4 and passes at 24b4ec9 with 12 in every order
    * - S2
      - A commit is acknowledged before the core has pulled the new set, so a
        sweep that starts at once may run with the old one (2,200 cells for
        4,096) and end in a framing error.
      - minor
-     - None needed in the RTL: ``SET_CURRENT`` compares the core's held
+     - None needed in the RTL, because ``SET_CURRENT`` compares the core's held
        sequence bit with the register side's, so it reads 0 from the
        acknowledge until the core holds the whole new set. The interface
        document now says that a sweep starting before it reads 1 may use
@@ -310,9 +310,9 @@ found.
      - Open. The tolerance of 2^-10 stays, now defined in log2 of the
        statistic over eta, and the specification says that clutter breaks
        it. The 18-bit coefficients and k cause most of the error.
-     - ``model/reference.py --edges`` (fails); ``model_test.py --survey`` at
-       ccdc6bb (2.3 10^-3 at the 90th percentile in 30 dB clutter); listed as
-       ``reference_match``
+     - ``model/reference.py --edges`` (fails) and ``model_test.py --survey``
+       at ccdc6bb (2.3 10^-3 at the 90th percentile in 30 dB clutter), listed
+       as ``reference_match``
    * - T4
      - Text left from the diagonal average: (a) steady clutter said to put
        \|k_1\| over the limit and keep order 0, where the model gives 0.9158
@@ -326,8 +326,8 @@ found.
        b5f3b28. (e) The generator uses 6320 and the vectors were
        regenerated. ``loads.txt`` keeps the diagonal average as a stated
        stress set for the k limit.
-     - ``tests/unit/lane/run.sh`` at 27fcdda (0 mismatches on all 240 CUTs);
-       ``model_test.py --survey`` at ccdc6bb; ``model/reference.py
+     - ``tests/unit/lane/run.sh`` at 27fcdda (0 mismatches on all 240 CUTs),
+       ``model_test.py --survey`` at ccdc6bb and ``model/reference.py
        --against-model`` (passes at a279811)
    * - T5
      - ``python3 model/loss_study.py`` reproduces every column but the
