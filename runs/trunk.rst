@@ -4,7 +4,7 @@ Clock trunk
 Every clock net above the final buffer level must lie on Metal4 and Metal5 at
 the CLOCK_TRUNK rule's double width (0.40 um) for all of its length. The
 trunk report (``make trunk``) measures that on the final DEF, now also by clock
-and by level from the clock port. On run K it found 99.30% of 276,686 um. These
+and by level from the clock port. On run K it found 99.30%. These
 runs looked for the cause and tried three fixes, each on the whole design.
 
 Where the trunk left the rule
@@ -43,8 +43,8 @@ Three causes show in the DEF:
   centred on a track, and the clock ports were on Metal2 and Metal3. The ``reg_clk``
   port net lost 12 um next to its pin.
 
-The Metal5 straps are no cause: 13% of the off-rule length lay in the rows
-under a strap pair, which is their share of the rows.
+The Metal5 straps are no cause, because 13% of the off-rule length lay in the
+rows under a strap pair, which is their share of the rows.
 
 Attempt 1, room around the trunk cells
 --------------------------------------
@@ -65,9 +65,9 @@ On the same tree we made every buffer that drives a trunk net a ``buf_16`` and
 every smaller buffer or inverter on a trunk net its x8. In the trial route this
 cut the single-width length from 1,106 to 205 um and the Metal3 length from
 444 to 249 um (99.73%). The whole flow with the resize in the tree stage gave
-99.70%. The resize came after the builder had balanced the tree, though, and
-it shifted the latencies: the skew of ``reg_clk`` at the slow corner rose from
-0.207 to 0.422 ns, and hold repair needed 3,752 buffers against 2,752.
+99.70%. The resize came after the builder had balanced the tree, though, so
+it shifted the latencies and raised the skew of ``reg_clk`` and the number of
+hold buffers (see Results).
 
 Attempt 3, the tree built from those cells
 ------------------------------------------
@@ -219,7 +219,7 @@ The leaf buffers' inputs are the next place to look. In attempt 3, 29% of the
 ``buf_16`` inputs, whose pin offers two points on the track grid. ``buf_16``
 leaves would cost about 64,000 um2 of area and were not tried.
 
-We did not build an own trunk of placed buffers along the middle band. Its
+We did not build a separate trunk of placed buffers along the middle band. Its
 levels would replace levels 0 to 4 of ``clk``, which are already at 99.9% and
 hold under 2% of the miss.
 
