@@ -12,7 +12,7 @@ Both runs end in SIGNOFF PARTIAL with all five groups passing.
    :header-rows: 1
 
    * - figure
-     - frozen design (signoff.rst)
+     - frozen design (whole sign-off)
      - affd9e0
      - 1580aa0
    * - ``bench_lane_cycles_per_cell``
@@ -42,7 +42,7 @@ Both runs end in SIGNOFF PARTIAL with all five groups passing.
 
 The regenerated cases lost most of their hits. At ETA 6320 on the
 lag-tapered estimate the workload has no word with a hit (289 of 880 before)
-and clutter60 none (6 of 120 before), because the taper costs the planted
+and clutter60 none, because the taper costs the planted
 targets their margin (see the loss study in the specification). A fault in the
 lane's statistic then shows in the bench only through the noise case. We gave
 clutter60 three more passes of the same sweep, with every bin's threshold at
@@ -65,7 +65,7 @@ Three mutants survive in both runs, and none of them can be seen at a port:
   are therefore flushed in six core cycles, and the specification's shortest
   reset, 80 ns with both clocks running, is more than ten.
 - Mutant 22 puts bit 22 into the imaginary part of lag 0. The lane never reads
-  that word: the Delta products of ``lane_levinson`` take lags 1 to order + 1,
+  that word, because the Delta products of ``lane_levinson`` take lags 1 to order + 1,
   its start takes ``lag_im[1]``, and the whitening stage takes no lags.
 
 Mutant 28 was proved equivalent by the sign-off command itself.

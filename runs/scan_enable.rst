@@ -12,7 +12,7 @@ Both runs below judged the routed layout of run K (layout commit 62a2496) with
 ``signoff run signoff/jarvis_glrt.toml --only
 sdc,constrained,exceptions,slack,electrical,crossings``, on four cores.
 
-First run: the crossing bound
+First run, the crossing bound
 -----------------------------
 
 With the case analysis taken off in shift and nothing else changed, slack
@@ -34,9 +34,8 @@ report shows it::
     7.6920    7.6920   max_delay
                         -13.7361   slack (VIOLATED)
 
-Crossings and electrical passed. The shift mode is now searched for crossings
-(10 items, against 8 when shift was only shifting), with ``scan_en`` taken as 0
-there through the ``[[inserted]]`` entry.
+Crossings and electrical passed. The shift mode is now searched for crossings,
+with ``scan_en`` taken as 0 there through the ``[[inserted]]`` entry.
 
 Fix
 ---
@@ -96,13 +95,13 @@ constrained check now lists ``scan_en`` beside the resets as "timed by
 set_max_delay alone, with no port budget", which only classes the port. The
 path reports still count its 10 ns input delay, as the figures below show.
 
-The exceptions now cover 72,323 endpoints instead of 5,678 and the sign-off
-counts 114,920 timed endpoints instead of 92,705, because every scan enable is
-timed in shift. These figures differ from ``runs/signoff.csv`` by far more than
+The exceptions now cover far more endpoints, and the sign-off counts 114,920
+timed endpoints instead of 92,705, because every scan enable is timed in
+shift. These figures differ from ``runs/signoff.csv`` by far more than
 2%, so the next whole sign-off must be run with ``--record``, or its check
 ``record`` fails.
 
-The worst ``scan_en`` paths in shift, timed in openroad on the second run's
+The worst ``scan_en`` paths in shift, timed in OpenROAD on the second run's
 extracted parasitics with the same constraints:
 
 .. list-table::
@@ -130,13 +129,13 @@ fanout put on the net. That is no balanced tree, but it meets the 40 ns period
 by 20 ns and the fanout limit of 8 on every net, so the flow has nothing to
 repair on it.
 
-Run L: the layout with the new constraints
+Run L, the layout with the new constraints
 ------------------------------------------
 
 Synthesis reads the flow's branch of the constraints, and there ``scan_en``
 reaches the 145 clock gates' test enables. Timing those paths, even against the
-loose 40 ns bound, moves the whole synthesis: the same RTL gave 125,356 cells
-instead of run K's 125,033. Synthesis itself repeats exactly, since the old
+loose 40 ns bound, moves the whole synthesis, and the same RTL gave 125,356
+cells instead of run K's 125,033. Synthesis itself repeats exactly, since the old
 constraints gave run K's netlist again cell for cell, and a variant with the
 old input delays and the new bound gave 125,035. So the next build is no longer
 run K, and we built it as run L with ``make route LAYOUT_THREADS=4`` (synthesis
