@@ -277,9 +277,9 @@ The input side is not the limit. A sweep of 4,096 cells is 19 tiles of 1,536
 beats, and at two cycles a beat that is 58,368 cycles, against
 4,096 x 512 / 4 = 524,288 cycles for four lanes to finish the sweep.
 
-Throughput is measured as a sustained figure over a run of several tiles: the
-cycles between the first and the last detection word, times ``LANES``, over the
-number of words between them. The testbench's workload run prints it as
+Throughput is measured as a sustained figure over a run of several tiles. It
+is the number of cycles between the first and the last detection word, times
+``LANES``, over the number of words between them. The testbench's workload run prints it as
 ``FIGURE lane_cycles_per_cell``, and it must not exceed 512. A count of a lane's
 busy cycles alone would pass while the estimator starves the lanes.
 
@@ -334,8 +334,8 @@ Outline
 
 The outline is a 4.5:1 strip between the pulse compressor to the south and the
 plot extractor to the north, at 62% utilization. We count utilization as the
-floorplan does: the standard-cell area of the scan-ready synthesized netlist
-plus the macro area, over the core area. The placed figure, with the clock tree
+floorplan does, as the standard-cell area of the scan-ready synthesized
+netlist plus the macro area, over the core area. The placed figure, with the clock tree
 and repair buffers, is reported beside it.
 
 The requirements estimated 1.9 mm2 of cells and 0.957 mm2 of macros (twelve
@@ -392,7 +392,7 @@ Memory read
 The macro's read access at the slow corner is 6.38 to 6.69 ns. With the grade's
 late derate of 1.1235 that becomes 7.17 to 7.52 ns, against a period of
 7.692 ns less 0.23 ns of setup uncertainty, 7.46 ns. The upper end does not
-fit, so every read is a two-cycle path: the read data is captured by a register
+fit, so every read is a two-cycle path. The read data is captured by a register
 at the macro's pins two cycles after the read, and the macro has no access in
 the cycle after a read. The two cycles give 15.15 ns against 7.52 ns. The
 constraints carry a multicycle of 2 on the macro outputs, and an assertion in
