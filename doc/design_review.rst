@@ -274,7 +274,7 @@ found.
        the reset ``FLOOR`` of 16, so a CUT with a bin-6 target of amplitude 40
        (20 dB a pulse) is blanked, with no hits and ``x_power`` = 0. Its
        statistic without the blank is 30.7 against 6.17. Near the floor,
-       windows blank at random: 86%, 8.8% and 0.8% of CUTs at 15, 17 and
+       windows blank at random, 86%, 8.8% and 0.8% of CUTs at 15, 17 and
        18 LSB squared.
      - serious
      - None in the design. A window under the floor carries no usable

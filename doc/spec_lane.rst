@@ -51,8 +51,8 @@ Ports
      - test enable of the lane's clock gates
 
 The load goes straight into the lane's only CUT bank, so ``ld_ready`` is high
-only while the lane is idle: from the cycle after reset until the last beat is
-taken, and again once the result has been written into the result register.
+only while the lane is idle, that is from the cycle after reset until the last
+beat is taken, and again once the result has been written into the result register.
 The engines read the bank during the whole computation, and the header goes
 with the result. ``ld_ready`` is low during reset and in the first cycle after
 it. A CUT with ``ld_blank`` set, with K = 0 or
@@ -170,7 +170,7 @@ saturated to 12 bits, and Y = ((y0 << 19) + y0 d + 2^14) >> 15 is the result,
 9b79e38 it reports a worst seed error of 2^-10.01 (mantissa 38904) and a worst
 result error of 0.654 ulp of 2^-16 (mantissa 35341). It also checks the digit
 count and the minimal span of every coefficient, and exits with an error when a
-bound breaks: with ``--perturb 0:c2:-9``, which flips the sign of one digit, it
+bound breaks. With ``--perturb 0:c2:-9``, which flips the sign of one digit, it
 reports a seed error of 2^-7.89 and 68.7 ulp and fails.
 
 Whitening
