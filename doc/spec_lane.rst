@@ -812,7 +812,7 @@ commit 9a5e1e0 synthesized alongside. The Levinson stage's own logic grows
 from 5,635 to 5,738 cells for the factor's adder, the operand multiplexers and
 two flags. The estimate of the layout still meets the clock, with 0.03 ns to
 spare against 0.04 ns. Commit ef69bbc takes that logic out again, and the lane
-has not been synthesized since, so the figures below still include it.
+alone has not been synthesized since, so the figures below still include it.
 
 The six-bit shifts of the test operands (commit fe82b50) bring the lane to
 45,036 cells and 7,208 registers, against 44,795 cells and 7,192 registers for

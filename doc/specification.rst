@@ -268,9 +268,10 @@ The block is built with ``LANES`` = 2, the accepted count that the corrected
 size gives (see Cell count below). Two lanes carry 507,800 cells/s at the bound
 of 512 cycles a cell, which covers 4,096-cell sweeps up to a PRF of 1.49 kHz,
 or 2.4 kHz for sweeps of up to 2,539 cells. The README states this. The
-testbench's workload run in the sign-off of run K measured 481.9 lane cycles a
-cell sustained, which is 539,500 cells/s and would carry 4,096-cell sweeps to
-1.58 kHz. We quote the PRF at the bound, because the sustained figure depends
+testbench's workload run measures 479.5 lane cycles a cell sustained on the
+present design (bench at commit 1580aa0, 481.9 in the sign-off of run K while
+k was scaled at the limit), which is 542,200 cells/s and would carry 4,096-cell
+sweeps to 1.59 kHz. We quote the PRF at the bound, because the sustained figure depends
 on the data (a blank CUT finishes early).
 
 The input side is not the limit. A sweep of 4,096 cells is 19 tiles of 1,536
@@ -852,7 +853,7 @@ figure of 0 means none in 12,000 trials, that is below about 8e-5.
    | 60       | 0.02  | 6   | 16.1     | 23.0    | 27.3     | 26.4        | 1.8    | 52%      | 0%      | 0%       | 0%          |
    +----------+-------+-----+----------+---------+----------+-------------+--------+----------+---------+----------+-------------+
 
-The sample covariance loses 1.7 dB everywhere, the expected loss of a
+The sample covariance loses 1.7 to 1.8 dB everywhere, the expected loss of a
 sample-covariance filter with K = 32 and 12 pulses (22/33, or 1.76 dB), and
 keeps its false-alarm rate near 1e-4 in every case, which checks the
 simulation. The diagonal column is the diagonal average with the present keep
