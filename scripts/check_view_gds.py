@@ -13,6 +13,8 @@ from check_view_lef import die_size  # noqa: E402
 from view_ports import rtl_ports  # noqa: E402
 
 SIGNAL_LAYERS = {"Metal2", "Metal3"}
+# Clock pins on the layer that the clock trunk leaves them on
+CLOCK_PIN_LAYERS = {"clk": {"Metal4"}, "reg_clk": {"Metal5"}}
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYERS = {"TopMetal2", "TopVia2"}
 SUPPLIES = ["VDD", "VSS"]
@@ -99,8 +101,9 @@ def main():
         found = labels.get(port, set())
         if not found:
             failures.append(f"port {port} has no label")
-        elif not found <= SIGNAL_LAYERS:
-            failures.append(f"port {port} is labelled on {', '.join(sorted(found))}, not Metal2 or Metal3")
+        elif not found <= CLOCK_PIN_LAYERS.get(port, SIGNAL_LAYERS):
+            allowed = " or ".join(sorted(CLOCK_PIN_LAYERS.get(port, SIGNAL_LAYERS)))
+            failures.append(f"port {port} is labelled on {', '.join(sorted(found))}, not {allowed}")
     for supply in SUPPLIES:
         if SUPPLY_LAYER not in labels.get(supply, set()):
             failures.append(f"supply {supply} has no label on {SUPPLY_LAYER}")

@@ -11,6 +11,8 @@ from view_ports import rtl_ports  # noqa: E402
 
 BLOCK_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SIGNAL_LAYERS = {"Metal2", "Metal3"}
+# Clock pins on the layer that the clock trunk leaves them on
+CLOCK_PIN_LAYERS = {"clk": {"Metal4"}, "reg_clk": {"Metal5"}}
 SUPPLY_LAYER = "TopMetal1"
 CHIP_LAYERS = {"TopMetal2", "TopVia2"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
@@ -139,8 +141,9 @@ def main():
             failures.append(f"pin {name} has no shape")
             continue
         layers = {layer for layer, _ in pin.shapes}
-        if not layers <= SIGNAL_LAYERS:
-            failures.append(f"pin {name} is on {', '.join(sorted(layers))}, not Metal2 or Metal3")
+        if not layers <= CLOCK_PIN_LAYERS.get(name, SIGNAL_LAYERS):
+            allowed = " or ".join(sorted(CLOCK_PIN_LAYERS.get(name, SIGNAL_LAYERS)))
+            failures.append(f"pin {name} is on {', '.join(sorted(layers))}, not {allowed}")
         wanted = next((side for _, pattern, side in INTERFACES if re.match(pattern, name)), None)
         sides = {side_of(box, width, height) for _, box in pin.shapes}
         if wanted is None:
