@@ -302,21 +302,38 @@ unit:
 four-state:
 	bash tools/four_state.sh
 
-# CI steps in order, each with its time. A failed step does not stop the
-# later ones, as with make -k, except that a failed layout stops the steps
-# behind it, which would only build it again.
-CI_STEPS := unit four-state bench place early check check-trunk-case check-skew-case check-views-case \
-  route check-routed trunk skew scan-shift scan-shift-bad equiv equiv-bad routed-signoff
+# Steps in order, each with its time. Targets joined by + run side by side in
+# one make, so that prerequisites they share are built once. A failed step
+# does not stop the later ones, as with make -k, except that a failed layout
+# stage stops the steps behind it, which would only build it again.
+define run_steps
+	@failed=""; \
+	for step in $(2); do \
+	  start=$$(date +%s); \
+	  targets=$$(echo $$step | tr + ' '); \
+	  jobs=$$(echo $$targets | wc -w); \
+	  if $(MAKE) --no-print-directory -j$$jobs --output-sync=target $$targets; then result=passed; \
+	  else result=FAILED; failed="$$failed $$step"; fi; \
+	  echo "$(1): $$step $$result in $$(($$(date +%s) - start)) s"; \
+	  if [ $$result = FAILED ]; then \
+	    case "+$$step+" in *+place+*) [ -f $(PLACED_DEF) ] || { echo "$(1): steps after $$step skipped"; break; } ;; esac; \
+	    case "+$$step+" in *+route+*) [ -f $(LAYOUT_RESULTS)/6_final.odb ] || { echo "$(1): steps after $$step skipped"; break; } ;; esac; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi
+endef
+
+# CI. The bench runs beside the placement, the early sign-off beside the
+# route, and the routed sign-off beside our own checks of the routed design.
+CI_STEPS := unit four-state bench+place check check-trunk-case check-skew-case check-views-case \
+  route+early routed-signoff+routed-checks
+ROUTED_CHECKS := check-routed trunk skew scan-shift scan-shift-bad equiv equiv-bad
 
 ci:
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step; then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
-	  echo "ci: $$step $$result in $$(($$(date +%s) - start)) s"; \
-	  case "$$result $$step" in "FAILED place" | "FAILED route") echo "ci: steps after $$step skipped"; break ;; esac; \
-	done; \
-	if [ -n "$$failed" ]; then echo "ci: failed:$$failed"; exit 1; fi
+	$(call run_steps,ci,$(CI_STEPS))
+
+routed-checks:
+	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-skew-case \
-  check-views-case views view-checks scan-shift scan-shift-bad routed-signoff signoff early bench unit four-state ci
+  check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early bench unit four-state ci
