@@ -9,84 +9,101 @@ SRAM macros, and one 40-bit detection word leaves for every cell, in range order
 implemented in IHP SG13G2 at 130 MHz under a long-life grade (a late derate of 1.07 on top of 5%
 OCV at the slow corner), as one flat level with the lane count `LANES` = 2.
 
-![Routed layout of run K](runs/routed_layout.png)
+![Routed layout of run M](runs/routed_layout.png)
 
-The routed two-lane design (run K, commit 62a2496), 4941.60 x 1111.32 um, drawn from its GDS
-without TopMetal1 and TopMetal2: the twelve corner-turn macros in yellow along both long edges,
-the Metal5 straps across the core, and the routing in between.
+The routed two-lane design of release 1.0 (run M), 4941.60 x 1111.32 um, drawn from its GDS
+without TopMetal1 and TopMetal2. The twelve corner-turn macros (yellow) line both long edges,
+and the Metal5 straps cross the core.
 
-**The design is not signed off.** The whole sign-off run of the sign-off command on the frozen
-design gave SIGNOFF PASS (29 checks passed, DRC and LVS included; `runs/signoff.rst`), but the
-project's own clock trunk report misses its target, and the other items below stay open in
-`signoff/pending`.
+**The block is not signed off.** The whole sign-off run of release 1.0 on run M, rebuilt from a
+clean clone with `make signoff`, gave @VERDICT@, and `signoff run --release` gave
+@RELEASE@ (`runs/release.rst`). The project's own scripts and findings still leave five items
+open in `signoff/pending`, listed under What is open below.
 
 Jarvis-GLRT is hardened as one flat level, which is also its only sign-off level, so flat timing
 across a hierarchy does not apply to it.
 
+## Release 1.0
+
+Release 1.0 is commit @RELEASE_COMMIT@, tagged `v1.0`. Its layout is run M, built from the RTL of
+commit 802f2aa by `make signoff` in a clean clone at commit 6f6a96d. The commits after 6f6a96d
+change documents, run records, unit-test inputs and the view and CI scripts, not the RTL, the
+testbench, the constraints or the flow. The hand-off views (`make views`) are GDS, LEF, Liberty
+for the three corners (the slow one derated to the grade), the netlist with and without the
+physical-only cells, SPEF and the SDC of mode func, described in `doc/integration.rst`.
+
 ## RTL freeze
 
-The RTL is frozen at commit 1ac0a79. The outline is frozen with it, as the flow settings give it:
+The RTL is frozen again at commit 802f2aa. It changed after the first freeze (1ac0a79) for one
+reason from the project's own reports: the loss study found the diagonal-average estimate
+indefinite in most clutter windows, with false alarms up to 0.13 at the default threshold, and
+the limit rule that it needed broke the 12-cycle chain from error power to k. The estimator now
+gives the lag-tapered estimate r(k)/(12 K), the lane holds the last completed predictor at a k
+on the limit, and the default ETA is 6320 (`runs/closure.rst`). The outline stayed as frozen:
 
 | figure | value |
 |---|---|
 | die (width x height) | 4941.60 x 1111.32 um |
 | core | 4932.96 x 1096.20 um, 4.5:1 |
-| utilization at the floorplan (scan-ready netlist and macros) | 61.88% |
-| utilization after placement and repair | 65.51% |
-| utilization after routing, fill cells left out | 67.26% |
-| synthesized cells (registers) | 125,033 (22,070) |
-| cells after placement, after routing (no fill) | 148,417, 158,232 |
+| utilization at the floorplan (scan-ready netlist and macros) | 61.64% |
+| utilization after placement and repair | 65.23% |
+| utilization after routing, fill cells left out | 67.74% |
+| synthesized cells (registers) | 124,545 (22,002) |
+| cells after placement, after routing (no fill) | 146,888, 155,023 |
 
-Figures from run K (`runs/route.rst`). A later RTL change needs a reason from a report, a review
-or a failing test, and is made as an ECO on the frozen database.
+Figures from run M (`make check-routed` and the synthesis log).
 
 ## Targets and results
 
+Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d). "Sign-off" is the whole
+`signoff run` of `make signoff` on it.
+
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner (`slack`, 39 of 39 items), worst setup +0.347 ns, worst hold +0.055 ns | sign-off of run K, 13598b4 |
-| register clock | 20 ns, asynchronous | met, as above | sign-off of run K, 13598b4 |
-| throughput | at most 512 lane cycles a cell | 481.9 (`bench_lane_cycles_per_cell`) | bench in the sign-off of run K |
-| lane count | planned 4, accepted 2 to 5 | 2 (the count nearest the planned size) | runs/synthesis.rst |
-| size | about 106,000 cells | 125,033 synthesized cells | run K, 62a2496 |
-| outline | 4.5:1 at 62% utilization | see RTL freeze above | run K, 62a2496 |
-| constraints | the specification's uncertainty, port budgets, derates, drivers and loads | sdc, constrained and exceptions pass | sign-off of run K, 13598b4 |
-| function | self-checking bench | 12 of 12 runs pass, on the RTL and on both netlists from four starts each (`bench`, `gatesim`) | sign-off of run K, 13598b4 |
-| coverage | 90% of lines and branches | 99.7% of lines, 99.4% of branches, each exclusion with its reason (`coverage`) | sign-off of run K, 13598b4 |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 20 of 20 caught (`mutants`) | sign-off of run K, 13598b4 |
-| start-up | no control output unknown after reset | four-state run passes (`make four-state`) | CI of this commit |
-| equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | run K |
-| skew | 0.6 ns, macro clock pins included | 0.448 ns slow, 0.271 ns typical, 0.182 ns fast (`make skew`) | trunk attempt 3, runs/trunk.rst |
-| transition | 0.6 ns data, 0.3 ns clock | met (`electrical`, 19 of 19 items) | sign-off of run K, 13598b4 |
-| static IR drop | 3% a rail | 0.07% on VDD and VSS, fed at the chip's TopMetal2 crossings every 75.6 um (`ir`); 105.5 mW on the workload at the typical corner | sign-off of run K, 13598b4 |
-| clock trunk | all on Metal4 and Metal5 at double width | 99.75% (`make trunk`), open | trunk attempt 3, runs/trunk.rst |
-| DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`) | sign-off of run K, 13598b4 |
-| scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | run K |
+| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner (`slack`), worst setup @SETUP@ ns, worst hold @HOLD@ ns | sign-off of run M, 6f6a96d |
+| register clock | 20 ns, asynchronous | met, as above | sign-off of run M, 6f6a96d |
+| throughput | at most 512 lane cycles a cell | @BENCH@ (`bench_lane_cycles_per_cell`), so two lanes cover 4,096-cell sweeps up to 1.49 kHz at the bound | sign-off of run M, 6f6a96d |
+| lane count | planned 4, accepted 2 to 5 | 2, the accepted count that the corrected size gives | specification, Cell count |
+| size | corrected to the synthesized count | 124,545 synthesized cells | run M, 6f6a96d |
+| outline | 4.5:1 at 62% utilization | see RTL freeze above | run M, 6f6a96d |
+| die area | at most 5,491,700 um2 | 5,491,699 um2 (4941.60 x 1111.32 um) | run M, 6f6a96d |
+| constraints | the specification's uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained` and `exceptions` pass, `scan_en` timed in shift | sign-off of run M, 6f6a96d |
+| function | self-checking bench | @FUNCTION@ (`bench`, `gatesim`) | sign-off of run M, 6f6a96d |
+| coverage | 90% of lines and branches | @COVERAGE@ (`coverage`) | sign-off of run M, 6f6a96d |
+| mutants | 85% of 30, 70% of 20 in control | @MUTANTS@ (`mutants`) | sign-off of run M, 6f6a96d |
+| start-up | no control output unknown after reset | four-state run passes (`make four-state`) | `make signoff`, 6f6a96d |
+| equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | run M, 6f6a96d |
+| skew | 0.6 ns, macro clock pins included | 0.461 ns slow, 0.279 ns typical, 0.179 ns fast (`make skew`) | run M, 6f6a96d |
+| transition | 0.6 ns data, 0.3 ns clock | met (`electrical`) | sign-off of run M, 6f6a96d |
+| static IR drop | 3% a rail | @IR@ | sign-off of run M, 6f6a96d |
+| clock trunk | all on Metal4 and Metal5 at double width | 99.75% of 259,656 um (`make trunk`, `runs/trunk_report.txt`), open | run M, 6f6a96d |
+| DRC, LVS, antennas | clean | @DRC@ | sign-off of run M, 6f6a96d |
+| scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | run M, 6f6a96d |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty carries the grade at the constraints' point, open at a second point | run M, 4a239c2 checks |
 
-## What is closed and what is open
+## What is open
 
-Closed: the specification, interface and integration documents, the bit-accurate models with
-their double precision and sample-covariance references, the whole RTL at full size (frozen),
-the self-checking testbench with full coverage, a four-state start-up run, unit tests, the
-long-life grade with its test, constraints for both modes, synthesis, and the flow through
-floorplan, power grid, scan, placement, both clock trees, routing, fill cells and the GDS, with
-the hand-off views (`make views`). The three cases of the plan's second reading are in the
-design review table (S1 to S3).
+Each open item stands in `signoff/pending` with its figure and cause:
 
-Open, each with its figure in `signoff/pending`:
+- **Clock trunk.** 99.75% of the trunk lies on Metal4 and Metal5 at double width. At about 30%
+  of the leaf buffers' inputs the via stack steps one track sideways on Metal2 or Metal3, where
+  another net holds the track above the pin (`runs/trunk.rst`, three attempts).
+- **Slow timing model.** The slow Liberty is derated from the block's own arcs under the grade
+  and equals them at the constraints' operating point, but at 0.2 ns input slew and 0.1 pF, 145
+  arcs stay 1 to 3.7% off, because the model writer's tables rise with load about twice as fast
+  as the block's timing on the register-port outputs.
+- **Loss study.** The lag-tapered estimate gives no false alarm in clutter at the default
+  threshold and the least detection loss of the admissible estimates, but its taper still costs
+  more than 10 dB against the sample covariance in 13 of the 30 clutter cases.
+- **Steady clutter.** The same taper keeps steady clutter from being nulled deeply, so the
+  lane's steady-clutter check misses its weak targets, with and without receiver noise. No
+  estimate that is positive semidefinite by construction from the lag sums can avoid this.
+- **Reference match.** With a threshold placed at the statistic, 588 cell and bin pairs decide
+  differently from the double-precision twin farther than the specification's 2^-10, although
+  no decision differs at the four thresholds of the comparison run.
 
-- The clock trunk report finds 99.75% of the trunk on Metal4 and Metal5 at double width, not
-  all of it: at about 30% of the leaf buffers' inputs the via stack steps one track sideways on
-  Metal2 or Metal3, where another net holds the track above the pin.
-- The slow corner's hand-off Liberty has the grade's transition limits but not its derates,
-  because the layout tool's timing model writer ignores them.
-- The lane is 45,036 cells against the planned 22,000, so only two lanes fit near the planned
-  size. Two lanes cover 4,096-cell sweeps up to a PRF of 1.49 kHz, not the radar's 2.4 kHz.
-- The estimate is now the lag-tapered Toeplitz matrix r(k)/(12 K), positive semidefinite for
-  any data. In the loss study (`model/loss_study.py`) it gives no false alarm in clutter at the
-  default threshold, but its taper still costs more than 10 dB of detection against the sample
-  covariance in 13 of the 30 clutter cases, and the lane's steady-clutter check misses its
-  target again. The change of estimate has not been reviewed yet.
+The review of the changed estimate is in the design review table (rows T1 to T8), and each
+class of the closure has its record in `runs/closure.rst`.
 
 ## Building and testing
 
