@@ -13,8 +13,10 @@ interface document, and the function, floorplan and long-life grade in the
 specification.
 
 These notes give what the chip must provide around the block. The layout
-figures come from run K, the frozen layout of commit 62a2496, unless a section
-names another run or command.
+figures come from run M, the release layout (RTL of commit 802f2aa, layout
+rebuilt at commit 6f6a96d), unless a section names another run or command. A
+few figures still come from run K, the frozen layout of commit 62a2496, and
+say so.
 
 Outline and pins
 ================
@@ -27,11 +29,12 @@ the stream pins face the pulse compressor.
 ``flow/pins.tcl`` sorts the ports into four interfaces by name and gives each
 interface a stretch of one edge. The stream and detection pins stay
 within the middle gaps of the two macro rows, and the register and test pins
-stay between the macro rows. Only ``clk`` has a fixed place, the middle of the
-south edge under the clock trunk. The other positions were chosen by the pin
+stay between the macro rows. Only the clock pins have fixed places, each where
+its clock trunk starts: ``clk`` at the middle of the south edge and ``reg_clk``
+at the middle of the west edge. The other positions were chosen by the pin
 placer inside those stretches, and the LEF abstract gives each one.
 
-.. list-table:: Signal pins of run K
+.. list-table:: Signal pins of run M
    :header-rows: 1
    :widths: 14 40 8 10 8 20
 
@@ -53,7 +56,7 @@ placer inside those stretches, and the LEF abstract gives each one.
      - 42
      - Metal2
      - north
-     - x 2593.44 to 2659.68
+     - x 2536.80 to 2644.32
    * - register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
        ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
@@ -70,13 +73,14 @@ placer inside those stretches, and the LEF abstract gives each one.
      - y 209.58 to 901.74
 
 The counts agree with the pin table of the specification (Floorplan and
-clocking, Placement). We checked them against the PINS section of run K's
+clocking, Placement). We checked them against the PINS section of run M's
 routed DEF, which holds these 223 signal pins and the two supply pins, each
 signal pin on the stated edge and layer. A pin is 0.20 um wide and 0.72 um deep
-on Metal2, and 0.72 by 0.20 um on Metal3, and it touches the die edge. The clock pins are the exception. ``clk`` is on Metal4 and ``reg_clk`` on
-Metal5, the layers of the clock trunk that starts at each of them (from the
-layout after run K). ``clk``
-is at x = 2471.04 um. The block does not read ``reg_wdata[31:16]``, because no
+on Metal2, and 0.72 by 0.20 um on Metal3, and it touches the die edge. The clock
+pins are the exception. ``clk`` is on Metal4 and ``reg_clk`` on Metal5, the
+layers of the clock trunk that starts at each of them, with the same sizes as
+the pins of their edges. ``clk`` is at x = 2471.04 um and ``reg_clk`` at
+y = 555.66 um. The block does not read ``reg_wdata[31:16]``, because no
 register field is wider than 16 bits.
 
 Supplies
@@ -84,7 +88,8 @@ Supplies
 
 The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Their pins
 are vertical TopMetal1 straps, 2.2 um wide, that run the full height of the core
-(y = 7.34 um to 1103.98 um). Inside, the grid has Metal1 rails and horizontal
+(y = 7.34 um to 1103.98 um). In run M, 32 of the 66 ``VSS`` straps reach
+0.41 um further at each end (y = 6.93 um to 1104.39 um). Inside, the grid has Metal1 rails and horizontal
 Metal5 straps, and a Metal5 grid over each macro.
 
 .. list-table:: TopMetal1 supply straps
