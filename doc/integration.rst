@@ -89,8 +89,8 @@ Supplies
 The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Their pins
 are vertical TopMetal1 straps, 2.2 um wide, that run the full height of the core
 (y = 7.34 um to 1103.98 um). In run M, 32 of the 66 ``VSS`` straps reach
-0.41 um further at each end (y = 6.93 um to 1104.39 um). Inside, the grid has Metal1 rails and horizontal
-Metal5 straps, and a Metal5 grid over each macro.
+0.41 um further at each end (y = 6.93 um to 1104.39 um). Inside, the grid has
+Metal1 rails and horizontal Metal5 straps, and a Metal5 grid over each macro.
 
 .. list-table:: TopMetal1 supply straps
    :header-rows: 1
@@ -182,13 +182,13 @@ jitter of the chip's clock sources.
 
 The table gives the clock arrival at the register and macro clock pins,
 measured from the clock pin with the pin driven by ``sg13g2_buf_2``. It comes
-from ``make skew`` on run K, which times the final netlist with its SPEF and the
+from ``make skew`` on run M, which times the final netlist with its SPEF and the
 design's constraints in mode func, with the derates of each corner.
-``core_clk`` reaches 21,541 registers and 12 macro clock pins, ``reg_clk`` 529
+``core_clk`` reaches 21,473 registers and 12 macro clock pins, ``reg_clk`` 529
 registers. Skew is the larger of the two spreads, which is the late one
 everywhere, and the specification's limit is 0.6 ns.
 
-.. list-table:: Clock arrival in run K (``make skew``)
+.. list-table:: Clock arrival in run M (``make skew``)
    :header-rows: 1
 
    * - corner
@@ -198,24 +198,24 @@ everywhere, and the specification's limit is 0.6 ns.
      - skew (ns)
    * - slow
      - ``core_clk``
-     - 1.845 to 2.160
-     - 1.537 to 1.798
-     - 0.315
+     - 1.567 to 2.028
+     - 1.302 to 1.672
+     - 0.461
    * - slow
      - ``reg_clk``
-     - 2.029 to 2.235
-     - 1.691 to 1.869
-     - 0.207
+     - 1.426 to 1.532
+     - 1.190 to 1.264
+     - 0.106
    * - fast
      - ``core_clk``
-     - 0.755 to 0.862
-     - 0.667 to 0.760
-     - 0.107
+     - 0.654 to 0.833
+     - 0.573 to 0.724
+     - 0.179
    * - fast
      - ``reg_clk``
-     - 0.837 to 0.925
-     - 0.730 to 0.811
-     - 0.088
+     - 0.607 to 0.646
+     - 0.532 to 0.561
+     - 0.039
 
 Inside the block each clock net above the final buffer level carries the
 non-default rule ``CLOCK_TRUNK`` and is routed on Metal4 and Metal5 only, at
@@ -224,8 +224,11 @@ non-default rule ``CLOCK_TRUNK`` and is routed on Metal4 and Metal5 only, at
 grade`_), and the trunk report measures it (see `Clock trunk report`_). Because
 the grade changes the technology, the chip's clock nets above its final buffer
 level should take the same rule, the nets that bring ``clk`` and ``reg_clk`` to
-the block included. Since the pins are on Metal2 and Metal3, the last step down
-to a pin is at single width, as it is inside the block.
+the block included. The pins are on the trunk layers, so those nets can reach
+them on Metal4 (``clk``) and Metal5 (``reg_clk``) without a step down. A pin is
+only 0.20 um wide. Inside the block, 3.86 um of the ``clk`` port net and
+0.84 um of the ``reg_clk`` port net are at single width in run M (see `Clock
+trunk report`_).
 
 Resets
 ======
