@@ -262,22 +262,22 @@ one core period from the pin to its synchronizers and give it no hold check.
 Scan test
 =========
 
-The block has 16 scan chains with all 22,070 of its flops. They were stitched
-after placement and traced in run K's final netlist by
+The block has 16 scan chains with all 22,002 of its flops. They were stitched
+after placement and traced in run M's final netlist by
 ``tests/scan/trace_chains.py``. No chain inverts its data.
 
-.. list-table:: Scan chains of run K
+.. list-table:: Scan chains of run M
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
-   * - 0 to 13
+   * - 0 to 12, even
      - ``clk``
-     - 1,436
-   * - 14
+     - 1,431
+   * - 1 to 13, odd, and 14
      - ``clk``
-     - 1,437
+     - 1,432
    * - 15
      - ``reg_clk``
      - 529
@@ -298,9 +298,10 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. To shift:
 
 A chain of L flops returns the bit applied to ``scan_in[i]`` at ``scan_out[i]``
 L cycles later. ``make scan-shift`` simulates the final netlist this way, all
-chains at once, for 1,501 cycles (the longest chain and 64 more), and checks a
-marker and a pattern at each output. It passed on all 16 chains of
-run K and failed on both broken copies that it builds. Capture (``scan_en``
+chains at once, for 1,496 cycles (the longest chain and 64 more), and checks a
+marker and a pattern at each output. It passed on all 16 chains of run M.
+``make scan-shift-bad`` builds two broken copies, on which the flush must fail.
+It did on run K, and it was not run on run M. Capture (``scan_en``
 low with ``test_mode`` high) was neither simulated nor timed separately. Its
 data paths are the functional ones, which are timed at 7.692 ns in mode func.
 
