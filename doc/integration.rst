@@ -355,53 +355,59 @@ driver or a larger load must be timed with the block's views. The scan
 ports get a quarter of the period of their clock in both modes, and in shift
 all ports get a quarter of the 40 ns period, 10 ns.
 
-The table shows how much of each budget run K kept in hand. The slacks are the
-worst path of each group in one timing read of run K's final netlist and the
-flow's SPEF per corner, with the design's constraints in mode func and the
-grade's derates. The sign-off's extraction differs by a few ps (1.823 ns
-against 1.855 ns on ``smp_ready`` at the slow corner). The stream inputs have
-the least in hand, so a pulse compressor that delivers more than about 0.48 ns
-after its 3.5 ns fails setup at the slow corner. The other interfaces keep
-over 1.7 ns.
+The tables give the worst port arc of each group in run M at the slow corner
+under the grade. ``make views`` writes them with ``scripts/view_arcs.tcl`` into
+``build/views/checks/arcs_anchor.txt``, at the constraints' operating point
+(ideal input slew, 0.020 pF on each output), and they are the arcs of the slow
+model (see `Timing models`_). An arc is counted from the clock edge at the
+block's clock pin and holds neither the port budget nor the clock uncertainty.
+An input must reach its pin the setup arc before the edge and hold until the
+hold arc after it, and an output changes between the early and the late arc
+after the edge. For example, ``smp_last`` must be at its pin 1.352 ns before
+the edge at ``clk``, and ``smp_first`` must hold until 1.130 ns after it.
 
-.. list-table:: Port slack in run K (ns)
+.. list-table:: Input arcs of run M, slow corner (``make views``)
    :header-rows: 1
 
    * - ports
-     - setup, slow
-     - hold, slow
-     - setup, fast
-     - hold, fast
+     - clock pin
+     - setup (ns)
+     - hold (ns)
    * - stream inputs
-     - 0.485
-     - 0.436
-     - 2.607
-     - 0.190
-   * - ``smp_ready``
-     - 1.855
-     - 0.797
-     - 3.152
-     - 0.296
+     - ``clk``
+     - 1.352 (``smp_last``)
+     - 1.130 (``smp_first``)
    * - ``det_ready``
-     - 1.710
-     - 0.492
-     - 3.350
-     - 0.222
-   * - ``det_valid``, ``det_data``
-     - 3.342
-     - 0.660
-     - 3.973
-     - 0.241
+     - ``clk``
+     - 0.514
+     - 0.992
    * - register inputs
-     - 4.966
-     - 0.524
-     - 7.909
-     - 0.276
+     - ``reg_clk``
+     - 3.054 (``reg_req``)
+     - 0.733 (``reg_wdata[8]``)
+
+.. list-table:: Output arcs of run M, slow corner (``make views``)
+   :header-rows: 1
+
+   * - ports
+     - clock pin
+     - late (ns)
+     - early (ns)
+   * - ``smp_ready``
+     - ``clk``
+     - 3.923
+     - 2.595
+   * - ``det_valid``, ``det_data``
+     - ``clk``
+     - 2.733 (``det_data[10]``)
+     - 2.158 (``det_data[8]``)
    * - ``reg_ack``, ``reg_rdata``
-     - 6.424
-     - 0.974
-     - 8.483
-     - 0.386
+     - ``reg_clk``
+     - 3.434 (``reg_rdata[1]``)
+     - 1.974 (``reg_rdata[30]``)
+
+The slack that each port keeps against its budget is checked by the sign-off
+in its ``slack`` check. It was not read out port by port for run M.
 
 Long-life grade
 ===============
