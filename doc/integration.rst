@@ -444,10 +444,11 @@ corners and in both modes.
      - 0.95
 
 The constraints apply these derates and limits in both modes. The slow
-Liberty view of run K carries the transition limits, but the timing model
-writer leaves the derates out (listed in ``signoff/pending`` under ``views``).
-The chip must therefore apply the table above to the block's arcs at its
-level.
+Liberty view of run M carries the transition limits, except on the unread
+``reg_wdata[31:16]``, which keep the kit's default. The timing model writer
+leaves the derates out, so ``make views`` folds the slow corner's derates into
+the slow view's arcs afterwards (see `Timing models`_). The chip must therefore
+not apply the table above to the block's arcs again.
 
 Grade script
 ------------
