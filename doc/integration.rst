@@ -510,39 +510,40 @@ clock gates, which are the nets above the final buffer level. The report lists:
 * each piece of a trunk net that lies off those two layers or below the
   rule's width
 
-.. list-table:: Trunk report of run K
+.. list-table:: Trunk report of run M
    :header-rows: 1
 
    * - layer and width
      - length (um)
      - share
    * - Metal4 at 0.40 um
-     - 121,622
-     - 43.96%
+     - 116,572
+     - 44.89%
    * - Metal5 at 0.40 um
-     - 153,119
-     - 55.34%
+     - 142,433
+     - 54.85%
    * - Metal4 at 0.20 um
-     - 1,134
-     - 0.41%
+     - 111
+     - 0.04%
    * - Metal3 at 0.20 um
-     - 455
-     - 0.16%
+     - 239
+     - 0.09%
    * - Metal2 at 0.20 um
-     - 354
-     - 0.13%
+     - 295
+     - 0.11%
    * - Metal5 at 0.20 um
-     - 2
+     - 6
      - 0.00%
-   * - all 865 trunk nets
-     - 276,686
+   * - all 856 trunk nets
+     - 259,656
      - 100%
 
-All 865 trunk nets carry the rule, and 99.30% of their length is
+All 856 trunk nets carry the rule, and 99.75% of their length is
 on Metal4 and Metal5 at the rule's width. The rest is pin access, a few um a
 net where the router steps down to a buffer's input pin. The report therefore
-ends with FAIL and 1,805 such pieces, and the miss stands in
-``signoff/pending`` under ``trunk``.
+ends with FAIL and 982 failures, 979 of them such pieces, and the miss stands
+in ``signoff/pending`` under ``trunk``. ``runs/trunk_report.txt`` holds the
+report's totals for run M.
 
 Over the block
 ==============
