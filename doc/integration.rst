@@ -605,15 +605,17 @@ holds late data against early capture latency, and a hold arc the reverse, so
 no single scale of the model is right. Instead every port arc of the slow
 model equals the block's own timing under the grade at the constraints'
 operating point (ideal input slew, 0.020 pF on each output), and each slope
-of a table carries the derate of the side that it belongs to. For example,
-``clk`` to ``det_valid`` rises after 2.81 ns late and 2.33 ns early, against
-2.51 and 2.45 ns without the grade. Away from that point the tables keep the
-shape that the layout tool wrote. At 0.2 ns input slew and 0.1 pF the register
-port outputs come out up to 3.7% later in the model than in the block's own
-timing. That is pessimistic for setup but optimistic for hold by up to
-0.13 ns (``reg_rdata[7]`` early, 3.75 against 3.62 ns), so hold at the chip on
-heavily loaded register port outputs must be judged with flat timing rather
-than with the model. The chip must not derate the
+of a table carries the derate of the side that it belongs to. For example, in
+run M ``clk`` to ``det_valid`` rises after 2.665 ns late and 2.205 ns early,
+against 2.370 and 2.311 ns in the model as the layout tool wrote it. Away from
+that point the tables keep the shape that the layout tool wrote. At 0.2 ns
+input slew and 0.1 pF the register port outputs of run M come out up to 5.3%
+later in the model than in the block's own timing, and the scan outputs up to
+7.2%. That is pessimistic for setup but optimistic for hold by up to 0.15 ns
+on the register port (``reg_rdata[21]`` early, 3.02 against 2.87 ns) and
+0.16 ns on the scan outputs (``scan_out[12]`` early, 2.44 against 2.28 ns), so
+hold at the chip on heavily loaded register port and scan outputs must be
+judged with flat timing rather than with the model. The chip must not derate the
 block's arcs a second time. Where its constraints derate every cell, they
 must exclude the block, for example with
 ``set_timing_derate -cell_delay -late 1.0 [get_lib_cells jarvis_glrt]`` and the
