@@ -148,7 +148,10 @@ drops of the levels add. In run K the block's share, from the feed points to
 the cells, was 0.84 mV on ``VDD`` and 0.86 mV on ``VSS``, 0.07% on each rail
 (the ``ir`` check of the whole sign-off of run K, with 105.5 mW from the
 testbench workload at the typical corner). That leaves the chip 2.93% of each
-rail, 35.1 mV, for its drop from the supply to the feed points.
+rail, 35.1 mV, for its drop from the supply to the feed points. Run M has the
+same straps and feed points (``scripts/power_sources.py`` writes the same file
+from its routed DEF), but its drop and power were not yet measured for these
+notes, so the block's share is still run K's.
 
 The block's share holds only for the feed points above. A chip grid with
 another pitch or offset moves them, and then the block's analysis must be run
