@@ -144,18 +144,16 @@ Drop budget
 
 The specification's static drop limit is 3% a rail, 36 mV at 1.2 V. In a
 hierarchy the limit is shared between the chip and the block, because the
-drops of the levels add. In run K the block's share, from the feed points to
-the cells, was 0.84 mV on ``VDD`` and 0.86 mV on ``VSS``, 0.07% on each rail
-(the ``ir`` check of the whole sign-off of run K, with 105.5 mW from the
-testbench workload at the typical corner). That leaves the chip 2.93% of each
-rail, 35.1 mV, for its drop from the supply to the feed points. Run M has the
-same straps and feed points (``scripts/power_sources.py`` writes the same file
-from its routed DEF), but its drop and power were not yet measured for these
-notes, so the block's share is still run K's.
+drops of the levels add. In run M the block's share, from the feed points to
+the cells, was 1.41 mV on ``VDD`` and 1.13 mV on ``VSS``, 0.12% and 0.09% of
+the rail (the ``ir`` group of the whole sign-off of run M, with 0.120 W from the
+testbench workload at the typical corner). That leaves the chip 2.88% of each
+rail, 34.6 mV, for its drop from the supply to the feed points. Run K gave
+0.84 and 0.86 mV with 105.5 mW.
 
 The block's share holds only for the feed points above. A chip grid with
 another pitch or offset moves them, and then the block's analysis must be run
-again on the new points before the chip counts on 35.1 mV. For example, straps
+again on the new points before the chip counts on 34.6 mV. For example, straps
 every 151.2 um would feed the block at about half the points.
 
 Clocks
