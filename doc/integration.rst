@@ -13,8 +13,10 @@ interface document, and the function, floorplan and long-life grade in the
 specification.
 
 These notes give what the chip must provide around the block. The layout
-figures come from run K, the frozen layout of commit 62a2496, unless a section
-names another run or command.
+figures come from run M, the release layout (RTL of commit 802f2aa, layout
+rebuilt at commit 6f6a96d), unless a section names another run or command. A
+few figures still come from run K, the frozen layout of commit 62a2496, and
+say so.
 
 Outline and pins
 ================
@@ -27,11 +29,12 @@ the stream pins face the pulse compressor.
 ``flow/pins.tcl`` sorts the ports into four interfaces by name and gives each
 interface a stretch of one edge. The stream and detection pins stay
 within the middle gaps of the two macro rows, and the register and test pins
-stay between the macro rows. Only ``clk`` has a fixed place, the middle of the
-south edge under the clock trunk. The other positions were chosen by the pin
+stay between the macro rows. Only the clock pins have fixed places, each where
+its clock trunk starts: ``clk`` at the middle of the south edge and ``reg_clk``
+at the middle of the west edge. The other positions were chosen by the pin
 placer inside those stretches, and the LEF abstract gives each one.
 
-.. list-table:: Signal pins of run K
+.. list-table:: Signal pins of run M
    :header-rows: 1
    :widths: 14 40 8 10 8 20
 
@@ -53,7 +56,7 @@ placer inside those stretches, and the LEF abstract gives each one.
      - 42
      - Metal2
      - north
-     - x 2593.44 to 2659.68
+     - x 2536.80 to 2644.32
    * - register port
      - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``,
        ``reg_addr[7:0]``, ``reg_wdata[31:0]``, ``reg_ack``,
@@ -70,13 +73,14 @@ placer inside those stretches, and the LEF abstract gives each one.
      - y 209.58 to 901.74
 
 The counts agree with the pin table of the specification (Floorplan and
-clocking, Placement). We checked them against the PINS section of run K's
+clocking, Placement). We checked them against the PINS section of run M's
 routed DEF, which holds these 223 signal pins and the two supply pins, each
 signal pin on the stated edge and layer. A pin is 0.20 um wide and 0.72 um deep
-on Metal2, and 0.72 by 0.20 um on Metal3, and it touches the die edge. The clock pins are the exception. ``clk`` is on Metal4 and ``reg_clk`` on
-Metal5, the layers of the clock trunk that starts at each of them (from the
-layout after run K). ``clk``
-is at x = 2471.04 um. The block does not read ``reg_wdata[31:16]``, because no
+on Metal2, and 0.72 by 0.20 um on Metal3, and it touches the die edge. The clock
+pins are the exception. ``clk`` is on Metal4 and ``reg_clk`` on Metal5, the
+layers of the clock trunk that starts at each of them, with the same sizes as
+the pins of their edges. ``clk`` is at x = 2471.04 um and ``reg_clk`` at
+y = 555.66 um. The block does not read ``reg_wdata[31:16]``, because no
 register field is wider than 16 bits.
 
 Supplies
@@ -84,8 +88,9 @@ Supplies
 
 The block has one supply, ``VDD`` at 1.2 V, and one ground, ``VSS``. Their pins
 are vertical TopMetal1 straps, 2.2 um wide, that run the full height of the core
-(y = 7.34 um to 1103.98 um). Inside, the grid has Metal1 rails and horizontal
-Metal5 straps, and a Metal5 grid over each macro.
+(y = 7.34 um to 1103.98 um). In run M, 32 of the 66 ``VSS`` straps reach
+0.41 um further at each end (y = 6.93 um to 1104.39 um). Inside, the grid has
+Metal1 rails and horizontal Metal5 straps, and a Metal5 grid over each macro.
 
 .. list-table:: TopMetal1 supply straps
    :header-rows: 1
@@ -139,15 +144,16 @@ Drop budget
 
 The specification's static drop limit is 3% a rail, 36 mV at 1.2 V. In a
 hierarchy the limit is shared between the chip and the block, because the
-drops of the levels add. In run K the block's share, from the feed points to
-the cells, was 0.84 mV on ``VDD`` and 0.86 mV on ``VSS``, 0.07% on each rail
-(the ``ir`` check of the whole sign-off of run K, with 105.5 mW from the
-testbench workload at the typical corner). That leaves the chip 2.93% of each
-rail, 35.1 mV, for its drop from the supply to the feed points.
+drops of the levels add. In run M the block's share, from the feed points to
+the cells, was 1.41 mV on ``VDD`` and 1.13 mV on ``VSS``, 0.12% and 0.09% of
+the rail (the ``ir`` group of the whole sign-off of run M, with 0.120 W from the
+testbench workload at the typical corner). That leaves the chip 2.88% of each
+rail, 34.6 mV, for its drop from the supply to the feed points. Run K gave
+0.84 and 0.86 mV with 105.5 mW.
 
 The block's share holds only for the feed points above. A chip grid with
 another pitch or offset moves them, and then the block's analysis must be run
-again on the new points before the chip counts on 35.1 mV. For example, straps
+again on the new points before the chip counts on 34.6 mV. For example, straps
 every 151.2 um would feed the block at about half the points.
 
 Clocks
@@ -177,13 +183,13 @@ jitter of the chip's clock sources.
 
 The table gives the clock arrival at the register and macro clock pins,
 measured from the clock pin with the pin driven by ``sg13g2_buf_2``. It comes
-from ``make skew`` on run K, which times the final netlist with its SPEF and the
+from ``make skew`` on run M, which times the final netlist with its SPEF and the
 design's constraints in mode func, with the derates of each corner.
-``core_clk`` reaches 21,541 registers and 12 macro clock pins, ``reg_clk`` 529
+``core_clk`` reaches 21,473 registers and 12 macro clock pins, ``reg_clk`` 529
 registers. Skew is the larger of the two spreads, which is the late one
 everywhere, and the specification's limit is 0.6 ns.
 
-.. list-table:: Clock arrival in run K (``make skew``)
+.. list-table:: Clock arrival in run M (``make skew``)
    :header-rows: 1
 
    * - corner
@@ -193,24 +199,24 @@ everywhere, and the specification's limit is 0.6 ns.
      - skew (ns)
    * - slow
      - ``core_clk``
-     - 1.845 to 2.160
-     - 1.537 to 1.798
-     - 0.315
+     - 1.567 to 2.028
+     - 1.302 to 1.672
+     - 0.461
    * - slow
      - ``reg_clk``
-     - 2.029 to 2.235
-     - 1.691 to 1.869
-     - 0.207
+     - 1.426 to 1.532
+     - 1.190 to 1.264
+     - 0.106
    * - fast
      - ``core_clk``
-     - 0.755 to 0.862
-     - 0.667 to 0.760
-     - 0.107
+     - 0.654 to 0.833
+     - 0.573 to 0.724
+     - 0.179
    * - fast
      - ``reg_clk``
-     - 0.837 to 0.925
-     - 0.730 to 0.811
-     - 0.088
+     - 0.607 to 0.646
+     - 0.532 to 0.561
+     - 0.039
 
 Inside the block each clock net above the final buffer level carries the
 non-default rule ``CLOCK_TRUNK`` and is routed on Metal4 and Metal5 only, at
@@ -219,8 +225,11 @@ non-default rule ``CLOCK_TRUNK`` and is routed on Metal4 and Metal5 only, at
 grade`_), and the trunk report measures it (see `Clock trunk report`_). Because
 the grade changes the technology, the chip's clock nets above its final buffer
 level should take the same rule, the nets that bring ``clk`` and ``reg_clk`` to
-the block included. Since the pins are on Metal2 and Metal3, the last step down
-to a pin is at single width, as it is inside the block.
+the block included. The pins are on the trunk layers, so those nets can reach
+them on Metal4 (``clk``) and Metal5 (``reg_clk``) without a step down. A pin is
+only 0.20 um wide. Inside the block, 3.86 um of the ``clk`` port net and
+0.84 um of the ``reg_clk`` port net are at single width in run M (see `Clock
+trunk report`_).
 
 Resets
 ======
@@ -254,22 +263,22 @@ one core period from the pin to its synchronizers and give it no hold check.
 Scan test
 =========
 
-The block has 16 scan chains with all 22,070 of its flops. They were stitched
-after placement and traced in run K's final netlist by
+The block has 16 scan chains with all 22,002 of its flops. They were stitched
+after placement and traced in run M's final netlist by
 ``tests/scan/trace_chains.py``. No chain inverts its data.
 
-.. list-table:: Scan chains of run K
+.. list-table:: Scan chains of run M
    :header-rows: 1
 
    * - chains
      - clock
      - flops each
-   * - 0 to 13
+   * - 0 to 12, even
      - ``clk``
-     - 1,436
-   * - 14
+     - 1,431
+   * - 1 to 13, odd, and 14
      - ``clk``
-     - 1,437
+     - 1,432
    * - 15
      - ``reg_clk``
      - 529
@@ -290,9 +299,10 @@ Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. To shift:
 
 A chain of L flops returns the bit applied to ``scan_in[i]`` at ``scan_out[i]``
 L cycles later. ``make scan-shift`` simulates the final netlist this way, all
-chains at once, for 1,501 cycles (the longest chain and 64 more), and checks a
-marker and a pattern at each output. It passed on all 16 chains of
-run K and failed on both broken copies that it builds. Capture (``scan_en``
+chains at once, for 1,496 cycles (the longest chain and 64 more), and checks a
+marker and a pattern at each output. It passed on all 16 chains of run M.
+``make scan-shift-bad`` builds two broken copies, on which the flush must fail.
+It did on run K, and it was not run on run M. Capture (``scan_en``
 low with ``test_mode`` high) was neither simulated nor timed separately. Its
 data paths are the functional ones, which are timed at 7.692 ns in mode func.
 
@@ -346,53 +356,59 @@ driver or a larger load must be timed with the block's views. The scan
 ports get a quarter of the period of their clock in both modes, and in shift
 all ports get a quarter of the 40 ns period, 10 ns.
 
-The table shows how much of each budget run K kept in hand. The slacks are the
-worst path of each group in one timing read of run K's final netlist and the
-flow's SPEF per corner, with the design's constraints in mode func and the
-grade's derates. The sign-off's extraction differs by a few ps (1.823 ns
-against 1.855 ns on ``smp_ready`` at the slow corner). The stream inputs have
-the least in hand, so a pulse compressor that delivers more than about 0.48 ns
-after its 3.5 ns fails setup at the slow corner. The other interfaces keep
-over 1.7 ns.
+The tables give the worst port arc of each group in run M at the slow corner
+under the grade. ``make views`` writes them with ``scripts/view_arcs.tcl`` into
+``build/views/checks/arcs_anchor.txt``, at the constraints' operating point
+(ideal input slew, 0.020 pF on each output), and they are the arcs of the slow
+model (see `Timing models`_). An arc is counted from the clock edge at the
+block's clock pin and holds neither the port budget nor the clock uncertainty.
+An input must reach its pin the setup arc before the edge and hold until the
+hold arc after it, and an output changes between the early and the late arc
+after the edge. For example, ``smp_last`` must be at its pin 1.352 ns before
+the edge at ``clk``, and ``smp_first`` must hold until 1.130 ns after it.
 
-.. list-table:: Port slack in run K (ns)
+.. list-table:: Input arcs of run M, slow corner (``make views``)
    :header-rows: 1
 
    * - ports
-     - setup, slow
-     - hold, slow
-     - setup, fast
-     - hold, fast
+     - clock pin
+     - setup (ns)
+     - hold (ns)
    * - stream inputs
-     - 0.485
-     - 0.436
-     - 2.607
-     - 0.190
-   * - ``smp_ready``
-     - 1.855
-     - 0.797
-     - 3.152
-     - 0.296
+     - ``clk``
+     - 1.352 (``smp_last``)
+     - 1.130 (``smp_first``)
    * - ``det_ready``
-     - 1.710
-     - 0.492
-     - 3.350
-     - 0.222
-   * - ``det_valid``, ``det_data``
-     - 3.342
-     - 0.660
-     - 3.973
-     - 0.241
+     - ``clk``
+     - 0.514
+     - 0.992
    * - register inputs
-     - 4.966
-     - 0.524
-     - 7.909
-     - 0.276
+     - ``reg_clk``
+     - 3.054 (``reg_req``)
+     - 0.733 (``reg_wdata[8]``)
+
+.. list-table:: Output arcs of run M, slow corner (``make views``)
+   :header-rows: 1
+
+   * - ports
+     - clock pin
+     - late (ns)
+     - early (ns)
+   * - ``smp_ready``
+     - ``clk``
+     - 3.923
+     - 2.595
+   * - ``det_valid``, ``det_data``
+     - ``clk``
+     - 2.733 (``det_data[10]``)
+     - 2.158 (``det_data[8]``)
    * - ``reg_ack``, ``reg_rdata``
-     - 6.424
-     - 0.974
-     - 8.483
-     - 0.386
+     - ``reg_clk``
+     - 3.434 (``reg_rdata[1]``)
+     - 1.974 (``reg_rdata[30]``)
+
+The slack that each port keeps against its budget is checked by the sign-off
+in its ``slack`` check. It was not read out port by port for run M.
 
 Long-life grade
 ===============
@@ -429,10 +445,11 @@ corners and in both modes.
      - 0.95
 
 The constraints apply these derates and limits in both modes. The slow
-Liberty view of run K carries the transition limits, but the timing model
-writer leaves the derates out (listed in ``signoff/pending`` under ``views``).
-The chip must therefore apply the table above to the block's arcs at its
-level.
+Liberty view of run M carries the transition limits, except on the unread
+``reg_wdata[31:16]``, which keep the kit's default. The timing model writer
+leaves the derates out, so ``make views`` folds the slow corner's derates into
+the slow view's arcs afterwards (see `Timing models`_). The chip must therefore
+not apply the table above to the block's arcs again.
 
 Grade script
 ------------
@@ -494,39 +511,40 @@ clock gates, which are the nets above the final buffer level. The report lists:
 * each piece of a trunk net that lies off those two layers or below the
   rule's width
 
-.. list-table:: Trunk report of run K
+.. list-table:: Trunk report of run M
    :header-rows: 1
 
    * - layer and width
      - length (um)
      - share
    * - Metal4 at 0.40 um
-     - 121,622
-     - 43.96%
+     - 116,572
+     - 44.89%
    * - Metal5 at 0.40 um
-     - 153,119
-     - 55.34%
+     - 142,433
+     - 54.85%
    * - Metal4 at 0.20 um
-     - 1,134
-     - 0.41%
+     - 111
+     - 0.04%
    * - Metal3 at 0.20 um
-     - 455
-     - 0.16%
+     - 239
+     - 0.09%
    * - Metal2 at 0.20 um
-     - 354
-     - 0.13%
+     - 295
+     - 0.11%
    * - Metal5 at 0.20 um
-     - 2
+     - 6
      - 0.00%
-   * - all 865 trunk nets
-     - 276,686
+   * - all 856 trunk nets
+     - 259,656
      - 100%
 
-All 865 trunk nets carry the rule, and 99.30% of their length is
+All 856 trunk nets carry the rule, and 99.75% of their length is
 on Metal4 and Metal5 at the rule's width. The rest is pin access, a few um a
 net where the router steps down to a buffer's input pin. The report therefore
-ends with FAIL and 1,805 such pieces, and the miss stands in
-``signoff/pending`` under ``trunk``.
+ends with FAIL and 982 failures, 979 of them such pieces, and the miss stands
+in ``signoff/pending`` under ``trunk``. ``runs/trunk_report.txt`` holds the
+report's totals for run M.
 
 Over the block
 ==============
@@ -588,15 +606,17 @@ holds late data against early capture latency, and a hold arc the reverse, so
 no single scale of the model is right. Instead every port arc of the slow
 model equals the block's own timing under the grade at the constraints'
 operating point (ideal input slew, 0.020 pF on each output), and each slope
-of a table carries the derate of the side that it belongs to. For example,
-``clk`` to ``det_valid`` rises after 2.81 ns late and 2.33 ns early, against
-2.51 and 2.45 ns without the grade. Away from that point the tables keep the
-shape that the layout tool wrote. At 0.2 ns input slew and 0.1 pF the register
-port outputs come out up to 3.7% later in the model than in the block's own
-timing. That is pessimistic for setup but optimistic for hold by up to
-0.13 ns (``reg_rdata[7]`` early, 3.75 against 3.62 ns), so hold at the chip on
-heavily loaded register port outputs must be judged with flat timing rather
-than with the model. The chip must not derate the
+of a table carries the derate of the side that it belongs to. For example, in
+run M ``clk`` to ``det_valid`` rises after 2.665 ns late and 2.205 ns early,
+against 2.370 and 2.311 ns in the model as the layout tool wrote it. Away from
+that point the tables keep the shape that the layout tool wrote. At 0.2 ns
+input slew and 0.1 pF the register port outputs of run M come out up to 5.3%
+later in the model than in the block's own timing, and the scan outputs up to
+7.2%. That is pessimistic for setup but optimistic for hold by up to 0.15 ns
+on the register port (``reg_rdata[21]`` early, 3.02 against 2.87 ns) and
+0.16 ns on the scan outputs (``scan_out[12]`` early, 2.44 against 2.28 ns), so
+hold at the chip on heavily loaded register port and scan outputs must be
+judged with flat timing rather than with the model. The chip must not derate the
 block's arcs a second time. Where its constraints derate every cell, they
 must exclude the block, for example with
 ``set_timing_derate -cell_delay -late 1.0 [get_lib_cells jarvis_glrt]`` and the
