@@ -332,7 +332,9 @@ ROUTED_CHECKS := check-routed trunk skew scan-shift scan-shift-bad equiv equiv-b
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
 
-routed-checks:
+# The layout is brought up to date here, ahead of the steps, because the
+# routed sign-off beside them must not find its stage stamps rewritten.
+routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-skew-case \

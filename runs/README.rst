@@ -309,3 +309,13 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 3,622,705
      - 125,356 synthesized
+   * - route M, RTL 802f2aa with the lag-tapered estimate, tree from buf_16 and buf_8, ``scan_en`` timed in shift, rebuilt from a clean clone by ``make signoff`` (closure.rst, release.rst)
+     - 6f6a96d
+     - GDS, whole sign-off
+     - +0.720 (sign-off)
+     - 0
+     - +0.071 (sign-off)
+     - 0% of die over capacity
+     - 0
+     - 3,663,234
+     - 155,023

@@ -25,7 +25,7 @@ across a hierarchy does not apply to it.
 
 ## Release 1.0
 
-Release 1.0 is commit @RELEASE_COMMIT@, tagged `v1.0`. Its layout is run M, built from the RTL of
+Release 1.0 is the commit tagged `v1.0`. Its layout is run M, built from the RTL of
 commit 802f2aa by `make signoff` in a clean clone at commit 6f6a96d. The commits after 6f6a96d
 change documents, run records, unit-test inputs and the view and CI scripts, not the RTL, the
 testbench, the constraints or the flow. The hand-off views (`make views`) are GDS, LEF, Liberty
@@ -117,14 +117,19 @@ report, the floorplan and scan check on the placed and routed design, the trunk,
 checks on their bad cases and the trunk and skew reports on the routed design, the scan flush,
 the equivalence proof with its planted fault, `signoff run --early` on the placed design and
 the sign-off's layout, timing and electrical items on the routed one, which pass only while each
-failing item is listed in `signoff/pending`. It took 51 minutes in a fresh clone at commit 13598b4, beside a whole sign-off run.
-`make signoff` builds the GDS and runs the whole sign-off, and `make views` writes the hand-off
-views into `build/views` (see `doc/integration.rst`). Other targets: `make synth`, `make place`,
-`make route`, `make gds`, `make picture`, `make check`, `make check-routed`, `make trunk`,
-`make skew`, `make scan-shift`, `make equiv`, `make early`, `make bench`, `make unit`,
-`make four-state` and `make grade`. Every stage is redone only when the content of its inputs
-changes, and the layout repeats exactly at its fixed thread count. Results go to `build/`, which
-may be a link to a cache folder.
+failing item is listed in `signoff/pending`. Each step prints its time, and independent steps
+run side by side (@CITIME@).
+
+`make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
+four-state start-up, floorplan and scan checks, trunk, skew, scan flush, equivalence and the
+hand-off views with their checks) and then the whole sign-off, which records its figures in
+`runs/signoff.csv`. It took @SIGNOFFTIME@ in a clean clone (`runs/release.rst`). `make views`
+writes the hand-off views into `build/views` (see `doc/integration.rst`). Other targets:
+`make synth`, `make place`, `make route`, `make gds`, `make picture`, `make check`,
+`make check-routed`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
+`make bench`, `make unit`, `make four-state` and `make grade`. Every stage is redone only when
+the content of its inputs changes, and the layout repeats exactly at its fixed thread count.
+Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off (`signoff/jarvis_glrt.toml`
 includes the specification's limits in `signoff/jarvis_glrt.limits.toml`), the IHP SG13G2 kit in
