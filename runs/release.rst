@@ -1,0 +1,102 @@
+Release 1.0
+===========
+
+The release was rebuilt from a clean clone of commit 6f6a96d with an empty
+build folder and an empty home folder, by ``make signoff`` with the layout on
+eight threads. That built run M from the RTL to the GDS, ran every check of
+our own and then the whole sign-off with ``--record``. It took 83 minutes
+(4,976 s), from 06:24 to 07:47 on the day of the release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+     - time (s)
+   * - synthesis, layout and GDS
+     - built, 124,533 synthesized cells, 0 router violations
+     - 439
+   * - ``unit``
+     - passed (the steady-clutter check fails, listed in ``signoff/pending``)
+     - 162
+   * - ``four-state``
+     - passed
+     - 1
+   * - ``check``, ``check-routed``
+     - passed
+     - 27, 37
+   * - ``trunk``
+     - 99.75% of 259,656 um, the miss listed in ``signoff/pending``
+     - 34
+   * - ``skew``
+     - 0.461, 0.279 and 0.179 ns (slow, typical, fast), limit 0.6 ns
+     - 242
+   * - ``scan-shift``
+     - all 16 chains flushed
+     - 26
+   * - ``equiv``
+     - proved
+     - 95
+   * - ``views``
+     - failed, then passed with the corrected check (below)
+     - 688
+   * - ``signoff run signoff/jarvis_glrt.toml --record``
+     - SIGNOFF PASS, 28 checks passed
+     - 3,225
+
+The view step failed because the GDS and LEF checks still expected every
+signal pin on Metal2 or Metal3, while the floorplan now puts ``clk`` on Metal4
+and ``reg_clk`` on Metal5::
+
+   gds: 222 cells, 4941.60 x 1111.32 um, 223 port labels: FAIL
+   gds: port clk is labelled on Metal4, not Metal2 or Metal3
+   gds: port reg_clk is labelled on Metal5, not Metal2 or Metal3
+
+Commit 4a239c2 holds the clock pins to the trunk layers instead. With its two
+check scripts in the clone, ``make views`` passed in 28 s on the same build,
+and run K's LEF, with the clock pins on Metal2 and Metal3, now fails the
+check. The ``make signoff`` run itself therefore ended with exit 2.
+
+Whole sign-off
+--------------
+
+::
+
+   PASS  slack        39 of 39 items passed, 883 s
+   PASS  rtl          7 of 7 items passed, 2424 s
+   PASS  lvs          10 of 10 items passed, 2770 s
+   PASS  drc          3 of 3 items passed, 3201 s
+   SIGNOFF PASS jarvis_glrt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - slack
+     - func and shift at every corner, worst setup +0.720 ns, worst hold +0.071 ns
+   * - electrical, clocks
+     - 19 of 19, 16 of 16, clock skew 0.246 ns and port skew 0.120 ns as the sign-off counts them
+   * - drc, lvs
+     - the kit's main deck, 0 markers; 0 opens, 0 shorts
+   * - routing, antenna
+     - 0 violations, 8,145,876 um of wire; 0 antenna faults
+   * - ir, power
+     - 0.12% (1.41 mV) on VDD and 0.09% on VSS; 120.0 mW on the workload at the typical corner
+   * - bench, gatesim
+     - 479.5 lane cycles a cell; every run on the RTL and on both netlists
+   * - coverage, mutants
+     - 99.56% of lines, 99.09% of branches; 27 of 30 caught (90%), 20 of 20 in control
+   * - equiv, rtl
+     - final netlist equal to the synthesized one; 1,599 of 68,010 compare points of the RTL check rest on random cycles
+
+``lock`` had nothing to compare in the clone, which has no copy of the locked
+limits beside it; ``signoff lock`` in the working copy passed. The record
+check wrote 15 figures to ``runs/signoff.csv``.
+
+Not run or not judged by this run: the kit's extra DRC rules (off at a release
+of this size) and its density rules (no metal fill), the macros' insides (the
+kit's black boxes), glitch power, and the planted faults of the scan flush
+(``scan-shift-bad``, which CI runs). The sign-off notes the macro read's
+multicycle path as in need of our own proof, which is the read-timing
+assertion in the corner-turn macro wrapper.
