@@ -302,7 +302,7 @@ L cycles later. ``make scan-shift`` simulates the final netlist this way, all
 chains at once, for 1,496 cycles (the longest chain and 64 more), and checks a
 marker and a pattern at each output. It passed on all 16 chains of run M.
 ``make scan-shift-bad`` builds two broken copies, on which the flush must fail.
-It did on run K, and it was not run on run M. Capture (``scan_en``
+It did on run M's layout, rebuilt in a CI trial at commit 537c06d. Capture (``scan_en``
 low with ``test_mode`` high) was neither simulated nor timed separately. Its
 data paths are the functional ones, which are timed at 7.692 ns in mode func.
 
@@ -555,7 +555,7 @@ TopMetal1 or below over the block, its supply straps included, and reaches
 the signal pins from outside the outline. TopMetal2 belongs to the chip, which
 runs its supply straps there (see `Chip straps`_).
 
-The GDS of run K has no metal fill, and the kit's density rules were not run
+The GDS of run M has no metal fill, and the kit's density rules were not run
 on it. The density of the block's area is therefore still open at chip level.
 
 Hand-off views

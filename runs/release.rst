@@ -14,7 +14,7 @@ our own and then the whole sign-off with ``--record``. It took 83 minutes
      - result
      - time (s)
    * - synthesis, layout and GDS
-     - built, 124,533 synthesized cells, 0 router violations
+     - built, 124,545 synthesized cells, 0 router violations
      - 439
    * - ``unit``
      - passed (the steady-clutter check fails, listed in ``signoff/pending``)

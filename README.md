@@ -16,8 +16,8 @@ without TopMetal1 and TopMetal2. The twelve corner-turn macros (yellow) line bot
 and the Metal5 straps cross the core.
 
 **The block is not signed off.** The whole sign-off run of release 1.0 on run M, rebuilt from a
-clean clone with `make signoff`, gave @VERDICT@, and `signoff run --release` gave
-@RELEASE@ (`runs/release.rst`). The project's own scripts and findings still leave five items
+clean clone with `make signoff`, gave SIGNOFF PASS (28 checks passed, DRC and LVS included),
+and `signoff run --release` gave @RELEASE@ (`runs/release.rst`). The project's own scripts and findings still leave five items
 open in `signoff/pending`, listed under What is open below.
 
 Jarvis-GLRT is hardened as one flat level, which is also its only sign-off level, so flat timing
@@ -27,8 +27,8 @@ across a hierarchy does not apply to it.
 
 Release 1.0 is the commit tagged `v1.0`. Its layout is run M, built from the RTL of
 commit 802f2aa by `make signoff` in a clean clone at commit 6f6a96d. The commits after 6f6a96d
-change documents, run records, unit-test inputs and the view and CI scripts, not the RTL, the
-testbench, the constraints or the flow. The hand-off views (`make views`) are GDS, LEF, Liberty
+change documents, run records, unit tests and their inputs, the view checks and the CI steps,
+not the RTL, the testbench, the constraints or the flow. The hand-off views (`make views`) are GDS, LEF, Liberty
 for the three corners (the slow one derated to the grade), the netlist with and without the
 physical-only cells, SPEF and the SDC of mode func, described in `doc/integration.rst`.
 
@@ -60,24 +60,24 @@ Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d). "Sign-off"
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner (`slack`), worst setup @SETUP@ ns, worst hold @HOLD@ ns | sign-off of run M, 6f6a96d |
+| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner (`slack`), worst setup +0.720 ns, worst hold +0.071 ns | sign-off of run M, 6f6a96d |
 | register clock | 20 ns, asynchronous | met, as above | sign-off of run M, 6f6a96d |
-| throughput | at most 512 lane cycles a cell | @BENCH@ (`bench_lane_cycles_per_cell`), so two lanes cover 4,096-cell sweeps up to 1.49 kHz at the bound | sign-off of run M, 6f6a96d |
+| throughput | at most 512 lane cycles a cell | 479.5 (`bench_lane_cycles_per_cell`), so two lanes cover 4,096-cell sweeps up to 1.49 kHz at the bound | sign-off of run M, 6f6a96d |
 | lane count | planned 4, accepted 2 to 5 | 2, the accepted count that the corrected size gives | specification, Cell count |
 | size | corrected to the synthesized count | 124,545 synthesized cells | run M, 6f6a96d |
 | outline | 4.5:1 at 62% utilization | see RTL freeze above | run M, 6f6a96d |
 | die area | at most 5,491,700 um2 | 5,491,699 um2 (4941.60 x 1111.32 um) | run M, 6f6a96d |
 | constraints | the specification's uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained` and `exceptions` pass, `scan_en` timed in shift | sign-off of run M, 6f6a96d |
-| function | self-checking bench | @FUNCTION@ (`bench`, `gatesim`) | sign-off of run M, 6f6a96d |
-| coverage | 90% of lines and branches | @COVERAGE@ (`coverage`) | sign-off of run M, 6f6a96d |
-| mutants | 85% of 30, 70% of 20 in control | @MUTANTS@ (`mutants`) | sign-off of run M, 6f6a96d |
+| function | self-checking bench | every bench run passes, on the RTL and on both netlists (`bench`, `gatesim`) | sign-off of run M, 6f6a96d |
+| coverage | 90% of lines and branches | 99.56% of lines, 99.09% of branches, each exclusion with its reason (`coverage`) | sign-off of run M, 6f6a96d |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 caught, the three survivors unreachable from the ports (runs/bench.rst) (`mutants`) | sign-off of run M, 6f6a96d |
 | start-up | no control output unknown after reset | four-state run passes (`make four-state`) | `make signoff`, 6f6a96d |
 | equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | run M, 6f6a96d |
 | skew | 0.6 ns, macro clock pins included | 0.461 ns slow, 0.279 ns typical, 0.179 ns fast (`make skew`) | run M, 6f6a96d |
 | transition | 0.6 ns data, 0.3 ns clock | met (`electrical`) | sign-off of run M, 6f6a96d |
-| static IR drop | 3% a rail | @IR@ | sign-off of run M, 6f6a96d |
+| static IR drop | 3% a rail | 0.12% on VDD (1.41 mV) and 0.09% on VSS, fed at the chip's TopMetal2 crossings every 75.6 um (`ir`); 120.0 mW on the workload at the typical corner | sign-off of run M, 6f6a96d |
 | clock trunk | all on Metal4 and Metal5 at double width | 99.75% of 259,656 um (`make trunk`, `runs/trunk_report.txt`), open | run M, 6f6a96d |
-| DRC, LVS, antennas | clean | @DRC@ | sign-off of run M, 6f6a96d |
+| DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`); the extra rules in `runs/release.rst` | sign-off of run M, 6f6a96d |
 | scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | run M, 6f6a96d |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty carries the grade at the constraints' point, open at a second point | run M, 4a239c2 checks |
 
@@ -123,7 +123,7 @@ run side by side (@CITIME@).
 `make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, trunk, skew, scan flush, equivalence and the
 hand-off views with their checks) and then the whole sign-off, which records its figures in
-`runs/signoff.csv`. It took @SIGNOFFTIME@ in a clean clone (`runs/release.rst`). `make views`
+`runs/signoff.csv`. It took 83 minutes in a clean clone (`runs/release.rst`). `make views`
 writes the hand-off views into `build/views` (see `doc/integration.rst`). Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make picture`, `make check`,
 `make check-routed`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
