@@ -143,7 +143,32 @@ CI time
 
 CI took 51 minutes at commit 13598b4. ``make ci`` now prints each step's time,
 the planted fault of the equivalence proof reruns only the netlist job (96 to
-17 s), and the scan flush reuses the trace of an unchanged netlist. The
-routed sign-off (23 minutes, most of it in its routing check) and the bench
-sign-off (6 minutes) dominate, and both are steps that CI must run, so CI
-stays near 49 minutes against the aim of 30.
+17 s), and the scan flush reuses the trace of an unchanged netlist. The routed
+sign-off and the bench sign-off dominate, and both are steps that CI must run,
+so independent steps now run side by side: the bench beside the placement, the
+early sign-off beside the route, and the routed sign-off beside our checks of
+the routed design. A trial in a fresh clone at commit 537c06d gave these times
+(the routed checks failed there because two makes rewrote the same stage
+stamps at once, and passed after commit e0cb67f brought the layout up to date
+ahead of them):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (s)
+   * - ``unit``, ``four-state``
+     - 161, 1
+   * - ``bench`` beside ``place``
+     - 496
+   * - ``check`` and the bad cases
+     - 35
+   * - ``route`` beside ``early``
+     - 297
+   * - ``routed-signoff`` beside ``routed-checks`` (451 s at e0cb67f)
+     - 1,409
+   * - total
+     - about 2,400 (40 minutes)
+
+The routed sign-off alone takes 23 minutes, most of it in its routing and
+clock checks, so 30 minutes stays out of reach without dropping a step.

@@ -118,7 +118,8 @@ checks on their bad cases and the trunk and skew reports on the routed design, t
 the equivalence proof with its planted fault, `signoff run --early` on the placed design and
 the sign-off's layout, timing and electrical items on the routed one, which pass only while each
 failing item is listed in `signoff/pending`. Each step prints its time, and independent steps
-run side by side (@CITIME@).
+run side by side. In a fresh clone the steps added up to about 40 minutes (`runs/closure.rst`,
+CI time).
 
 `make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, trunk, skew, scan flush, equivalence and the
