@@ -42,7 +42,7 @@ def main():
 
     failures = []
 
-    # Only plain constraints: no helper, no variables, no reference registers
+    # Only plain constraints: no support file, no variables, no reference registers
     for line in lines:
         command = line.split()[0]
         if command not in COMMANDS:
