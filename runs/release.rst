@@ -100,3 +100,20 @@ kit's black boxes), glitch power, and the planted faults of the scan flush
 (``scan-shift-bad``, which CI runs). The sign-off notes the macro read's
 multicycle path as in need of our own proof, which is the read-timing
 assertion in the corner-turn macro wrapper.
+
+Release run
+-----------
+
+``signoff run signoff/jarvis_glrt.toml --release --out build/signoff-release``
+ran on the same build in the clone afterwards, in 44 minutes (2,632 s)::
+
+   PASS  drc          3 of 3 items passed, 2612 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jarvis_glrt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every figure agreed with ``runs/signoff.csv``. The command judges only its own
+checks, and the rows of ``signoff/pending`` are our own items, which it leaves
+to the project. The block is therefore still not signed off: the trunk report, the slow
+view's arc test, the loss study, the steady-clutter check and the reference
+comparison keep their rows open.

@@ -17,7 +17,8 @@ and the Metal5 straps cross the core.
 
 **The block is not signed off.** The whole sign-off run of release 1.0 on run M, rebuilt from a
 clean clone with `make signoff`, gave SIGNOFF PASS (28 checks passed, DRC and LVS included),
-and `signoff run --release` gave @RELEASE@ (`runs/release.rst`). The project's own scripts and findings still leave five items
+and `signoff run --release` on the same build gave SIGNOFF PASS as well (29 checks passed,
+`runs/release.rst`). The project's own scripts and findings still leave five items
 open in `signoff/pending`, listed under What is open below.
 
 Jarvis-GLRT is hardened as one flat level, which is also its only sign-off level, so flat timing
