@@ -107,9 +107,10 @@ not its derates, so 378 of its 594 port arcs were 1 to 15.3% off the block's
 graded timing (late clock-to-output arcs 11.5 to 14% short). The model is now
 derated from the block's own arcs under the grade, and equals them at the
 constraints' operating point. At a second point (0.2 ns input slew, 0.1 pF)
-145 arcs stay 1 to 3.7% off, because the writer's tables rise with load about
-twice as fast as the block's timing on the register-port outputs. The row
-``views`` keeps that figure.
+157 arcs of run M stay more than 1% off (145 of run K, up to 3.7%), up to 7.1%
+on the scan outputs and 5.2% on the register outputs, because the writer's
+tables rise with load about twice as fast as the block's timing there. The
+row ``views`` keeps that figure.
 
 Tool boundary
 -------------

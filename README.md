@@ -71,7 +71,7 @@ Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d). "Sign-off"
 | constraints | the specification's uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained` and `exceptions` pass, `scan_en` timed in shift | sign-off of run M, 6f6a96d |
 | function | self-checking bench | every bench run passes, on the RTL and on both netlists (`bench`, `gatesim`) | sign-off of run M, 6f6a96d |
 | coverage | 90% of lines and branches | 99.56% of lines, 99.09% of branches, each exclusion with its reason (`coverage`) | sign-off of run M, 6f6a96d |
-| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 caught, the three survivors unreachable from the ports (runs/bench.rst) (`mutants`) | sign-off of run M, 6f6a96d |
+| mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 caught (`mutants`), the three survivors unreachable from the ports (`runs/bench.rst`) | sign-off of run M, 6f6a96d |
 | start-up | no control output unknown after reset | four-state run passes (`make four-state`) | `make signoff`, 6f6a96d |
 | equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | run M, 6f6a96d |
 | skew | 0.6 ns, macro clock pins included | 0.461 ns slow, 0.279 ns typical, 0.179 ns fast (`make skew`) | run M, 6f6a96d |
@@ -90,9 +90,10 @@ Each open item stands in `signoff/pending` with its figure and cause:
   of the leaf buffers' inputs the via stack steps one track sideways on Metal2 or Metal3, where
   another net holds the track above the pin (`runs/trunk.rst`, three attempts).
 - **Slow timing model.** The slow Liberty is derated from the block's own arcs under the grade
-  and equals them at the constraints' operating point, but at 0.2 ns input slew and 0.1 pF, 145
-  arcs stay 1 to 3.7% off, because the model writer's tables rise with load about twice as fast
-  as the block's timing on the register-port outputs.
+  and equals them at the constraints' operating point, but at 0.2 ns input slew and 0.1 pF, 157
+  of its 594 arcs are more than 1% off (up to 7.1% on the scan outputs and 5.2% on the register
+  outputs), because the model writer's tables rise with load about twice as fast as the block's
+  timing on those outputs.
 - **Loss study.** The lag-tapered estimate gives no false alarm in clutter at the default
   threshold and the least detection loss of the admissible estimates, but its taper still costs
   more than 10 dB against the sample covariance in 13 of the 30 clutter cases.
