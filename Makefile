@@ -164,31 +164,71 @@ $(VIEWS_DIR)/jarvis_glrt.sdc: $(VIEW_FINAL) scripts/write_sdc.tcl $(SYNTH_SDC) $
 	@grep '^write_sdc' $(VIEWS_DIR)/write_sdc.log
 	@test -s $@ || { echo "views: no $@"; exit 1; }
 
-# Port arcs of the routed block at the slow corner under the grade, at the
-# constraints' own operating point and at a second one with slow inputs and
-# a heavier load
-ARCS_POINT_anchor := 0 0.020
-ARCS_POINT_check := 0.2 0.1
+# Port arcs of the routed block at the slow corner under the grade. The
+# sweeps move the clock slew, the data slew and the output load one at a time
+# from the constraints' own point (ideal input slew, 20 fF) over the model's
+# index range, and the check point moves all three at once.
+ARCS_SLEWS := 0 0.00937 0.0186 0.0375 0.0966 0.174 0.3294 0.6
+ARCS_LOADS := 0.05 0.1 0.2 0.35 0.6 0.9 1.2
+ARCS_POINTS_clock := $(foreach slew,$(wordlist 1,4,$(ARCS_SLEWS)),$(slew),0,0.020,all)
+ARCS_POINTS_clock_high := $(foreach slew,$(wordlist 5,8,$(ARCS_SLEWS)),$(slew),0,0.020,all)
+ARCS_POINTS_data := $(foreach slew,$(wordlist 2,4,$(ARCS_SLEWS)),0,$(slew),0.020,inputs)
+ARCS_POINTS_data_high := $(foreach slew,$(wordlist 5,8,$(ARCS_SLEWS)),0,$(slew),0.020,inputs)
+ARCS_POINTS_load := $(foreach load,0 $(ARCS_LOADS),0,0,$(load),outputs)
+ARCS_POINTS_check := 0.2,0.2,0.1,all
+ARCS_ROUTED = ARCS_LIBERTY="$(LIBERTY_slow)" ARCS_NETLIST=$(LAYOUT_RESULTS)/6_final.v ARCS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+  ARCS_SDC=$(VIEWS_WORK)/views.sdc ARCS_ROLE=slow
 
-define view_arcs
-$(VIEW_CHECKS)/arcs_$(1).txt: $(VIEW_FINAL) $(VIEWS_WORK)/views.sdc scripts/view_arcs.tcl \
-  $(GRADE_DIR)/grade.tcl
-	@mkdir -p $$(@D)
-	ARCS_LIBERTY="$(LIBERTY_slow)" ARCS_NETLIST=$(LAYOUT_RESULTS)/6_final.v ARCS_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
-	  ARCS_SDC=$(VIEWS_WORK)/views.sdc ARCS_ROLE=slow ARCS_SLEW=$(word 1,$(ARCS_POINT_$(1))) \
-	  ARCS_LOAD=$(word 2,$(ARCS_POINT_$(1))) ARCS_OUT=$$@.new \
-	  sta -no_splash -exit scripts/view_arcs.tcl > $(VIEW_CHECKS)/arcs_$(1).log 2>&1 \
-	  || { tail -5 $(VIEW_CHECKS)/arcs_$(1).log; exit 1; }
-	mv $$@.new $$@
-endef
-$(eval $(call view_arcs,anchor))
-$(eval $(call view_arcs,check))
+# The sweeps run side by side, the slews' in two halves each
+$(VIEW_CHECKS)/arcs_sweep.txt: $(VIEW_FINAL) $(VIEWS_WORK)/views.sdc scripts/view_arcs.tcl $(GRADE_DIR)/grade.tcl
+	@mkdir -p $(@D)
+	@pids=""; for part in clock clock_high data data_high load; do \
+	  case $$part in clock) points="$(ARCS_POINTS_clock)";; clock_high) points="$(ARCS_POINTS_clock_high)";; \
+	    data) points="$(ARCS_POINTS_data)";; data_high) points="$(ARCS_POINTS_data_high)";; \
+	    load) points="$(ARCS_POINTS_load)";; esac; \
+	  $(ARCS_ROUTED) ARCS_POINTS="$$points" ARCS_OUT=$@.$$part sta -no_splash -exit scripts/view_arcs.tcl \
+	    > $(VIEW_CHECKS)/arcs_sweep_$$part.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^view_arcs:' $(VIEW_CHECKS)/arcs_sweep_*.log; \
+	if [ $$status != 0 ]; then tail -n 5 $(VIEW_CHECKS)/arcs_sweep_*.log; exit 1; fi
+	{ cat $@.clock; for part in clock_high data data_high load; do tail -n +2 $@.$$part; done; } > $@.new
+	rm -f $@.clock $@.clock_high $@.data $@.data_high $@.load
+	mv $@.new $@
+
+$(VIEW_CHECKS)/arcs_check.txt: $(VIEW_FINAL) $(VIEWS_WORK)/views.sdc scripts/view_arcs.tcl $(GRADE_DIR)/grade.tcl
+	@mkdir -p $(@D)
+	$(ARCS_ROUTED) ARCS_POINTS="$(ARCS_POINTS_check)" ARCS_OUT=$@.new \
+	  sta -no_splash -exit scripts/view_arcs.tcl > $(VIEW_CHECKS)/arcs_check.log 2>&1 \
+	  || { tail -5 $(VIEW_CHECKS)/arcs_check.log; exit 1; }
+	@grep '^view_arcs:' $(VIEW_CHECKS)/arcs_check.log
+	mv $@.new $@
 
 # The layout tool leaves the grade's derates out of its clock-to-output and
-# latency arcs, so the slow model is derated here to the block's own arcs
-$(VIEWS_DIR)/jarvis_glrt_slow.lib: $(VIEW_MODEL_slow) $(VIEW_CHECKS)/arcs_anchor.txt scripts/derate_view.py
-	$(PYTHON) scripts/derate_view.py --model $(VIEW_MODEL_slow) --arcs $(VIEW_CHECKS)/arcs_anchor.txt \
-	  --grade $(GRADE_DIR)/grade.json --load $(word 2,$(ARCS_POINT_anchor)) --out $@.new --report $(VIEW_CHECKS)/derate.txt
+# latency arcs, and its output tables slope unlike the block's own timing, so
+# the slow model takes its port arcs from the sweeps
+$(VIEWS_DIR)/jarvis_glrt_slow.lib: $(VIEW_MODEL_slow) $(VIEW_CHECKS)/arcs_sweep.txt scripts/derate_view.py
+	$(PYTHON) scripts/derate_view.py --model $(VIEW_MODEL_slow) --arcs $(VIEW_CHECKS)/arcs_sweep.txt \
+	  --sweep $(VIEW_CHECKS)/arcs_sweep.txt --grade $(GRADE_DIR)/grade.json --load 0.020 --out $@.new \
+	  --report $(VIEW_CHECKS)/derate.txt
+	mv $@.new $@
+
+# The slow view timed alone, as the chip reads it, under the chip's SDC
+# without its driving cells. The view carries the grade already, so the chip
+# keeps its derates off the block, and so does this run.
+$(VIEW_CHECKS)/view_top.v: $(VIEW_RTL) scripts/view_wrapper.py scripts/view_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/view_wrapper.py --rtl $(VIEW_RTL) --out $@
+
+$(VIEW_CHECKS)/arcs_view.txt: $(VIEWS_DIR)/jarvis_glrt_slow.lib $(VIEW_CHECKS)/view_top.v $(VIEWS_DIR)/jarvis_glrt.sdc \
+  scripts/view_arcs.tcl
+	grep -v '^ *set_driving_cell' $(VIEWS_DIR)/jarvis_glrt.sdc > $(VIEW_CHECKS)/view_top.sdc
+	ARCS_LIBERTY=$(VIEWS_DIR)/jarvis_glrt_slow.lib ARCS_NETLIST=$(VIEW_CHECKS)/view_top.v ARCS_TOP=view_top \
+	  ARCS_SPEF=none ARCS_SDC=$(VIEW_CHECKS)/view_top.sdc ARCS_ROLE=slow ARCS_DERATES=none ARCS_EDGES=both \
+	  ARCS_POINTS="0,0,0.020,all $(ARCS_POINTS_check)" ARCS_OUT=$@.new \
+	  sta -no_splash -exit scripts/view_arcs.tcl > $(VIEW_CHECKS)/arcs_view.log 2>&1 \
+	  || { tail -5 $(VIEW_CHECKS)/arcs_view.log; exit 1; }
+	@grep '^view_arcs:' $(VIEW_CHECKS)/arcs_view.log
 	mv $@.new $@
 
 VIEW_FILES := $(VIEWS_DIR)/jarvis_glrt.gds $(VIEWS_DIR)/jarvis_glrt.lef \
@@ -196,7 +236,7 @@ VIEW_FILES := $(VIEWS_DIR)/jarvis_glrt.gds $(VIEWS_DIR)/jarvis_glrt.lef \
   $(VIEWS_DIR)/jarvis_glrt.v $(VIEWS_DIR)/jarvis_glrt_physical.v $(VIEWS_DIR)/jarvis_glrt.spef $(VIEWS_DIR)/jarvis_glrt.sdc
 
 # Checks of the views
-view-checks: $(VIEW_FILES) $(VIEW_CHECKS)/arcs_anchor.txt $(VIEW_CHECKS)/arcs_check.txt
+view-checks: $(VIEW_FILES) $(VIEW_CHECKS)/arcs_sweep.txt $(VIEW_CHECKS)/arcs_check.txt $(VIEW_CHECKS)/arcs_view.txt
 	@mkdir -p $(VIEW_CHECKS)
 	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(VIEWS_DIR)/jarvis_glrt.gds --rtl $(VIEW_RTL) --layers $(VIEW_LYP) \
 	  --def $(LAYOUT_RESULTS)/6_final.def --report $(VIEW_CHECKS)/gds.txt
@@ -205,11 +245,11 @@ view-checks: $(VIEW_FILES) $(VIEW_CHECKS)/arcs_anchor.txt $(VIEW_CHECKS)/arcs_ch
 	$(PYTHON) scripts/check_view_liberty.py --slow $(VIEWS_DIR)/jarvis_glrt_slow.lib \
 	  --typical $(VIEWS_DIR)/jarvis_glrt_typ.lib --fast $(VIEWS_DIR)/jarvis_glrt_fast.lib --rtl $(VIEW_RTL) \
 	  --report $(VIEW_CHECKS)/liberty.txt
-	$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib --arcs $(VIEW_CHECKS)/arcs_anchor.txt \
-	  --slew $(word 1,$(ARCS_POINT_anchor)) --load $(word 2,$(ARCS_POINT_anchor)) --report $(VIEW_CHECKS)/arcs_anchor_check.txt \
+	$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib --model-arcs $(VIEW_CHECKS)/arcs_view.txt \
+	  --arcs $(VIEW_CHECKS)/arcs_sweep.txt --slew 0 --load 0.020 --report $(VIEW_CHECKS)/arcs_anchor_check.txt \
 	  || $(call pending_miss,views)
-	$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib --arcs $(VIEW_CHECKS)/arcs_check.txt \
-	  --slew $(word 1,$(ARCS_POINT_check)) --load $(word 2,$(ARCS_POINT_check)) --report $(VIEW_CHECKS)/arcs_check_check.txt \
+	$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib --model-arcs $(VIEW_CHECKS)/arcs_view.txt \
+	  --arcs $(VIEW_CHECKS)/arcs_check.txt --slew 0.2 --load 0.1 --report $(VIEW_CHECKS)/arcs_check_check.txt \
 	  || $(call pending_miss,views)
 	$(PYTHON) scripts/check_view_netlist.py --logical $(VIEWS_DIR)/jarvis_glrt.v \
 	  --physical $(VIEWS_DIR)/jarvis_glrt_physical.v --rtl $(VIEW_RTL) --lef $(STDCELL_LEF) --report $(VIEW_CHECKS)/netlist.txt
@@ -238,6 +278,9 @@ check-views-case:
 	$(call expect_failures,$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEW_CASE)/slow.lib \
 	  --arcs $(VIEW_CASE)/arcs.txt --report $(VIEW_CHECKS)/arcs_case.txt,$(VIEW_CHECKS)/arcs_case.log,\
 	  check_view_arcs,$(VIEW_CASE)/expected_arcs.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEW_CASE)/slow.lib \
+	  --model-arcs $(VIEW_CASE)/arcs_view.txt --arcs $(VIEW_CASE)/arcs.txt --report $(VIEW_CHECKS)/arcs_view_case.txt,\
+	  $(VIEW_CHECKS)/arcs_view_case.log,check_view_arcs (timed view),$(VIEW_CASE)/expected_arcs_view.txt)
 	$(call expect_failures,$(PYTHON) scripts/check_view_netlist.py --logical $(VIEW_CASE)/bad_logical.v \
 	  --physical $(VIEW_CASE)/bad_physical.v --rtl $(VIEW_CASE)/top.sv --lef $(STDCELL_LEF) \
 	  --report $(VIEW_CHECKS)/netlist_case.txt,$(VIEW_CHECKS)/netlist_case.log,check_view_netlist,\

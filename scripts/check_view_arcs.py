@@ -65,8 +65,20 @@ def table_value(library, table, point):
     return interpolate(axes[0], column, wanted[0])
 
 
+def pin_capacitance(pin):
+    value = pin.attributes.get("capacitance")
+    return float(value[0] if isinstance(value, list) else value) if value is not None else 0.0
+
+
+# A timer takes the worst of several arcs of one kind between the same pins
+WORST = {"setup": max, "hold": max, "late": max, "early": min, "latency_late": max, "latency_early": min}
+
+
 def model_arcs(library, cell_name, slew, load):
-    """Setup, hold, late, early and latency arcs of each port at the given input slew and output load."""
+    """Setup, hold, late, early and latency arcs of each port at the given input slew and output load.
+
+    An output's tables are indexed by the whole net's capacitance, which is
+    the pin's own capacitance and the load on the port, as a timer sums them."""
     cells = [group for group in library.groups if group.kind == "cell" and group.arguments == [cell_name]]
     if len(cells) != 1:
         raise ValueError(f"library has no cell {cell_name}")
@@ -76,10 +88,10 @@ def model_arcs(library, cell_name, slew, load):
             pins.append(group)
         elif group.kind == "bus":
             pins += [pin for pin in group.groups if pin.kind == "pin"]
-    point = {"related_pin_transition": slew, "constrained_pin_transition": slew, "input_net_transition": slew,
-             "total_output_net_capacitance": load}
     arcs = {}
     for pin in pins:
+        point = {"related_pin_transition": slew, "constrained_pin_transition": slew, "input_net_transition": slew,
+                 "total_output_net_capacitance": load + pin_capacitance(pin)}
         for timing in pin.groups:
             if timing.kind != "timing":
                 continue
@@ -95,24 +107,35 @@ def model_arcs(library, cell_name, slew, load):
                 tables = [table for table in timing.groups if table.kind == table_name]
                 if tables:
                     key = (pin.arguments[0], timing.attributes.get("related_pin", pin.arguments[0]), kind, edge)
-                    arcs[key] = table_value(library, tables[0], point)
+                    value = table_value(library, tables[0], point)
+                    arcs[key] = WORST[kind](arcs[key], value) if key in arcs else value
     return arcs
 
 
-def block_arcs(path):
-    """Arcs that the block's timing gave: port, clock port, kind and edge to value in ns."""
+def block_arcs(path, point=None):
+    """Arcs that a timer gave at one point: port, clock port, kind and edge to value in ns.
+
+    A table of one point starts with the port column. A table of several
+    starts with the point (clock slew, data slew and load), and point picks
+    the rows of one of them."""
     arcs = {}
     lines = Path(path).read_text().splitlines()
-    if not lines or not lines[0].startswith("port "):
+    if lines and lines[0].startswith("port "):
+        width = 0
+    elif lines and lines[0].startswith("clock_slew data_slew load port "):
+        width = 3
+    else:
         raise ValueError(f"{path}: not a table of arcs")
     for line in lines[1:]:
         words = line.split()
-        if len(words) < 5:
+        if len(words) < width + 5:
             continue
-        port, clock, kind, edge, value = words[:5]
+        if width and point is not None and any(abs(float(words[n]) - point[n]) > 1e-9 for n in range(3)):
+            continue
+        port, clock, kind, edge, value = words[width:width + 5]
         arcs[(port, clock, kind, edge)] = float(value)
     if not arcs:
-        raise ValueError(f"{path}: no arcs")
+        raise ValueError(f"{path}: no arcs" + (f" at {point}" if point is not None else ""))
     return arcs
 
 
@@ -124,13 +147,20 @@ def main():
     parser.add_argument("--load", type=float, default=0.020, help="output load that the arcs were timed at, pF")
     parser.add_argument("--tolerance", type=float, default=0.01, help="largest mismatch as a share of the arc")
     parser.add_argument("--floor", type=float, default=0.005, help="mismatch allowed on any arc, ns")
+    parser.add_argument("--model-arcs", help="arcs of the view as a timer gives them (scripts/view_arcs.tcl on the "
+                        "view alone); the latency arcs, which a timer does not apply, still come from the tables")
     parser.add_argument("--cell", default="jarvis_glrt")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    point = (args.slew, args.slew, args.load)
     try:
         model = model_arcs(parse_liberty(args.liberty), args.cell, args.slew, args.load)
-        measured = block_arcs(args.arcs)
+        if args.model_arcs:
+            timed = block_arcs(args.model_arcs, point)
+            model = {key: value for key, value in model.items() if key[2].startswith("latency")}
+            model.update({key: value for key, value in timed.items() if not key[2].startswith("latency")})
+        measured = block_arcs(args.arcs, point)
     except (OSError, ValueError, KeyError) as error:
         print(f"check_view_arcs: {error}", file=sys.stderr)
         print("view arcs: FAIL, inputs not read")
@@ -150,7 +180,8 @@ def main():
             failures.append(f"{port} {kind} {edge} to {key[1]}: view {model[key]:.4f}, block {value:.4f} ns "
                             f"({mismatch:+.4f}, {100 * mismatch / abs(value) if value else 0:+.2f}%)")
 
-    lines = [f"View {args.liberty} against {args.arcs}", f"Input slew {args.slew} ns, output load {args.load} pF",
+    source = f"timed in {args.model_arcs}" if args.model_arcs else "read from its tables"
+    lines = [f"View {args.liberty} ({source}) against {args.arcs}", f"Input slew {args.slew} ns, output load {args.load} pF",
              f"Allowed mismatch: {100 * args.tolerance:g}% of the arc, at least {1000 * args.floor:g} ps",
              "", f"{'group':<18} {'kind':<6} {'arcs':>5} {'worst port':<16} {'block':>8} {'view':>8} "
              f"{'mismatch':>9} {'share':>7}"]

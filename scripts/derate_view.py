@@ -69,16 +69,24 @@ def derate_table(rows, axes, factors, wanted, target):
 
 
 def read_tables(lines, templates, load):
-    """Every delay and constraint table of the model's port arcs, with its arc and its value at the reference."""
+    """Every delay and constraint table of the model's port arcs, with its arc and its value at the reference.
+
+    An output's tables are indexed by the whole net's capacitance, the pin's
+    own capacitance and the port's load, as a timer sums them."""
     tables = []
     pin = related = kind = None
     early_group = False
+    capacitance = 0.0
     index = 0
     while index < len(lines):
         line = lines[index]
         found = re.match(r'\s*pin\("?([^")]+)"?\)\s*\{', line)
         if found:
             pin = found.group(1)
+            capacitance = 0.0
+        found = re.match(r"\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;", line)
+        if found:
+            capacitance = float(found.group(1))
         if re.match(r"\s*timing\(\)\s*\{", line):
             related, kind, early_group = None, None, False
         found = re.match(r'\s*related_pin\s*:\s*"([^"]+)"', line)
@@ -105,12 +113,79 @@ def read_tables(lines, templates, load):
         arc = ARCS[kind] if kind != "rising_edge" else ("early" if early_group else "late")
         if related is None:
             related = pin
-        wanted = [REFERENCE.get(variable, load) for variable in variables]
+        wanted = [REFERENCE.get(variable, load + capacitance) for variable in variables]
         tables.append({"start": index, "end": end, "key": (pin, related, arc, EDGES[table.group(2)]),
                        "rows": rows, "axes": axes, "variables": variables, "wanted": wanted,
-                       "reference": at(rows, axes, wanted)})
+                       "capacitance": capacitance, "reference": at(rows, axes, wanted)})
         index = end + 1
     return tables
+
+
+def read_sweeps(path, reference):
+    """Sweeps of the block's arcs, one variable at a time from the reference point.
+
+    Returns, for each arc, the points of each variable (clock slew, data slew,
+    load) with their values, the reference point included in every sweep."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("clock_slew data_slew load port "):
+        raise ValueError(f"{path}: not a sweep of arcs")
+    sweeps = {}
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) < 8:
+            continue
+        point = [float(word) for word in words[:3]]
+        key = tuple(words[3:7])
+        moved = [n for n in range(3) if abs(point[n] - reference[n]) > 1e-9]
+        if len(moved) > 1:
+            continue
+        curves = sweeps.setdefault(key, [{}, {}, {}])
+        for n in (moved if moved else range(3)):
+            curves[n][point[n]] = float(words[7])
+    return sweeps
+
+
+def swept(curves, reference, point):
+    """Arc at a point, from the reference value and the change that each variable's sweep gives alone."""
+    base = curves[0].get(reference[0])
+    value = base
+    for n, curve in enumerate(curves):
+        if len(curve) > 1:
+            axis = sorted(curve)
+            value += interpolate(axis, [curve[x] for x in axis], min(max(point[n], axis[0]), axis[-1])) - base
+    return value
+
+
+# Sweep variable of each table variable: the clock pin's slew, the data pin's
+# slew, and the port's load, which is the net's capacitance less the pin's own
+SWEPT = {"related_pin_transition": 0, "input_net_transition": 0, "constrained_pin_transition": 1,
+         "total_output_net_capacitance": 2}
+
+
+def sweep_table(table, curves, reference):
+    """Index points and rows of a table filled from the sweeps.
+
+    The table takes the sweep's own points as its index, because the layout
+    tool's load index is too coarse for the bend in some outputs' delay."""
+    variables = [variable for variable in table["variables"] if variable]
+    axes = []
+    for variable in variables:
+        n = SWEPT[variable]
+        points = sorted(curves[n])
+        axes.append([x + table["capacitance"] for x in points] if n == 2 else points)
+
+    def point(values):
+        result = list(reference)
+        for variable, value in zip(variables, values):
+            n = SWEPT[variable]
+            result[n] = max(value - table["capacitance"], 0.0) if n == 2 else value
+        return result
+
+    if not axes:
+        return axes, [[swept(curves, reference, reference)]]
+    if len(axes) == 1:
+        return axes, [[swept(curves, reference, point([x])) for x in axes[0]]]
+    return axes, [[swept(curves, reference, point([x, y])) for y in axes[1]] for x in axes[0]]
 
 
 def main():
@@ -119,16 +194,22 @@ def main():
     parser.add_argument("--arcs", required=True, help="port arcs of the block under the grade (scripts/view_arcs.tcl)")
     parser.add_argument("--grade", required=True, help="grade.json of scripts/grade.py")
     parser.add_argument("--load", type=float, default=0.020, help="output load of the constraints, pF")
+    parser.add_argument("--sweep", help="the block's arcs swept one variable at a time from the reference point "
+                        "(scripts/view_arcs.tcl); each arc it holds takes its tables from it")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     derates = json.loads(Path(args.grade).read_text())["derates"]["slow"]
     late, early = derates["cell_late"], derates["cell_early"]
-    measured = block_arcs(args.arcs)
+    measured = block_arcs(args.arcs, (0.0, 0.0, args.load))
     text = Path(args.model).read_text()
     lines = text.split("\n")
     tables = read_tables(lines, read_templates(text), args.load)
+
+    # Arcs that the sweeps cover take every table value from them
+    reference = (0.0, 0.0, args.load)
+    sweeps = read_sweeps(args.sweep, reference) if args.sweep else {}
 
     # Shift that the grade gives each measured arc; the edge that was not
     # measured moves with it, since both edges run through the same cells
@@ -137,10 +218,21 @@ def main():
         if table["key"] in measured:
             shifts[table["key"][:3]] = measured[table["key"]] - table["reference"]
 
-    counts = {"anchored": 0, "shifted": 0, "scaled": 0}
+    counts = {"swept": 0, "anchored": 0, "shifted": 0, "scaled": 0}
     replaced = {}
     for table in tables:
         pin, related, arc, edge = table["key"]
+        curves = sweeps.get(table["key"])
+        variables = [variable for variable in table["variables"] if variable]
+        if curves and reference[0] in curves[0] and all(
+                variable in SWEPT and len(curves[SWEPT[variable]]) > 1 for variable in variables):
+            axes, rows = sweep_table(table, curves, reference)
+            text_rows = ",\\\n ".join('"' + ",".join(f"{value:.5f}" for value in row) + '"' for row in rows)
+            index = "".join(f' index_{n + 1}("' + ",".join(f"{x:.6g}" for x in axis) + '");\n'
+                            for n, axis in enumerate(axes))
+            replaced[table["start"]] = (table["end"], f"{index} values({text_rows});")
+            counts["swept"] += 1
+            continue
         side = SIDES[arc](late, early)
         factors = [side[0] if variable in CLOCK_SIDE else side[1] for variable in table["variables"]]
         if table["key"] in measured:
@@ -169,14 +261,16 @@ def main():
         output.append(lines[index])
         index += 1
     output.insert(1, f"/* Derated to the long-life grade by scripts/derate_view.py: cell delays {late} late and "
-                     f"{early} early, anchored to the block's own port arcs under the grade. */")
+                     f"{early} early. Port arcs come from the block's own timing under the grade, swept over "
+                     f"each table's index points where the sweep holds them. */")
     Path(args.out).write_text("\n".join(output))
     report = [f"Derated {args.model} to {args.out}", "",
               f"late cell derate {late}, early {early}, reference load {args.load} pF",
-              f"tables anchored to a measured arc {counts['anchored']}, shifted with the other edge "
+              f"tables filled from the sweeps {counts['swept']}, "
+              f"anchored to a measured arc {counts['anchored']}, shifted with the other edge "
               f"{counts['shifted']}, scaled whole {counts['scaled']}"]
     Path(args.report).write_text("\n".join(report) + "\n")
-    print(f"derate_view: {counts['anchored']} tables anchored, {counts['shifted']} shifted, "
+    print(f"derate_view: {counts['swept']} tables from the sweeps, {counts['anchored']} anchored, {counts['shifted']} shifted, "
           f"{counts['scaled']} scaled")
     return 0
 
