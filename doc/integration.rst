@@ -358,9 +358,9 @@ all ports get a quarter of the 40 ns period, 10 ns.
 
 The tables give the worst port arc of each group in run M at the slow corner
 under the grade. ``make views`` writes them with ``scripts/view_arcs.tcl`` into
-``build/views/checks/arcs_anchor.txt``, at the constraints' operating point
-(ideal input slew, 0.020 pF on each output), and they are the arcs of the slow
-model (see `Timing models`_). An arc is counted from the clock edge at the
+``build/views/checks/arcs_sweep.txt`` (the rows at the constraints' operating
+point, ideal input slew and 0.020 pF on each output), and they are the arcs of
+the slow model there (see `Timing models`_). An arc is counted from the clock edge at the
 block's clock pin and holds neither the port budget nor the clock uncertainty.
 An input must reach its pin the setup arc before the edge and hold until the
 hold arc after it, and an output changes between the early and the late arc
@@ -601,26 +601,31 @@ clock-to-output. Each clock-to-output arc comes in two groups. The plain group
 holds the late times and the group with ``sdf_cond`` the early ones, so a
 timer takes the late group for setup and the early group for hold.
 
-The slow model carries the slow corner's derates of `Long-life grade`_. A setup arc
-holds late data against early capture latency, and a hold arc the reverse, so
-no single scale of the model is right. Instead every port arc of the slow
-model equals the block's own timing under the grade at the constraints'
-operating point (ideal input slew, 0.020 pF on each output), and each slope
-of a table carries the derate of the side that it belongs to. For example, in
-run M ``clk`` to ``det_valid`` rises after 2.665 ns late and 2.205 ns early,
-against 2.370 and 2.311 ns in the model as the layout tool wrote it. Away from
-that point the tables keep the shape that the layout tool wrote. At 0.2 ns
-input slew and 0.1 pF the register port outputs of run M come out up to 5.3%
-later in the model than in the block's own timing, and the scan outputs up to
-7.2%. That is pessimistic for setup but optimistic for hold by up to 0.15 ns
-on the register port (``reg_rdata[21]`` early, 3.02 against 2.87 ns) and
-0.16 ns on the scan outputs (``scan_out[12]`` early, 2.44 against 2.28 ns), so
-hold at the chip on heavily loaded register port and scan outputs must be
-judged with flat timing rather than with the model. The chip must not derate the
-block's arcs a second time. Where its constraints derate every cell, they
-must exclude the block, for example with
-``set_timing_derate -cell_delay -late 1.0 [get_lib_cells jarvis_glrt]`` and the
-same for ``-early``.
+The slow model carries the slow corner's derates of `Long-life grade`_. A
+setup arc holds late data against early capture latency, and a hold arc the
+reverse, so no single scale of the model is right. We therefore fill every
+port arc of the slow model from the block's own timing under the grade. Each
+of the three table variables (the clock pin's slew, the data pin's slew and
+the output load) is swept alone from the constraints' operating point (ideal
+input slew, 0.020 pF on each output): 8 slews from 0 to 0.6 ns and 9 loads
+from 0 to 1.2 pF. A table gets the sweep's points as its own index, and each
+entry is the value at the operating point plus the change that each
+variable's sweep gives alone. The sweep's points replace the layout tool's
+index because some outputs' delay bends between the tool's load points. For
+example, ``scan_out[12]`` rises after 2.619 ns up to 0.05 pF and then by 2.4
+ns a picofarad. An output's load index counts the whole net, which is the
+pin's own capacitance and the load on the port, as a timer sums them.
+
+``make views`` times the finished model alone in a one-cell top
+(``scripts/view_wrapper.py``) under the hand-off SDC, with every derate at 1,
+and compares its arcs with the block's own at the operating point and at
+0.2 ns input slew and 0.1 pF. In run M the worst difference is 0.01% at the
+first point and 0.69% at the second (``scan_in[12]`` setup), against a limit
+of 1% or 5 ps. The chip must not derate the block's arcs a second time. Where
+its constraints derate every cell, they must exclude the block, for example
+with ``set_timing_derate -cell_delay -late 1.0 [get_lib_cells jarvis_glrt]``
+and the same for ``-early``. The run behind these figures is recorded in
+``runs/slow_view.rst``.
 
 The typical and fast models have no end-of-life factor. They are checked for
 their ports and for the order of the corners only (nominal voltage rising
@@ -666,9 +671,9 @@ LEF           size, every port on its side and layer, the     ``bad.lef``
               supplies on TopMetal1, obstructions on every
               block layer, nothing on TopMetal2
 Liberty       every port in each model, corners in order      ``slow.lib`` and others
-slow arcs     each port arc within 1% of the block's own      ``arcs.txt``
-              timing under the grade, at two operating
-              points
+slow arcs     each port arc, as a timer reads the model,      ``arcs.txt``,
+              within 1% of the block's own timing under the   ``arcs_view.txt``
+              grade, at two operating points
 netlists      ports as in the RTL, fill only in the physical  ``bad_logical.v``,
               netlist, the same cells otherwise               ``bad_physical.v``
 SPEF          design, units, every port with its direction    ``bad.spef``

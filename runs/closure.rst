@@ -104,13 +104,15 @@ Hand-off views
 
 Before. The slow model as written carried the grade's transition limits but
 not its derates, so 378 of its 594 port arcs were 1 to 15.3% off the block's
-graded timing (late clock-to-output arcs 11.5 to 14% short). The model is now
-derated from the block's own arcs under the grade, and equals them at the
-constraints' operating point. At a second point (0.2 ns input slew, 0.1 pF)
-157 arcs of run M stay more than 1% off (145 of run K, up to 3.7%), up to 7.1%
-on the scan outputs and 5.2% on the register outputs, because the writer's
-tables rise with load about twice as fast as the block's timing there. The
-row ``views`` keeps that figure.
+graded timing (late clock-to-output arcs 11.5 to 14% short). Run M's first
+derated model equalled the block's arcs only as our own table reader saw
+them. Timed alone as a chip reads it, it was up to 7.28% off at the
+constraints' point and 21.45% at 0.2 ns and 0.1 pF, because its anchor left
+out the output pins' own capacitance and the layout tool's load index was too
+coarse. The model now takes every swept port arc from the block's own timing
+at the sweep's points, and the check times the finished model. On run M it is
+within 0.01% and 0.69% at the two points, and the row ``views`` is closed
+(``runs/slow_view.rst``).
 
 Tool boundary
 -------------

@@ -18,7 +18,7 @@ and the Metal5 straps cross the core.
 **The block is not signed off.** The whole sign-off run of release 1.0 on run M, rebuilt from a
 clean clone with `make signoff`, gave SIGNOFF PASS (28 checks passed, DRC and LVS included),
 and `signoff run --release` on the same build gave SIGNOFF PASS as well (29 checks passed,
-`runs/release.rst`). The project's own scripts and findings still leave five items
+`runs/release.rst`). The project's own scripts and findings still leave four items
 open in `signoff/pending`, listed under What is open below.
 
 Jarvis-GLRT is hardened as one flat level, which is also its only sign-off level, so flat timing
@@ -80,7 +80,7 @@ Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d). "Sign-off"
 | clock trunk | all on Metal4 and Metal5 at double width | 99.75% of 259,656 um (`make trunk`, `runs/trunk_report.txt`), open | run M, 6f6a96d |
 | DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`); the extra rules in `runs/release.rst` | sign-off of run M, 6f6a96d |
 | scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | run M, 6f6a96d |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty carries the grade at the constraints' point, open at a second point | run M, 4a239c2 checks |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point and 0.69% at 0.2 ns and 0.1 pF (`runs/slow_view.rst`) | run M, b0def73 views |
 
 ## What is open
 
@@ -89,11 +89,6 @@ Each open item stands in `signoff/pending` with its figure and cause:
 - **Clock trunk.** 99.75% of the trunk lies on Metal4 and Metal5 at double width. At about 30%
   of the leaf buffers' inputs the via stack steps one track sideways on Metal2 or Metal3, where
   another net holds the track above the pin (`runs/trunk.rst`, three attempts).
-- **Slow timing model.** The slow Liberty is derated from the block's own arcs under the grade
-  and equals them at the constraints' operating point, but at 0.2 ns input slew and 0.1 pF, 157
-  of its 594 arcs are more than 1% off (up to 7.1% on the scan outputs and 5.2% on the register
-  outputs), because the model writer's tables rise with load about twice as fast as the block's
-  timing on those outputs.
 - **Loss study.** The lag-tapered estimate gives no false alarm in clutter at the default
   threshold and the least detection loss of the admissible estimates, but its taper still costs
   more than 10 dB against the sample covariance in 13 of the 30 clutter cases.
