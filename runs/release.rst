@@ -1,6 +1,56 @@
 Release 1.0
 ===========
 
+The release was rebuilt from a clean clone of commit 588fdd2 with an empty
+build folder and an empty home folder, by ``make signoff`` with the layout on
+eight threads. That built run M from the RTL to the GDS, ran every check of
+our own and then the whole sign-off with ``--record``. It took 75 minutes
+(4,495 s), from 11:59 to 13:14 on the day of the release, and ended with exit
+0. Its DEF equals, byte for byte, the one that the same command built at
+commit 44d370b earlier that day (4,825 s, exit 0, with the slow view of
+before ``runs/slow_view.rst``), and ``runs/signoff.csv`` did not change. The
+first release build, at commit 6f6a96d, is described below the table.
+
+.. list-table:: ``make signoff`` at 588fdd2
+   :header-rows: 1
+
+   * - step
+     - result
+     - time (s)
+   * - synthesis, layout and GDS
+     - built, 124,545 synthesized cells, 0 router violations
+     - 455
+   * - ``unit``
+     - passed (the steady-clutter check fails, listed in ``signoff/pending``)
+     - 111
+   * - ``four-state``
+     - passed
+     - 1
+   * - ``check``, ``check-routed``
+     - passed
+     - 19, 27
+   * - ``trunk``
+     - 99.75% of 259,656 um, the miss listed in ``signoff/pending``
+     - 24
+   * - ``skew``
+     - 0.461, 0.279 and 0.179 ns (slow, typical, fast), limit 0.6 ns
+     - 169
+   * - ``scan-shift``
+     - all 16 chains flushed
+     - 22
+   * - ``equiv``
+     - proved
+     - 77
+   * - ``views``
+     - passed, the slow view within 0.01% and 0.69% of the block's arcs
+     - 897
+   * - ``signoff run signoff/jarvis_glrt.toml --record``
+     - SIGNOFF PASS, 28 checks passed
+     - 2,693
+
+The first build of the release, at commit 6f6a96d
+-------------------------------------------------
+
 The release was rebuilt from a clean clone of commit 6f6a96d with an empty
 build folder and an empty home folder, by ``make signoff`` with the layout on
 eight threads. That built run M from the RTL to the GDS, ran every check of
@@ -105,15 +155,38 @@ Release run
 -----------
 
 ``signoff run signoff/jarvis_glrt.toml --release --out build/signoff-release``
-ran on the same build in the clone afterwards, in 44 minutes (2,632 s)::
+ran on the build of commit 6f6a96d, in 44 minutes (2,632 s)::
 
    PASS  drc          3 of 3 items passed, 2612 s
          note: the kit's extra rules were not run: this is a release of over 10,000 cells
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS jarvis_glrt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-Every figure agreed with ``runs/signoff.csv``. The command judges only its own
-checks, and the rows of ``signoff/pending`` are our own items, which it leaves
-to the project. The block is therefore still not signed off: the trunk report, the slow
-view's arc test, the loss study, the steady-clutter check and the reference
-comparison keep their rows open.
+It was not run again on the build of 588fdd2, whose layout and figures are
+the same, because the session had no time left for its 44 minutes. The
+command judges only its own checks, and the rows of ``signoff/pending`` are
+our own items, which it leaves to the project. The block is therefore still
+not signed off: the trunk report, the loss study, the steady-clutter check and
+the reference comparison keep their rows open.
+
+Extra DRC rules
+---------------
+
+We ran the kit's extra rules (``sg13g2_maximal.drc``) once on the release
+GDS, outside CI, with KLayout 0.30.8 in deep mode on four threads::
+
+   klayout -b -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_maximal.drc \
+     -rd input=release.gds -rd topcell=jarvis_glrt -rd report=extra.lyrdb \
+     -rd log=extra_deck.log -rd run_mode=deep -rd threads=4
+
+It crashed with signal 11 in one of KLayout's worker threads after 12,428 s
+(3.5 hours), before it had reported any rule, so it wrote no report::
+
+   ERROR: Signal number: 11
+   Program Version: KLayout 0.30.8 (2026-01-01 r0)
+   klayout exit 11 in 12428 s
+
+An earlier run on one thread, on run M's GDS of commit 6f6a96d, had reported
+no rule either when it was stopped after 2.5 hours. The extra rules are
+therefore unchecked on release 1.0. A next attempt should split the deck so
+that each part finishes and can be rerun on its own.

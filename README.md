@@ -16,10 +16,12 @@ without TopMetal1 and TopMetal2. The twelve corner-turn macros (yellow) line bot
 and the Metal5 straps cross the core.
 
 **The block is not signed off.** The whole sign-off run of release 1.0 on run M, rebuilt from a
-clean clone with `make signoff`, gave SIGNOFF PASS (28 checks passed, DRC and LVS included),
-and `signoff run --release` on the same build gave SIGNOFF PASS as well (29 checks passed,
-`runs/release.rst`). The project's own scripts and findings still leave four items
-open in `signoff/pending`, listed under What is open below.
+clean clone of commit 588fdd2 with `make signoff`, gave SIGNOFF PASS (28 checks passed, DRC and
+LVS included), and every own script passed or failed only on a listed row. `signoff run --release`
+gave SIGNOFF PASS (29 checks passed) on the first build of the same layout at commit 6f6a96d and
+was not run again (`runs/release.rst`). The project's own scripts and findings still leave four
+items open in `signoff/pending`, listed under What is open below, and the kit's extra DRC rules
+are unchecked because their run crashed.
 
 Jarvis-GLRT is hardened as one flat level, which is also its only sign-off level, so flat timing
 across a hierarchy does not apply to it.
@@ -27,9 +29,8 @@ across a hierarchy does not apply to it.
 ## Release 1.0
 
 Release 1.0 is the commit tagged `v1.0`. Its layout is run M, built from the RTL of
-commit 802f2aa by `make signoff` in a clean clone at commit 6f6a96d. The commits after 6f6a96d
-change documents, run records, unit tests and their inputs, the view checks and the CI steps,
-not the RTL, the testbench, the constraints or the flow. The hand-off views (`make views`) are GDS, LEF, Liberty
+commit 802f2aa by `make signoff` in a clean clone at commit 588fdd2, with the same DEF as the
+first build at 6f6a96d. The commits after 588fdd2 change documents and run records only. The hand-off views (`make views`) are GDS, LEF, Liberty
 for the three corners (the slow one derated to the grade), the netlist with and without the
 physical-only cells, SPEF and the SDC of mode func, described in `doc/integration.rst`.
 
@@ -78,7 +79,7 @@ Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d). "Sign-off"
 | transition | 0.6 ns data, 0.3 ns clock | met (`electrical`) | sign-off of run M, 6f6a96d |
 | static IR drop | 3% a rail | 0.12% on VDD (1.41 mV) and 0.09% on VSS, fed at the chip's TopMetal2 crossings every 75.6 um (`ir`); 120.0 mW on the workload at the typical corner | sign-off of run M, 6f6a96d |
 | clock trunk | all on Metal4 and Metal5 at double width | 99.75% of 259,656 um (`make trunk`, `runs/trunk_report.txt`), open | run M, 6f6a96d |
-| DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`); the extra rules in `runs/release.rst` | sign-off of run M, 6f6a96d |
+| DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`); the extra rules unchecked, their run crashed (`runs/release.rst`) | sign-off of run M, 6f6a96d |
 | scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | run M, 6f6a96d |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point and 0.69% at 0.2 ns and 0.1 pF (`runs/slow_view.rst`) | run M, b0def73 views |
 
@@ -121,7 +122,7 @@ CI time).
 `make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, trunk, skew, scan flush, equivalence and the
 hand-off views with their checks) and then the whole sign-off, which records its figures in
-`runs/signoff.csv`. It took 83 minutes in a clean clone (`runs/release.rst`). `make views`
+`runs/signoff.csv`. It took 75 minutes in a clean clone (`runs/release.rst`). `make views`
 writes the hand-off views into `build/views` (see `doc/integration.rst`). Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make picture`, `make check`,
 `make check-routed`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
