@@ -57,7 +57,7 @@ Figures from run M (`make check-routed` and the synthesis log).
 
 ## Targets and results
 
-Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d). "Sign-off" is the whole
+Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d, and again at 588fdd2 with the same DEF and figures). "Sign-off" is the whole
 `signoff run` of `make signoff` on it.
 
 | target | specification | measured | run and commit |
