@@ -9,9 +9,11 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_db import read_lef  # noqa: E402
+from trunk_spacing import LayerShapes, LefShapes, measure, section  # noqa: E402
 
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 ROUTE_STARTS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
+SECTIONS = {"VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "NETS"}
 
 
 class InputError(Exception):
@@ -69,10 +71,15 @@ def read_technology(paths):
 
 
 class RoutedDesign:
-    """Components, port nets, non-default rules and the routing of every regular net of a DEF."""
+    """Components, port nets, non-default rules and the routing of every regular net of a DEF.
 
-    def __init__(self, path, routing_layers, technology_vias):
+    A shapes collector, if given, sees every statement after it is read, with the sections it asks for.
+    """
+
+    def __init__(self, path, routing_layers, technology_vias, shapes=None):
         self.path = path
+        self.shapes = shapes
+        self.sections = SECTIONS | (shapes.sections if shapes is not None else set())
         self.routing_layers = routing_layers
         self.technology_vias = technology_vias
         self.units = None
@@ -95,7 +102,7 @@ class RoutedDesign:
                     words = stripped.split()
                     if words[0] == "UNITS":
                         self.units = int(float(words[3]))
-                    elif words[0] in ("VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "NETS"):
+                    elif words[0] in self.sections:
                         section = words[0]
                     elif words[0] in ("SPECIALNETS", "BLOCKAGES", "GROUPS", "REGIONS", "FILLS", "SCANCHAINS"):
                         section = "skip:" + words[0]
@@ -112,7 +119,7 @@ class RoutedDesign:
                 if stripped.endswith(";"):
                     try:
                         self._statement(section, " ".join(statement).replace(";", " ; ").split())
-                    except (IndexError, ValueError, KeyError) as error:
+                    except (IndexError, ValueError, KeyError, TypeError) as error:
                         raise InputError(f"{self.path}:{number}: cannot read {section} statement ({error})")
                     statement = []
         if self.units is None:
@@ -150,6 +157,8 @@ class RoutedDesign:
             self.rules[name] = rule
         elif section == "NETS":
             self.nets[name] = self._net(words)
+        if self.shapes is not None:
+            self.shapes.statement(section, words, self)
 
     def _net(self, words):
         net = {"pins": [], "rule": None, "segments": [], "patches": [], "routed": False}
@@ -293,21 +302,29 @@ def main():
     parser.add_argument("--rule", default="CLOCK_TRUNK")
     parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
     parser.add_argument("--tree-cells", default=r"^sg13g2_(buf|inv|slgcp|lgcp)_")
+    parser.add_argument("--spacing-reach", type=float, default=1.0,
+                        help="um around each trunk shape searched for other nets' shapes")
     args = parser.parse_args()
 
     try:
         layers, technology_vias, layer_order = read_technology(args.lef)
         masters = read_lef(args.lef)
-        design = RoutedDesign(args.def_path, layers, technology_vias)
         for layer in args.layers:
             if layer not in layers:
                 raise InputError(f"trunk layer {layer} is not a routing layer of the technology LEF")
+        lef_shapes = LefShapes(args.lef, args.layers)
+        for layer in args.layers:
+            if layer not in lef_shapes.tables and layer not in lef_shapes.spacings:
+                raise InputError(f"trunk layer {layer} has no spacing in the technology LEF")
+        shapes = LayerShapes(lef_shapes, args.layers)
+        design = RoutedDesign(args.def_path, layers, technology_vias, shapes)
+        shapes.finish(design)
         clock_nets, trunk = trunk_nets(design, masters, args.ports, re.compile(args.tree_cells))
         for net_name, net in design.nets.items():
             rule = net["rule"]
             if rule is not None and rule not in design.rules:
                 raise InputError(f"net {net_name} names rule {rule}, which the DEF does not define")
-    except (InputError, OSError) as error:
+    except (InputError, OSError, ValueError, IndexError) as error:
         print(f"trunk_report: {error}", file=sys.stderr)
         print("trunk: FAIL, input not read")
         return 2
@@ -418,6 +435,24 @@ def main():
             failures.append(f"clock {port}: {part:.2f} % of {microns(length):.2f} um at the rule's width "
                             f"on {' and '.join(args.layers)}")
 
+    # Drawn spacing of the trunk
+    rule_spacings = {}
+    tables = {}
+    for layer in args.layers:
+        rule_spacing = rule.get(layer, (None, None))[1] if rule is not None else None
+        rule_spacings[layer] = rule_spacing if rule_spacing is not None else (required[layer][1] or 0)
+        if layer in lef_shapes.tables:
+            run_lengths, widths = lef_shapes.tables[layer]
+            tables[layer] = ([round(length * units, 3) for length in run_lengths],
+                             [(round(width * units, 3), [round(spacing * units, 3) for spacing in spacings])
+                              for width, spacings in widths])
+        else:
+            tables[layer] = ([0.0], [(0.0, [round(lef_shapes.spacings[layer] * units, 3)])])
+    reach = round(args.spacing_reach * units)
+    spacing_results = measure(shapes, set(trunk), rule_spacings, tables, reach)
+    spacing_lines, spacing_failures = section(spacing_results, shapes, args.layers, args.rule, units, reach)
+    failures += spacing_failures
+
     # Rule holders
     holders = sorted(name for name, net in design.nets.items() if net["rule"] == args.rule)
     not_trunk = [name for name in holders if name not in trunk]
@@ -466,6 +501,8 @@ def main():
         f"Share on {' and '.join(args.layers)} at the rule's width: {share:.2f} % "
         f"({microns(on_rule):.2f} of {microns(total):.2f} um)",
         "",
+        *spacing_lines,
+        "",
         f"Nets carrying {args.rule} in the DEF: {len(holders)}",
         f"  of which not trunk nets: {len(not_trunk)}" + (f" ({', '.join(not_trunk[:20])})" if not_trunk else ""),
         f"Trunk nets without {args.rule}: {len(without_rule)}"
@@ -482,7 +519,8 @@ def main():
 
     verdict = "FAIL" if failures else "PASS"
     print(f"trunk: {len(trunk)} nets, {microns(total):.1f} um, {share:.2f} % on "
-          f"{' and '.join(args.layers)} at the rule's width, {len(holders)} nets carry {args.rule}: {verdict}")
+          f"{' and '.join(args.layers)} at the rule's width, {len(holders)} nets carry {args.rule}, "
+          f"{len(spacing_failures)} spacing misses: {verdict}")
     for failure in failures[:10]:
         print(f"trunk: {failure}")
     if len(failures) > 10:

@@ -33,7 +33,14 @@ PINS 2 ;
         + LAYER Metal3 ( -200 -200 ) ( 200 200 )
         + PLACED ( 200 49140 ) N ;
 END PINS
-NETS 8 ;
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED Metal5 2000 + SHAPE STRIPE ( 0 95000 ) ( 200000 95000 )
+      NEW Metal4 0 + SHAPE STRIPE ( 190000 10000 ) via3_4_case
+      + RECT Metal4 ( 180000 2000 ) ( 184000 6000 )
+      + POLYGON Metal5 ( 120000 50550 ) ( 130000 50550 ) ( 130000 52000 ) ( 128000 52000 ) ( 128000 51000 ) ( 120000 51000 ) ;
+END SPECIALNETS
+NETS 9 ;
     - clk ( PIN clk ) ( u_root A ) + USE CLOCK + NONDEFAULTRULE CLOCK_TRUNK
       + ROUTED Metal4 ( 100320 200 ) ( * 20000 ) ;
     - clk_root ( u_root X ) ( u_branch_a A ) ( u_branch_b A ) + USE CLOCK + NONDEFAULTRULE CLOCK_TRUNK
@@ -54,5 +61,7 @@ NETS 8 ;
       + ROUTED Metal2 ( 71040 76000 ) ( * 87000 ) ;
     - reg_clk ( PIN reg_clk ) ( u_reg_root A ) + USE CLOCK + NONDEFAULTRULE CLOCK_TRUNK ;
     - reg_clk_root ( u_reg_root X ) + USE CLOCK ;
+    - data_near + USE SIGNAL
+      + ROUTED Metal4 ( 51960 55000 ) ( * 65000 ) ;
 END NETS
 END DESIGN
