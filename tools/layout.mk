@@ -83,9 +83,28 @@ $(eval $(call layout_stage,4_cts,$(LAYOUT_RESULTS)/3_6_place_repair_timing.odb f
   tools/hooks/clock_tree.tcl tools/hooks/trunk_layers.tcl $(GRADE_DIR)/clock_ndr.tcl,\
   run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts do-4_cts))
 $(eval $(call layout_stage,5_1_grt,$(LAYOUT_RESULTS)/4_cts.odb flow/routing_layers.tcl,do-5_1_grt))
-$(eval $(call layout_stage,5_route,$(LAYOUT_RESULTS)/5_1_grt.odb flow/routed_repair.tcl \
-  tools/hooks/routed_repair.tcl,\
-  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+# The routed stage ends with the trunk ECO: straight via stacks at the trunk
+# pins from scripts/trunk_stacks.py, read off the repaired route's DEF, and
+# the nets round them routed again by flow/trunk_eco.tcl. Its input,
+# 5_3_fillcell.odb, is the route before the ECO.
+TRUNK_ECO_INPUTS := flow/trunk_eco.tcl tools/hooks/trunk_layers.tcl scripts/trunk_stacks.py \
+  scripts/trunk_causes.py scripts/trunk_report.py scripts/layout_db.py
+REPAIRED_DEF := $(LAYOUT_DIR)/jarvis_glrt.repaired.def
+
+$(LAYOUT_STAMPS)/5_route.sha256: $(LAYOUT_RESULTS)/5_1_grt.odb flow/routed_repair.tcl \
+  tools/hooks/routed_repair.tcl $(TRUNK_ECO_INPUTS) layout-tool FORCE
+	$(call layout_stamp,$(LAYOUT_RESULTS)/5_1_grt.odb flow/routed_repair.tcl tools/hooks/routed_repair.tcl \
+	  $(TRUNK_ECO_INPUTS))
+
+$(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sha256
+	rm -f $@
+	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	$(call layout_def,$(LAYOUT_RESULTS)/5_3_fillcell.odb,$(REPAIRED_DEF))
+	$(PYTHON) scripts/trunk_stacks.py --lef $(KIT_LEFS) --def $(REPAIRED_DEF) \
+	  --tcl $(LAYOUT_DIR)/trunk_stacks.tcl > $(LAYOUT_DIR)/trunk_stacks.log
+	TRUNK_STACKS=$(CURDIR)/$(LAYOUT_DIR)/trunk_stacks.tcl $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/trunk_eco.tcl RUN_LOG_NAME_STEM=5_4_trunk_eco
+	@test -f $@ || { echo "layout: the trunk ECO wrote no $@"; tail -5 $(LAYOUT_DIR)/logs/ihp-sg13g2/jarvis_glrt/base/5_4_trunk_eco.log; exit 1; }
 $(eval $(call layout_stage,6_final,$(LAYOUT_RESULTS)/5_route.odb,\
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
