@@ -120,6 +120,27 @@ check-trunk-case:
 	$(call expect_failures,$(PYTHON) scripts/trunk_report.py --lef $(KIT_LEFS) --def tests/cases/trunk/bad.def \
 	  --report $(CLOCK_DIR)/trunk_case.txt,$(CLOCK_DIR)/trunk_case.log,trunk_report,tests/cases/trunk/expected_failures.txt)
 
+# Two layouts that differ only in routing, and one with a cell moved by a site
+COMPARE_CASE := tests/cases/def_compare
+COMPARE_DIR := $(BUILD)/compare
+
+check-compare-case:
+	@mkdir -p $(COMPARE_DIR)
+	@$(PYTHON) scripts/compare_def.py --base $(COMPARE_CASE)/base.def --new $(COMPARE_CASE)/reroute.def \
+	  > $(COMPARE_DIR)/reroute_case.log \
+	  || { cat $(COMPARE_DIR)/reroute_case.log; echo "compare_def failed its rerouted case"; exit 1; }
+	@echo "compare_def passes its rerouted case"
+	$(call expect_failures,$(PYTHON) scripts/compare_def.py --base $(COMPARE_CASE)/base.def \
+	  --new $(COMPARE_CASE)/moved.def,$(COMPARE_DIR)/moved_case.log,compare_def,$(COMPARE_CASE)/expected_failures.txt)
+
+# The trunk ECO changes wires and vias only: the final DEF against the
+# route before it
+compare-eco: $(LAYOUT_RESULTS)/6_final.odb
+	@mkdir -p $(COMPARE_DIR)
+	$(PYTHON) scripts/compare_def.py --base $(REPAIRED_DEF) --new $(ROUTED_DEF) --report $(COMPARE_DIR)/eco.txt \
+	  > $(COMPARE_DIR)/eco.log || { tail -20 $(COMPARE_DIR)/eco.log; exit 1; }
+	@tail -1 $(COMPARE_DIR)/eco.log
+
 check-skew-case:
 	@mkdir -p $(CLOCK_DIR)
 	$(call expect_failures,SKEW_CORNER=slow SKEW_LIBERTY="$(LIBERTY_slow)" SKEW_NETLIST=tests/cases/skew/bad.v \
@@ -310,7 +331,7 @@ routed-signoff: $(LAYOUT_RESULTS)/6_final.odb
 # our own, each with its time. The sign-off records its figures in
 # runs/signoff.csv. A failed own check does not stop the sign-off, whose
 # verdict comes last.
-SIGNOFF_STEPS := unit four-state check check-routed trunk skew scan-shift equiv views
+SIGNOFF_STEPS := unit four-state check check-routed compare-eco trunk skew scan-shift equiv views
 
 signoff: gds
 	@failed=""; \
@@ -368,9 +389,9 @@ endef
 
 # CI. The bench runs beside the placement, the early sign-off beside the
 # route, and the routed sign-off beside our own checks of the routed design.
-CI_STEPS := unit four-state bench+place check check-trunk-case check-skew-case check-views-case \
+CI_STEPS := unit four-state bench+place check check-trunk-case check-compare-case check-skew-case check-views-case \
   route+early routed-signoff+routed-checks
-ROUTED_CHECKS := check-routed trunk skew scan-shift scan-shift-bad equiv equiv-bad
+ROUTED_CHECKS := check-routed compare-eco trunk skew scan-shift scan-shift-bad equiv equiv-bad
 
 ci:
 	$(call run_steps,ci,$(CI_STEPS))
@@ -380,5 +401,6 @@ ci:
 routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
-.PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-skew-case \
-  check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early bench unit four-state ci
+.PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
+  compare-eco check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
+  bench unit four-state ci
