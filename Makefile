@@ -387,6 +387,30 @@ define run_steps
 	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi
 endef
 
+# The kit's whole DRC deck on the final GDS, outside CI. The main and extra
+# rules run flat on one thread in windows that overlap by 320 um, more than
+# the deck's largest rule distance (150 um), and each marker counts in the
+# window whose core holds it; density and antennas run on the whole GDS.
+KIT_DRC_DIR := $(BUILD)/kit_drc
+KIT_DRC_DRIVER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+KIT_DRC_WINDOWS ?= 8
+KIT_DRC_JOBS ?= 4
+
+kit-drc: $(LAYOUT_RESULTS)/6_final.gds
+	rm -rf $(KIT_DRC_DIR)
+	mkdir -p $(KIT_DRC_DIR)
+	$(PYTHON_EXE) scripts/drc_windows.py clip --gds $< --out $(KIT_DRC_DIR)/windows --count $(KIT_DRC_WINDOWS) --halo 160
+	ls $(KIT_DRC_DIR)/windows/w*.gds | xargs -P $(KIT_DRC_JOBS) -I{} \
+	  sh -c 'scripts/kit_drc_window.sh {} $(KIT_DRC_DIR)/runs/$$(basename {} .gds)'
+	for part in density antenna; do \
+	  mkdir -p $(KIT_DRC_DIR)/$$part; \
+	  ( cd $(KIT_DRC_DIR)/$$part && /usr/bin/time -v -o time.log $(PYTHON_EXE) $(KIT_DRC_DRIVER) \
+	    --path=$(abspath $<) --run_dir=. --mp=1 --density_thr=1 --$${part}_only > run.log 2>&1; \
+	    echo "driver exit $$?" >> time.log ) & \
+	done; wait
+	$(PYTHON_EXE) scripts/drc_windows.py merge --plan $(KIT_DRC_DIR)/windows/windows.json \
+	  --runs $(KIT_DRC_DIR)/runs > $(KIT_DRC_DIR)/markers.txt; tail -3 $(KIT_DRC_DIR)/markers.txt
+
 # CI. The bench runs beside the placement, the early sign-off beside the
 # route, and the routed sign-off beside our own checks of the routed design.
 CI_STEPS := unit four-state bench+place check check-trunk-case check-compare-case check-skew-case check-views-case \
@@ -402,5 +426,5 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
-  compare-eco check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
+  compare-eco kit-drc check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
   bench unit four-state ci

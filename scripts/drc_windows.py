@@ -1,0 +1,125 @@
+#!/usr/bin/env python3
+"""Split a GDS into overlapping windows for DRC, and merge the windows' markers."""
+import argparse
+import json
+import sys
+import xml.etree.ElementTree as ET
+from pathlib import Path
+
+import klayout.db as db
+import klayout.rdb as rdb
+
+
+def window_boxes(die, count, halo):
+    step = die.width() / count
+    boxes = []
+    for index in range(count):
+        core = db.DBox(die.left + index * step, die.bottom,
+                       die.left + (index + 1) * step, die.top)
+        outer = db.DBox(max(die.left, core.left - halo), die.bottom,
+                        min(die.right, core.right + halo), die.top)
+        boxes.append((core, outer))
+    return boxes
+
+
+def clip(args):
+    layout = db.Layout()
+    layout.read(args.gds)
+    top = layout.top_cell()
+    die = top.dbbox() if args.box is None else db.DBox(*args.box)
+    out = Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    plan = []
+    for index, (core, outer) in enumerate(window_boxes(die, args.count, args.halo)):
+        cell = layout.clip(top.cell_index(), outer)
+        layout.cell(cell).name = f"{top.name}_w{index}"
+        options = db.SaveLayoutOptions()
+        options.select_cell(cell)
+        path = out / f"w{index}.gds"
+        layout.write(str(path), options)
+        plan.append({"window": index, "gds": path.name, "cell": layout.cell(cell).name,
+                     "core": [core.left, core.bottom, core.right, core.top],
+                     "outer": [outer.left, outer.bottom, outer.right, outer.top]})
+        print(f"w{index}: core {core} outer {outer}")
+
+    (out / "windows.json").write_text(json.dumps({"gds": args.gds, "halo": args.halo,
+                                                  "windows": plan}, indent=1) + "\n")
+
+
+def marker_centers(report):
+    """Yield (rule, centre) for every marker of a KLayout report database."""
+    database = rdb.ReportDatabase("")
+    database.load(str(report))
+    for item in database.each_item():
+        rule = database.category_by_id(item.category_id()).name()
+        for value in item.each_value():
+            if value.is_box():
+                shape = value.box()
+            elif value.is_polygon():
+                shape = value.polygon().bbox()
+            elif value.is_edge_pair():
+                shape = value.edge_pair().bbox()
+            elif value.is_edge():
+                shape = value.edge().bbox()
+            else:
+                raise ValueError(f"{report}: marker of rule {rule} has no geometry")
+            yield rule, shape.center()
+            break
+
+
+def merge(args):
+    plan = json.loads(Path(args.plan).read_text())
+    totals = {}
+    examples = {}
+    failed = []
+    for window in plan["windows"]:
+        folder = Path(args.runs) / f"w{window['window']}"
+        reports = sorted(folder.glob("*_full.lyrdb"))
+        log = folder / "run.log"
+        text = log.read_text(errors="replace") if log.exists() else ""
+        # Both rule sets must have run to their end
+        finished = [marker in text for marker in ("KLayout DRC run for tables 'main' completed",
+                                                  "KLayout DRC run for maximum ruleSet completed")]
+        if len(reports) != 1 or not all(finished):
+            failed.append(f"w{window['window']}: report {len(reports)}, main and extra rules finished {finished}")
+            continue
+        left, bottom, right, top = window["core"]
+        for report in reports:
+            for rule, centre in marker_centers(report):
+                # Each marker belongs to the window whose core holds its centre
+                x, y = centre.x, centre.y
+                if not (left <= x < right and bottom <= y <= top):
+                    continue
+                totals[rule] = totals.get(rule, 0) + 1
+                examples.setdefault(rule, (round(x, 3), round(y, 3)))
+
+    for line in failed:
+        print(f"FAILED {line}")
+    for rule in sorted(totals):
+        print(f"{rule:24s} {totals[rule]:8d}  first at {examples[rule]}")
+    print(f"markers: {sum(totals.values())} in {len(totals)} rules, {len(plan['windows'])} windows")
+    return 1 if failed or totals else 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    sub = parser.add_subparsers(dest="command", required=True)
+    clip_parser = sub.add_parser("clip")
+    clip_parser.add_argument("--gds", required=True)
+    clip_parser.add_argument("--out", required=True)
+    clip_parser.add_argument("--count", type=int, required=True)
+    clip_parser.add_argument("--halo", type=float, required=True)
+    clip_parser.add_argument("--box", type=float, nargs=4)
+    merge_parser = sub.add_parser("merge")
+    merge_parser.add_argument("--plan", required=True)
+    merge_parser.add_argument("--runs", required=True)
+    args = parser.parse_args()
+    if args.command == "clip":
+        clip(args)
+        return 0
+    return merge(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
