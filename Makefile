@@ -411,9 +411,24 @@ kit-drc: $(LAYOUT_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/drc_windows.py merge --plan $(KIT_DRC_DIR)/windows/windows.json \
 	  --runs $(KIT_DRC_DIR)/runs > $(KIT_DRC_DIR)/markers.txt; tail -3 $(KIT_DRC_DIR)/markers.txt
 
+# The windows' merge must fail on a window whose extra rules did not finish,
+# and count a marker only in the window whose core holds it
+check-kit-drc-case:
+	@mkdir -p $(KIT_DRC_DIR)
+	$(call expect_failures,$(PYTHON_EXE) scripts/drc_windows.py merge --plan tests/cases/kit_drc/windows.json \
+	  --runs tests/cases/kit_drc/runs,$(KIT_DRC_DIR)/case.log,drc_windows,tests/cases/kit_drc/expected_failures.txt)
+
+# What stands where a straight stack would land, before and after the trunk ECO
+trunk-causes: $(LAYOUT_RESULTS)/6_final.odb
+	@mkdir -p $(CLOCK_DIR)
+	$(PYTHON) scripts/trunk_causes.py --lef $(KIT_LEFS) --def $(REPAIRED_DEF) --cases 10 \
+	  --report $(CLOCK_DIR)/trunk_causes_repaired.txt --rst $(CLOCK_DIR)/trunk_causes_repaired.rst
+	$(PYTHON) scripts/trunk_causes.py --lef $(KIT_LEFS) --def $(ROUTED_DEF) --cases 10 \
+	  --report $(CLOCK_DIR)/trunk_causes_final.txt --rst $(CLOCK_DIR)/trunk_causes_final.rst
+
 # CI. The bench runs beside the placement, the early sign-off beside the
 # route, and the routed sign-off beside our own checks of the routed design.
-CI_STEPS := unit four-state bench+place check check-trunk-case check-compare-case check-skew-case check-views-case \
+CI_STEPS := unit four-state bench+place check check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
   route+early routed-signoff+routed-checks
 ROUTED_CHECKS := check-routed compare-eco trunk skew scan-shift scan-shift-bad equiv equiv-bad
 
@@ -426,5 +441,5 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
-  compare-eco kit-drc check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
+  compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
   bench unit four-state ci
