@@ -10,12 +10,12 @@ import klayout.db as db
 import klayout.rdb as rdb
 
 
-def window_boxes(die, count, halo):
-    step = die.width() / count
+def window_boxes(region, die, count, halo):
+    step = region.width() / count
     boxes = []
     for index in range(count):
-        core = db.DBox(die.left + index * step, die.bottom,
-                       die.left + (index + 1) * step, die.top)
+        core = db.DBox(region.left + index * step, region.bottom,
+                       region.left + (index + 1) * step, region.top)
         outer = db.DBox(max(die.left, core.left - halo), die.bottom,
                         min(die.right, core.right + halo), die.top)
         boxes.append((core, outer))
@@ -26,12 +26,14 @@ def clip(args):
     layout = db.Layout()
     layout.read(args.gds)
     top = layout.top_cell()
-    die = top.dbbox() if args.box is None else db.DBox(*args.box)
+    die = top.dbbox()
+    region = die if args.box is None else db.DBox(*args.box)
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
     plan = []
-    for index, (core, outer) in enumerate(window_boxes(die, args.count, args.halo)):
+    for offset, (core, outer) in enumerate(window_boxes(region, die, args.count, args.halo)):
+        index = args.first + offset
         cell = layout.clip(top.cell_index(), outer)
         layout.cell(cell).name = f"{top.name}_w{index}"
         options = db.SaveLayoutOptions()
@@ -110,7 +112,8 @@ def main():
     clip_parser.add_argument("--out", required=True)
     clip_parser.add_argument("--count", type=int, required=True)
     clip_parser.add_argument("--halo", type=float, required=True)
-    clip_parser.add_argument("--box", type=float, nargs=4)
+    clip_parser.add_argument("--box", type=float, nargs=4, help="region to split, the whole die by default")
+    clip_parser.add_argument("--first", type=int, default=0, help="number of the first window")
     merge_parser = sub.add_parser("merge")
     merge_parser.add_argument("--plan", required=True)
     merge_parser.add_argument("--runs", required=True)
