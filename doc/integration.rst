@@ -13,8 +13,11 @@ interface document, and the function, floorplan and long-life grade in the
 specification.
 
 These notes give what the chip must provide around the block. The layout
-figures come from run M, the release layout (RTL of commit 802f2aa, layout
-rebuilt at commit 6f6a96d), unless a section names another run or command. A
+figures come from run M, the layout of release 1.0 (RTL of commit 802f2aa,
+layout rebuilt at commit 6f6a96d), unless a section names another run or
+command. Release 1.1 keeps run M's cells, placement, pins and netlist and
+changes only wires and vias of the clock trunk and the nets round its pins,
+so its pins and outline are run M's. A
 few figures still come from run K, the frozen layout of commit 62a2496, and
 say so.
 
@@ -227,9 +230,9 @@ the grade changes the technology, the chip's clock nets above its final buffer
 level should take the same rule, the nets that bring ``clk`` and ``reg_clk`` to
 the block included. The pins are on the trunk layers, so those nets can reach
 them on Metal4 (``clk``) and Metal5 (``reg_clk``) without a step down. A pin is
-only 0.20 um wide. Inside the block, 3.86 um of the ``clk`` port net and
-0.84 um of the ``reg_clk`` port net are at single width in run M (see `Clock
-trunk report`_).
+only 0.20 um wide. Inside the block, release 1.1 covers each clock pin with a
+rule-width wire out to the next track, so both port nets are at the rule's
+width (see `Clock trunk report`_).
 
 Resets
 ======
@@ -511,40 +514,47 @@ clock gates, which are the nets above the final buffer level. The report lists:
 * each piece of a trunk net that lies off those two layers or below the
   rule's width
 
-.. list-table:: Trunk report of run M
+* for every Metal4 and Metal5 wire, via pad and patch of a trunk net, the
+  nearest shape of another net on the same layer (power, ports and macro
+  shapes included), against the rule's 0.42 um or the LEF's spacing table,
+  whichever is larger
+
+.. list-table:: Trunk report of release 1.1
    :header-rows: 1
 
    * - layer and width
      - length (um)
      - share
    * - Metal4 at 0.40 um
-     - 116,572
-     - 44.89%
+     - 119,757
+     - 45.08%
    * - Metal5 at 0.40 um
-     - 142,433
-     - 54.85%
+     - 145,871
+     - 54.91%
    * - Metal4 at 0.20 um
-     - 111
-     - 0.04%
+     - 2.5
+     - 0.00%
    * - Metal3 at 0.20 um
-     - 239
-     - 0.09%
+     - 19.6
+     - 0.01%
    * - Metal2 at 0.20 um
-     - 295
-     - 0.11%
+     - 3.8
+     - 0.00%
    * - Metal5 at 0.20 um
-     - 6
+     - 4.4
      - 0.00%
    * - all 856 trunk nets
-     - 259,656
+     - 265,658
      - 100%
 
-All 856 trunk nets carry the rule, and 99.75% of their length is
-on Metal4 and Metal5 at the rule's width. The rest is pin access, a few um a
-net where the router steps down to a buffer's input pin. The report therefore
-ends with FAIL and 982 failures, 979 of them such pieces, and the miss stands
-in ``signoff/pending`` under ``trunk``. ``runs/trunk_report.txt`` holds the
-report's totals for run M.
+All 856 trunk nets carry the rule, and 99.99% of their length is on Metal4 and
+Metal5 at the rule's width. Each trunk pin is reached by a straight via stack
+that the routed stage's trunk ECO draws before the nets round it are routed
+again. The rest is short pieces that the router drew away from the pins, and
+six of the ECO's stubs lie 0.216 um from another net, so the report ends with
+FAIL and the miss stands in ``signoff/pending`` under ``trunk``.
+``runs/trunk_report.txt`` holds the report's totals for release 1.1 and
+``runs/trunk_report_1_0.txt`` those of release 1.0 (99.75%).
 
 Over the block
 ==============
@@ -555,8 +565,10 @@ TopMetal1 or below over the block, its supply straps included, and reaches
 the signal pins from outside the outline. TopMetal2 belongs to the chip, which
 runs its supply straps there (see `Chip straps`_).
 
-The GDS of run M has no metal fill, and the kit's density rules were not run
-on it. The density of the block's area is therefore still open at chip level.
+The GDS has no metal fill. The kit's density rules, run on release 1.0's GDS
+(``runs/kit_drc.rst``), find every metal from Metal1 (30.6%) to TopMetal1
+(6.2%) under its minimum density, so the chip's fill must bring the block's
+area up to the kit's limits.
 
 Hand-off views
 ==============

@@ -228,3 +228,177 @@ The sign-off checks above ran on attempt 3 only, and its DRC, LVS, IR drop and
 the checks of the RTL and netlists did not run on these layouts, nor did the
 GDS merge. The equivalence proof and the scan flush were not run again, since
 the changes touch only the clock tree's buffers and the pins' layers.
+
+Release 1.1: the cause, shown on cases
+--------------------------------------
+
+The ``trunk`` row said that other nets hold the track above the pin, and
+attempt 1 above said that the pin shapes are the cause. To settle it,
+``scripts/trunk_causes.py`` (``make trunk-causes``) takes every off-rule piece
+of the trunk in run M, joins the pieces on one layer into runs, and looks at
+the point where a straight stack would have landed: the Via1 for a Metal2
+step, the Via2 for a Metal3 step. There it reads from the DEF and the LEFs
+every shape of another net, of the power grid, of a port or of a cell within
+the spacing of the Via2 and Via3 that a straight stack would need, and of the
+rule-width Metal4 wire (0.42 um around a 0.40 um square) that would leave it.
+The router writes no log of which net took a point first, so the stage is the
+one that draws the shape found there: the signal route for another net's wire
+or via, the power grid, placement for cell shapes, and the library pin for an
+access point that is off the track grid.
+
+Run M, by kind (the repaired route of this build, byte for byte run M's DEF):
+
+========================  ======  ======  ===========================================  ===========================
+kind                      pieces  um      what stands at the straight-stack point      stage
+========================  ======  ======  ===========================================  ===========================
+Metal2 step, buffer pins  644     276.4   another net's Metal3 wire or Via2 (630),     signal route
+                                          nothing (14)
+Metal3 step, buffer pins  322     211.2   another net's Metal4 wire within 0.42 um     signal route
+                                          (182), nothing (140)
+clock gate CLK            282     94.7    no via fits the 0.305 x 0.44 um pin on       library pin against the
+                                          both track grids (195), nothing (79)         0.42 um Metal3 grid
+clock gate GCLK           208     62.4    off-track access (125), nothing (81)         library pin, then the
+                                                                                       router's taper over it
+clk and reg_clk ports     4       4.7     the port's own Metal4 shape (0.96 um taper)  pin placement
+other single width        15      1.4     short tapers at Via4 turns                   signal route
+========================  ======  ======  ===========================================  ===========================
+
+The ten first cases of each kind, with the shape found and its distance,
+are in ``runs/trunk_causes_run_m.rst``; for example the case of
+``clknet_0_u_front_u_estimator__1036_`` at ``clkbuf_2_2_0_u_front_u_estimator__1036_``
+A: the straight stack at (2380.32, 742.56) would put its Via2 on a Metal3 wire
+of ``net33427`` (distance 0), so the router stepped 0.42 um down on Metal2 to
+the next free Metal3 track. In 98% of the Metal2 steps another signal net's
+wire or via stands there, and most of the rest of the blockers are leaf clock
+nets (``clknet_leaf_*``), which route on the signal layers. So the row's
+first reading was right for the buffers, and the pin shapes are the cause
+only at the clock gates: the CLK pin of ``sg13g2_slgcp_1`` is 0.305 um wide
+and 0.44 um tall, and in neither orientation does a Via1 fit inside it on a
+Metal3 track. Routing the trunk nets first (attempt 1) could not help,
+because such nets still give way to later ones. "Nothing" means that no shape
+is left there in the final route: the router took the step while a wire stood
+there and moved that wire later, or tapered the wire over the pin it joins
+(GCLK), which attempt 3 below shows.
+
+.. include:: trunk_causes_run_m.rst
+
+Release 1.1: the fix, a metal-only ECO
+--------------------------------------
+
+The cause is another net's wire at the straight-stack point, so the fix puts
+the stack there first. ``scripts/trunk_stacks.py`` reads the repaired route
+and picks, for each of the 4,712 trunk pins, a point inside the pin's Metal1
+shape on the Metal2 and Metal3 tracks (for the clock gates' CLK pin, on the
+Metal2 track between two Metal3 tracks) where a Via1-Via2-Via3 stack clears
+the power grid, the macros and the other stacks, nearest to where the router
+had put its Via1. ``flow/trunk_eco.tcl`` then removes the wires of the trunk
+nets and of every net within spacing of a new stack, adds each stack as fixed
+wiring of its trunk net, and routes those nets again, incrementally, on run
+M's cells and placement. It is the last step of the routed stage. Its input
+is the repaired route (``5_3_fillcell.odb``), and ``make compare-eco`` holds the
+final DEF to that route's DEF with ``scripts/compare_def.py``: components,
+fillers, pins, connectivity, special nets, blockages and rules must be
+identical, and only the routing of regular nets may differ (it fails on its
+case of a cell moved by one site).
+
+Three attempts, each on the whole design and each routed to zero violations:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run M
+     - 1: stacks
+     - 2: + rule-width stub, layers
+     - 3: + stub to a track, port wires
+   * - trunk share at the rule's width
+     - 99.75% of 259,656 um
+     - 99.97% of 264,197 um
+     - 99.97% of 265,676 um
+     - 99.99% of 265,658 um
+   * - on Metal2, on Metal3
+     - 295.1, 239.4 um
+     - 5.0, 34.0 um
+     - 9.2, 21.1 um
+     - 3.8, 19.6 um
+   * - single width on Metal4, Metal5
+     - 110.6, 5.6 um
+     - 36.5, 6.4 um
+     - 36.5, 5.1 um
+     - 2.5, 4.4 um
+   * - other layers
+     - none
+     - 6.3 um on TopMetal1
+     - none
+     - none
+   * - spacing failure lines
+     - 96
+     - 85
+     - 9
+     - 9
+   * - nets routed again
+     - n/a
+     - 1,794
+     - 2,065
+     - 2,070 (2,375 differ)
+
+Attempt 1 left single width at the clock gates, where the router draws the
+wire off the track grid at single width until it reaches a track, and single-width
+Metal4 patches on the stacks for the cut's minimum area, and one net
+found TopMetal1 because the database does not keep the tree stage's layer
+range. Attempt 2 sourced the layer hook again and ended each stack in a
+0.42 um Metal4 stub at the rule's width. Attempt 3 ends the stub on a Metal3
+track and covers each clock port's pin with a rule-width wire out to the next
+track, since the router tapers a wire over the pin that it joins. Attempt 3
+is release 1.1.
+
+What stays open
+---------------
+
+The trunk report on release 1.1 (``runs/trunk_report.txt``) finds 99.99% of
+265,658 um at the rule's width, with 30.3 um off it in 114 pieces
+(``runs/trunk_causes_1_1.rst``). None of them stands at a pin's stack any more.
+
+- 19.6 um on Metal3 and 3.8 um on Metal2 in eight detours of 0.5 to 3.4 um
+  between two Metal4 points, away from the pins, where nothing of another net
+  is left in the final route.
+- 83 single-width pieces of 0.03 um on Metal4 where the router's wire joins a
+  clock gate's stub, 2.5 um in all.
+- 4.4 um of single width on Metal5 in 20 short pieces at Via4 turns, 0.03 to
+  1.3 um long, none near a pin.
+
+These are the router's own pieces, and no attempt is left, so the ``trunk``
+row stays with this figure.
+
+The stubs leave 1,856 dead ends of fixed wire, which the router reports and
+does not count as violations, where its own wire joined the stack below the
+stub's end. The sign-off's routing check judges them on the final GDS.
+
+Drawn spacing
+-------------
+
+The trunk report now measures the drawn spacing as well
+(``scripts/trunk_spacing.py``). For every Metal4 and Metal5 wire, via pad and
+patch of a trunk net it finds the nearest shape of another net on the same
+layer (wires, vias, power straps and their vias, ports, and the macros' pins
+and obstructions) and needs the larger of the rule's 0.42 um and the LEF's
+spacing table at the parallel run length. On the bad case it fails on a
+signal wire 0.30 um beside the trunk and on a power stripe 0.35 um above it.
+
+=======================================  =====================  =====================
+figure                                   run M                  release 1.1
+=======================================  =====================  =====================
+Metal4 segments checked, below 0.42 um   6,981, 2 (tapered)     12,855, 6
+Metal4 via pads, patches below           2, 94 (all tapered)    1, 0
+Metal5 segments checked, below           5,430, 2 (tapered)     7,741, 6 (tapered)
+worst gap at the rule's width            0.440 um, met          0.216 um
+=======================================  =====================  =====================
+
+In run M only tapered pieces at the pins came closer than 0.42 um. In release
+1.1 six of the ECO's rule-width stubs have a rerouted signal net 0.216 um
+away, and six tapered Metal5 pieces lie 0.335 um from a VDD strap. The router
+holds its own rule-width wires to the rule's 0.42 um, but a fixed wire of a
+non-default-rule net only to the default 0.21 um. A second trial with routing
+obstructions beside every stub kept the neighbours off but pushed the trunk
+itself off its rule (96.77%), so it was dropped. The six stubs stay listed in
+the ``trunk`` row.
