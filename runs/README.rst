@@ -319,3 +319,33 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 3,663,234
      - 155,023
+   * - trunk ECO attempt 1, straight stacks at the trunk pins on run M's route (trunk.rst)
+     - a3f58d1 (script as then)
+     - detailed route of the ECO, trunk report
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 0
+     - run M's
+     - run M's
+   * - trunk ECO attempt 2, with rule-width stubs and the trunk layers (trunk.rst)
+     - a3f58d1 (script as then)
+     - detailed route of the ECO, trunk report
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 0
+     - run M's
+     - run M's
+   * - release 1.1, trunk ECO attempt 3 on run M's route, rebuilt from a clean clone by ``make signoff`` (trunk.rst, release.rst)
+     - 748e2dd
+     - GDS, whole sign-off and ``--release``
+     - +0.736 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - n/a (incremental)
+     - 0
+     - 3,663,234
+     - 155,023

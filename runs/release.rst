@@ -1,5 +1,117 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 was built from a clean clone of commit 748e2dd with an empty
+build folder and an empty home folder, by ``make signoff`` with the layout on
+eight threads. It rebuilt run M from the RTL and ended the routed stage with
+the trunk ECO (``runs/trunk.rst``). The repaired route before the ECO is run
+M's DEF byte for byte, apart from its header, and ``compare-eco`` found that
+only the routing of 2,375 regular nets changed.
+
+.. list-table:: ``make signoff`` at 748e2dd
+   :header-rows: 1
+
+   * - step
+     - result
+     - time (s)
+   * - synthesis, layout with the trunk ECO, and GDS
+     - built, 124,545 synthesized cells, 0 router violations
+     - about 760
+   * - ``unit``
+     - passed (the steady-clutter check fails, listed in ``signoff/pending``)
+     - 226
+   * - ``four-state``
+     - passed
+     - 1
+   * - ``check``, ``check-routed``
+     - passed
+     - 27, 36
+   * - ``compare-eco``
+     - only routing differs (2,375 nets rerouted)
+     - 34
+   * - ``trunk``
+     - 99.99% of 265,658 um and nine spacing lines, the miss listed in ``signoff/pending``
+     - 59
+   * - ``skew``
+     - 0.459, 0.276 and 0.183 ns (slow, typical, fast), limit 0.6 ns
+     - 207
+   * - ``scan-shift``
+     - all 16 chains flushed
+     - 23
+   * - ``equiv``
+     - proved
+     - 84
+   * - ``views``
+     - passed, the slow view within 0.01% and 0.67% of the block's arcs
+     - 1,031
+   * - ``signoff run signoff/jarvis_glrt.toml --record``
+     - killed by the machine's out-of-memory killer after 2,192 s (see below)
+     - 2,192
+
+The sign-off run inside ``make signoff`` was killed (exit 137) while the
+kit's DRC runs of ``runs/kit_drc.rst`` shared the machine, so ``make signoff``
+ended with exit 2 after 4,683 s. Every other step had passed. We stopped the
+antenna part of those runs and ran the same command,
+``signoff run signoff/jarvis_glrt.toml --record``, again on the same build,
+with nothing else changed. It took 3,053 s::
+
+   PASS  slack        39 of 39 items passed, 1086 s
+   PASS  routing      6 of 6 items passed, 1953 s
+   PASS  ir           2 of 2 items passed, 2331 s
+   PASS  lvs          10 of 10 items passed, 2661 s
+   PASS  drc          3 of 3 items passed, 3023 s
+   SIGNOFF PASS jarvis_glrt: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.1
+     - release 1.0
+   * - slack, worst setup and hold
+     - +0.736, +0.031 ns
+     - +0.720, +0.071 ns
+   * - port skew, ``core_clk`` and ``reg_clk``
+     - 0.144, 0.050 ns
+     - 0.120 ns (``core_clk``)
+   * - routing
+     - 0 violations, 8,152,962 um of wire
+     - 0 violations, 8,145,876 um
+   * - drc, lvs
+     - the kit's main deck, 0 markers; 0 opens, 0 shorts
+     - the same
+   * - ir, power
+     - 0.12% (1.41 mV) on VDD and 0.09% (1.14 mV) on VSS; 120.1 mW
+     - 0.12% and 0.09%; 120.0 mW
+   * - bench, coverage, mutants, equiv, rtl
+     - as release 1.0, from the same RTL
+     - 479.5 lane cycles a cell, 27 of 30 and 20 of 20 mutants
+
+The hold slack fell by 40 ps. The ECO changed only wires, so the change
+comes from the new wiring of the trunk and of the nets routed again round
+its stacks. Nothing was repaired after the ECO, so that the cells stay those
+of run M. The record check wrote ``runs/signoff.csv``, in which the hold
+and setup slack, power and wire length changed.
+
+``signoff run signoff/jarvis_glrt.toml --release --out build/signoff-release``
+then ran on the same build, in 2,993 s::
+
+   PASS  lvs          10 of 10 items passed, 2627 s
+   PASS  drc          3 of 3 items passed, 2969 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS jarvis_glrt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its figures equal those of the whole sign-off. The command judges its own
+checks only, and the rows of ``signoff/pending`` are the project's own items,
+which stay open (see the README, Sign-off verdict).
+
+
 Release 1.0
-===========
+-----------
 
 The release was rebuilt from a clean clone of commit 588fdd2 with an empty
 build folder and an empty home folder, by ``make signoff`` with the layout on
@@ -48,8 +160,8 @@ first release build, at commit 6f6a96d, is described below the table.
      - SIGNOFF PASS, 28 checks passed
      - 2,693
 
-The first build of the release, at commit 6f6a96d
--------------------------------------------------
+The first build of release 1.0, at commit 6f6a96d
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The release was rebuilt from a clean clone of commit 6f6a96d with an empty
 build folder and an empty home folder, by ``make signoff`` with the layout on
@@ -107,8 +219,8 @@ check scripts in the clone, ``make views`` passed in 28 s on the same build,
 and run K's LEF, with the clock pins on Metal2 and Metal3, now fails the
 check. The ``make signoff`` run itself therefore ended with exit 2.
 
-Whole sign-off
---------------
+Whole sign-off of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -151,8 +263,8 @@ kit's black boxes), glitch power, and the planted faults of the scan flush
 multicycle path as in need of our own proof, which is the read-timing
 assertion in the corner-turn macro wrapper.
 
-Release run
------------
+Release run of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/jarvis_glrt.toml --release --out build/signoff-release``
 ran on the build of commit 6f6a96d, in 44 minutes (2,632 s)::
@@ -169,8 +281,8 @@ our own items, which it leaves to the project. The block is therefore still
 not signed off: the trunk report, the loss study, the steady-clutter check and
 the reference comparison keep their rows open.
 
-Extra DRC rules
----------------
+Extra DRC rules of release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 We ran the kit's extra rules (``sg13g2_maximal.drc``) once on the release
 GDS, outside CI, with KLayout 0.30.8 in deep mode on four threads::
@@ -188,5 +300,5 @@ It crashed with signal 11 in one of KLayout's worker threads after 12,428 s
 
 An earlier run on one thread, on run M's GDS of commit 6f6a96d, had reported
 no rule either when it was stopped after 2.5 hours. The extra rules are
-therefore unchecked on release 1.0. A next attempt should split the deck so
-that each part finishes and can be rerun on its own.
+therefore unchecked on release 1.0 in that run. The later runs in windows,
+which finished, are in ``runs/kit_drc.rst``.

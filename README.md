@@ -9,30 +9,53 @@ SRAM macros, and one 40-bit detection word leaves for every cell, in range order
 implemented in IHP SG13G2 at 130 MHz under a long-life grade (a late derate of 1.07 on top of 5%
 OCV at the slow corner), as one flat level with the lane count `LANES` = 2.
 
-![Routed layout of run M](runs/routed_layout.png)
+![Routed layout of release 1.1](runs/routed_layout.png)
 
-The routed two-lane design of release 1.0 (run M), 4941.60 x 1111.32 um, drawn from its GDS
-without TopMetal1 and TopMetal2. The twelve corner-turn macros (yellow) line both long edges,
-and the Metal5 straps cross the core.
-
-**The block is not signed off.** The whole sign-off run of release 1.0 on run M, rebuilt from a
-clean clone of commit 588fdd2 with `make signoff`, gave SIGNOFF PASS (28 checks passed, DRC and
-LVS included), and every own script passed or failed only on a listed row. `signoff run --release`
-gave SIGNOFF PASS (29 checks passed) on the first build of the same layout at commit 6f6a96d and
-was not run again (`runs/release.rst`). The project's own scripts and findings still leave four
-items open in `signoff/pending`, listed under What is open below, and the kit's extra DRC rules
-are unchecked because their run crashed.
+The routed two-lane design of release 1.1, 4941.60 x 1111.32 um, drawn from its GDS without
+TopMetal1 and TopMetal2. The twelve corner-turn macros (yellow) line both long edges, and the
+Metal5 straps cross the core.
 
 Jarvis-GLRT is hardened as one flat level, which is also its only sign-off level, so flat timing
 across a hierarchy does not apply to it.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its layout is run M, built from the RTL of
-commit 802f2aa by `make signoff` in a clean clone at commit 588fdd2, with the same DEF as the
-first build at 6f6a96d. The commits after 588fdd2 change documents and run records only. The hand-off views (`make views`) are GDS, LEF, Liberty
-for the three corners (the slow one derated to the grade), the netlist with and without the
-physical-only cells, SPEF and the SDC of mode func, described in `doc/integration.rst`.
+| release | layout | built at | recorded at | what changed |
+|---|---|---|---|---|
+| 1.0 | run M, RTL 802f2aa | 588fdd2 | 254ea43 | first release (`runs/release.rst`, Release 1.0) |
+| 1.1 | run M's cells, placement and netlist, trunk ECO on its route | 748e2dd | SEE_RECORD | wires and vias only: the clock trunk's via stacks at the pins (`runs/trunk.rst`) |
+
+Release 1.0 was tagged `v1.0` in the repository where it was made, but a clone does not carry the
+tag, so the table names the commits. Each release is rebuilt by `make signoff` in a clean clone of
+its build commit. The commits after a build commit change documents and run records only. The
+hand-off views (`make views`) are GDS, LEF, Liberty for the three corners (the slow one derated to
+the grade), the netlist with and without the physical-only cells, SPEF and the SDC of mode func,
+described in `doc/integration.rst`.
+
+## Sign-off verdict
+
+The sign-off command's verdict on release 1.1, from the build of 748e2dd in a clean clone:
+
+| run | verdict |
+|---|---|
+| `signoff run signoff/jarvis_glrt.toml --record` (the whole sign-off) | SIGNOFF PASS, 28 checks passed, in 3,053 s |
+| `signoff run signoff/jarvis_glrt.toml --release` | SIGNOFF PASS, 29 checks passed, in 2,993 s |
+
+Both runs judge the layout against the specification's limits in `signoff/jarvis_glrt.limits.toml`.
+The command does not measure every target of the specification, and the project's own scripts
+measure the rest. Their misses stand in `signoff/pending`, and those are the specification's items
+that release 1.1 leaves open:
+
+| item | figure | row in `signoff/pending` |
+|---|---|---|
+| clock trunk on Metal4 and Metal5 at double width and spacing | 99.99% of 265,658 um at the rule's width; six stubs 0.216 um from another net | `trunk` |
+| the kit's whole DRC deck | on release 1.0's GDS the extra rules find nothing in the seven windows that finished (the eighth was still running); the main rules' off-grid check flags 5,624 off-grid Metal1 pin shapes, all inside the kit's SRAM macro; density is under the minimum on every metal, since the block has no fill; the antenna part did not finish; not run on 1.1 | `kit_drc` |
+| loss study | more than 10 dB of extra SINR in 13 of 30 clutter cases | `loss_study` |
+| steady clutter | 0 of 11 groups pass | `steady_clutter` |
+| match with the double-precision reference | 588 cell and bin pairs beyond 2^-10 | `reference_match` |
+
+So the sign-off command passes the block, and the project's own checks do not yet: release 1.1 is
+not signed off in full until these five rows are closed.
 
 ## RTL freeze
 
@@ -57,13 +80,15 @@ Figures from run M (`make check-routed` and the synthesis log).
 
 ## Targets and results
 
-Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d, and again at 588fdd2 with the same DEF and figures). "Sign-off" is the whole
-`signoff run` of `make signoff` on it.
+Release 1.1 keeps run M's cells, placement and netlist (RTL 802f2aa) and changes the trunk's
+wiring. Its figures come from `make signoff` in a clean clone of 748e2dd, and "sign-off" is the
+whole `signoff run` on that build. The function rows come from the RTL, which did not change, and
+their figures are those of run M at 6f6a96d, repeated in the same sign-off.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner (`slack`), worst setup +0.720 ns, worst hold +0.071 ns | sign-off of run M, 6f6a96d |
-| register clock | 20 ns, asynchronous | met, as above | sign-off of run M, 6f6a96d |
+| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner (`slack`), worst setup +0.736 ns, worst hold +0.031 ns | sign-off of release 1.1, 748e2dd |
+| register clock | 20 ns, asynchronous | met, as above | sign-off of release 1.1, 748e2dd |
 | throughput | at most 512 lane cycles a cell | 479.5 (`bench_lane_cycles_per_cell`), so two lanes cover 4,096-cell sweeps up to 1.49 kHz at the bound | sign-off of run M, 6f6a96d |
 | lane count | planned 4, accepted 2 to 5 | 2, the accepted count that the corrected size gives | specification, Cell count |
 | size | corrected to the synthesized count | 124,545 synthesized cells | run M, 6f6a96d |
@@ -74,22 +99,30 @@ Run M is the layout of release 1.0 (RTL 802f2aa, rebuilt at 6f6a96d, and again a
 | coverage | 90% of lines and branches | 99.56% of lines, 99.09% of branches, each exclusion with its reason (`coverage`) | sign-off of run M, 6f6a96d |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 caught (`mutants`), the three survivors unreachable from the ports (`runs/bench.rst`) | sign-off of run M, 6f6a96d |
 | start-up | no control output unknown after reset | four-state run passes (`make four-state`) | `make signoff`, 6f6a96d |
-| equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | run M, 6f6a96d |
-| skew | 0.6 ns, macro clock pins included | 0.461 ns slow, 0.279 ns typical, 0.179 ns fast (`make skew`) | run M, 6f6a96d |
-| transition | 0.6 ns data, 0.3 ns clock | met (`electrical`) | sign-off of run M, 6f6a96d |
-| static IR drop | 3% a rail | 0.12% on VDD (1.41 mV) and 0.09% on VSS, fed at the chip's TopMetal2 crossings every 75.6 um (`ir`); 120.0 mW on the workload at the typical corner | sign-off of run M, 6f6a96d |
-| clock trunk | all on Metal4 and Metal5 at double width | 99.75% of 259,656 um (`make trunk`, `runs/trunk_report.txt`), open | run M, 6f6a96d |
-| DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`); the extra rules unchecked, their run crashed (`runs/release.rst`) | sign-off of run M, 6f6a96d |
-| scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | run M, 6f6a96d |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point and 0.69% at 0.2 ns and 0.1 pF (`runs/slow_view.rst`) | run M, b0def73 views |
+| equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | release 1.1, 748e2dd |
+| skew | 0.6 ns, macro clock pins included | 0.459 ns slow, 0.276 ns typical, 0.183 ns fast (`make skew`) | release 1.1, 748e2dd |
+| transition | 0.6 ns data, 0.3 ns clock | met (`electrical`) | sign-off of release 1.1, 748e2dd |
+| static IR drop | 3% a rail | 0.12% on VDD (1.41 mV) and 0.09% on VSS (1.14 mV), fed at the chip's TopMetal2 crossings every 75.6 um; 120.1 mW on the workload at the typical corner (`ir`) | sign-off of release 1.1, 748e2dd |
+| clock trunk | all on Metal4 and Metal5 at double width and spacing | 99.99% of 265,658 um at the rule's width; spacing met at every rule-width wire but six ECO stubs, 0.216 um from another net (`make trunk`, `runs/trunk_report.txt`), open | release 1.1, 748e2dd |
+| DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`) | sign-off of release 1.1, 748e2dd |
+| the kit's whole DRC deck | clean | on release 1.0's GDS, in eight windows: the extra rules clean in the seven that finished, the main rules' off-grid check flagging only the kit SRAM's own Metal1 pin shapes; density under the minimum on every metal (no fill); the antenna deck did not finish; not run on 1.1 (`runs/kit_drc.rst`), open | `make kit-drc` on 1.0's GDS |
+| scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | release 1.1, 748e2dd |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point and 0.67% at 0.2 ns and 0.1 pF | release 1.1, 748e2dd |
 
 ## What is open
 
 Each open item stands in `signoff/pending` with its figure and cause:
 
-- **Clock trunk.** 99.75% of the trunk lies on Metal4 and Metal5 at double width. At about 30%
-  of the leaf buffers' inputs the via stack steps one track sideways on Metal2 or Metal3, where
-  another net holds the track above the pin (`runs/trunk.rst`, three attempts).
+- **Clock trunk.** 99.99% of the trunk lies on Metal4 and Metal5 at double width. Before the
+  trunk ECO, another signal net's wire stood where a straight via stack would land at most
+  buffer pins, and no via fits the clock gates' CLK pin on both track grids; the ECO puts a stack
+  at every pin first. The 30 um left are short pieces that the router drew away from the pins,
+  and six of the ECO's stubs keep only 0.216 um to another net (`runs/trunk.rst`, three attempts).
+- **The kit's whole DRC deck.** Run in windows on release 1.0's GDS, the extra rules find only
+  off-grid Metal1 pin shapes that the kit's SRAM macro itself holds, the density rules find every
+  metal under its minimum because the block has no fill, and the antenna deck did not finish
+  before it was stopped to make room for the sign-off. The deck was not run on release 1.1's GDS
+  (`runs/kit_drc.rst`).
 - **Loss study.** The lag-tapered estimate gives no false alarm in clutter at the default
   threshold and the least detection loss of the admissible estimates, but its taper still costs
   more than 10 dB against the sample covariance in 13 of the 30 clutter cases.
@@ -111,8 +144,9 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the unit tests, the four-state start-up run, the testbench, coverage and mutation check
 through the sign-off command, synthesis, the layout through detailed routing and the final
-report, the floorplan and scan check on the placed and routed design, the trunk, skew and view
-checks on their bad cases and the trunk and skew reports on the routed design, the scan flush,
+report, the floorplan and scan check on the placed and routed design, the trunk, skew, view,
+DEF comparison and DRC-window checks on their bad cases, the trunk and skew reports on the routed
+design, the comparison of the final DEF with the route before the trunk ECO, the scan flush,
 the equivalence proof with its planted fault, `signoff run --early` on the placed design and
 the sign-off's layout, timing and electrical items on the routed one, which pass only while each
 failing item is listed in `signoff/pending`. Each step prints its time, and independent steps
@@ -120,9 +154,11 @@ run side by side. In a fresh clone the steps added up to about 40 minutes (`runs
 CI time).
 
 `make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
-four-state start-up, floorplan and scan checks, trunk, skew, scan flush, equivalence and the
-hand-off views with their checks) and then the whole sign-off, which records its figures in
-`runs/signoff.csv`. It took 75 minutes in a clean clone (`runs/release.rst`). `make views`
+four-state start-up, floorplan and scan checks, the DEF comparison, trunk, skew, scan flush,
+equivalence and the hand-off views with their checks) and then the whole sign-off, which records
+its figures in `runs/signoff.csv`. For release 1.1 its own checks took 41 minutes in a clean clone
+and the whole sign-off 51 more (`runs/release.rst`). `make kit-drc` runs the kit's whole DRC deck
+in windows, outside CI, for some hours, and `make trunk-causes` writes the trunk's cause table. `make views`
 writes the hand-off views into `build/views` (see `doc/integration.rst`). Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make picture`, `make check`,
 `make check-routed`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
@@ -146,7 +182,7 @@ are listed in `tools/README.rst`.
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | unit tests, the grade test, the scan flush, and cases in `tests/cases/` |
 | `constraints/` | the SDC for the modes `func` and `shift` |
-| `scripts/` | the long-life grade, floorplan, trunk, skew and view checks, drop feed points, pictures |
+| `scripts/` | the long-life grade, floorplan, trunk, skew and view checks, the trunk ECO's stacks, DEF comparison, DRC windows, drop feed points, pictures |
 | `flow/` | floorplan, power grid, pins, macros, scan, placement, clock tree and routing scripts |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
