@@ -23,7 +23,7 @@ across a hierarchy does not apply to it.
 | release | layout | built at | recorded at | what changed |
 |---|---|---|---|---|
 | 1.0 | run M, RTL 802f2aa | 588fdd2 | 254ea43 | first release (`runs/release.rst`, Release 1.0) |
-| 1.1 | run M's cells, placement and netlist, trunk ECO on its route | 748e2dd | SEE_RECORD | wires and vias only: the clock trunk's via stacks at the pins (`runs/trunk.rst`) |
+| 1.1 | run M's cells, placement and netlist, trunk ECO on its route | 748e2dd | 045925a | wires and vias only: the clock trunk's via stacks at the pins (`runs/trunk.rst`) |
 
 Release 1.0 was tagged `v1.0` in the repository where it was made, but a clone does not carry the
 tag, so the table names the commits. Each release is rebuilt by `make signoff` in a clean clone of
