@@ -85,4 +85,4 @@ utl::info FLW 933 "[llength $trunk_stacks] stacks on [dict size $paths] trunk ne
 global_route -end_incremental
 detailed_route -output_drc [file join $::env(REPORTS_DIR) 5_4_trunk_drc.rpt] -verbose 1
 
-write_db [file join $::env(RESULTS_DIR) 5_route.odb]
+write_db [file join $::env(RESULTS_DIR) 5_4_trunk_eco.odb]
