@@ -86,10 +86,15 @@ $(eval $(call layout_stage,5_1_grt,$(LAYOUT_RESULTS)/4_cts.odb flow/routing_laye
 # The routed stage ends with the trunk ECO: straight via stacks at the trunk
 # pins from scripts/trunk_stacks.py, read off the repaired route's DEF, and
 # the nets round them routed again by flow/trunk_eco.tcl. Its input,
-# 5_3_fillcell.odb, is the route before the ECO.
-TRUNK_ECO_INPUTS := flow/trunk_eco.tcl tools/hooks/trunk_layers.tcl scripts/trunk_stacks.py \
-  scripts/trunk_causes.py scripts/trunk_report.py scripts/layout_db.py
+# 5_3_fillcell.odb, is the route before the ECO. The trunk repair then
+# redraws the ECO's last off-rule pieces (scripts/trunk_repair.py, read off
+# 5_4_trunk_eco.odb's DEF) and routes only the nets beside them again
+# (flow/trunk_repair.tcl).
+TRUNK_ECO_INPUTS := flow/trunk_eco.tcl flow/trunk_repair.tcl tools/hooks/trunk_layers.tcl \
+  scripts/trunk_stacks.py scripts/trunk_repair.py scripts/trunk_causes.py scripts/trunk_report.py \
+  scripts/layout_db.py
 REPAIRED_DEF := $(LAYOUT_DIR)/jarvis_glrt.repaired.def
+TRUNK_ECO_DEF := $(LAYOUT_DIR)/jarvis_glrt.trunk_eco.def
 
 $(LAYOUT_STAMPS)/5_route.sha256: $(LAYOUT_RESULTS)/5_1_grt.odb flow/routed_repair.tcl \
   tools/hooks/routed_repair.tcl $(TRUNK_ECO_INPUTS) layout-tool FORCE
@@ -102,9 +107,17 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sha256
 	$(call layout_def,$(LAYOUT_RESULTS)/5_3_fillcell.odb,$(REPAIRED_DEF))
 	$(PYTHON) scripts/trunk_stacks.py --lef $(KIT_LEFS) --def $(REPAIRED_DEF) \
 	  --tcl $(LAYOUT_DIR)/trunk_stacks.tcl > $(LAYOUT_DIR)/trunk_stacks.log
+	rm -f $(LAYOUT_RESULTS)/5_4_trunk_eco.odb
 	TRUNK_STACKS=$(CURDIR)/$(LAYOUT_DIR)/trunk_stacks.tcl $(FLOW_MAKE) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/trunk_eco.tcl RUN_LOG_NAME_STEM=5_4_trunk_eco
-	@test -f $@ || { echo "layout: the trunk ECO wrote no $@"; tail -5 $(LAYOUT_DIR)/logs/ihp-sg13g2/jarvis_glrt/base/5_4_trunk_eco.log; exit 1; }
+	@test -f $(LAYOUT_RESULTS)/5_4_trunk_eco.odb || { echo "layout: the trunk ECO wrote no 5_4_trunk_eco.odb"; \
+	  tail -5 $(LAYOUT_DIR)/logs/ihp-sg13g2/jarvis_glrt/base/5_4_trunk_eco.log; exit 1; }
+	$(call layout_def,$(LAYOUT_RESULTS)/5_4_trunk_eco.odb,$(TRUNK_ECO_DEF))
+	$(PYTHON) scripts/trunk_repair.py --lef $(KIT_LEFS) --def $(TRUNK_ECO_DEF) \
+	  --tcl $(LAYOUT_DIR)/trunk_repair.tcl > $(LAYOUT_DIR)/trunk_repair.log
+	TRUNK_REPAIR=$(CURDIR)/$(LAYOUT_DIR)/trunk_repair.tcl $(FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl RUN_LOG_NAME_STEM=5_5_trunk_repair
+	@test -f $@ || { echo "layout: the trunk repair wrote no $@"; tail -5 $(LAYOUT_DIR)/logs/ihp-sg13g2/jarvis_glrt/base/5_5_trunk_repair.log; exit 1; }
 $(eval $(call layout_stage,6_final,$(LAYOUT_RESULTS)/5_route.odb,\
   do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
 
