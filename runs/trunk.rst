@@ -402,3 +402,156 @@ non-default-rule net only to the default 0.21 um. A second trial with routing
 obstructions beside every stub kept the neighbours off but pushed the trunk
 itself off its rule (96.77%), so it was dropped. The six stubs stay listed in
 the ``trunk`` row.
+
+Release 1.2: the last pieces
+----------------------------
+
+The routed stage now ends with a trunk repair after the ECO.
+``scripts/trunk_repair.py`` reads the DEF of the ECO's result
+(``5_4_trunk_eco.odb``), finds every off-rule piece of the trunk, redraws it at
+the rule as fixed wire and lists the other nets within 0.42 um of a redrawn
+piece or of an ECO stub. ``flow/trunk_repair.tcl`` writes the redrawn trunk
+nets, removes the wires of the listed nets and routes only those again. For
+that route it puts keep-outs in a band from 0.42 to 0.63 um round the guarded
+trunk shapes and takes them out again before the database is written, so the
+blockages of the design do not change. The trunk itself is not routed.
+
+On the ECO's route of release 1.1 the 114 pieces fall into five groups by
+what the DEF shows at each of them:
+
+=====================================  ======  ========  ===============================================
+group                                  pieces  um        cause
+=====================================  ======  ========  ===============================================
+Metal4 joins at clock gate stubs       83      2.49      the gate's stack sits 0.03 um off the Metal3
+                                                         track, and the router's rule-width wire ends on
+                                                         the track and joins the stack point at single
+                                                         width
+Metal5 joins at Via4 turns             24      1.27      the router starts the rule-width wire up to
+                                                         0.19 um past the via and joins the via at single
+                                                         width. Most of these joins would stand 0.35 to
+                                                         0.42 um from a power shape at the rule's width
+Metal5 steps beside power via stacks   5       3.12      the trunk's Metal5 track runs into a power via
+                                                         stack (Metal5 pad 1.93 x 0.62 um), and the
+                                                         router steps round it at single width
+Metal2 and Metal3 detours              10      23.40     in four nets the router leaves a stack from its
+                                                         Metal2 or Metal3 landing, where the stub points
+                                                         away from its wire. In the other five it joins
+                                                         two Metal4 points over Metal3
+ECO stubs beside a signal net          6       n/a       the router holds fixed wire of a net with the
+                                                         rule only to the default 0.21 um, and left
+                                                         signal nets 0.216 um from six stubs
+=====================================  ======  ========  ===============================================
+
+The counts are paths of the DEF, so the report's 20 Metal5 pieces are 29 here
+and its eight detours are ten runs in nine nets. The six tapered Metal5
+pieces at 0.335 um from VDD belong to the steps of the third group.
+
+Each group has its own redraw. At a clock gate the stub now starts where the
+router's wire ends, on the track, with its end extension shortened by 0.03 um,
+so its metal is the same as before. At a Via4 turn the rule-width wire takes
+over the join, from the via's centre, with the end extension that it had
+(18 joins), or the join is widened where nothing stands within 0.42 um (6). A
+step beside a power via moves away from it by one Metal4 pitch (0.48 um) with
+the Metal5 wires that meet its ends, and a Metal4 wire and Via4 at its end
+follow. A detour goes up to Metal4 where it runs upright or steps by up to
+0.96 um, and to Metal5 between two new Via4s where it runs farther. A redraw
+that would come within 0.42 um of power, a pin or another trunk net is not
+made.
+
+Two attempts, each on the whole design, on the ECO's route of the build at
+4739dfd with the router on eight threads, the repair stage on four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - 1: keep-outs from 0.21 um
+     - 2: keep-outs from 0.42 um, steps moved
+   * - trunk share at the rule's width
+     - 99.99% of 265,658 um
+     - 99.91% of 266,596 um
+     - 99.996% of 265,659 um
+   * - off the rule on Metal2, Metal3
+     - 3.78, 19.62 um
+     - 90.66, 142.95 um
+     - 7.17, 3.36 um
+   * - single width on Metal4, Metal5
+     - 2.49, 4.39 um
+     - 1.19, 7.46 um
+     - 0.67, 0.45 um
+   * - worst gap at the rule's width
+     - 0.216 um (nine failure lines)
+     - 0.330 um (four failure lines)
+     - 0.420 um, met (none)
+   * - other nets routed again
+     - n/a
+     - 11
+     - 13, and 2 that the router moved
+   * - router violations
+     - 0
+     - 266 left after 14 rounds
+     - 0
+   * - repair stage, wall time
+     - n/a
+     - 32 s
+     - 6 s
+
+In attempt 1 the keep-outs began at the default spacing, 0.21 um from the
+trunk. The router holds the trunk's own wires 0.42 um from an obstruction, so
+it counted the band as violations, and it tore up the routed parts of the
+redrawn nets near it and drew new Metal3 detours (``clknet_leaf_10_clk`` went
+back to Metal3 beside its stack). Attempt 2 starts the band at 0.42 um and
+leaves out of it the trunk's own wires with 0.42 um round them, and it moves
+the five steps off the power via stacks. It redrew 119 of the 121 pieces and
+routed clean.
+
+Attempt 2 then ran again with ``make gds LAYOUT_THREADS=8`` at commit 044074e.
+The changed make rule reran every layout stage from the synthesized netlist,
+which took 4 min 20 s (peak 2.4 GB).
+The repair stage added about a minute to the routed stage, most of it for
+reading the DEF. Its figures are those of attempt 2 to the last digit. The
+trunk report of that build::
+
+   Metal2     0.20 um wide          7.17 um    0.00 %
+   Metal3     0.20 um wide          3.36 um    0.00 %
+   Metal4     0.20 um wide          0.67 um    0.00 %
+   Metal4     0.40 um wide     119762.15 um   45.08 %
+   Metal5     0.20 um wide          0.45 um    0.00 %
+   Metal5     0.40 um wide     145885.32 um   54.91 %
+   Share on Metal4 and Metal5 at the rule's width: 100.00 % (265647.47 of 265659.11 um)
+   Metal4   segments     12781   119762.82      0       0.00        0      0.425  0.420
+   Metal5   segments      7720   145885.76      0       0.00        0      0.420  0.420
+
+The share rounds to 100.00%, but the report still fails on the 11.6 um, so the
+``trunk`` row stays in ``signoff/pending``. ``make compare-eco`` passed (only
+the routing of 2,382 regular nets differs from the repaired route), and
+``make check-trunk-case`` still rejects its bad case. The router reported no
+violation after the ECO or after the repair.
+
+What is left
+------------
+
+Two detours were not redrawn. ``clknet_4_1__f_clk`` runs 2.94 um on Metal2
+under a Metal4 column held by ``clknet_0_u_lane_1__lane_u_levinson__00093_``,
+and ``clknet_0_u_lane_1__lane__0857_`` runs 3.36 um on Metal3 where Metal4 is
+held by ``clknet_0_u_lane_1__lane__0853_`` and Metal5 lies 0.27 um from a VDD
+strap. Both need another trunk net moved.
+
+The other 5.3 um are new. The router drew them in three redrawn nets
+(``u_reg._0141_``, ``clknet_leaf_4_clk`` and
+``clknet_0_u_lane_1__lane__0860_``), as Metal2 steps and single-width joins in
+place of wire that the repair had kept as routed. The router's check of the
+redrawn design before its route, run once on four threads, shows why. Where a
+detour left a stack from its Metal2 or Metal3 landing, the detour's wire also
+gave that landing its minimum area, and the stack has no patch of its own
+there, so the landing fails the minimum area rule (three stacks) once the
+detour is gone. Beside the moved step of ``clknet_0_u_lane_1__lane__0860_`` a
+0.02 um patch of the old join is left, which fails the minimum width. The
+router mends these by routing the nets again. The next change is to give such
+a landing the ECO's own minimum-area patch, to drop the patch of a moved join,
+and to write every path of a redrawn net as fixed wire. It was not tried,
+because both attempts were spent.
+
+Not checked on this build: timing, skew, the sign-off checks, the kit's DRC
+deck and the GDS beyond its being written.
