@@ -390,33 +390,53 @@ endef
 # The kit's whole DRC deck on the final GDS, outside CI. The main and extra
 # rules run flat on one thread in windows that overlap by 320 um, more than
 # the deck's largest rule distance (150 um), and each marker counts in the
-# window whose core holds it; density and antennas run on the whole GDS.
+# window whose core holds it. The kit's SRAM runs alone through the same
+# driver, so that its own markers can be told from ours at each instance.
+# Density and antennas run on the whole GDS after the windows, because an
+# antenna ratio needs the whole net and its driver.
 KIT_DRC_DIR := $(BUILD)/kit_drc
 KIT_DRC_DRIVER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 KIT_DRC_WINDOWS ?= 8
-KIT_DRC_JOBS ?= 4
+KIT_DRC_JOBS ?= 8
+KIT_DRC_THREADS ?= 4
+KIT_CELL := RM_IHPSG13_1P_512x32_c2_bm_bist
+KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(KIT_CELL).gds
 
 kit-drc: $(LAYOUT_RESULTS)/6_final.gds
 	rm -rf $(KIT_DRC_DIR)
-	mkdir -p $(KIT_DRC_DIR)
+	mkdir -p $(KIT_DRC_DIR)/runs
 	$(PYTHON_EXE) scripts/drc_windows.py clip --gds $< --out $(KIT_DRC_DIR)/windows --count $(KIT_DRC_WINDOWS) --halo 160
-	ls $(KIT_DRC_DIR)/windows/w*.gds | xargs -P $(KIT_DRC_JOBS) -I{} \
+	{ ls $(KIT_DRC_DIR)/windows/w*.gds; echo $(KIT_CELL_GDS); } | xargs -P $(KIT_DRC_JOBS) -I{} \
 	  sh -c 'scripts/kit_drc_window.sh {} $(KIT_DRC_DIR)/runs/$$(basename {} .gds)'
 	for part in density antenna; do \
 	  mkdir -p $(KIT_DRC_DIR)/$$part; \
 	  ( cd $(KIT_DRC_DIR)/$$part && /usr/bin/time -v -o time.log $(PYTHON_EXE) $(KIT_DRC_DRIVER) \
-	    --path=$(abspath $<) --run_dir=. --mp=1 --density_thr=1 --$${part}_only > run.log 2>&1; \
-	    echo "driver exit $$?" >> time.log ) & \
+	    --path=$(abspath $<) --run_dir=. --mp=1 --density_thr=$(KIT_DRC_THREADS) --run_mode=deep --$${part}_only \
+	    > run.log 2>&1; echo "driver exit $$?" >> time.log ) & \
 	done; wait
-	$(PYTHON_EXE) scripts/drc_windows.py merge --plan $(KIT_DRC_DIR)/windows/windows.json \
-	  --runs $(KIT_DRC_DIR)/runs > $(KIT_DRC_DIR)/markers.txt; tail -3 $(KIT_DRC_DIR)/markers.txt
+	@status=0; \
+	$(PYTHON_EXE) scripts/drc_windows.py merge --plan $(KIT_DRC_DIR)/windows/windows.json --runs $(KIT_DRC_DIR)/runs \
+	  --kit-gds $< --kit-cell $(KIT_CELL) --kit-report $$(ls $(KIT_DRC_DIR)/runs/$(KIT_CELL)/*_full.lyrdb) \
+	  > $(KIT_DRC_DIR)/markers.txt || status=1; \
+	$(PYTHON_EXE) scripts/drc_windows.py part --run $(KIT_DRC_DIR)/density --done "Completed running Density checks." \
+	  >> $(KIT_DRC_DIR)/markers.txt || status=1; \
+	$(PYTHON_EXE) scripts/drc_windows.py part --run $(KIT_DRC_DIR)/antenna --done "Completed running Antenna checks." \
+	  >> $(KIT_DRC_DIR)/markers.txt || status=1; \
+	grep -E '^(FAILED|kit cell|markers:)' $(KIT_DRC_DIR)/markers.txt; exit $$status
 
 # The windows' merge must fail on a window whose extra rules did not finish,
-# and count a marker only in the window whose core holds it
+# count a marker only in the window whose core holds it, and take as the
+# kit's only the markers that the kit's own GDS of its cell has at each
+# instance
 check-kit-drc-case:
 	@mkdir -p $(KIT_DRC_DIR)
 	$(call expect_failures,$(PYTHON_EXE) scripts/drc_windows.py merge --plan tests/cases/kit_drc/windows.json \
 	  --runs tests/cases/kit_drc/runs,$(KIT_DRC_DIR)/case.log,drc_windows,tests/cases/kit_drc/expected_failures.txt)
+	$(PYTHON_EXE) tests/cases/kit_drc_macro/make_case.py $(KIT_DRC_DIR)/macro_case.gds
+	$(call expect_failures,$(PYTHON_EXE) scripts/drc_windows.py merge --plan tests/cases/kit_drc_macro/windows.json \
+	  --runs tests/cases/kit_drc_macro/runs --kit-gds $(KIT_DRC_DIR)/macro_case.gds --kit-cell MACRO \
+	  --kit-report tests/cases/kit_drc_macro/macro.lyrdb,$(KIT_DRC_DIR)/macro_case.log,drc_windows (kit cell),\
+	  tests/cases/kit_drc_macro/expected_failures.txt)
 
 # What stands where a straight stack would land, before and after the trunk ECO
 trunk-causes: $(LAYOUT_RESULTS)/6_final.odb

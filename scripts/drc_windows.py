@@ -70,11 +70,38 @@ def marker_centers(report):
             break
 
 
+def kit_markers(args):
+    """The kit's own markers of its cell, placed at every instance of that cell in the block's GDS."""
+    if not args.kit_cell:
+        return {}, {}
+    layout = db.Layout()
+    layout.read(args.kit_gds)
+    cell = layout.cell(args.kit_cell)
+    if cell is None:
+        raise SystemExit(f"{args.kit_gds}: no cell {args.kit_cell}")
+    own = [(rule, centre) for rule, centre in marker_centers(args.kit_report)]
+    expected = {}
+    instances = {}
+    top = layout.top_cell()
+    for index, instance in enumerate(top.each_inst()):
+        if instance.cell_index != cell.cell_index():
+            continue
+        trans = instance.dcplx_trans
+        name = f"{args.kit_cell} at ({trans.disp.x:.3f}, {trans.disp.y:.3f})"
+        instances[name] = (trans * cell.dbbox(), len(own))
+        for rule, centre in own:
+            point = trans * centre
+            expected[(rule, round(point.x, 3), round(point.y, 3))] = name
+    return expected, instances
+
+
 def merge(args):
     plan = json.loads(Path(args.plan).read_text())
     totals = {}
     examples = {}
     failed = []
+    expected, instances = kit_markers(args)
+    found = {name: 0 for name in instances}
     for window in plan["windows"]:
         folder = Path(args.runs) / f"w{window['window']}"
         reports = sorted(folder.glob("*_full.lyrdb"))
@@ -93,15 +120,42 @@ def merge(args):
                 x, y = centre.x, centre.y
                 if not (left <= x < right and bottom <= y <= top):
                     continue
+                # A marker of the kit's own cell, where the kit's GDS of that cell has it
+                owner = expected.get((rule, round(x, 3), round(y, 3)))
+                if owner is not None:
+                    found[owner] += 1
+                    continue
                 totals[rule] = totals.get(rule, 0) + 1
                 examples.setdefault(rule, (round(x, 3), round(y, 3)))
 
+    for name, (box, count) in sorted(instances.items()):
+        print(f"kit cell {name}: {found[name]} of the kit's {count} markers")
+        if found[name] != count:
+            failed.append(f"{name}: {found[name]} markers where the kit's own GDS of the cell has {count}")
     for line in failed:
         print(f"FAILED {line}")
     for rule in sorted(totals):
         print(f"{rule:24s} {totals[rule]:8d}  first at {examples[rule]}")
     print(f"markers: {sum(totals.values())} in {len(totals)} rules, {len(plan['windows'])} windows")
     return 1 if failed or totals else 0
+
+
+def part(args):
+    """Markers of a part of the deck that ran on the whole GDS."""
+    folder = Path(args.run)
+    reports = sorted(folder.glob("*.lyrdb"))
+    log = folder / "run.log"
+    text = log.read_text(errors="replace") if log.exists() else ""
+    if len(reports) != 1 or args.done not in text:
+        print(f"FAILED {folder.name}: report {len(reports)}, finished {args.done in text}")
+        return 1
+    totals = {}
+    for rule, centre in marker_centers(reports[0]):
+        totals.setdefault(rule, []).append((round(centre.x, 3), round(centre.y, 3)))
+    for rule in sorted(totals):
+        print(f"{rule:24s} {len(totals[rule]):8d}  first at {totals[rule][0]}")
+    print(f"markers: {sum(len(found) for found in totals.values())} in {len(totals)} rules, {folder.name}")
+    return 1 if totals else 0
 
 
 def main():
@@ -117,7 +171,15 @@ def main():
     merge_parser = sub.add_parser("merge")
     merge_parser.add_argument("--plan", required=True)
     merge_parser.add_argument("--runs", required=True)
+    merge_parser.add_argument("--kit-gds", help="the block's GDS, for the instances of the kit's cell")
+    merge_parser.add_argument("--kit-cell", help="a cell of the kit whose own markers are the kit's")
+    merge_parser.add_argument("--kit-report", help="the deck's report on the kit's GDS of that cell")
+    part_parser = sub.add_parser("part")
+    part_parser.add_argument("--run", required=True, help="the driver's run folder")
+    part_parser.add_argument("--done", required=True, help="the log line that ends the part")
     args = parser.parse_args()
+    if args.command == "part":
+        return part(args)
     if args.command == "clip":
         clip(args)
         return 0
