@@ -1,0 +1,40 @@
+# Routing faults that laypnr reports on the route stage, included by the main Makefile
+#   make route-report       the DRC reports and logs of every detailed route, and the final database's unrouted nets
+#   make check-route-case   the same check on tests/cases/route, where each run must fail
+
+ROUTE_CHECK_DIR := $(LAYOUT_DIR)/route_check
+LAYOUT_LOGS := $(LAYOUT_DIR)/logs/ihp-sg13g2/jarvis_glrt/base
+ROUTE_CASE := tests/cases/route
+
+# The first detailed route and the repair's route share one report; any
+# other log or report that routes in detail is found in the stage folders
+ROUTE_REPORT = $(PYTHON) tools/route/report.py \
+  --drc $(LAYOUT_REPORTS)/5_route_drc.rpt --drc $(LAYOUT_REPORTS)/5_4_trunk_drc.rpt \
+  --log $(LAYOUT_LOGS)/5_2_route.log --log $(LAYOUT_LOGS)/5_4_trunk_eco.log \
+  --logs $(LAYOUT_LOGS) --reports $(LAYOUT_REPORTS)
+
+# Violations alone pass while signoff/pending lists them under route; an
+# unrouted net or a report that is missing or can't be read never does
+route-report: $(LAYOUT_RESULTS)/6_final.odb
+	@mkdir -p $(ROUTE_CHECK_DIR)
+	ROUTE_ODB=$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit tools/route/routed.tcl \
+	  > $(ROUTE_CHECK_DIR)/routed.log 2>&1 || { tail -5 $(ROUTE_CHECK_DIR)/routed.log; exit 1; }
+	@$(ROUTE_REPORT) --routed $(ROUTE_CHECK_DIR)/routed.log --report $(ROUTE_CHECK_DIR)/route.txt; status=$$?; \
+	  if [ $$status = 1 ]; then $(call pending_miss,route); else exit $$status; fi
+
+# Each run must fail with every expected line, and only violations exit with 1
+ROUTE_CASE_RUN = $(call expect_failures,$(PYTHON) tools/route/report.py $(2),$(ROUTE_CHECK_DIR)/case_$(1).log,route report ($(1)),\
+  $(ROUTE_CASE)/expected_$(1).txt)
+
+check-route-case:
+	@mkdir -p $(ROUTE_CHECK_DIR)
+	$(call ROUTE_CASE_RUN,violations,--drc $(ROUTE_CASE)/drc.rpt --log $(ROUTE_CASE)/route.log \
+	  --routed $(ROUTE_CASE)/routed.log)
+	$(call ROUTE_CASE_RUN,unrouted,--drc $(ROUTE_CASE)/clean_drc.rpt --log $(ROUTE_CASE)/clean_route.log \
+	  --routed $(ROUTE_CASE)/unrouted.log)
+	$(call ROUTE_CASE_RUN,missing,--drc $(ROUTE_CASE)/absent.rpt --log $(ROUTE_CASE)/clean_route.log \
+	  --routed $(ROUTE_CASE)/absent.log)
+	$(call ROUTE_CASE_RUN,unreadable,--drc $(ROUTE_CASE)/unreadable.rpt --log $(ROUTE_CASE)/unfinished.log \
+	  --routed $(ROUTE_CASE)/routed.log)
+
+.PHONY: route-report check-route-case
