@@ -12,6 +12,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/views.mk
 include tools/equiv.mk
+include tools/route.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
@@ -319,19 +320,23 @@ scan-shift: $(LAYOUT_RESULTS)/6_final.odb
 scan-shift-bad: $(LAYOUT_RESULTS)/6_final.odb
 	SCAN_NETLIST=$(LAYOUT_RESULTS)/6_final.v SCAN_BUILD=$(BUILD)/scan bash tools/scan_shift.sh --bad
 
-# The routed design against the sign-off's layout and timing checks. It
-# passes while every failing item is listed in signoff/pending (SIGNOFF OPEN).
-# Antennas are left to the whole sign-off here, because the route stage has
+# The routed design against the sign-off's placement, macro, grid, slack and
+# electrical checks. It passes while every failing item is listed in
+# signoff/pending (SIGNOFF OPEN). The routing and clock checks would take
+# about five times as long as the five above, so CI leaves them to the whole
+# sign-off and takes unrouted nets and router violations from route-report and
+# skew from our own report. Antennas are left out too, because the route stage has
 # already run the same check_antennas on the same wires.
+ROUTED_SIGNOFF_CHECKS := placement,macros,grid,slack,electrical
+
 routed-signoff: $(LAYOUT_RESULTS)/6_final.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,routing,slack,electrical,clocks \
-	  --out $(BUILD)/signoff-routed
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(ROUTED_SIGNOFF_CHECKS) --out $(BUILD)/signoff-routed
 
 # The whole sign-off on the routed design and its GDS, with every check of
 # our own, each with its time. The sign-off records its figures in
 # runs/signoff.csv. A failed own check does not stop the sign-off, whose
 # verdict comes last.
-SIGNOFF_STEPS := unit four-state check check-routed compare-eco trunk skew scan-shift equiv views
+SIGNOFF_STEPS := unit four-state check check-routed route-report compare-eco trunk skew scan-shift equiv views
 
 signoff: gds
 	@failed=""; \
@@ -348,11 +353,11 @@ signoff: gds
 
 # Sign-off on the placed design's constraints and taps
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 # Testbench and the locked limits
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
 
 # Unit tests of our own: the grade, the register port and pull, the front end and the lane
 unit:
@@ -446,14 +451,29 @@ trunk-causes: $(LAYOUT_RESULTS)/6_final.odb
 	$(PYTHON) scripts/trunk_causes.py --lef $(KIT_LEFS) --def $(ROUTED_DEF) --cases 10 \
 	  --report $(CLOCK_DIR)/trunk_causes_final.txt --rst $(CLOCK_DIR)/trunk_causes_final.rst
 
-# CI. The bench runs beside the placement, the early sign-off beside the
-# route, and the routed sign-off beside our own checks of the routed design.
-CI_STEPS := unit four-state bench+place check check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
-  route+early routed-signoff+routed-checks
-ROUTED_CHECKS := check-routed compare-eco trunk skew scan-shift scan-shift-bad equiv equiv-bad
+# CI in three lanes side by side: the bench, our own tests with the bad
+# cases of our checks, and the layout with every check that needs it. Each
+# lane prints its own steps' times. In the layout lane the early sign-off runs
+# beside the route, and the routed sign-off beside our checks of the routed
+# design.
+CI_LANES := ci-bench+ci-tests+ci-layout
+CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
+  check-route-case
+CI_LAYOUT := place check+route+early routed-signoff+routed-checks
+ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
+  equiv equiv-bad
 
 ci:
-	$(call run_steps,ci,$(CI_STEPS))
+	$(call run_steps,ci,$(CI_LANES))
+
+ci-bench:
+	$(call run_steps,ci-bench,bench)
+
+ci-tests:
+	$(call run_steps,ci-tests,$(CI_TESTS))
+
+ci-layout:
+	$(call run_steps,ci-layout,$(CI_LAYOUT))
 
 # The layout is brought up to date here, ahead of the steps, because the
 # routed sign-off beside them must not find its stage stamps rewritten.
@@ -462,4 +482,4 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
-  bench unit four-state ci
+  bench unit four-state ci ci-bench ci-tests ci-layout
