@@ -144,34 +144,127 @@ cover for 4,096-cell sweeps.
 CI time
 -------
 
-CI took 51 minutes at commit 13598b4. ``make ci`` now prints each step's time,
-the planted fault of the equivalence proof reruns only the netlist job (96 to
-17 s), and the scan flush reuses the trace of an unchanged netlist. The routed
-sign-off and the bench sign-off dominate, and both are steps that CI must run,
-so independent steps now run side by side: the bench beside the placement, the
-early sign-off beside the route, and the routed sign-off beside our checks of
-the routed design. A trial in a fresh clone at commit 537c06d gave these times
-(the routed checks failed there because two makes rewrote the same stage
-stamps at once, and passed after commit e0cb67f brought the layout up to date
-ahead of them):
+CI took 51 minutes at commit 13598b4 and about 40 in a fresh clone at commit
+537c06d, where the routed sign-off alone took 23 minutes. CI must stay under
+30, so each of the sign-off's groups on the routed design was timed alone, one
+run at a time, on the release build of commit 4739dfd (eight layout threads),
+with ``signoff run signoff/jarvis_glrt.toml --only GROUP --out FOLDER``. Other
+layout and DRC jobs shared the machine, at a load of 7 to 12 of its 15 cores.
 
 .. list-table::
    :header-rows: 1
 
-   * - step
+   * - group
      - time (s)
-   * - ``unit``, ``four-state``
-     - 161, 1
-   * - ``bench`` beside ``place``
-     - 496
-   * - ``check`` and the bad cases
-     - 35
-   * - ``route`` beside ``early``
-     - 297
-   * - ``routed-signoff`` beside ``routed-checks`` (451 s at e0cb67f)
-     - 1,409
-   * - total
-     - about 2,400 (40 minutes)
+     - peak memory (GB)
+   * - ``placement``
+     - 29
+     - 1.1
+   * - ``macros``
+     - 123
+     - 1.1
+   * - ``grid``
+     - 117
+     - 1.1
+   * - ``slack``
+     - 195
+     - 2.8
+   * - ``electrical``
+     - 219
+     - 2.8
+   * - ``routing``
+     - 448
+     - 6.1
+   * - ``clocks``
+     - 538
+     - 2.8
+   * - ``placement``, ``macros``, ``grid``, ``slack`` and ``electrical`` in one run
+     - 205
+     - 2.8
 
-The routed sign-off alone takes 23 minutes, most of it in its routing and
-clock checks, so 30 minutes stays out of reach without dropping a step.
+The five cheap groups share the export of the layout, the extraction and the
+timing sessions, so in one run they take no longer than ``slack`` alone. The
+routing and clock checks take 16.4 minutes between them, so CI now leaves them
+to the whole sign-off (``make signoff``) and takes what they covered from
+cheaper runs. The route stage already writes the router's DRC report and the
+violation count of every detailed route it runs, and ``make route-report``
+reads them and asks the router whether every net of the final database has
+its wire (3 s). It fails on any violation that ``signoff/pending`` does not
+list under ``route``, and on an unrouted or open net, a missing report or log,
+or one that can't be read, whatever the pending list says. Its bad cases in
+``tests/cases/route`` fail in CI (``make check-route-case``), one for each
+kind: a route that ends with a Metal2 short, two nets without wire, a missing
+report and routed check, and a report cut off inside a violation beside a log
+whose second route never finished. The three skew corners of our own report
+now run side by side.
+
+CI fails on each of these conditions in the step below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CI fails on
+     - step
+     - run that reports it
+   * - an unconstrained endpoint
+     - ``early``
+     - ``signoff run --early`` on the placed DEF, check ``constrained``
+   * - a constraint that matches nothing
+     - ``early``
+     - the same run, check ``exceptions``
+   * - an illegal macro
+     - ``routed-signoff``
+     - the routed sign-off's ``macros``
+   * - an unconnected supply
+     - ``routed-signoff``
+     - the routed sign-off's ``grid``
+   * - an unrouted net
+     - ``route``, ``route-report``
+     - the stock flow's routed check behind the first detailed route, and the
+       router's check of the final database
+   * - a router DRC violation that ``signoff/pending`` doesn't list
+     - ``route-report``
+     - the router's DRC reports and the last violation count of each detailed
+       route in the route stage's logs
+   * - negative slack that ``signoff/pending`` doesn't list
+     - ``routed-signoff``
+     - the routed sign-off's ``slack``
+
+CI now runs in three lanes side by side, the bench, our own tests with the
+bad cases, and the layout with every check that needs it. The times below were
+measured step by step in the clone of commit 4739dfd, with the layout at four
+threads where CI uses eight, and while other jobs loaded the machine to 12 to
+19 of its cores. The lane times are their sums. The whole CI has not been run
+in a fresh clone on this change yet, but ``make ci-layout`` passed in 300 s on
+the built layout of 4739dfd (98 s for the check, route and early sign-off, 201
+s for the routed steps). Layout steps added later lengthen the
+route step, and the aim of 25 minutes leaves about 16 minutes for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - step
+     - time (s)
+   * - ``ci-bench``
+     - ``bench``
+     - 264
+   * - ``ci-tests``
+     - ``unit``, ``four-state``
+     - 66, 1
+   * -
+     - the bad cases of the trunk, DEF comparison, DRC windows, skew, views
+       and route report
+     - 4
+   * - ``ci-layout``
+     - ``place`` (synthesis and layout to the placed DEF)
+     - 185
+   * -
+     - ``check`` beside ``route`` and ``early``
+     - 8, 118, 102
+   * -
+     - ``routed-signoff`` beside ``routed-checks``
+     - 205, 194
+   * - total
+     - the longest lane
+     - about 510 (8.5 minutes)

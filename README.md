@@ -145,13 +145,14 @@ The test command, which CI runs through `.ci/run`, is
 It runs the unit tests, the four-state start-up run, the testbench, coverage and mutation check
 through the sign-off command, synthesis, the layout through detailed routing and the final
 report, the floorplan and scan check on the placed and routed design, the trunk, skew, view,
-DEF comparison and DRC-window checks on their bad cases, the trunk and skew reports on the routed
-design, the comparison of the final DEF with the route before the trunk ECO, the scan flush,
-the equivalence proof with its planted fault, `signoff run --early` on the placed design and
-the sign-off's layout, timing and electrical items on the routed one, which pass only while each
-failing item is listed in `signoff/pending`. Each step prints its time, and independent steps
-run side by side. In a fresh clone the steps added up to about 40 minutes (`runs/closure.rst`,
-CI time).
+DEF comparison, DRC-window and route-report checks on their bad cases, the router's own DRC
+reports and a count of unrouted nets on the routed design, the trunk and skew reports, the
+comparison of the final DEF with the route before the trunk ECO, the scan flush, the equivalence
+proof with its planted fault, `signoff run --early` on the placed design and the sign-off's
+placement, macro, grid, slack and electrical items on the routed one, which pass only while each
+failing item is listed in `signoff/pending`. The sign-off's routing and clock checks run only in
+`make signoff`. The bench, our own tests and the layout run in three lanes side by side, and each
+step prints its time (`runs/closure.rst`, CI time).
 
 `make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, the DEF comparison, trunk, skew, scan flush,
@@ -161,7 +162,7 @@ and the whole sign-off 51 more (`runs/release.rst`). `make kit-drc` runs the kit
 in windows, outside CI, for some hours, and `make trunk-causes` writes the trunk's cause table. `make views`
 writes the hand-off views into `build/views` (see `doc/integration.rst`). Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make picture`, `make check`,
-`make check-routed`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
+`make check-routed`, `make route-report`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
 `make bench`, `make unit`, `make four-state` and `make grade`. Every stage is redone only when
 the content of its inputs changes, and the layout repeats exactly at its fixed thread count.
 Results go to `build/`, which may be a link to a cache folder.
