@@ -27,8 +27,9 @@ def main():
     iterator = view.begin_layers()
     while not iterator.at_end():
         node = iterator.current()
-        # Labels and texts are left out too, since at this scale they only cover the wires
-        if node.name.endswith((".text", ".label")) or any(
+        # Labels, texts and metal fill are left out too, since at this scale they only cover
+        # the wires and the floorplan
+        if node.name.endswith((".text", ".label", ".filler")) or any(
                 node.name.startswith(name + ".") or node.name == name for name in args.hide):
             node.visible = False
             hidden += 1

@@ -24,8 +24,10 @@ sdc = ["constraints/jarvis_glrt.sdc"]
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# The kit's main DRC rules; a release of this size leaves the extra ones out too
+# The kit's main DRC rules, and its density rules on the filled GDS; a release
+# of this size leaves the extra ones out too
 [decks]
+density = true
 extra_rules = false
 
 # Unused write bits
