@@ -118,8 +118,23 @@ $(LAYOUT_RESULTS)/5_route.odb: $(LAYOUT_STAMPS)/5_route.sha256
 	TRUNK_REPAIR=$(CURDIR)/$(LAYOUT_DIR)/trunk_repair.tcl $(FLOW_MAKE) run \
 	  RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl RUN_LOG_NAME_STEM=5_5_trunk_repair
 	@test -f $@ || { echo "layout: the trunk repair wrote no $@"; tail -5 $(LAYOUT_DIR)/logs/ihp-sg13g2/jarvis_glrt/base/5_5_trunk_repair.log; exit 1; }
-$(eval $(call layout_stage,6_final,$(LAYOUT_RESULTS)/5_route.odb,\
-  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report))
+
+# Metal fill on Metal1 to TopMetal1 by the stock flow's density_fill, on
+# run-time rules that scripts/fill_rules.py writes from the platform's, and
+# taken out again round the macros, the clock trunk and the ports by
+# flow/fill_keepout.tcl
+FILL_RULES := $(LAYOUT_DIR)/fill.json
+PLATFORM_FILL := $(FLOW_HOME)/platforms/ihp-sg13g2/fill.json
+FILL_INPUTS := $(LAYOUT_RESULTS)/5_route.odb scripts/fill_rules.py flow/fill_keepout.tcl
+
+$(LAYOUT_STAMPS)/6_final.sha256: $(FILL_INPUTS) layout-tool FORCE
+	$(call layout_stamp,$(FILL_INPUTS) $(PLATFORM_FILL))
+
+$(LAYOUT_RESULTS)/6_final.odb: $(LAYOUT_STAMPS)/6_final.sha256
+	$(PYTHON) scripts/fill_rules.py --platform $(PLATFORM_FILL) --out $(FILL_RULES)
+	$(FLOW_MAKE) USE_FILL=1 FILL_CONFIG=$(CURDIR)/$(FILL_RULES) \
+	  POST_DENSITY_FILL_TCL=$(CURDIR)/flow/fill_keepout.tcl \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(LAYOUT_RESULTS)/6_final.gds: $(LAYOUT_RESULTS)/6_final.odb
 	$(FLOW_MAKE) do-gds
