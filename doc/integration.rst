@@ -159,6 +159,76 @@ another pitch or offset moves them, and then the block's analysis must be run
 again on the new points before the chip counts on 34.6 mV. For example, straps
 every 151.2 um would feed the block at about half the points.
 
+Metal fill
+==========
+
+The block is filled on Metal1 to Metal5 and TopMetal1 in the final stage of
+its layout, so that each of these layers meets the kit's density rules inside
+the block outline. The fill shapes are floating rectangles on the kit's filler
+datatype (22) in the block's top cell, from 1 x 1 um to 5 x 2 um on Metal1 to
+Metal5 and 10 x 5 um on TopMetal1. They keep 0.42 um from other metal, 1.0 um
+from the clock trunk and the pins, and stay off the macros on Metal1 to Metal4.
+The chip's own fill must therefore leave Metal1 to TopMetal1 inside the block
+outline alone.
+
+The table gives the densities over the whole die (4941.60 x 1111.32 um) and
+the lowest and highest of the 800 x 800 um windows, stepped by 400 um, that
+the kit's windowed rules (MFil.h, MFil.k) check. They come from the layout
+built at commit 0052b3e. The kit's density deck (``run_drc.py
+--density_only``) gave the global figures and passed every rule of the block's
+layers, and the window figures were measured with KLayout on the same GDS.
+
+.. list-table:: Metal density of the filled block
+   :header-rows: 1
+
+   * - layer
+     - global (%)
+     - of which fill (%)
+     - windows (%)
+     - kit's limits (%)
+   * - Metal1
+     - 44.51
+     - 13.94
+     - 43.12 to 46.15
+     - 35 to 60, windows 25 to 75
+   * - Metal2
+     - 36.33
+     - 22.95
+     - 33.01 to 38.44
+     - 35 to 60, windows 25 to 75
+   * - Metal3
+     - 36.45
+     - 19.17
+     - 34.00 to 38.29
+     - 35 to 60, windows 25 to 75
+   * - Metal4
+     - 42.49
+     - 27.18
+     - 37.39 to 44.05
+     - 35 to 60, windows 25 to 75
+   * - Metal5
+     - 46.46
+     - 33.62
+     - 39.98 to 50.81
+     - 35 to 60, windows 25 to 75
+   * - TopMetal1
+     - 34.65
+     - 28.43
+     - 33.93 to 35.63
+     - 25 to 70
+   * - TopMetal2
+     - 0
+     - 0
+     - 0
+     - 25 to 70, over the chip
+
+TopMetal2 belongs to the chip. The block draws no TopMetal2 and no TopMetal2
+fill, so its TopMetal2 density is 0%, and the block alone breaks the kit's
+rule TM2.c (at least 25%), which is the only density rule that the deck
+reported. The chip's straps (see `Chip straps`_) and its own TopMetal2 fill
+must bring the layer to between 25% and 70% over the chip. They may cover the
+whole block, since it has nothing on TopMetal2 to keep clear of.
+
 Clocks
 ======
 
