@@ -1,8 +1,8 @@
 # Metal fill taken out again where it must not be
 
-# density_fill spaces fill from the macros' obstruction shapes only, and
-# their GDS has metal between those shapes, so the whole macro is kept free
-# on each layer that it obstructs. The clock trunk keeps the platform's wider
+# density_fill spaces fill from the macros' obstruction shapes only, which
+# on Metal2 to Metal4 are many small rectangles rather than the whole macro,
+# so the whole macro is kept free on each layer that it obstructs. The clock trunk keeps the platform's wider
 # fill spacing, to keep its load and skew near those of the unfilled layout.
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
