@@ -133,14 +133,30 @@ check-compare-case:
 	@echo "compare_def passes its rerouted case"
 	$(call expect_failures,$(PYTHON) scripts/compare_def.py --base $(COMPARE_CASE)/base.def \
 	  --new $(COMPARE_CASE)/moved.def,$(COMPARE_DIR)/moved_case.log,compare_def,$(COMPARE_CASE)/expected_failures.txt)
+	@$(PYTHON) scripts/compare_def.py --fill --base $(COMPARE_CASE)/base.def --new $(COMPARE_CASE)/fill.def \
+	  > $(COMPARE_DIR)/fill_case.log \
+	  || { cat $(COMPARE_DIR)/fill_case.log; echo "compare_def failed its fill case"; exit 1; }
+	@echo "compare_def passes its fill case"
+	$(call expect_failures,$(PYTHON) scripts/compare_def.py --fill --base $(COMPARE_CASE)/base.def \
+	  --new $(COMPARE_CASE)/reroute.def,$(COMPARE_DIR)/reroute_fill_case.log,compare_def --fill,\
+	  $(COMPARE_CASE)/expected_fill_failures.txt)
 
-# The trunk ECO changes wires and vias only: the final DEF against the
-# route before it
-compare-eco: $(LAYOUT_RESULTS)/6_final.odb
+# The trunk ECO and its repair change wires and vias only, and the fill adds
+# fill only: the route before the ECO against the route after the repair,
+# and that against the final DEF
+ROUTE_DEF := $(LAYOUT_DIR)/jarvis_glrt.route.def
+
+$(ROUTE_DEF): $(LAYOUT_RESULTS)/5_route.odb
+	$(call layout_def,$<,$@)
+
+compare-eco: $(LAYOUT_RESULTS)/6_final.odb $(ROUTE_DEF)
 	@mkdir -p $(COMPARE_DIR)
-	$(PYTHON) scripts/compare_def.py --base $(REPAIRED_DEF) --new $(ROUTED_DEF) --report $(COMPARE_DIR)/eco.txt \
+	$(PYTHON) scripts/compare_def.py --base $(REPAIRED_DEF) --new $(ROUTE_DEF) --report $(COMPARE_DIR)/eco.txt \
 	  > $(COMPARE_DIR)/eco.log || { tail -20 $(COMPARE_DIR)/eco.log; exit 1; }
 	@tail -1 $(COMPARE_DIR)/eco.log
+	$(PYTHON) scripts/compare_def.py --fill --base $(ROUTE_DEF) --new $(ROUTED_DEF) --report $(COMPARE_DIR)/fill.txt \
+	  > $(COMPARE_DIR)/fill.log || { tail -20 $(COMPARE_DIR)/fill.log; exit 1; }
+	@tail -1 $(COMPARE_DIR)/fill.log
 
 check-skew-case:
 	@mkdir -p $(CLOCK_DIR)

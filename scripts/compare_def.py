@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check that two DEFs of one design differ only in the routing of their regular nets."""
+"""Check that two DEFs of one design differ only in the routing of their regular nets, or only in added metal fill."""
 
 import argparse
 import hashlib
@@ -572,7 +572,7 @@ def compare_special_nets(base, new, report):
                                      f"{added} only in new, of {sum(shapes.values())} in base")
 
 
-def compare_definitions(base, new, report):
+def compare_definitions(base, new, report, fill=False):
     # A via used only by the routing of regular nets is part of that routing
     fixed_words = set()
     for layout in (base, new):
@@ -609,14 +609,19 @@ def compare_definitions(base, new, report):
         else:
             report.differ("rule", f"non-default rule {name} changed from '{before}' to '{after}'")
 
+    added_fill = 0
     for section in sorted(base.sections.keys() | new.sections.keys()):
         kind, noun = SECTION_KINDS.get(section, ("section", section))
         before = Counter(base.sections.get(section, []))
         after = Counter(new.sections.get(section, []))
         for line in sorted((before - after).elements()):
             report.differ(kind, f"{noun} only in base: {line}")
+        if fill and section == "FILLS":
+            added_fill = sum((after - before).values())
+            continue
         for line in sorted((after - before).elements()):
             report.differ(kind, f"{noun} only in new: {line}")
+    return added_fill
 
 
 def routing_summary(base, new, rerouted):
@@ -650,6 +655,8 @@ def main():
     parser.add_argument("--new", required=True)
     parser.add_argument("--report")
     parser.add_argument("--max-lines", type=int, default=50, help="difference lines printed per kind")
+    parser.add_argument("--fill", action="store_true",
+                        help="the new DEF may only add metal fill; no net may be rerouted")
     args = parser.parse_args()
 
     try:
@@ -670,11 +677,15 @@ def main():
     compare_pins(base, new, report)
     rerouted = compare_nets(base, new, report)
     compare_special_nets(base, new, report)
-    compare_definitions(base, new, report)
+    added_fill = compare_definitions(base, new, report, args.fill)
+    if args.fill and rerouted:
+        report.differ("net", f"{plural(rerouted, 'net')} rerouted, where only metal fill may be added")
 
     total = report.total()
     if total:
         verdict = f"compare_def: FAIL, {plural(total, 'difference')}"
+    elif args.fill:
+        verdict = f"compare_def: PASS, only metal fill added ({plural(added_fill, 'fill shape')})"
     else:
         verdict = f"compare_def: PASS, only routing differs ({plural(rerouted, 'net')} rerouted)"
     report.close(verdict, routing_summary(base, new, rerouted))
