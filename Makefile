@@ -158,6 +158,39 @@ compare-eco: $(LAYOUT_RESULTS)/6_final.odb $(ROUTE_DEF)
 	  > $(COMPARE_DIR)/fill.log || { tail -20 $(COMPARE_DIR)/fill.log; exit 1; }
 	@tail -1 $(COMPARE_DIR)/fill.log
 
+# What metal fill does to timing. The flow's extraction reads the fill and
+# the sign-off's does not, so the clock skew is taken from the flow's
+# extraction before and after fill, and slack from the sign-off's own
+# extraction with every fill shape turned into VSS wiring.
+FILL_TIMING := $(BUILD)/fill_timing
+NOFILL_SPEF := $(FILL_TIMING)/nofill.spef
+
+$(NOFILL_SPEF): $(LAYOUT_RESULTS)/6_final.odb flow/extract_nofill.tcl
+	@mkdir -p $(@D)
+	NOFILL_SPEF=$(CURDIR)/$@ $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/extract_nofill.tcl \
+	  RUN_LOG_NAME_STEM=extract_nofill > $(FILL_TIMING)/extract_nofill.log 2>&1 \
+	  || { tail -5 $(FILL_TIMING)/extract_nofill.log; exit 1; }
+	@test -s $@ || { echo "fill timing: no $@"; exit 1; }
+
+nofill-skew-%: $(NOFILL_SPEF)
+	SDC_MODE=func SDC_ROLE=$* SKEW_CORNER=$* SKEW_LIBERTY="$(LIBERTY_$*)" \
+	  SKEW_NETLIST=$(LAYOUT_RESULTS)/6_final.v SKEW_TOP=jarvis_glrt SKEW_SDC=$(SYNTH_SDC) \
+	  SKEW_SPEF=$(NOFILL_SPEF) SKEW_MACROS=12 \
+	  SKEW_REPORT=$(FILL_TIMING)/skew_$*.txt SKEW_PINS=$(FILL_TIMING)/skew_$*.pins \
+	  sta -no_splash -exit scripts/clock_skew.tcl > $(FILL_TIMING)/skew_$*.log 2>&1 \
+	  || { tail -5 $(FILL_TIMING)/skew_$*.log; exit 1; }
+	@grep '^skew' $(FILL_TIMING)/skew_$*.log
+
+fill-timing: $(LAYOUT_RESULTS)/6_final.odb flow/fill_as_metal.tcl
+	@mkdir -p $(FILL_TIMING)/results
+	FILL_LEFS="$(KIT_LEFS)" FILL_DEF=$(ROUTED_DEF) FILL_METAL_DEF=$(FILL_TIMING)/results/6_final.def \
+	  openroad -no_splash -exit flow/fill_as_metal.tcl > $(FILL_TIMING)/fill_as_metal.log 2>&1 \
+	  || { tail -5 $(FILL_TIMING)/fill_as_metal.log; exit 1; }
+	@grep '^fill_as_metal' $(FILL_TIMING)/fill_as_metal.log
+	for kind in gds spef v sdc odb; do ln -sf $(abspath $(LAYOUT_RESULTS))/6_final.$$kind $(FILL_TIMING)/results/; done
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only slack -D results=$(FILL_TIMING)/results --out $(BUILD)/signoff-fill-metal
+	$(MAKE) --no-print-directory -j3 nofill-skew-slow nofill-skew-typical nofill-skew-fast
+
 check-skew-case:
 	@mkdir -p $(CLOCK_DIR)
 	$(call expect_failures,SKEW_CORNER=slow SKEW_LIBERTY="$(LIBERTY_slow)" SKEW_NETLIST=tests/cases/skew/bad.v \
@@ -498,4 +531,4 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
-  bench unit four-state ci ci-bench ci-tests ci-layout
+  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing
