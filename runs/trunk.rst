@@ -506,7 +506,7 @@ leaves out of it the trunk's own wires with 0.42 um round them, and it moves
 the five steps off the power via stacks. It redrew 119 of the 121 pieces and
 routed clean.
 
-Attempt 2 then ran again with ``make gds LAYOUT_THREADS=8`` at commit 044074e.
+Attempt 2 then ran again with ``make gds LAYOUT_THREADS=8`` at commit 0d1d6e1.
 The changed make rule reran every layout stage from the synthesized netlist,
 which took 4 min 20 s (peak 2.4 GB).
 The repair stage added about a minute to the routed stage, most of it for
