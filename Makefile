@@ -454,6 +454,8 @@ KIT_DRC_WINDOWS ?= 8
 KIT_DRC_JOBS ?= 8
 KIT_DRC_THREADS ?= 4
 KIT_CELL := RM_IHPSG13_1P_512x32_c2_bm_bist
+# TopMetal2 belongs to the chip, and the block draws none
+CHIP_DENSITY_RULES := TM2.c TM2.d
 KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(KIT_CELL).gds
 
 kit-drc: $(LAYOUT_RESULTS)/6_final.gds
@@ -473,10 +475,11 @@ kit-drc: $(LAYOUT_RESULTS)/6_final.gds
 	  --kit-gds $< --kit-cell $(KIT_CELL) --kit-report $$(ls $(KIT_DRC_DIR)/runs/$(KIT_CELL)/*_full.lyrdb) \
 	  > $(KIT_DRC_DIR)/markers.txt || status=1; \
 	$(PYTHON_EXE) scripts/drc_windows.py part --run $(KIT_DRC_DIR)/density --done "Completed running Density checks." \
+	  --chip $(CHIP_DENSITY_RULES) \
 	  >> $(KIT_DRC_DIR)/markers.txt || status=1; \
 	$(PYTHON_EXE) scripts/drc_windows.py part --run $(KIT_DRC_DIR)/antenna --done "Completed running Antenna checks." \
 	  >> $(KIT_DRC_DIR)/markers.txt || status=1; \
-	grep -E '^(FAILED|kit cell|markers:)' $(KIT_DRC_DIR)/markers.txt; exit $$status
+	grep -E "^(FAILED|kit cell|chip's rule|markers:)" $(KIT_DRC_DIR)/markers.txt; exit $$status
 
 # The windows' merge must fail on a window whose extra rules did not finish,
 # count a marker only in the window whose core holds it, and take as the
@@ -491,6 +494,12 @@ check-kit-drc-case:
 	  --runs tests/cases/kit_drc_macro/runs --kit-gds $(KIT_DRC_DIR)/macro_case.gds --kit-cell MACRO \
 	  --kit-report tests/cases/kit_drc_macro/macro.lyrdb,$(KIT_DRC_DIR)/macro_case.log,drc_windows (kit cell),\
 	  tests/cases/kit_drc_macro/expected_failures.txt)
+	$(call expect_failures,$(PYTHON_EXE) scripts/drc_windows.py part --run tests/cases/kit_drc_part/density \
+	  --done "Completed running Density checks." --chip TM2.c TM2.d,$(KIT_DRC_DIR)/part_case.log,drc_windows part,\
+	  tests/cases/kit_drc_part/expected_density.txt)
+	$(call expect_failures,$(PYTHON_EXE) scripts/drc_windows.py part --run tests/cases/kit_drc_part/antenna \
+	  --done "Completed running Antenna checks.",$(KIT_DRC_DIR)/part_unfinished_case.log,drc_windows part (unfinished),\
+	  tests/cases/kit_drc_part/expected_antenna.txt)
 
 # What stands where a straight stack would land, before and after the trunk ECO
 trunk-causes: $(LAYOUT_RESULTS)/6_final.odb

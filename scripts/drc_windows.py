@@ -150,8 +150,13 @@ def part(args):
         print(f"FAILED {folder.name}: report {len(reports)}, finished {args.done in text}")
         return 1
     totals = {}
+    chip = {}
     for rule, centre in marker_centers(reports[0]):
-        totals.setdefault(rule, []).append((round(centre.x, 3), round(centre.y, 3)))
+        # Rules of layers that only the chip draws are the chip's to meet
+        found = chip if rule in args.chip else totals
+        found.setdefault(rule, []).append((round(centre.x, 3), round(centre.y, 3)))
+    for rule in sorted(chip):
+        print(f"chip's rule {rule}: {len(chip[rule])} markers, first at {chip[rule][0]}")
     for rule in sorted(totals):
         print(f"{rule:24s} {len(totals[rule]):8d}  first at {totals[rule][0]}")
     print(f"markers: {sum(len(found) for found in totals.values())} in {len(totals)} rules, {folder.name}")
@@ -177,6 +182,7 @@ def main():
     part_parser = sub.add_parser("part")
     part_parser.add_argument("--run", required=True, help="the driver's run folder")
     part_parser.add_argument("--done", required=True, help="the log line that ends the part")
+    part_parser.add_argument("--chip", nargs="*", default=[], help="rules of layers that only the chip draws")
     args = parser.parse_args()
     if args.command == "part":
         return part(args)
