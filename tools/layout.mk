@@ -10,8 +10,10 @@ LAYOUT_REPORTS := $(LAYOUT_DIR)/reports/ihp-sg13g2/jarvis_glrt/base
 LAYOUT_STAMPS := $(LAYOUT_DIR)/stamps
 
 # The stock flow's Makefile, one stage at a time, with laypnr as its
-# OpenROAD. Its own rules go by dates, so only its do- targets are used.
-FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# OpenROAD. Its own rules go by dates, so only its do- targets are used. The
+# steps of one call run in order: under make -j a stage was copied before
+# its step had written it.
+FLOW_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(LAYOUT_DIR) \
   SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/jarvis_glrt.synth.v SDC_FILE=$(CURDIR)/$(SYNTH_SDC) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
