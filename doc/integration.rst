@@ -173,10 +173,12 @@ outline alone.
 
 The table gives the densities over the whole die (4941.60 x 1111.32 um) and
 the lowest and highest of the 800 x 800 um windows, stepped by 400 um, that
-the kit's windowed rules (MFil.h, MFil.k) check. They come from the layout
-built at commit 0052b3e. The kit's density deck (``run_drc.py
---density_only``) gave the global figures and passed every rule of the block's
-layers, and the window figures were measured with KLayout on the same GDS.
+the kit's windowed rules (MFil.h, MFil.k) check. The global figures are those
+of release 1.2, from the kit's density deck (``run_drc.py --density_only``,
+``make kit-drc``, ``runs/kit_drc.rst``), which passed every rule of the
+block's layers there. The fill shares and the window figures were measured
+with KLayout on the fill trial, which had the same fill stage and the same
+global figures on release 1.1's route; they were not measured again on 1.2.
 
 .. list-table:: Metal density of the filled block
    :header-rows: 1
@@ -228,6 +230,17 @@ rule TM2.c (at least 25%), which is the only density rule that the deck
 reported. The chip's straps (see `Chip straps`_) and its own TopMetal2 fill
 must bring the layer to between 25% and 70% over the chip. They may cover the
 whole block, since it has nothing on TopMetal2 to keep clear of.
+
+The kit's SRAM
+==============
+
+The kit's DRC deck (main rules, off-grid table) flags 512 Metal1 pin shapes
+(layer 8/2) off the 5 nm grid in each of the twelve instances of
+``RM_IHPSG13_1P_512x32_c2_bm_bist``, 6,144 in all. They are the kit's: the
+same deck finds the same 512 on the kit's own GDS of the macro, at the same
+positions in every instance, and no such marker lies outside the macro
+(``runs/kit_drc.rst``, release 1.2). The chip's own run of the deck will show
+them too, and only the kit can change them.
 
 Clocks
 ======

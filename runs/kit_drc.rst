@@ -1,15 +1,93 @@
 The kit's whole DRC deck
 ========================
 
-The sign-off's DRC runs the kit's main rules. The kit's extra rules
-(``sg13g2_maximal.drc``), its density rules and its antenna deck are outside
-it, and the one earlier run of the extra rules on the whole release GDS
-crashed. These runs took the whole deck through the kit's own driver,
-``run_drc.py``, on release 1.0's GDS (the build of 588fdd2). They are outside
-CI and ``make signoff``; ``make kit-drc`` repeats them.
+The sign-off's DRC runs the kit's main rules, and from release 1.2 on also
+its density rules. The kit's extra rules (``sg13g2_maximal.drc``) and its
+antenna deck are outside it. ``make kit-drc`` runs the whole deck through the
+kit's own driver, ``run_drc.py``, outside CI and ``make signoff``.
+
+Release 1.2
+-----------
+
+The deck ran on release 1.2's filled GDS (sha256 1c4ec0df...062a, the build of
+commit 219be2f, whose layout later commits leave unchanged) by ``make
+kit-drc KIT_DRC_JOBS=9`` in 86 minutes, with nothing else on the machine
+apart from a few short timing runs. Every part finished and reported:
+
+================================  ==========  =========  ======================================
+part                              wall time   peak       markers
+================================  ==========  =========  ======================================
+main and extra rules, w0          35:35       4.2 GB     none in the core
+main and extra rules, w1 to w6    46:05 to    5.0 to     none in the cores
+                                  47:42       5.3 GB
+main and extra rules, w7          35:39       4.2 GB     none in the core
+the kit's SRAM cell alone         6:13        1.1 GB     512, all ``metal1_pin_Offgrid``
+density, whole GDS                16:48       2.6 GB     TM2.c only (TopMetal2, the chip's)
+antennas, whole GDS               38:28       13.4 GB    none
+================================  ==========  =========  ======================================
+
+The windows are those of release 1.0 below (eight, 160 um of halo, flat, one
+thread each). Their main rules took 315 to 430 s and their extra rules 1,808
+to 2,422 s. The nine window jobs ran side by side, and density and antennas
+ran together after them, both in deep mode on four threads.
+
+The windows' merge (``scripts/drc_windows.py merge``) finds no marker of the
+block's own in any core. Each of the twelve SRAM instances holds 512
+off-grid Metal1 pin markers, and for every instance they are the 512 that the
+same driver finds on the kit's own GDS of ``RM_IHPSG13_1P_512x32_c2_bm_bist``,
+at the same positions once the instance's placement is applied::
+
+    kit cell RM_IHPSG13_1P_512x32_c2_bm_bist at (206.880, 198.900): 512 of the kit's 512 markers
+    kit cell RM_IHPSG13_1P_512x32_c2_bm_bist at (206.880, 912.420): 512 of the kit's 512 markers
+    ...
+    kit cell RM_IHPSG13_1P_512x32_c2_bm_bist at (4318.080, 912.420): 512 of the kit's 512 markers
+    markers: 0 in 0 rules, 8 windows
+
+So the off-grid shapes come with the kit's cell, and none lies outside it. The
+merge fails where an instance shows another count, and its bad case shows
+that. ``doc/integration.rst`` lists them as the kit's.
+
+Density passes on every layer that the block draws, with the metal fill of
+``runs/fill.rst``:
+
+=========  ========  ===========
+layer      global    kit's range
+=========  ========  ===========
+Activ      35.46%    35 to 55%
+GatPoly    21.18%    15% or more
+Metal1     44.51%    35 to 60%
+Metal2     36.33%    35 to 60%
+Metal3     36.45%    35 to 60%
+Metal4     42.49%    35 to 60%
+Metal5     46.46%    35 to 60%
+TopMetal1  34.65%    25 to 70%
+TopMetal2  0%        the chip's
+=========  ========  ===========
+
+No 800 um window broke a windowed rule. The one marker, TM2.c, is the global
+minimum of TopMetal2, which belongs to the chip (``doc/integration.rst``), so
+``make kit-drc`` names TM2.c and TM2.d as the chip's and fails on any other
+density marker.
+
+The antenna deck needs the whole GDS. A probe on one window of release 1.1's
+layout, rebuilt (8:46, 3.1 GB), gave 578 Ant.b markers. Ant.b is the rule
+for a gate whose net reaches no diffusion at all, which is what a net cut off
+from its driver by the clip looks like, and the whole GDS later gave none.
+Windows therefore cannot serve the antenna part. A first
+whole-GDS probe on that layout was ended by our memory guard after 36 minutes
+at 9.3 GB, when other jobs had taken the machine's memory; it had reached the
+via rules. The release run then finished in 38 minutes at 13.4 GB with no
+marker.
+
+Release 1.0
+-----------
+
+The one earlier run of the extra rules on the whole release GDS crashed.
+These runs took the whole deck through the kit's own driver on release 1.0's
+GDS (the build of 588fdd2).
 
 Why the first run crashed
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The earlier run gave the extra rules the whole GDS in deep mode on four
 threads. It stopped with signal 11 after 12,428 s, before its first rule had
@@ -40,7 +118,7 @@ rule or a layer, but that is a reading of one trace. We therefore run the
 extra rules flat on one thread, in windows.
 
 Windows
--------
+~~~~~~~
 
 ``scripts/drc_windows.py`` cuts the GDS into eight windows along its length,
 each with a core of 617.7 um and 160 um of the neighbours on either side, so
@@ -55,7 +133,7 @@ and the halo rule. Density and antennas run on the whole GDS with
 ``--density_only`` and ``--antenna_only``.
 
 Results
--------
+~~~~~~~
 
 Each window's time and peak memory are from ``/usr/bin/time``; the markers
 are those whose centre lies in the window's core. The machine ran other jobs
@@ -87,7 +165,7 @@ finished; their extra rules were still running when this record was written,
 so the core from 3706.2 to 4323.9 um has no result of the extra rules yet.
 
 The markers
------------
+~~~~~~~~~~~
 
 Every marker of the windows is ``metal1_pin_Offgrid`` from the main rules'
 off-grid table: a Metal1 pin shape (layer 8/2) whose edge is off the 5 nm
