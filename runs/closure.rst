@@ -231,14 +231,17 @@ CI fails on each of these conditions in the step below.
      - the routed sign-off's ``slack``
 
 CI now runs in three lanes side by side, the bench, our own tests with the
-bad cases, and the layout with every check that needs it. The times below were
-measured step by step in the clone of commit 4739dfd, with the layout at four
-threads where CI uses eight, and while other jobs loaded the machine to 12 to
-19 of its cores. The lane times are their sums. The whole CI has not been run
-in a fresh clone on this change yet, but ``make ci-layout`` passed in 300 s on
-the built layout of 4739dfd (98 s for the check, route and early sign-off, 201
-s for the routed steps). Layout steps added later lengthen the
-route step, and the aim of 25 minutes leaves about 16 minutes for them.
+bad cases, and the layout with every check that needs it.
+
+The first fresh-clone trial of the whole CI, at commit fa36d08, failed after
+236 s in the tree stage: the lane's ``make -j3`` reached the stock flow's own
+make, which copied ``4_1_cts.odb`` to ``4_cts.odb`` before the tree step had
+written it. Each call of the stock flow now runs with ``-j1`` (commit
+fb443e7). CI then passed in a fresh clone of fb443e7 with an empty build
+folder and an empty home folder, by ``.ci/run``, in 564 s (9.4 minutes), its
+largest process peaking at 2.9 GB. The sign-off's ``drc`` check ran on
+another build beside it, so these times are on the long side. The lane times
+below are from that run, each lane printing its own steps.
 
 .. list-table::
    :header-rows: 1
@@ -248,23 +251,29 @@ route step, and the aim of 25 minutes leaves about 16 minutes for them.
      - time (s)
    * - ``ci-bench``
      - ``bench``
-     - 264
+     - 234
    * - ``ci-tests``
      - ``unit``, ``four-state``
-     - 66, 1
+     - 78, 2
    * -
      - the bad cases of the trunk, DEF comparison, DRC windows, skew, views
        and route report
-     - 4
+     - 11
    * - ``ci-layout``
      - ``place`` (synthesis and layout to the placed DEF)
-     - 185
+     - 141
    * -
-     - ``check`` beside ``route`` and ``early``
-     - 8, 118, 102
+     - ``check`` beside ``route`` (with the trunk ECO, its repair and the
+       metal fill) and ``early``
+     - 190
    * -
      - ``routed-signoff`` beside ``routed-checks``
-     - 205, 194
+     - 233
+   * -
+     - of which ``route-report``, ``check-routed``, ``compare-eco``,
+       ``trunk``, ``skew`` (three corners), ``scan-shift``,
+       ``scan-shift-bad``, ``equiv``, ``equiv-bad``
+     - 2, 13, 35, 21, 42, 8, 18, 46, 7
    * - total
-     - the longest lane
-     - about 510 (8.5 minutes)
+     - the longest lane, ``ci-layout``
+     - 564
