@@ -349,3 +349,43 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 3,663,234
      - 155,023
+   * - trunk repair attempt 1, keep-outs 0.21 to 0.42 um beside the redrawn pieces (trunk.rst)
+     - 992f26f (script as then)
+     - detailed route of the repair, trunk report
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 266
+     - run M's
+     - run M's
+   * - trunk repair attempt 2, keep-outs 0.42 to 0.63 um and steps moved off the power vias (trunk.rst)
+     - 0d1d6e1
+     - detailed route of the repair, trunk report
+     - n/a
+     - n/a
+     - n/a
+     - n/a (incremental)
+     - 0
+     - run M's
+     - run M's
+   * - metal fill on the release route, with the fill as grounded metal for slack (fill.rst)
+     - 219be2f
+     - final stage, GDS, ``make fill-timing``, ``make kit-drc``
+     - +0.577 (sign-off slack, fill as metal)
+     - 0
+     - +0.014 (sign-off slack, fill as metal)
+     - n/a (incremental)
+     - 0
+     - run M's
+     - run M's
+   * - release 1.2, trunk ECO, trunk repair and fill on run M's route, rebuilt from a clean clone by ``make signoff`` (release.rst)
+     - 8d83809
+     - GDS, whole sign-off and ``--release``
+     - +0.736 (sign-off)
+     - 0
+     - +0.031 (sign-off)
+     - n/a (incremental)
+     - 0
+     - 3,663,234
+     - 155,023

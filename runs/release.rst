@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 was built from a clean clone of commit 8d83809 with an empty
+build folder and an empty home folder, by ``make signoff`` with the layout on
+eight threads and nothing else running on the machine. It rebuilt run M from
+the RTL and ended the routed stage with the trunk ECO and the trunk repair
+(``runs/trunk.rst``), then filled the layout (``runs/fill.rst``). It took 53
+minutes (3,179 s) at a peak of 16.4 GB and ended with exit 0. Its DEF equals
+the one of the build of 219be2f on which the kit's whole deck ran
+(``runs/kit_drc.rst``), byte for byte, and its GDS differs from that one only
+in 1,350 bytes, all inside the time stamps of the library and cell records.
+
+.. list-table:: ``make signoff`` at 8d83809
+   :header-rows: 1
+
+   * - step
+     - result
+     - time (s)
+   * - synthesis, layout with the trunk ECO, trunk repair and fill, and GDS
+     - built, 124,545 synthesized cells, 0 router violations
+     - about 300
+   * - ``unit``
+     - passed (the steady-clutter check fails, listed in ``signoff/pending``)
+     - 65
+   * - ``four-state``
+     - passed
+     - 0
+   * - ``check``, ``check-routed``, ``route-report``
+     - passed
+     - 8, 12, 3
+   * - ``compare-eco``
+     - only routing differs from the route before the ECO (2,382 nets
+       rerouted), and only fill from the route before fill (959,511 shapes)
+     - 34
+   * - ``trunk``
+     - 99.996% of 265,659 um and no spacing miss, the miss listed in
+       ``signoff/pending``
+     - 21
+   * - ``skew``
+     - 0.453, 0.272 and 0.184 ns (slow, typical, fast), limit 0.6 ns
+     - 107
+   * - ``scan-shift``
+     - all 16 chains flushed
+     - 7
+   * - ``equiv``
+     - proved
+     - 36
+   * - ``views``
+     - passed, the slow view within 0.01% of the block's arcs at the
+       constraints' point; 2.17% on one hold arc at 0.2 ns and 0.1 pF, listed
+       in ``signoff/pending``
+     - 442
+   * - ``signoff run signoff/jarvis_glrt.toml --record``
+     - SIGNOFF OPEN, 28 passed, ``drc`` open
+     - 2,152
+
+The whole sign-off ended::
+
+   PASS  lvs          10 of 10 items passed, 1416 s
+   OPEN  drc          3 of 4 items passed, 2134 s
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (2470.80, 555.66) in jarvis_glrt [open: tool: ...]
+   SIGNOFF OPEN jarvis_glrt (not signed off): 28 passed; open: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+The sign-off's DRC now runs the kit's density rules too (``density = true``).
+The one item it fails is the die's TopMetal2 minimum, on a layer that belongs
+to the chip and that the block leaves empty, and ``signoff/pending`` lists it
+with a ``tool:`` reason. Every other check passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - release 1.2
+     - release 1.1
+   * - slack, worst setup and hold
+     - +0.736, +0.031 ns (the sign-off's extraction leaves the fill out;
+       +0.577 and +0.014 ns with the fill as grounded metal)
+     - +0.736, +0.031 ns
+   * - port skew, ``core_clk``
+     - 0.144 ns
+     - 0.144 ns
+   * - routing
+     - 0 violations, 8,152,973 um of wire
+     - 0 violations, 8,152,962 um
+   * - drc, lvs
+     - the kit's main deck, 0 markers; density met but for TopMetal2 (the
+       chip's); 0 opens, 0 shorts
+     - the kit's main deck, 0 markers; 0 opens, 0 shorts
+   * - ir, power
+     - 0.12% (1.41 mV) on VDD and 0.09% (1.14 mV) on VSS; 120.1 mW
+     - the same
+   * - bench, coverage, mutants, equiv, rtl
+     - as release 1.0, from the same RTL
+     - the same
+
+Slack did not move, because the trunk repair changed few wires and the
+sign-off does not read the fill. The record check wrote ``runs/signoff.csv``,
+in which setup slack, hold slack and wire length changed in the fourth or
+fifth digit.
+
+``signoff run signoff/jarvis_glrt.toml --release --out build/signoff-release``
+then ran on the same build, with nothing else running, in 2,205 s at a peak
+of 16.5 GB::
+
+   FAIL  drc          3 of 4 items passed, 2186 s
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (2470.80, 555.66) in jarvis_glrt [open: tool: ...]
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF FAIL jarvis_glrt (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+
+A release allows no open item, so the TopMetal2 density item that the whole
+sign-off left open fails it. Every other check passed, with the figures of
+the whole sign-off. The block's own density is judged by ``make kit-drc``
+(``runs/kit_drc.rst``), which leaves TopMetal2 to the chip.
+
 Release 1.1
 -----------
 

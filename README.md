@@ -9,10 +9,10 @@ SRAM macros, and one 40-bit detection word leaves for every cell, in range order
 implemented in IHP SG13G2 at 130 MHz under a long-life grade (a late derate of 1.07 on top of 5%
 OCV at the slow corner), as one flat level with the lane count `LANES` = 2.
 
-![Routed layout of release 1.1](runs/routed_layout.png)
+![Routed layout of release 1.2](runs/routed_layout.png)
 
-The routed two-lane design of release 1.1, 4941.60 x 1111.32 um, drawn from its GDS without
-TopMetal1 and TopMetal2. The twelve corner-turn macros (yellow) line both long edges, and the
+The routed two-lane design of release 1.2, 4941.60 x 1111.32 um, drawn from its GDS without
+TopMetal1, TopMetal2 and the metal fill. The twelve corner-turn macros (yellow) line both long edges, and the
 Metal5 straps cross the core.
 
 Jarvis-GLRT is hardened as one flat level, which is also its only sign-off level, so flat timing
@@ -24,6 +24,7 @@ across a hierarchy does not apply to it.
 |---|---|---|---|---|
 | 1.0 | run M, RTL 802f2aa | 588fdd2 | 254ea43 | first release (`runs/release.rst`, Release 1.0) |
 | 1.1 | run M's cells, placement and netlist, trunk ECO on its route | 748e2dd | 045925a | wires and vias only: the clock trunk's via stacks at the pins (`runs/trunk.rst`) |
+| 1.2 | run M's cells, placement and netlist, trunk ECO, trunk repair and metal fill on its route | 8d83809 | the commit that adds this row | wires, vias and fill only: the trunk's last pieces redrawn (`runs/trunk.rst`), metal fill on Metal1 to TopMetal1 (`runs/fill.rst`), the kit's whole deck run on the release GDS (`runs/kit_drc.rst`) |
 
 Release 1.0 was tagged `v1.0` in the repository where it was made, but a clone does not carry the
 tag, so the table names the commits. Each release is rebuilt by `make signoff` in a clean clone of
@@ -34,28 +35,35 @@ described in `doc/integration.rst`.
 
 ## Sign-off verdict
 
-The sign-off command's verdict on release 1.1, from the build of 748e2dd in a clean clone:
+The sign-off command's verdict on release 1.2, from the build of 8d83809 in a clean clone:
 
 | run | verdict |
 |---|---|
-| `signoff run signoff/jarvis_glrt.toml --record` (the whole sign-off) | SIGNOFF PASS, 28 checks passed, in 3,053 s |
-| `signoff run signoff/jarvis_glrt.toml --release` | SIGNOFF PASS, 29 checks passed, in 2,993 s |
+| `signoff run signoff/jarvis_glrt.toml --record` (the whole sign-off, inside `make signoff`) | SIGNOFF OPEN, 28 checks passed and `drc` open only on the TopMetal2 density item listed in `signoff/pending`, in 2,152 s |
+| `signoff run signoff/jarvis_glrt.toml --release` | SIGNOFF FAIL, 29 checks passed and `drc` failed on the same TopMetal2 density item alone, since a release allows no open item, in 2,205 s |
 
 Both runs judge the layout against the specification's limits in `signoff/jarvis_glrt.limits.toml`.
+From release 1.2 on, the sign-off's DRC also runs the kit's density rules (`density = true`).
+They pass on every layer that the block draws, but the command also holds the block to the die's
+TopMetal2 minimum (TM2.c, 25%), and TopMetal2 belongs to the chip, so the block draws none. That
+item stands in `signoff/pending` as a fault of the command (a `tool:` row), and the density part
+of `make kit-drc`, which leaves TopMetal2 to the chip and fails on any other density marker,
+stands in for it (`runs/kit_drc.rst`).
+
 The command does not measure every target of the specification, and the project's own scripts
 measure the rest. Their misses stand in `signoff/pending`, and those are the specification's items
-that release 1.1 leaves open:
+that release 1.2 leaves open:
 
 | item | figure | row in `signoff/pending` |
 |---|---|---|
-| clock trunk on Metal4 and Metal5 at double width and spacing | 99.99% of 265,658 um at the rule's width; six stubs 0.216 um from another net | `trunk` |
-| the kit's whole DRC deck | on release 1.0's GDS the extra rules find nothing in the seven windows that finished (the eighth was still running); the main rules' off-grid check flags 5,624 off-grid Metal1 pin shapes, all inside the kit's SRAM macro; density is under the minimum on every metal, since the block has no fill; the antenna part did not finish; not run on 1.1 | `kit_drc` |
+| clock trunk on Metal4 and Metal5 at double width and spacing | 99.996% of 265,659 um at the rule's width, no spacing miss (worst gap 0.420 um against 0.42 um) | `trunk` |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point, and at 0.2 ns and 0.1 pF one hold arc (reg_wdata[15]) is 2.17% off, on the safe side, open | release 1.2, 8d83809 |
 | loss study | more than 10 dB of extra SINR in 13 of 30 clutter cases | `loss_study` |
 | steady clutter | 0 of 11 groups pass | `steady_clutter` |
 | match with the double-precision reference | 588 cell and bin pairs beyond 2^-10 | `reference_match` |
 
-So the sign-off command passes the block, and the project's own checks do not yet: release 1.1 is
-not signed off in full until these five rows are closed.
+So release 1.2 is not signed off: the sign-off command leaves the TopMetal2 density item open, and
+so fails the release run, and the project's own checks leave these five rows open.
 
 ## RTL freeze
 
@@ -80,15 +88,15 @@ Figures from run M (`make check-routed` and the synthesis log).
 
 ## Targets and results
 
-Release 1.1 keeps run M's cells, placement and netlist (RTL 802f2aa) and changes the trunk's
-wiring. Its figures come from `make signoff` in a clean clone of 748e2dd, and "sign-off" is the
-whole `signoff run` on that build. The function rows come from the RTL, which did not change, and
+Release 1.2 keeps run M's cells, placement and netlist (RTL 802f2aa) and changes only the trunk's
+wiring and the metal fill. Its figures come from `make signoff` in a clean clone of 8d83809, and
+"sign-off" is the whole `signoff run` inside it. The function rows come from the RTL, which did not change, and
 their figures are those of run M at 6f6a96d, repeated in the same sign-off.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
-| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner (`slack`), worst setup +0.736 ns, worst hold +0.031 ns | sign-off of release 1.1, 748e2dd |
-| register clock | 20 ns, asynchronous | met, as above | sign-off of release 1.1, 748e2dd |
+| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner (`slack`), worst setup +0.736 ns, worst hold +0.031 ns, on the sign-off's extraction, which leaves the fill out; with the fill as grounded metal +0.577 and +0.014 ns (`make fill-timing`, `runs/fill.rst`) | sign-off of release 1.2, 8d83809 |
+| register clock | 20 ns, asynchronous | met, as above | sign-off of release 1.2, 8d83809 |
 | throughput | at most 512 lane cycles a cell | 479.5 (`bench_lane_cycles_per_cell`), so two lanes cover 4,096-cell sweeps up to 1.49 kHz at the bound | sign-off of run M, 6f6a96d |
 | lane count | planned 4, accepted 2 to 5 | 2, the accepted count that the corrected size gives | specification, Cell count |
 | size | corrected to the synthesized count | 124,545 synthesized cells | run M, 6f6a96d |
@@ -99,30 +107,31 @@ their figures are those of run M at 6f6a96d, repeated in the same sign-off.
 | coverage | 90% of lines and branches | 99.56% of lines, 99.09% of branches, each exclusion with its reason (`coverage`) | sign-off of run M, 6f6a96d |
 | mutants | 85% of 30, 70% of 20 in control | 27 of 30 and 20 of 20 caught (`mutants`), the three survivors unreachable from the ports (`runs/bench.rst`) | sign-off of run M, 6f6a96d |
 | start-up | no control output unknown after reset | four-state run passes (`make four-state`) | `make signoff`, 6f6a96d |
-| equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | release 1.1, 748e2dd |
-| skew | 0.6 ns, macro clock pins included | 0.459 ns slow, 0.276 ns typical, 0.183 ns fast (`make skew`) | release 1.1, 748e2dd |
-| transition | 0.6 ns data, 0.3 ns clock | met (`electrical`) | sign-off of release 1.1, 748e2dd |
-| static IR drop | 3% a rail | 0.12% on VDD (1.41 mV) and 0.09% on VSS (1.14 mV), fed at the chip's TopMetal2 crossings every 75.6 um; 120.1 mW on the workload at the typical corner (`ir`) | sign-off of release 1.1, 748e2dd |
-| clock trunk | all on Metal4 and Metal5 at double width and spacing | 99.99% of 265,658 um at the rule's width; spacing met at every rule-width wire but six ECO stubs, 0.216 um from another net (`make trunk`, `runs/trunk_report.txt`), open | release 1.1, 748e2dd |
-| DRC, LVS, antennas | clean | DRC (the kit's main rules), LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`) | sign-off of release 1.1, 748e2dd |
-| the kit's whole DRC deck | clean | on release 1.0's GDS, in eight windows: the extra rules clean in the seven that finished, the main rules' off-grid check flagging only the kit SRAM's own Metal1 pin shapes; density under the minimum on every metal (no fill); the antenna deck did not finish; not run on 1.1 (`runs/kit_drc.rst`), open | `make kit-drc` on 1.0's GDS |
-| scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | release 1.1, 748e2dd |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point and 0.67% at 0.2 ns and 0.1 pF | release 1.1, 748e2dd |
+| equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | release 1.2, 8d83809 |
+| skew | 0.6 ns, macro clock pins included | 0.453 ns slow, 0.272 ns typical, 0.184 ns fast with the fill (`make skew`), 0.459, 0.276 and 0.183 ns before it (`make fill-timing`) | release 1.2, 8d83809 |
+| transition | 0.6 ns data, 0.3 ns clock | met (`electrical`) | sign-off of release 1.2, 8d83809 |
+| static IR drop | 3% a rail | 0.12% on VDD (1.41 mV) and 0.09% on VSS (1.14 mV), fed at the chip's TopMetal2 crossings every 75.6 um; 120.1 mW on the workload at the typical corner (`ir`) | sign-off of release 1.2, 8d83809 |
+| clock trunk | all on Metal4 and Metal5 at double width and spacing | 99.996% of 265,659 um at the rule's width, 11.6 um off it in five nets; no spacing miss, worst gap 0.420 um (`make trunk`, `runs/trunk_report.txt`), open | release 1.2, 8d83809 |
+| DRC, LVS, antennas | clean | the kit's main rules clean and its density rules met on every layer the block draws, with the die's TopMetal2 minimum open as a `tool:` row; LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`) | sign-off of release 1.2, 8d83809 |
+| the kit's whole DRC deck | clean | every part finished on 1.2's GDS: main and extra rules in eight windows with no marker of the block's own, the 512 off-grid Metal1 pin shapes of each SRAM instance the same as in the kit's own GDS of the macro, density met on every layer the block draws, antennas clean (`runs/kit_drc.rst`) | `make kit-drc` on 1.2's GDS, 219be2f |
+| metal density | 35% to 60% on Metal1 to Metal5, 25% to 70% on TopMetal1 | 44.51, 36.33, 36.45, 42.49 and 46.46% on Metal1 to Metal5, 34.65% on TopMetal1, with fill; TopMetal2 is the chip's (`doc/integration.rst`) | `make kit-drc` on 1.2's GDS, 219be2f |
+| scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | release 1.2, 8d83809 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point, and at 0.2 ns and 0.1 pF one hold arc (reg_wdata[15]) is 2.17% off, on the safe side, open | release 1.2, 8d83809 |
 
 ## What is open
 
 Each open item stands in `signoff/pending` with its figure and cause:
 
-- **Clock trunk.** 99.99% of the trunk lies on Metal4 and Metal5 at double width. Before the
-  trunk ECO, another signal net's wire stood where a straight via stack would land at most
-  buffer pins, and no via fits the clock gates' CLK pin on both track grids; the ECO puts a stack
-  at every pin first. The 30 um left are short pieces that the router drew away from the pins,
-  and six of the ECO's stubs keep only 0.216 um to another net (`runs/trunk.rst`, three attempts).
-- **The kit's whole DRC deck.** Run in windows on release 1.0's GDS, the extra rules find only
-  off-grid Metal1 pin shapes that the kit's SRAM macro itself holds, the density rules find every
-  metal under its minimum because the block has no fill, and the antenna deck did not finish
-  before it was stopped to make room for the sign-off. The deck was not run on release 1.1's GDS
-  (`runs/kit_drc.rst`).
+- **Clock trunk.** 99.996% of the trunk lies on Metal4 and Metal5 at double width, with no
+  spacing miss. The trunk repair after the ECO redrew 119 of release 1.1's 121 off-rule pieces.
+  Two detours lie under another trunk net's Metal4, and the router drew 5.3 um of new pieces in
+  three redrawn nets where a removed detour had given a stack landing its minimum area
+  (`runs/trunk.rst`, two attempts).
+- **Hand-off views.** With the fill in the flow's extraction, one hold arc of the slow view is
+  2.17% off the block's own timing at 0.2 ns and 0.1 pF, where the worst register of the port
+  changes between the model's index points. The view asks for 9.5 ps more hold than the block needs.
+- **TopMetal2 density in the sign-off.** The sign-off's DRC holds the block to the die's TopMetal2
+  minimum, which is the chip's to meet (`doc/integration.rst`, Metal fill).
 - **Loss study.** The lag-tapered estimate gives no false alarm in clutter at the default
   threshold and the least detection loss of the admissible estimates, but its taper still costs
   more than 10 dB against the sample covariance in 13 of the 30 clutter cases.
@@ -147,7 +156,8 @@ through the sign-off command, synthesis, the layout through detailed routing and
 report, the floorplan and scan check on the placed and routed design, the trunk, skew, view,
 DEF comparison, DRC-window and route-report checks on their bad cases, the router's own DRC
 reports and a count of unrouted nets on the routed design, the trunk and skew reports, the
-comparison of the final DEF with the route before the trunk ECO, the scan flush, the equivalence
+comparison of the final DEF with the route before the trunk ECO and of the fill with the route
+before it, the scan flush, the equivalence
 proof with its planted fault, `signoff run --early` on the placed design and the sign-off's
 placement, macro, grid, slack and electrical items on the routed one, which pass only while each
 failing item is listed in `signoff/pending`. The sign-off's routing and clock checks run only in
@@ -157,9 +167,10 @@ step prints its time (`runs/closure.rst`, CI time).
 `make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, the DEF comparison, trunk, skew, scan flush,
 equivalence and the hand-off views with their checks) and then the whole sign-off, which records
-its figures in `runs/signoff.csv`. For release 1.1 its own checks took 41 minutes in a clean clone
-and the whole sign-off 51 more (`runs/release.rst`). `make kit-drc` runs the kit's whole DRC deck
-in windows, outside CI, for some hours, and `make trunk-causes` writes the trunk's cause table. `make views`
+its figures in `runs/signoff.csv`. For release 1.2 it took 53 minutes (3,179 s) and exit 0 in a clean clone
+(`runs/release.rst`). `make kit-drc` runs the kit's whole DRC deck, outside CI, in about 90
+minutes and 45 GB, `make fill-timing` measures what the fill does to slack and skew, and
+`make trunk-causes` writes the trunk's cause table. `make views`
 writes the hand-off views into `build/views` (see `doc/integration.rst`). Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make picture`, `make check`,
 `make check-routed`, `make route-report`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
@@ -183,8 +194,8 @@ are listed in `tools/README.rst`.
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | unit tests, the grade test, the scan flush, and cases in `tests/cases/` |
 | `constraints/` | the SDC for the modes `func` and `shift` |
-| `scripts/` | the long-life grade, floorplan, trunk, skew and view checks, the trunk ECO's stacks, DEF comparison, DRC windows, drop feed points, pictures |
-| `flow/` | floorplan, power grid, pins, macros, scan, placement, clock tree and routing scripts |
+| `scripts/` | the long-life grade, floorplan, trunk, skew and view checks, the trunk ECO's stacks and repair, DEF comparison, DRC windows, the fill's run-time rules, drop feed points, pictures |
+| `flow/` | floorplan, power grid, pins, macros, scan, placement, clock tree, routing, trunk ECO and repair, and fill keep-out scripts |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | the run table and the records of the runs that decided something |
