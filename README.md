@@ -24,7 +24,7 @@ across a hierarchy does not apply to it.
 |---|---|---|---|---|
 | 1.0 | run M, RTL 802f2aa | 588fdd2 | 254ea43 | first release (`runs/release.rst`, Release 1.0) |
 | 1.1 | run M's cells, placement and netlist, trunk ECO on its route | 748e2dd | 045925a | wires and vias only: the clock trunk's via stacks at the pins (`runs/trunk.rst`) |
-| 1.2 | run M's cells, placement and netlist, trunk ECO, trunk repair and metal fill on its route | 8d83809 | the commit that adds this row | wires, vias and fill only: the trunk's last pieces redrawn (`runs/trunk.rst`), metal fill on Metal1 to TopMetal1 (`runs/fill.rst`), the kit's whole deck run on the release GDS (`runs/kit_drc.rst`) |
+| 1.2 | run M's cells, placement and netlist, trunk ECO, trunk repair and metal fill on its route | 8d83809 | f23e42e | wires, vias and fill only: the trunk's last pieces redrawn (`runs/trunk.rst`), metal fill on Metal1 to TopMetal1 (`runs/fill.rst`), the kit's whole deck run on the release GDS (`runs/kit_drc.rst`) |
 
 Release 1.0 was tagged `v1.0` in the repository where it was made, but a clone does not carry the
 tag, so the table names the commits. Each release is rebuilt by `make signoff` in a clean clone of
