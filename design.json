@@ -63,6 +63,10 @@
       "tb/jarvis_glrt_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "BENCH_DUT": "jarvis_glrt",
+      "BENCH_LANES": "2"
+    },
     "data": [
       "tests/cases/bench"
     ],

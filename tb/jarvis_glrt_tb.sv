@@ -3,7 +3,7 @@
 
 module jarvis_glrt_tb;
 
-  localparam int LANES = 2;
+  localparam int LANES = `BENCH_LANES;  // BENCH_LANES and BENCH_DUT come from the design's JSON
   localparam int OPS_MAX = 65536;
   localparam int WORDS_MAX = 16384;
   localparam int ERRORS_MAX = 8;
@@ -64,7 +64,7 @@ module jarvis_glrt_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  jarvis_glrt dut (
+  `BENCH_DUT dut (
     .clk      (clk),
     .rst_n    (rst_n),
     .reg_clk  (reg_clk),

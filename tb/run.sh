@@ -5,11 +5,13 @@
 #   RTL_DIR=DIR tb/run.sh        the design's files taken from DIR instead of rtl/
 #   BENCH_BUILD=DIR tb/run.sh    another build folder
 #   CASES=DIR tb/run.sh          case files from DIR instead of tests/cases/bench
+#   DESIGN=FILE tb/run.sh        another design's JSON (default design.json)
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
 rtl_dir=${RTL_DIR:-$root/rtl}
+design=${DESIGN:-$root/design.json}
 period_ns=7.692
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
@@ -24,11 +26,19 @@ if [ $# -eq 0 ]; then
 fi
 
 # design files in the order of design.json, and the kit's models of the cells that the RTL instantiates
-mapfile -t files < <(python3 - "$root/design.json" "$rtl_dir" <<'EOF'
+mapfile -t files < <(python3 - "$design" "$rtl_dir" <<'EOF'
 import json, os, sys
 design = json.load(open(sys.argv[1]))
 for name in design["files"]:
     print(os.path.join(sys.argv[2], os.path.basename(name)) if name.startswith("rtl/") else name)
+EOF
+)
+
+# the bench's defines name the design under test and its lane count
+mapfile -t defines < <(python3 - "$design" <<'EOF'
+import json, sys
+for name, value in json.load(open(sys.argv[1]))["bench"]["defines"].items():
+    print(f"-D{name}={value}")
 EOF
 )
 if [ -n "${EXTRA_FILES:-}" ]; then
@@ -57,7 +67,7 @@ if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-s
     -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 2 --assert -DFUNCTIONAL \
     --output-groups 2 --output-split-cfuncs 1000 \
     -O1 -y "$rtl_dir" --top-module jarvis_glrt_tb --Mdir "$build/obj" -o bench \
-    -CFLAGS -O1 "${models[@]}" "${files[@]}" "$root/tb/jarvis_glrt_tb.sv" > "$build/build.log" 2>&1; then
+    -CFLAGS -O1 "${defines[@]}" "${models[@]}" "${files[@]}" "$root/tb/jarvis_glrt_tb.sv" > "$build/build.log" 2>&1; then
   grep -E "%Error" "$build/build.log" | head -20
   echo "bench build failed, see $build/build.log"
   exit 1
