@@ -1,12 +1,14 @@
 // One detector lane: GLRT test of a CUT against its Toeplitz clutter estimate.
-// The CUT is loaded beat by beat into one bank while the lane is idle. The Levinson stage runs the
-// recursion one order ahead of the whitening stage, which snapshots each order, accumulates X, Q_d
-// and U_d and ends with the threshold test.
+// Every load input lands in a pin register, from which the CUT goes beat by beat into one bank while
+// the lane is idle. The Levinson stage runs the recursion one order ahead of the whitening stage,
+// which snapshots each order, accumulates X, Q_d and U_d and ends with the threshold test.
 // A blank CUT, or one whose lag 0 lies outside [2^20, 2^21) or whose K is 0, gives no hits and x_power 0.
 module glrt_lane (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic [2:0]  scan_in,
+  output logic [2:0]  scan_out,
   input  logic        ld_valid,
   output logic        ld_ready,
   input  logic [3:0]  ld_beat,
@@ -35,22 +37,57 @@ module glrt_lane (
   } state_t;
 
   state_t state;
-  logic accept;
-  logic load_fire;
-  logic load_done;
+  state_t state_next;
 
-  // The bank takes the load only while the lane is idle, so the engines read it without a copy.
-  assign ld_ready = accept && (state == IDLE);
-  assign load_fire = ld_valid && ld_ready;
-  assign load_done = load_fire && ld_beat == 4'd11;
+  // Pin register
+  logic        pin_valid;
+  logic [3:0]  pin_beat;
+  logic [23:0] pin_lag_re;
+  logic [23:0] pin_lag_im;
+  logic [31:0] pin_smp;
+  logic [15:0] pin_eta;
+  logic [5:0]  pin_exp;
+  logic [5:0]  pin_k;
+  logic [11:0] pin_range;
+  logic        pin_sweep_start;
+  logic        pin_blank;
+  logic        pin_clk;
+  logic        load_fire;
+  logic        load_done;
 
+  // ld_ready is the registered "idle next cycle", and an idle lane takes the pin register's beat in
+  // every cycle. So the pin register is free whenever ld_ready is high, and it doubles as the skid
+  // register for the one beat that can arrive in the cycle after the last beat of a CUT.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accept <= 1'b0;
-    end else begin
-      accept <= 1'b1;
+      pin_valid <= 1'b0;
+    end else if (ld_ready) begin
+      pin_valid <= ld_valid;
     end
   end
+
+  clock_gate u_pin_gate (
+    .clk(clk),
+    .enable(ld_ready),
+    .scan_en(scan_en),
+    .gated_clk(pin_clk)
+  );
+
+  always_ff @(posedge pin_clk) begin
+    pin_beat <= ld_beat;
+    pin_lag_re <= ld_lag_re;
+    pin_lag_im <= ld_lag_im;
+    pin_smp <= ld_smp;
+    pin_eta <= ld_eta;
+    pin_exp <= ld_exp;
+    pin_k <= ld_k;
+    pin_range <= ld_range;
+    pin_sweep_start <= ld_sweep_start;
+    pin_blank <= ld_blank;
+  end
+
+  assign load_fire = pin_valid && (state == IDLE);
+  assign load_done = load_fire && pin_beat == 4'd11;
 
   // CUT bank, one clock gate per beat
   logic [11:0][23:0] work_lag_re;
@@ -72,16 +109,16 @@ module glrt_lane (
 
     clock_gate u_gate (
       .clk(clk),
-      .enable(load_fire && ld_beat == 4'(beat)),
+      .enable(load_fire && pin_beat == 4'(beat)),
       .scan_en(scan_en),
       .gated_clk(gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      lag_re_q <= ld_lag_re;
-      lag_im_q <= ld_lag_im;
-      smp_q <= ld_smp;
-      eta_q <= ld_eta;
+      lag_re_q <= pin_lag_re;
+      lag_im_q <= pin_lag_im;
+      smp_q <= pin_smp;
+      eta_q <= pin_eta;
     end
 
     assign work_lag_re[beat] = lag_re_q;
@@ -94,55 +131,64 @@ module glrt_lane (
 
   clock_gate u_header_gate (
     .clk(clk),
-    .enable(load_fire && ld_beat == 4'd0),
+    .enable(load_fire && pin_beat == 4'd0),
     .scan_en(scan_en),
     .gated_clk(header_clk)
   );
 
   always_ff @(posedge header_clk) begin
-    work_exp <= ld_exp;
-    work_k <= ld_k;
-    work_range <= ld_range;
-    work_sweep_start <= ld_sweep_start;
-    work_blank <= ld_blank;
+    work_exp <= pin_exp;
+    work_k <= pin_k;
+    work_range <= pin_range;
+    work_sweep_start <= pin_sweep_start;
+    work_blank <= pin_blank;
   end
 
   // control
   logic skip;
   logic engine_start;
   logic whiten_done;
-  logic result_free;
+  logic result_write;
   logic [11:0] engine_hit;
   logic [14:0] engine_xpow;
 
   assign skip = work_blank || work_k == 6'd0 || work_lag_re[0][23:21] != 3'd0 || !work_lag_re[0][20];
   assign engine_start = (state == CHECK) && !skip;
-  assign result_free = !res_valid || res_ready;
+
+  // The result register is refilled only once it is empty, so res_ready reaches res_valid alone.
+  assign result_write = (state == HOLD) && !res_valid;
+
+  always_comb begin
+    state_next = state;
+    case (state)
+      IDLE: begin
+        if (load_done) begin
+          state_next = CHECK;
+        end
+      end
+      CHECK: begin
+        state_next = skip ? HOLD : RUN;
+      end
+      RUN: begin
+        if (whiten_done) begin
+          state_next = HOLD;
+        end
+      end
+      default: begin
+        if (result_write) begin
+          state_next = IDLE;
+        end
+      end
+    endcase
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
+      ld_ready <= 1'b0;
     end else begin
-      case (state)
-        IDLE: begin
-          if (load_done) begin
-            state <= CHECK;
-          end
-        end
-        CHECK: begin
-          state <= skip ? HOLD : RUN;
-        end
-        RUN: begin
-          if (whiten_done) begin
-            state <= HOLD;
-          end
-        end
-        default: begin
-          if (result_free) begin
-            state <= IDLE;
-          end
-        end
-      endcase
+      state <= state_next;
+      ld_ready <= (state_next == IDLE);
     end
   end
 
@@ -196,10 +242,6 @@ module glrt_lane (
   );
 
   // result, held until taken
-  logic result_write;
-
-  assign result_write = (state == HOLD) && result_free;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -218,5 +260,8 @@ module glrt_lane (
       res_sweep_start <= work_sweep_start;
     end
   end
+
+  // Scan chains are stitched after placement
+  assign scan_out = 3'd0;
 
 endmodule

@@ -224,6 +224,8 @@ module jarvis_glrt #(
       .clk            (clk),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
+      .scan_in        (3'd0),
+      .scan_out       (),
       .ld_valid       (ld_valid[index]),
       .ld_ready       (ld_ready[index]),
       .ld_beat        (ld_beat[index]),

@@ -2,7 +2,8 @@
 // A beat goes into the register of the lane group that holds the current lane (lanes 0 and 1 in
 // the west half, 2 and 3 in the east half, lane 4 in the middle), and from there to that lane.
 // A group register takes a beat only when empty, so the ready toward the estimator comes from a
-// flop and a beat takes two cycles, 24 cycles a CUT against at least 102 between CUTs.
+// flop and a beat takes two cycles, 24 cycles a CUT against at least 102 between CUTs. Each lane's
+// valid is a flop of its own, so the whole bus leaves the group from registers.
 module lane_dispatch #(
   parameter int LANES = 4
 ) (
@@ -70,7 +71,6 @@ module lane_dispatch #(
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     logic        load;
     logic        full;
-    logic [2:0]  target;
     logic [3:0]  beat;
     logic [23:0] lag_re;
     logic [23:0] lag_im;
@@ -87,10 +87,8 @@ module lane_dispatch #(
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         full <= 1'b0;
-        target <= 3'd0;
       end else if (load) begin
         full <= 1'b1;
-        target <= lane;
       end else if (group_drain[group]) begin
         full <= 1'b0;
       end
@@ -119,8 +117,20 @@ module lane_dispatch #(
 
     for (genvar member = 0; member < LANES; member++) begin : g_member
       if (group_of(member) == group) begin : g_in_group
-        assign ld_valid[member] = full && (target == 3'(member));
-        assign lane_taken[member] = ld_valid[member] && ld_ready[member];
+        logic offered;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            offered <= 1'b0;
+          end else if (load) begin
+            offered <= (lane == 3'(member));
+          end else if (group_drain[group]) begin
+            offered <= 1'b0;
+          end
+        end
+
+        assign ld_valid[member] = offered;
+        assign lane_taken[member] = offered && ld_ready[member];
         assign ld_beat[member] = beat;
         assign ld_lag_re[member] = lag_re;
         assign ld_lag_im[member] = lag_im;

@@ -2,7 +2,7 @@
 // Each lane group has a result register where the bus leaves its half, filled from the group's
 // lanes in their own turn, which is the round-robin order restricted to the group. The output
 // register then takes from the group of the next lane in the global order and holds the word
-// until det_ready.
+// until det_ready. Each lane's ready is a flop of its own.
 module output_stage #(
   parameter int LANES = 4
 ) (
@@ -85,9 +85,22 @@ module output_stage #(
       end
     end
 
+    // Each flop holds "empty and this lane's turn" for the next cycle
     for (genvar member = 0; member < LANES; member++) begin : g_member
       if (group_of(member) == group) begin : g_in_group
-        assign res_ready[member] = !full && (turn == 3'(member));
+        logic asked;
+
+        always_ff @(posedge clk or negedge rst_n) begin
+          if (!rst_n) begin
+            asked <= (member == FIRST);
+          end else if (fill) begin
+            asked <= 1'b0;
+          end else if (advance && (lane_group == 2'(group))) begin
+            asked <= (turn == 3'(member));
+          end
+        end
+
+        assign res_ready[member] = asked;
       end
     end
 
