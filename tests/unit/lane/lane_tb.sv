@@ -23,11 +23,14 @@ module lane_tb;
   logic [14:0] res_xpow;
   logic [11:0] res_range;
   logic res_sweep_start;
+  logic [2:0] scan_out;
 
   glrt_lane dut (
     .clk(clk),
     .rst_n(rst_n),
     .scan_en(1'b0),
+    .scan_in(3'd0),
+    .scan_out(scan_out),
     .ld_valid(ld_valid),
     .ld_ready(ld_ready),
     .ld_beat(ld_beat),
@@ -121,6 +124,7 @@ module lane_tb;
 
   // loads, back to back, all beats of a CUT in order
   int stall_percent;
+  int gap_percent;
   longint loaded_cycle [MAX_CUTS];
 
   initial begin
@@ -130,6 +134,9 @@ module lane_tb;
     cycle = 0;
     if (!$value$plusargs("stall=%d", stall_percent)) begin
       stall_percent = 0;
+    end
+    if (!$value$plusargs("gap=%d", gap_percent)) begin
+      gap_percent = 0;
     end
     begin
       string path;
@@ -144,6 +151,21 @@ module lane_tb;
     for (int cut = 0; cut < cuts; cut++) begin
       for (int beat = 0; beat < 12; beat++) begin
         @(negedge clk);
+        // Idle cycles carry random bus data, which the lane must not take
+        while (gap_percent > 0 && $urandom_range(0, 99) < gap_percent) begin
+          ld_valid = 0;
+          ld_beat = 4'($urandom);
+          ld_lag_re = 24'($urandom);
+          ld_lag_im = 24'($urandom);
+          ld_smp = $urandom;
+          ld_eta = 16'($urandom);
+          ld_exp = 6'($urandom);
+          ld_k = 6'($urandom);
+          ld_range = 12'($urandom);
+          ld_sweep_start = 1'($urandom);
+          ld_blank = 1'($urandom);
+          @(negedge clk);
+        end
         ld_valid = 1;
         ld_beat = 4'(beat);
         ld_lag_re = lag_re[cut][beat];
@@ -163,6 +185,27 @@ module lane_tb;
     end
     @(negedge clk);
     ld_valid = 0;
+  end
+
+  // Beats taken in the cycle after a CUT's last beat, which the lane's pin register must hold
+  // until the lane is idle again
+  int skid_beats;
+  longint last_beat_cycle;
+
+  initial begin
+    skid_beats = 0;
+    last_beat_cycle = -2;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && ld_valid && ld_ready) begin
+      if (cycle == last_beat_cycle + 1) begin
+        skid_beats++;
+      end
+      if (ld_beat == 4'd11) begin
+        last_beat_cycle = cycle;
+      end
+    end
   end
 
   // results in order
@@ -233,7 +276,8 @@ module lane_tb;
     while (received < cuts && cycle < limit) begin
       @(posedge clk);
     end
-    $display("lane: %0d CUTs, %0d results, %0d mismatches", cuts, received, errors);
+    $display("lane: %0d CUTs, %0d results, %0d mismatches, %0d beats taken right after a last beat", cuts, received,
+             errors, skid_beats);
     if (received > 1) begin
       $display("FIGURE lane_cycles_per_cut %0.1f (worst gap %0d)", real'(last_cycle - first_cycle) / real'(received - 1),
                worst_gap);

@@ -55,13 +55,14 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top recip_tb -Mdir
   "$rtl_dir/recip16.sv" "$here/recip_tb.sv" > "$build/recip_build.log" 2>&1 || { tail -20 "$build/recip_build.log"; exit 1; }
 "$build/recip_obj/Vrecip_tb" +table="$build/recip.hex" | grep -v "^- " || failed=1
 
-# lane against the model's vectors, once with the result always taken and once with stalls
+# lane against the model's vectors: with the result always taken, with stalls, and with stalls and gaps in the load
 echo "== lane"
 rm -rf "$build/lane_obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top lane_tb -Mdir "$build/lane_obj" \
   "${lane_files[@]}" "$here/chain_monitor.sv" "$here/lane_tb.sv" > "$build/lane_build.log" 2>&1 || { tail -20 "$build/lane_build.log"; exit 1; }
 "$build/lane_obj/Vlane_tb" +cases="$cases" | grep -v "^- " || failed=1
 "$build/lane_obj/Vlane_tb" +cases="$cases" +stall=30 | grep -v "^- " || failed=1
+"$build/lane_obj/Vlane_tb" +cases="$cases" +stall=30 +gap=30 | grep -v "^- " || failed=1
 "$build/lane_obj/Vlane_tb" +cases="$steady_cases" | grep -v "^- " || failed=1
 
 # X held at its 48-bit limit, where 1 + X needs a normalizer shift of 32
