@@ -49,13 +49,75 @@ Ports
    * - ``scan_en``
      - in
      - test enable of the lane's clock gates
+   * - ``scan_in[2:0]``, ``scan_out[2:0]``
+     - in, out
+     - the lane's three scan chains, stitched after placement (``scan_out`` is
+       low in the RTL)
 
-The load goes straight into the lane's only CUT bank, so ``ld_ready`` is high
-only while the lane is idle, that is from the cycle after reset until the last
-beat is taken, and again once the result has been written into the result register.
-The engines read the bank during the whole computation, and the header goes
-with the result. ``ld_ready`` is low during reset and in the first cycle after
-it. A CUT with ``ld_blank`` set, with K = 0 or
+Both buses keep the protocol of the block's streams. A beat or a result is
+taken at a rising edge of ``clk`` at which valid and ready are both high, and
+the sender holds valid and the data until then. The lane's only clock is
+``clk``, and ``rst_n`` comes from the top's core reset synchronizer.
+
+Boundary registers
+------------------
+
+Every pin of the lane meets one register, so the top can time the buses
+against a register at each end. Every ``ld_*`` input goes to the pin register
+and nowhere else, every ``res_*`` output comes straight from the result
+register, ``ld_ready`` is a flop, and ``res_ready`` reaches only the
+``res_valid`` flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 30 36
+
+   * - register
+     - bits
+     - loaded
+     - feeds
+   * - pin register (``pin_valid``, ``pin_beat``, ``pin_lag_re`` and the rest)
+     - 127
+     - in every cycle in which ``ld_ready`` is high, the data through one clock
+       gate
+     - the CUT bank and its header
+   * - ``ld_ready``
+     - 1
+     - every cycle, with "the lane is idle in the next cycle"
+     - the ``ld_ready`` pin and the pin register
+   * - result register (``res_valid``, ``res_hit``, ``res_xpow``, ``res_range``,
+       ``res_sweep_start``)
+     - 41
+     - when the lane has a result and ``res_valid`` is low
+     - the ``res_*`` pins
+
+The lane loads its only CUT bank while it is idle, and the engines read the
+bank during the whole computation, so the load must wait while the lane works.
+``ld_ready`` is therefore high only while the lane is idle, that is from the
+second cycle after reset until the last beat has entered the bank, and again
+once the result is in the result register. An idle lane moves the pin
+register's beat into the bank in every cycle, so the pin register is always
+free when ``ld_ready`` is high.
+
+Because ``ld_ready`` is registered, it is still high in the cycle after the
+last beat is taken. For example, when beat 11 is taken at edge n, it enters
+the bank at edge n + 1, and the lane then leaves the idle state. ``ld_ready``
+for cycle n + 1 was set at edge n, while the pin register still held beat 10,
+so a beat offered in cycle n + 1 (beat 0 of the next CUT) is taken at edge
+n + 1. It waits in the pin register, which doubles as the skid register, until
+the lane is idle again, and ``ld_ready`` stays low from edge n + 1 until then.
+The dispatch sends consecutive CUTs to different lanes, so in the block this
+beat never comes, but the lane's unit test sends its loads back to back and
+meets it at every CUT.
+
+On the result side the lane writes a result only into an empty result
+register, so ``res_ready`` decides nothing but the next ``res_valid``. A result
+that finds the register still full is written in the cycle after the old one
+is taken. ``res_ready`` may be high while ``res_valid`` is low.
+
+The pin register adds one cycle from the last beat to the result. The top's
+bus brings a beat every other cycle, so every CUT in the block takes one cycle
+longer, about 0.2% of a lane's time. A CUT with ``ld_blank`` set, with K = 0 or
 with L(0) outside [2^20, 2^21) gives no hits and ``x_power`` = 0 without
 running the engines.
 
@@ -379,32 +441,43 @@ the loads back to back, one beat a cycle, and no stalls on the result:
    * - step
      - commit 24b4ec9
      - commit 83d93b8, scaled k
+     - commit bff2700, boundary registers
    * - load, twelve beats
+     - 12
      - 12
      - 12
    * - from the last beat to ``res_valid`` (``FIGURE lane_service_cycles``)
      - 455
      - 465
+     - 456
    * - worst interval between two results
      - 466
      - 476
+     - 466
    * - margin of that interval to 480
      - 14
      - 4
+     - 14
+
+With the boundary registers the interval stays at 466 although the service
+time grows by one, because back to back the first beat of the next CUT already
+waits in the pin register when the lane becomes idle.
 
 A blank CUT takes about 5 cycles after its load. If the lane bus delivers a
 beat every other cycle, the load takes 24 cycles and the interval grows to
 about 478, which still fits the specification's 512. The testbench's workload
 run measured 479.5 lane cycles a cell at ``LANES`` = 2 with this rule (commit
 20d0b92, and the same on the lag-tapered estimate at commit 1580aa0), and 481.9
-with the scaling of commit 83d93b8.
+with the scaling of commit 83d93b8. With the boundary registers (commit
+bff2700) it measures 480.5, one cycle more, as the section on boundary
+registers explains.
 
 Clock gates
 -----------
 
 Registers that hold their value between writes sit behind a clock gate instead
-of a hold multiplexer. The CUT bank has one gate per beat and one for the
-header, and the Levinson stage has one for every coefficient register and one
+of a hold multiplexer. The pin register has one gate, the CUT bank one per
+beat and one for the header, and the Levinson stage has one for every coefficient register and one
 each for k, Delta (real and imaginary part), the scaled Delta and 1 - \|k\|^2.
 The whitening stage has gates for its snapshot (coefficients, reciprocal and
 error power exponent), the U ring, the Q ring, each pair of stored squares of
@@ -611,8 +684,12 @@ strict. Loads of the lag-tapered estimate come from the front end's model in
 the steady-clutter case below and in the front end's and the top-level
 testbenches. The loads go in back to back, once with every result
 taken at once and once with ``res_ready`` low 30% of the time, and every result
-is compared bit for bit. In the run without stalls the testbench also fails when
+is compared bit for bit. A third run adds gaps to the load (``+gap=30``):
+before each beat the load valid is low with a chance of 30% a cycle, and the
+bus then carries random data. In the run without stalls the testbench also fails when
 two results lie more than 480 cycles apart (``+max_gap`` changes the bound).
+Each run prints how many beats were taken in the cycle right after a CUT's
+last beat, which are the beats that wait in the pin register.
 
 In every run a monitor bound into ``lane_levinson``
 (``tests/unit/lane/chain_monitor.sv``) measures the chain from E to k of each
@@ -789,6 +866,15 @@ scales k at the limit, fails the chain case with a chain of 22 cycles in order
 and a worst interval of 476. The chain case also fails on the present lane
 when the first CUT of ``loads.txt``, which never reaches the limit, is run
 with ``+chain_limit``.
+
+With the boundary registers (RTL at commit bff2700, test at commit 77b60df)
+every run passes with 0 mismatches, at the figures of the schedule table
+above. The back-to-back runs take a beat in the cycle after the last beat at
+182 of the 183 CUTs (all but the last), and the run with gaps at 137. In the
+run with gaps and stalls the worst interval is 481 and the mean 445.7 cycles a
+CUT. With the pin register's clock gate enabled in every cycle (a copy of the
+RTL), so that a waiting beat is overwritten by the next one, every run of the
+lane test fails, with 182 mismatches in 183 CUTs back to back.
 
 The X-saturation case gives 0 mismatches in its 40 CUTs at commit 9afd619, at
 466 cycles a CUT. The same case on the RTL of commit 8c9dc18, where the shifts

@@ -271,7 +271,9 @@ or 2.4 kHz for sweeps of up to 2,539 cells. The README states this. The
 testbench's workload run measures 479.5 lane cycles a cell sustained on the
 present design (bench at commit 1580aa0, 481.9 in the sign-off of run K while
 k was scaled at the limit), which is 542,200 cells/s and would carry 4,096-cell
-sweeps to 1.59 kHz. We quote the PRF at the bound, because the sustained figure depends
+sweeps to 1.59 kHz. The lane's boundary registers (commit bff2700) add one
+cycle to every CUT and bring the figure to 480.5. The same run on the
+four-lane derivative (``jarvis_glrt_l4``) gives 486.2 at that commit. We quote the PRF at the bound, because the sustained figure depends
 on the data (a blank CUT finishes early).
 
 The input side is not the limit. A sweep of 4,096 cells is 19 tiles of 1,536
@@ -481,7 +483,10 @@ only and are released before legalization, because a region held to the end
 packed a full-density strip along its inner edge. At two lanes lane 0 takes the
 west half and lane 1 the east half, at four lanes 0 and 1 go west and 2 and 3
 east, and with an odd count the last lane takes the middle. The lane bus and the result bus are
-registered where they enter each half.
+registered where they enter each half, and again at each lane's pins, where
+every load input meets one register and every result output leaves one. Each
+lane's load valid and result ready come from flops of their own in the
+dispatch and the output stage.
 
 .. list-table:: Pins by edge
    :header-rows: 1
