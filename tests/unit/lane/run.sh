@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Lane unit tests: the model checks, recip16 over every mantissa, glrt_lane against the model's vectors and the chain from E to k
+# Lane unit tests: the model checks, recip16 over every mantissa, the boundary registers, glrt_lane against the model's vectors and the chain from E to k
 #
 #   tests/unit/lane/run.sh                  everything
 #   RTL_DIR=DIR tests/unit/lane/run.sh      the lane's RTL taken from DIR instead of rtl/
@@ -54,6 +54,19 @@ rm -rf "$build/recip_obj"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top recip_tb -Mdir "$build/recip_obj" \
   "$rtl_dir/recip16.sv" "$here/recip_tb.sv" > "$build/recip_build.log" 2>&1 || { tail -20 "$build/recip_build.log"; exit 1; }
 "$build/recip_obj/Vrecip_tb" +table="$build/recip.hex" | grep -v "^- " || failed=1
+
+# boundary registers: one flop behind every load input, flops on the outputs, res_ready into one register;
+# the check must first reject its bad case with every expected failure
+echo "== boundary registers"
+boundary_case=$root/tests/cases/lane_boundary
+if python3 "$root/scripts/check_lane_boundary.py" "$boundary_case/bad_lane.sv" > "$build/boundary_bad.txt"; then
+  echo "check_lane_boundary passed its bad case"
+  failed=1
+fi
+while IFS= read -r line; do
+  grep -qF -- "$line" "$build/boundary_bad.txt" || { echo "check_lane_boundary missed: $line"; failed=1; }
+done < "$boundary_case/expected_failures.txt"
+python3 "$root/scripts/check_lane_boundary.py" "${lane_files[@]}" || failed=1
 
 # lane against the model's vectors: with the result always taken, with stalls, and with stalls and gaps in the load
 echo "== lane"
