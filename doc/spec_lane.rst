@@ -867,6 +867,18 @@ and a worst interval of 476. The chain case also fails on the present lane
 when the first CUT of ``loads.txt``, which never reaches the limit, is run
 with ``+chain_limit``.
 
+The same script first runs ``scripts/check_lane_boundary.py``, which
+elaborates ``glrt_lane`` with Yosys and fails when a load input bit drives
+anything but the D input of one flop, when ``ld_ready`` or a result output bit
+comes from anything but a flop, or when ``res_ready`` passes more than eight
+cells or reaches more than one register. On the lane of commit bff2700 it counts 127
+load input bits and 42 output bits without a failure, and ``res_ready`` passes
+4 cells to ``res_valid``. It must reject its bad case
+(``tests/cases/lane_boundary/bad_lane.sv``) with every line of that folder's
+``expected_failures.txt``, or the script fails. The lane before the pin
+registers (commit e36836b) fails it, for example with each ``ld_smp`` bit
+driving 12 flops and ``res_ready`` reaching 6 registers.
+
 With the boundary registers (RTL at commit bff2700, test at commit 77b60df)
 every run passes with 0 mismatches, at the figures of the schedule table
 above. The back-to-back runs take a beat in the cycle after the last beat at
