@@ -920,6 +920,15 @@ The other 161 cells lie in modules that did not change, within the synthesis's
 scatter. The estimate of the layout meets the clock with 0.01 ns to spare, on
 a path inside the Levinson stage.
 
+The boundary registers (commit bff2700) add 127 flops to each lane: the pin
+register, with ``ld_ready`` in place of the old start-up flop. In the
+synthesis of the whole two-lane block (``make synth``, four threads) a lane
+has 7,333 registers and 719,541 um2 of cells, against 7,206 registers and
+714,797 um2 for the RTL of commit e36836b with the same settings, 0.7% more area. The
+lane's cell count went from 44,882 to 44,757, within the synthesis's scatter
+(``lane_whiten`` alone moved by 202 cells), and the block's from 124,545 to
+123,938 cells, with 22,257 registers against 22,002.
+
 .. list-table:: Cells of the lane by part
    :header-rows: 1
 
