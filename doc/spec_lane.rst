@@ -441,7 +441,7 @@ the loads back to back, one beat a cycle, and no stalls on the result:
    * - step
      - commit 24b4ec9
      - commit 83d93b8, scaled k
-     - commit bff2700, boundary registers
+     - commit 6d7c031, boundary registers
    * - load, twelve beats
      - 12
      - 12
@@ -469,7 +469,7 @@ about 478, which still fits the specification's 512. The testbench's workload
 run measured 479.5 lane cycles a cell at ``LANES`` = 2 with this rule (commit
 20d0b92, and the same on the lag-tapered estimate at commit 1580aa0), and 481.9
 with the scaling of commit 83d93b8. With the boundary registers (commit
-bff2700) it measures 480.5, one cycle more, as the section on boundary
+6d7c031) it measures 480.5, one cycle more, as the section on boundary
 registers explains.
 
 Clock gates
@@ -871,7 +871,7 @@ The same script first runs ``scripts/check_lane_boundary.py``, which
 elaborates ``glrt_lane`` with Yosys and fails when a load input bit drives
 anything but the D input of one flop, when ``ld_ready`` or a result output bit
 comes from anything but a flop, or when ``res_ready`` passes more than eight
-cells or reaches more than one register. On the lane of commit bff2700 it counts 127
+cells or reaches more than one register. On the lane of commit 6d7c031 it counts 127
 load input bits and 42 output bits without a failure, and ``res_ready`` passes
 4 cells to ``res_valid``. It must reject its bad case
 (``tests/cases/lane_boundary/bad_lane.sv``) with every line of that folder's
@@ -879,7 +879,7 @@ load input bits and 42 output bits without a failure, and ``res_ready`` passes
 registers (commit e36836b) fails it, for example with each ``ld_smp`` bit
 driving 12 flops and ``res_ready`` reaching 6 registers.
 
-With the boundary registers (RTL at commit bff2700, test at commit 77b60df)
+With the boundary registers (RTL at commit 6d7c031, test at commit ccf7d95)
 every run passes with 0 mismatches, at the figures of the schedule table
 above. The back-to-back runs take a beat in the cycle after the last beat at
 182 of the 183 CUTs (all but the last), and the run with gaps at 137. In the
@@ -920,7 +920,7 @@ The other 161 cells lie in modules that did not change, within the synthesis's
 scatter. The estimate of the layout meets the clock with 0.01 ns to spare, on
 a path inside the Levinson stage.
 
-The boundary registers (commit bff2700) add 127 flops to each lane: the pin
+The boundary registers (commit 6d7c031) add 127 flops to each lane: the pin
 register, with ``ld_ready`` in place of the old start-up flop. In the
 synthesis of the whole two-lane block (``make synth``, four threads) a lane
 has 7,333 registers and 719,541 um2 of cells, against 7,206 registers and

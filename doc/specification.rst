@@ -271,7 +271,7 @@ or 2.4 kHz for sweeps of up to 2,539 cells. The README states this. The
 testbench's workload run measures 479.5 lane cycles a cell sustained on the
 present design (bench at commit 1580aa0, 481.9 in the sign-off of run K while
 k was scaled at the limit), which is 542,200 cells/s and would carry 4,096-cell
-sweeps to 1.59 kHz. The lane's boundary registers (commit bff2700) add one
+sweeps to 1.59 kHz. The lane's boundary registers (commit 6d7c031) add one
 cycle to every CUT and bring the figure to 480.5. The same run on the
 four-lane derivative (``jarvis_glrt_l4``) gives 486.2 at that commit. We quote the PRF at the bound, because the sustained figure depends
 on the data (a blank CUT finishes early).

@@ -390,7 +390,7 @@ Area is standard-cell area plus macros, in um2.
      - 3,663,234
      - 155,023
    * - synthesis of the two-lane block with the lane's boundary registers (boundary_registers.rst)
-     - bff2700
+     - 6d7c031
      - synthesis
      - -0.42
      - n/a
@@ -400,7 +400,7 @@ Area is standard-cell area plus macros, in um2.
      - 3,021,090
      - 123,938
    * - sign-off ``--only design,bench,coverage,mutants`` with the lane's boundary registers (boundary_registers.rst): PARTIAL, all four pass, bench_lane_cycles_per_cell 480.5, 27 of 30 mutants
-     - bff2700
+     - 6d7c031
      - RTL
      - n/a
      - n/a

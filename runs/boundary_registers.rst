@@ -5,7 +5,7 @@ Before the lane could be hardened as a level of its own, its ports had to meet
 registers. In the lane of commit e36836b the load valid and beat fed 13 clock
 gate enables and the state register, every lag, sample and threshold bit fed
 12 bank registers, ``ld_ready`` was a gate, and ``res_ready`` reached the
-result register's 41 enables and the state register. Commit bff2700 puts a
+result register's 41 enables and the state register. Commit 6d7c031 puts a
 pin register behind every load input, makes ``ld_ready`` a flop, lets
 ``res_ready`` clear only ``res_valid``, and adds the lanes' scan ports. The
 pin register also holds the one beat that the registered ``ld_ready`` can let
@@ -24,7 +24,7 @@ The lane's boundary check (``scripts/check_lane_boundary.py``, run by
   FAIL res_ready reaches 6 registers (res_hit, res_range, res_sweep_start, res_valid, res_xpow, state), more than 1
 
 We ran ``signoff run signoff/jarvis_glrt.toml --only
-design,bench,coverage,mutants -j 4`` on commit bff2700::
+design,bench,coverage,mutants -j 4`` on commit 6d7c031::
 
   PASS  design       14 of 14 items passed, 2 s
   PASS  bench        16 of 16 items passed, 63 s
@@ -45,12 +45,12 @@ the last beat now reaches the bank one cycle later.
 
    * - figure
      - e36836b
-     - bff2700
+     - 6d7c031
    * - ``lane_cycles_per_cell``, ``jarvis_glrt`` (two lanes)
      - 479.5
      - 480.5
    * - ``lane_cycles_per_cell``, ``jarvis_glrt_l4`` (four lanes)
-     - 485.2 (commit fcb4100, the lane of e36836b)
+     - 485.2 (commit 6bd090e, the lane of e36836b)
      - 486.2
    * - lane unit test, last beat to result
      - 455
