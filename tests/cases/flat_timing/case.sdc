@@ -1,0 +1,7 @@
+create_clock -name core_clk -period 7.692 [get_ports clk]
+set_clock_uncertainty -setup 0.23 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+set_input_delay -clock core_clk 3.5 [get_ports {din rst_n}]
+set_output_delay -clock core_clk 3.1 [get_ports dout]
