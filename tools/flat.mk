@@ -1,0 +1,112 @@
+# Flat timing of jarvis_glrt_l4 across both levels, with laypnr as the timer,
+# included by the main Makefile
+#   make flat-place | flat-final [FLAT_CORNERS="slow typical fast"] [FLAT_MODES="func shift"]
+#   make check-flat-case
+
+FLAT_DIR ?= $(BUILD)/flat
+FLAT_THREADS ?= 4
+FLAT_CORNERS ?= slow typical fast
+FLAT_MODES ?= func shift
+FLAT_SDC ?= $(SYNTH_SDC)
+FLAT_EXE ?= $(LAYOUT_EXE)
+FLAT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+FLAT_TOP := jarvis_glrt_l4
+FLAT_LANE := glrt_lane
+FLAT_LANE_INSTANCES ?= u_glrt.u_lane[0].lane u_glrt.u_lane[1].lane u_glrt.u_lane[2].lane u_glrt.u_lane[3].lane
+
+# Each level's layout results, from its own flow
+FLAT_TOP_RESULTS ?= $(BUILD)/l4/flow/results/ihp-sg13g2/$(FLAT_TOP)/base
+FLAT_LANE_RESULTS ?= $(BUILD)/glrt_lane/flow/results/ihp-sg13g2/$(FLAT_LANE)/base
+FLAT_PLACED := 3_6_place_repair_timing.odb
+
+# At placement laypnr writes each level's netlist and the parasitics that it
+# estimates from the placement. The clocks are ideal there, since no tree is
+# built yet. The routed levels give their final netlist and SPEF.
+FLAT_NETLIST_place = $(FLAT_DIR)/place/$(1).v
+FLAT_SPEF_place = $(FLAT_DIR)/place/$(1).spef
+FLAT_CLOCKS_place := ideal
+FLAT_NETLIST_final = $(FLAT_$(2)_RESULTS)/6_final.v
+FLAT_SPEF_final = $(FLAT_$(2)_RESULTS)/6_final.spef
+FLAT_CLOCKS_final := propagated
+
+# $(1) level, $(2) its placed database
+define flat_placed
+$(FLAT_DIR)/place/$(1).spef: $(2) flow/placed_parasitics.tcl
+	@mkdir -p $$(@D)
+	@test -s $(2) || { echo "flat: no placed database $(2)"; exit 1; }
+	PLACED_ODB=$(2) PLACED_LIBERTY="$$(LIBERTY_slow)" PLACED_NETLIST=$$(FLAT_DIR)/place/$(1).v PLACED_SPEF=$$@ \
+	  PLATFORM_DIR=$$(FLAT_PLATFORM) $$(FLAT_EXE) -threads $$(FLAT_THREADS) -exit flow/placed_parasitics.tcl \
+	  > $$(FLAT_DIR)/place/$(1).log 2>&1 || { tail -5 $$(FLAT_DIR)/place/$(1).log; rm -f $$@; exit 1; }
+
+$(FLAT_DIR)/place/$(1).v: $(FLAT_DIR)/place/$(1).spef ;
+endef
+
+$(eval $(call flat_placed,$(FLAT_TOP),$(FLAT_TOP_RESULTS)/$(FLAT_PLACED)))
+$(eval $(call flat_placed,$(FLAT_LANE),$(FLAT_LANE_RESULTS)/$(FLAT_PLACED)))
+
+# One session for each stage, corner and mode. The script ends with 1 only
+# after it has written its figures and found a violation, which stands at
+# placement and must be listed in signoff/pending once routed. Any other
+# failure, a bad input first of all, stops the target.
+# $(1) stage, $(2) corner, $(3) mode
+define flat_session
+$(FLAT_DIR)/$(1)/$(2)_$(3).txt: $(call FLAT_NETLIST_$(1),$(FLAT_TOP),TOP) $(call FLAT_SPEF_$(1),$(FLAT_TOP),TOP) \
+  $(call FLAT_NETLIST_$(1),$(FLAT_LANE),LANE) $(call FLAT_SPEF_$(1),$(FLAT_LANE),LANE) \
+  scripts/flat_timing.tcl $(FLAT_SDC) $(GRADE_DIR)/grade.tcl
+	@mkdir -p $$(@D)
+	@status=0; FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_CLOCKS=$(FLAT_CLOCKS_$(1)) FLAT_LIBERTY="$$(LIBERTY_$(2))" \
+	  FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(call FLAT_NETLIST_$(1),$(FLAT_TOP),TOP) \
+	  FLAT_TOP_SPEF=$(call FLAT_SPEF_$(1),$(FLAT_TOP),TOP) FLAT_LANE=$(FLAT_LANE) \
+	  FLAT_LANE_NETLIST=$(call FLAT_NETLIST_$(1),$(FLAT_LANE),LANE) \
+	  FLAT_LANE_SPEF=$(call FLAT_SPEF_$(1),$(FLAT_LANE),LANE) FLAT_LANE_INSTANCES="$$(FLAT_LANE_INSTANCES)" \
+	  FLAT_SDC=$$(FLAT_SDC) FLAT_REPORT=$$(@D)/$(2)_$(3).rpt FLAT_FIGURES=$$@.new \
+	  $$(FLAT_EXE) -threads $$(FLAT_THREADS) -exit scripts/flat_timing.tcl > $$(@D)/$(2)_$(3).log 2>&1 || status=$$$$?; \
+	grep '^flat_timing:' $$(@D)/$(2)_$(3).log; \
+	if [ $$$$status = 0 ] || { [ $$$$status = 1 ] && grep -q '^flat_timing: .*: VIOLATED$$$$' $$(@D)/$(2)_$(3).log; }; \
+	then mv $$@.new $$@; else tail -5 $$(@D)/$(2)_$(3).log; rm -f $$@.new; exit 1; fi
+endef
+
+$(foreach stage,place final,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+  $(eval $(call flat_session,$(stage),$(corner),$(mode))))))
+
+# Figures of every corner and mode in one table
+define flat_table
+	@{ head -1 $(firstword $(1)); for file in $(1); do tail -n +2 $$file; done; } > $(FLAT_DIR)/$(2)/figures.txt
+	@cat $(FLAT_DIR)/$(2)/figures.txt
+endef
+
+FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(1)/$(corner)_$(mode).txt))
+
+flat-place: $(call FLAT_RUNS,place)
+	$(call flat_table,$^,place)
+
+flat-final: $(call FLAT_RUNS,final)
+	$(call flat_table,$^,final)
+	@! grep -q ': VIOLATED$$' $(FLAT_DIR)/final/*.log || $(call pending_miss,flat_timing)
+
+# The script on a small case of two lanes: it must pass the good case and
+# stop on each bad one with every expected failure
+FLAT_CASE := tests/cases/flat_timing
+FLAT_CASE_RUN = FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP=case_top FLAT_LANE=case_lane \
+  FLAT_LANE_INSTANCES="u_lane_0 {u_glrt.u_lane[1].lane}" FLAT_LIBERTY=$(CELL_LIBERTY)_slow_1p08V_125C.lib \
+  FLAT_TOP_NETLIST=$(FLAT_CASE)/top.v FLAT_TOP_SPEF=$(FLAT_CASE)/top.spef FLAT_LANE_NETLIST=$(FLAT_CASE)/lane.v \
+  FLAT_LANE_SPEF=$(FLAT_CASE)/lane.spef FLAT_SDC=$(FLAT_CASE)/case.sdc FLAT_REPORT=$(FLAT_DIR)/case/$(1).rpt \
+  FLAT_FIGURES=$(FLAT_DIR)/case/$(1).txt
+FLAT_CASE_TOOL = $(FLAT_EXE) -threads 1 -exit scripts/flat_timing.tcl
+
+check-flat-case:
+	@mkdir -p $(FLAT_DIR)/case
+	@$(call FLAT_CASE_RUN,good) $(FLAT_CASE_TOOL) > $(FLAT_DIR)/case/good.log 2>&1 \
+	  || { tail -5 $(FLAT_DIR)/case/good.log; echo "flat_timing failed its good case"; exit 1; }
+	@grep '^flat_timing: slow func .*: MET$$' $(FLAT_DIR)/case/good.log
+	$(call expect_failures,$(call FLAT_CASE_RUN,missing) FLAT_TOP_NETLIST=$(FLAT_CASE)/missing.v \
+	  FLAT_LANE_SPEF=$(FLAT_CASE)/missing.spef $(FLAT_CASE_TOOL),$(FLAT_DIR)/case/missing.log,flat_timing (missing files),\
+	  $(FLAT_CASE)/expected_missing.txt)
+	$(call expect_failures,$(call FLAT_CASE_RUN,unlinked) FLAT_LANE_NETLIST=$(FLAT_CASE)/lane_unlinked.v \
+	  $(FLAT_CASE_TOOL),$(FLAT_DIR)/case/unlinked.log,flat_timing (unlinked cell),$(FLAT_CASE)/expected_unlinked.txt)
+	$(call expect_failures,$(call FLAT_CASE_RUN,inputs) FLAT_LANE_INSTANCES="u_lane_0 u_lane_9" \
+	  FLAT_TOP_SPEF=$(FLAT_CASE)/top_unannotated.spef FLAT_SDC=$(FLAT_CASE)/bad.sdc $(FLAT_CASE_TOOL),\
+	  $(FLAT_DIR)/case/inputs.log,flat_timing (instances, parasitics and constraints),$(FLAT_CASE)/expected_inputs.txt)
+
+.PHONY: flat-place flat-final check-flat-case
