@@ -13,6 +13,7 @@ include tools/layout.mk
 include tools/views.mk
 include tools/equiv.mk
 include tools/route.mk
+include tools/flat.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
@@ -516,7 +517,7 @@ trunk-causes: $(LAYOUT_RESULTS)/6_final.odb
 # design.
 CI_LANES := ci-bench+ci-tests+ci-layout
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
-  check-route-case
+  check-route-case check-flat-case
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad
