@@ -270,6 +270,12 @@ foreach {option kind} {
     if { $option eq "-no_input_delay" && [worst_slack -path_delay max -from [get_ports $line]] ne "none" } {
       continue
     }
+    # With delays given against a reference pin, the timer also lists input
+    # ports that drive nothing (reg_wdata[31:16]) as endpoints
+    if { $option eq "-unconstrained_endpoints" && [get_ports -quiet $line] ne ""
+         && [get_property [get_ports $line] direction] eq "input" && ![timed_driver $line] } {
+      continue
+    }
     lappend failures "$kind $line"
   }
 }
@@ -277,8 +283,13 @@ if { [llength $failures] } {
   stop $failures
 }
 
-# Setup and hold over the whole design
+# Setup and hold over the whole design, with the failing endpoints counted
+# by the lane that holds them
 set figures {}
+set places [concat $instances [list $top]]
+foreach place $places {
+  dict set failing_by_place $place {setup 0 hold 0}
+}
 foreach {check delay} {setup max hold min} {
   set total 0.0
   set failing 0
@@ -288,6 +299,15 @@ foreach {check delay} {setup max hold min} {
     if { $slack < 0.0 } {
       set total [expr { $total + $slack }]
       incr failing
+      set endpoint [get_full_name [get_property $path endpoint]]
+      set place $top
+      foreach name $instances {
+        if { [string first "$name/" $endpoint] == 0 } {
+          set place $name
+          break
+        }
+      }
+      dict set failing_by_place $place $check [expr { [dict get $failing_by_place $place $check] + 1 }]
     }
   }
   set worst [worst_slack -path_delay $delay]
@@ -337,10 +357,17 @@ puts $channel "     $lane_spef, read for [llength $instances] instances"
 puts $channel "Constraints: $sdc"
 puts $channel "$leaf_count leaf cells, every timed driver annotated ($untimed constant or unloaded drivers without)"
 puts $channel ""
-puts $channel [format "%-6s %9s %9s %9s" check worst_ns tns_ns failing]
+puts $channel [format "%-6s %9s %12s %9s" check worst_ns tns_ns failing]
 foreach check {setup hold} {
   lassign [dict get $figures $check] worst total failing
-  puts $channel [format "%-6s %s %9.3f %9d" $check [ns $worst] $total $failing]
+  puts $channel [format "%-6s %s %12.3f %9d" $check [ns $worst] $total $failing]
+}
+puts $channel ""
+puts $channel "Failing endpoints by place"
+puts $channel [format "%-24s %9s %9s" place setup hold]
+foreach place $places {
+  puts $channel [format "%-24s %9d %9d" $place [dict get $failing_by_place $place setup] \
+    [dict get $failing_by_place $place hold]]
 }
 puts $channel ""
 puts $channel "Worst slack by lane, setup and hold (ns): through its inputs, through its outputs, and between its own registers"
@@ -376,8 +403,8 @@ foreach {check delay} {setup max hold min} {
 close $channel
 
 set channel [open $figures_path w]
-puts $channel [format "%-8s %-6s %9s %9s %8s %9s %9s %8s" corner mode setup_ns tns_ns failing hold_ns tns_ns failing]
-puts $channel [format "%-8s %-6s %s %9.3f %8d %s %9.3f %8d" $corner $mode [ns [lindex $setup 0]] [lindex $setup 1] \
+puts $channel [format "%-8s %-6s %9s %12s %8s %9s %12s %8s" corner mode setup_ns tns_ns failing hold_ns tns_ns failing]
+puts $channel [format "%-8s %-6s %s %12.3f %8d %s %12.3f %8d" $corner $mode [ns [lindex $setup 0]] [lindex $setup 1] \
   [lindex $setup 2] [ns [lindex $hold 0]] [lindex $hold 1] [lindex $hold 2]]
 close $channel
 
