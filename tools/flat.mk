@@ -83,7 +83,8 @@ flat-place: $(call FLAT_RUNS,place)
 
 flat-final: $(call FLAT_RUNS,final)
 	$(call flat_table,$^,final)
-	@! grep -q ': VIOLATED$$' $(FLAT_DIR)/final/*.log || $(call pending_miss,flat_timing)
+	@if grep -q ': VIOLATED$$' $(FLAT_DIR)/final/*.log; then $(call pending_miss,flat_timing) \
+	  || { echo "flat_timing: violated, and signoff/pending lists no flat_timing row"; exit 1; }; fi
 
 # The script on a small case of two lanes: it must pass the good case and
 # stop on each bad one with every expected failure
