@@ -396,7 +396,7 @@ foreach name $instances {
   }
 }
 foreach {check delay} {setup max hold min} {
-  puts $channel "Worst $check path"
+  puts $channel "Worst $check path of each path group"
   puts $channel [output_of [list report_checks -path_delay $delay -format full_clock_expanded \
     -fields {slew cap fanout} -digits 3]]
 }
