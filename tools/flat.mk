@@ -38,6 +38,7 @@ $(FLAT_DIR)/place/$(1).spef: $(2) flow/placed_parasitics.tcl
 	PLACED_ODB=$(2) PLACED_LIBERTY="$$(LIBERTY_slow)" PLACED_NETLIST=$$(FLAT_DIR)/place/$(1).v PLACED_SPEF=$$@ \
 	  PLATFORM_DIR=$$(FLAT_PLATFORM) $$(FLAT_EXE) -threads $$(FLAT_THREADS) -exit flow/placed_parasitics.tcl \
 	  > $$(FLAT_DIR)/place/$(1).log 2>&1 || { tail -5 $$(FLAT_DIR)/place/$(1).log; rm -f $$@; exit 1; }
+	@test -s $$@ && test -s $$(FLAT_DIR)/place/$(1).v || { echo "flat: no netlist or SPEF written for $(1)"; rm -f $$@; exit 1; }
 
 $(FLAT_DIR)/place/$(1).v: $(FLAT_DIR)/place/$(1).spef ;
 endef
