@@ -6,8 +6,8 @@ of both levels, with the script of commit d26b012 and ``make flat-place``:
 three corners, both modes, ideal clocks and wires estimated from the
 placement at the flow's values. Both layout flows were still being brought up,
 so the databases are named here by the first digits of their sha256. The
-top's placement was rewritten twice while we worked, and we timed both
-versions.
+top's placement was rewritten several times while we worked, and we timed
+three versions.
 
 ====================  ====================================  ==================
 Level                 ``3_6_place_repair_timing.odb``       Leaf cells
@@ -15,12 +15,14 @@ Level                 ``3_6_place_repair_timing.odb``       Leaf cells
 ``glrt_lane``         b62b33ee                              50,938 each
 ``jarvis_glrt_l4`` A  6e132939                              46,131 with the
                                                             12 macros
-``jarvis_glrt_l4`` B  6c7ffbf5                              47,041 with the
+``jarvis_glrt_l4`` B  6c7ffbf5                              46,522 with the
+                                                            12 macros
+``jarvis_glrt_l4`` C  cc4af5a7                              46,400 with the
                                                             12 macros
 ====================  ====================================  ==================
 
-Placement A is the one that the top's flow left in place. The flat design
-has 249,883 leaf cells.
+The top's cells are the flat design's leaf cells less four lanes. With
+placement A the flat design has 249,883 leaf cells.
 
 Results
 -------
@@ -79,6 +81,11 @@ ungraded slow view (sha256 8aef4d37) in place of its netlist. That run gives
 lane's reset tree and recovery in one setup arc at ``rst_n`` (2.143 ns), and
 the grade derates cell delays but not checks, so that part of the path stays
 ungraded at the top. Flat, the same part takes 2.37 ns graded.
+
+The third placement of the top (C, 250,152 flat cells), timed later with the script of commit 3b2ff9a, met everywhere again. At the
+slow corner it gave 0.619 ns of setup in ``func`` and 1.470 ns in ``shift``,
+and 0.119 ns of hold. Hold at the fast corner was 0.036 ns, and the reset
+into the lanes kept at least 1.565 ns.
 
 Diagnosis
 ---------
