@@ -108,7 +108,7 @@ listed beside it.
 Results
 -------
 
-The first flat run at placement (commit d26b012) met setup and hold at every
+The first flat run at placement (commit 114c41a) met setup and hold at every
 corner in both modes. The worst setup slack, 0.619 ns at the slow corner in
 ``func``, lies inside the lanes, and the closest path across a boundary is
 the core reset from the top's synchronizer into a lane (1.088 ns). A variant

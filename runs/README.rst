@@ -410,7 +410,7 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - n/a
    * - ``jarvis_glrt_l4`` flat with four ``glrt_lane``, first placements of both levels, ideal clocks (record "Flat timing of the four-lane design at placement")
-     - d26b012
+     - 114c41a
      - placement, ``make flat-place``
      - +0.619
      - 0

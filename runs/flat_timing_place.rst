@@ -2,7 +2,7 @@ Flat timing of the four-lane design at placement
 ================================================
 
 We timed ``jarvis_glrt_l4`` flat for the first time on the placed databases
-of both levels, with the script of commit d26b012 and ``make flat-place``:
+of both levels, with the script of commit 114c41a and ``make flat-place``:
 three corners, both modes, ideal clocks and wires estimated from the
 placement at the flow's values. Both layout flows were still being brought up,
 so the databases are named here by the first digits of their sha256. The
