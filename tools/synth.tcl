@@ -12,6 +12,18 @@ read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
+
+# Hardened blocks kept as black boxes, their views read after the kit's
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  set boxes $::env(SYNTH_BLACKBOXES)
+  foreach view $::env(SYNTH_BLACKBOX_LIBS) {
+    read_liberty $view
+  }
+  foreach view $::env(SYNTH_BLACKBOX_LEFS) {
+    read_lef $view
+  }
+}
 set_thread_count $threads
 
 # Cells
@@ -29,10 +41,14 @@ set_design_rules -same_polarity
 set_keep_hierarchy -all -across
 
 # Design
+set box_options {}
+foreach box $boxes {
+  lappend box_options -blackbox $box
+}
 if {$top eq "jarvis_glrt" || $lanes ne "-"} {
-  read_rtl -top $top -parameter LANES=$lanes $sources
+  read_rtl -top $top -parameter LANES=$lanes {*}$box_options $sources
 } else {
-  read_rtl -top $top $sources
+  read_rtl -top $top {*}$box_options $sources
 }
 link_design
 
