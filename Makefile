@@ -14,6 +14,7 @@ include tools/views.mk
 include tools/equiv.mk
 include tools/route.mk
 include tools/flat.mk
+include tools/l4.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
@@ -510,6 +511,13 @@ trunk-causes: $(LAYOUT_RESULTS)/6_final.odb
 	$(PYTHON) scripts/trunk_causes.py --lef $(KIT_LEFS) --def $(ROUTED_DEF) --cases 10 \
 	  --report $(CLOCK_DIR)/trunk_causes_final.txt --rst $(CLOCK_DIR)/trunk_causes_final.rst
 
+# Outline of the four-lane derivative from both levels' synthesized netlists
+$(OUTLINE): $(L4_NETLIST) $(LANE_NETLIST) scripts/outline.py scripts/layout_db.py
+	@mkdir -p $(OUTLINE_DIR)
+	$(PYTHON) scripts/outline.py --lef $(KIT_LEFS) --top $(L4_NETLIST) --lane $(LANE_NETLIST) --out $(OUTLINE_DIR)
+
+l4-outline: $(OUTLINE)
+
 # CI in three lanes side by side: the bench, our own tests with the bad
 # cases of our checks, and the layout with every check that needs it. Each
 # lane prints its own steps' times. In the layout lane the early sign-off runs
@@ -541,4 +549,4 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
-  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing
+  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline
