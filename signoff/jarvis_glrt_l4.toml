@@ -1,0 +1,114 @@
+# Sign-off of jarvis_glrt_l4, the four-lane top with its four glrt_lane
+# instances hardened as their own level
+
+include = ["signoff/jarvis_glrt_l4.limits.toml"]
+design = "designs/jarvis_glrt_l4.json"
+
+# Another build's results can be judged with -D synth=FOLDER -D results=FOLDER
+[vars]
+synth = "build/l4/synth"
+results = "build/l4/flow/results/ihp-sg13g2/jarvis_glrt_l4/base"
+lane_views = "build/glrt_lane/views"
+lane_results = "build/glrt_lane/flow/results/ihp-sg13g2/glrt_lane/base"
+
+[files]
+synth = "$synth/jarvis_glrt_l4.synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jarvis_glrt.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jarvis_glrt.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# The lane's views are written without the grade, which the top's
+# constraints apply once to every cell, the lane's arcs included
+[[macro]]
+name = "glrt_lane"
+lef = "$lane_views/glrt_lane.lef"
+gds = "$lane_results/6_final.gds"
+lib = { slow = "$lane_views/glrt_lane_slow.lib", typical = "$lane_views/glrt_lane_typ.lib", fast = "$lane_views/glrt_lane_fast.lib" }
+
+[decks]
+extra_rules = false
+
+# Unused write bits
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "every register field is 16 bits or narrower, so the upper half of a written word is ignored"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode bypasses both reset synchronizers, and the tester holds the resets inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and is released through a two-stage synchronizer on every clock it clears, the lanes' included"
+
+# Configuration crossing, register side to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_glrt.u_reg.cfg_set_valid", "u_glrt.u_reg.cfg_set_seq", "u_glrt.u_reg.cfg_ack"]
+reason = "set-valid and acknowledge levels and the commit toggle of the four-phase word handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_glrt.u_reg.answer"]
+reason = "the word is held while the acknowledge is high, and the core loads it only once the acknowledge has passed its synchronizer"
+
+# Configuration crossing, core to register side
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_glrt.u_pull.cfg_req", "u_glrt.u_pull.cfg_busy", "u_glrt.u_pull.set_current", "u_glrt.u_pull.held_seq", "u_glrt.u_frame_error.src_toggle"]
+reason = "word request, pull-busy and set-current levels, the sequence of the held set and the frame-error toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_glrt.u_pull.cfg_index"]
+reason = "the word index is held while the request is high, and the register side reads it only once the request has passed its synchronizer"
+
+# Registers that synthesis dropped or merged
+# Synthesis removes the lag normalizer's registers that are constant from
+# reset and merges equal ones, so the registers that they feed in the
+# normalizer and the output pairing have no partner with the same next state.
+[[retimed]]
+registers = ["u_glrt.u_front.u_estimator.u_normalizer.*", "u_glrt.u_front.u_estimator.u_output.*"]
+reason = "synthesis drops the normalizer's registers that are constant from reset and merges equal ones; the final netlist is proved equal to the RTL as a whole by the equivalence checker"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in by the layout flow after synthesis, and the lanes' chains are joined into chains 0 to 11; the ports stand in the RTL with scan_out tied low"
+
+# Coverage
+# The two-lane block's exclusions of lane_group in the dispatch and the
+# output stage do not apply here, because at four lanes the lane pointer
+# reaches 2 and 3 and both groups are used.
+[[coverage.exclude]]
+module = "reg_port"
+text = ["answer <= (cfg_index < 4'd15) ? committed_words[cfg_index] : 16'd0;"]
+reason = "the core requests only words 0 to 14 and moves its index to 15 in the cycle its request falls, so the register side never answers index 15"
+
+[[coverage.exclude]]
+module = "recip16"
+text = ["end else if (delta_shifted < -30'sd2048) begin"]
+reason = "for every one of the 65,536 mantissas the seed keeps delta at -524 or above, so the low clamp is never taken"
+
+[[coverage.exclude]]
+module = "lane_whiten"
+text = ["end else if (amount < -8'sd48) begin", "result = term[39] ? -50'sd1 : 50'sd0;"]
+reason = "the window exponent is at most 17, so the smallest shift a caller asks for is -47 (the X term of order 0 with full-scale samples)"
