@@ -81,6 +81,13 @@ $(L4_REPORTS)/global_route.rpt: $(L4_RESULTS)/3_6_place_repair_timing.odb flow/j
 	  > /dev/null
 	@test -f $@ || { echo "l4: the global route wrote no $@"; tail -5 $(L4_LOGS)/5_1_grt_check.log; exit 1; }
 
+# Slow-corner timing of the repaired placement, with its worst paths
+$(L4_REPORTS)/3_timing_slow.rpt: $(L4_RESULTS)/3_6_place_repair_timing.odb flow/jarvis_glrt_l4/report_timing.tcl
+	$(L4_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/jarvis_glrt_l4/report_timing.tcl RUN_LOG_NAME_STEM=3_7_timing \
+	  > /dev/null
+	@test -f $@ || { echo "l4: the timing report wrote no $@"; tail -5 $(L4_LOGS)/3_7_timing.log; exit 1; }
+	@cat $@
+
 L4_FLOORPLAN_DEF := $(L4_LAYOUT_DIR)/jarvis_glrt_l4.floorplan.def
 L4_PLACED_DEF := $(L4_LAYOUT_DIR)/jarvis_glrt_l4.placed.def
 
@@ -96,4 +103,6 @@ l4-place: $(L4_PLACED_DEF)
 
 l4-global-route: $(L4_REPORTS)/global_route.rpt
 
-.PHONY: l4-floorplan l4-place l4-global-route
+l4-timing: $(L4_REPORTS)/3_timing_slow.rpt
+
+.PHONY: l4-floorplan l4-place l4-global-route l4-timing
