@@ -53,7 +53,11 @@ proc l4_layout {} {
   set sram_master [[ord::get_db] findMaster $::env(SRAM_NAME)]
   set width [expr { [$sram_master getWidth] / double($dbu) }]
   set height [expr { [$sram_master getHeight] / double($dbu) }]
-  lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+  # The placement stages clear the halo setting, and the pins need no slots
+  set halo_x 0.0
+  if { [info exists ::env(MACRO_PLACE_HALO)] } {
+    lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+  }
 
   set middle_west [expr { $x0 + $lane_width }]
   set middle_east [expr { $x1 - $lane_width }]
