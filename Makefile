@@ -518,6 +518,22 @@ $(OUTLINE): $(L4_NETLIST) $(LANE_NETLIST) scripts/outline.py scripts/layout_db.p
 
 l4-outline: $(OUTLINE)
 
+# Floorplan and scan targets of the four-lane top, which must first reject
+# its bad case with each expected failure
+L4_CASE := tests/cases/floorplan_l4
+L4_CHECK = $(PYTHON) scripts/check_floorplan_l4.py --config flow/jarvis_glrt_l4/config.mk
+
+check-l4-case:
+	@mkdir -p $(L4_DIR)
+	$(call expect_failures,$(L4_CHECK) --outline $(L4_CASE)/outline.json --lef $(KIT_LEFS) $(L4_CASE)/lane.lef \
+	  --lane-lef $(L4_CASE)/lane.lef --netlist $(L4_CASE)/bad.v --lane-netlist $(L4_CASE)/lane.v \
+	  --floorplan $(L4_CASE)/bad.def --placed $(L4_CASE)/bad.def,$(L4_DIR)/bad_case.txt,check_floorplan_l4,\
+	  $(L4_CASE)/expected_failures.txt)
+
+check-l4: check-l4-case $(L4_FLOORPLAN_DEF) $(L4_PLACED_DEF)
+	$(L4_CHECK) --outline $(OUTLINE_DIR)/outline.json --lef $(KIT_LEFS) $(LANE_LEF) --lane-lef $(LANE_LEF) \
+	  --netlist $(L4_NETLIST) --lane-netlist $(LANE_NETLIST) --floorplan $(L4_FLOORPLAN_DEF) --placed $(L4_PLACED_DEF)
+
 # CI in three lanes side by side: the bench, our own tests with the bad
 # cases of our checks, and the layout with every check that needs it. Each
 # lane prints its own steps' times. In the layout lane the early sign-off runs
@@ -525,7 +541,7 @@ l4-outline: $(OUTLINE)
 # design.
 CI_LANES := ci-bench+ci-tests+ci-layout
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
-  check-route-case check-flat-case
+  check-route-case check-flat-case check-l4-case
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad
@@ -549,4 +565,4 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
-  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline
+  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4
