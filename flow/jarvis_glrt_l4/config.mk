@@ -55,7 +55,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Lanes, macros and halos
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 20
-export LANE_HALO = 10 0
+export L4_MIDDLE_GAP = 100
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 
 # Power grid and scan

@@ -26,6 +26,7 @@ dict for {lane inst} $lanes {
 # towards 2 and 3, and 8 and 9, beside the gap. The end macros move to the
 # middle row, next to the next macro of their chain.
 set slots [dict get $strip slots]
+set middle_slots [dict get $strip middle_slots]
 set rows [dict get $strip rows]
 set pulses {
   {1 2 3 4}
@@ -41,7 +42,8 @@ set macros [l4_macros]
 for { set row 0 } { $row < 3 } { incr row } {
   for { set slot 0 } { $slot < 4 } { incr slot } {
     set inst [dict get $macros [lindex $pulses $row $slot]]
-    place_macro -macro_name [$inst getName] -location [list [lindex $slots $slot] [lindex $rows $row]] \
+    set x [lindex [expr { $row == 1 ? $middle_slots : $slots }] $slot]
+    place_macro -macro_name [$inst getName] -location [list $x [lindex $rows $row]] \
       -orientation [lindex $orientations $row $slot] -exact
     $inst setPlacementStatus FIRM
   }

@@ -72,8 +72,22 @@ proc l4_layout {} {
   }
   set middle_y [expr { $y0 + round((($y1 - $y0 - $height) / 2.0) / $row) * $row }]
 
+  # The middle row carries no pins, so its halves close up to a narrower
+  # gap, which widens the columns at the lanes' ends for the traffic
+  # between the bands
+  set middle_gap $gap
+  if { [info exists ::env(L4_MIDDLE_GAP)] } {
+    set middle_gap $::env(L4_MIDDLE_GAP)
+  }
+  set middle_slots {}
+  foreach offset [list [expr { -$middle_gap / 2.0 - 2 * $width - 2 * $halo_x }] \
+      [expr { -$middle_gap / 2.0 - $width }] [expr { $middle_gap / 2.0 }] \
+      [expr { $middle_gap / 2.0 + $width + 2 * $halo_x }]] {
+    lappend middle_slots [expr { $x0 + round(($centre + $offset - $x0) / $site) * $site }]
+  }
+
   return [dict create core [list $x0 $y0 $x1 $y1] lane_width $lane_width lane_height $lane_height \
-    width $width height $height slots $slots centre $centre gap $gap \
+    width $width height $height slots $slots middle_slots $middle_slots centre $centre gap $gap \
     rows [list $y0 $middle_y [expr { $y1 - $height }]] \
     channel [list [expr { $y0 + $lane_height }] [expr { $y1 - $lane_height }]] \
     middle [list $middle_west $middle_east]]
