@@ -211,6 +211,8 @@ def write_make(path, outline, sources):
         ("LANE_DIE_AREA", f"0 0 {outline['lane_width']:.2f} {outline['lane_height']:.2f}"),
         ("LANE_CORE_AREA", f"{lane_x:.2f} {lane_y:.2f} {lane_x + outline['lane_core_width']:.2f} "
                            f"{lane_y + outline['lane_core_height']:.2f}"),
+        ("LANE_CORE_WIDTH", f"{outline['lane_core_width']:.2f}"),
+        ("LANE_CORE_HEIGHT", f"{outline['lane_core_height']:.2f}"),
         ("LANE_PIN_BAND", " ".join(f"{value:.2f}" for value in outline["lane_pin_band"])),
         ("LANE_CHAIN_FLOPS", " ".join(str(length) for length in outline["lane_chain_flops"])),
     ]
@@ -260,7 +262,7 @@ def main():
     parser.add_argument("--utilization", type=float, default=62.0)
     parser.add_argument("--aspect", type=float, default=4.5)
     parser.add_argument("--channel", type=float, default=50.0, help="least channel between the lanes of an end")
-    parser.add_argument("--lane-packing", type=float, default=65.0)
+    parser.add_argument("--lane-packing", type=float, default=68.0)
     parser.add_argument("--margin", type=float, default=4.2, help="die to core, snapped up to sites and rows")
     parser.add_argument("--lane-margin", type=float, default=3.78)
     parser.add_argument("--macro-halo", type=float, nargs=2, default=[10.0, 20.0])
