@@ -518,6 +518,22 @@ $(OUTLINE): $(L4_NETLIST) $(LANE_NETLIST) scripts/outline.py scripts/layout_db.p
 
 l4-outline: $(OUTLINE)
 
+# Pictures of the four-lane top's placement
+L4_PICTURES := $(L4_DIR)/pictures
+L4_PICTURE_LEFS := $(KIT_LEFS) $(LANE_LEF)
+
+$(L4_PICTURES)/placed.png: $(L4_PLACED_DEF) scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(L4_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1200 \
+	  PICTURE_LAYOUT=$@ openroad -no_splash -exit scripts/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -5 $(@D)/picture.log; exit 1; }
+
+$(L4_PICTURES)/density.png: $(L4_PLACED_DEF) scripts/density_map.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/density_map.py --lef $(L4_PICTURE_LEFS) --def $< --png $@ --report $(@D)/density.txt
+
+l4-picture: $(L4_PICTURES)/placed.png $(L4_PICTURES)/density.png
+
 # Floorplan and scan targets of the four-lane top, which must first reject
 # its bad case with each expected failure
 L4_CASE := tests/cases/floorplan_l4
@@ -565,4 +581,4 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 .PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
-  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4
+  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture

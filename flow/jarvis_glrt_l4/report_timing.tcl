@@ -13,13 +13,32 @@ puts $out "hold_wns_ns [sta::format_time [sta::worst_slack_cmd min] 3]"
 puts $out "hold_tns_ns [sta::format_time [sta::total_negative_slack_cmd min] 3]"
 close $out
 
-# Worst paths, and the worst path through each lane's edge
+proc lane_pins { lane pattern direction } {
+  set kept {}
+  foreach pin [get_pins -of_objects $lane -filter "direction == $direction"] {
+    if { [string match $pattern [get_property $pin lib_pin_name]] } {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+# Worst paths, and the worst paths of each lane's load and result buses
+# and of its scan pins
 set paths [file join $::env(REPORTS_DIR) 3_timing_paths.rpt]
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $paths
 report_checks -path_delay min -group_path_count 5 -digits 3 >> $paths
 set lanes [get_cells -hierarchical -filter "ref_name == $::env(LANE_NAME)"]
 foreach lane $lanes {
-  report_checks -path_delay max -to [get_pins -of_objects $lane -filter "direction == input"] -digits 3 >> $paths
-  report_checks -path_delay max -from [get_pins -of_objects $lane -filter "direction == output"] -digits 3 >> $paths
+  foreach pattern {ld_* res_* scan_*} {
+    set inputs [lane_pins $lane $pattern input]
+    set outputs [lane_pins $lane $pattern output]
+    if { [llength $inputs] } {
+      report_checks -path_delay max -to $inputs -digits 3 >> $paths
+    }
+    if { [llength $outputs] } {
+      report_checks -path_delay max -through $outputs -digits 3 >> $paths
+    }
+  }
 }
 utl::report "Timing in $report and $paths"
