@@ -151,10 +151,13 @@ def derive(args, top, lane, lanes, macro_count, masters, site):
     rows = math.ceil(macro_count / per_row)
     if rows * (sram.height + 2 * halo_y) > height:
         sys.exit(f"outline: {rows} macro rows do not fit a core {height:.2f} um high")
-    end_clearance = (middle - per_row * sram.width - args.pin_gap) / 2.0
-    # Logic bands between the rows, where each lane's pin edge must face
+    # Each half row keeps two halos between its macros
+    end_clearance = (middle - per_row * sram.width - args.pin_gap - (per_row - 2) * 2 * halo_x) / 2.0
+
+    # Logic bands between the rows, which each lane's pin edge must face;
+    # the middle row stands on a row boundary
     band_low = sram.height + halo_y
-    middle_row = (height - sram.height) / 2.0 - halo_y if rows == 3 else height - sram.height - halo_y
+    middle_row = snap((height - sram.height) / 2.0, row) - halo_y if rows == 3 else height - sram.height - halo_y
     pin_band = (band_low, min(middle_row, lane_height))
 
     # The lane stitches its flops into chains of equal count
