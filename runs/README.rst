@@ -419,3 +419,53 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - n/a
      - 249,883
+   * - ``jarvis_glrt_l4``, lanes as black boxes (l4_placement.rst)
+     - 021fcbd
+     - synthesis
+     - +0.00
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,594,090 and four lanes
+     - 34,990 and four lanes
+   * - ``jarvis_glrt_l4`` flat, for comparison (l4_placement.rst)
+     - 021fcbd
+     - synthesis
+     - -1.47
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,473,143
+     - 215,328
+   * - four-lane placement E, lanes packed at 65% (l4_placement.rst)
+     - 021fcbd, 80cde3f
+     - placement, global route
+     - +1.100
+     - 0
+     - +0.036
+     - 1,135 tracks
+     - n/a
+     - top's cells and macros
+     - top's cells
+   * - four-lane placement F, lanes packed at 68% (l4_placement.rst)
+     - 021fcbd, 6ec003d
+     - placement, global route
+     - +1.121
+     - 0
+     - +0.028
+     - 8 tracks
+     - n/a
+     - 1,811,125
+     - 46,229
+   * - four-lane placement H, the lane placed at the outline's size (l4_placement.rst)
+     - 021fcbd, 6ec003d
+     - placement, global route
+     - +1.120
+     - 0
+     - +0.019
+     - 17 tracks
+     - n/a
+     - 1,815,476
+     - 46,160

@@ -1,0 +1,299 @@
+Four-lane derivative
+====================
+
+The four-lane derivative ``jarvis_glrt_l4`` is a thin top with exactly the
+ports of ``jarvis_glrt``, around one instance ``u_glrt`` of ``jarvis_glrt``
+with ``LANES`` = 4. At four lanes the design is too large for one level of the
+sign-off, so the lane ``glrt_lane`` is hardened once as its own level and placed
+four times (``u_glrt.u_lane[0..3].lane``). Everything else, the twelve macros
+included, forms the top level. This section gives the top's size, the outline
+of both levels and the top's floorplan. The figures come from the synthesis and
+placement that the run record Four-lane placement describes.
+
+Cell count
+----------
+
+We synthesize the top with the four lanes kept as black boxes, timed by the
+lane's ungraded slow view (``make l4-synth``), and the lane alone from its own
+RTL (``make synth-unit UNIT=glrt_lane``, on the trial constraints). Both ran on
+the RTL with the lane's boundary registers (commit 021fcbd). The table counts
+the top's own cells by unit, without the lanes and the macros, beside run K of
+the two-lane block. Scan-ready area counts every flop as its scan twin, as the
+outline does. A ``sg13g2_dfrbpq_1`` grows by 14.5 um2 in the swap.
+
+.. list-table:: Cells of the top by unit, lanes and macros apart
+   :header-rows: 1
+   :widths: 28 14 14 16 14 14
+
+   * - unit
+     - cells
+     - registers
+     - scan-ready area (um2)
+     - run K cells
+     - change
+   * - estimator (``u_front.u_estimator``)
+     - 27,314
+     - 4,668
+     - 509,133
+     - 27,770
+     - -456
+   * - store (``u_front.u_store``)
+     - 2,422
+     - 1,035
+     - 77,889
+     - 2,438
+     - -16
+   * - tile writer (``u_front.u_writer``)
+     - 1,143
+     - 648
+     - 45,685
+     - 1,146
+     - -3
+   * - front end, the rest of ``u_front``
+     - 67
+     - 0
+     - 552
+     - 65
+     - +2
+   * - register port (``u_reg``)
+     - 1,481
+     - 524
+     - 42,446
+     - 1,554
+     - -73
+   * - configuration pull (``u_pull``)
+     - 601
+     - 484
+     - 32,070
+     - 
+     - 
+   * - dispatch (``u_dispatch``)
+     - 1,376
+     - 261
+     - 26,857
+     - 
+     - 
+   * - output stage (``u_output``)
+     - 747
+     - 136
+     - 14,718
+     - 
+     - 
+   * - pull, dispatch and output stage together
+     - 2,724
+     - 881
+     - 73,645
+     - 1,802
+     - +922
+   * - glue (resets, frame-error toggle, top level)
+     - 100
+     - 10
+     - 1,328
+     - 288
+     - -188
+   * - top
+     - 35,251
+     - 7,766
+     - 750,677
+     - 35,063
+     - +188
+
+Run K's store count of 2,450 includes its twelve macros, so the table gives
+2,438 for its cells. The dispatch and the output stage grow with the lane count
+(two groups of two lanes and the registers on both lane buses), which accounts
+for most of the difference. The top level of run K held 288 cells against 100
+here. We have not traced that difference cell by cell.
+
+The lane comes to 44,977 cells, 7,333 of them registers, 718,740 um2 of cells
+and 825,180 um2 scan-ready, against 44,979 cells in run K. The boundary
+registers added 127 flops to the 7,206 that the same synthesis gave before
+them. Synthesized flat for comparison (``make
+l4-flat-synth``), the whole four-lane design gives 215,328 cells and 37,098
+registers, 44,910 cells a lane and 35,688 for the rest. Flat synthesis also
+estimates the clock missed by 1.47 ns inside a lane's whitening multiplier,
+where the lane synthesized alone meets it with 0.02 ns to spare by its own
+estimate.
+
+Outline
+-------
+
+Utilization is counted as in the two-lane block: the scan-ready standard-cell
+area of both levels' synthesized netlists plus the macro area, over the top's
+core. ``scripts/outline.py`` makes the derivation from the two netlists and
+writes ``build/outline/outline.mk``, which the top's layout reads and which
+gives the lane's layout its core (``LANE_CORE_WIDTH``, ``LANE_CORE_HEIGHT``).
+Heights are whole rows of 3.78 um and widths whole sites of 0.48 um, so the
+lanes sit on the top's row grid in any orientation.
+
+.. list-table:: Outline of the derivative, commit 9d41983
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - value
+   * - four lanes, scan-ready
+     - 4 x 0.8252 = 3.3007 mm2
+   * - top, scan-ready
+     - 0.7507 mm2
+   * - macros, 12 x 416.64 x 191.34 um
+     - 0.9566 mm2
+   * - core at 62%
+     - 5.0080 / 0.62 = 8.077 mm2
+   * - core height at 4.5:1
+     - sqrt(8.077 / 4.5) = 1.3398 mm, 354 rows = 1338.12 um
+   * - core width
+     - 4.5 x 1338.12 = 6021.60 um
+   * - utilization
+     - 5.0080 / (6021.60 x 1338.12 um) = 62.15%
+   * - die, with the block's margins of 4.32 and 7.56 um
+     - 6030.24 x 1353.24 um
+   * - lane height
+     - (1338.12 - 50) / 2 rounded down, 170 rows = 642.60 um
+   * - channel between the lanes of an end
+     - 1338.12 - 2 x 642.60 = 52.92 um (14 rows)
+   * - lane core height, one row of margin each side
+     - 635.04 um
+   * - lane core width at 68% packing
+     - 0.8252 / (0.68 x 635.04 um) = 1911.36 um
+   * - lane, with 3.84 um of margin each side
+     - 1919.04 x 642.60 um
+   * - middle, between the lanes
+     - 6021.60 - 2 x 1919.04 = 2183.52 um
+
+The middle takes rows of four macros (1666.56 um) with a pin gap of 100 um at
+the centre and 20 um between the two macros of each half row, which leaves
+188.48 um between each row end and the lanes. Six macros a row (2.50 mm) do not
+fit, so the twelve macros take three rows of four. The top's cells then fill
+43.9% of the middle's area outside the macros and their halos.
+
+The lane's packing is 68%, above the 62% of the whole, because the macros fill
+their share of the core completely. We chose it from two placements of the top
+(the run record Four-lane placement). At 65% the middle was 176 um narrower,
+and the global route overflowed by 1,135 tracks in the five vertical passages
+through the middle macro row. At 68% it overflowed by 8 tracks, and at 70% by
+15. The lane's own placement at about 70% (a core of 1800 by 646 um, the
+plan's estimate) routed globally with no overflow, so 68% leaves the lane some
+margin.
+
+The outline is fixed from the derivative's first synthesis and frozen with its
+RTL. A later synthesis of either level changes it only when ``make l4-outline``
+is run again.
+
+Floorplan
+---------
+
+The lanes fill both ends of the core, flush with its edges. Each lane's pins
+lie on its east edge, and each lane is turned so that its pin edge faces the
+middle and its outer edge lies on the core's long edge:
+
+.. list-table:: Lane places
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - lane
+     - place
+     - orientation
+     - pin edge
+   * - 0
+     - south-west
+     - R0
+     - east
+   * - 1
+     - north-west
+     - MX
+     - east
+   * - 2
+     - south-east
+     - MY
+     - west
+   * - 3
+     - north-east
+     - R180
+     - west
+
+The lane must place its pins in a band from 211.34 to 554.56 um above its
+outer edge (``LANE_PIN_BAND``). That band faces the logic between the outer
+macro row and the middle row, so no lane bus has to pass a macro row.
+
+The channel at mid-height between the two lanes of each end carries the
+register port and ``reg_clk`` from the west edge, and the test pins from the
+east edge, to the middle. The stream pins, ``clk`` and ``rst_n`` enter through
+the pin gap of the south row and the detection pins leave through the gap of
+the north row.
+
+The macros stand in three rows of four in the middle. The outer rows are flush
+with the core's long edges and face inward. The store's two read chains run
+from the end macros of each half of the two-lane block's rows (pulses 0, 5, 6
+and 11) towards the macros beside the centre (2, 3, 8 and 9), so the end macros
+move to the middle row, next to the next macro of their chain:
+
+.. list-table:: Macro rows, pulses from west to east
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - row
+     - pulses
+     - orientation
+   * - north
+     - 7, 8, 9, 10
+     - R0, pins facing south
+   * - middle
+     - 0, 6, 11, 5
+     - R0, MX, MX, R0 (0 and 5 face south, 6 and 11 north)
+   * - south
+     - 1, 2, 3, 4
+     - MX, pins facing north
+
+The grid is the two-lane block's: Metal1 rails, horizontal Metal5 straps and
+vertical TopMetal1 straps, and Metal5 straps across every macro's Metal4 supply
+pins. The core's Metal5 straps stop at the lanes, whose abstract blocks Metal5.
+The TopMetal1 straps cross the lanes, and a macro grid of the lane drops them
+onto the lane's horizontal Metal5 supply straps wherever they cross.
+
+Scan
+----
+
+The top keeps its sixteen chains on its ports. Chain 3i + j runs from
+``scan_in[3i+j]`` through chain j of lane i to ``scan_out[3i+j]``, and the
+top's own ``clk`` flops fill chains 12 to 14 in bands from south to north.
+Where a lane chain is shorter than the mean of chains 0 to 14, the top's flops
+nearest to the lane's scan pin make up the difference. Chain 15 holds the 529
+``reg_clk`` flops. With lane chains of 2,444, 2,444 and 2,445 flops, chains 0
+to 11 need no top flops, and chains 12 to 14 hold 2,412 or 2,413 each, so the
+longest of chains 0 to 14 is 1.3% longer than the shortest.
+
+Floorplan check
+---------------
+
+``scripts/check_floorplan_l4.py`` (``make check-l4``) holds the floorplan and
+the placed top to the targets below. ``make check-l4-case`` shows it rejecting
+a bad floorplan (``tests/cases/floorplan_l4``) with each expected failure.
+
+.. list-table:: Floorplan targets of the four-lane top
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - rule
+   * - outline
+     - the core of ``outline.json``, at 4.5:1 within 0.5%
+   * - utilization
+     - 62% within 1 point, as counted above
+   * - lanes
+     - four, fixed, flush with their end and outer edge, oriented as in
+       the table, every signal pin within 1 um of the edge facing the middle
+   * - channels
+     - 45 to 65 um between the lanes of each end, centred within a row of
+       mid-height
+   * - macros
+     - twelve, fixed, on the 5 nm grid, clear of the lanes, the outer rows
+       flush with the core's long edges and facing inward
+   * - pins
+     - each interface on its edge, the stream and detection pins within the
+       gap of their row, the register and test pins within their channel
+   * - grid
+     - Metal1, Metal5 and TopMetal1 on both supplies, Metal5 straps over
+       every macro, TopMetal1 vias of both supplies on every lane
+   * - scan
+     - every flop a scan flop on one chain of one clock, chain 3i + j through
+       chain j of lane i, chains 0 to 14 within 10% of each other in length
