@@ -60,6 +60,13 @@ def turn(point, orient, width, height):
     return x, y
 
 
+def check_pin_band(check, pins, band):
+    """Every signal pin of the lane within the band that faces the logic between the macro rows."""
+    outside = sorted(name for name, (x, y) in pins.items() if not band[0] <= y <= band[1])
+    check.expect(not outside, f"{len(outside)} lane pins lie outside the pin band {band[0]:.2f} to {band[1]:.2f} um, "
+                              f"such as {outside[:2]}")
+
+
 def lanes_of(check, design, masters, pins):
     """Lane instances by number, each checked for its place and its pin edge."""
     lanes = {}
@@ -341,6 +348,8 @@ def main():
     check.expect(abs(measured - target["utilization_target_pct"]) <= UTILIZATION_TOLERANCE,
                  f"utilization {measured:.2f} % of both levels' scan-ready cells and the macros is not "
                  f"{target['utilization_target_pct']} %")
+    if "lane_pin_band" in target:
+        check_pin_band(check, pins, target["lane_pin_band"])
     lanes = lanes_of(check, floorplan, masters, pins)
     gaps = channels(check, floorplan, masters, lanes)
     rows = macro_rows(check, floorplan, masters, sram, lanes)
