@@ -19,7 +19,11 @@ RTL (``make synth-unit UNIT=glrt_lane``, on the trial constraints). Both ran on
 the RTL with the lane's boundary registers (commit 021fcbd). The table counts
 the top's own cells by unit, without the lanes and the macros, beside run K of
 the two-lane block. Scan-ready area counts every flop as its scan twin, as the
-outline does. A ``sg13g2_dfrbpq_1`` grows by 14.5 um2 in the swap.
+outline does. A ``sg13g2_dfrbpq_1`` grows by 14.5 um2 in the swap. The lane's
+slow view came from the lane placed at the outline's size. Against an earlier
+view of a lane of the plan's size the same synthesis gave 35,251 cells for the
+top, so the counts move by about 1% with the lane's timing, while the
+scan-ready area moved by 0.07%.
 
 .. list-table:: Cells of the top by unit, lanes and macros apart
    :header-rows: 1
@@ -32,76 +36,76 @@ outline does. A ``sg13g2_dfrbpq_1`` grows by 14.5 um2 in the swap.
      - run K cells
      - change
    * - estimator (``u_front.u_estimator``)
-     - 27,314
+     - 27,034
      - 4,668
-     - 509,133
+     - 508,758
      - 27,770
-     - -456
+     - -736
    * - store (``u_front.u_store``)
-     - 2,422
+     - 2,423
      - 1,035
-     - 77,889
+     - 77,700
      - 2,438
-     - -16
+     - -15
    * - tile writer (``u_front.u_writer``)
-     - 1,143
+     - 1,144
      - 648
-     - 45,685
+     - 45,636
      - 1,146
-     - -3
+     - -2
    * - front end, the rest of ``u_front``
-     - 67
+     - 74
      - 0
-     - 552
+     - 613
      - 65
-     - +2
+     - +9
    * - register port (``u_reg``)
-     - 1,481
+     - 1,486
      - 524
-     - 42,446
+     - 42,457
      - 1,554
-     - -73
+     - -68
    * - configuration pull (``u_pull``)
      - 601
      - 484
-     - 32,070
+     - 32,091
      - 
      - 
    * - dispatch (``u_dispatch``)
-     - 1,376
+     - 1,368
      - 261
-     - 26,857
+     - 26,801
      - 
      - 
    * - output stage (``u_output``)
-     - 747
+     - 752
      - 136
-     - 14,718
+     - 14,804
      - 
      - 
    * - pull, dispatch and output stage together
-     - 2,724
+     - 2,721
      - 881
-     - 73,645
+     - 73,696
      - 1,802
-     - +922
+     - +919
    * - glue (resets, frame-error toggle, top level)
-     - 100
+     - 96
      - 10
-     - 1,328
+     - 1,317
      - 288
-     - -188
+     - -192
    * - top
-     - 35,251
+     - 34,978
      - 7,766
-     - 750,677
+     - 750,176
      - 35,063
-     - +188
+     - -85
 
 Run K's store count of 2,450 includes its twelve macros, so the table gives
 2,438 for its cells. The dispatch and the output stage grow with the lane count
 (two groups of two lanes and the registers on both lane buses), which accounts
-for most of the difference. The top level of run K held 288 cells against 100
+for most of the difference. The top level of run K held 288 cells against 96
 here. We have not traced that difference cell by cell.
 
 The lane comes to 44,977 cells, 7,333 of them registers, 718,740 um2 of cells
@@ -125,7 +129,7 @@ gives the lane's layout its core (``LANE_CORE_WIDTH``, ``LANE_CORE_HEIGHT``).
 Heights are whole rows of 3.78 um and widths whole sites of 0.48 um, so the
 lanes sit on the top's row grid in any orientation.
 
-.. list-table:: Outline of the derivative, commit 9d41983
+.. list-table:: Outline of the derivative, commit 6ec003d
    :header-rows: 1
    :widths: 40 60
 
@@ -134,17 +138,17 @@ lanes sit on the top's row grid in any orientation.
    * - four lanes, scan-ready
      - 4 x 0.8252 = 3.3007 mm2
    * - top, scan-ready
-     - 0.7507 mm2
+     - 0.7502 mm2
    * - macros, 12 x 416.64 x 191.34 um
      - 0.9566 mm2
    * - core at 62%
-     - 5.0080 / 0.62 = 8.077 mm2
+     - 5.0075 / 0.62 = 8.077 mm2
    * - core height at 4.5:1
-     - sqrt(8.077 / 4.5) = 1.3398 mm, 354 rows = 1338.12 um
+     - sqrt(8.077 / 4.5) = 1.3397 mm, 354 rows = 1338.12 um
    * - core width
      - 4.5 x 1338.12 = 6021.60 um
    * - utilization
-     - 5.0080 / (6021.60 x 1338.12 um) = 62.15%
+     - 5.0075 / (6021.60 x 1338.12 um) = 62.15%
    * - die, with the block's margins of 4.32 and 7.56 um
      - 6030.24 x 1353.24 um
    * - lane height
@@ -173,7 +177,8 @@ and the global route overflowed by 1,135 tracks in the five vertical passages
 through the middle macro row. At 68% it overflowed by 8 tracks, and at 70% by
 15. The lane's own placement at about 70% (a core of 1800 by 646 um, the
 plan's estimate) routed globally with no overflow, so 68% leaves the lane some
-margin.
+margin. Laid out at the outline's size, the lane filled 72.0% of its core after
+repair and again routed globally with no edge over capacity.
 
 The outline is fixed from the derivative's first synthesis and frozen with its
 RTL. A later synthesis of either level changes it only when ``make l4-outline``
@@ -282,6 +287,7 @@ a bad floorplan (``tests/cases/floorplan_l4``) with each expected failure.
    * - lanes
      - four, fixed, flush with their end and outer edge, oriented as in
        the table, every signal pin within 1 um of the edge facing the middle
+       and within the pin band
    * - channels
      - 45 to 65 um between the lanes of each end, centred within a row of
        mid-height

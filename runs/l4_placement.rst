@@ -14,21 +14,24 @@ their views only, so paths inside a lane are not part of these figures.
 Inputs
 ------
 
-The final run placed the synthesis of commit 021fcbd (the RTL with the lane's
-boundary registers) under the layout scripts of commit 9d41983. The top has
-35,251 cells and 7,766 registers of its own, and the lane 44,977 cells and
+The final run, H, placed the synthesis of commit 021fcbd (the RTL with the
+lane's boundary registers) under the layout scripts of commit 6ec003d. The top
+has 34,978 cells and 7,766 registers of its own, and the lane 44,977 cells and
 7,333 registers. The specification's section Four-lane derivative gives the
 counts by unit and the outline's derivation: a core of 6021.60 x 1338.12 um at
 62.15%, lanes of 1919.04 x 642.60 um packed at 68%, a channel of 52.92 um at
 each end, and three rows of four macros in a middle of 2183.52 um.
 
-The lanes' timing views are those that the lane's own flow wrote from its
-placement, ungraded, at the plan's lane size of 1807.68 x 653.94 um. That lane
-was laid out before its boundary registers and before this outline existed. Its
-abstract does not fit the outline, so the top was placed with a stand-in
-abstract of the outline's lane size, with the same 179 signal pins on Metal3
-along the pin band and Metal5 supply straps. Neither the stand-in nor the
-script that wrote it is committed.
+For run H the lane was laid out at the outline's size by the lane's own layout
+scripts, run on the same RTL in a scratch copy outside the repository, and its
+abstract and its ungraded timing views of the three corners were taken from
+that placement. The lane placed at 72.0% with repair, routed globally with no
+edge over capacity, and gave +0.542 ns of setup slack in func and +0.088 ns of
+hold. Runs A to G used lanes that do not fit the final outline: A to D a
+stand-in abstract and views that OpenSTA wrote from the lane's synthesized
+netlist, and E to G the same stand-in abstract, sized to each outline, with
+the views of the lane's first placement at the plan's size of 1807.68 x
+653.94 um. Neither the stand-in nor the script that wrote it is committed.
 
 Overflow and the lane packing
 -----------------------------
@@ -110,34 +113,39 @@ and routed it globally with no overflow, so we kept 68%.
      - 15
      - +1.300
      - +0.028
+   * - H
+     - 021fcbd
+     - 68%
+     - the lane placed at the outline's size
+     - 17
+     - +1.120
+     - +0.019
 
-Runs A to D timed the lanes by views that OpenSTA wrote from the lane's
-synthesized netlist, so their slack is not comparable with E to G. Run A was
-repeated and gave the same figures. Run F is the final run, repeated at commit
-9d41983 with the same results.
+Runs A to D timed the lanes by views from the lane's synthesized netlist, so
+their slack is not comparable with E to H. Run A was repeated and gave the same
+figures, and so did run F at commit 6ec003d.
 
-Run F's global route:
+Run H's global route:
 
 ::
 
    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Congestion
-   Metal2          196915         66776           33.91%             0 /  1 /  3
-   Metal3          349011        137292           39.34%             0 /  0 /  0
-   Metal4          475340        112990           23.77%             0 /  0 /  0
-   Metal5          786219        143375           18.24%             0 /  0 /  0
-   TopMetal1       144150         13737            9.53%             0 /  1 /  5
-   Total          1951635        474170           24.30%             0 /  2 /  8
-   [INFO GRT-9011] Tightest area (4032.0, 820.8) (4060.8, 849.6) um: 103% of what detailed routing can fill; 0.0% of the die is above 100%.
+   Metal2          196557         71055           36.15%             0 /  1 / 15
+   Metal3          348863        137450           39.40%             0 /  0 /  0
+   Metal4          474803        124542           26.23%             0 /  1 /  2
+   Metal5          786271        145004           18.44%             0 /  0 /  0
+   TopMetal1       144150         13870            9.62%             0 /  0 /  0
+   Total          1950644        491921           25.22%             0 /  2 / 17
+   [INFO GRT-9011] Tightest area (4032.0, 964.8) (4060.8, 993.6) um: 106% of what detailed routing can fill; 0.0% of the die is above 100%.
 
 Placement and timing
 --------------------
 
-Run F holds 46,229 cells of the top (854,486 um2, scan twins, repair and hold
+Run H holds 46,160 cells of the top (858,837 um2, scan twins, repair and hold
 buffers included). Counted as the specification counts it, with the lanes'
-scan-ready cells and the macros, the placed design fills 63.4% of the core,
-and 83.7% when each lane counts at its full area. ``make check-l4`` passes on
-the floorplan and the placed design. Chains 0 to 11 hold 2,444 or 2,445 flops,
-chains 12 to 14 2,412 or 2,413, and chain 15 529.
+scan-ready cells and the macros, the placed design fills 63.5% of the core,
+and 83.75% when each lane counts at its full area. Chains 0 to 11 hold 2,444
+or 2,445 flops, chains 12 to 14 2,412 or 2,413, and chain 15 529.
 
 .. list-table:: Slack at placement, ns
    :header-rows: 1
@@ -145,16 +153,16 @@ chains 12 to 14 2,412 or 2,413, and chain 15 529.
    * - figure
      - value
    * - setup WNS, slow corner, func (test controls held low)
-     - +1.121
+     - +1.120
    * - setup TNS
      - 0
    * - setup WNS with the test controls free, as the flow repairs
-     - +1.140
+     - +1.120
    * - hold WNS, fast corner
-     - +0.028
+     - +0.019
 
-The worst setup path runs inside the estimator, from a lag delay register to
-a held product of pipeline 0. The worst paths at the lanes' edges:
+The worst setup path runs inside the estimator's complex multiplier of
+pipeline 0. The worst paths at the lanes' edges:
 
 .. list-table:: Worst setup slack at each lane's edge, ns
    :header-rows: 1
@@ -166,48 +174,59 @@ a held product of pipeline 0. The worst paths at the lanes' edges:
      - scan in
      - scan out
    * - 0
-     - +4.466
-     - +3.208
-     - +3.383
-     - +1.827
-     - +1.724
+     - +4.737
+     - +2.511
+     - +5.623
+     - +1.499
+     - +1.514
    * - 1
-     - +3.936
-     - +3.258
-     - +3.535
-     - +1.671
-     - +1.722
+     - +4.588
+     - +2.672
+     - +5.837
+     - +1.458
+     - +1.664
    * - 2
-     - +3.526
-     - +3.156
-     - +3.549
-     - +3.039
-     - +3.128
+     - +3.972
+     - +2.363
+     - +5.702
+     - +3.006
+     - +2.443
    * - 3
-     - +3.647
-     - +3.498
-     - +3.478
-     - +3.062
-     - +3.155
+     - +4.003
+     - +2.520
+     - +5.592
+     - +2.431
+     - +2.507
 
 The scan paths of the west lanes are the longest at a lane's edge, because the
 scan ports stand on the east edge and their wires cross the whole middle. In
 func they are timed against a quarter of the period, and in shift against a
 quarter of 40 ns.
 
-``signoff run signoff/jarvis_glrt_l4.toml --early`` on the placed DEF, with the
-lane's views, passed lock, constrained, exceptions and sdc (SIGNOFF PARTIAL,
-43,846 timed endpoints).
+``make check-l4`` passes on the floorplan and the placed design but for one
+item. The lane's layout places its 179 signal pins from 107 to 440 um above its
+outer edge, and 125 of them lie below the pin band that the outline sets, so
+they face the end of the outer macro row:
+
+::
+
+   FAIL 125 lane pins lie outside the pin band 211.34 to 554.56 um, such as ['ld_beat[0]', 'ld_beat[1]']
+
+The top still routed with 17 tracks of overflow, but the lane's pin script must
+take ``LANE_PIN_BAND`` from ``build/outline/lane.mk``.
+
+``signoff run signoff/jarvis_glrt_l4.toml --early`` on the placed DEF of run F
+passed lock, constrained, exceptions and sdc (SIGNOFF PARTIAL, 43,846 timed
+endpoints), with the views of the lane's first placement.
 
 .. image:: l4_placement_density.png
 
 Not done
 --------
 
-- The lane was not laid out at the outline's size, so the top's placement uses
-  a stand-in abstract and timing views of a lane of another size and of the RTL
-  before the boundary registers. Both runs must be repeated once the lane is
-  placed at 1911.36 x 635.04 um with its pins in the band.
+- The lane's views of run H come from a scratch run of the lane's scripts, not
+  from a build of this repository. Run H must be repeated on the lane's own
+  build once its pins are in the band.
 - The lane's count for the outline comes from the lane's synthesis on the trial
   constraints (``make synth-unit UNIT=glrt_lane``), not from the lane's own
   constraints.
