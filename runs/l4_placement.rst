@@ -215,9 +215,9 @@ they face the end of the outer macro row:
 The top still routed with 17 tracks of overflow, but the lane's pin script must
 take ``LANE_PIN_BAND`` from ``build/outline/lane.mk``.
 
-``signoff run signoff/jarvis_glrt_l4.toml --early`` on the placed DEF of run F
-passed lock, constrained, exceptions and sdc (SIGNOFF PARTIAL, 43,846 timed
-endpoints), with the views of the lane's first placement.
+``signoff run signoff/jarvis_glrt_l4.toml --early`` on the placed DEF of run H,
+with the views of run H's lane, passed lock, constrained, exceptions and sdc
+(SIGNOFF PARTIAL, 43,846 timed endpoints). It passed on run F's DEF too.
 
 .. image:: l4_placement_density.png
 
