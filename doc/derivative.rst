@@ -21,7 +21,7 @@ the top's own cells by unit, without the lanes and the macros, beside run K of
 the two-lane block. Scan-ready area counts every flop as its scan twin, as the
 outline does. A ``sg13g2_dfrbpq_1`` grows by 14.5 um2 in the swap. The lane's
 slow view came from the lane placed at the outline's size. Against an earlier
-view of a lane of the plan's size the same synthesis gave 35,251 cells for the
+view of a lane of the estimated size the same synthesis gave 35,251 cells for the
 top, so the counts move by about 1% with the lane's timing, while the
 scan-ready area moved by 0.07%.
 
@@ -176,7 +176,7 @@ their share of the core completely. We chose it from two placements of the top
 and the global route overflowed by 1,135 tracks in the five vertical passages
 through the middle macro row. At 68% it overflowed by 8 tracks, and at 70% by
 15. The lane's own placement at about 70% (a core of 1800 by 646 um, the
-plan's estimate) routed globally with no overflow, so 68% leaves the lane some
+specification's estimate) routed globally with no overflow, so 68% leaves the lane some
 margin. Laid out at the outline's size, the lane filled 72.0% of its core after
 repair and again routed globally with no edge over capacity.
 

@@ -30,7 +30,7 @@ edge over capacity, and gave +0.542 ns of setup slack in func and +0.088 ns of
 hold. Runs A to G used lanes that do not fit the final outline: A to D a
 stand-in abstract and views that OpenSTA wrote from the lane's synthesized
 netlist, and E to G the same stand-in abstract, sized to each outline, with
-the views of the lane's first placement at the plan's size of 1807.68 x
+the views of the lane's first placement at the estimated size of 1807.68 x
 653.94 um. Neither the stand-in nor the script that wrote it is committed.
 
 Overflow and the lane packing
