@@ -47,6 +47,8 @@ export CORE_AREA = $(L4_CORE_AREA)
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
+# The 77 register pins must fit the 47 um of the west channel between its
+# insets, which they do one track apart but not two
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export MAKE_TRACKS = $(BLOCK_FLOW_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2

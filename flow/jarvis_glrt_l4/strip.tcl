@@ -1,4 +1,4 @@
-# Strip geometry of the four-lane top, shared by the macro, pin, row and grid scripts
+# Strip geometry of the four-lane top, shared by the macro, pin and scan scripts
 
 proc l4_lanes {} {
   set lanes {}
@@ -72,9 +72,8 @@ proc l4_layout {} {
   }
   set middle_y [expr { $y0 + round((($y1 - $y0 - $height) / 2.0) / $row) * $row }]
 
-  # The middle row carries no pins, so its halves close up to a narrower
-  # gap, which widens the columns at the lanes' ends for the traffic
-  # between the bands
+  # The middle row carries no pins, so its centre gap is a setting of its
+  # own. Every wire between the two bands passes that gap or a row end.
   set middle_gap $gap
   if { [info exists ::env(L4_MIDDLE_GAP)] } {
     set middle_gap $::env(L4_MIDDLE_GAP)
