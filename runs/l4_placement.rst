@@ -145,7 +145,14 @@ Run H holds 46,160 cells of the top (858,837 um2, scan twins, repair and hold
 buffers included). Counted as the specification counts it, with the lanes'
 scan-ready cells and the macros, the placed design fills 63.5% of the core,
 and 83.75% when each lane counts at its full area. Chains 0 to 11 hold 2,444
-or 2,445 flops, chains 12 to 14 2,412 or 2,413, and chain 15 529.
+or 2,445 flops, chains 12 to 14 2,412 or 2,413, and chain 15 529. The
+placement stage's grid check found every shape of VDD and VSS connected, the
+lanes' Metal5 supply straps included:
+
+::
+
+   [INFO PSM-0040] All shapes on net VDD are connected.
+   [INFO PSM-0040] All shapes on net VSS are connected.
 
 .. list-table:: Slack at placement, ns
    :header-rows: 1
