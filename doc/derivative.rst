@@ -16,7 +16,7 @@ Cell count
 We synthesize the top with the four lanes kept as black boxes, timed by the
 lane's ungraded slow view (``make l4-synth``), and the lane alone from its own
 RTL (``make synth-unit UNIT=glrt_lane``, on the trial constraints). Both ran on
-the RTL with the lane's boundary registers (commit 021fcbd). The table counts
+the RTL with the lane's boundary registers (commit 6d7c031). The table counts
 the top's own cells by unit, without the lanes and the macros, beside run K of
 the two-lane block. Scan-ready area counts every flop as its scan twin, as the
 outline does. A ``sg13g2_dfrbpq_1`` grows by 14.5 um2 in the swap. The lane's
@@ -129,7 +129,7 @@ gives the lane's layout its core (``LANE_CORE_WIDTH``, ``LANE_CORE_HEIGHT``).
 Heights are whole rows of 3.78 um and widths whole sites of 0.48 um, so the
 lanes sit on the top's row grid in any orientation.
 
-.. list-table:: Outline of the derivative, commit 6ec003d
+.. list-table:: Outline of the derivative, commit 5c202c7
    :header-rows: 1
    :widths: 40 60
 

@@ -420,7 +420,7 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - 249,883
    * - ``jarvis_glrt_l4``, lanes as black boxes (l4_placement.rst)
-     - 021fcbd
+     - 6d7c031
      - synthesis
      - +0.00
      - n/a
@@ -430,7 +430,7 @@ Area is standard-cell area plus macros, in um2.
      - 1,594,090 and four lanes
      - 34,990 and four lanes
    * - ``jarvis_glrt_l4`` flat, for comparison (l4_placement.rst)
-     - 021fcbd
+     - 6d7c031
      - synthesis
      - -1.47
      - n/a
@@ -440,7 +440,7 @@ Area is standard-cell area plus macros, in um2.
      - 4,473,143
      - 215,328
    * - four-lane placement E, lanes packed at 65% (l4_placement.rst)
-     - 021fcbd, 80cde3f
+     - 6d7c031, 37e21b5
      - placement, global route
      - +1.100
      - 0
@@ -450,7 +450,7 @@ Area is standard-cell area plus macros, in um2.
      - top's cells and macros
      - top's cells
    * - four-lane placement F, lanes packed at 68% (l4_placement.rst)
-     - 021fcbd, 6ec003d
+     - 6d7c031, 5c202c7
      - placement, global route
      - +1.121
      - 0
@@ -460,7 +460,7 @@ Area is standard-cell area plus macros, in um2.
      - 1,811,125
      - 46,229
    * - four-lane placement H, the lane placed at the outline's size (l4_placement.rst)
-     - 021fcbd, 6ec003d
+     - 6d7c031, 5c202c7
      - placement, global route
      - +1.120
      - 0

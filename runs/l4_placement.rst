@@ -14,8 +14,8 @@ their views only, so paths inside a lane are not part of these figures.
 Inputs
 ------
 
-The final run, H, placed the synthesis of commit 021fcbd (the RTL with the
-lane's boundary registers) under the layout scripts of commit 6ec003d. The top
+The final run, H, placed the synthesis of commit 6d7c031 (the RTL with the
+lane's boundary registers) under the layout scripts of commit 5c202c7. The top
 has 34,978 cells and 7,766 registers of its own, and the lane 44,977 cells and
 7,333 registers. The specification's section Four-lane derivative gives the
 counts by unit and the outline's derivation: a core of 6021.60 x 1338.12 um at
@@ -93,28 +93,28 @@ and routed it globally with no overflow, so we kept 68%.
      - +0.836
      - +0.022
    * - E
-     - 021fcbd
+     - 6d7c031
      - 65%
      - the lane's views
      - 1,135
      - +1.100
      - +0.036
    * - F
-     - 021fcbd
+     - 6d7c031
      - 68%
      - 
      - 8
      - +1.121
      - +0.028
    * - G
-     - 021fcbd
+     - 6d7c031
      - 70%
      - 
      - 15
      - +1.300
      - +0.028
    * - H
-     - 021fcbd
+     - 6d7c031
      - 68%
      - the lane placed at the outline's size
      - 17
@@ -123,7 +123,7 @@ and routed it globally with no overflow, so we kept 68%.
 
 Runs A to D timed the lanes by views from the lane's synthesized netlist, so
 their slack is not comparable with E to H. Run A was repeated and gave the same
-figures, and so did run F at commit 6ec003d.
+figures, and so did run F at commit 5c202c7.
 
 Run H's global route:
 
