@@ -1,0 +1,57 @@
+# Sign-off of glrt_lane, the detector lane hardened as its own level of the
+# four-lane derivative
+
+include = ["signoff/glrt_lane.limits.toml", "signoff/glrt_lane.ports.toml"]
+design = "designs/glrt_lane.json"
+
+# Another build's results can be judged with -D synth=FOLDER -D results=FOLDER
+[vars]
+synth = "build/glrt_lane/synth"
+results = "build/glrt_lane/flow/results/ihp-sg13g2/glrt_lane/base"
+
+[files]
+synth = "$synth/glrt_lane.synth.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/glrt_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/glrt_lane.sdc"]
+
+[decks]
+extra_rules = false
+
+# Reset
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift test_mode bypasses the top's core reset synchronizer, and the tester holds the reset inactive while it shifts"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the lane's reset asserts asynchronously and is released by the top's two-stage core reset synchronizer on core_clk"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and the lane's three chains are put in by the layout flow after synthesis; the ports stand in the RTL with scan_out tied low"
+
+# Coverage
+[[coverage.exclude]]
+module = "recip16"
+text = ["end else if (delta_shifted < -30'sd2048) begin"]
+reason = "for every one of the 65,536 mantissas the seed keeps delta at -524 or above, so the low clamp is never taken"
+
+[[coverage.exclude]]
+module = "lane_whiten"
+text = ["end else if (amount < -8'sd48) begin", "result = term[39] ? -50'sd1 : 50'sd0;"]
+reason = "the window exponent is at most 17, so the smallest shift a caller asks for is -47 (the X term of order 0 with full-scale samples)"
