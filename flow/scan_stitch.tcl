@@ -31,14 +31,23 @@ proc clock_source { iterm } {
 }
 
 # Scan flops by clock
-set flops [dict create clk {} reg_clk {}]
+# The first clock shares the chains, and every other clock gets the last
+# chains, one each.
+set clocks {clk reg_clk}
+if { [info exists ::env(SCAN_CLOCKS)] } {
+  set clocks $::env(SCAN_CLOCKS)
+}
+set flops [dict create]
+foreach clock $clocks {
+  dict set flops $clock {}
+}
 foreach inst [$block getInsts] {
   if { [$inst findITerm SCD] eq "NULL" } {
     continue
   }
   set clock [clock_source [$inst findITerm CLK]]
   if { ![dict exists $flops $clock] } {
-    utl::error FLW 920 "[$inst getName] is clocked from '$clock', not clk or reg_clk."
+    utl::error FLW 920 "[$inst getName] is clocked from '$clock', not [join $clocks { or }]."
   }
   lassign [$inst getLocation] x y
   dict lappend flops $clock [list $inst $x $y]
@@ -55,8 +64,8 @@ proc serpentine { members } {
   return [concat $westward $eastward]
 }
 
-set core_flops [lsort -integer -index 2 [dict get $flops clk]]
-set core_chains [expr { $chains - 1 }]
+set core_flops [lsort -integer -index 2 [dict get $flops [lindex $clocks 0]]]
+set core_chains [expr { $chains - [llength $clocks] + 1 }]
 set order {}
 set count [llength $core_flops]
 for { set chain 0 } { $chain < $core_chains } { incr chain } {
@@ -64,7 +73,9 @@ for { set chain 0 } { $chain < $core_chains } { incr chain } {
   set last [expr { ($chain + 1) * $count / $core_chains - 1 }]
   lappend order [serpentine [lrange $core_flops $first $last]]
 }
-lappend order [serpentine [dict get $flops reg_clk]]
+foreach clock [lrange $clocks 1 end] {
+  lappend order [serpentine [dict get $flops $clock]]
+}
 
 # Net on a pin, made if the pin has none
 proc pin_net { iterm name } {
