@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+"""The top's slow corner must derate a lane arc exactly once, by the grade's late cell derate."""
+
+import argparse
+import json
+import math
+import re
+import sys
+
+TOLERANCE = 0.01
+
+
+def top_arrivals(path):
+    text = open(path).read()
+    graded = re.search(r"^derate_once: arrival under the top's constraints ([\d.]+) ns", text, re.M)
+    plain = re.search(r"^derate_once: arrival without derates ([\d.]+) ns", text, re.M)
+    if not graded or not plain:
+        raise ValueError(f"{path}: no arrivals of the top's run")
+    return float(graded.group(1)), float(plain.group(1))
+
+
+def lane_arrival(path):
+    found = re.search(r"^\s*([\d.]+)\s+data arrival time", open(path).read(), re.M)
+    if not found:
+        raise ValueError(f"{path}: no data arrival time")
+    return float(found.group(1))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--top-log", required=True, help="log of scripts/lane_derate_once.tcl")
+    parser.add_argument("--lane-report", required=True, help="the lane's own timing of the arc, ungraded")
+    parser.add_argument("--grade", required=True, help="grade.json of scripts/grade.py")
+    args = parser.parse_args()
+
+    try:
+        graded, plain = top_arrivals(args.top_log)
+        lane = lane_arrival(args.lane_report)
+        derate = json.load(open(args.grade))["derates"]["slow"]["cell_late"]
+    except (OSError, ValueError, KeyError) as error:
+        print(f"check_lane_derate: {error}")
+        return 1
+    if lane <= 0 or plain <= 0:
+        print("check_lane_derate: an arrival is zero")
+        return 1
+
+    factor = graded / lane
+    print(f"lane arc: {lane:.5f} ns in the lane, {plain:.5f} ns from its view, {graded:.5f} ns at the top's slow corner")
+    print(f"top derate on the view {graded / plain:.4f}, view against the lane {plain / lane:.4f}, "
+          f"in all {factor:.4f} against {derate:.4f}")
+    if abs(factor / derate - 1) > TOLERANCE:
+        times = round(math.log(factor) / math.log(derate), 2)
+        print(f"FAILED: the top derates the lane's arc by {factor:.4f}, which is the grade {times} times, not once")
+        return 1
+    print("the top derates the lane's arc exactly once")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
