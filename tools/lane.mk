@@ -1,6 +1,6 @@
 # The lane as its own level: synthesis with gatesyn and layout with laypnr,
 # included by the main Makefile
-#   make lane-synth | lane-floorplan | lane-place | lane-grt | lane-views [LAYOUT_THREADS=4]
+#   make lane-synth | lane-floorplan | lane-place | lane-grt | lane-views | lane-derate-once [LAYOUT_THREADS=4]
 
 LANE := glrt_lane
 LANE_DESIGN := designs/glrt_lane.json
@@ -126,3 +126,97 @@ check-lane-grid-case: $(LANE_RESULTS)/2_3_floorplan_tapcell.odb
 	  do-2_4_floorplan_pdn,$(LANE_LAYOUT_DIR)/grid_case.log,lane grid check,$(LANE_GRID_CASE)/expected_failures.txt)
 
 .PHONY: check-lane-grid-case
+
+# Views of the placed lane for the top's flow and sign-off
+# Each corner is written in a session of its own, in a variant folder that
+# links the placed database, because with several corners loaded every view
+# takes the slow clock-to-output. The SDC has no driving cells, which the
+# timing model would count into every arc, and no grade, which the top's
+# constraints apply to the lane's arcs as to every other cell.
+LANE_VIEWS_DIR := $(LANE_BUILD)/views
+LANE_VIEWS_WORK := $(LANE_VIEWS_DIR)/work
+LANE_VIEW_RESULTS := $(LANE_VIEWS_WORK)/results/ihp-sg13g2/$(LANE)
+LANE_VIEW_SOURCE := 3_6_place_repair_timing
+
+$(LANE_VIEWS_WORK)/views.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
+	grep -v -e '^ *set_driving_cell' -e '^ *source .*grade' $< > $@.new
+	@if grep -q -e 'set_driving_cell' -e 'grade\.tcl' $@.new; then echo "lane views: $@ keeps a driving cell or the grade"; exit 1; fi
+	mv $@.new $@
+
+# $(1) corner, $(2) its role in the constraints, $(3) the SDC
+define lane_view
+$(LANE_VIEW_RESULTS)/$(1)/$(LANE)_$(1).lib: $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb $(3)
+	@mkdir -p $$(@D)
+	rm -f $$@ $$(@D)/$(LANE).lef
+	ln -sf $$(abspath $(LANE_RESULTS)/$(LANE_VIEW_SOURCE).odb) $$(@D)/$(LANE_VIEW_SOURCE).odb
+	cp $(3) $$(@D)/$(LANE_VIEW_SOURCE).sdc
+	SIGNOFF_MODE=func SIGNOFF_ROLE=$(2) $$(LANE_FLOW_MAKE) WORK_HOME=$(CURDIR)/$(LANE_VIEWS_WORK) \
+	  FLOW_VARIANT=$(1) CORNERS=$(1) ABSTRACT_SOURCE=$(LANE_VIEW_SOURCE) do-generate_abstract \
+	  > $$(@D)/generate_abstract.log 2>&1 || { tail -20 $$(@D)/generate_abstract.log; exit 1; }
+	@test -s $$@ || { echo "lane views: no $$@"; exit 1; }
+
+$(LANE_VIEWS_DIR)/$(LANE)_$(1).lib: $(LANE_VIEW_RESULTS)/$(1)/$(LANE)_$(1).lib
+	cp $$< $$@
+endef
+$(eval $(call lane_view,slow,slow,$(LANE_VIEWS_WORK)/views.sdc))
+$(eval $(call lane_view,typ,typical,$(LANE_VIEWS_WORK)/views.sdc))
+$(eval $(call lane_view,fast,fast,$(LANE_VIEWS_WORK)/views.sdc))
+
+$(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib
+	cp $(LANE_VIEW_RESULTS)/slow/$(LANE).lef $@
+
+LANE_VIEW_FILES := $(LANE_VIEWS_DIR)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_VIEWS_DIR)/$(LANE)_$(corner).lib)
+
+lane-views: $(LANE_VIEW_FILES)
+
+.PHONY: lane-views
+
+# The top's slow corner must derate a lane arc exactly once. The arc from clk
+# to res_hit[0] is timed in the lane itself, ungraded, by laypnr in the slow
+# view's folder, and at the top under its own constraints from the lane's slow
+# view, with the same 20 fF load.
+LANE_DERATE_DIR := $(LANE_VIEWS_DIR)/derate
+LANE_DERATE_CASE := tests/cases/lane_derate
+LANE_ARC_LOAD := 0.020
+KIT_SLOW_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
+
+$(LANE_DERATE_DIR)/lane_arc.rpt: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib flow/glrt_lane/port_arc.tcl
+	@mkdir -p $(@D)
+	SIGNOFF_MODE=func SIGNOFF_ROLE=slow ARC_PORT='res_hit[0]' ARC_LOAD=$(LANE_ARC_LOAD) ARC_REPORT=$(CURDIR)/$@.new \
+	  $(LANE_FLOW_MAKE) WORK_HOME=$(CURDIR)/$(LANE_VIEWS_WORK) FLOW_VARIANT=slow CORNERS=slow \
+	  run RUN_SCRIPT=$(CURDIR)/flow/glrt_lane/port_arc.tcl RUN_LOG_NAME_STEM=port_arc > $(@D)/lane_arc.log 2>&1 \
+	  || { tail -5 $(@D)/lane_arc.log; exit 1; }
+	mv $@.new $@
+
+$(LANE_DERATE_DIR)/grade_top.v: rtl/jarvis_glrt.sv rtl/glrt_lane.sv scripts/lane_grade_top.py scripts/view_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/lane_grade_top.py --rtl rtl/jarvis_glrt.sv --lane-rtl rtl/glrt_lane.sv --out $@
+
+# $(1) the lane view, $(2) the log
+define lane_derate_top
+	GRADE_DIR=$(GRADE_DIR) DERATE_LIBERTY="$(KIT_SLOW_LIBERTY)" DERATE_VIEW=$(1) \
+	  DERATE_NETLIST=$(LANE_DERATE_DIR)/grade_top.v DERATE_TOP=grade_top DERATE_SDC=$(SYNTH_SDC) \
+	  DERATE_PORT='det_data[0]' sta -no_splash -exit scripts/lane_derate_once.tcl > $(2) 2>&1 \
+	  || { tail -5 $(2); exit 1; }
+endef
+
+lane-derate-once: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib $(LANE_DERATE_DIR)/lane_arc.rpt $(LANE_DERATE_DIR)/grade_top.v \
+  scripts/lane_derate_once.tcl scripts/check_lane_derate.py $(GRADE_DIR)/grade.tcl
+	$(call lane_derate_top,$(LANE_VIEWS_DIR)/$(LANE)_slow.lib,$(LANE_DERATE_DIR)/top.log)
+	$(PYTHON) scripts/check_lane_derate.py --top-log $(LANE_DERATE_DIR)/top.log \
+	  --lane-report $(LANE_DERATE_DIR)/lane_arc.rpt --grade $(GRADE_DIR)/grade.json
+
+# Bad case: the same view with its delays scaled by the grade
+check-lane-derate-case: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib $(LANE_DERATE_DIR)/lane_arc.rpt \
+  $(LANE_DERATE_DIR)/grade_top.v $(GRADE_DIR)/grade.tcl
+	$(PYTHON) $(LANE_DERATE_CASE)/graded_view.py --view $(LANE_VIEWS_DIR)/$(LANE)_slow.lib \
+	  --scale $$($(PYTHON) -c 'import json; print(json.load(open("$(GRADE_DIR)/grade.json"))["derates"]["slow"]["cell_late"])') \
+	  --out $(LANE_DERATE_DIR)/graded_slow.lib
+	$(call lane_derate_top,$(LANE_DERATE_DIR)/graded_slow.lib,$(LANE_DERATE_DIR)/top_case.log)
+	$(call expect_failures,$(PYTHON) scripts/check_lane_derate.py --top-log $(LANE_DERATE_DIR)/top_case.log \
+	  --lane-report $(LANE_DERATE_DIR)/lane_arc.rpt --grade $(GRADE_DIR)/grade.json,$(LANE_DERATE_DIR)/case.log,lane derate check,\
+	  $(LANE_DERATE_CASE)/expected_failures.txt)
+
+.PHONY: lane-derate-once check-lane-derate-case
