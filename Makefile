@@ -53,6 +53,30 @@ $(PICTURE_DIR)/routed.png: $(LAYOUT_RESULTS)/6_final.gds scripts/gds_picture.py
 
 picture: $(PICTURE_DIR)/placed.png $(PICTURE_DIR)/density.png $(PICTURE_DIR)/routed.png
 
+# Picture of the placed lane with its Metal4 and Metal5 grid
+LANE_PICTURE := $(LANE_BUILD)/pictures/placed.png
+
+$(LANE_PICTURE): $(LANE_PLACED_DEF) scripts/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(KIT_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=1200 \
+	  PICTURE_HIDDEN_LAYERS="Metal1 Metal2 Metal3" PICTURE_LAYOUT=$@ \
+	  openroad -no_splash -exit scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+lane-picture: $(LANE_PICTURE)
+
+# The longest bus between the top and a lane, register to register at the
+# slow corner, for the lane's port budgets
+LANE_BUS_LENGTH_UM := 1800
+LANE_BUS_SEGMENTS := 4
+
+lane-bus-estimate: $(GRADE_DIR)/grade.tcl scripts/lane_bus_estimate.tcl
+	@mkdir -p $(LANE_BUILD)
+	BUS_LIBERTY=$(CELL_LIBERTY)_slow_1p08V_125C.lib BUS_GRADE=$(GRADE_DIR)/grade.tcl BUS_LENGTH_UM=$(LANE_BUS_LENGTH_UM) \
+	  BUS_SEGMENTS=$(LANE_BUS_SEGMENTS) BUS_NETLIST=$(LANE_BUILD)/bus_estimate.v \
+	  sta -no_splash -exit scripts/lane_bus_estimate.tcl > $(LANE_BUILD)/bus_estimate.txt 2>&1 \
+	  || { tail -5 $(LANE_BUILD)/bus_estimate.txt; exit 1; }
+	@grep -E "bus_estimate|data arrival time|library setup time|\^ launch/Q" $(LANE_BUILD)/bus_estimate.txt | sort -u
+
 # Floorplan and scan targets of the placed design. The check must first
 # reject a floorplan that breaks them, with each expected failure.
 FLOORPLAN_CASE := tests/cases/floorplan
@@ -580,6 +604,6 @@ ci-layout:
 routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
-.PHONY: floorplan place route gds picture check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
+.PHONY: floorplan place route gds picture lane-picture lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
   bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture
