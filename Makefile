@@ -62,7 +62,11 @@ $(LANE_PICTURE): $(LANE_PLACED_DEF) scripts/picture.tcl
 	  PICTURE_HIDDEN_LAYERS="Metal1 Metal2 Metal3" PICTURE_LAYOUT=$@ \
 	  openroad -no_splash -exit scripts/picture.tcl > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
 
-lane-picture: $(LANE_PICTURE)
+# Eight colours keep the committed copy (runs/lane_placement.png) near 100 kB
+$(LANE_BUILD)/pictures/placed_8.png: $(LANE_PICTURE)
+	convert $< -colors 8 $@
+
+lane-picture: $(LANE_PICTURE) $(LANE_BUILD)/pictures/placed_8.png
 
 # The longest bus between the top and a lane, register to register at the
 # slow corner, for the lane's port budgets
