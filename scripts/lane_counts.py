@@ -10,7 +10,8 @@ from collections import defaultdict
 UNITS = [
     ("recursion (u_levinson)", re.compile(r"^u_levinson\.")),
     ("whitening and test (u_whiten)", re.compile(r"^u_whiten\.")),
-    ("CUT bank, loaded from ld_*", re.compile(r"^(g_bank\[|u_header_gate|work_)")),
+    ("load pin registers (ld_*)", re.compile(r"^(pin_|ld_ready)")),
+    ("CUT bank", re.compile(r"^(g_bank\[|u_header_gate|work_)")),
     ("result registers (res_*)", re.compile(r"^res_")),
 ]
 OTHER = "state and control"
