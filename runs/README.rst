@@ -469,3 +469,33 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - 1,815,476
      - 46,160
+   * - ``glrt_lane`` alone at 7.692 ns, lane level (lane_placement.rst)
+     - 148fd08
+     - synthesis
+     - +0.01
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 711,657
+     - 44,851
+   * - ``glrt_lane`` placed as its own level, 1,800.00 x 646.38 um core (lane_placement.rst)
+     - f315c24
+     - global route, views from placement
+     - +0.675
+     - 0
+     - +0.092
+     - 0
+     - n/a
+     - 863,262
+     - 50,938
+   * - sign-off ``--early`` on the placed lane's DEF (lane_placement.rst): PARTIAL, lock, sdc, constrained and exceptions pass
+     - f315c24
+     - placement
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

@@ -1,0 +1,222 @@
+Lane level
+==========
+
+The four-lane derivative hardens the lane once, as the level ``glrt_lane``, and
+places it four times in ``jarvis_glrt_l4`` (the specification, section
+Four-lane derivative). The level is built from the same ``rtl/glrt_lane.sv`` as
+the two-lane block, has no parameters and has a single clock, ``core_clk`` on
+``clk``. It is tested where it stands, by the top's testbench at four lanes,
+with ``dut.u_glrt.u_lane[0].lane`` as the instance whose power it counts. This
+section gives what the lane's own flow needs: its port budgets, outline, pins,
+power grid, scan chains and the timing views that it hands to the top.
+
+Port budgets
+------------
+
+Every load input lands in a register at the lane's pin edge, and every result
+output, ``ld_ready`` among them, comes from one. The top registers both buses
+where they leave the dispatch and enter the output stage, in the middle of the
+strip. Each bus therefore runs from a register to a register, and its wire is
+at most one lane long (1.8 mm), because the lanes face the middle with their
+pin edge.
+
+We timed that longest bus at the slow corner under the grade
+(``make lane-bus-estimate``, commit 514a55b): 1,800 um of wire at the
+platform's signal wire resistance and capacitance (2.07 ohm/um,
+0.173 fF/um), cut into four segments by three ``sg13g2_buf_4`` repeaters.
+
+.. list-table:: Longest top-to-lane bus, slow corner, graded
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - ns
+   * - clock-to-output of the launching register (78 fF of wire)
+     - 0.625
+   * - three repeaters and four wire segments
+     - 1.210
+   * - arrival at the capturing register, clock at 0
+     - 1.835
+   * - setup of the capturing register
+     - 0.253
+
+The period is 7.692 ns, of which 7.462 ns are left after the setup
+uncertainty. We give each side of the boundary 3.0 ns of outside delay:
+
+* an input (``ld_*``, ``res_ready``) may arrive 3.0 ns after the clock. The
+  top needs 1.835 ns to bring it to the lane's pin, so it keeps 1.17 ns for a
+  bus that does not run straight, and the lane keeps 4.46 ns to its pin
+  register.
+* an output (``res_*``, ``ld_ready``) must leave 3.0 ns for the outside. The
+  top needs 1.21 ns of wire and repeaters and 0.25 ns of setup, which leaves
+  1.54 ns in hand, and the lane has 4.46 ns for its clock-to-output.
+
+Hold is counted from the clock edge (``-min 0.0``) on both sides, so that each
+level repairs its own hold against the other's earliest change. The top drives
+each lane input from a repeater no bigger than ``sg13g2_buf_2`` and places its
+first repeater on each lane output within about 95 um of the pin, so that an
+output sees at most 20 fF (3.5 fF of buffer input and 95 um of wire). Scan ports get a
+quarter of the period, as at the top, and in shift every port gets a quarter
+of the 40 ns shift period.
+
+.. list-table:: Port budgets of the lane (signoff/glrt_lane.ports.toml)
+   :header-rows: 1
+   :widths: 30 14 28 28
+
+   * - ports
+     - mode
+     - input delay, min and max
+     - output delay, min and max
+   * - ``ld_*``, ``res_*``
+     - func
+     - 0.0 and 3.0 ns
+     - 0.0 and 3.0 ns
+   * - ``scan_in*``, ``scan_out*``, ``scan_en``
+     - func
+     - 0 and 25% of the period
+     - 0 and 25% of the period
+   * - every port
+     - shift
+     - 0 and 25% of the period
+     - 0 and 25% of the period
+
+The reset ``rst_n`` leaves the top's core synchronizer. The top keeps half the
+period for that register and its wire, and the lane bounds its own reset tree
+to the other half, 3.846 ns, with ``set_max_delay -ignore_clock_latency`` and
+no hold check. In shift the top's ``test_mode`` bypasses the synchronizer and
+the tester holds the reset inactive.
+
+Outline
+-------
+
+Until the derivative's outline is frozen the lane takes the plan's estimate,
+a core of 1,800.00 by 646.38 um (3,750 sites by 171 rows). Two lanes and the
+50 um channel fill the top's core height of about 1.34 mm, which gives
+(1,340 - 50) / 2 = 645 um a lane. The die adds 3.84 um at each side and 3.78 um
+at top and bottom, 1,807.68 by 653.94 um. When the outline is fixed it is
+written to ``build/outline/lane.mk`` as ``LANE_CORE_WIDTH`` and
+``LANE_CORE_HEIGHT``, in whole sites (0.48 um) and rows (3.78 um).
+
+The synthesized lane of commit 148fd08 counts 7,206 registers, and scan twins
+add 104,974 um2 to its 711,657 um2 of cells (the twin of ``sg13g2_dfrbpq_1``
+is 14.5 um2 larger). The scan-ready 816,631 um2 fill 70.2% of that core.
+
+Pins
+----
+
+Every signal pin lies on the east edge, the edge that faces the middle of the
+strip. The east end's lanes are the same layout mirrored by the top, so their
+pins face west. From south to north the pins come in three groups, each in the
+order of its bus bits, so that the wires from the dispatch and to the output
+stage never cross.
+
+.. list-table:: Pins on the east edge
+   :header-rows: 1
+   :widths: 24 56 20
+
+   * - group
+     - ports
+     - layer
+   * - load bus, south half
+     - ``ld_valid``, ``ld_ready``, ``ld_beat``, ``ld_lag_re``, ``ld_lag_im``,
+       ``ld_smp``, ``ld_eta``, ``ld_exp``, ``ld_k``, ``ld_range``,
+       ``ld_sweep_start``, ``ld_blank`` (128 pins)
+     - Metal3
+   * - test and reset, below the middle
+     - ``rst_n``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
+     - Metal3
+   * - clock, at the middle
+     - ``clk``
+     - Metal5
+   * - result bus, north half
+     - ``res_valid``, ``res_ready``, ``res_hit``, ``res_xpow``, ``res_range``,
+       ``res_sweep_start`` (42 pins)
+     - Metal3
+
+The clock pin sits on Metal5 because the top's trunk reaches the lane along
+Metal5 and the lane's own trunk leaves the pin on the same layer, in the free
+tracks that the grid keeps at the middle row.
+
+Power grid
+----------
+
+The lane's grid is made of Metal1 rails, vertical Metal4 straps joined to the
+rails by stacked vias, and horizontal Metal5 straps joined to the Metal4 straps.
+The Metal5 straps are the lane's supply pins, and the top's TopMetal1 straps
+land on them where they cross. The top cannot place vias inside the lane, so
+without the Metal4 straps nothing would join the rails to the pins.
+
+.. list-table:: Lane grid
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - layer
+     - width
+     - placement
+   * - Metal1
+     - 0.44 um
+     - rails on every row
+   * - Metal4
+     - 1.6 um
+     - a VDD and a VSS strap 4.0 um apart every 50.4 um
+   * - Metal5
+     - 2.2 um
+     - a VDD and a VSS strap one row apart every 16 rows (60.48 um), each
+       between two rails, the pairs half a pitch either side of the middle
+       row
+
+The floorplan stage checks every rail and strap of VDD and VSS for a path to
+the supply pins, with ``check_power_grid``, and stops on the first net that
+fails. The check's bad case (``make check-lane-grid-case``) is the grid without
+its Metal4 straps: the grid generator then keeps the rails and drops the
+Metal5 straps that join nothing, no supply pin is left, and the check stops
+the stage.
+
+Scan
+----
+
+Every flop is swapped for its scan twin after the grid, and after the first
+global placement the flops are cut into three bands of equal count from south
+to north. Each band is one chain, from ``scan_in[j]`` west along its lower half
+and back east along its upper half to ``scan_out[j]``, so both ends lie near
+the pins. The top joins lane i chain j into its own chain 3i + j. The
+synthesized lane of commit 148fd08 gives three chains of 2,402 flops.
+
+Timing views
+------------
+
+The top's flow and sign-off read the lane as a Liberty cell and an abstract
+LEF. The views are written from the lane's constraints without any
+``set_driving_cell`` and without the grade, each corner in a session of its
+own. The timing model would otherwise count the clock port's driving cell into
+every arc, and with several corners loaded the fast view would take the slow
+clock-to-output. The grade is left out because the top's constraints derate
+every cell at the slow corner by 1.1235, the lane's Liberty cell as well, and a
+graded view would be derated twice (1.262).
+
+``make lane-derate-once`` holds that rule. It times the arc from ``clk`` to
+``res_hit[0]`` in the placed lane without the grade, and again at a top that
+has the block's ports and reads the block's own constraints, with the lane's
+slow view driving ``det_data[0]`` at the same 20 fF. The second must be the
+first times the grade's late cell derate, within 1%. Note that a view written
+in a session with the grade in force comes out the same as one without it,
+because the timing model leaves derates out. The bad case
+(``make check-lane-derate-case``) is therefore the slow view with its delay
+tables scaled by the grade, as a hand-off view carries it.
+
+.. list-table:: One lane arc at the top's slow corner, placement of commit 148fd08
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - view
+     - lane, ungraded
+     - top
+     - factor
+   * - ungraded (the lane's views)
+     - 0.59920 ns
+     - 0.67359 ns
+     - 1.1241
+   * - graded (bad case)
+     - 0.59920 ns
+     - 0.75678 ns
+     - 1.2630
