@@ -99,10 +99,14 @@ if {$test_controls eq "free" || $mode eq "shift"} {
   set_max_delay $shift_period -from $scan_enable
 }
 
-# Asynchronous reset
-# rst_n leaves the top's core synchronizer and asserts every lane flop asynchronously. The top keeps
-# half the period for the synchronizer and its wire, so the lane's reset tree gets the other half and
-# has no hold check.
-set reset_bound [expr {7.692 / 2.0}]
-set_max_delay -ignore_clock_latency $reset_bound -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# Reset
+# rst_n leaves the top's core reset synchronizer, which releases it on core_clk, so at the lane it is
+# an input of core_clk whose release is timed by recovery and removal at every lane flop. In func the
+# top keeps half the period for that register and its wire, and the lane's reset tree gets the rest.
+if {$mode eq "func"} {
+  set reset_delay [expr {$core_period / 2.0}]
+} else {
+  set reset_delay $bus_delay
+}
+set_input_delay {*}$core_edge -max $reset_delay [get_ports rst_n]
+set_input_delay {*}$core_edge -min 0.0 [get_ports rst_n]

@@ -71,6 +71,10 @@ of the 40 ns shift period.
      - func
      - 0.0 and 3.0 ns
      - 0.0 and 3.0 ns
+   * - ``rst_n``
+     - func
+     - 0.0 and 3.846 ns
+     -
    * - ``scan_in*``, ``scan_out*``, ``scan_en``
      - func
      - 0 and 25% of the period
@@ -80,11 +84,13 @@ of the 40 ns shift period.
      - 0 and 25% of the period
      - 0 and 25% of the period
 
-The reset ``rst_n`` leaves the top's core synchronizer. The top keeps half the
-period for that register and its wire, and the lane bounds its own reset tree
-to the other half, 3.846 ns, with ``set_max_delay -ignore_clock_latency`` and
-no hold check. In shift the top's ``test_mode`` bypasses the synchronizer and
-the tester holds the reset inactive.
+The reset ``rst_n`` leaves the top's core reset synchronizer, which releases
+it on ``core_clk``. At the lane it is therefore an input of ``core_clk`` like
+the buses, and its release is timed by recovery and removal at every lane
+flop. The top keeps half the period (3.846 ns) for the synchronizer and its
+wire to the four lanes, and the lane's reset tree gets the rest. In shift the
+top's ``test_mode`` bypasses the synchronizer, the tester holds the reset
+inactive, and the port has the quarter period of every port.
 
 Outline
 -------

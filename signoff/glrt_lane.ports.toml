@@ -13,6 +13,11 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 
 [[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.0, 3.846]
+
+[[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
 input_pct = [0.0, 25.0]

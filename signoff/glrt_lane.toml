@@ -25,19 +25,6 @@ sdc = ["constraints/glrt_lane.sdc"]
 [decks]
 extra_rules = false
 
-# Reset
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in shift test_mode bypasses the top's core reset synchronizer, and the tester holds the reset inactive while it shifts"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "the lane's reset asserts asynchronously and is released by the top's two-stage core reset synchronizer on core_clk"
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
