@@ -49,8 +49,8 @@ def main():
     print(f"top derate on the view {graded / plain:.4f}, view against the lane {plain / lane:.4f}, "
           f"in all {factor:.4f} against {derate:.4f}")
     if abs(factor / derate - 1) > TOLERANCE:
-        times = round(math.log(factor) / math.log(derate), 2)
-        print(f"FAILED: the top derates the lane's arc by {factor:.4f}, which is the grade {times} times, not once")
+        times = math.log(factor) / math.log(derate)
+        print(f"FAILED: the top derates the lane's arc by {factor:.4f}, which is the grade {times:.1f} times, not once")
         return 1
     print("the top derates the lane's arc exactly once")
     return 0

@@ -1,13 +1,12 @@
 # Lane pins, all on the east edge that faces the middle of the strip
-# South to north: the load bus, the clock, reset and test pins round the
-# middle, and the result bus. The top's dispatch and output stage take the
-# buses in the same order, so no bit crosses another between the two.
+# South to north: the load bus, reset and test pins, the clock and the result
+# bus. The top's dispatch and output stage take the buses in the same order,
+# so no bit crosses another between the two.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set y0 [expr { [$core yMin] / double($dbu) }]
 set y1 [expr { [$core yMax] / double($dbu) }]
-set middle [expr { ($y0 + $y1) / 2.0 }]
 
 proc bus_pins { patterns } {
   set names {}
@@ -45,17 +44,33 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# The groups keep a gap of 20 um round the middle, where the clock enters
+# Pin band
+# The top's macro rows cover part of the lane's pin edge, so the outline
+# gives the band between them, in um from the lane's outer edge. The pins
+# then keep to that band, and without it to the whole edge.
+set band_low $y0
+set band_high $y1
+if { [info exists ::env(LANE_PIN_BAND)] && $::env(LANE_PIN_BAND) ne "" } {
+  lassign $::env(LANE_PIN_BAND) band_low band_high
+}
+
+# The clock enters between the test pins and the result bus, and the load
+# bus below takes the band in proportion to its count. The groups keep a gap
+# of 20 um on each side of the clock.
 set gap 20.0
 set inset 10.0
+set track 0.42
+set below [expr { [llength $load] + [llength $test] }]
+set share [expr { double($below) / ($below + [llength $result]) }]
+set clock_y [expr { round(($band_low + $share * ($band_high - $band_low)) / $track) * $track }]
 set_io_pin_constraint -pin_names $load -group -order \
-  -region [format "right:%.2f-%.2f" [expr { $y0 + $inset }] [expr { $middle - 2 * $gap }]]
+  -region [format "right:%.2f-%.2f" [expr { $band_low + $inset }] [expr { $clock_y - 2 * $gap }]]
 set_io_pin_constraint -pin_names $test -group -order \
-  -region [format "right:%.2f-%.2f" [expr { $middle - 2 * $gap }] [expr { $middle - $gap }]]
+  -region [format "right:%.2f-%.2f" [expr { $clock_y - 2 * $gap }] [expr { $clock_y - $gap }]]
 set_io_pin_constraint -pin_names $result -group -order \
-  -region [format "right:%.2f-%.2f" [expr { $middle + $gap }] [expr { $y1 - $inset }]]
+  -region [format "right:%.2f-%.2f" [expr { $clock_y + $gap }] [expr { $band_high - $inset }]]
 
-# Clock pin on the lane's trunk layer, at the middle of the edge
+# Clock pin on the lane's trunk layer
 set die [$block getDieArea]
 set die_x1 [expr { [$die xMax] / double($dbu) }]
-place_pin -pin_name clk -layer Metal5 -location [list $die_x1 $middle] -force_to_die_boundary
+place_pin -pin_name clk -layer Metal5 -location [list $die_x1 $clock_y] -force_to_die_boundary
