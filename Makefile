@@ -70,7 +70,7 @@ lane-picture: $(LANE_PICTURE) $(LANE_BUILD)/pictures/placed_8.png
 
 # The longest bus between the top and a lane, register to register at the
 # slow corner, for the lane's port budgets
-LANE_BUS_LENGTH_UM := 1800
+LANE_BUS_LENGTH_UM := 1920
 LANE_BUS_SEGMENTS := 4
 
 lane-bus-estimate: $(GRADE_DIR)/grade.tcl scripts/lane_bus_estimate.tcl
