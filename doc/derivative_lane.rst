@@ -17,11 +17,11 @@ Every load input lands in a register at the lane's pin edge, and every result
 output, ``ld_ready`` among them, comes from one. The top registers both buses
 where they leave the dispatch and enter the output stage, in the middle of the
 strip. Each bus therefore runs from a register to a register, and its wire is
-at most one lane long (1.8 mm), because the lanes face the middle with their
-pin edge.
+at most one lane long (1.92 mm in the outline below), because the lanes face
+the middle with their pin edge.
 
 We timed that longest bus at the slow corner under the grade
-(``make lane-bus-estimate``, commit 514a55b): 1,800 um of wire at the
+(``make lane-bus-estimate``): 1,920 um of wire at the
 platform's signal wire resistance and capacitance (2.07 ohm/um,
 0.173 fF/um), cut into four segments by three ``sg13g2_buf_4`` repeaters.
 
@@ -31,25 +31,25 @@ platform's signal wire resistance and capacitance (2.07 ohm/um,
 
    * - item
      - ns
-   * - clock-to-output of the launching register (78 fF of wire)
-     - 0.625
+   * - clock-to-output of the launching register (83 fF of wire)
+     - 0.648
    * - three repeaters and four wire segments
-     - 1.210
+     - 1.270
    * - arrival at the capturing register, clock at 0
-     - 1.835
+     - 1.918
    * - setup of the capturing register
-     - 0.253
+     - 0.258
 
 The period is 7.692 ns, of which 7.462 ns are left after the setup
 uncertainty. We give each side of the boundary 3.0 ns of outside delay:
 
 * an input (``ld_*``, ``res_ready``) may arrive 3.0 ns after the clock. The
-  top needs 1.835 ns to bring it to the lane's pin, so it keeps 1.17 ns for a
+  top needs 1.92 ns to bring it to the lane's pin, so it keeps 1.08 ns for a
   bus that does not run straight, and the lane keeps 4.46 ns to its pin
   register.
 * an output (``res_*``, ``ld_ready``) must leave 3.0 ns for the outside. The
-  top needs 1.21 ns of wire and repeaters and 0.25 ns of setup, which leaves
-  1.54 ns in hand, and the lane has 4.46 ns for its clock-to-output.
+  top needs 1.27 ns of wire and repeaters and 0.26 ns of setup, which leaves
+  1.47 ns in hand, and the lane has 4.46 ns for its clock-to-output.
 
 Hold is counted from the clock edge (``-min 0.0``) on both sides, so that each
 level repairs its own hold against the other's earliest change. The top drives
@@ -95,26 +95,32 @@ inactive, and the port has the quarter period of every port.
 Outline
 -------
 
-Until the derivative's outline is frozen the lane takes the plan's estimate,
-a core of 1,800.00 by 646.38 um (3,750 sites by 171 rows). Two lanes and the
-50 um channel fill the top's core height of about 1.34 mm, which gives
-(1,340 - 50) / 2 = 645 um a lane. The die adds 3.84 um at each side and 3.78 um
-at top and bottom, 1,807.68 by 653.94 um. When the outline is fixed it is
-written to ``build/outline/lane.mk`` as ``LANE_CORE_WIDTH`` and
-``LANE_CORE_HEIGHT``, in whole sites (0.48 um) and rows (3.78 um).
+The lane's core and pin band come from the derivative's outline, which the
+top's floorplan derives from both levels' synthesized netlists and writes to
+``build/outline/outline.mk`` (``LANE_CORE_WIDTH``, ``LANE_CORE_HEIGHT`` and
+``LANE_PIN_BAND``, in whole sites of 0.48 um and rows of 3.78 um). Two lanes
+and a channel of at least 50 um fill the top's core height, and the lanes are
+packed at 68%. The outline of the top's floorplan run gave a core of 1,911.36
+by 635.04 um in a die of 1,919.04 by 642.60 um (3.84 um at each side, 3.78 um
+at top and bottom). Without that file the lane takes the plan's estimate, a
+core of 1,800.00 by 646.38 um.
 
 The synthesized lane of commit 148fd08 counts 7,206 registers, and scan twins
 add 104,974 um2 to its 711,657 um2 of cells (the twin of ``sg13g2_dfrbpq_1``
-is 14.5 um2 larger). The scan-ready 816,631 um2 fill 70.2% of that core.
+is 14.5 um2 larger). The scan-ready 816,631 um2 fill 67.3% of the outline's
+core.
 
 Pins
 ----
 
 Every signal pin lies on the east edge, the edge that faces the middle of the
-strip. The east end's lanes are the same layout mirrored by the top, so their
-pins face west. From south to north the pins come in three groups, each in the
-order of its bus bits, so that the wires from the dispatch and to the output
-stage never cross.
+strip. The east end's lanes are the same layout mirrored by the top, and the
+north lanes are flipped, so every lane counts its pin band from its outer
+edge. The top's macro rows cover the rest of the edge, and the pins keep to the
+band between them (211.34 to 553.39 um in the outline above). From south to
+north the pins come in three groups, each in the order of its bus bits, so that
+the wires from the dispatch and to the output stage never cross. The clock pin
+divides the band in proportion to the pins on each side.
 
 .. list-table:: Pins on the east edge
    :header-rows: 1
@@ -123,25 +129,25 @@ stage never cross.
    * - group
      - ports
      - layer
-   * - load bus, south half
+   * - load bus, lowest
      - ``ld_valid``, ``ld_ready``, ``ld_beat``, ``ld_lag_re``, ``ld_lag_im``,
        ``ld_smp``, ``ld_eta``, ``ld_exp``, ``ld_k``, ``ld_range``,
        ``ld_sweep_start``, ``ld_blank`` (128 pins)
      - Metal3
-   * - test and reset, below the middle
+   * - test and reset
      - ``rst_n``, ``scan_en``, ``scan_in[2:0]``, ``scan_out[2:0]``
      - Metal3
-   * - clock, at the middle
+   * - clock
      - ``clk``
      - Metal5
-   * - result bus, north half
+   * - result bus, highest
      - ``res_valid``, ``res_ready``, ``res_hit``, ``res_xpow``, ``res_range``,
        ``res_sweep_start`` (42 pins)
      - Metal3
 
 The clock pin sits on Metal5 because the top's trunk reaches the lane along
 Metal5 and the lane's own trunk leaves the pin on the same layer, in the free
-tracks that the grid keeps at the middle row.
+tracks that the grid keeps at the pin's row.
 
 Power grid
 ----------
@@ -168,8 +174,8 @@ without the Metal4 straps nothing would join the rails to the pins.
    * - Metal5
      - 2.2 um
      - a VDD and a VSS strap one row apart every 16 rows (60.48 um), each
-       between two rails, the pairs half a pitch either side of the middle
-       row
+       between two rails, the pairs half a pitch either side of the clock
+       pin's row
 
 The floorplan stage checks every rail and strap of VDD and VSS for a path to
 the supply pins, with ``check_power_grid``, and stops on the first net that
@@ -210,7 +216,7 @@ because the timing model leaves derates out. The bad case
 (``make check-lane-derate-case``) is therefore the slow view with its delay
 tables scaled by the grade, as a hand-off view carries it.
 
-.. list-table:: One lane arc at the top's slow corner, placement of commit 148fd08
+.. list-table:: One lane arc at the top's slow corner (the run record Lane placement, run 2)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -219,10 +225,10 @@ tables scaled by the grade, as a hand-off view carries it.
      - top
      - factor
    * - ungraded (the lane's views)
-     - 0.59920 ns
-     - 0.67359 ns
-     - 1.1241
+     - 0.63770 ns
+     - 0.71691 ns
+     - 1.1242
    * - graded (bad case)
-     - 0.59920 ns
-     - 0.75678 ns
-     - 1.2630
+     - 0.63770 ns
+     - 0.80545 ns
+     - 1.2631

@@ -479,7 +479,7 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - 711,657
      - 44,851
-   * - ``glrt_lane`` placed as its own level, 1,800.00 x 646.38 um core (lane_placement.rst)
+   * - ``glrt_lane`` placed as its own level, run 1, the plan's 1,800.00 x 646.38 um core (lane_placement.rst)
      - f315c24
      - global route, views from placement
      - +0.675
@@ -489,8 +489,18 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - 863,262
      - 50,938
-   * - sign-off ``--early`` on the placed lane's DEF (lane_placement.rst): PARTIAL, lock, sdc, constrained and exceptions pass
-     - f315c24
+   * - ``glrt_lane`` placed as its own level, run 2, the derivative's 1,911.36 x 635.04 um core (lane_placement.rst)
+     - a0b6f8b
+     - global route, views from placement
+     - +0.735
+     - 0
+     - +0.094
+     - 0
+     - n/a
+     - 865,420
+     - 50,856
+   * - sign-off ``--early`` on run 2's placed lane (lane_placement.rst): PARTIAL, lock, sdc, constrained and exceptions pass; ``--only crossings,structure`` passes
+     - a0b6f8b
      - placement
      - n/a
      - n/a
