@@ -86,6 +86,10 @@
       "constraints/glrt_lane.sdc"
     ]
   },
+  "goal": {
+    "figure": "bench_lane_cycles_per_cell",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []

@@ -22,6 +22,10 @@ sdc = ["constraints/glrt_lane.sdc"]
 name = "shift"
 sdc = ["constraints/glrt_lane.sdc"]
 
+# The top's bench around the lane holds the corner-turn macros; the lane has none
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [decks]
 extra_rules = false
 
