@@ -105,10 +105,10 @@ by 635.04 um in a die of 1,919.04 by 642.60 um (3.84 um at each side, 3.78 um
 at top and bottom). Without that file the lane takes the plan's estimate, a
 core of 1,800.00 by 646.38 um.
 
-The synthesized lane of commit 148fd08 counts 7,206 registers, and scan twins
-add 104,974 um2 to its 711,657 um2 of cells (the twin of ``sg13g2_dfrbpq_1``
-is 14.5 um2 larger). The scan-ready 816,631 um2 fill 67.3% of the outline's
-core.
+The synthesized lane with its boundary registers (the run record Lane
+placement, run 3) counts 44,997 cells and 7,333 registers, and scan twins add
+106,817 um2 to its 718,148 um2 of cells (the twin of ``sg13g2_dfrbpq_1`` is
+14.5 um2 larger). The scan-ready 824,965 um2 fill 68.0% of the outline's core.
 
 Pins
 ----
@@ -191,8 +191,8 @@ Every flop is swapped for its scan twin after the grid, and after the first
 global placement the flops are cut into three bands of equal count from south
 to north. Each band is one chain, from ``scan_in[j]`` west along its lower half
 and back east along its upper half to ``scan_out[j]``, so both ends lie near
-the pins. The top joins lane i chain j into its own chain 3i + j. The
-synthesized lane of commit 148fd08 gives three chains of 2,402 flops.
+the pins. The top joins lane i chain j into its own chain 3i + j. The lane of
+run 3 gives chains of 2,444, 2,444 and 2,445 flops.
 
 Timing views
 ------------
@@ -216,7 +216,7 @@ because the timing model leaves derates out. The bad case
 (``make check-lane-derate-case``) is therefore the slow view with its delay
 tables scaled by the grade, as a hand-off view carries it.
 
-.. list-table:: One lane arc at the top's slow corner (the run record Lane placement, run 2)
+.. list-table:: One lane arc at the top's slow corner (the run record Lane placement, run 3)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -225,10 +225,10 @@ tables scaled by the grade, as a hand-off view carries it.
      - top
      - factor
    * - ungraded (the lane's views)
-     - 0.63770 ns
-     - 0.71691 ns
+     - 0.61570 ns
+     - 0.69217 ns
      - 1.1242
    * - graded (bad case)
-     - 0.63770 ns
-     - 0.80545 ns
-     - 1.2631
+     - 0.61570 ns
+     - 0.77765 ns
+     - 1.2630

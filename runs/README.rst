@@ -469,18 +469,18 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - 1,815,476
      - 46,160
-   * - ``glrt_lane`` alone at 7.692 ns, lane level (lane_placement.rst)
-     - 148fd08
+   * - ``glrt_lane`` alone at 7.692 ns with its boundary registers, lane level, run 3 (lane_placement.rst)
+     - c9d6cb7
      - synthesis
-     - +0.01
+     - +0.005
      - n/a
      - n/a
      - n/a
      - n/a
-     - 711,657
-     - 44,851
-   * - ``glrt_lane`` placed as its own level, run 1, the plan's 1,800.00 x 646.38 um core (lane_placement.rst)
-     - f315c24
+     - 718,148
+     - 44,997
+   * - ``glrt_lane`` placed as its own level, run 1, released lane, the plan's 1,800.00 x 646.38 um core (lane_placement.rst)
+     - 4e7ef21
      - global route, views from placement
      - +0.675
      - 0
@@ -489,8 +489,8 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - 863,262
      - 50,938
-   * - ``glrt_lane`` placed as its own level, run 2, the derivative's 1,911.36 x 635.04 um core (lane_placement.rst)
-     - a0b6f8b
+   * - ``glrt_lane`` placed as its own level, run 2, released lane, the derivative's 1,911.36 x 635.04 um core (lane_placement.rst)
+     - b6bb3db
      - global route, views from placement
      - +0.735
      - 0
@@ -499,8 +499,18 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - 865,420
      - 50,856
-   * - sign-off ``--early`` on run 2's placed lane (lane_placement.rst): PARTIAL, lock, sdc, constrained and exceptions pass; ``--only crossings,structure`` passes
-     - a0b6f8b
+   * - ``glrt_lane`` placed as its own level, run 3, boundary registers, the derivative's core (lane_placement.rst)
+     - c9d6cb7
+     - global route, views from placement
+     - +0.792
+     - 0
+     - +0.089
+     - 0
+     - n/a
+     - 871,520
+     - 50,893
+   * - sign-off on run 3's lane (lane_placement.rst): ``--early`` PARTIAL with lock, sdc, constrained and exceptions passed; ``--only crossings,structure`` and ``--only lock,design,bench`` pass, bench_lane_cycles_per_cell 486.2
+     - 12ccc8c
      - placement
      - n/a
      - n/a
