@@ -6,9 +6,7 @@ places it four times in ``jarvis_glrt_l4`` (the specification, section
 Four-lane derivative). The level is built from the same ``rtl/glrt_lane.sv`` as
 the two-lane block, has no parameters and has a single clock, ``core_clk`` on
 ``clk``. It is tested where it stands, by the top's testbench at four lanes,
-with ``dut.u_glrt.u_lane[0].lane`` as the instance whose power it counts. This
-section gives what the lane's own flow needs: its port budgets, outline, pins,
-power grid, scan chains and the timing views that it hands to the top.
+with ``dut.u_glrt.u_lane[0].lane`` as the instance whose power it counts.
 
 Port budgets
 ------------
@@ -21,9 +19,9 @@ at most one lane long (1.92 mm in the outline below), because the lanes face
 the middle with their pin edge.
 
 We timed that longest bus at the slow corner under the grade
-(``make lane-bus-estimate``): 1,920 um of wire at the
-platform's signal wire resistance and capacitance (2.07 ohm/um,
-0.173 fF/um), cut into four segments by three ``sg13g2_buf_4`` repeaters.
+(``make lane-bus-estimate``): 1,920 um of wire at the platform's signal wire
+resistance and capacitance (2.07 ohm/um, 0.173 fF/um), cut into four segments
+by three ``sg13g2_buf_4`` repeaters.
 
 .. list-table:: Longest top-to-lane bus, slow corner, graded
    :header-rows: 1
@@ -53,11 +51,11 @@ uncertainty. We give each side of the boundary 3.0 ns of outside delay:
 
 Hold is counted from the clock edge (``-min 0.0``) on both sides, so that each
 level repairs its own hold against the other's earliest change. The top drives
-each lane input from a repeater no bigger than ``sg13g2_buf_2`` and places its
-first repeater on each lane output within about 95 um of the pin, so that an
-output sees at most 20 fF (3.5 fF of buffer input and 95 um of wire). Scan ports get a
-quarter of the period, as at the top, and in shift every port gets a quarter
-of the 40 ns shift period.
+each lane input from a repeater at least as strong as ``sg13g2_buf_2`` and
+places its first repeater on each lane output within about 95 um of the pin, so
+that an output sees at most 20 fF (3.5 fF of buffer input and 95 um of wire).
+Scan ports get a quarter of the period, as at the top, and in shift every port
+gets a quarter of the 40 ns shift period.
 
 .. list-table:: Port budgets of the lane (signoff/glrt_lane.ports.toml)
    :header-rows: 1
