@@ -115,7 +115,7 @@ Every signal pin lies on the east edge, the edge that faces the middle of the
 strip. The east end's lanes are the same layout mirrored by the top, and the
 north lanes are flipped, so every lane counts its pin band from its outer
 edge. The top's macro rows cover the rest of the edge, and the pins keep to the
-band between them (211.34 to 553.39 um in the outline above). From south to
+band between them (211.34 to 554.56 um in the outline above). From south to
 north the pins come in three groups, each in the order of its bus bits, so that
 the wires from the dispatch and to the output stage never cross. The clock pin
 divides the band in proportion to the pins on each side.

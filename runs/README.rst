@@ -470,7 +470,7 @@ Area is standard-cell area plus macros, in um2.
      - 1,815,476
      - 46,160
    * - ``glrt_lane`` alone at 7.692 ns with its boundary registers, lane level, run 3 (lane_placement.rst)
-     - c9d6cb7
+     - eeb9f42
      - synthesis
      - +0.005
      - n/a
@@ -480,7 +480,7 @@ Area is standard-cell area plus macros, in um2.
      - 718,148
      - 44,997
    * - ``glrt_lane`` placed as its own level, run 1, released lane, the plan's 1,800.00 x 646.38 um core (lane_placement.rst)
-     - 4e7ef21
+     - fca77c9
      - global route, views from placement
      - +0.675
      - 0
@@ -490,7 +490,7 @@ Area is standard-cell area plus macros, in um2.
      - 863,262
      - 50,938
    * - ``glrt_lane`` placed as its own level, run 2, released lane, the derivative's 1,911.36 x 635.04 um core (lane_placement.rst)
-     - b6bb3db
+     - 195def4
      - global route, views from placement
      - +0.735
      - 0
@@ -500,7 +500,7 @@ Area is standard-cell area plus macros, in um2.
      - 865,420
      - 50,856
    * - ``glrt_lane`` placed as its own level, run 3, boundary registers, the derivative's core (lane_placement.rst)
-     - c9d6cb7
+     - eeb9f42
      - global route, views from placement
      - +0.792
      - 0
@@ -510,7 +510,7 @@ Area is standard-cell area plus macros, in um2.
      - 871,520
      - 50,893
    * - sign-off on run 3's lane (lane_placement.rst): ``--early`` PARTIAL with lock, sdc, constrained and exceptions passed; ``--only crossings,structure`` and ``--only lock,design,bench`` pass, bench_lane_cycles_per_cell 486.2
-     - 12ccc8c
+     - eeb9f42
      - placement
      - n/a
      - n/a

@@ -20,16 +20,16 @@ wires and ideal clocks. No clock tree and no detailed route were run.
      - the released lane with ``scan_in[2:0]`` and ``scan_out[2:0]`` added,
        which no commit keeps
      - the plan's 1,800.00 x 646.38 um core, pins on the whole east edge
-     - 4e7ef21
+     - fca77c9
    * - 2
      - as run 1
      - the derivative's 1,911.36 x 635.04 um core and pin band of 211.34 to
        553.39 um, from the top's floorplan run
-     - b6bb3db
+     - 195def4
    * - 3
      - the lane with its boundary registers (commit 6d7c031)
-     - as run 2
-     - c9d6cb7
+     - the same core, pin band of 211.34 to 554.56 um
+     - eeb9f42
 
 Run 3 is the lane as it now stands, and the figures below are its own unless
 a table names the runs.
