@@ -15,9 +15,11 @@ LANE_LIB_slow ?= $(LANE_VIEWS)/glrt_lane_slow.lib
 LANE_LIB_typ ?= $(LANE_VIEWS)/glrt_lane_typ.lib
 LANE_LIB_fast ?= $(LANE_VIEWS)/glrt_lane_fast.lib
 
-# The derivative's outline, which both levels' layouts read
+# The derivative's outline, fixed from the first synthesis of both levels
+# and read by both layouts; make l4-outline derives it again in OUTLINE_DIR
+OUTLINE := flow/jarvis_glrt_l4/outline.mk
+OUTLINE_JSON := flow/jarvis_glrt_l4/outline.json
 OUTLINE_DIR ?= $(BUILD)/outline
-OUTLINE := $(OUTLINE_DIR)/outline.mk
 
 # The lane's own synthesized netlist, for the outline's lane area
 LANE_NETLIST ?= $(BUILD)/glrt_lane/synth/glrt_lane.synth.v
@@ -58,21 +60,44 @@ L4_FLOW_MAKE = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
   LANE_LIB_slow=$(abspath $(LANE_LIB_slow)) LANE_LIB_fast=$(abspath $(LANE_LIB_fast)) \
   LANE_LIB_typ=$(abspath $(LANE_LIB_typ)) OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(LAYOUT_THREADS)
 
-$(L4_RESULTS)/1_synth.odb: $(L4_NETLIST) $(SYNTH_SDC) $(OUTLINE) $(L4_LANE_VIEWS) $(L4_CONFIG) | layout-tool
+# Content stamp of a stage, as for the block's and the lane's: a stage is
+# redone when one of its inputs changes, not when its date does
+define l4_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) $(L4_CONFIG) $(OUTLINE) tools/l4.mk; $(LAYOUT_EXE) --version; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+L4_STAMPS := $(L4_LAYOUT_DIR)/stamps
+
+$(L4_STAMPS)/1_synth.sha256: $(L4_NETLIST) $(SYNTH_SDC) $(L4_LANE_VIEWS) $(GRADE_DIR)/grade.tcl layout-tool FORCE
+	$(call l4_stamp,$(L4_NETLIST) $(SYNTH_SDC) $(L4_LANE_VIEWS) $(GRADE_DIR)/grade.tcl)
+
+$(L4_RESULTS)/1_synth.odb: $(L4_STAMPS)/1_synth.sha256
 	@mkdir -p $(L4_RESULTS)
 	cp $(L4_NETLIST) $(L4_RESULTS)/1_2_yosys.v
 	cp $(SYNTH_SDC) $(L4_RESULTS)/1_2_yosys.sdc
 	$(L4_FLOW_MAKE) do-1_synth
 
-$(L4_RESULTS)/2_floorplan.odb: $(L4_RESULTS)/1_synth.odb $(L4_SCRIPTS) flow/scan_swap.tcl flow/scan_cells.tcl
+$(L4_STAMPS)/2_floorplan.sha256: $(L4_RESULTS)/1_synth.odb $(L4_SCRIPTS) flow/scan_swap.tcl flow/scan_cells.tcl \
+  layout-tool FORCE
+	$(call l4_stamp,$(L4_RESULTS)/1_synth.odb $(L4_SCRIPTS) flow/scan_swap.tcl flow/scan_cells.tcl)
+
+$(L4_RESULTS)/2_floorplan.odb: $(L4_STAMPS)/2_floorplan.sha256
 	$(L4_FLOW_MAKE) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn \
 	  do-2_floorplan do-2_floorplan.sdc
 
-$(L4_RESULTS)/3_place.odb: $(L4_RESULTS)/2_floorplan.odb
+$(L4_STAMPS)/3_place.sha256: $(L4_RESULTS)/2_floorplan.odb layout-tool FORCE
+	$(call l4_stamp,$(L4_RESULTS)/2_floorplan.odb)
+
+$(L4_RESULTS)/3_place.odb: $(L4_STAMPS)/3_place.sha256
 	$(L4_FLOW_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp do-3_4_place_resized \
 	  do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(L4_RESULTS)/3_6_place_repair_timing.odb: $(L4_RESULTS)/3_place.odb flow/report_place.tcl
+$(L4_STAMPS)/3_6_place_repair_timing.sha256: $(L4_RESULTS)/3_place.odb flow/report_place.tcl layout-tool FORCE
+	$(call l4_stamp,$(L4_RESULTS)/3_place.odb flow/report_place.tcl)
+
+$(L4_RESULTS)/3_6_place_repair_timing.odb: $(L4_STAMPS)/3_6_place_repair_timing.sha256
 	$(L4_FLOW_MAKE) do-3_6_place_repair_timing
 
 # Global route of the repaired placement, for its overflow

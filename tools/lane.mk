@@ -59,7 +59,7 @@ $(LANE_RESULTS)/$(1).odb: $(LANE_STAMPS)/$(1).sha256
 endef
 
 LANE_FLOOR_SCRIPTS := flow/floorplan.tcl flow/scan_cells.tcl flow/tracks.tcl flow/glrt_lane/pins.tcl \
-  flow/glrt_lane/routing_layers.tcl $(wildcard build/outline/lane.mk)
+  flow/glrt_lane/routing_layers.tcl flow/glrt_lane/outline.mk
 
 $(LANE_STAMPS)/1_synth.sha256: $(LANE_SYNTH_DIR)/$(LANE).synth.v $(LANE_SDC) $(GRADE_DIR)/grade.tcl layout-tool FORCE
 	$(call lane_stamp,$(LANE_SYNTH_DIR)/$(LANE).synth.v $(LANE_SDC) $(GRADE_DIR)/grade.tcl)
