@@ -540,12 +540,18 @@ trunk-causes: $(LAYOUT_RESULTS)/6_final.odb
 	$(PYTHON) scripts/trunk_causes.py --lef $(KIT_LEFS) --def $(ROUTED_DEF) --cases 10 \
 	  --report $(CLOCK_DIR)/trunk_causes_final.txt --rst $(CLOCK_DIR)/trunk_causes_final.rst
 
-# Outline of the four-lane derivative from both levels' synthesized netlists
-$(OUTLINE): $(L4_NETLIST) $(LANE_NETLIST) scripts/outline.py scripts/layout_db.py
+# The four-lane derivative's outline is fixed in flow/jarvis_glrt_l4/ and
+# flow/glrt_lane/, so that the lane's floorplan does not wait for the top's
+# synthesis, which reads the lane's views. make l4-outline derives it again
+# from the present netlists and prints what differs from the fixed one.
+l4-outline: $(L4_NETLIST) $(LANE_NETLIST) scripts/outline.py scripts/layout_db.py
 	@mkdir -p $(OUTLINE_DIR)
 	$(PYTHON) scripts/outline.py --lef $(KIT_LEFS) --top $(L4_NETLIST) --lane $(LANE_NETLIST) --out $(OUTLINE_DIR)
-
-l4-outline: $(OUTLINE)
+	@grep -v '^#' $(OUTLINE) > $(OUTLINE_DIR)/fixed.mk
+	@grep -v '^#' $(OUTLINE_DIR)/outline.mk > $(OUTLINE_DIR)/derived.mk
+	@if diff $(OUTLINE_DIR)/fixed.mk $(OUTLINE_DIR)/derived.mk; then \
+	  echo "l4-outline: the present netlists give the fixed outline"; \
+	else echo "l4-outline: the present netlists give another outline (above); $(OUTLINE) stays as fixed"; fi
 
 # Pictures of the four-lane top's placement
 L4_PICTURES := $(L4_DIR)/pictures
@@ -576,15 +582,31 @@ check-l4-case:
 	  $(L4_CASE)/expected_failures.txt)
 
 check-l4: check-l4-case $(L4_FLOORPLAN_DEF) $(L4_PLACED_DEF)
-	$(L4_CHECK) --outline $(OUTLINE_DIR)/outline.json --lef $(KIT_LEFS) $(LANE_LEF) --lane-lef $(LANE_LEF) \
+	$(L4_CHECK) --outline $(OUTLINE_JSON) --lef $(KIT_LEFS) $(LANE_LEF) --lane-lef $(LANE_LEF) \
 	  --netlist $(L4_NETLIST) --lane-netlist $(LANE_NETLIST) --floorplan $(L4_FLOORPLAN_DEF) --placed $(L4_PLACED_DEF)
 
-# CI in three lanes side by side: the bench, our own tests with the bad
-# cases of our checks, and the layout with every check that needs it. Each
-# lane prints its own steps' times. In the layout lane the early sign-off runs
-# beside the route, and the routed sign-off beside our checks of the routed
-# design.
-CI_LANES := ci-bench+ci-tests+ci-layout
+# The four-lane derivative's bench at both levels, and the early sign-off on
+# each level's placed design
+derivative-bench:
+	$(SIGNOFF) run signoff/jarvis_glrt_l4.toml --only design,bench --out $(BUILD)/signoff-l4-bench
+	$(SIGNOFF) run signoff/glrt_lane.toml --only design,bench --out $(BUILD)/signoff-lane-bench
+
+lane-early: $(LANE_PLACED_DEF)
+	$(SIGNOFF) run signoff/glrt_lane.toml --early $(LANE_PLACED_DEF) --out $(BUILD)/signoff-lane-early
+
+l4-early: $(L4_PLACED_DEF)
+	$(SIGNOFF) run signoff/jarvis_glrt_l4.toml --early $(L4_PLACED_DEF) --out $(BUILD)/signoff-l4-early
+
+# CI in four lanes side by side: the bench, our own tests with the bad
+# cases of our checks, the layout with every check that needs it, and the
+# four-lane derivative. Each lane prints its own steps' times. In the layout
+# lane the early sign-off runs beside the route, and the routed sign-off
+# beside our checks of the routed design. The derivative's lane goes through
+# placement and a global route at both levels, the lane first, since the
+# top's synthesis reads the lane's views.
+CI_LANES := ci-bench+ci-tests+ci-layout+ci-derivative
+CI_DERIVATIVE := derivative-bench+lane-place lane-grt+lane-views+lane-early+check-lane-grid-case \
+  lane-derate-once+check-lane-derate-case+l4-place l4-global-route+l4-timing+check-l4+l4-early+flat-place
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
   check-route-case check-flat-case check-l4-case
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
@@ -603,6 +625,9 @@ ci-tests:
 ci-layout:
 	$(call run_steps,ci-layout,$(CI_LAYOUT))
 
+ci-derivative:
+	$(call run_steps,ci-derivative,$(CI_DERIVATIVE))
+
 # The layout is brought up to date here, ahead of the steps, because the
 # routed sign-off beside them must not find its stage stamps rewritten.
 routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
@@ -610,4 +635,5 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 .PHONY: floorplan place route gds picture lane-picture lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
-  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture
+  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture \
+  derivative-bench lane-early l4-early ci-derivative

@@ -23,14 +23,10 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export CORNERS ?= slow fast
 
 # Floorplan
-# The outline comes from the derivative's floorplan, which writes the lane's
-# core and pin band to build/outline/lane.mk. Without that file the lane
-# takes the plan's 1.8 x 0.65 mm core and the whole east edge for its pins.
-# Width and height must be whole sites (0.48 um) and rows (3.78 um).
--include $(PROJECT_DIR)/build/outline/lane.mk
-LANE_CORE_WIDTH ?= 1800.00
-LANE_CORE_HEIGHT ?= 646.38
-export LANE_PIN_BAND ?=
+# The lane's core and pin band come from the derivative's outline, fixed in
+# outline.mk beside this file. Width and height are whole sites (0.48 um)
+# and rows (3.78 um).
+include $(LANE_FLOW_DIR)/outline.mk
 export CORE_WIDTH = $(LANE_CORE_WIDTH)
 export CORE_HEIGHT = $(LANE_CORE_HEIGHT)
 export CORE_UTILIZATION_TARGET = 70

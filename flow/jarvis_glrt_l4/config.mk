@@ -39,8 +39,9 @@ export CORNERS = slow fast
 
 # Floorplan
 # Die and core come from the derivative's outline, which scripts/outline.py
-# writes from both levels' synthesized netlists.
-OUTLINE_MK ?= $(PROJECT_DIR)/build/outline/outline.mk
+# derived from both levels' synthesized netlists and which stands fixed
+# beside this file.
+OUTLINE_MK ?= $(FLOW_DIR)/outline.mk
 include $(OUTLINE_MK)
 export DIE_AREA = $(L4_DIE_AREA)
 export CORE_AREA = $(L4_CORE_AREA)
