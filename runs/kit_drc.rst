@@ -69,6 +69,16 @@ minimum of TopMetal2, which belongs to the chip (``doc/integration.rst``), so
 ``make kit-drc`` names TM2.c and TM2.d as the chip's and fails on any other
 density marker.
 
+We ran the sign-off's drc again with the command at version 1.6d
+(``signoff run signoff/jarvis_glrt.toml --only drc -j 4`` on the clean clone's
+build of 8d83809, 2,402 s, 7.7 GB), to see whether a later version leaves
+TopMetal2 to the chip. It does not. The check is open on the same item alone::
+
+  OPEN  drc          3 of 4 items passed, 2402 s
+          fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (2470.80, 555.66) in jarvis_glrt
+
+So the ``tool:`` row for TM2.c stays in ``signoff/pending``.
+
 The antenna deck needs the whole GDS. A probe on one window of release 1.1's
 layout, rebuilt (8:46, 3.1 GB), gave 578 Ant.b markers. Ant.b is the rule
 for a gate whose net reaches no diffusion at all, which is what a net cut off
