@@ -514,13 +514,24 @@ module jarvis_glrt_tb;
     $display("test %s: %0d operations, %0d words, register clock phase %0.3f ns", test_name, op_count, word_count, reg_phase_ns);
 
     // power-on reset of both domains, from a random state
+    // A reset synchronizer that starts low gives its domain no reset edge, so
+    // from a random state the domain is cleared only at its first clock edge.
     #1;
     rst_n = 1'b0;
     reg_rst_n = 1'b0;
-    #0.1;
-    core_held = 1'b1;
-    reg_held = 1'b1;
-    #200;
+    fork
+      begin
+        @(posedge clk);
+        #0.1;
+        core_held = 1'b1;
+      end
+      begin
+        @(posedge reg_clk);
+        #0.1;
+        reg_held = 1'b1;
+      end
+    join_none
+    #200.1;
     release_resets(8'h3);
     started = 1'b1;
 
