@@ -90,7 +90,8 @@
   "spec": "doc/specification.rst",
   "model": "model/glrt_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "glrt_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
