@@ -89,10 +89,10 @@ reason = "synthesis drops the normalizer's registers that are constant from rese
 
 # Scan
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "glrt_lane/scan_in[0]" = 0, "glrt_lane/scan_in[1]" = 0, "glrt_lane/scan_in[2]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are put in by the layout flow after synthesis, and the lanes' chains are joined into chains 0 to 11; the ports stand in the RTL with scan_out tied low"
+reason = "scan flops and chains are put in by the layout flow after synthesis, and the lanes' chains are joined into chains 0 to 11; the ports stand in the RTL with scan_out tied low, and the lanes' scan_in pins, tied low in the RTL and driven by the chains in the layout, are held low because a lane reads them only with scan_en high, as the lane's own equivalence proof with scan_en at 0 shows"
 
 # Coverage
 # The two-lane block's exclusions of lane_group in the dispatch and the
