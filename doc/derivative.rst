@@ -13,17 +13,16 @@ placement that the run record Four-lane placement describes.
 Cell count
 ----------
 
-We synthesize the top with the four lanes kept as black boxes, timed by the
-lane's ungraded slow view (``make l4-synth``), and the lane alone from its own
-RTL (``make synth-unit UNIT=glrt_lane``, on the trial constraints). Both ran on
-the RTL with the lane's boundary registers (commit 6d7c031). The table counts
-the top's own cells by unit, without the lanes and the macros, beside run K of
-the two-lane block. Scan-ready area counts every flop as its scan twin, as the
-outline does. A ``sg13g2_dfrbpq_1`` grows by 14.5 um2 in the swap. The lane's
-slow view came from the lane placed at the outline's size. Against an earlier
-view of a lane of the estimated size the same synthesis gave 35,251 cells for the
-top, so the counts move by about 1% with the lane's timing, while the
-scan-ready area moved by 0.07%.
+We synthesize the lane alone from its own RTL and constraints (``make
+lane-synth``), and the top with the four lanes kept as black boxes, timed by
+the lane's ungraded slow view (``make l4-synth``). The figures below come from
+the build of commit 7e55b78, on the RTL with the lane's boundary registers.
+The table counts the top's own cells by unit, without the lanes and the
+macros, beside run K of the two-lane block. Scan-ready area counts every flop
+as its scan twin, as the outline does. A ``sg13g2_dfrbpq_1`` grows by 14.5 um2
+in the swap. The top's count moves with the lane's view that it is timed
+against: views of lanes placed at other sizes gave 34,978 and 35,251 cells,
+about 1% apart, while the scan-ready area moved by less than 0.2%.
 
 .. list-table:: Cells of the top by unit, lanes and macros apart
    :header-rows: 1
@@ -36,35 +35,35 @@ scan-ready area moved by 0.07%.
      - run K cells
      - change
    * - estimator (``u_front.u_estimator``)
-     - 27,034
+     - 27,276
      - 4,668
-     - 508,758
+     - 510,576
      - 27,770
-     - -736
+     - -494
    * - store (``u_front.u_store``)
-     - 2,423
+     - 2,441
      - 1,035
-     - 77,700
+     - 77,691
      - 2,438
-     - -15
+     - +3
    * - tile writer (``u_front.u_writer``)
-     - 1,144
+     - 1,141
      - 648
-     - 45,636
+     - 45,619
      - 1,146
-     - -2
+     - -5
    * - front end, the rest of ``u_front``
-     - 74
+     - 59
      - 0
-     - 613
+     - 475
      - 65
-     - +9
+     - -6
    * - register port (``u_reg``)
-     - 1,486
+     - 1,483
      - 524
-     - 42,457
+     - 42,430
      - 1,554
-     - -68
+     - -71
    * - configuration pull (``u_pull``)
      - 601
      - 484
@@ -72,85 +71,88 @@ scan-ready area moved by 0.07%.
      - 
      - 
    * - dispatch (``u_dispatch``)
-     - 1,368
+     - 1,330
      - 261
-     - 26,801
+     - 26,472
      - 
      - 
    * - output stage (``u_output``)
-     - 752
+     - 742
      - 136
-     - 14,804
+     - 14,720
      - 
      - 
    * - pull, dispatch and output stage together
-     - 2,721
+     - 2,673
      - 881
-     - 73,696
+     - 73,283
      - 1,802
-     - +919
+     - +871
    * - glue (resets, frame-error toggle, top level)
-     - 96
+     - 95
      - 10
-     - 1,317
+     - 1,295
      - 288
-     - -192
+     - -193
    * - top
-     - 34,978
+     - 35,168
      - 7,766
-     - 750,176
+     - 751,370
      - 35,063
-     - -85
+     - +105
 
 Run K's store count of 2,450 includes its twelve macros, so the table gives
 2,438 for its cells. The dispatch and the output stage grow with the lane count
 (two groups of two lanes and the registers on both lane buses), which accounts
-for most of the difference. The top level of run K held 288 cells against 96
+for most of the difference. The top level of run K held 288 cells against 95
 here. We have not traced that difference cell by cell.
 
-The lane comes to 44,977 cells, 7,333 of them registers, 718,740 um2 of cells
-and 825,180 um2 scan-ready, against 44,979 cells in run K. The boundary
-registers added 127 flops to the 7,206 that the same synthesis gave before
-them. Synthesized flat for comparison (``make
-l4-flat-synth``), the whole four-lane design gives 215,328 cells and 37,098
-registers, 44,910 cells a lane and 35,688 for the rest. Flat synthesis also
-estimates the clock missed by 1.47 ns inside a lane's whitening multiplier,
-where the lane synthesized alone meets it with 0.02 ns to spare by its own
-estimate.
+The lane comes to 44,997 cells, 7,333 of them registers, 718,346 um2 of cells
+and 824,786 um2 scan-ready, against 44,979 cells in run K. The boundary
+registers added 127 flops to the 7,206 that the lane had before them.
+Synthesized flat for comparison (``make l4-flat-synth``, commit 5c202c7), the
+whole four-lane design gives 215,328 cells and 37,098 registers, 44,910 cells
+a lane and 35,688 for the rest. Flat synthesis also estimates the clock missed
+by 1.47 ns inside a lane's whitening multiplier, where the lane synthesized
+alone meets it with 0.005 ns to spare by its own estimate.
 
 Outline
 -------
 
 Utilization is counted as in the two-lane block: the scan-ready standard-cell
 area of both levels' synthesized netlists plus the macro area, over the top's
-core. ``scripts/outline.py`` makes the derivation from the two netlists and
-writes ``build/outline/outline.mk``, which the top's layout reads and which
-gives the lane's layout its core (``LANE_CORE_WIDTH``, ``LANE_CORE_HEIGHT``).
-Heights are whole rows of 3.78 um and widths whole sites of 0.48 um, so the
-lanes sit on the top's row grid in any orientation.
+core. ``scripts/outline.py`` makes the derivation from the two netlists. We
+fixed its result at commit 7e55b78 in ``flow/jarvis_glrt_l4/outline.mk`` (die,
+core, macro rows) and ``flow/glrt_lane/outline.mk`` (the lane's core and pin
+band), which the two layouts read. The lane's floorplan then does not wait for
+the top's synthesis, which needs the lane's views. ``make l4-outline`` derives
+the outline again from the present netlists and prints any difference. On the
+build of 7e55b78 it gives the fixed outline. Heights are whole rows of 3.78 um
+and widths whole sites of 0.48 um, so the lanes sit on the top's row grid in
+any orientation.
 
-.. list-table:: Outline of the derivative, commit 5c202c7
+.. list-table:: Outline of the derivative, fixed at commit 7e55b78
    :header-rows: 1
    :widths: 40 60
 
    * - item
      - value
    * - four lanes, scan-ready
-     - 4 x 0.8252 = 3.3007 mm2
+     - 4 x 0.8248 = 3.2991 mm2
    * - top, scan-ready
-     - 0.7502 mm2
+     - 0.7514 mm2
    * - macros, 12 x 416.64 x 191.34 um
      - 0.9566 mm2
    * - core at 62%
-     - 5.0075 / 0.62 = 8.077 mm2
+     - 5.0072 / 0.62 = 8.076 mm2
    * - core height at 4.5:1
-     - sqrt(8.077 / 4.5) = 1.3397 mm, 354 rows = 1338.12 um
+     - sqrt(8.076 / 4.5) = 1.3397 mm, 354 rows = 1338.12 um
    * - core width
      - 4.5 x 1338.12 = 6021.60 um
    * - utilization
-     - 5.0075 / (6021.60 x 1338.12 um) = 62.15%
+     - 5.0072 / (6021.60 x 1338.12 um) = 62.14%
    * - die, with the block's margins of 4.32 and 7.56 um
-     - 6030.24 x 1353.24 um
+     - 6030.24 x 1353.24 um (8.161 mm2)
    * - lane height
      - (1338.12 - 50) / 2 rounded down, 170 rows = 642.60 um
    * - channel between the lanes of an end
@@ -158,15 +160,15 @@ lanes sit on the top's row grid in any orientation.
    * - lane core height, one row of margin each side
      - 635.04 um
    * - lane core width at 68% packing
-     - 0.8252 / (0.68 x 635.04 um) = 1911.36 um
+     - 0.8248 / (0.68 x 635.04 um) = 1910.40 um
    * - lane, with 3.84 um of margin each side
-     - 1919.04 x 642.60 um
+     - 1918.08 x 642.60 um
    * - middle, between the lanes
-     - 6021.60 - 2 x 1919.04 = 2183.52 um
+     - 6021.60 - 2 x 1918.08 = 2185.44 um
 
 The middle takes rows of four macros (1666.56 um) with a pin gap of 100 um at
 the centre and 20 um between the two macros of each half row, which leaves
-188.48 um between each row end and the lanes. Six macros a row (2.50 mm) do not
+189.44 um between each row end and the lanes. Six macros a row (2.50 mm) do not
 fit, so the twelve macros take three rows of four. The top's cells then fill
 43.9% of the middle's area outside the macros and their halos.
 
@@ -177,12 +179,12 @@ and the global route overflowed by 1,135 tracks in the five vertical passages
 through the middle macro row. At 68% it overflowed by 8 tracks, and at 70% by
 15. The lane's own placement at about 70% (a core of 1800 by 646 um, the
 specification's estimate) routed globally with no overflow, so 68% leaves the lane some
-margin. Laid out at the outline's size, the lane filled 72.0% of its core after
-repair and again routed globally with no edge over capacity.
+margin. Laid out at the fixed outline, the lane fills 72.1% of its core after
+repair and routes globally with no edge over capacity (``runs/derivative.rst``).
 
-The outline is fixed from the derivative's first synthesis and frozen with its
-RTL. A later synthesis of either level changes it only when ``make l4-outline``
-is run again.
+The outline stays fixed until the derivative's RTL freeze, when it joins the
+limits. A change of either level's synthesis moves it only if the fixed files
+are written again from ``make l4-outline``.
 
 Floorplan
 ---------

@@ -93,15 +93,13 @@ inactive, and the port has the quarter period of every port.
 Outline
 -------
 
-The lane's core and pin band come from the derivative's outline, which the
-top's floorplan derives from both levels' synthesized netlists and writes to
-``build/outline/outline.mk`` (``LANE_CORE_WIDTH``, ``LANE_CORE_HEIGHT`` and
+The lane's core and pin band come from the derivative's outline (the
+specification's section Outline of the four-lane derivative), fixed in
+``flow/glrt_lane/outline.mk`` (``LANE_CORE_WIDTH``, ``LANE_CORE_HEIGHT`` and
 ``LANE_PIN_BAND``, in whole sites of 0.48 um and rows of 3.78 um). Two lanes
 and a channel of at least 50 um fill the top's core height, and the lanes are
-packed at 68%. The outline of the top's floorplan run gave a core of 1,911.36
-by 635.04 um in a die of 1,919.04 by 642.60 um (3.84 um at each side, 3.78 um
-at top and bottom). Without that file the lane takes the plan's estimate, a
-core of 1,800.00 by 646.38 um.
+packed at 68%. That gives a core of 1,910.40 by 635.04 um in a die of 1,918.08
+by 642.60 um (3.84 um at each side, 3.78 um at top and bottom).
 
 The synthesized lane with its boundary registers (the run record Lane
 placement, run 3) counts 44,997 cells and 7,333 registers, and scan twins add

@@ -371,3 +371,115 @@ found.
      - Bound restated as 1 + 2^-10 LSB of L(0) for e >= -16.
      - ``tests/unit/est/lag_error.py`` in ``tests/unit/est/run.sh`` (passes
        at 947dac8 on 20,001 windows, fails with ``--lag0-bound 1``)
+
+
+Four-lane derivative
+--------------------
+
+The derivative's plan (the specification, section Four-lane derivative) got
+the same review before its design work. Rows D1 to D7 are its findings. D1 to
+D5 are covered at the derivative's placement, and the flat skew and timing of
+its routed design complete D4 and D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or why none
+     - covered by
+   * - D1
+     - Two rows of six macros did not fit the middle at 62%. A scan-ready
+       lane is 0.82 mm2 (0.711 mm2 of cells and 7,208 scan twins) and the
+       shared part 0.76 mm2, so with the macros a 62% core at 4.5:1 is about
+       6.01 x 1.34 mm. At 67% lane packing each lane is 1.83 mm long, which
+       leaves 2.35 mm for a 2.50 mm row of six.
+     - serious
+     - The outline is derived at 62% from the scan-ready counts of the first
+       synthesis, and the macros take the width that the lanes leave, in
+       rows with gaps for the stream and detection pins.
+     - The outline's derivation (the specification, section Outline of the
+       four-lane derivative, ``make l4-outline``), fixed in
+       ``flow/jarvis_glrt_l4/outline.mk``, and ``make check-l4`` at the top's
+       placement: 62.14% as the plan counts it, three rows of four macros
+       (``runs/derivative.rst``)
+   * - D2
+     - The lanes covered the west and east edges. Two 0.68 mm lanes stacked
+       at each end take 1.36 mm of a 1.365 mm core, while the register port
+       (75 signals, ``reg_rst_n`` and ``reg_clk``) must enter on the west
+       edge and the 34 test pins on the east, and no top-level net can cross
+       a lane.
+     - serious
+     - A channel of about 50 um at mid-height between the two lanes of each
+       end, counted in the outline.
+     - ``make check-l4`` (pin sides, channels of 52.92 um, macro rows), which
+       rejects its bad case (``make check-l4-case``), and the top's global
+       route at placement (``make l4-global-route``, ``runs/derivative.rst``)
+   * - D3
+     - The lane's rails had no supply. Its grid was Metal1 rails and
+       horizontal Metal5 straps, both horizontal, so nothing crossed the
+       rails, and the top cannot place vias inside the lane. LVS, the
+       unconnected-supply check and the drop analysis would fail in all four
+       lanes.
+     - serious
+     - Vertical Metal4 straps joined to the rails and to the Metal5 straps,
+       which are the lane's supply pins.
+     - The grid check in the lane's floorplan stage (``check_power_grid`` on
+       VDD and VSS), which stops the stage on a grid without its Metal4 straps
+       (``make check-lane-grid-case``). The lane's ``grid`` and ``lvs`` in its
+       sign-off need its routed layout and are not run yet
+   * - D4
+     - The grade was applied twice to the lane. A slow view written with the
+       grade in force carries arcs times 1.1235, and the top's constraints
+       derate every cell again, the lane's Liberty cell included, so its arcs
+       counted at 1.262. A top tree balanced to the graded latency would
+       leave the top's registers and macros about 0.17 ns late at 1.2 ns of
+       insertion, against 0.14 ns of skew left below 0.6 ns in the released
+       block.
+     - serious
+     - The lane's views for the top's flow and sign-off are ungraded, and the
+       top's constraints apply the grade once. The hand-off views of the
+       derivative carry the grade.
+     - ``make lane-derate-once``: at the top's slow corner the arc from
+       ``clk`` to ``res_hit[0]`` is 1.1243 times the lane's own, against the
+       grade's 1.1235, and ``make check-lane-derate-case`` fails on a view
+       scaled by the grade (1.2630). The flat timing at placement
+       (``make flat-place``). The flat skew and timing of the routed design
+       are not run yet. Note that the grade derates cell delays and not the
+       lane's setup and recovery checks, so the top alone times paths into a
+       lane without the grade on the lane's side, and only the flat run
+       judges them
+   * - D5
+     - The lane's ports were not registered. The load valid and beat reached
+       13 clock-gate enables and the state register, each lag, sample and
+       threshold bit fanned out to 12 bank registers, and the result ready
+       reached 41 flops, so no simple port budget held.
+     - serious
+     - One register at the pin edge for every load input and result output,
+       with a skid buffer where a ready is registered, and the lane's port
+       budgets derived from them.
+     - The lane's boundary check (``scripts/check_lane_boundary.py`` in
+       ``tests/unit/lane/run.sh``), which fails on its bad case and on the
+       lane before the change, the lane's port budgets of 3.0 ns each way
+       (``signoff/glrt_lane.ports.toml``, derived in the specification),
+       ``+test=backpressure`` on both designs (passes) and the flat timing at
+       placement
+   * - D6
+     - Chain 15 holds only the 529 flops of ``reg_clk``, while chains 0 to 14
+       hold about 2,390 each at four lanes, so no chain plan keeps all
+       sixteen within 10%.
+     - minor
+     - The 10% rule covers chains 0 to 14.
+     - ``make check-l4``: chains 0 to 14 hold 2,412 to 2,445 flops at the
+       top's placement, 1.4% apart, and chain 15 holds 529
+   * - D7
+     - The released limits do not fit the derivative. Their die-area goal
+       of 5,491,700 um2 fails any four-lane die.
+     - minor
+     - ``jarvis_glrt_l4`` has limits of its own, and its outline joins them
+       at its RTL freeze.
+     - The specification's limits of ``glrt_lane`` and ``jarvis_glrt_l4``
+       (``signoff/glrt_lane.limits.toml``, ``signoff/jarvis_glrt_l4.limits.toml``),
+       checked by ``signoff lock``; the outline is not frozen yet

@@ -911,3 +911,9 @@ the order-0 finding of the design review. The reference model runs this check
 with ``python3 model/reference.py``, together with a comparison of the
 predictor sum against the direct inverse of a random Toeplitz covariance, and
 fails both when order 0 is left out (``--first-order 1``).
+
+.. include:: derivative.rst
+
+.. include:: derivative_lane.rst
+
+.. include:: flat_timing.rst
