@@ -613,7 +613,7 @@ CI_LAYOUT := place check+route+early routed-signoff+routed-checks
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad
 
-ci:
+ci: $(GRADE_DIR)/grade.tcl
 	$(call run_steps,ci,$(CI_LANES))
 
 ci-bench:
