@@ -325,7 +325,7 @@ def check_scan(check, design, masters, settings):
                 master = masters[design.components[instance].master]
                 if pin == "SCE":
                     reached += 1
-                elif master.pins.get(pin) == "INPUT" and re.match(r"sg13g2_(buf|inv)", master.name):
+                elif master.pins.get(pin) == "INPUT" and re.match(r"sg13g2_(buf|inv|dlygate)", master.name):
                     todo.append(nets.get((instance, single_input(master)[1])))
         scan_enables = sum(1 for component in design.components.values()
                            if "SCE" in masters[component.master].pins)
