@@ -36,5 +36,9 @@ check-route-case:
 	  --routed $(ROUTE_CASE)/absent.log)
 	$(call ROUTE_CASE_RUN,unreadable,--drc $(ROUTE_CASE)/unreadable.rpt --log $(ROUTE_CASE)/unfinished.log \
 	  --routed $(ROUTE_CASE)/routed.log)
+	@$(PYTHON) tools/route/report.py --drc $(ROUTE_CASE)/clean_drc.rpt --log $(ROUTE_CASE)/restarted_route.log \
+	  --routed $(ROUTE_CASE)/routed.log > $(ROUTE_CHECK_DIR)/case_restarted.log \
+	  || { cat $(ROUTE_CHECK_DIR)/case_restarted.log; echo "route report fails on a route that the router starts again"; exit 1; }
+	@echo "route report passes a route that the router starts again before it completes"
 
 .PHONY: route-report check-route-case

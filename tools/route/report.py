@@ -63,9 +63,11 @@ def route_log(path):
     last = None
     uncounted = []
     started = 0
+    unfinished = False
     for line in read(path, "route log"):
         if LOG_START.match(line):
             started += 1
+            unfinished = True
         elif match := LOG_COUNT.match(line):
             last = int(match.group(1))
         elif LOG_DONE.match(line):
@@ -73,11 +75,15 @@ def route_log(path):
                 raise InputError(f"route log {path}: a detailed route ends without a violation count")
             routes.append(last)
             last = None
+            unfinished = False
         elif match := LOG_UNCOUNTED.match(line):
             uncounted.append(match.group(1))
     if not routes:
         raise InputError(f"route log {path} holds no finished detailed route")
-    if started > len(routes):
+    # The router may start a route again before it reports the last one
+    # complete, as when it repairs antennas; only a log that ends inside a
+    # route leaves the result unknown
+    if unfinished:
         raise InputError(f"route log {path}: {started} detailed routes start and {len(routes)} finish")
     return routes, uncounted
 
