@@ -81,6 +81,8 @@ FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT
 
 flat-place: $(call FLAT_RUNS,place)
 	$(call flat_table,$^,place)
+	@if grep -q ': VIOLATED$$' $(FLAT_DIR)/place/*.log; then $(call pending_miss,flat_timing_place) \
+	  || { echo "flat_timing_place: violated, and signoff/pending lists no flat_timing_place row"; exit 1; }; fi
 
 flat-final: $(call FLAT_RUNS,final)
 	$(call flat_table,$^,final)
