@@ -108,7 +108,56 @@ for most of the difference. The top level of run K held 288 cells against 95
 here. We have not traced that difference cell by cell.
 
 The lane comes to 44,997 cells, 7,333 of them registers, 718,346 um2 of cells
-and 824,786 um2 scan-ready, against 44,979 cells in run K. The boundary
+and 824,786 um2 scan-ready, against 44,979 cells in run K. By unit
+(``scripts/lane_counts.py``, areas from the slow Liberty):
+
+.. list-table:: Cells of the lane by unit
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - unit
+     - cells
+     - registers
+     - area (um2)
+     - scan-ready (um2)
+   * - recursion (``u_levinson``)
+     - 13,784
+     - 1,307
+     - 183,907
+     - 202,922
+   * - whitening and test (``u_whiten``)
+     - 29,645
+     - 4,677
+     - 465,955
+     - 534,169
+   * - load pin registers (``ld_*``)
+     - 128
+     - 128
+     - 6,271
+     - 8,129
+   * - CUT bank
+     - 1,201
+     - 1,178
+     - 58,201
+     - 75,307
+   * - result registers (``res_*``)
+     - 41
+     - 41
+     - 2,009
+     - 2,604
+   * - state and control
+     - 198
+     - 2
+     - 1,807
+     - 1,836
+   * - lane
+     - 44,997
+     - 7,333
+     - 718,148
+     - 824,965
+
+The outline's script reads cell areas from the LEF and gets 198 um2 more for the
+whole lane, a difference of 0.03%. The boundary
 registers added 127 flops to the 7,206 that the lane had before them.
 Synthesized flat for comparison (``make l4-flat-synth``, commit 5c202c7), the
 whole four-lane design gives 215,328 cells and 37,098 registers, 44,910 cells

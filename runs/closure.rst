@@ -277,3 +277,94 @@ below are from that run, each lane printing its own steps.
    * - total
      - the longest lane, ``ci-layout``
      - 564
+
+CI with the four-lane derivative
+--------------------------------
+
+CI gained a fourth lane for the derivative, which runs beside the other three:
+the bench at both levels (``signoff run --only design,bench`` on
+``jarvis_glrt_l4`` and on ``glrt_lane``), then the lane's synthesis and layout
+through placement and a global route with its views, early sign-off, grid
+check and the check of the grade on a lane arc, each check with its bad case,
+then the top's synthesis and layout through placement and a global route, its
+floorplan and scan check, its early sign-off and the flat timing of both
+levels at placement. The grade is now written before the lanes start, so that
+no two lanes write it at once.
+
+At the derivative's levels, which go only through placement, CI fails on
+these conditions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - CI fails on
+     - step
+     - run that reports it
+   * - an unconstrained endpoint, a constraint that matches nothing
+     - ``lane-early``, ``l4-early``
+     - ``signoff run --early`` on each placed DEF, checks ``constrained`` and
+       ``exceptions``
+   * - an illegal macro
+     - ``check-l4``
+     - the top's floorplan check: lanes and SRAMs fixed, on the grid, flush,
+       oriented, clear of each other
+   * - an unconnected supply
+     - ``lane-place`` (its floorplan stage), ``check-l4``
+     - the lane's grid check (``check_power_grid`` on VDD and VSS) and the
+       top's grid items
+   * - negative slack that ``signoff/pending`` doesn't list
+     - ``flat-place``
+     - the flat timing of both levels at every corner and mode, which fails on
+       a violation unless ``flat_timing_place`` is listed
+
+CI passed in a fresh clone of 7535547, with empty build and home folders, by
+``.ci/run``, in 845 s (14.1 minutes), its largest process peaking at 2.8 GB.
+Simulation jobs of other work shared the machine for part of it, so these
+times are on the long side. Each lane printed its own steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane
+     - step
+     - time (s)
+   * - ``ci-bench``
+     - ``bench``
+     - 302
+   * - ``ci-tests``
+     - ``unit``, ``four-state``, the bad cases
+     - 109, 2, 19
+   * - ``ci-layout``
+     - ``place``
+     - 176
+   * -
+     - ``check`` beside ``route`` and ``early``
+     - 251
+   * -
+     - ``routed-signoff`` beside ``routed-checks``
+     - 417
+   * -
+     - of which ``route-report``, ``check-routed``, ``compare-eco``,
+       ``trunk``, ``skew`` (three corners), ``scan-shift``,
+       ``scan-shift-bad``, ``equiv``, ``equiv-bad``
+     - 2, 14, 41, 27, 47, 8, 18, 47, 9
+   * - ``ci-derivative``
+     - ``derivative-bench`` beside ``lane-place``
+     - 71
+   * -
+     - ``lane-grt``, ``lane-views``, ``lane-early``, ``check-lane-grid-case``
+     - 41
+   * -
+     - ``lane-derate-once``, ``check-lane-derate-case``, ``l4-place``
+     - 111
+   * -
+     - ``l4-global-route``, ``l4-timing``, ``check-l4``, ``l4-early``,
+       ``flat-place``
+     - 56
+   * - total
+     - the longest lane, ``ci-layout``
+     - 845
+
+A first trial at 8cb7d1f failed in ``routed-checks`` on the two checks that
+the larger hold margin of the routed repair had tripped (``runs/derivative.rst``,
+The two-lane block on the derivative's RTL), both mended before this run.
