@@ -347,6 +347,41 @@ def fine_edges(loads, base, flip, skip=0):
     return eta
 
 
+def cut_edges(load, above=False):
+    """Per bin, the largest eta at which the CUT still hits, or with above the smallest
+    at which it no longer does. Bins with no edge in range keep 0xFFFF."""
+    eta = [0xFFFF] * est.PULSES
+    sums = lane_sums(load)
+    if sums is not None:
+        for d in range(est.PULSES):
+            edge = edge_eta(load, sums, d)
+            if 0 < edge < 0xFFFE:
+                eta[d] = edge + 1 if above else edge
+    return eta
+
+
+def lane_edges(loads, lane_index, lanes=4, above=False):
+    """cut_edges over the CUTs of one lane, each bin from the first CUT with an edge.
+    The CUTs go to the lanes in turn, the first to lane 0."""
+    eta = [0xFFFF] * est.PULSES
+    for index, load in enumerate(loads):
+        if index % lanes == lane_index:
+            for d, value in enumerate(cut_edges(load, above)):
+                if eta[d] == 0xFFFF:
+                    eta[d] = value
+    return eta
+
+
+def floor_for_mantissa(field, cfg, cut, mantissa):
+    """Smallest floor that gives the loaded lag 0 of the CUT the error power mantissa
+    (lag 0 bits 20 to 5) that the lane starts from, when its exponent stays the same."""
+    members = est.window_cells(cut, cfg.guard, cfg.train, cfg.sweep_cells)
+    r0 = sum(est.cell_lags([field.word(p, cell) for p in range(est.PULSES)])[0][0] for cell in members)
+    base = est.lag0_fixed(r0, len(members), 0)
+    low = (mantissa << 5) << (base.bit_length() - 21)
+    return max(0, -(-(low - base) // (len(members) << est.LAG0_FRACTION)))
+
+
 def bursty_gaps(rng, count, idle_share):
     gaps = []
     while len(gaps) < count:
@@ -679,6 +714,16 @@ def case_noise():
     case.configure(gm.config_with(sweep_cells=cells, eta=fine))
     case.send(beats)
     case.wait_words()
+    case.mark()
+
+    # Every bin at the edge of a CUT of lane 0, first on the side where it still hits
+    # and then where it just misses, so that a small error of either sign in that
+    # lane's Q, U or X moves a decision
+    for above in [False, True]:
+        case.configure(gm.config_with(sweep_cells=cells, eta=lane_edges(loads, 0, above=above)))
+        case.send(beats)
+        case.wait_words()
+        case.mark()
     return case
 
 
@@ -720,9 +765,11 @@ def case_sweep_ends():
     case.send(sweep(field, 230))
     case.mark()
 
-    # sweeps shorter than one tile, down to one cell
+    # Sweeps shorter than one tile, down to one cell. The dispatcher's lane pointer
+    # runs on from sweep to sweep, so with four lanes the last sweep starts in lane 1
+    # (230 + 5 + 1 + 37 cells before it) and its sweep_start comes from that lane.
     beats = sweep(field, 1)
-    for cells in [5, 1, 37]:
+    for cells in [5, 1, 37, 2]:
         case.configure(gm.config_with(sweep_cells=cells, eta=thresholds(3.0, 5.0)))
         case.send(beats)
         case.wait_words()
@@ -907,6 +954,43 @@ def case_corners():
     case.send(sweep(field, cells))
     case.wait_words()
     case.mark()
+
+    # Near full-scale noise puts the leading one of the loaded lag 0 at bit 48 of
+    # the estimator's sum (exponent 12). Weak cells in lane 0 give x_power words
+    # with exponents 1 and 2, whose products K X are under 2^9.
+    weak_rng = np.random.default_rng(1112)
+    field = field_for(cells)
+    field.add_noise(weak_rng, 9500.0)
+    for cell, amplitude in [(4, 150.0), (12, 170.0), (20, 190.0), (28, 210.0), (36, 230.0), (44, 250.0)]:
+        field.values[:, cell - field.first_cell] = amplitude * (weak_rng.standard_normal(est.PULSES) + 1j * weak_rng.standard_normal(est.PULSES))
+    cfg = gm.config_with(sweep_cells=cells, floor=0, eta=thresholds(3.0, 6.0))
+    loads, _ = est.run(est.sweep_beats(field.word, cfg), cfg)
+    assert any(load.exp == 12 for load in loads), "no lag 0 reaches exponent 12"
+    exponents = {gm.unpack_word(gm.lane_word(load))[3] >> 10 for load in loads}
+    assert {1, 2} <= exponents, "no x_power word with exponent 1 and 2"
+    case.configure(cfg)
+    case.send(sweep(field, cells))
+    case.wait_words()
+    case.mark()
+
+    # The floor brings the error power of CUT 28 at order 0 to a mantissa of 38,056,
+    # the one mantissa at which a slip of 2^6 in the reciprocal's truncated square
+    # changes the result (56,429). Every bin then sits at that CUT's edge, on either side.
+    edge_rng = np.random.default_rng(270000)
+    field = field_for(cells)
+    field.add_noise(edge_rng, 270.0)
+    for cell in [4, 28]:
+        field.add_target(cell, 3 + cell % 7, 675.0)
+    cfg = gm.config_with(sweep_cells=cells)
+    cfg = gm.config_with(cfg, floor=floor_for_mantissa(field, cfg, 28, 38056))
+    loads, _ = est.run(est.sweep_beats(field.word, cfg), cfg)
+    assert loads[28].lag_re[0] >> 5 == 38056, "lag 0 of CUT 28 misses its mantissa"
+    beats = sweep(field, cells)
+    for above in [False, True]:
+        case.configure(gm.config_with(cfg, eta=cut_edges(loads[28], above)))
+        case.send(beats)
+        case.wait_words()
+        case.mark()
 
     # Core resets a cycle apart around the point where lane 0 takes the last beat
     # of CUT 2 (19 cycles after word 0 leaves), so one of them finds that beat
