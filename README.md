@@ -84,7 +84,10 @@ on the limit, and the default ETA is 6320 (`runs/closure.rst`). The outline stay
 | synthesized cells (registers) | 124,545 (22,002) |
 | cells after placement, after routing (no fill) | 146,888, 155,023 |
 
-Figures from run M (`make check-routed` and the synthesis log).
+Figures from run M (`make check-routed` and the synthesis log). That freeze holds for release 1.2.
+The shared RTL changed after it for the four-lane derivative, for a reason from its design review
+(row D5): the lane's boundary registers and scan ports, and the top's lane valid and ready flops.
+The two-lane block built from the present RTL is not a release (see Four-lane derivative below).
 
 ## Targets and results
 
@@ -145,6 +148,36 @@ Each open item stands in `signoff/pending` with its figure and cause:
 The review of the changed estimate is in the design review table (rows T1 to T8), and each
 class of the closure has its record in `runs/closure.rst`.
 
+## Four-lane derivative
+
+The radar needs 2.4 kHz sweeps of 4,096 cells, which take four lanes. Four lanes are about 215,000
+cells, more than one level of the sign-off fits, so the derivative `jarvis_glrt_l4` hardens the
+lane once as the level `glrt_lane` and places it four times, with exactly the ports, clocks, modes
+and budgets of `jarvis_glrt` (the specification, sections Four-lane derivative, Lane level and
+Flat timing across the levels). Both designs are built from the same RTL and tested by the same
+bench, which takes its design from the design's JSON (`design.json`, `designs/jarvis_glrt_l4.json`,
+`designs/glrt_lane.json`).
+
+| item | figure | run and commit |
+|---|---|---|
+| bench, four lanes | all twelve runs pass with the two-lane block's detection words; 486.2 lane cycles a cell against 512 | `signoff run signoff/jarvis_glrt_l4.toml --only design,bench`, cedfdc4 |
+| cells | lane 44,997 (7,333 registers), top 35,168 (7,766) without the lanes and macros, 215,156 in all | build of 7e55b78 (`runs/derivative.rst`) |
+| outline | die 6030.24 x 1353.24 um, core 6021.60 x 1338.12 um at 62.14%, lanes 1918.08 x 642.60 um packed at 68% | fixed at 7e55b78 in `flow/jarvis_glrt_l4/outline.mk` |
+| placed slack, slow corner | lane +0.566 ns, top +1.133 ns, flat +0.566 ns; hold +0.089, +0.020 and +0.020 ns (flat at the fast corner) | build of 7e55b78 |
+| global-route overflow | lane 0, top 3 tracks on 3 edges | build of 7e55b78 |
+| sign-off, function and logic | lane: design, bench, coverage, gate-level runs and mutants (27 of 30) pass, and size, structure, crossings, equivalence and RTL comparison pass on the placed lane; top: all of these pass but mutants, 25 of 30 against 26 (listed in `signoff/pending`) | `--only function` at f6cff10's cases, `--only logic` on the placed DEFs of 7e55b78 (`runs/derivative.rst`) |
+| CI | 845 s in a fresh clone, four lanes side by side | 7535547 (`runs/closure.rst`) |
+
+The derivative is placed, not routed: its clock trees, routing, views from the routed lane, GDS
+and whole sign-off at both levels are open, and so is its RTL freeze. The outline stays fixed until
+then.
+
+The lane's boundary registers (design review row D5) changed the shared RTL after the two-lane
+block's freeze. The two-lane block keeps its detection words in every bench run, its throughput
+figure moves from 479.5 to 480.5 lane cycles a cell (one cycle a cell for the pin register), and
+its routed netlist is proved equal to its RTL (`make equiv`). Release 1.2 stays what commit 8d83809
+builds. The two-lane block at the present commit is not a release.
+
 ## Building and testing
 
 The test command, which CI runs through `.ci/run`, is
@@ -161,8 +194,11 @@ before it, the scan flush, the equivalence
 proof with its planted fault, `signoff run --early` on the placed design and the sign-off's
 placement, macro, grid, slack and electrical items on the routed one, which pass only while each
 failing item is listed in `signoff/pending`. The sign-off's routing and clock checks run only in
-`make signoff`. The bench, our own tests and the layout run in three lanes side by side, and each
-step prints its time (`runs/closure.rst`, CI time).
+`make signoff`. For the four-lane derivative CI runs the bench at both levels through the sign-off
+command, the lane and the top through placement and a global route with the early sign-off on each,
+the lane's grid and grade checks with their bad cases, the top's floorplan and scan check and the
+flat timing of both levels at placement. The bench, our own tests, the layout and the derivative
+run in four lanes side by side, and each step prints its time (`runs/closure.rst`, CI time).
 
 `make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, the DEF comparison, trunk, skew, scan flush,
@@ -174,7 +210,10 @@ minutes and 45 GB, `make fill-timing` measures what the fill does to slack and s
 writes the hand-off views into `build/views` (see `doc/integration.rst`). Other targets:
 `make synth`, `make place`, `make route`, `make gds`, `make picture`, `make check`,
 `make check-routed`, `make route-report`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
-`make bench`, `make unit`, `make four-state` and `make grade`. Every stage is redone only when
+`make bench`, `make unit`, `make four-state` and `make grade`. The derivative's targets are
+`make lane-synth`, `lane-place`, `lane-grt`, `lane-views`, `lane-derate-once`, `lane-early`,
+`l4-synth`, `l4-outline`, `l4-place`, `l4-global-route`, `l4-timing`, `check-l4`, `l4-early`,
+`flat-place` and `derivative-bench`. Every stage is redone only when
 the content of its inputs changes, and the layout repeats exactly at its fixed thread count.
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -190,12 +229,13 @@ are listed in `tools/README.rst`.
 |---|---|
 | `doc/` | specification, interface, integration notes, design review table, estimator and lane arithmetic |
 | `model/` | bit-accurate models, references, loss study and case generators |
-| `rtl/` | SystemVerilog, one module per file; top `jarvis_glrt` |
+| `rtl/` | SystemVerilog, one module per file; tops `jarvis_glrt` and `jarvis_glrt_l4`, and the hardened lane `glrt_lane` |
+| `designs/` | the design files of the derivative's two levels, beside `design.json` of the two-lane block |
 | `tb/` | the self-checking top-level testbench |
 | `tests/` | unit tests, the grade test, the scan flush, and cases in `tests/cases/` |
-| `constraints/` | the SDC for the modes `func` and `shift` |
+| `constraints/` | the SDC for the modes `func` and `shift`, of the block and of the lane |
 | `scripts/` | the long-life grade, floorplan, trunk, skew and view checks, the trunk ECO's stacks and repair, DEF comparison, DRC windows, the fill's run-time rules, drop feed points, pictures |
-| `flow/` | floorplan, power grid, pins, macros, scan, placement, clock tree, routing, trunk ECO and repair, and fill keep-out scripts |
+| `flow/` | floorplan, power grid, pins, macros, scan, placement, clock tree, routing, trunk ECO and repair, and fill keep-out scripts; the lane's and the four-lane top's in `flow/glrt_lane/` and `flow/jarvis_glrt_l4/`, with the derivative's fixed outline |
 | `tools/` | everything that names a particular tool |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
 | `runs/` | the run table and the records of the runs that decided something |
