@@ -40,3 +40,7 @@ period_ns = 7.692
 name = "*"
 modes = ["shift"]
 period_ns = 40.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1232600

@@ -84,3 +84,7 @@ output_pct = [0.0, 25.0]
 [[goal]]
 figure = "bench_lane_cycles_per_cell"
 max = 512
+
+[[goal]]
+figure = "die_area_um2"
+max = 8160400
