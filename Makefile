@@ -133,7 +133,7 @@ check-routed: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF)
 # A check of our own that fails passes here only while signoff/pending lists
 # its miss under the check's key
 define pending_miss
-{ grep -q '^$(1) ' signoff/pending && echo "$(1): the miss is listed in signoff/pending"; }
+{ grep -q '^$(1) ' $(or $(2),signoff/pending) && echo "$(1): the miss is listed in $(or $(2),signoff/pending)"; }
 endef
 
 # Clock trunk and skew of the routed design
@@ -501,6 +501,7 @@ unit:
 	bash tests/unit/top/run.sh
 	bash tests/unit/est/run.sh
 	bash tests/unit/lane/run.sh
+	$(PYTHON_EXE) tests/unit/fill/test_fill_pack.py
 	$(PYTHON) tests/unit/lane/steady_clutter.py || $(call pending_miss,steady_clutter)
 
 # No control output unknown after reset, in a four-state simulation
@@ -702,7 +703,7 @@ CI_DERIVATIVE := derivative-bench+lane-gds lane-views+lane-route-report+lane-ear
   lane-view-checks+lane-derate-once+check-lane-derate-case+lane-routed-signoff+l4-gds \
   l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures check-derivative-drop-case
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
-  check-route-case check-flat-case check-l4-case check-derivative-cases
+  check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad

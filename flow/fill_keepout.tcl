@@ -10,6 +10,40 @@ set macro_space [expr {round(0.42 * $units)}]
 set trunk_space [expr {round(1.0 * $units)}]
 set pin_space [expr {round(1.0 * $units)}]
 
+# Packed fill in place of the platform fill, on the layers that it covers
+if {[info exists ::env(FILL_SHAPES)] && $::env(FILL_SHAPES) != ""} {
+  set tech [[ord::get_db] getTech]
+  set packed [dict create]
+  set stream [open $::env(FILL_SHAPES)]
+  while {[gets $stream line] >= 0} {
+    if {[llength $line] != 5} {
+      utl::error FLW 1 "fill_keepout: cannot read '$line' in $::env(FILL_SHAPES)"
+    }
+    dict lappend packed [lindex $line 0] [lrange $line 1 4]
+  }
+  close $stream
+  if {[dict size $packed] == 0} {
+    utl::error FLW 2 "fill_keepout: $::env(FILL_SHAPES) holds no shape"
+  }
+  foreach fill [$block getFills] {
+    if {[dict exists $packed [[$fill getTechLayer] getName]]} {
+      odb::dbFill_destroy $fill
+    }
+  }
+  dict for {name boxes} $packed {
+    set layer [$tech findLayer $name]
+    if {$layer == "NULL"} {
+      utl::error FLW 3 "fill_keepout: no layer $name"
+    }
+    foreach box $boxes {
+      lassign $box x1 y1 x2 y2
+      odb::dbFill_create $block 0 0 $layer [expr {round($x1 * $units)}] [expr {round($y1 * $units)}] \
+        [expr {round($x2 * $units)}] [expr {round($y2 * $units)}]
+    }
+    puts "fill_keepout: [llength $boxes] packed $name shapes in place of the platform fill"
+  }
+}
+
 # The stock flow sources this file inside a procedure
 global keepouts bin
 set bin [expr {20 * $units}]
@@ -85,37 +119,88 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Removal
+# Removal. Packed fill is cut back to the keep-out instead, and a piece
+# under the least fill width (1.0 um) is dropped.
+proc cut_away {piece box} {
+  lassign $piece left bottom right top
+  lassign $box x1 y1 x2 y2
+  if {$left >= $x2 || $right <= $x1 || $bottom >= $y2 || $top <= $y1} {
+    return [list $piece]
+  }
+  set pieces {}
+  if {$x1 > $left} {
+    lappend pieces [list $left $bottom $x1 $top]
+  }
+  if {$x2 < $right} {
+    lappend pieces [list $x2 $bottom $right $top]
+  }
+  set middle_left [expr {max($left, $x1)}]
+  set middle_right [expr {min($right, $x2)}]
+  if {$y1 > $bottom} {
+    lappend pieces [list $middle_left $bottom $middle_right $y1]
+  }
+  if {$y2 < $top} {
+    lappend pieces [list $middle_left $y2 $middle_right $top]
+  }
+  return $pieces
+}
+
+set least_width [expr {round(1.0 * $units)}]
 set removed 0
+set cut 0
+set removed_on [dict create]
 set total 0
 foreach fill [$block getFills] {
   incr total
   set rect [$fill getRect]
-  set layer [[$fill getTechLayer] getName]
+  set layer [$fill getTechLayer]
+  set name [$layer getName]
   set left [$rect xMin]
   set bottom [$rect yMin]
   set right [$rect xMax]
   set top [$rect yMax]
-  set hit 0
-  for {set x [expr {$left / $bin}]} {$x <= $right / $bin && !$hit} {incr x} {
-    for {set y [expr {$bottom / $bin}]} {$y <= $top / $bin && !$hit} {incr y} {
-      if {![dict exists $keepouts "$layer,$x,$y"]} {
+  set hits {}
+  for {set x [expr {$left / $bin}]} {$x <= $right / $bin} {incr x} {
+    for {set y [expr {$bottom / $bin}]} {$y <= $top / $bin} {incr y} {
+      if {![dict exists $keepouts "$name,$x,$y"]} {
         continue
       }
-      foreach box [dict get $keepouts "$layer,$x,$y"] {
+      foreach box [dict get $keepouts "$name,$x,$y"] {
         lassign $box x1 y1 x2 y2
         if {$left < $x2 && $right > $x1 && $bottom < $y2 && $top > $y1} {
-          set hit 1
-          break
+          lappend hits $box
         }
       }
     }
   }
-  if {$hit} {
-    odb::dbFill_destroy $fill
-    incr removed
+  if {[llength $hits] == 0} {
+    continue
+  }
+  odb::dbFill_destroy $fill
+  incr removed
+  dict incr removed_on $name
+  if {![info exists packed] || ![dict exists $packed $name]} {
+    continue
+  }
+  set pieces [list [list $left $bottom $right $top]]
+  foreach box [lsort -unique $hits] {
+    set next {}
+    foreach piece $pieces {
+      lappend next {*}[cut_away $piece $box]
+    }
+    set pieces $next
+  }
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    if {$x2 - $x1 >= $least_width && $y2 - $y1 >= $least_width} {
+      odb::dbFill_create $block 0 0 $layer $x1 $y1 $x2 $y2
+      incr cut
+    }
   }
 }
-puts "fill_keepout: $removed of $total fill shapes removed near $macros macros, $trunk_nets trunk nets and $pins port pins"
+dict for {layer count} $removed_on {
+  puts "fill_keepout: $count $layer fill shapes removed"
+}
+puts "fill_keepout: $removed of $total fill shapes removed or cut back ($cut pieces kept) near $macros macros, $trunk_nets trunk nets and $pins port pins"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
