@@ -125,15 +125,29 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/5_route.sha256
 	  tail -5 $(LANE_LOGS)/5_4_trunk_eco.log; exit 1; }
 	cp $(LANE_RESULTS)/5_4_trunk_eco.odb $@
 
+# Metal2 and Metal3 get packed fill in place of the platform's. The
+# platform's fill left both near 31% in the routed lane, and the merged die
+# under the kit's 35%, because it lays its shapes on a fixed pitch.
 LANE_FILL_RULES := $(LANE_LAYOUT_DIR)/fill.json
-LANE_FILL_INPUTS := $(LANE_RESULTS)/5_route.odb scripts/fill_rules.py flow/fill_keepout.tcl
+LANE_PACKED_LAYERS := Metal2 Metal3
+LANE_PACKED_FILL := $(LANE_LAYOUT_DIR)/fill_shapes.txt
+LANE_KLAYOUT_TECH := $(LANE_LAYOUT_DIR)/objects/ihp-sg13g2/$(LANE)/base/klayout.lyt
+LANE_FILL_INPUTS := $(LANE_RESULTS)/5_route.odb scripts/fill_rules.py scripts/fill_pack.py flow/fill_keepout.tcl
+
+$(LANE_KLAYOUT_TECH):
+	$(LANE_FLOW_MAKE) $(CURDIR)/$@
 
 $(LANE_STAMPS)/6_final.sha256: $(LANE_FILL_INPUTS) layout-tool FORCE
 	$(call lane_stamp,$(LANE_FILL_INPUTS) $(PLATFORM_FILL))
 
-$(LANE_RESULTS)/6_final.odb: $(LANE_STAMPS)/6_final.sha256
+$(LANE_RESULTS)/6_final.odb: $(LANE_STAMPS)/6_final.sha256 $(LANE_KLAYOUT_TECH)
+	$(call layout_def,$(LANE_RESULTS)/5_route.odb,$(LANE_RESULTS)/5_route.def)
+	$(PYTHON_EXE) scripts/fill_pack.py --def $(LANE_RESULTS)/5_route.def --lyt $(LANE_KLAYOUT_TECH) \
+	  --layers $(LANE_PACKED_LAYERS) --out $(LANE_PACKED_FILL) > $(LANE_PACKED_FILL).log 2>&1 \
+	  || { tail -5 $(LANE_PACKED_FILL).log; exit 1; }
+	@cat $(LANE_PACKED_FILL).log
 	$(PYTHON) scripts/fill_rules.py --platform $(PLATFORM_FILL) --leave-out TopMetal1 TopMetal2 --out $(LANE_FILL_RULES)
-	$(LANE_FLOW_MAKE) USE_FILL=1 FILL_CONFIG=$(CURDIR)/$(LANE_FILL_RULES) \
+	FILL_SHAPES=$(CURDIR)/$(LANE_PACKED_FILL) $(LANE_FLOW_MAKE) USE_FILL=1 FILL_CONFIG=$(CURDIR)/$(LANE_FILL_RULES) \
 	  POST_DENSITY_FILL_TCL=$(CURDIR)/flow/fill_keepout.tcl \
 	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
@@ -293,6 +307,21 @@ lane-route-report: $(LANE_RESULTS)/6_final.odb
 	@$(PYTHON) tools/route/report.py --drc $(LANE_REPORTS)/5_route_drc.rpt --drc $(LANE_REPORTS)/5_4_trunk_drc.rpt \
 	  --log $(LANE_LOGS)/5_2_route.log --log $(LANE_LOGS)/5_4_trunk_eco.log --logs $(LANE_LOGS) --reports $(LANE_REPORTS) \
 	  --routed $(LANE_ROUTE_CHECK_DIR)/routed.log --report $(LANE_ROUTE_CHECK_DIR)/route.txt; status=$$?; \
-	  if [ $$status = 1 ]; then $(call pending_miss,glrt_lane:route); else exit $$status; fi
+	  if [ $$status = 1 ]; then $(call pending_miss,lane_route); else exit $$status; fi
 
-.PHONY: lane-route-report
+# The key on the route case's violations: a pending list without it fails,
+# and one with it passes
+LANE_ROUTE_CASE := tests/cases/route
+
+check-lane-route-key-case:
+	@mkdir -p $(LANE_ROUTE_CHECK_DIR)
+	@$(PYTHON) tools/route/report.py --drc $(LANE_ROUTE_CASE)/drc.rpt --log $(LANE_ROUTE_CASE)/route.log \
+	  --routed $(LANE_ROUTE_CASE)/routed.log > $(LANE_ROUTE_CHECK_DIR)/key_case.log; status=$$?; \
+	  if [ $$status != 1 ]; then echo "lane route key: the route case gave status $$status, not violations"; exit 1; fi; \
+	  if $(call pending_miss,lane_route,$(LANE_ROUTE_CASE)/pending_without_lane); then \
+	    echo "lane route key: violations pass without a lane_route row"; exit 1; fi; \
+	  $(call pending_miss,lane_route,$(LANE_ROUTE_CASE)/pending_with_lane) \
+	    || { echo "lane route key: violations fail with a lane_route row"; exit 1; }
+	@echo "lane route key: violations fail without a lane_route row and pass with one"
+
+.PHONY: lane-route-report check-lane-route-key-case
