@@ -26,8 +26,8 @@ WIDTH_MAX = 5.0
 # Bands across the routing direction, each a shape length and an offset, in um.
 # Long shapes go first; the shorter and shifted bands then take the room that
 # a short obstacle left in a longer band.
-BANDS = [(5.0, 0.0), (5.0, 2.71), (3.0, 0.0), (3.0, 1.5), (2.0, 0.0), (2.0, 1.0), (1.5, 0.0), (1.0, 0.0),
-         (1.0, 0.7)]
+BANDS = [(5.0, 0.0), (5.0, 2.71), (4.0, 1.35), (3.0, 0.0), (3.0, 1.5), (2.0, 0.0), (2.0, 1.0), (1.5, 0.0),
+         (1.5, 0.75), (1.0, 0.0), (1.0, 0.5), (1.0, 0.25), (1.0, 0.75)]
 
 
 def die_area(def_path):
