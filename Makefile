@@ -73,12 +73,13 @@ lane-picture: $(LANE_PICTURE) $(LANE_BUILD)/pictures/placed_8.png
 # against the lane's pin plan, the three Liberty files against its ports
 LANE_VIEW_CHECKS := $(LANE_BUILD)/views/checks
 
-lane-view-checks: $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.gds
+lane-view-checks: $(LANE_VIEW_FILES) $(LANE_RESULTS)/6_final.gds $(LANE_ROUTED_DEF)
 	@mkdir -p $(LANE_VIEW_CHECKS)
 	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(LANE_RESULTS)/6_final.gds --rtl rtl/glrt_lane.sv --layers $(VIEW_LYP) \
 	  --def $(LANE_RESULTS)/6_final.def --cell glrt_lane --plan lane --report $(LANE_VIEW_CHECKS)/gds.txt
 	$(PYTHON) scripts/check_view_lef.py --lef $(LANE_BUILD)/views/glrt_lane.lef --rtl rtl/glrt_lane.sv \
-	  --def $(LANE_RESULTS)/6_final.def --cell glrt_lane --plan lane --report $(LANE_VIEW_CHECKS)/lef.txt
+	  --def $(LANE_RESULTS)/6_final.def --cell glrt_lane --plan lane --routed $(LANE_ROUTED_DEF) --kit-lef $(KIT_LEFS) \
+	  --report $(LANE_VIEW_CHECKS)/lef.txt
 	$(PYTHON) scripts/check_view_liberty.py --slow $(LANE_BUILD)/views/glrt_lane_slow.lib \
 	  --typical $(LANE_BUILD)/views/glrt_lane_typ.lib --fast $(LANE_BUILD)/views/glrt_lane_fast.lib \
 	  --rtl rtl/glrt_lane.sv --cell glrt_lane --report $(LANE_VIEW_CHECKS)/liberty.txt
@@ -397,8 +398,13 @@ check-views-case:
 	  --def $(VIEW_CASE)/die.def --report $(VIEW_CHECKS)/lef_case.txt,$(VIEW_CHECKS)/lef_case.log,\
 	  check_view_lef,$(VIEW_CASE)/expected_lef.txt)
 	$(call expect_failures,$(PYTHON) scripts/check_view_lef.py --lef $(VIEW_CASE)/bad.lef --rtl $(VIEW_CASE)/top.sv \
-	  --def $(VIEW_CASE)/die.def --plan lane --report $(VIEW_CHECKS)/lef_lane_case.txt,$(VIEW_CHECKS)/lef_lane_case.log,\
+	  --def $(VIEW_CASE)/die.def --plan lane --routed $(VIEW_CASE)/antenna.def --kit-lef $(KIT_LEFS) \
+	  --report $(VIEW_CHECKS)/lef_lane_case.txt,$(VIEW_CHECKS)/lef_lane_case.log,\
 	  check_view_lef (lane),$(VIEW_CASE)/expected_lef_lane.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_lef.py --lef $(VIEW_CASE)/bad.lef --rtl $(VIEW_CASE)/top.sv \
+	  --def $(VIEW_CASE)/die.def --plan lane --report $(VIEW_CHECKS)/lef_lane_unrecounted.txt,\
+	  $(VIEW_CHECKS)/lef_lane_unrecounted.log,check_view_lef (lane without its routed DEF),\
+	  $(VIEW_CASE)/expected_lef_unrecounted.txt)
 	$(call expect_failures,$(PYTHON_EXE) scripts/check_view_gds.py --gds $(VIEW_CHECKS)/bad.gds --rtl $(VIEW_CASE)/top.sv \
 	  --layers $(VIEW_LYP) --def $(VIEW_CASE)/die.def --plan lane --report $(VIEW_CHECKS)/gds_lane_case.txt,\
 	  $(VIEW_CHECKS)/gds_lane_case.log,check_view_gds (lane),$(VIEW_CASE)/expected_gds_lane.txt)

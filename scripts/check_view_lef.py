@@ -1,4 +1,4 @@
-"""LEF abstract of the block: outline, signal pins by side, supply pins and obstructions."""
+"""LEF abstract of the block: outline, signal pins by side, supply pins, obstructions and a lane's antenna values."""
 
 import argparse
 import re
@@ -19,11 +19,18 @@ PLANS = {
               "supply_layer": "TopMetal1",
               "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]},
     "lane": {"interfaces": [("lane", r".", "east")], "clock_layers": {"clk": {"Metal5"}},
-             "supply_layer": "Metal5", "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]},
+             "supply_layer": "Metal5", "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
+             "antenna": True},
 }
 CHIP_LAYERS = {"TopMetal2", "TopVia2"}
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 EDGE = 1.0
+
+# Antenna values of a hardened block's pins, by the recount's name for them
+ANTENNA_KEYWORDS = {"ANTENNAGATEAREA": "gate", "ANTENNADIFFAREA": "diff",
+                    "ANTENNAPARTIALMETALAREA": "metal", "ANTENNAPARTIALCUTAREA": "cut"}
+# The kit gives its areas to four decimals
+ANTENNA_TOLERANCE = (0.0005, 0.001)
 
 
 class Pin:
@@ -32,6 +39,7 @@ class Pin:
         self.direction = None
         self.use = None
         self.shapes = []
+        self.antenna = {kind: {} for kind in ANTENNA_KEYWORDS.values()}
 
 
 def read_abstract(path, macro_name):
@@ -65,6 +73,10 @@ def read_abstract(path, macro_name):
             section.direction = words[1]
         elif words[0] == "USE" and isinstance(section, Pin):
             section.use = words[1]
+        elif words[0] in ANTENNA_KEYWORDS and isinstance(section, Pin):
+            values = section.antenna[ANTENNA_KEYWORDS[words[0]]]
+            on = words[3] if len(words) > 3 and words[2] == "LAYER" else None
+            values[on] = values.get(on, 0.0) + float(words[1])
         elif words[0] == "LAYER" and section is not None:
             layer = words[1]
             if section == "obs":
@@ -109,6 +121,34 @@ def side_of(box, width, height):
     return "inside"
 
 
+def antenna_failures(pins, ports, recounted):
+    """Every signal pin carries the antenna values that fit its direction, and each matches the recount."""
+    failures = []
+    absolute, relative = ANTENNA_TOLERANCE
+    for name, direction in ports.items():
+        pin = pins.get(name)
+        if pin is None:
+            continue
+        counted = recounted.get(name)
+        if counted is None:
+            failures.append(f"pin {name} is not in the routed DEF, so its antenna values are not recounted")
+            continue
+        needed = ["ANTENNAPARTIALMETALAREA"]
+        needed.append("ANTENNAGATEAREA" if direction == "input" else "ANTENNADIFFAREA")
+        for keyword in needed:
+            if not pin.antenna[ANTENNA_KEYWORDS[keyword]]:
+                failures.append(f"pin {name} has no {keyword}")
+        for keyword, kind in ANTENNA_KEYWORDS.items():
+            written = pin.antenna[kind]
+            expected = counted[kind]
+            for layer in sorted(set(written) | set(expected), key=str):
+                value = written.get(layer, 0.0)
+                wanted = expected.get(layer, 0.0)
+                if abs(value - wanted) > absolute + relative * wanted:
+                    failures.append(f"pin {name} {keyword} on {layer} is {value:.4f}, recounted {wanted:.4f}")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--lef", required=True)
@@ -116,6 +156,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="final DEF, for the die")
     parser.add_argument("--cell", default="jarvis_glrt")
     parser.add_argument("--plan", choices=sorted(PLANS), default="block")
+    parser.add_argument("--routed", help="the block's routed DEF, whose pin nets the antenna values are recounted from")
+    parser.add_argument("--kit-lef", nargs="+", default=[], help="the kit's technology and cell LEFs, for the recount")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
     plan = PLANS[args.plan]
@@ -127,6 +169,13 @@ def main():
         ports = rtl_ports(args.rtl, args.cell)
         width, height = die_size(args.def_path)
         size, block_class, pins, obstructions = read_abstract(args.lef, args.cell)
+        recounted = None
+        if plan.get("antenna") and args.routed and args.kit_lef:
+            from lane_antenna import Block, InputError, Kit, recount
+            try:
+                recounted = recount(Block(args.routed, Kit(args.kit_lef)))
+            except InputError as error:
+                raise ValueError(f"antenna recount: {error}") from error
     except (OSError, ValueError) as error:
         print(f"check_view_lef: {error}", file=sys.stderr)
         print("lef: FAIL, not read")
@@ -187,18 +236,38 @@ def main():
     if chip:
         failures.append(f"shapes on {', '.join(chip)}, which the chip keeps")
 
+    # Antenna values against the recount from the routed DEF
+    antenna_line = None
+    if plan.get("antenna"):
+        if recounted is None:
+            failures.append("antenna values not recounted: give the routed DEF and the kit's LEFs")
+        else:
+            antenna = antenna_failures(pins, ports, recounted)
+            failures += antenna
+            carrying = sum(1 for name in ports if name in pins and pins[name].antenna["metal"])
+            gate = sum(sum(value["gate"].values()) for value in recounted.values())
+            diff = sum(sum(value["diff"].values()) for value in recounted.values())
+            diodes = sum(value["diodes"] for value in recounted.values())
+            antenna_line = (f"antenna values on {carrying} of {len(ports)} signal pins, {len(antenna)} faults "
+                            f"against the recount (gate area {gate:.4f} um2, diffusion {diff:.4f} um2, "
+                            f"diodes on the pins' nets {diodes})")
+
     straps = {name: len(pins[name].shapes) for name in SUPPLIES if name in pins}
     lines = [f"LEF abstract {args.lef}", "",
              f"size {size[0] if size else '-'} x {size[1] if size else '-'} um (die {width} x {height})",
              f"signal pins {sum(by_side.values())} of {len(ports)}: "
              + ", ".join(f"{side} {count}" for side, count in sorted(by_side.items())),
              "supply straps " + ", ".join(f"{name} {count}" for name, count in straps.items()),
-             "obstructions " + ", ".join(f"{layer} {count}" for layer, count in obstructions.items()),
-             "", "FAIL" if failures else "PASS"]
+             "obstructions " + ", ".join(f"{layer} {count}" for layer, count in obstructions.items())]
+    if antenna_line:
+        lines.append(antenna_line)
+    lines += ["", "FAIL" if failures else "PASS"]
     lines += [f"  {failure}" for failure in failures]
     Path(args.report).write_text("\n".join(lines) + "\n")
     print(f"lef: {sum(by_side.values())} signal pins, supplies {straps}, "
           f"obstructions on {len(obstructions)} layers: {'FAIL' if failures else 'PASS'}")
+    if antenna_line:
+        print(f"lef: {antenna_line}")
     for failure in failures[:20]:
         print(f"lef: {failure}")
     return 1 if failures else 0

@@ -8,6 +8,9 @@ MACRO jarvis_glrt
   PIN clk
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 1.481000 LAYER Metal2 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.090200 LAYER Metal2 ;
     PORT
       LAYER Metal2 ;
         RECT 50.0 0 50.2 0.72 ;
@@ -24,6 +27,9 @@ MACRO jarvis_glrt
   PIN reg_req
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.495000 LAYER Metal4 ;
+    ANTENNAMODEL OXIDE1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
         RECT 0 20.0 0.72 20.2 ;
@@ -32,6 +38,7 @@ MACRO jarvis_glrt
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.595000 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 99.28 20.0 100 20.2 ;
@@ -40,6 +47,8 @@ MACRO jarvis_glrt
   PIN scan_out[1]
     DIRECTION INPUT ;
     USE SIGNAL ;
+    ANTENNAPARTIALMETALAREA 0.595000 LAYER Metal3 ;
+    ANTENNADIFFAREA 0.708600 LAYER Metal3 ;
     PORT
       LAYER Metal3 ;
         RECT 99.28 22.0 100 22.2 ;
