@@ -289,8 +289,8 @@ def placed(size, where, box):
 
 def recount(block):
     """Antenna values of every signal pin. By layer: the area of the block's wire that the pin reaches
-    through that layer and the ones below it, and the gate and diffusion areas that join the pin first
-    at that layer."""
+    through that layer and the ones below it, and the diffusion area that joins the pin first at that
+    layer. The gate area stands on the pin's own layer, as the abstract gives it."""
     kit = block.kit
     values = {}
     for pin, (net, direction, pin_shapes) in sorted(block.pins.items()):
@@ -339,7 +339,7 @@ def recount(block):
             if joined is None:
                 raise InputError(f"pin {pin}: {instance} {terminal} is not joined to it by the routed wire")
             if cell_gate:
-                gate[joined] = gate.get(joined, 0.0) + cell_gate
+                gate[pin_shapes[0][0]] = gate.get(pin_shapes[0][0], 0.0) + cell_gate
             if cell_diff:
                 diff[joined] = diff.get(joined, 0.0) + cell_diff
             diodes += master in DIODES
@@ -348,11 +348,40 @@ def recount(block):
     return values
 
 
+def gates_on_pin_layer(text):
+    """The abstract with each pin's gate area summed onto the layer of the pin's first shape."""
+    def pin(found):
+        body = found.group(0)
+        layer = re.search(r"^\s*LAYER\s+(\S+)\s*;", body[body.find("PORT"):], re.M)
+        areas = re.findall(r"^\s*ANTENNAGATEAREA\s+([\d.]+).*\n", body, re.M)
+        if not areas:
+            return body
+        if layer is None:
+            raise InputError(f"pin {found.group(1)} has gate area and no shape")
+        line = f"    ANTENNAGATEAREA {sum(float(area) for area in areas):.6f} LAYER {layer.group(1)} ;\n"
+        body = re.sub(r"^\s*ANTENNAGATEAREA\s.*\n", "", body, flags=re.M)
+        at = re.search(r"^\s*ANTENNAMAX", body, re.M) or re.search(r"^\s*PORT", body, re.M)
+        return body[:at.start()] + line + body[at.start():]
+    return re.sub(r"^  PIN (\S+)\n.*?^  END \1\n", pin, text, flags=re.M | re.S)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lef", nargs="+", required=True, help="the kit's technology and cell LEFs")
-    parser.add_argument("--def", dest="def_path", required=True, help="the block's routed DEF")
+    parser.add_argument("--lef", nargs="+", help="the kit's technology and cell LEFs, for a recount")
+    parser.add_argument("--def", dest="def_path", help="the block's routed DEF, for a recount")
+    parser.add_argument("--abstract", help="the block's abstract, whose gate areas are moved to the pin's layer")
+    parser.add_argument("--out", help="the abstract so written")
     args = parser.parse_args()
+    if args.abstract and args.out:
+        try:
+            text = gates_on_pin_layer(Path(args.abstract).read_text())
+        except (OSError, InputError) as error:
+            print(f"lane_antenna: {error}", file=sys.stderr)
+            return 2
+        Path(args.out).write_text(text)
+        return 0
+    if not (args.lef and args.def_path):
+        parser.error("give --lef and --def for a recount, or --abstract and --out")
     try:
         kit = Kit(args.lef)
         values = recount(Block(args.def_path, kit))
