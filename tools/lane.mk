@@ -238,8 +238,13 @@ $(eval $(call lane_view,slow,slow,$(LANE_VIEWS_WORK)/views.sdc))
 $(eval $(call lane_view,typ,typical,$(LANE_VIEWS_WORK)/views.sdc))
 $(eval $(call lane_view,fast,fast,$(LANE_VIEWS_WORK)/views.sdc))
 
-$(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib
-	cp $(LANE_VIEW_RESULTS)/slow/$(LANE).lef $@
+# laypnr's abstract gives each input's gate area on the layer that joins the
+# gates to the pin, but the sign-off's check_antennas reads it on the pin's
+# own layer whatever layer is named. The shipped abstract moves it there, so
+# that the top's router repairs the nets into the lanes to the same measure.
+$(LANE_VIEWS_DIR)/$(LANE).lef: $(LANE_VIEWS_DIR)/$(LANE)_slow.lib scripts/lane_antenna.py
+	$(PYTHON) scripts/lane_antenna.py --abstract $(LANE_VIEW_RESULTS)/slow/$(LANE).lef --out $@.new
+	mv $@.new $@
 
 LANE_VIEW_FILES := $(LANE_VIEWS_DIR)/$(LANE).lef $(foreach corner,slow typ fast,$(LANE_VIEWS_DIR)/$(LANE)_$(corner).lib)
 
