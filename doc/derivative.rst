@@ -371,9 +371,15 @@ that much earlier than the top's registers and the SRAMs' clock pins. The flat
 skew over all three groups is 0.487 ns at the slow corner. Every net between
 the south and north halves crosses the middle macro row through its gaps,
 where only Metal2 and Metal4 run upright, so the top's global route adjusts
-Metal2 and Metal3 by 0.15 instead of the block's 0.65 and 0.5. An
-``sg13g2_antennanp`` stands beside each lane input and each gate that a lane
-drives, since the lane's abstract carries no antenna values for the router.
+Metal2 and Metal3 by 0.15 instead of the block's 0.65 and 0.5.
+
+The lane's abstract gives every signal pin its antenna values, recounted from
+the routed lane's DEF by ``make lane-view-checks``: the gate area behind an
+input (on the pin's own layer, where the sign-off's antenna check reads it),
+the diffusion at an output (the driver's and any diode of the lane's own
+repair), and the lane's wire and cuts by layer. The top's router repairs the
+nets across the lanes' edges from these values by the kit's rule, with no
+diode at the lanes' pins.
 
 The top's fill covers Metal1 to TopMetal1 outside the macros, and the lanes'
 abstract obstructs Metal1 to Metal5, so TopMetal1 is filled over the lanes
