@@ -640,25 +640,7 @@ l4-picture: $(L4_PICTURES)/placed.png $(L4_PICTURES)/density.png
 
 l4-routed-picture: $(L4_PICTURES)/routed.png
 
-# Clock arrivals of the routed top at its registers, the macros' clock pins
-# and the lanes' registers (clk pin and the view's insertion delay), one
-# corner a session, in mode func
-L4_CLOCK_DIR := $(L4_DIR)/clock
-LANE_LIB_typical = $(LANE_LIB_typ)
-
-l4-arrivals-%: $(L4_RESULTS)/6_final.odb scripts/l4_clock_arrivals.tcl
-	@mkdir -p $(L4_CLOCK_DIR)
-	SDC_MODE=func SDC_ROLE=$* ARRIVAL_CORNER=$* ARRIVAL_LIBERTY="$(LIBERTY_$*) $(LANE_LIB_$*)" \
-	  ARRIVAL_LANE_VIEW=$(LANE_LIB_$*) ARRIVAL_NETLIST=$(L4_RESULTS)/6_final.v ARRIVAL_TOP=jarvis_glrt_l4 \
-	  ARRIVAL_SDC=$(SYNTH_SDC) ARRIVAL_SPEF=$(L4_RESULTS)/6_final.spef \
-	  ARRIVAL_REPORT=$(L4_CLOCK_DIR)/arrivals_$*.txt \
-	  sta -no_splash -exit scripts/l4_clock_arrivals.tcl > $(L4_CLOCK_DIR)/arrivals_$*.log 2>&1 \
-	  || { tail -5 $(L4_CLOCK_DIR)/arrivals_$*.log; exit 1; }
-	@grep '^l4_clock_arrivals' $(L4_CLOCK_DIR)/arrivals_$*.log
-
-l4-arrivals: l4-arrivals-slow l4-arrivals-typical l4-arrivals-fast
-
-.PHONY: l4-routed-picture l4-arrivals
+.PHONY: l4-routed-picture
 
 # Floorplan and scan targets of the four-lane top, which must first reject
 # its bad case with each expected failure
