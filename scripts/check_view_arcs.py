@@ -74,8 +74,11 @@ def pin_capacitance(pin):
 WORST = {"setup": max, "hold": max, "late": max, "early": min, "latency_late": max, "latency_early": min}
 
 
-def model_arcs(library, cell_name, slew, load):
+def model_arcs(library, cell_name, slew, load, clock_slew=None):
     """Setup, hold, late, early and latency arcs of each port at the given input slew and output load.
+
+    With a clock slew of its own, the clock side of every arc (the related
+    pin, and the input of a clock pin's own arcs) takes that slew.
 
     An output's tables are indexed by the whole net's capacitance, which is
     the pin's own capacitance and the load on the port, as a timer sums them."""
@@ -90,7 +93,8 @@ def model_arcs(library, cell_name, slew, load):
             pins += [pin for pin in group.groups if pin.kind == "pin"]
     arcs = {}
     for pin in pins:
-        point = {"related_pin_transition": slew, "constrained_pin_transition": slew, "input_net_transition": slew,
+        clock = slew if clock_slew is None else clock_slew
+        point = {"related_pin_transition": clock, "constrained_pin_transition": slew, "input_net_transition": clock,
                  "total_output_net_capacitance": load + pin_capacitance(pin)}
         for timing in pin.groups:
             if timing.kind != "timing":
@@ -139,12 +143,34 @@ def block_arcs(path, point=None):
     return arcs
 
 
+def table_points(path):
+    """Every point (clock slew, data slew and load) of a table of several points."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or not lines[0].startswith("clock_slew data_slew load port "):
+        raise ValueError(f"{path}: not a table of arcs at several points")
+    points = []
+    for line in lines[1:]:
+        words = line.split()
+        if len(words) >= 8:
+            point = tuple(float(word) for word in words[:3])
+            if point not in points:
+                points.append(point)
+    if not points:
+        raise ValueError(f"{path}: no arcs")
+    return points
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--liberty", required=True, help="timing view of the block")
     parser.add_argument("--arcs", required=True, help="arcs of the block's own timing (scripts/view_arcs.tcl)")
     parser.add_argument("--slew", type=float, default=0.0, help="input slew that the arcs were timed at, ns")
     parser.add_argument("--load", type=float, default=0.020, help="output load that the arcs were timed at, pF")
+    parser.add_argument("--grid", action="store_true", help="compare at every point of the block's table, "
+                        "with the view timed at the same points (--model-arcs)")
+    parser.add_argument("--rising-latency", action="store_true",
+                        help="compare the rise latency arcs alone: the block's own timing gives its registers' "
+                        "rising-edge arrival for both edges, and the view's fall tables hold the falling edge's")
     parser.add_argument("--tolerance", type=float, default=0.01, help="largest mismatch as a share of the arc")
     parser.add_argument("--floor", type=float, default=0.005, help="mismatch allowed on any arc, ns")
     parser.add_argument("--model-arcs", help="arcs of the view as a timer gives them (scripts/view_arcs.tcl on the "
@@ -153,35 +179,45 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
-    point = (args.slew, args.slew, args.load)
+    rows = []
+    failures = []
     try:
-        model = model_arcs(parse_liberty(args.liberty), args.cell, args.slew, args.load)
-        if args.model_arcs:
-            timed = block_arcs(args.model_arcs, point)
-            model = {key: value for key, value in model.items() if key[2].startswith("latency")}
-            model.update({key: value for key, value in timed.items() if not key[2].startswith("latency")})
-        measured = block_arcs(args.arcs, point)
+        if args.grid and not args.model_arcs:
+            raise ValueError("--grid needs the view timed at the same points (--model-arcs)")
+        library = parse_liberty(args.liberty)
+        points = table_points(args.arcs) if args.grid else [(args.slew, args.slew, args.load)]
+        for point in points:
+            clock_slew, data_slew, load = point
+            model = model_arcs(library, args.cell, data_slew, load, clock_slew)
+            if args.model_arcs:
+                timed = block_arcs(args.model_arcs, point)
+                model = {key: value for key, value in model.items() if key[2].startswith("latency")}
+                model.update({key: value for key, value in timed.items() if not key[2].startswith("latency")})
+            measured = block_arcs(args.arcs, point)
+            at = f" at {clock_slew:g}/{data_slew:g} ns, {load:g} pF" if args.grid else ""
+            for (port, clock, kind, edge), value in sorted(measured.items()):
+                key = (port, clock, kind, edge)
+                if args.rising_latency and kind.startswith("latency") and edge == "fall":
+                    continue
+                if key not in model:
+                    failures.append(f"{port} {kind} {edge} to {key[1]}{at}: {value:.3f} ns in the block, "
+                                    f"no arc in the view")
+                    continue
+                mismatch = model[key] - value
+                allowed = max(args.tolerance * abs(value), args.floor)
+                rows.append((group_of(port), port, key[1], kind, edge, value, model[key], mismatch, allowed))
+                if abs(mismatch) > allowed:
+                    failures.append(f"{port} {kind} {edge} to {key[1]}{at}: view {model[key]:.4f}, block {value:.4f} ns "
+                                    f"({mismatch:+.4f}, {100 * mismatch / abs(value) if value else 0:+.2f}%)")
     except (OSError, ValueError, KeyError) as error:
         print(f"check_view_arcs: {error}", file=sys.stderr)
         print("view arcs: FAIL, inputs not read")
         return 2
 
-    rows = []
-    failures = []
-    for (port, clock, kind, edge), value in sorted(measured.items()):
-        key = (port, clock, kind, edge)
-        if key not in model:
-            failures.append(f"{port} {kind} {edge} to {key[1]}: {value:.3f} ns in the block, no arc in the view")
-            continue
-        mismatch = model[key] - value
-        allowed = max(args.tolerance * abs(value), args.floor)
-        rows.append((group_of(port), port, key[1], kind, edge, value, model[key], mismatch, allowed))
-        if abs(mismatch) > allowed:
-            failures.append(f"{port} {kind} {edge} to {key[1]}: view {model[key]:.4f}, block {value:.4f} ns "
-                            f"({mismatch:+.4f}, {100 * mismatch / abs(value) if value else 0:+.2f}%)")
-
     source = f"timed in {args.model_arcs}" if args.model_arcs else "read from its tables"
-    lines = [f"View {args.liberty} ({source}) against {args.arcs}", f"Input slew {args.slew} ns, output load {args.load} pF",
+    where = (f"{len(points)} points (clock slew, data slew, load) of the block's table" if args.grid
+             else f"Input slew {args.slew} ns, output load {args.load} pF")
+    lines = [f"View {args.liberty} ({source}) against {args.arcs}", where,
              f"Allowed mismatch: {100 * args.tolerance:g}% of the arc, at least {1000 * args.floor:g} ps",
              "", f"{'group':<18} {'kind':<6} {'arcs':>5} {'worst port':<16} {'block':>8} {'view':>8} "
              f"{'mismatch':>9} {'share':>7}"]
@@ -189,7 +225,6 @@ def main():
     for row in rows:
         group, port, clock, kind, edge, value, view, mismatch, allowed = row
         key = (group, kind)
-        share = abs(mismatch) / abs(value) if value else 0.0
         count = summary.get(key, (0, None))[0] + 1
         worst = summary.get(key, (0, None))[1]
         if worst is None or abs(mismatch) / allowed > abs(worst[7]) / worst[8]:
@@ -203,16 +238,15 @@ def main():
     worst_share = max((abs(row[7]) / abs(row[5]) for row in rows if row[5]), default=0.0)
     lines += ["", f"Arcs compared: {len(rows)}, worst mismatch {100 * worst_share:.2f}% of its arc", ""]
     lines.append("FAIL" if failures else "PASS")
-    lines += [f"  {failure}" for failure in failures[:40]]
-    if len(failures) > 40:
-        lines.append(f"  {len(failures) - 40} more arcs outside the tolerance")
+    lines += [f"  {failure}" for failure in failures[:200]]
+    if len(failures) > 200:
+        lines.append(f"  {len(failures) - 200} more arcs outside the tolerance")
     Path(args.report).write_text("\n".join(lines) + "\n")
     print(f"view arcs: {len(rows)} arcs, worst mismatch {100 * worst_share:.2f}%, "
           f"{len(failures)} outside {100 * args.tolerance:g}%: {'FAIL' if failures else 'PASS'}")
     for failure in failures[:10]:
         print(f"view arcs: {failure}")
     return 1 if failures else 0
-
 
 if __name__ == "__main__":
     sys.exit(main())
