@@ -238,9 +238,9 @@ def main():
     worst_share = max((abs(row[7]) / abs(row[5]) for row in rows if row[5]), default=0.0)
     lines += ["", f"Arcs compared: {len(rows)}, worst mismatch {100 * worst_share:.2f}% of its arc", ""]
     lines.append("FAIL" if failures else "PASS")
-    lines += [f"  {failure}" for failure in failures[:200]]
-    if len(failures) > 200:
-        lines.append(f"  {len(failures) - 200} more arcs outside the tolerance")
+    lines += [f"  {failure}" for failure in (failures if args.grid else failures[:40])]
+    if len(failures) > 40 and not args.grid:
+        lines.append(f"  {len(failures) - 40} more arcs outside the tolerance")
     Path(args.report).write_text("\n".join(lines) + "\n")
     print(f"view arcs: {len(rows)} arcs, worst mismatch {100 * worst_share:.2f}%, "
           f"{len(failures)} outside {100 * args.tolerance:g}%: {'FAIL' if failures else 'PASS'}")
