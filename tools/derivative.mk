@@ -2,6 +2,7 @@
 # laypnr as the timer and poppy for the scan flush, included by the main
 # Makefile after tools/l4.mk and tools/lane.mk
 #   make derivative-measures [DERIVATIVE_TOP_RESULTS=DIR] [DERIVATIVE_LANE_RESULTS=DIR] [LANE_VIEWS=DIR]
+#   make derivative-flat | derivative-levels-slack | derivative-fill-timing | derivative-lane-views | derivative-drop
 #   make check-derivative-cases | check-derivative-drop-case
 
 DERIVATIVE_DIR ?= $(BUILD)/derivative
@@ -34,19 +35,69 @@ define measured
 	elif [ $$status != 0 ]; then tail -5 $(3); echo "$(1): stopped with $$status"; exit 1; fi
 endef
 
+# Both levels' parasitics at every corner as the sign-off forms them
+# (tools/flat.mk), as routed and with the fill as grounded metal
+DERIVATIVE_FLAT = $(MAKE) --no-print-directory FLAT_TOP_RESULTS=$(DERIVATIVE_TOP_RESULTS) \
+  FLAT_LANE_RESULTS=$(DERIVATIVE_LANE_RESULTS) FLAT_THREADS=$(DERIVATIVE_THREADS)
+DERIVATIVE_RC := $(FLAT_RC_DIR)
+
+derivative-parasitics: derivative-inputs
+	$(DERIVATIVE_FLAT) $(foreach level,top lane,$(foreach corner,slow typical fast,$(DERIVATIVE_RC)/$(level)/$(corner).spef))
+
+derivative-fill-parasitics: derivative-inputs
+	$(DERIVATIVE_FLAT) $(foreach level,top lane,$(foreach corner,slow typical fast,\
+	  $(DERIVATIVE_RC)/$(level)_fill/$(corner).spef))
+
 # Flat timing, every corner in both modes
-derivative-flat: derivative-inputs
-	$(MAKE) --no-print-directory flat-final FLAT_TOP_RESULTS=$(DERIVATIVE_TOP_RESULTS) \
-	  FLAT_LANE_RESULTS=$(DERIVATIVE_LANE_RESULTS) FLAT_THREADS=$(DERIVATIVE_THREADS)
+derivative-flat: derivative-parasitics
+	$(DERIVATIVE_FLAT) flat-final
+
+# What the fill does to timing, at each level by its own sign-off's slack
+# check and flat: the final DEF against the same DEF with every fill shape
+# as VSS wiring, which the extraction reads as grounded metal
+DERIVATIVE_FILL := $(DERIVATIVE_DIR)/fill_timing
+DERIVATIVE_L4_VIEWS = -D lane_results=$(DERIVATIVE_LANE_RESULTS) -D lane_views=$(LANE_VIEWS)
+
+# $(1) level key, $(2) its results, $(3) the sign-off's configuration and settings
+define fill_timing_level
+$(DERIVATIVE_FILL)/signoff-$(1)/report.json: $(2)/6_final.def $(2)/6_final.v
+	$(SIGNOFF) run $(3) --only slack -D results=$(2) --out $$(@D)
+
+$(DERIVATIVE_FILL)/signoff-$(1)-fill/report.json: $(DERIVATIVE_RC)/$(1)_fill/6_final.def $(2)/6_final.v
+	@mkdir -p $(DERIVATIVE_FILL)/$(1)
+	for kind in gds spef v sdc odb; do ln -sf $$(abspath $(2))/6_final.$$$$kind $(DERIVATIVE_FILL)/$(1)/; done
+	ln -sf $$(abspath $$<) $(DERIVATIVE_FILL)/$(1)/6_final.def
+	$(SIGNOFF) run $(3) --only slack -D results=$(DERIVATIVE_FILL)/$(1) --out $$(@D)
+endef
+$(eval $(call fill_timing_level,lane,$(DERIVATIVE_LANE_RESULTS),signoff/glrt_lane.toml))
+$(eval $(call fill_timing_level,top,$(DERIVATIVE_TOP_RESULTS),signoff/jarvis_glrt_l4.toml $$(DERIVATIVE_L4_VIEWS)))
+
+DERIVATIVE_FILL_RUNS := $(foreach level,lane top,$(foreach run,$(level) $(level)-fill,$(DERIVATIVE_FILL)/signoff-$(run)/report.json))
+
+derivative-fill-timing: derivative-fill-parasitics $(DERIVATIVE_FILL_RUNS)
+	$(DERIVATIVE_FLAT) flat-final flat-fill
+	$(PYTHON) scripts/slack_table.py --title "Slack before and after the fill as grounded metal (ns)" \
+	  --column lane=$(DERIVATIVE_FILL)/signoff-lane --column lane_fill=$(DERIVATIVE_FILL)/signoff-lane-fill \
+	  --column top=$(DERIVATIVE_FILL)/signoff-top --column top_fill=$(DERIVATIVE_FILL)/signoff-top-fill \
+	  --column flat=$(FLAT_DIR)/final/figures.txt --column flat_fill=$(FLAT_DIR)/fill/figures.txt \
+	  --change lane_change=lane,lane_fill --change top_change=top,top_fill --change flat_change=flat,flat_fill \
+	  --report $(DERIVATIVE_FILL)/slack.txt
+
+# Flat slack beside each level's own sign-off slack, on the same extraction
+derivative-levels-slack: $(DERIVATIVE_FILL)/signoff-lane/report.json $(DERIVATIVE_FILL)/signoff-top/report.json derivative-flat
+	$(PYTHON) scripts/slack_table.py --title "Flat slack against each level's sign-off (ns)" \
+	  --column lane=$(DERIVATIVE_FILL)/signoff-lane --column top=$(DERIVATIVE_FILL)/signoff-top \
+	  --column flat=$(FLAT_DIR)/final/figures.txt --change flat_lane=lane,flat --change flat_top=top,flat \
+	  --report $(DERIVATIVE_DIR)/levels_slack.txt
 
 # Clock skew over the registers of both levels and the SRAMs, flat, one corner a session
 DERIVATIVE_SKEW := $(DERIVATIVE_DIR)/skew
 
-derivative-skew-%: derivative-inputs
+derivative-skew-%: derivative-parasitics
 	@mkdir -p $(DERIVATIVE_SKEW)
 	$(call measured,derivative_skew,SDC_MODE=func SDC_ROLE=$* SKEW_CORNER=$* SKEW_LIBERTY="$(LIBERTY_$*)" \
-	  SKEW_NETLIST=$(TOP_FINAL).v SKEW_SPEF=$(TOP_FINAL).spef SKEW_TOP=jarvis_glrt_l4 SKEW_SDC=$(SYNTH_SDC) \
-	  SKEW_LANE=glrt_lane SKEW_LANE_NETLIST=$(LANE_FINAL).v SKEW_LANE_SPEF=$(LANE_FINAL).spef \
+	  SKEW_NETLIST=$(TOP_FINAL).v SKEW_SPEF=$(DERIVATIVE_RC)/top/$*.spef SKEW_TOP=jarvis_glrt_l4 SKEW_SDC=$(SYNTH_SDC) \
+	  SKEW_LANE=glrt_lane SKEW_LANE_NETLIST=$(LANE_FINAL).v SKEW_LANE_SPEF=$(DERIVATIVE_RC)/lane/$*.spef \
 	  SKEW_LANE_INSTANCES="$(DERIVATIVE_LANE_INSTANCES)" SKEW_MACROS=12 \
 	  SKEW_REPORT=$(DERIVATIVE_SKEW)/$*.txt SKEW_PINS=$(DERIVATIVE_SKEW)/$*.pins \
 	  $(FLAT_EXE) -threads $(DERIVATIVE_THREADS) -exit scripts/clock_skew.tcl,$(DERIVATIVE_SKEW)/$*.log)
@@ -71,12 +122,29 @@ derivative-utilization: derivative-inputs
 	  --top-def $(TOP_FINAL).def --lane-def $(LANE_FINAL).def --outline $(OUTLINE_JSON) \
 	  --report $(DERIVATIVE_DIR)/utilization.txt,$(DERIVATIVE_DIR)/utilization.log)
 
+# Power of each level from its own sign-off's power check, on the bench's
+# workload at the typical corner. The top's run gives each lane the power of
+# the lane's own run only where it finds that run, so the top's own part is
+# its total less whatever its lane rows hold, and every lane draws the
+# lane's own figure.
+DERIVATIVE_POWER_LANE ?= $(DERIVATIVE_DIR)/signoff-lane-power
+DERIVATIVE_POWER_TOP ?= $(DERIVATIVE_DIR)/signoff-l4-power
+
+$(DERIVATIVE_DIR)/signoff-lane-power/report.json: $(LANE_FINAL).def $(LANE_FINAL).v
+	$(SIGNOFF) run signoff/glrt_lane.toml --only power -D results=$(DERIVATIVE_LANE_RESULTS) --out $(@D)
+
+$(DERIVATIVE_DIR)/signoff-l4-power/report.json: $(TOP_FINAL).def $(TOP_FINAL).v
+	$(SIGNOFF) run signoff/jarvis_glrt_l4.toml --only power -D results=$(DERIVATIVE_TOP_RESULTS) \
+	  -D lane_results=$(DERIVATIVE_LANE_RESULTS) -D lane_views=$(LANE_VIEWS) --out $(@D)
+
+DROP_LANE_MW = $$($(PYTHON) scripts/level_power.py --run $(DERIVATIVE_POWER_LANE))
+DROP_TOP_MW = $$($(PYTHON) scripts/level_power.py --run $(DERIVATIVE_POWER_TOP) --part own \
+  --blocks $(DERIVATIVE_LANE_INSTANCES))
+DROP_POWER_REPORTS = $(DERIVATIVE_POWER_LANE)/report.json $(DERIVATIVE_POWER_TOP)/report.json
+
 # Static drop at the typical corner, in the lane from its Metal5 straps and
-# in the top from the chip's straps to the lanes' pins. The power of each
-# level is an assumption (doc/derivative_measures.rst), in mW.
+# in the top from the chip's straps to the lanes' pins
 DERIVATIVE_DROP := $(DERIVATIVE_DIR)/drop
-DROP_LANE_MW ?= 29.75
-DROP_TOP_MW ?= 60.80
 DROP_SOURCE_PITCH ?= 75.6
 DROP_RUN = SIGNOFF_MODE=func SIGNOFF_ROLE=typical openroad -no_splash -threads $(DERIVATIVE_THREADS) -exit scripts/static_drop.tcl
 
@@ -84,7 +152,7 @@ $(DERIVATIVE_DROP)/VDD.vsrc: $(TOP_FINAL).def scripts/power_sources.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/power_sources.py --def $< --pitch $(DROP_SOURCE_PITCH) --out $(@D)/power_sources.toml --vsrc $(@D)
 
-derivative-drop-lane: derivative-inputs
+derivative-drop-lane: derivative-inputs $(DROP_POWER_REPORTS)
 	@mkdir -p $(DERIVATIVE_DROP)
 	$(call measured,derivative_drop,DROP_LEVEL=glrt_lane DROP_POWER_MW=$(DROP_LANE_MW) DROP_OUT=$(DERIVATIVE_DROP)/lane \
 	  DROP_LIBERTY="$(LIBERTY_typical)" \
@@ -100,12 +168,75 @@ define drop_top
 	  DROP_BLOCK_POWER_MW=$(DROP_LANE_MW) $(DROP_RUN),$(4))
 endef
 
-derivative-drop-top: derivative-inputs $(DERIVATIVE_DROP)/VDD.vsrc
+derivative-drop-top: derivative-inputs $(DROP_POWER_REPORTS) $(DERIVATIVE_DROP)/VDD.vsrc
 	$(call drop_top,$(DERIVATIVE_DROP)/top,$(DERIVATIVE_DROP)/VDD.vsrc,$(DERIVATIVE_DROP)/VSS.vsrc,$(DERIVATIVE_DROP)/top.log)
 
 derivative-drop: derivative-drop-lane derivative-drop-top
 	$(call measured,derivative_drop,$(PYTHON) scripts/derivative_levels.py drop --lane $(DERIVATIVE_DROP)/lane/drop.json \
 	  --top $(DERIVATIVE_DROP)/top/drop.json --report $(DERIVATIVE_DROP)/levels.txt,$(DERIVATIVE_DROP)/levels.log)
+
+# The lane's timing views against the routed lane's own timing, every port
+# arc at every corner over the block's sweeps of clock slew, data slew and
+# load and at its check point. The lane is timed as its views were written
+# (the flow's extraction, the views' SDC, no grade), and each view alone in a
+# wrapper under the same SDC. Sessions run side by side, one a corner and part.
+LANE_ARCS := $(DERIVATIVE_DIR)/lane_views
+LANE_ARCS_JOBS ?= 6
+LANE_ARCS_PARTS := clock clock_high data data_high load check
+LANE_ARCS_ROLE_slow := slow
+LANE_ARCS_ROLE_typ := typical
+LANE_ARCS_ROLE_fast := fast
+LANE_ARCS_RUN = ARCS_NETLIST=$(LANE_FINAL).v ARCS_TOP=glrt_lane ARCS_SPEF=$(LANE_FINAL).spef \
+  ARCS_SDC=$(LANE_VIEWS_WORK)/views.sdc ARCS_DERATES=none
+
+$(LANE_ARCS)/view_top.v: rtl/glrt_lane.sv scripts/view_wrapper.py scripts/view_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/view_wrapper.py --rtl rtl/glrt_lane.sv --module glrt_lane --out $@
+
+# $(1) view corner, $(2) part
+define lane_arcs_part
+$(LANE_ARCS)/$(1)/lane_$(2).txt: $(LANE_FINAL).v $(LANE_FINAL).spef $(LANE_VIEWS_WORK)/views.sdc scripts/view_arcs.tcl
+	@mkdir -p $$(@D)
+	$$(LANE_ARCS_RUN) ARCS_LIBERTY="$$(LIBERTY_$(LANE_ARCS_ROLE_$(1)))" ARCS_ROLE=$(LANE_ARCS_ROLE_$(1)) \
+	  ARCS_POINTS="$$(ARCS_POINTS_$(2))" ARCS_OUT=$$@.new sta -no_splash -exit scripts/view_arcs.tcl \
+	  > $$(@D)/lane_$(2).log 2>&1 || { tail -5 $$(@D)/lane_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+# $(1) view corner
+define lane_arcs_corner
+$(foreach part,$(LANE_ARCS_PARTS),$(eval $(call lane_arcs_part,$(1),$(part))))
+
+$(LANE_ARCS)/$(1)/lane.txt: $(foreach part,$(LANE_ARCS_PARTS),$(LANE_ARCS)/$(1)/lane_$(part).txt)
+	{ head -1 $$<; for part in $$^; do tail -n +2 $$$$part; done; } > $$@
+
+$(LANE_ARCS)/$(1)/view.txt: $(LANE_VIEWS)/glrt_lane_$(1).lib $(LANE_ARCS)/view_top.v $(LANE_VIEWS_WORK)/views.sdc \
+  scripts/view_arcs.tcl
+	@mkdir -p $$(@D)
+	ARCS_LIBERTY=$$< ARCS_NETLIST=$(LANE_ARCS)/view_top.v ARCS_TOP=view_top ARCS_SPEF=none \
+	  ARCS_SDC=$(LANE_VIEWS_WORK)/views.sdc ARCS_ROLE=$(LANE_ARCS_ROLE_$(1)) ARCS_DERATES=none ARCS_EDGES=both \
+	  ARCS_POINTS="$$(foreach part,$(LANE_ARCS_PARTS),$$(ARCS_POINTS_$$(part)))" ARCS_OUT=$$@.new \
+	  sta -no_splash -exit scripts/view_arcs.tcl > $$(@D)/view.log 2>&1 || { tail -5 $$(@D)/view.log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,slow typ fast,$(eval $(call lane_arcs_corner,$(corner))))
+
+LANE_ARCS_TABLES := $(foreach corner,slow typ fast,$(LANE_ARCS)/$(corner)/lane.txt $(LANE_ARCS)/$(corner)/view.txt)
+
+# The timer's own arrival is the registers' rising edge, so only the rise
+# latency arcs are compared
+derivative-lane-views: derivative-inputs
+	$(MAKE) --no-print-directory -j$(LANE_ARCS_JOBS) $(LANE_ARCS_TABLES)
+	@failed=0; for corner in slow typ fast; do \
+	  status=0; $(PYTHON) scripts/check_view_arcs.py --grid --rising-latency --cell glrt_lane \
+	    --liberty $(LANE_VIEWS)/glrt_lane_$$corner.lib --model-arcs $(LANE_ARCS)/$$corner/view.txt \
+	    --arcs $(LANE_ARCS)/$$corner/lane.txt --report $(LANE_ARCS)/$$corner/check.txt > $(LANE_ARCS)/$$corner/check.log \
+	    || status=$$?; \
+	  echo "lane views $$corner: $$(head -1 $(LANE_ARCS)/$$corner/check.log)"; \
+	  if [ $$status = 1 ]; then failed=1; elif [ $$status != 0 ]; then cat $(LANE_ARCS)/$$corner/check.log; exit 1; fi; \
+	done; \
+	if [ $$failed = 1 ]; then $(call pending_miss,lane_views) \
+	  || { echo "lane_views: arcs beyond 1%, and signoff/pending lists no lane_views row"; exit 1; }; fi
 
 # Every scan chain flushed through both levels' netlists, then broken copies
 # of the top's and of the lane's netlist, each of which must fail
@@ -120,7 +251,7 @@ derivative-scan: derivative-inputs
 	@grep -E ": the flush fails" $(DERIVATIVE_DIR)/scan_bad.log
 
 DERIVATIVE_STEPS := derivative-flat derivative-skew-slow derivative-skew-typical derivative-skew-fast derivative-trunk \
-  derivative-utilization derivative-drop derivative-scan
+  derivative-utilization derivative-drop derivative-scan derivative-levels-slack derivative-fill-timing derivative-lane-views
 
 derivative-measures: derivative-inputs
 	$(call run_steps,derivative-measures,$(DERIVATIVE_STEPS))
@@ -145,6 +276,19 @@ check-derivative-cases:
 	$(call expect_failures,$(PYTHON) scripts/derivative_levels.py drop --lane tests/cases/derivative_levels/lane_drop.json \
 	  --top tests/cases/derivative_levels/top_drop.json --report $(DERIVATIVE_CASES)/drop_levels.txt,\
 	  $(DERIVATIVE_CASES)/drop_levels.log,drop levels,tests/cases/derivative_levels/expected_drop.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_arcs.py --grid --rising-latency --liberty tests/cases/views/slow.lib \
+	  --model-arcs tests/cases/lane_views/arcs_view.txt --arcs tests/cases/lane_views/arcs.txt \
+	  --report $(DERIVATIVE_CASES)/lane_views.txt,$(DERIVATIVE_CASES)/lane_views.log,check_view_arcs (grid),\
+	  tests/cases/lane_views/expected_failures.txt)
+	$(call expect_failures,{ $(PYTHON) scripts/level_power.py --run tests/cases/level_power/failed 2>&1; \
+	  $(PYTHON) scripts/level_power.py --run tests/cases/level_power/unlisted --part own --blocks 'u_lane[0]' 'u_lane[1]' 2>&1; },\
+	  $(DERIVATIVE_CASES)/level_power.log,level_power,tests/cases/level_power/expected_failures.txt)
+	$(call expect_failures,$(PYTHON) scripts/slack_table.py --column case=tests/cases/slack_table/partial \
+	  --report $(DERIVATIVE_CASES)/slack_table.txt,$(DERIVATIVE_CASES)/slack_table.log,slack_table,\
+	  tests/cases/slack_table/expected_failures.txt)
+	$(call expect_failures,$(PYTHON) scripts/slack_table.py --column case=tests/cases/slack_table/bad_flat.txt \
+	  --report $(DERIVATIVE_CASES)/slack_table_flat.txt,$(DERIVATIVE_CASES)/slack_table_flat.log,slack_table (flat),\
+	  tests/cases/slack_table/expected_flat.txt)
 	$(call expect_failures,$(PYTHON) scripts/routed_utilization.py --lef $(KIT_LEFS) tests/cases/utilization/lane.lef \
 	  --top-def tests/cases/utilization/top.def --lane-def tests/cases/utilization/lane.def \
 	  --outline $(OUTLINE_JSON) --report $(DERIVATIVE_CASES)/utilization.txt,$(DERIVATIVE_CASES)/utilization.log,routed_utilization,\
@@ -152,7 +296,7 @@ check-derivative-cases:
 
 # The top's drop fed only at the first source of each net, at its west end,
 # must break the limit
-check-derivative-drop-case: derivative-inputs $(DERIVATIVE_DROP)/VDD.vsrc
+check-derivative-drop-case: derivative-inputs $(DROP_POWER_REPORTS) $(DERIVATIVE_DROP)/VDD.vsrc
 	@mkdir -p $(DERIVATIVE_CASES)/drop
 	head -1 $(DERIVATIVE_DROP)/VDD.vsrc > $(DERIVATIVE_CASES)/drop/VDD.vsrc
 	head -1 $(DERIVATIVE_DROP)/VSS.vsrc > $(DERIVATIVE_CASES)/drop/VSS.vsrc
@@ -163,6 +307,7 @@ check-derivative-drop-case: derivative-inputs $(DERIVATIVE_DROP)/VDD.vsrc
 	  DROP_BLOCK_POWER_MW=$(DROP_LANE_MW) $(DROP_RUN),$(DERIVATIVE_CASES)/drop.log,static_drop,\
 	  tests/cases/drop/expected_failures.txt)
 
-.PHONY: derivative-inputs derivative-flat derivative-skew derivative-trunk derivative-utilization derivative-drop \
+.PHONY: derivative-inputs derivative-parasitics derivative-fill-parasitics derivative-flat derivative-fill-timing \
+  derivative-levels-slack derivative-lane-views derivative-skew derivative-trunk derivative-utilization derivative-drop \
   derivative-drop-lane derivative-drop-top derivative-scan derivative-measures check-derivative-cases \
   check-derivative-drop-case

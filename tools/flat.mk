@@ -1,6 +1,6 @@
 # Flat timing of jarvis_glrt_l4 across both levels, with laypnr as the timer,
 # included by the main Makefile
-#   make flat-place | flat-final [FLAT_CORNERS="slow typical fast"] [FLAT_MODES="func shift"]
+#   make flat-place | flat-final | flat-fill [FLAT_CORNERS="slow typical fast"] [FLAT_MODES="func shift"]
 #   make check-flat-case
 
 FLAT_DIR ?= $(BUILD)/flat
@@ -15,20 +15,82 @@ FLAT_TOP := jarvis_glrt_l4
 FLAT_LANE := glrt_lane
 FLAT_LANE_INSTANCES ?= u_glrt.u_lane[0].lane u_glrt.u_lane[1].lane u_glrt.u_lane[2].lane u_glrt.u_lane[3].lane
 
-# Each level's layout results, from its own flow
-FLAT_TOP_RESULTS ?= $(BUILD)/l4/flow/results/ihp-sg13g2/$(FLAT_TOP)/base
-FLAT_LANE_RESULTS ?= $(BUILD)/glrt_lane/flow/results/ihp-sg13g2/$(FLAT_LANE)/base
+# Each level's layout results, from its own flow or as the measures across
+# the levels are given them on the command line
+FLAT_TOP_RESULTS ?= $(or $(DERIVATIVE_TOP_RESULTS),$(BUILD)/l4/flow/results/ihp-sg13g2/$(FLAT_TOP)/base)
+FLAT_LANE_RESULTS ?= $(or $(DERIVATIVE_LANE_RESULTS),$(BUILD)/glrt_lane/flow/results/ihp-sg13g2/$(FLAT_LANE)/base)
 FLAT_PLACED := 3_6_place_repair_timing.odb
 
 # At placement laypnr writes each level's netlist and the parasitics that it
 # estimates from the placement. The clocks are ideal there, since no tree is
-# built yet. The routed levels give their final netlist and SPEF.
+# built yet. The routed levels give their final netlist, and their parasitics
+# are extracted at every corner as the sign-off extracts them (below), once
+# as routed and once with the fill as grounded metal.
+# $(1) level, $(2) TOP or LANE, $(3) corner
 FLAT_NETLIST_place = $(FLAT_DIR)/place/$(1).v
 FLAT_SPEF_place = $(FLAT_DIR)/place/$(1).spef
 FLAT_CLOCKS_place := ideal
 FLAT_NETLIST_final = $(FLAT_$(2)_RESULTS)/6_final.v
-FLAT_SPEF_final = $(FLAT_$(2)_RESULTS)/6_final.spef
+FLAT_SPEF_final = $(FLAT_RC_DIR)/$(FLAT_RC_$(2))/$(3).spef
 FLAT_CLOCKS_final := propagated
+FLAT_NETLIST_fill = $(FLAT_$(2)_RESULTS)/6_final.v
+FLAT_SPEF_fill = $(FLAT_RC_DIR)/$(FLAT_RC_$(2))_fill/$(3).spef
+FLAT_CLOCKS_fill := propagated
+
+# Parasitics of the routed levels
+# The sign-off extracts each level once with the kit's rules and scales the
+# capacitance alone for the slow and fast corners (its SPEFs differ only in
+# C_UNIT), so we do the same. The fill variant turns every fill shape into
+# VSS wiring first, because the extraction leaves fill out.
+FLAT_RC_DIR ?= $(FLAT_DIR)/parasitics
+FLAT_RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FLAT_RC_TOP := top
+FLAT_RC_LANE := lane
+FLAT_C_SCALE_slow := 1.12
+FLAT_C_SCALE_typical := 1
+FLAT_C_SCALE_fast := 0.88
+
+# $(1) level key, $(2) its final DEF, $(3) its LEFs
+define flat_extraction
+$(FLAT_RC_DIR)/$(1)/source.sha256: FORCE
+	@mkdir -p $$(@D)
+	@test -s $(2) || { echo "flat: no $(2)"; exit 1; }
+	@sha256sum $(2) $(3) flow/extract_def.tcl > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLAT_RC_DIR)/$(1)_fill/6_final.def: $(FLAT_RC_DIR)/$(1)/source.sha256 flow/fill_as_metal.tcl
+	@mkdir -p $$(@D)
+	FILL_LEFS="$(3)" FILL_DEF=$(2) FILL_METAL_DEF=$$@.new openroad -no_splash -exit flow/fill_as_metal.tcl \
+	  > $$(@D)/fill_as_metal.log 2>&1 || { tail -5 $$(@D)/fill_as_metal.log; exit 1; }
+	@grep '^fill_as_metal' $$(@D)/fill_as_metal.log
+	mv $$@.new $$@
+
+$(FLAT_RC_DIR)/$(1)/typical.spef: $(FLAT_RC_DIR)/$(1)/source.sha256
+	EXTRACT_LEFS="$(3)" EXTRACT_DEF=$(2) EXTRACT_RULES=$$(FLAT_RC_RULES) EXTRACT_SPEF=$$@.new \
+	  openroad -no_splash -threads $$(FLAT_THREADS) -exit flow/extract_def.tcl > $$(@D)/extract.log 2>&1 \
+	  || { tail -5 $$(@D)/extract.log; exit 1; }
+	@grep '^extract_def' $$(@D)/extract.log
+	mv $$@.new $$@
+
+$(FLAT_RC_DIR)/$(1)_fill/typical.spef: $(FLAT_RC_DIR)/$(1)_fill/6_final.def
+	EXTRACT_LEFS="$(3)" EXTRACT_DEF=$$< EXTRACT_RULES=$$(FLAT_RC_RULES) EXTRACT_SPEF=$$@.new \
+	  openroad -no_splash -threads $$(FLAT_THREADS) -exit flow/extract_def.tcl > $$(@D)/extract.log 2>&1 \
+	  || { tail -5 $$(@D)/extract.log; exit 1; }
+	@grep '^extract_def' $$(@D)/extract.log
+	mv $$@.new $$@
+endef
+
+$(eval $(call flat_extraction,top,$(FLAT_TOP_RESULTS)/6_final.def,$$(KIT_LEFS) $$(LANE_LEF)))
+$(eval $(call flat_extraction,lane,$(FLAT_LANE_RESULTS)/6_final.def,$$(KIT_LEFS)))
+
+# The slow and fast corners differ from the nominal SPEF in C_UNIT alone
+$(FLAT_RC_DIR)/%/slow.spef $(FLAT_RC_DIR)/%/fast.spef: $(FLAT_RC_DIR)/%/typical.spef
+	sed '/^\*C_UNIT 1 PF$$/s//*C_UNIT $(FLAT_C_SCALE_slow) PF/' $< > $(@D)/slow.spef.new
+	sed '/^\*C_UNIT 1 PF$$/s//*C_UNIT $(FLAT_C_SCALE_fast) PF/' $< > $(@D)/fast.spef.new
+	@grep -q '^\*C_UNIT $(FLAT_C_SCALE_slow) PF$$' $(@D)/slow.spef.new && grep -q '^\*C_UNIT $(FLAT_C_SCALE_fast) PF$$' \
+	  $(@D)/fast.spef.new || { echo "flat: $< gives no C_UNIT of 1 PF to scale"; exit 1; }
+	mv $(@D)/slow.spef.new $(@D)/slow.spef
+	mv $(@D)/fast.spef.new $(@D)/fast.spef
 
 # $(1) level, $(2) its placed database
 define flat_placed
@@ -52,15 +114,15 @@ $(eval $(call flat_placed,$(FLAT_LANE),$(FLAT_LANE_RESULTS)/$(FLAT_PLACED)))
 # failure, a bad input first of all, stops the target.
 # $(1) stage, $(2) corner, $(3) mode
 define flat_session
-$(FLAT_DIR)/$(1)/$(2)_$(3).txt: $(call FLAT_NETLIST_$(1),$(FLAT_TOP),TOP) $(call FLAT_SPEF_$(1),$(FLAT_TOP),TOP) \
-  $(call FLAT_NETLIST_$(1),$(FLAT_LANE),LANE) $(call FLAT_SPEF_$(1),$(FLAT_LANE),LANE) \
+$(FLAT_DIR)/$(1)/$(2)_$(3).txt: $(call FLAT_NETLIST_$(1),$(FLAT_TOP),TOP) $(call FLAT_SPEF_$(1),$(FLAT_TOP),TOP,$(2)) \
+  $(call FLAT_NETLIST_$(1),$(FLAT_LANE),LANE) $(call FLAT_SPEF_$(1),$(FLAT_LANE),LANE,$(2)) \
   scripts/flat_timing.tcl $(FLAT_SDC) $(GRADE_DIR)/grade.tcl
 	@mkdir -p $$(@D)
 	@status=0; FLAT_CORNER=$(2) FLAT_MODE=$(3) FLAT_CLOCKS=$(FLAT_CLOCKS_$(1)) FLAT_LIBERTY="$$(LIBERTY_$(2))" \
 	  FLAT_TOP=$(FLAT_TOP) FLAT_TOP_NETLIST=$(call FLAT_NETLIST_$(1),$(FLAT_TOP),TOP) \
-	  FLAT_TOP_SPEF=$(call FLAT_SPEF_$(1),$(FLAT_TOP),TOP) FLAT_LANE=$(FLAT_LANE) \
+	  FLAT_TOP_SPEF=$(call FLAT_SPEF_$(1),$(FLAT_TOP),TOP,$(2)) FLAT_LANE=$(FLAT_LANE) \
 	  FLAT_LANE_NETLIST=$(call FLAT_NETLIST_$(1),$(FLAT_LANE),LANE) \
-	  FLAT_LANE_SPEF=$(call FLAT_SPEF_$(1),$(FLAT_LANE),LANE) FLAT_LANE_INSTANCES="$$(FLAT_LANE_INSTANCES)" \
+	  FLAT_LANE_SPEF=$(call FLAT_SPEF_$(1),$(FLAT_LANE),LANE,$(2)) FLAT_LANE_INSTANCES="$$(FLAT_LANE_INSTANCES)" \
 	  FLAT_SDC=$$(FLAT_SDC) FLAT_REPORT=$$(@D)/$(2)_$(3).rpt FLAT_FIGURES=$$@.new \
 	  $$(FLAT_EXE) -threads $$(FLAT_THREADS) -exit scripts/flat_timing.tcl > $$(@D)/$(2)_$(3).log 2>&1 || status=$$$$?; \
 	grep '^flat_timing:' $$(@D)/$(2)_$(3).log; \
@@ -68,7 +130,7 @@ $(FLAT_DIR)/$(1)/$(2)_$(3).txt: $(call FLAT_NETLIST_$(1),$(FLAT_TOP),TOP) $(call
 	then mv $$@.new $$@; else tail -5 $$(@D)/$(2)_$(3).log; rm -f $$@.new; exit 1; fi
 endef
 
-$(foreach stage,place final,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
+$(foreach stage,place final fill,$(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),\
   $(eval $(call flat_session,$(stage),$(corner),$(mode))))))
 
 # Figures of every corner and mode in one table
@@ -88,6 +150,11 @@ flat-final: $(call FLAT_RUNS,final)
 	$(call flat_table,$^,final)
 	@if grep -q ': VIOLATED$$' $(FLAT_DIR)/final/*.log; then $(call pending_miss,flat_timing) \
 	  || { echo "flat_timing: violated, and signoff/pending lists no flat_timing row"; exit 1; }; fi
+
+flat-fill: $(call FLAT_RUNS,fill)
+	$(call flat_table,$^,fill)
+	@if grep -q ': VIOLATED$$' $(FLAT_DIR)/fill/*.log; then $(call pending_miss,flat_timing_fill) \
+	  || { echo "flat_timing_fill: violated, and signoff/pending lists no flat_timing_fill row"; exit 1; }; fi
 
 # The script on a small case of two lanes: it must pass the good case and
 # stop on each bad one with every expected failure
@@ -113,4 +180,4 @@ check-flat-case:
 	  FLAT_TOP_SPEF=$(FLAT_CASE)/top_unannotated.spef FLAT_SDC=$(FLAT_CASE)/bad.sdc $(FLAT_CASE_TOOL),\
 	  $(FLAT_DIR)/case/inputs.log,flat_timing (instances, parasitics and constraints),$(FLAT_CASE)/expected_inputs.txt)
 
-.PHONY: flat-place flat-final check-flat-case
+.PHONY: flat-place flat-final flat-fill check-flat-case
