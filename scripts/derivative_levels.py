@@ -88,7 +88,7 @@ def drop(args):
             failures.append(f"{level['level']} fails its own limit of {level['limit_pct']} %")
     if headroom != float("inf"):
         lines += ["", f"The drop is linear in the power, so every level and the sum stay within their limits "
-                  f"up to {headroom:.1f} times the power assumed at both levels."]
+                  f"up to {headroom:.1f} times the power that each level was given."]
     lines += [""]
     lines += [f"FAIL: {failure}" for failure in failures] or ["PASS"]
     Path(args.report).write_text("\n".join(lines) + "\n")
