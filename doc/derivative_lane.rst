@@ -234,3 +234,7 @@ hand-off view carries it.
 At the lane's placement, with ideal clocks, the same arc was 0.61570 ns in the
 lane and 0.69217 ns at the top (1.1242), and the graded bad case 0.77765 ns
 (1.2630).
+
+Every other port arc of the three views is compared with the routed lane over
+a grid of slews and loads by ``make derivative-lane-views`` (Measures across
+both levels, Lane views).

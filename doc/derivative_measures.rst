@@ -8,7 +8,8 @@ figures stop at its own. We therefore measure the routed derivative once more
 with both levels together. Each measure is a script of ours with a make
 target, and ``make derivative-measures`` runs all of them in order on the
 final files of both levels (``6_final.v``, ``6_final.spef`` and
-``6_final.def``) and the lane's views. It fails if any measure fails, and a
+``6_final.def``), the lane's views and each level's own sign-off runs of the
+power and slack checks. It fails if any measure fails, and a
 measured miss passes only while ``signoff/pending`` lists it under the
 measure's key.
 
@@ -28,13 +29,29 @@ build's levels are measured by naming them on the command line, for example::
    * - flat timing
      - ``derivative-flat``, ``flat_timing``
      - setup and hold of the whole design at every corner in ``func`` and
-       ``shift``, with the grade and the clock uncertainty
+       ``shift``, with the grade and the clock uncertainty, on each corner's
+       parasitics as the sign-off forms them
+     - no violated endpoint
+   * - flat against the levels
+     - ``derivative-levels-slack``
+     - the flat slack beside each level's own sign-off slack
+     - figures only
+   * - fill timing
+     - ``derivative-fill-timing``, ``flat_timing_fill``
+     - setup and hold of each level (by its sign-off) and flat, with the fill
+       as grounded metal, against the same without it
      - no violated endpoint
    * - clock skew
      - ``derivative-skew``, ``derivative_skew``
      - the spread of clock arrivals over the top's registers, the lanes'
-       registers and the SRAMs' clock pins, per clock and corner
+       registers and the SRAMs' clock pins, per clock and corner, on the
+       same parasitics as flat timing
      - 0.6 ns
+   * - lane views
+     - ``derivative-lane-views``, ``lane_views``
+     - every port arc of the lane's three views over a grid of slews and loads,
+       against the routed lane's own timing
+     - 1% of the arc or 5 ps
    * - clock trunk
      - ``derivative-trunk``, ``derivative_trunk``
      - every clock net above the final buffer level at the rule's width on
@@ -47,7 +64,7 @@ build's levels are measured by naming them on the command line, for example::
    * - static drop
      - ``derivative-drop``, ``derivative_drop``
      - the drop inside the lane, the drop from the top's sources to the
-       lanes' pins, and both added
+       lanes' pins, and both added, at each level's sign-off power
      - 1.5% each, 3% added
    * - scan flush
      - ``derivative-scan``, ``derivative_scan``
@@ -55,19 +72,100 @@ build's levels are measured by naming them on the command line, for example::
        traced length, and broken copies fail
      - all 16 chains
 
+Unless a section says otherwise, the figures below come from ``make
+derivative-measures`` at commit b9ad172 on the routed levels of the build of
+071d3b6 (excerpts in ``runs/derivative_measures_corners.txt``).
+
+Parasitics
+----------
+
+Flat timing, flat skew and fill timing read each level's parasitics as the
+sign-off forms them, not the flow's ``6_final.spef``. The sign-off extracts a
+level once from its final DEF with the kit's extraction rules and writes the
+slow and fast corners' SPEFs from that one by their unit of capacitance alone
+(``*C_UNIT 1.12 PF`` and ``0.88 PF``, resistance unchanged), as its own
+``parasitics`` folder shows. ``flow/extract_def.tcl`` extracts each level the
+same way, and its nominal SPEF of the lane equals the sign-off's line for line
+below the header. ``tools/flat.mk`` keeps them in ``build/flat/parasitics``,
+one folder a level, and writes them again only when a level's DEF changes.
+
+The two extractions differ most on the clock. Over the top's 1,364 clock nets
+the sign-off's extraction has 5.4 times the wire resistance of the flow's
+(766 against 143 kOhm in all) and 18% less capacitance. On the root net
+(``clknet_0_clk``, 555 against 148 ohm) most of the difference lies in the
+vias of the trunk's stacks, each at 20 ohm a cut. The final netlists also leave out the
+antenna diodes that the DEFs hold (716 at the top, 18 in each lane), so the
+timer warns that their pins are missing and leaves their few femtofarads out.
+
 Flat timing
 -----------
 
 This is ``make flat-final`` (the section Flat timing across the levels) on
-the routed levels, each lane instance annotated with the lane's own SPEF. Both
-SPEFs come from the flow's extraction, so every corner reads the same
-parasitics.
+the routed levels, each lane instance annotated with the lane's own SPEF of
+the corner. ``make derivative-levels-slack`` puts the flat slack beside each
+level's own sign-off slack (``signoff run ... --only slack`` at each level,
+on the same extraction):
+
+.. list-table:: Worst slack in ``func`` (ns)
+   :header-rows: 1
+
+   * - corner, check
+     - lane's sign-off
+     - top's sign-off
+     - flat
+     - flat, the flow's extraction
+   * - slow, setup
+     - +0.518
+     - +0.580
+     - +0.330
+     - +0.500
+   * - slow, hold
+     - +0.423
+     - +0.415
+     - +0.350
+     - +0.428
+   * - typical, setup
+     - +2.139
+     - +2.290
+     - +2.395
+     - +2.373
+   * - typical, hold
+     - +0.227
+     - +0.248
+     - +0.193
+     - +0.269
+   * - fast, setup
+     - +2.659
+     - +2.835
+     - +2.911
+     - +2.887
+   * - fast, hold
+     - +0.085
+     - +0.100
+     - +0.035
+     - +0.160
+
+Every corner and mode is met. In ``shift`` the flat setup is +0.982, +3.810
+and +5.208 ns at the three corners against the top's +1.933, +4.356 and
++5.555 ns, and hold is as in ``func``. Flat hold is lower than either level's at
+every corner, by up to 0.07 ns, and so is flat setup at the slow corner, by
+0.19 ns. The slow setup path is the reset bound from the top's reset synchronizer
+through lane 3's ``rst_n`` to its compare registers, which neither level sees
+whole, since each stops at the lane's pin with the lane's view or its port
+budget. The fast hold path is a scan path into the top's estimator
+(``held_im[22]``, pin SCD), which the top's own sign-off reads at +0.100 ns or
+better. We have not traced where the two part. At typical and fast the flat setup
+is better than either level's, because the levels' worst setup endpoints are
+port budgets and recovery checks that the flat design replaces with real
+paths. The figures from the flow's extraction (last column, build of
+6c86dc8) read every corner from one SPEF, which at the slow corner missed
+0.17 ns of setup.
 
 Clock skew
 ----------
 
 ``scripts/clock_skew.tcl`` reads both netlists, the top's SPEF and the lane's
-SPEF once under each of the four instances, with propagated clocks and the
+SPEF once under each of the four instances, both of the corner (above), with propagated clocks and the
 design's constraints at the corner, one session a corner. For each clock it
 takes the rise arrival at every rising-edge register and SRAM clock pin, late
 and early apart, and judges the larger of the two spreads (latest minus
@@ -84,6 +182,16 @@ arrival before any imbalance. In the two-lane block the pair read 1.1 ns where
 the arrivals spread by 0.35 ns. The derates and the uncertainty are margins
 that flat timing already counts on every path, whereas the limit of 0.6 ns is
 on the balance of the tree, which the spread measures.
+
+On these parasitics ``core_clk`` spreads by 0.771 ns at the slow corner,
+0.597 ns at typical and 0.495 ns at fast, and ``reg_clk`` by 0.240 ns at
+slow. The slow corner misses the limit and stands in ``signoff/pending``
+(``derivative_skew``). There the top's registers are clocked 2.610 to
+2.935 ns, the SRAMs 2.616 to 2.786 ns and the lanes 2.164 to 2.721 ns, with
+lanes 2 and 3 about 0.25 ns ahead of lanes 0 and 1. On the flow's extraction
+the same tree spread by 0.487 ns (build of 6c86dc8), because the tree was
+balanced on the flow's parasitics, which give the trunk's vias far less
+resistance.
 
 Clock trunk
 -----------
@@ -121,27 +229,147 @@ at its own supply pins, and the drop at those pins is what the lane sees from
 outside. The lane's own worst drop and the top's worst drop at a lane's pins
 are added against 3%.
 
-No workload has run on the routed derivative yet, so the power is an
-assumption. We take the two-lane block's sign-off power at the typical corner
-(release 1.2, 120.15 mW on the bench's workload) by instance:
+The power of each level comes from its own sign-off's ``power`` check, which
+runs the bench's workload on the final netlist at the typical corner. The
+make target runs that check at each level (``signoff run ... --only power``
+into ``build/derivative/signoff-lane-power`` and ``signoff-l4-power``) and
+``scripts/level_power.py`` reads the figure from the run's ``report.json``.
+The top's run gives each lane the power of the lane's own run only where it
+finds that run, so the top's own part is its total less whatever its lane
+rows hold. In the whole sign-off of 6c86dc8 the top drew 212.5 mW with 41.31 mW
+in each lane, and a top run without the lane's gives 47.26 mW with the lanes at
+0, so both ways give the same part.
 
-=====================================  ===========
-part                                   power (mW)
-=====================================  ===========
-one lane (``u_lane[0]``)               29.75
-the rest of the two-lane block         60.80
-=====================================  ===========
+.. list-table:: Power and drop at the typical corner
+   :header-rows: 1
 
-Every lane draws 29.75 mW, and the top's own cells and SRAMs 60.80 mW, spread
-over the cells as the timer's default activities spread the power. The drop is
-linear in the currents, so the script runs at the timer's own distribution and
-scales the drops once. For the same reason the report gives the factor by
-which the assumed power could grow before a limit is reached. The four-lane
-top holds more dispatch and output-stage logic than the two-lane block (about
-870 cells), which this figure does not include.
+   * - part
+     - power (mW)
+     - drop, VDD and VSS
+     - limit
+   * - each lane, from its pins
+     - 41.31
+     - 0.094% and 0.090%
+     - 1.5%
+   * - the top's own cells and SRAMs, to the lanes' pins
+     - 47.26
+     - 0.320% and 0.350%
+     - 1.5%
+   * - both together
+     -
+     - 0.414% and 0.440%
+     - 3%
+
+The power is spread over each level's cells as the timer's default activities
+spread it. The drop is linear in the currents, so the script runs at the
+timer's own distribution and scales the drops once, and the report gives the
+factor by which the power could grow before a limit is reached (4.3). The
+two-lane block's power split by instance, which the drop took before, gave
+0.298% and 0.317% together.
 
 The router's own grid analysis gave the lanes a small fraction of the power
 set for them, so the drop runs in OpenROAD.
+
+Fill timing
+-----------
+
+The sign-off's extraction leaves the metal fill out. ``make
+derivative-fill-timing`` measures what the fill would do, as ``make
+fill-timing`` does for the block: ``flow/fill_as_metal.tcl`` turns every fill
+shape of a level's final DEF into VSS wiring, and each level's sign-off runs
+its slack check on that DEF and on the plain one, while flat timing runs on
+the extractions of both (``make flat-fill`` for the filled one). The lane's
+fill is read inside each lane and the top's fill in the top, so coupling
+between the top's wires and the lanes' fill is not counted. The target
+rebuilds whatever a change of the lane's fill touches, so it can be run again
+after the lane's Metal2 and Metal3 fill grows.
+
+.. list-table:: Change of worst slack with the fill as grounded metal, ``func`` (ns)
+   :header-rows: 1
+
+   * - corner, check
+     - lane
+     - top
+     - flat
+     - flat with the fill
+   * - slow, setup
+     - -0.102
+     - -0.188
+     - -0.261
+     - +0.069
+   * - slow, hold
+     - +0.001
+     - +0.017
+     - -0.004
+     - +0.346
+   * - typical, setup
+     - -0.053
+     - -0.117
+     - -0.108
+     - +2.287
+   * - typical, hold
+     - +0.006
+     - -0.013
+     - +0.006
+     - +0.199
+   * - fast, setup
+     - -0.030
+     - -0.069
+     - -0.091
+     - +2.820
+   * - fast, hold
+     - +0.002
+     - -0.013
+     - +0.019
+     - +0.054
+
+Every level and the flat design still meet every corner, with flat setup at
+the slow corner down to +0.069 ns on the same reset bound into lane 3. In
+``shift`` the flat setup falls by 0.307 ns at slow, to +0.675 ns. A denser
+lane fill will take more of that margin, so this target should be run after
+each change of the lane's fill.
+
+Lane views
+----------
+
+``make lane-derate-once`` compares the lane's slow view with the routed lane
+in one arc. ``make derivative-lane-views`` compares every port arc of all
+three views, as the block's ``make views`` check does at its two points, over
+the block's sweeps: the clock slew and the data slew from 0 to 0.6 ns and the
+load from 0 to 1.2 pF, one at a time from the constraints' own point (no
+input slew, 20 fF), and the check point of 0.2 ns and 0.1 pF. The routed lane
+is timed as its views were written, with the flow's extraction, the views'
+SDC and no grade, and each view alone in a wrapper under the same SDC. The
+latency of the falling clock edge is left out, because the lane's own timing
+gives the registers' rising-edge arrival for both edges. An arc passes within
+1% of itself or 5 ps.
+
+.. list-table:: Arcs beyond the tolerance
+   :header-rows: 1
+
+   * - view
+     - arcs compared
+     - beyond
+   * - slow
+     - 7,302
+     - 495
+   * - typical
+     - 7,302
+     - 514
+   * - fast
+     - 7,302
+     - 529
+
+The clock-to-output arcs of the ``res_*`` ports and ``ld_ready`` agree at
+20 fF but not away from it. At 0 pF the view is up to 5.9% early
+(``res_xpow[7]``, 0.125 ns at slow), and from 0.05 to 1.2 pF and at the check
+point 2.7% to 4.4% late (``res_xpow[3]``, 0.098 ns at 0.1 pF). The view's
+output tables slope unlike the lane's own timing, as the block's did before
+its slow model took its arcs from the sweeps. A few setup and hold arcs of
+``ld_smp`` and ``ld_eta`` are 5 to 8 ps off at data slews from 0.1 ns, where
+the worst register of the port changes between the model's index points. Both
+stand in ``signoff/pending`` as ``lane_views``. Flat timing, which reads the
+lane's netlist and not its views, is not affected.
 
 Scan flush
 ----------
@@ -160,8 +388,9 @@ Bad cases
 ---------
 
 ``make check-derivative-cases`` shows each script of ours failing on a bad
-input. ``make check-derivative-drop-case`` needs the routed top, and the scan
-flush runs its broken copies as part of its measure.
+input. ``make check-derivative-drop-case`` needs the routed top and both
+levels' power runs, and the scan flush runs its broken copies as part of its
+measure.
 
 =====================  ===========================================================
 script                 bad case
@@ -174,5 +403,11 @@ drop, both levels      a lane at 0.8% and a top at 2.5% at the lanes' pins
 utilization            three lanes, one SRAM, an unplaced cell, a lane DEF narrower
                        than its LEF and a small core (``tests/cases/utilization``)
 static drop            the routed top fed only at the first source of each net
+level power            a failed power check, and a top whose power table lacks a
+                       lane (``tests/cases/level_power``)
+slack table            a sign-off report without one corner's hold slack, and a
+                       flat table with a short line (``tests/cases/slack_table``)
+view arcs, grid        an arc 1.7% off at a swept point and one missing at the
+                       check point (``tests/cases/lane_views``)
 scan flush             the three broken copies above
 =====================  ===========================================================

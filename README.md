@@ -174,10 +174,10 @@ eight layout threads (`runs/derivative_routed.rst`).
 | cells | lane 44,997 synthesized (7,333 registers) and 56,132 routed; top 35,533 synthesized and 56,572 routed; 208,259 synthesized in all | sign-offs (`size`), 6c86dc8 |
 | outline | die 6030.24 x 1353.24 um (8,160,362 um2), lanes 1918.08 x 642.60 um | fixed in `flow/jarvis_glrt_l4/outline.mk` |
 | utilization as the outline counts it | 62.14% at the floorplan, 71.02% after routing (top and four lanes scan-ready, and the SRAMs, over the top's core); the lane's own packing 68% and 78.12% | `make derivative-utilization`, 6c86dc8 |
-| slack at the slow corner | lane +0.518 ns, top +0.580 ns (by the lane's views), flat +0.500 ns in func and +1.073 ns in shift | sign-offs and `make flat-final`, 6c86dc8 |
-| hold | lane +0.085 ns, top +0.100 ns, flat +0.160 ns (fast corner) | as above |
-| clock skew, flat | 0.487 ns slow, 0.309 ns typical, 0.223 ns fast over 7,237 top registers, 29,332 lane registers and 12 SRAM clock pins, against 0.6 ns | `make derivative-skew`, 6c86dc8 |
-| static drop | lane 0.068% (VDD) and 0.065% (VSS) from its pins; top to the lanes' pins 0.230% and 0.252%; both together 0.298% and 0.317%, against 1.5%, 1.5% and 3% | `make derivative-drop`, 6c86dc8 |
+| slack at the slow corner | lane +0.518 ns, top +0.580 ns (by the lane's views), flat +0.330 ns in func and +0.982 ns in shift on each corner's parasitics as the sign-off forms them; flat +0.069 ns with the fill as grounded metal | sign-offs, `make derivative-levels-slack` and `make derivative-fill-timing` at b9ad172 on the levels of 071d3b6 |
+| hold | lane +0.085 ns, top +0.100 ns, flat +0.035 ns (fast corner) | as above |
+| clock skew, flat | 0.771 ns slow, 0.597 ns typical, 0.495 ns fast over 7,237 top registers, 29,332 lane registers and 12 SRAM clock pins, against 0.6 ns, on the sign-off's parasitics; the slow corner is open (0.487 ns on the flow's extraction) | `make derivative-skew` at b9ad172 on the levels of 071d3b6 |
+| static drop | at each level's sign-off power (41.31 mW a lane, 47.26 mW the top's own part): lane 0.094% (VDD) and 0.090% (VSS) from its pins; top to the lanes' pins 0.320% and 0.350%; both together 0.414% and 0.440%, against 1.5%, 1.5% and 3% | `make derivative-drop` at b9ad172 on the levels of 071d3b6 |
 | clock trunk | 99.771% of 442,944 um at the rule's width (lane 99.71%, top 99.995%), one spacing miss at each level, open | `make derivative-trunk`, 6c86dc8 |
 | scan | all 16 chains of the flat design flushed, chains 0 to 11 through the lanes' chains (2,444 or 2,445 flops), 12 to 14 of 2,412 or 2,413, 15 of 529 | `make derivative-scan`, 6c86dc8 |
 | global-route overflow | lane 0; top 2 edges 1 track over the adjusted capacity, each with free tracks, open | build of 6c86dc8 |
@@ -216,7 +216,7 @@ command, the lane and then the top through detailed routing, fill and GDS, with 
 sign-off on each placement and the sign-off's placement, macro, grid, slack and electrical items on
 each routed level, the lane's views and their checks, the route reports, the lane's grid and grade
 checks and the top's floorplan and scan check with their bad cases, and the measures across the
-routed levels (flat timing, flat skew, trunk, utilization, static drop and the scan flush). The bench, our own tests, the layout and the derivative
+routed levels (flat timing and flat skew on the sign-off's parasitics, the flat slack beside each level's, fill timing, the lane's views over the grid, trunk, utilization, static drop at each level's sign-off power and the scan flush). The bench, our own tests, the layout and the derivative
 run in four lanes side by side, and each step prints its time (`runs/closure.rst`, CI time).
 
 `make signoff-derivative` rebuilds both levels of the derivative to GDS, runs the lane's own checks,
@@ -237,8 +237,9 @@ writes the hand-off views into `build/views` (see `doc/integration.rst`). Other 
 `make lane-synth`, `lane-place`, `lane-grt`, `lane-views`, `lane-derate-once`, `lane-early`,
 `l4-synth`, `l4-outline`, `l4-place`, `l4-global-route`, `l4-timing`, `check-l4`, `l4-early`,
 `flat-place`, `derivative-bench`, `lane-gds`, `lane-view-checks`, `lane-route-report`, `l4-gds`,
-`l4-route-report`, `derivative-measures` and `signoff-derivative`. Every stage is redone only when
-the content of its inputs changes, and the layout repeats exactly at its fixed thread count.
+`l4-route-report`, `derivative-measures` (with `derivative-flat`, `derivative-levels-slack`,
+`derivative-fill-timing`, `derivative-lane-views` and `derivative-drop`) and `signoff-derivative`.
+Every stage is redone only when the content of its inputs changes, and the layout repeats exactly at its fixed thread count.
 Results go to `build/`, which may be a link to a cache folder.
 
 The project needs the installed `signoff` command, which is its sign-off (`signoff/jarvis_glrt.toml`
