@@ -165,8 +165,9 @@ Clock skew
 ----------
 
 ``scripts/clock_skew.tcl`` reads both netlists, the top's SPEF and the lane's
-SPEF once under each of the four instances, both of the corner (above), with propagated clocks and the
-design's constraints at the corner, one session a corner. For each clock it
+SPEF once under each of the four instances, both of the corner (above), with
+propagated clocks and the design's constraints at the corner, one session a
+corner. For each clock it
 takes the rise arrival at every rising-edge register and SRAM clock pin, late
 and early apart, and judges the larger of the two spreads (latest minus
 earliest) against 0.6 ns. The report splits the arrivals into the top's
@@ -189,9 +190,9 @@ slow. The slow corner misses the limit and stands in ``signoff/pending``
 (``derivative_skew``). There the top's registers are clocked 2.610 to
 2.935 ns, the SRAMs 2.616 to 2.786 ns and the lanes 2.164 to 2.721 ns, with
 lanes 2 and 3 about 0.25 ns ahead of lanes 0 and 1. On the flow's extraction
-the same tree spread by 0.487 ns (build of 6c86dc8), because the tree was
-balanced on the flow's parasitics, which give the trunk's vias far less
-resistance.
+the same tree spread by 0.487 ns (build of 6c86dc8). The tree was built and
+repaired on the flow's parasitics, which give the trunk's vias far less
+resistance, so its balance does not carry over to the sign-off's.
 
 Clock trunk
 -----------
