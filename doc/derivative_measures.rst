@@ -74,7 +74,10 @@ build's levels are measured by naming them on the command line, for example::
 
 Unless a section says otherwise, the figures below come from ``make
 derivative-measures`` at commit b9ad172 on the routed levels of the build of
-071d3b6 (excerpts in ``runs/derivative_measures_corners.txt``).
+071d3b6 (excerpts in ``runs/derivative_measures_corners.txt``). From empty
+measure folders the whole target took 28 minutes at commit 876c00e, of which
+the two power runs and the drop took 12, the sign-off's slack runs and fill
+timing 10 and the lane's views 4, and it gave the same figures again.
 
 Parasitics
 ----------
