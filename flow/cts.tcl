@@ -99,6 +99,183 @@ set_placement_padding -global \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 
+# Trunk pins clear of the Metal4 straps
+# The trunk ECO lifts every trunk pin on a straight via stack to a wide
+# Metal4 stub, which cannot stand under a vertical Metal4 strap or within the
+# rule's spacing of one. We slide each tree cell whose trunk pin has no such
+# point along its row until every trunk pin has one, and fix the tree cells
+# so that later legalization keeps them there.
+set tech [ord::get_db_tech]
+set metal4 [$tech findLayer Metal4]
+set straps {}
+foreach net [$block getNets] {
+  if { ![$net isSpecial] } {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [$box getTechLayer] ne $metal4 } {
+        continue
+      }
+      if { [$box getDY] > [$box getDX] } {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+if { [llength $straps] > 0 } {
+  set trunk_rule [[$block findNonDefaultRule CLOCK_TRUNK] getLayerRule $metal4]
+  set keep_off [expr { [$trunk_rule getSpacing] + [$trunk_rule getWidth] / 2 }]
+  set pads {}
+  foreach via {Via1_XY Via1_YX} {
+    foreach box [[$tech findVia $via] getBoxes] {
+      if { [[$box getTechLayer] getName] eq "Metal1" } {
+        lappend pads [list [expr { [$box getDX] / 2 }] [$box getDY]]
+      }
+    }
+  }
+  lassign [[$block findTrackGrid $metal4] getGridPatternX 0] track_origin track_count track_pitch
+
+  # Metal1 shapes of a trunk pin as x spans and heights, for a cell at x
+  proc pin_spans { inst mterm x } {
+    set width [[$inst getMaster] getWidth]
+    set mirrored [expr { [$inst getOrient] in {MY R180} }]
+    set spans {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if { [$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "Metal1" } {
+          continue
+        }
+        if { $mirrored } {
+          lappend spans [list [expr { $x + $width - [$box xMax] }] [expr { $x + $width - [$box xMin] }] [$box getDY]]
+        } else {
+          lappend spans [list [expr { $x + [$box xMin] }] [expr { $x + [$box xMax] }] [$box getDY]]
+        }
+      }
+    }
+    return $spans
+  }
+
+  # A Via1 pad must fit inside the shape, on a Metal4 track
+  proc pin_clear { spans } {
+    foreach span $spans {
+      lassign $span low high height
+      foreach pad $::pads {
+        lassign $pad half pad_height
+        if { $pad_height > $height } {
+          continue
+        }
+        set first [expr { $::track_origin + int(ceil(double($low + $half - $::track_origin) / $::track_pitch)) * $::track_pitch }]
+        for { set x $first } { $x + $half <= $high } { incr x $::track_pitch } {
+          set free 1
+          foreach strap $::straps {
+            lassign $strap strap_low strap_high
+            if { $x + $::keep_off > $strap_low && $x - $::keep_off < $strap_high } {
+              set free 0
+              break
+            }
+          }
+          if { $free } {
+            return 1
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  set trunk_mterms [dict create]
+  foreach net $trunk {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [tree_cell $inst] } {
+        dict lappend trunk_mterms [$inst getName] [$iterm getMTerm]
+      }
+    }
+  }
+
+  set occupied [dict create]
+  foreach inst [$block getInsts] {
+    if { [$inst isFixed] || [dict exists $trunk_mterms [$inst getName]] } {
+      set box [$inst getBBox]
+      dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+  }
+
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set moved 0
+  set stuck {}
+  dict for {name mterms} $trunk_mterms {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x0 y0
+    set clear 1
+    foreach mterm $mterms {
+      if { ![pin_clear [pin_spans $inst $mterm $x0]] } {
+        set clear 0
+      }
+    }
+    if { !$clear } {
+      set row [lindex [$block getRows] 0]
+      foreach candidate [$block getRows] {
+        if { [[$candidate getBBox] yMin] == $y0 } {
+          set row $candidate
+        }
+      }
+      set row_low [[$row getBBox] xMin]
+      set row_high [[$row getBBox] xMax]
+      set width [[$inst getMaster] getWidth]
+      set found 0
+      for { set step 1 } { $step <= 60 && !$found } { incr step } {
+        foreach sign {1 -1} {
+          set x [expr { $x0 + $sign * $step * $site_width }]
+          if { $x < $row_low || $x + $width > $row_high } {
+            continue
+          }
+          set overlap 0
+          foreach used [dict get $occupied $y0] {
+            lassign $used low high other
+            if { $other ne $name && $x < $high && $x + $width > $low } {
+              set overlap 1
+              break
+            }
+          }
+          if { $overlap } {
+            continue
+          }
+          set clear 1
+          foreach mterm $mterms {
+            if { ![pin_clear [pin_spans $inst $mterm $x]] } {
+              set clear 0
+              break
+            }
+          }
+          if { $clear } {
+            set found 1
+            break
+          }
+        }
+      }
+      if { $found } {
+        $inst setLocation $x $y0
+        set used [lmap entry [dict get $occupied $y0] {
+          expr { [lindex $entry 2] eq $name ? [list $x [expr { $x + $width }] $name] : $entry }
+        }]
+        dict set occupied $y0 $used
+        incr moved
+      } else {
+        lappend stuck $name
+      }
+    }
+    $inst setPlacementStatus FIRM
+  }
+  utl::report "[dict size $trunk_mterms] tree cells on the trunk fixed, $moved of them moved clear of the Metal4 straps"
+  foreach name $stuck {
+    utl::warn FLW 921 "Tree cell $name keeps a trunk pin under a Metal4 strap."
+  }
+  detailed_placement
+}
+
 # Constraints again behind the tree
 # The port budgets count from the mean clock arrival, which the constraints
 # read from the built tree only once clock_tree_built is set.
