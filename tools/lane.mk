@@ -95,17 +95,16 @@ $(LANE_RESULTS)/5_1_lane_grt.odb: $(LANE_STAMPS)/5_1_lane_grt.sha256
 	@test -f $@ || { echo "lane: the global route wrote no $@"; exit 1; }
 
 # Tree, route and fill as the block has them: the tree stage with the trunk
-# rule, the detailed route with the routed repair, the trunk ECO, and metal
-# fill on Metal1 to Metal5 alone, the lane's own layers. The block's trunk
-# repair is left out. On the lane it drew Via4 turns beside the Metal5 straps
-# that broke cut spacing in four places and moved the trunk at the rule from
-# 99.71% to 99.69%.
+# rule, the detailed route with the routed repair, the trunk ECO and the
+# trunk repair, and metal fill on Metal1 to Metal5 alone, the lane's own
+# layers.
 $(eval $(call lane_stage,4_cts,$(LANE_RESULTS)/3_6_place_repair_timing.odb flow/cts.tcl \
   tools/hooks/clock_tree.tcl tools/hooks/trunk_layers.tcl $(GRADE_DIR)/clock_ndr.tcl,\
   run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts do-4_cts))
 $(eval $(call lane_stage,5_1_grt,$(LANE_RESULTS)/4_cts.odb flow/glrt_lane/routing_layers.tcl,do-5_1_grt))
 
 LANE_REPAIRED_DEF := $(LANE_LAYOUT_DIR)/$(LANE).repaired.def
+LANE_TRUNK_ECO_DEF := $(LANE_LAYOUT_DIR)/$(LANE).trunk_eco.def
 
 $(LANE_STAMPS)/5_route.sha256: $(LANE_RESULTS)/5_1_grt.odb flow/routed_repair.tcl \
   tools/hooks/routed_repair.tcl $(TRUNK_ECO_INPUTS) layout-tool FORCE
@@ -123,7 +122,12 @@ $(LANE_RESULTS)/5_route.odb: $(LANE_STAMPS)/5_route.sha256
 	  RUN_SCRIPT=$(CURDIR)/flow/trunk_eco.tcl RUN_LOG_NAME_STEM=5_4_trunk_eco
 	@test -f $(LANE_RESULTS)/5_4_trunk_eco.odb || { echo "lane: the trunk ECO wrote no 5_4_trunk_eco.odb"; \
 	  tail -5 $(LANE_LOGS)/5_4_trunk_eco.log; exit 1; }
-	cp $(LANE_RESULTS)/5_4_trunk_eco.odb $@
+	$(call layout_def,$(LANE_RESULTS)/5_4_trunk_eco.odb,$(LANE_TRUNK_ECO_DEF))
+	$(PYTHON) scripts/trunk_repair.py --lef $(KIT_LEFS) --def $(LANE_TRUNK_ECO_DEF) --ports clk \
+	  --tcl $(LANE_LAYOUT_DIR)/trunk_repair.tcl > $(LANE_LAYOUT_DIR)/trunk_repair.log
+	TRUNK_REPAIR=$(CURDIR)/$(LANE_LAYOUT_DIR)/trunk_repair.tcl $(LANE_FLOW_MAKE) run \
+	  RUN_SCRIPT=$(CURDIR)/flow/trunk_repair.tcl RUN_LOG_NAME_STEM=5_5_trunk_repair
+	@test -f $@ || { echo "lane: the trunk repair wrote no $@"; tail -5 $(LANE_LOGS)/5_5_trunk_repair.log; exit 1; }
 
 # Metal2 and Metal3 get packed fill in place of the platform's. The
 # platform's fill left both near 31% in the routed lane, and the merged die
@@ -310,7 +314,8 @@ lane-route-report: $(LANE_RESULTS)/6_final.odb
 	ROUTE_ODB=$(LANE_RESULTS)/6_final.odb $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit tools/route/routed.tcl \
 	  > $(LANE_ROUTE_CHECK_DIR)/routed.log 2>&1 || { tail -5 $(LANE_ROUTE_CHECK_DIR)/routed.log; exit 1; }
 	@$(PYTHON) tools/route/report.py --drc $(LANE_REPORTS)/5_route_drc.rpt --drc $(LANE_REPORTS)/5_4_trunk_drc.rpt \
-	  --log $(LANE_LOGS)/5_2_route.log --log $(LANE_LOGS)/5_4_trunk_eco.log --logs $(LANE_LOGS) --reports $(LANE_REPORTS) \
+	  --drc $(LANE_REPORTS)/5_5_trunk_repair_drc.rpt --log $(LANE_LOGS)/5_2_route.log --log $(LANE_LOGS)/5_4_trunk_eco.log \
+	  --log $(LANE_LOGS)/5_5_trunk_repair.log --logs $(LANE_LOGS) --reports $(LANE_REPORTS) \
 	  --routed $(LANE_ROUTE_CHECK_DIR)/routed.log --report $(LANE_ROUTE_CHECK_DIR)/route.txt; status=$$?; \
 	  if [ $$status = 1 ]; then $(call pending_miss,lane_route); else exit $$status; fi
 
