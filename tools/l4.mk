@@ -148,7 +148,9 @@ $(L4_RESULTS)/4_cts.odb: $(L4_STAMPS)/4_cts.sha256
 # flow goes on past an overflow, so the stage fails on one in its last route
 # and keeps that database aside. An overflow of the adjusted capacity alone,
 # where every edge still has free tracks, goes on to the detailed router only
-# while signoff/pending lists it.
+# while signoff/pending lists it. laypnr writes no congestion report for a
+# route without overflow, so a missing report passes only where the final
+# congestion table of the log shows none.
 $(L4_STAMPS)/5_1_grt.sha256: $(L4_RESULTS)/4_cts.odb flow/routing_layers.tcl flow/jarvis_glrt_l4/pre_global_route.tcl \
   layout-tool FORCE
 	$(call l4_stamp,$(L4_RESULTS)/4_cts.odb flow/routing_layers.tcl flow/jarvis_glrt_l4/pre_global_route.tcl)
@@ -157,8 +159,9 @@ $(L4_RESULTS)/5_1_grt.odb: $(L4_STAMPS)/5_1_grt.sha256
 	rm -f $@ $(L4_REPORTS)/congestion_post_recover_power.rpt
 	$(L4_FLOW_MAKE) do-5_1_grt
 	@grep -h -E "GRT-9010|GRT-9011|antenna diodes" $(L4_LOGS)/5_1_grt.log || true
-	@test -f $(L4_REPORTS)/congestion_post_recover_power.rpt || { echo "l4: the global route wrote no congestion report"; \
-	  rm -f $@; exit 1; }
+	@test -f $(L4_REPORTS)/congestion_post_recover_power.rpt \
+	  || grep -h -A12 "GRT-0096" $(L4_LOGS)/5_1_grt.log | grep -q -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0 *$$" \
+	  || { echo "l4: the global route wrote no congestion report"; rm -f $@; exit 1; }
 	@if [ -s $(L4_REPORTS)/congestion_post_recover_power.rpt ]; then \
 	  echo "l4: the global route overflows; see $(L4_REPORTS)/congestion_post_recover_power.rpt"; \
 	  if grep -h "GRT-9010" $(L4_LOGS)/5_1_grt.log | tail -1 | grep -q "all have free tracks" \
