@@ -20,6 +20,7 @@ TURN_VIA = "Via4_YX"
 # Horizontal steps up to two Metal4 pitches stay on Metal4, as the router
 # draws them; longer ones go up to Metal5
 METAL4_STEP = 960
+METAL4_PITCH = 480
 
 
 class Shapes(Geometry):
@@ -250,6 +251,27 @@ def main():
                 # rule's width, goes down to Metal4 between two Via4s
                 if layer == "Metal5" and first[0] == second[0]:
                     ways.append(([index], [turn(first[:2]), turn(second[:2]), wire("Metal4", first[:2], second[:2])]))
+                # A tapered Via4 at an end of the piece is redrawn with it,
+                # so that its pads are held to the rule's spacing as well
+                end_vias = [other_index for other_index, other in enumerate(paths)
+                            if other_index != index and other["taper"] and other["layer"] == "Metal4"
+                            and len(other["items"]) == 2 and other["items"][0][0] == "point"
+                            and other["items"][1][0] == "via" and other["items"][1][1].startswith("Via4")
+                            and other["items"][0][1:3] in (first[:2], second[:2])]
+                if end_vias:
+                    redrawn_vias = [dict(paths[other_index], taper=False, status="FIXED") for other_index in end_vias]
+                    ways = [(dropped + end_vias, added + redrawn_vias) for dropped, added in ways]
+                # Where those pads come too near power, the turn moves along
+                # a Metal5 run by whole Metal4 pitches, on a Metal4 jog
+                if layer == "Metal5" and first[1] == second[1]:
+                    for via_index in end_vias:
+                        point = paths[via_index]["items"][0][1:3]
+                        far = second[:2] if point == first[:2] else first[:2]
+                        direction = 1 if far[0] > point[0] else -1
+                        for step in (METAL4_PITCH, 2 * METAL4_PITCH, 3 * METAL4_PITCH):
+                            moved = (point[0] + direction * step, point[1])
+                            ways.append(([index, via_index], [wire("Metal4", point, moved), turn(moved),
+                                                              wire("Metal5", far, moved)]))
                 if layer == "Metal4":
                     cause = "Metal4 taper where the router joins a stub" if length <= 40 else "Metal4 taper"
                 else:
