@@ -215,6 +215,7 @@ def main():
     # Every off-rule piece with the ways to redraw it, best first. A way
     # names the paths that it drops and the paths that it adds.
     pieces = []
+    shared_vias = defaultdict(set)
     for net_name, paths in nets.items():
         detour = []
         for index, path in enumerate(paths):
@@ -259,6 +260,7 @@ def main():
                             and other["items"][1][0] == "via" and other["items"][1][1].startswith("Via4")
                             and other["items"][0][1:3] in (first[:2], second[:2])]
                 if end_vias:
+                    shared_vias[net_name].update(end_vias)
                     redrawn_vias = [dict(paths[other_index], taper=False, status="FIXED") for other_index in end_vias]
                     ways = [(dropped + end_vias, added + redrawn_vias) for dropped, added in ways]
                 # Where those pads come too near power, the turn moves along
@@ -387,7 +389,8 @@ def main():
                 if paths_added is None:
                     continue
                 added = paths_added
-            if any(index in drops[net_name] for index in dropped):
+            # Two pieces may meet at one tapered Via4, which both redraw
+            if any(index in drops[net_name] and index not in shared_vias[net_name] for index in dropped):
                 continue
             movable, fixed = blockers(net_name, [shape for path in added for shape in path_shapes(path)])
             if fixed:
@@ -401,7 +404,7 @@ def main():
             continue
         dropped, added, movable = chosen
         drops[net_name].update(dropped)
-        additions[net_name] += added
+        additions[net_name] += [path for path in added if path not in additions[net_name]]
         rerouted |= movable
         repaired[cause] += 1
         guarded += [(net_name, layer, box) for path in added for layer, box in path_shapes(path)]
