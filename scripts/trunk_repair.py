@@ -16,6 +16,7 @@ HALF_WIDTH = {"Metal2": 100, "Metal3": 100, "Metal4": 200, "Metal5": 200}
 DEFAULT_HALF_WIDTH = 100
 DEFAULT_SPACING = 210
 TRUNK_SPACING = 420
+CUT_SPACING = 220
 TURN_VIA = "Via4_YX"
 # Horizontal steps up to two Metal4 pitches stay on Metal4, as the router
 # draws them; longer ones go up to Metal5
@@ -209,6 +210,9 @@ def main():
     def turn(point):
         return {"status": "FIXED", "layer": "Metal4", "taper": False, "items": [("point", *point), ("via", TURN_VIA)]}
 
+    turn_cut = [box for layer, box in lef_vias[TURN_VIA] if layer == TURN_VIA.split("_")[0]][0]
+    turn_pitch = turn_cut[2] - turn_cut[0] + CUT_SPACING
+
     def length_of(path):
         return sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in segments(path))
 
@@ -249,8 +253,9 @@ def main():
                                 ways.append(([index, other_index], [merged]))
                 ways.append(([index], [dict(path, taper=False, status="FIXED")]))
                 # A Metal5 step across the tracks, too near power at the
-                # rule's width, goes down to Metal4 between two Via4s
-                if layer == "Metal5" and first[0] == second[0]:
+                # rule's width, goes down to Metal4 between two Via4s, if
+                # it is long enough to keep their cuts apart
+                if layer == "Metal5" and first[0] == second[0] and length >= turn_pitch:
                     ways.append(([index], [turn(first[:2]), turn(second[:2]), wire("Metal4", first[:2], second[:2])]))
                 # A tapered Via4 at an end of the piece is redrawn with it,
                 # so that its pads are held to the rule's spacing as well
