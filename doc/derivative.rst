@@ -359,11 +359,11 @@ Clock tree, routing and GDS
 ---------------------------
 
 The lane is routed first, with the block's stages: the tree with the trunk
-rule, the detailed route with the routed repair, the trunk ECO and metal fill
-on Metal1 to Metal5. The block's trunk repair is left out at the lane, because
-its redrawn Via4 turns broke cut spacing beside the lane's Metal5 straps. The
-lane's views are then written from the routed lane, and the top is built
-against them.
+rule, the detailed route with the routed repair, the trunk ECO, the trunk
+repair and metal fill on Metal1 to Metal5. The lane's vertical Metal4 straps
+are the one difference the trunk sees, so the tree stage keeps every trunk pin
+clear of them (see the lane's document, Power grid). The lane's views are then
+written from the routed lane, and the top is built against them.
 
 The top's tree builder reads each lane's insertion delay from the clock tree
 path of its view (1.36 ns at the slow corner) and drives the lanes' clock pins

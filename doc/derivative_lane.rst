@@ -180,6 +180,18 @@ its Metal4 straps: the grid generator then keeps the rails and drops the
 Metal5 straps that join nothing, no supply pin is left, and the check stops
 the stage.
 
+The Metal4 straps also shape the clock trunk. The trunk ECO lifts every trunk
+pin on a straight via stack to a rule-width Metal4 stub, and that stub can
+neither sit under a strap nor come within the rule's 0.42 um of one. A strap
+and its clearance take 2.84 um, so a pair shadows 5.68 um of every 50.4 um,
+and left alone about one trunk pin in nine falls there (165 of 1,468 in the
+first routed lane). The tree stage therefore slides each tree cell with a
+trunk pin in a shadow along its row, to the nearest site where every one of
+its trunk pins has a Via1 point on a Metal4 track clear of the straps, and
+then fixes all tree cells on the trunk, so that the later legalizations cannot
+push them back. The block and the top have no vertical Metal4 straps, and the
+step leaves them alone.
+
 Scan
 ----
 

@@ -519,3 +519,13 @@ Area is standard-cell area plus macros, in um2.
      - n/a
      - n/a
      - n/a
+   * - derivative's clock trunk, tree cells clear of the lane's Metal4 straps and the trunk repair at the lane (derivative_trunk.rst), lane figures
+     - 707b888
+     - GDS of both levels, lane sign-off items, ``make derivative-measures``
+     - +0.415 (lane sign-off)
+     - 0
+     - +0.069 (lane sign-off)
+     - 0 (top)
+     - 0
+     - 947,638
+     - 56,159

@@ -178,7 +178,7 @@ eight layout threads (`runs/derivative_routed.rst`).
 | hold | lane +0.085 ns, top +0.100 ns, flat +0.035 ns (fast corner) | as above |
 | clock skew, flat | 0.771 ns slow, 0.597 ns typical, 0.495 ns fast over 7,237 top registers, 29,332 lane registers and 12 SRAM clock pins, against 0.6 ns, on the sign-off's parasitics; the slow corner is open (0.487 ns on the flow's extraction) | `make derivative-skew` at b9ad172 on the levels of 071d3b6 |
 | static drop | at each level's sign-off power (41.31 mW a lane, 47.26 mW the top's own part): lane 0.094% (VDD) and 0.090% (VSS) from its pins; top to the lanes' pins 0.320% and 0.350%; both together 0.414% and 0.440%, against 1.5%, 1.5% and 3% | `make derivative-drop` at b9ad172 on the levels of 071d3b6 |
-| clock trunk | 99.771% of 442,944 um at the rule's width (lane 99.71%, top 99.995%), one spacing miss at each level, open | `make derivative-trunk`, 6c86dc8 |
+| clock trunk | 99.977% of 450,079 um at the rule's width (lane 99.972%, top 99.996%), no spacing miss, open (`runs/derivative_trunk.rst`) | `make derivative-trunk`, 707b888 |
 | scan | all 16 chains of the flat design flushed, chains 0 to 11 through the lanes' chains (2,444 or 2,445 flops), 12 to 14 of 2,412 or 2,413, 15 of 529 | `make derivative-scan`, 6c86dc8 |
 | global-route overflow | lane 0; top 2 edges 1 track over the adjusted capacity, each with free tracks, open | build of 6c86dc8 |
 | router violations | 0 at both levels, no unrouted net | `make lane-route-report l4-route-report`, 6c86dc8 |
