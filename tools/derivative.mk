@@ -256,6 +256,15 @@ DERIVATIVE_STEPS := derivative-flat derivative-skew-slow derivative-skew-typical
 derivative-measures: derivative-inputs
 	$(call run_steps,derivative-measures,$(DERIVATIVE_STEPS))
 
+# CI leaves out the measures that need the sign-off's power and slack runs
+# (drop, fill timing, the levels' slack) and the lane's views over the grid,
+# which together take about 26 minutes; make signoff-derivative runs them all
+DERIVATIVE_CI_STEPS := $(filter-out derivative-drop derivative-levels-slack derivative-fill-timing \
+  derivative-lane-views,$(DERIVATIVE_STEPS))
+
+derivative-measures-ci: derivative-inputs
+	$(call run_steps,derivative-measures-ci,$(DERIVATIVE_CI_STEPS))
+
 # Bad cases of the measures' own scripts
 DERIVATIVE_CASES := $(DERIVATIVE_DIR)/cases
 SKEW_FLAT_CASE := tests/cases/skew_flat
@@ -309,5 +318,5 @@ check-derivative-drop-case: derivative-inputs $(DROP_POWER_REPORTS) $(DERIVATIVE
 
 .PHONY: derivative-inputs derivative-parasitics derivative-fill-parasitics derivative-flat derivative-fill-timing \
   derivative-levels-slack derivative-lane-views derivative-skew derivative-trunk derivative-utilization derivative-drop \
-  derivative-drop-lane derivative-drop-top derivative-scan derivative-measures check-derivative-cases \
+  derivative-drop-lane derivative-drop-top derivative-scan derivative-measures derivative-measures-ci check-derivative-cases \
   check-derivative-drop-case
