@@ -472,7 +472,7 @@ signoff: gds
 # run one after another, so one sign-off runs at a time with nothing beside
 # it. Each step prints its time and the peak memory of its largest process.
 SIGNOFF_DERIVATIVE_STEPS := lane-gds lane-views lane-view-checks lane-route-report lane-derate-once signoff-lane \
-  l4-gds l4-route-report signoff-l4 derivative-measures
+  l4-gds l4-route-report signoff-l4 derivative-measures check-derivative-drop-case
 
 signoff-lane:
 	$(SIGNOFF) run signoff/glrt_lane.toml --record
@@ -689,7 +689,7 @@ l4-routed-signoff: $(L4_RESULTS)/6_final.odb
 CI_LANES := ci-bench+ci-tests+ci-layout+ci-derivative
 CI_DERIVATIVE := derivative-bench+lane-gds lane-views+lane-route-report+lane-early+check-lane-grid-case \
   lane-view-checks+lane-derate-once+check-lane-derate-case+lane-routed-signoff+l4-gds \
-  l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures check-derivative-drop-case
+  l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures-ci
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
   check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
