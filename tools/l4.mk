@@ -146,28 +146,42 @@ $(L4_RESULTS)/4_cts.odb: $(L4_STAMPS)/4_cts.sha256
 
 # Global route, after the antenna diodes at the lanes' edges. The stock
 # flow goes on past an overflow, so the stage fails on one in its last route
-# and keeps that database aside. An overflow of the adjusted capacity alone,
-# where every edge still has free tracks, goes on to the detailed router only
-# while signoff/pending lists it. laypnr writes no congestion report for a
-# route without overflow, so a missing report passes only where the final
-# congestion table of the log shows none.
+# and keeps that database aside. laypnr writes no congestion report for a
+# route without markers, so the report is removed first and its absence
+# counts only beside the log's final table.
+L4_GRT_GATE = $(PYTHON) tools/route/global_route.py --log $(L4_LOGS)/5_1_grt.log \
+  --report $(L4_REPORTS)/congestion_post_recover_power.rpt
+
 $(L4_STAMPS)/5_1_grt.sha256: $(L4_RESULTS)/4_cts.odb flow/routing_layers.tcl flow/jarvis_glrt_l4/pre_global_route.tcl \
   layout-tool FORCE
 	$(call l4_stamp,$(L4_RESULTS)/4_cts.odb flow/routing_layers.tcl flow/jarvis_glrt_l4/pre_global_route.tcl)
 
-$(L4_RESULTS)/5_1_grt.odb: $(L4_STAMPS)/5_1_grt.sha256
-	rm -f $@ $(L4_REPORTS)/congestion_post_recover_power.rpt
+$(L4_RESULTS)/5_1_grt.odb: $(L4_STAMPS)/5_1_grt.sha256 tools/route/global_route.py
+	rm -f $@ $(L4_REPORTS)/congestion*.rpt
 	$(L4_FLOW_MAKE) do-5_1_grt
 	@grep -h -E "GRT-9010|GRT-9011|antenna diodes" $(L4_LOGS)/5_1_grt.log || true
-	@test -f $(L4_REPORTS)/congestion_post_recover_power.rpt \
-	  || grep -h -A12 "GRT-0096" $(L4_LOGS)/5_1_grt.log | grep -q -E "^Total +[0-9]+ +[0-9]+ +[0-9.]+% +0 / +0 / +0 *$$" \
-	  || { echo "l4: the global route wrote no congestion report"; rm -f $@; exit 1; }
-	@if [ -s $(L4_REPORTS)/congestion_post_recover_power.rpt ]; then \
-	  echo "l4: the global route overflows; see $(L4_REPORTS)/congestion_post_recover_power.rpt"; \
-	  if grep -h "GRT-9010" $(L4_LOGS)/5_1_grt.log | tail -1 | grep -q "all have free tracks" \
-	    && $(call pending_miss,l4_global_route); then \
-	    echo "l4: every edge over its adjusted capacity has free tracks, so the route goes on"; \
-	  else mv $@ $(L4_RESULTS)/5_1_grt-overflow.odb; exit 1; fi; fi
+	@status=0; $(L4_GRT_GATE) || status=$$?; \
+	  if [ $$status = 1 ] && $(call pending_miss,l4_global_route); then true; \
+	  elif [ $$status != 0 ]; then mv $@ $(L4_RESULTS)/5_1_grt-overflow.odb; exit 1; fi
+
+# The gate on its bad cases: each must fail with every expected line
+L4_GRT_CASE := tests/cases/l4_global_route
+L4_GRT_CASE_DIR := $(BUILD)/l4_global_route_case
+L4_GRT_CASE_RUN = $(call expect_failures,$(PYTHON) tools/route/global_route.py --log $(L4_GRT_CASE)/$(2) \
+  --report $(L4_GRT_CASE)/$(3),$(L4_GRT_CASE_DIR)/$(1).log,global-route gate ($(1)),$(L4_GRT_CASE)/expected_$(1).txt)
+
+check-l4-grt-case:
+	@mkdir -p $(L4_GRT_CASE_DIR)
+	$(call L4_GRT_CASE_RUN,overflow,overflow.log,overflow.rpt)
+	$(call L4_GRT_CASE_RUN,markers,clean.log,overflow.rpt)
+	$(call L4_GRT_CASE_RUN,incremental,incremental.log,absent.rpt)
+	$(call L4_GRT_CASE_RUN,unfinished,unfinished.log,absent.rpt)
+	$(call L4_GRT_CASE_RUN,unreadable,clean.log,unreadable.rpt)
+	@$(PYTHON) tools/route/global_route.py --log $(L4_GRT_CASE)/clean.log --report $(L4_GRT_CASE)/absent.rpt \
+	  > $(L4_GRT_CASE_DIR)/clean.log || { cat $(L4_GRT_CASE_DIR)/clean.log; echo "global-route gate fails a clean route"; exit 1; }
+	@echo "global-route gate passes a clean route"
+
+.PHONY: check-l4-grt-case
 
 # Detailed route with the routed repair, then the trunk ECO and the trunk
 # repair as for the block, on the top's two clock ports. The scripts read
