@@ -17,6 +17,7 @@ include tools/flat.mk
 include tools/l4.mk
 include tools/lane.mk
 include tools/derivative.mk
+include tools/hold.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
@@ -689,9 +690,10 @@ l4-routed-signoff: $(L4_RESULTS)/6_final.odb
 CI_LANES := ci-bench+ci-tests+ci-layout+ci-derivative
 CI_DERIVATIVE := derivative-bench+lane-gds lane-views+lane-route-report+lane-early+check-lane-grid-case \
   lane-view-checks+lane-derate-once+check-lane-derate-case+lane-routed-signoff+l4-gds \
-  l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures-ci
+  l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures-ci hold-stages
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
-  check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases
+  check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases check-l4-grt-case \
+  check-hold-case
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad
