@@ -75,6 +75,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/routed_repair.tcl
+# The sign-off reads 66 ps less hold than the routed repair, and the trunk
+# ECO and the fill change it by 2 ps at most (make lane-hold-stages)
+export ROUTED_HOLD_MARGIN = 0.09
 export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/hooks/routed_repair.tcl
 
 # Fill cells only; the decap cells break the Metal1 spacing rule

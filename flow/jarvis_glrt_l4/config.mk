@@ -99,6 +99,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS = 1
 export POST_DETAIL_ROUTE_TCL = $(BLOCK_FLOW_DIR)/routed_repair.tcl
+# The sign-off reads 53 ps less hold than the routed repair, and the trunk
+# ECO and the fill take up to 5 ps more (make l4-hold-stages)
+export ROUTED_HOLD_MARGIN = 0.09
 export ROUTED_REPAIR_TCL = $(PROJECT_DIR)/tools/hooks/routed_repair.tcl
 
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
