@@ -221,6 +221,13 @@ the centre and 20 um between the two macros of each half row, which leaves
 fit, so the twelve macros take three rows of four. The top's cells then fill
 43.9% of the middle's area outside the macros and their halos.
 
+The middle row carries no pins, and every wire between the south and north
+halves must cross it. Its two macros of each half stand 60 um apart
+(``L4_MIDDLE_SPACING``), and the 40 um that this adds to each passage comes
+from the row ends, which keep 149.28 um from the lanes. With the 20 um of the
+outer rows, two gcell edges in the passage west of the centre stayed one track
+over capacity after the tree (the run record Hold repair and global route).
+
 The lane's packing is 68%, above the 62% of the whole, because the macros fill
 their share of the core completely. We chose it from two placements of the top
 (the run record Four-lane placement). At 65% the middle was 176 um narrower,
@@ -345,6 +352,10 @@ a bad floorplan (``tests/cases/floorplan_l4``) with each expected failure.
    * - macros
      - twelve, fixed, on the 5 nm grid, clear of the lanes, the outer rows
        flush with the core's long edges and facing inward
+   * - middle row
+     - four macros, each passage between them at least ``L4_MIDDLE_SPACING``
+       wide and the centre gap at least ``L4_MIDDLE_GAP``, each row end at
+       least ``L4_MIDDLE_SPACING``
    * - pins
      - each interface on its edge, the stream and detection pins within the
        gap of their row, the register and test pins within their channel

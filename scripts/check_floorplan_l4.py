@@ -149,6 +149,28 @@ def macro_rows(check, design, masters, sram, lanes):
     return ordered
 
 
+def middle_passages(check, design, rows, master, lanes, settings):
+    """Widths of the passages through the middle macro row, west to east: row ends, spacings and the centre gap."""
+    if len(rows) != 3:
+        return []
+    row = rows[1]
+    boxes = [outline(component, master) for component in row]
+    lane_edges = [outline(component, masters_lane) for component, masters_lane in lanes]
+    west = max((box[2] for box in lane_edges if box[2] <= boxes[0][0]), default=design.core()[0])
+    east = min((box[0] for box in lane_edges if box[0] >= boxes[-1][2]), default=design.core()[2])
+    passages = [boxes[0][0] - west] + [right[0] - left[2] for left, right in zip(boxes, boxes[1:])] + \
+        [east - boxes[-1][2]]
+    if not check.expect(len(row) == 4, f"the middle macro row holds {len(row)} macros, not 4"):
+        return passages
+    spacing = float(settings.get("L4_MIDDLE_SPACING", 0))
+    gap = float(settings.get("L4_MIDDLE_GAP", 0))
+    wanted = [spacing, spacing, gap, spacing, spacing]
+    names = ["west row end", "west spacing", "centre gap", "east spacing", "east row end"]
+    for name, width, least in zip(names, passages, wanted):
+        check.expect(width >= least - 0.5, f"the middle row's {name} is {width:.2f} um wide, under {least:.2f} um")
+    return passages
+
+
 def row_gap(row, master):
     """Widest gap between neighbouring macros of a row."""
     gaps = [(outline(left, master)[2], right.x) for left, right in zip(row, row[1:])]
@@ -353,11 +375,14 @@ def main():
     lanes = lanes_of(check, floorplan, masters, pins)
     gaps = channels(check, floorplan, masters, lanes)
     rows = macro_rows(check, floorplan, masters, sram, lanes)
+    passages = middle_passages(check, floorplan, rows, masters[sram],
+                               [(component, masters[LANE]) for component in lanes.values()], settings)
     check_layers(check, floorplan, masters, settings, [component for row in rows for component in row], [])
     grid_onto_lanes(check, args.floorplan, floorplan, masters, lanes)
     print(f"floorplan: core {x1 - x0:.2f} x {y1 - y0:.2f} um, {aspect:.3f}:1, utilization {measured:.2f} % "
           f"as the specification counts it, channels {', '.join(f'{h - l:.2f}' for l, h in gaps.values())} um, "
-          f"macro rows of {[len(row) for row in rows]}")
+          f"macro rows of {[len(row) for row in rows]}, middle row passages "
+          f"{', '.join(f'{width:.2f}' for width in passages)} um")
 
     if args.placed:
         placed = Design(args.placed, site.height)

@@ -59,6 +59,10 @@ export MAX_ROUTING_LAYER = TopMetal1
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 10 20
 export L4_MIDDLE_GAP = 100
+# The two macros of each half of the middle row stand 60 um apart instead of
+# the halos' 20, taken from the row ends, so that the wires between the
+# south and north halves find room where they cross the row
+export L4_MIDDLE_SPACING = 60
 export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 
 # Power grid and scan

@@ -78,10 +78,14 @@ proc l4_layout {} {
   if { [info exists ::env(L4_MIDDLE_GAP)] } {
     set middle_gap $::env(L4_MIDDLE_GAP)
   }
+  set middle_spacing [expr { 2 * $halo_x }]
+  if { [info exists ::env(L4_MIDDLE_SPACING)] } {
+    set middle_spacing $::env(L4_MIDDLE_SPACING)
+  }
   set middle_slots {}
-  foreach offset [list [expr { -$middle_gap / 2.0 - 2 * $width - 2 * $halo_x }] \
+  foreach offset [list [expr { -$middle_gap / 2.0 - 2 * $width - $middle_spacing }] \
       [expr { -$middle_gap / 2.0 - $width }] [expr { $middle_gap / 2.0 }] \
-      [expr { $middle_gap / 2.0 + $width + 2 * $halo_x }]] {
+      [expr { $middle_gap / 2.0 + $width + $middle_spacing }]] {
     lappend middle_slots [expr { $x0 + round(($centre + $offset - $x0) / $site) * $site }]
   }
 
