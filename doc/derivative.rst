@@ -380,9 +380,13 @@ The top's tree builder reads each lane's insertion delay from the clock tree
 path of its view (1.36 ns at the slow corner) and drives the lanes' clock pins
 that much earlier than the top's registers and the SRAMs' clock pins. The flat
 skew over all three groups is 0.487 ns at the slow corner. Every net between
-the south and north halves crosses the middle macro row through its gaps,
-where only Metal2 and Metal4 run upright, so the top's global route adjusts
-Metal2 and Metal3 by 0.15 instead of the block's 0.65 and 0.5.
+the south and north halves crosses the middle macro row through its five
+passages, where only Metal2 and Metal4 run upright, so the top's global route
+adjusts Metal2 and Metal3 by 0.25 instead of the block's 0.65 and 0.5. With
+the macros 60 um apart the route after the tree leaves no edge over capacity
+up to 0.4. At the block's values the centre gap and the west end of the row run out
+of upright tracks, because a Metal2 adjustment of 0.65 leaves only 5 of the 15
+tracks of a gcell to the wires that cross there.
 
 The lane's abstract gives every signal pin its antenna values, recounted from
 the routed lane's DEF by ``make lane-view-checks``: the gate area behind an
@@ -391,6 +395,12 @@ the diffusion at an output (the driver's and any diode of the lane's own
 repair), and the lane's wire and cuts by layer. The top's router repairs the
 nets across the lanes' edges from these values by the kit's rule, with no
 diode at the lanes' pins.
+
+The routed repair of each level aims 0.09 ns past zero on hold, against the
+block's 0.15. The trunk ECO and the fill cost the derivative's levels at most
+9 ps of hold, while the sign-off read up to 71 ps less than the repair's own
+extraction at the fast corner. Scan paths take most of the hold buffers at
+both levels (``make hold-stages``).
 
 The top's fill covers Metal1 to TopMetal1 outside the macros, and the lanes'
 abstract obstructs Metal1 to Metal5, so TopMetal1 is filled over the lanes

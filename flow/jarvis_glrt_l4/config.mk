@@ -97,8 +97,11 @@ export TRUNK_LAYERS_TCL = $(PROJECT_DIR)/tools/hooks/trunk_layers.tcl
 # Routing
 export FASTROUTE_TCL = $(BLOCK_FLOW_DIR)/routing_layers.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
-export L4_GRT_ADJUST_METAL2 ?= 0.15
-export L4_GRT_ADJUST_METAL3 ?= 0.15
+# Up to 0.4 the route after the tree leaves no edge over. At 0.5 one edge
+# stays over after the repairs, and at the block's 0.65 and 0.5 the centre
+# gap and the west end of the middle row overflow.
+export L4_GRT_ADJUST_METAL2 ?= 0.25
+export L4_GRT_ADJUST_METAL3 ?= 0.25
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export SKIP_REPORT_METRICS = 1
