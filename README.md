@@ -175,12 +175,12 @@ eight layout threads (`runs/derivative_routed.rst`).
 | outline | die 6030.24 x 1353.24 um (8,160,362 um2), lanes 1918.08 x 642.60 um | fixed in `flow/jarvis_glrt_l4/outline.mk` |
 | utilization as the outline counts it | 62.14% at the floorplan, 71.02% after routing (top and four lanes scan-ready, and the SRAMs, over the top's core); the lane's own packing 68% and 78.12% | `make derivative-utilization`, 6c86dc8 |
 | slack at the slow corner | lane +0.518 ns, top +0.580 ns (by the lane's views), flat +0.330 ns in func and +0.982 ns in shift on each corner's parasitics as the sign-off forms them; flat +0.069 ns with the fill as grounded metal | sign-offs, `make derivative-levels-slack` and `make derivative-fill-timing` at b9ad172 on the levels of 071d3b6 |
-| hold | lane +0.085 ns, top +0.100 ns, flat +0.035 ns (fast corner) | as above |
+| hold | lane +0.080 ns, top +0.052 ns, flat +0.114 ns (fast corner), with the routed repair aiming 0.09 ns past zero; 11,999 hold buffers in the derivative against 24,400 | `signoff run --only slack` and `make derivative-flat`, 48da6fb (`runs/derivative_hold_grt.rst`) |
 | clock skew, flat | 0.771 ns slow, 0.597 ns typical, 0.495 ns fast over 7,237 top registers, 29,332 lane registers and 12 SRAM clock pins, against 0.6 ns, on the sign-off's parasitics; the slow corner is open (0.487 ns on the flow's extraction) | `make derivative-skew` at b9ad172 on the levels of 071d3b6 |
 | static drop | at each level's sign-off power (41.31 mW a lane, 47.26 mW the top's own part): lane 0.094% (VDD) and 0.090% (VSS) from its pins; top to the lanes' pins 0.320% and 0.350%; both together 0.414% and 0.440%, against 1.5%, 1.5% and 3% | `make derivative-drop` at b9ad172 on the levels of 071d3b6 |
 | clock trunk | 99.977% of 450,079 um at the rule's width (lane 99.972%, top 99.996%), no spacing miss, open (`runs/derivative_trunk.rst`) | `make derivative-trunk`, 707b888 |
 | scan | all 16 chains of the flat design flushed, chains 0 to 11 through the lanes' chains (2,444 or 2,445 flops), 12 to 14 of 2,412 or 2,413, 15 of 529 | `make derivative-scan`, 6c86dc8 |
-| global-route overflow | lane 0; top 2 edges 1 track over the adjusted capacity, each with free tracks, open | build of 6c86dc8 |
+| global-route overflow | lane 0; top 0 with Metal2 and Metal3 adjusted by 0.25 and the middle row's macros 60 um apart | build of 48da6fb (`runs/derivative_hold_grt.rst`) |
 | router violations | 0 at both levels, no unrouted net | `make lane-route-report l4-route-report`, 6c86dc8 |
 | CI | 866 s in a fresh clone with nothing beside it, both levels through detailed routing | 33b0b9e (`runs/derivative_routed.rst`) |
 
