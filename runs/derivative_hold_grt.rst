@@ -51,6 +51,7 @@ pad, by class.
 At the slow corner hold moves by 22 ps at most, upward with the fill at the
 top. So the trunk ECO and the fill cost the derivative at most 8 ps of hold
 here, and 9 ps in the trial builds below.
+
 The larger loss lies between the repair's extraction and the sign-off's, which
 reads the fast corner with its own extraction at minimum RC. Before the change
 the sign-off read 66 ps less than the flow in the lane (0.151 against 0.085)
@@ -65,9 +66,10 @@ change it was 22 ps in the lane (0.102 against 0.080) and 52 ps at the top
 (0.101 against 0.030), so the margin should not be lowered further without a
 sign-off run.
 
-Scan paths make up most of the padded endpoints at both levels. Their short
-Q to SCD hops meet hold narrowly, and every one of them under the old margin
-took a buffer.
+Scan paths make up most of the padded endpoints at both levels, since their
+short hops from Q to SCD meet hold narrowly. The lower margin cuts them by two
+thirds in the lane and by half at the top, and register-to-register paths by
+nine tenths in the lane and by half at the top.
 
 .. list-table:: Endpoints padded by hold buffers (make hold-stages)
    :header-rows: 1
