@@ -63,8 +63,12 @@ now set ``ROUTED_HOLD_MARGIN = 0.09`` in their ``config.mk``. The block keeps
 The gap between the two extractions moves with the worst endpoint. After the
 change it was 22 ps in the lane (0.102 against 0.080) and 52 ps at the top
 (0.104 against 0.052). In the first trial build of the top it reached 71 ps
-(0.101 against 0.030), so the margin should not be lowered further without a
-sign-off run.
+(0.101 against 0.030), and in a trial merge with the lane's packed fill
+(below) 88 ps (0.103 against 0.015), so the margin should not be lowered
+further without a sign-off run. A margin of 0.11 at the top gave +0.085 ns at
+the sign-off, but with 5,551 hold buffers from the routed repair against 3,194
+at 0.09 (8,488 at the top in all). We kept 0.09, since hold is met in every
+layout and the constraints already hold 50 ps of uncertainty.
 
 Scan paths make up most of the padded endpoints at both levels, since their
 short hops from Q to SCD meet hold narrowly. The lower margin cuts them by two
@@ -344,3 +348,13 @@ Open and unchecked
   ``electrical`` only. The merged GDS's density, DRC and LVS were not run.
 - The slow corner's flat setup slack fell from 0.500 to 0.369 ns and was not
   traced to its path.
+- A trial merge of this branch with main at 602ba9c, whose lane takes packed
+  fill on Metal2 and Metal3, ran ``make -k ci`` in a fresh clone with four
+  layout threads. Everything passed but two steps. The top's
+  ``l4-routed-signoff`` failed ``electrical`` on three ``S`` pins of muxes on
+  the ``test_mode`` tree at 0.6024 ns against 0.6 at the slow corner, where the
+  flow holds ``test_mode`` constant. ``derivative-flat`` stopped because the
+  lane's fill stage ran again beside the other steps of its group. The lane's
+  new fill rule lists the lane's ``klayout.lyt`` as an input, and the lane's
+  GDS step writes that file after ``6_final.odb``, so every later make redoes
+  the lane's fill. Neither miss shows on this branch alone.
