@@ -144,7 +144,7 @@ $(LANE_KLAYOUT_TECH):
 $(LANE_STAMPS)/6_final.sha256: $(LANE_FILL_INPUTS) layout-tool FORCE
 	$(call lane_stamp,$(LANE_FILL_INPUTS) $(PLATFORM_FILL))
 
-$(LANE_RESULTS)/6_final.odb: $(LANE_STAMPS)/6_final.sha256 $(LANE_KLAYOUT_TECH)
+$(LANE_RESULTS)/6_final.odb: $(LANE_STAMPS)/6_final.sha256 | $(LANE_KLAYOUT_TECH)
 	$(call layout_def,$(LANE_RESULTS)/5_route.odb,$(LANE_RESULTS)/5_route.def)
 	$(PYTHON_EXE) scripts/fill_pack.py --def $(LANE_RESULTS)/5_route.def --lyt $(LANE_KLAYOUT_TECH) \
 	  --layers $(LANE_PACKED_LAYERS) --out $(LANE_PACKED_FILL) > $(LANE_PACKED_FILL).log 2>&1 \
