@@ -494,6 +494,13 @@ signoff-derivative:
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff-derivative: failed:$$failed"; exit 1; fi
 
+# Metal density of the merged four-lane GDS per layer, over the die and in
+# each lane's window, as a measure beside the sign-off's density rules
+l4-density: $(L4_RESULTS)/6_final.gds scripts/metal_density.py
+	$(PYTHON_EXE) scripts/metal_density.py --gds $< --window-cell glrt_lane > $(L4_LAYOUT_DIR)/metal_density.txt.new
+	mv $(L4_LAYOUT_DIR)/metal_density.txt.new $(L4_LAYOUT_DIR)/metal_density.txt
+	@cat $(L4_LAYOUT_DIR)/metal_density.txt
+
 # Sign-off on the placed design's constraints and taps
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
@@ -718,7 +725,7 @@ ci-derivative:
 routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
-.PHONY: floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
+.PHONY: l4-density floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
   bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture \
   derivative-bench lane-early l4-early ci-derivative lane-routed-signoff l4-routed-signoff
