@@ -379,7 +379,8 @@ written from the routed lane, and the top is built against them.
 The top's tree builder reads each lane's insertion delay from the clock tree
 path of its view (1.36 ns at the slow corner) and drives the lanes' clock pins
 that much earlier than the top's registers and the SRAMs' clock pins. The flat
-skew over all three groups is 0.487 ns at the slow corner. Every net between
+skew over all three groups is 0.441 ns at the slow corner on the sign-off's
+parasitics (``make derivative-skew``, clean-clone run of f67ac02). Every net between
 the south and north halves crosses the middle macro row through its five
 passages, where only Metal2 and Metal4 run upright, so the top's global route
 adjusts Metal2 and Metal3 by 0.25 instead of the block's 0.65 and 0.5. With
@@ -402,7 +403,10 @@ block's 0.15. The trunk ECO and the fill cost the derivative's levels at most
 extraction at the fast corner. Scan paths take most of the hold buffers at
 both levels (``make hold-stages``).
 
-The top's fill covers Metal1 to TopMetal1 outside the macros, and the lanes'
-abstract obstructs Metal1 to Metal5, so TopMetal1 is filled over the lanes
-too. The merged GDS takes every lane from the lane's own GDS, fill included,
+The lane's Metal2 and Metal3 fill is packed between the routed wires by
+``scripts/fill_pack.py`` rather than laid on the platform's fixed pitch, which
+left both layers near 31% inside the lane and the merged die under the kit's
+35% (``runs/derivative_density.rst``). The top's fill covers Metal1 to
+TopMetal1 outside the macros, and the lanes' abstract obstructs Metal1 to
+Metal5, so TopMetal1 is filled over the lanes too. The merged GDS takes every lane from the lane's own GDS, fill included,
 and the top's sign-off judges the density of both levels on it.

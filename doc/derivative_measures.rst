@@ -79,6 +79,10 @@ measure folders the whole target took 28 minutes at commit 876c00e, of which
 the two power runs and the drop took 12, the sign-off's slack runs and fill
 timing 10 and the lane's views 4, and it gave the same figures again.
 
+The closure's final figures come from the same target inside ``make
+signoff-derivative`` in a clean clone of f67ac02 (``runs/derivative_closure.rst``,
+excerpts in ``runs/derivative_measures_final.txt``).
+
 Parasitics
 ----------
 
@@ -187,15 +191,16 @@ the arrivals spread by 0.35 ns. The derates and the uncertainty are margins
 that flat timing already counts on every path, whereas the limit of 0.6 ns is
 on the balance of the tree, which the spread measures.
 
-On these parasitics ``core_clk`` spreads by 0.771 ns at the slow corner,
-0.597 ns at typical and 0.495 ns at fast, and ``reg_clk`` by 0.240 ns at
-slow. The slow corner misses the limit and stands in ``signoff/pending``
-(``derivative_skew``). There the top's registers are clocked 2.610 to
-2.935 ns, the SRAMs 2.616 to 2.786 ns and the lanes 2.164 to 2.721 ns, with
-lanes 2 and 3 about 0.25 ns ahead of lanes 0 and 1. On the flow's extraction
-the same tree spread by 0.487 ns (build of 6c86dc8). The tree was built and
+On these parasitics ``core_clk`` spread by 0.771 ns at the slow corner on the
+layout of 071d3b6, with lanes 2 and 3 about 0.25 ns ahead of lanes 0 and 1,
+where the flow's extraction had read 0.487 ns. The tree was built and
 repaired on the flow's parasitics, which give the trunk's vias far less
-resistance, so its balance does not carry over to the sign-off's.
+resistance. On the final layout (clean-clone run of f67ac02), whose top was
+built again on the wider middle row and with fewer hold buffers,
+``core_clk`` spreads by 0.441 ns at slow, 0.331 ns at typical and 0.266 ns at
+fast, and ``reg_clk`` by 0.133 ns at slow, all within the limit. No change
+was aimed at the skew, so the spread is a figure to watch whenever the top's
+floorplan or tree changes.
 
 Clock trunk
 -----------

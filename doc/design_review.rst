@@ -451,7 +451,8 @@ build of 6c86dc8 (``runs/derivative_routed.rst``).
        propagated clocks from the lane's pin: the top derates the view by
        1.1235 and the view is 2.5% off the lane's own arc. The routed
        derivative's flat timing meets every corner in both modes and its flat
-       skew is 0.487 ns at the slow corner, against 0.6 ns
+       skew is 0.441 ns at the slow corner on the sign-off's parasitics,
+       against 0.6 ns (clean-clone run of f67ac02)
        (``make derivative-flat derivative-skew``). Note that the grade derates cell delays and not the
        lane's setup and recovery checks, so the top alone times paths into a
        lane without the grade on the lane's side, and only the flat run

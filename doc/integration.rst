@@ -781,3 +781,20 @@ SDC           plain constraints only, both clocks, test       ``bad.sdc``
 The bad cases are in ``tests/cases/views`` and ``make check-views-case`` runs
 them in CI. ``make views`` itself is not part of CI, because it needs the
 routed layout.
+
+Four-lane derivative: the lane's abstract
+=========================================
+
+The four-lane derivative ``jarvis_glrt_l4`` places the lane ``glrt_lane`` four
+times as a hard block (``doc/derivative.rst``). The lane's LEF abstract
+carries antenna values on every signal pin: the gate area behind each input,
+the diffusion area at each output, and the partial metal and cut area of the
+lane's own wire by layer. Each input's gate area is given on the pin's own
+layer, where the sign-off's antenna check reads it. ``make lane-view-checks``
+recounts every value from the routed lane's DEF and the kit's LEFs, and its
+bad case is run by ``make check-views-case``. The top's router repairs the
+nets across the lanes' edges from these values, and in the clean-clone run of
+f67ac02 it placed 12 diodes, where a diode had stood at each of the 716 lane
+pins and driven gates before (``runs/derivative_antenna.rst``). The sign-off's
+``antenna`` check passes at both levels in that run. The rest of the
+derivative's hand-off belongs to its release.

@@ -529,3 +529,13 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 947,638
      - 56,159
+   * - derivative's closure run, ``make signoff-derivative`` in a clean clone (derivative_closure.rst): lane SIGNOFF PASS, top SIGNOFF OPEN on mutants and the TopMetal2 ``tool:`` row, lane figures
+     - f67ac02
+     - GDS of both levels, both whole sign-offs, ``make derivative-measures``
+     - +0.441 (lane sign-off)
+     - 0
+     - +0.053 (lane sign-off)
+     - 0 (both levels)
+     - 0
+     - 915,390
+     - 53,483

@@ -1,18 +1,18 @@
 name,figure,value
 glrt_lane,bench_lane_cycles_per_cell,486.2
-glrt_lane,cell_area_um2,947770
+glrt_lane,cell_area_um2,915387
 glrt_lane,core_area_um2,1.21318e+06
 glrt_lane,die_area_um2,1.23256e+06
 glrt_lane,excepted_endpoints,7379
 glrt_lane,exceptions,2
-glrt_lane,hold_slack_ns,0.084725
+glrt_lane,hold_slack_ns,0.052885
 glrt_lane,max_delays_ns,40
 glrt_lane,period_ns,7.692
-glrt_lane,power_mw,41.3098
-glrt_lane,setup_slack_ns,0.517958
+glrt_lane,power_mw,41.0508
+glrt_lane,setup_slack_ns,0.440912
 glrt_lane,synth_cells,44997
 glrt_lane,timed_endpoints,37079
-glrt_lane,wire_length_um,2.28592e+06
+glrt_lane,wire_length_um,2.24697e+06
 jarvis_glrt,bench_lane_cycles_per_cell,479.5
 jarvis_glrt,cell_area_um2,2.70659e+06
 jarvis_glrt,core_area_um2,5.40751e+06
@@ -29,17 +29,17 @@ jarvis_glrt,synth_cells,124533
 jarvis_glrt,timed_endpoints,114580
 jarvis_glrt,wire_length_um,8.15297e+06
 jarvis_glrt_l4,bench_lane_cycles_per_cell,486.2
-jarvis_glrt_l4,cell_area_um2,974737
+jarvis_glrt_l4,cell_area_um2,941329
 jarvis_glrt_l4,core_area_um2,8.05762e+06
 jarvis_glrt_l4,die_area_um2,8.16036e+06
-jarvis_glrt_l4,excepted_endpoints,28689
+jarvis_glrt_l4,excepted_endpoints,28677
 jarvis_glrt_l4,exceptions,11
-jarvis_glrt_l4,hold_slack_ns,0.100202
+jarvis_glrt_l4,hold_slack_ns,0.042351
 jarvis_glrt_l4,max_delays_ns,47.692
 jarvis_glrt_l4,multicycles,3
 jarvis_glrt_l4,period_ns,7.692
-jarvis_glrt_l4,power_mw,212.496
-jarvis_glrt_l4,setup_slack_ns,0.57985
-jarvis_glrt_l4,synth_cells,35533
-jarvis_glrt_l4,timed_endpoints,43854
-jarvis_glrt_l4,wire_length_um,3.69486e+06
+jarvis_glrt_l4,power_mw,211.594
+jarvis_glrt_l4,setup_slack_ns,0.740685
+jarvis_glrt_l4,synth_cells,35150
+jarvis_glrt_l4,timed_endpoints,43846
+jarvis_glrt_l4,wire_length_um,3.54967e+06
