@@ -72,7 +72,8 @@ run of f67ac02.
      - 37.09%, 40.41%
    * - hold buffers, whole derivative
      - 24,400
-     - 11,999 on the build of 48da6fb (``make hold-stages``), not counted again
+     - 11,444 (1,181 a lane, 6,720 at the top), from ``make hold-stages`` in CI's
+       build of the same commit
    * - utilization as the outline counts it
      - 71.02%
      - 69.00%
@@ -132,8 +133,12 @@ Left open and weaknesses
   Nothing in the flow fills Activ.
 - Flat hold at the fast corner is +0.015 ns, and +0.002 ns with the fill as
   grounded metal.
-- The hold buffers were counted on the build of 48da6fb, not on the final
-  build.
+- The hold buffers were counted by ``make hold-stages`` in CI's build of
+  f67ac02 at the same thread count, not in the closure run itself. There the
+  trunk ECO and the fill cost at most 9 ps of hold in the lane and 7 ps at
+  the top.
+- CI passed in 876 s (14.6 minutes) in a fresh clone of f67ac02 with an
+  empty home folder, with only document edits running beside it.
 - CI leaves out the drop, fill timing, the levels' slack and the lane's views
   over the grid, which need about 26 minutes of power, slack and timing runs.
   ``make signoff-derivative`` runs them.

@@ -159,30 +159,36 @@ bench, which takes its design from the design's JSON (`design.json`, `designs/ja
 `designs/glrt_lane.json`).
 
 Both levels are routed to GDS and signed off by the command, the lane first, since the top's
-`levels` and `lvs` checks read the lane's passing run on the same GDS. `make signoff-derivative`
-does the whole pass from a clean checkout (below). The figures come from the build of 6c86dc8 with
-eight layout threads (`runs/derivative_routed.rst`).
+`levels` and `lvs` checks read the lane's passing run on the same GDS. The figures below come from
+`make signoff-derivative` in a clean clone of f67ac02 with an empty build folder and eight layout
+threads, run with nothing beside it (86 minutes, `runs/derivative_closure.rst`).
 
 | run | verdict |
 |---|---|
-| `signoff run signoff/glrt_lane.toml --record` | SIGNOFF PASS, 27 checks passed, 9.8 minutes, 5.5 GB (`runs/signoff_lane.txt`) |
-| `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF FAIL, 28 checks passed, 41.0 minutes, 10.7 GB (`runs/signoff_l4.txt`). `mutants` is open as listed (25 of 30). `drc` failed on the die's Metal2 and Metal3 density, 34.50% and 34.82% against 35%, because each lane reaches only 30.41% and 31.03% inside its outline, and on TopMetal2 (0%, the chip's layer, a `tool:` row). Both density misses are now listed in `signoff/pending` and the run was not repeated |
+| `signoff run signoff/glrt_lane.toml --record` | SIGNOFF PASS, 28 checks passed, 10.5 minutes, 5.5 GB (`runs/signoff_lane.txt`) |
+| `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF OPEN, 28 checks passed, 39.0 minutes, 10.2 GB (`runs/signoff_l4.txt`). Open as listed: `mutants` (25 of 30, the five survivors argued out of reach in `runs/bench.rst`) and `drc` on the die's TopMetal2 (0%, the chip's layer, a `tool:` row). The top is not signed off |
 
-| item | figure | run and commit |
+| item | figure | run |
 |---|---|---|
-| bench, four lanes | all twelve runs pass with the two-lane block's detection words; 486.2 lane cycles a cell against 512 | both sign-offs, 6c86dc8 |
-| cells | lane 44,997 synthesized (7,333 registers) and 56,132 routed; top 35,533 synthesized and 56,572 routed; 208,259 synthesized in all | sign-offs (`size`), 6c86dc8 |
-| outline | die 6030.24 x 1353.24 um (8,160,362 um2), lanes 1918.08 x 642.60 um | fixed in `flow/jarvis_glrt_l4/outline.mk` |
-| utilization as the outline counts it | 62.14% at the floorplan, 71.02% after routing (top and four lanes scan-ready, and the SRAMs, over the top's core); the lane's own packing 68% and 78.12% | `make derivative-utilization`, 6c86dc8 |
-| slack at the slow corner | lane +0.518 ns, top +0.580 ns (by the lane's views), flat +0.330 ns in func and +0.982 ns in shift on each corner's parasitics as the sign-off forms them; flat +0.069 ns with the fill as grounded metal | sign-offs, `make derivative-levels-slack` and `make derivative-fill-timing` at b9ad172 on the levels of 071d3b6 |
-| hold | lane +0.080 ns, top +0.052 ns, flat +0.114 ns (fast corner), with the routed repair aiming 0.09 ns past zero; 11,999 hold buffers in the derivative against 24,400 | `signoff run --only slack` and `make derivative-flat`, 48da6fb (`runs/derivative_hold_grt.rst`) |
-| clock skew, flat | 0.771 ns slow, 0.597 ns typical, 0.495 ns fast over 7,237 top registers, 29,332 lane registers and 12 SRAM clock pins, against 0.6 ns, on the sign-off's parasitics; the slow corner is open (0.487 ns on the flow's extraction) | `make derivative-skew` at b9ad172 on the levels of 071d3b6 |
-| static drop | at each level's sign-off power (41.31 mW a lane, 47.26 mW the top's own part): lane 0.094% (VDD) and 0.090% (VSS) from its pins; top to the lanes' pins 0.320% and 0.350%; both together 0.414% and 0.440%, against 1.5%, 1.5% and 3% | `make derivative-drop` at b9ad172 on the levels of 071d3b6 |
-| clock trunk | 99.977% of 450,079 um at the rule's width (lane 99.972%, top 99.996%), no spacing miss, open (`runs/derivative_trunk.rst`) | `make derivative-trunk`, 707b888 |
-| scan | all 16 chains of the flat design flushed, chains 0 to 11 through the lanes' chains (2,444 or 2,445 flops), 12 to 14 of 2,412 or 2,413, 15 of 529 | `make derivative-scan`, 6c86dc8 |
-| global-route overflow | lane 0; top 0 with Metal2 and Metal3 adjusted by 0.25 and the middle row's macros 60 um apart | build of 48da6fb (`runs/derivative_hold_grt.rst`) |
-| router violations | 0 at both levels, no unrouted net | `make lane-route-report l4-route-report`, 6c86dc8 |
-| CI | 866 s in a fresh clone with nothing beside it, both levels through detailed routing | 33b0b9e (`runs/derivative_routed.rst`) |
+| bench, four lanes | all twelve runs pass with the two-lane block's detection words; 486.2 lane cycles a cell against 512 | both sign-offs |
+| cells | lane 44,997 synthesized and 53,483 routed; top 35,150 synthesized and 53,686 routed | sign-offs (`size`), `make derivative-utilization` |
+| outline | die 6030.24 x 1353.24 um (8,160,362 um2) against the goal of 8,160,400 um2, lanes 1918.08 x 642.60 um against 1,232,600 um2 | `goals` of both sign-offs |
+| utilization as the outline counts it | 62.00% at the floorplan, 69.00% after routing; the lane's own packing 75.45% | `make derivative-utilization` |
+| setup, slow corner | lane +0.441 ns, top +0.741 ns (by the lane's views), flat +0.280 ns in func and +0.693 ns in shift on each corner's parasitics as the sign-off forms them; flat +0.172 ns with the fill as grounded metal | sign-offs, `make derivative-levels-slack`, `make derivative-fill-timing` |
+| hold, fast corner | lane +0.053 ns, top +0.042 ns, flat +0.015 ns (+0.002 ns with the fill as grounded metal); the routed repair aims 0.09 ns past zero, and the derivative holds 11,444 hold buffers (1,181 a lane, 6,720 at the top) against 24,400 before | as above, `make hold-stages` in CI's build of f67ac02 |
+| clock skew, flat | `core_clk` 0.441 ns slow, 0.331 ns typical, 0.266 ns fast over the top's registers, the lanes' registers and the SRAMs' clock pins; `reg_clk` 0.133 ns slow; limit 0.6 ns | `make derivative-skew` |
+| static drop | at each level's sign-off power (41.05 mW a lane, 211.59 mW the top with its lanes): lane 0.098% (VDD) and 0.097% (VSS); top to the lanes' pins 0.318% and 0.348%; together 0.445%, against 1.5%, 1.5% and 3% | `make derivative-drop` |
+| clock trunk | 99.992% of 447,332 um at the rule's width (lane 99.994%, top 99.985%), no spacing miss, open (`runs/derivative_trunk.rst`) | `make derivative-trunk` |
+| metal density | die 44.30, 38.57, 40.70, 44.18 and 46.91% on Metal1 to Metal5 and 34.52% on TopMetal1; each lane window 42.87, 37.09, 40.41, 42.53 and 43.84% (`runs/derivative_density.rst`) | sign-off `drc` of the top, the lane's GDS |
+| antennas | sign-off `antenna` passes at both levels; the lane's abstract carries every pin's antenna values, and the top's router placed 12 diodes where 716 stood before (`runs/derivative_antenna.rst`) | sign-offs |
+| scan | all 16 chains of the flat design flushed | `make derivative-scan` |
+| global-route overflow | 0 at both levels, the top with Metal2 and Metal3 adjusted by 0.25 and the middle row's macros 60 um apart (`runs/derivative_hold_grt.rst`) | the stages' gates |
+| router violations | 0 at both levels, no unrouted net | `make lane-route-report l4-route-report` |
+| CI | 876 s (14.6 minutes) in a fresh clone with an empty home folder, both levels through detailed routing, fill and GDS | `.ci/run` on f67ac02 |
+
+Open rows of the derivative in `signoff/pending`: `jarvis_glrt_l4:mutants:all` (25 of 30),
+`jarvis_glrt_l4:drc:rule/TM2.c` (`tool:`), `derivative_trunk` (99.992%) and `lane_views` (about
+515 of 7,302 arcs a corner beyond 1% over the grid). The top is therefore not signed off.
 
 The derivative's RTL is frozen at commit 6d7c031, the last change under `rtl/`, with the design
 files of cedfdc4. No run of this pass asked for an RTL change. The outline for the limits is a die
@@ -216,12 +222,14 @@ command, the lane and then the top through detailed routing, fill and GDS, with 
 sign-off on each placement and the sign-off's placement, macro, grid, slack and electrical items on
 each routed level, the lane's views and their checks, the route reports, the lane's grid and grade
 checks and the top's floorplan and scan check with their bad cases, and the measures across the
-routed levels (flat timing and flat skew on the sign-off's parasitics, the flat slack beside each level's, fill timing, the lane's views over the grid, trunk, utilization, static drop at each level's sign-off power and the scan flush). The bench, our own tests, the layout and the derivative
+routed levels that need no further sign-off run (flat timing and flat skew on the sign-off's parasitics, trunk, utilization and the scan flush), with the hold of each routed stage (`make hold-stages`), the global-route gate's bad cases and the lane route report's key case. The static drop at each level's sign-off power, fill timing, the flat slack beside each level's and the lane's views over the grid need about 26 minutes of power, slack and timing runs, so CI leaves them to `make signoff-derivative`. The bench, our own tests, the layout and the derivative
 run in four lanes side by side, and each step prints its time (`runs/closure.rst`, CI time).
 
 `make signoff-derivative` rebuilds both levels of the derivative to GDS, runs the lane's own checks,
-the lane's whole sign-off, the top's route report and whole sign-off, and the measures across the
-levels, one step at a time, each with its time and peak memory.
+the lane's whole sign-off, the top's route report and whole sign-off, every measure across the
+levels and the drop's bad case, one step at a time, each with its time and peak memory. In a
+clean clone of f67ac02 it took 86 minutes (`runs/derivative_closure.rst`). `make l4-density` gives
+the merged GDS's metal density per layer and lane window (about 20 minutes).
 
 `make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, the DEF comparison, trunk, skew, scan flush,
