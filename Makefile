@@ -550,21 +550,32 @@ endef
 # driver, so that its own markers can be told from ours at each instance.
 # Density and antennas run on the whole GDS after the windows, because an
 # antenna ratio needs the whole net and its driver.
-KIT_DRC_DIR := $(BUILD)/kit_drc
+# It runs on the release's merged GDS, the four-lane top's, unless
+# KIT_DRC_GDS names another, such as release 1.2's block
+# (make kit-drc KIT_DRC_GDS=$(LAYOUT_RESULTS)/6_final.gds KIT_DRC_NAME=jarvis_glrt KIT_DRC_WINDOWS=8).
+# The derivative's die is 6030 um wide: fourteen windows of 431 um and 160 um
+# of halo on each side make each window 0.9 times the area of one of the
+# block's (4.2 to 5.3 GB each), and seven at a time keep the windows under
+# about 40 GB. Density and antennas then run together on the whole GDS (the
+# block's antennas took 13.4 GB; the derivative's die is 1.5 times as large).
+KIT_DRC_GDS ?= $(L4_RESULTS)/6_final.gds
+KIT_DRC_NAME ?= jarvis_glrt_l4
+KIT_DRC_DIR ?= $(BUILD)/kit_drc/$(KIT_DRC_NAME)
 KIT_DRC_DRIVER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-KIT_DRC_WINDOWS ?= 8
-KIT_DRC_JOBS ?= 8
+KIT_DRC_WINDOWS ?= 14
+KIT_DRC_JOBS ?= 7
 KIT_DRC_THREADS ?= 4
 KIT_CELL := RM_IHPSG13_1P_512x32_c2_bm_bist
 # TopMetal2 belongs to the chip, and the block draws none
 CHIP_DENSITY_RULES := TM2.c TM2.d
 KIT_CELL_GDS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(KIT_CELL).gds
 
-kit-drc: $(LAYOUT_RESULTS)/6_final.gds
+kit-drc: $(KIT_DRC_GDS)
 	rm -rf $(KIT_DRC_DIR)
 	mkdir -p $(KIT_DRC_DIR)/runs
+	$(PYTHON) scripts/gds_digest.py $< | tee $(KIT_DRC_DIR)/gds_digest.txt
 	$(PYTHON_EXE) scripts/drc_windows.py clip --gds $< --out $(KIT_DRC_DIR)/windows --count $(KIT_DRC_WINDOWS) --halo 160
-	{ ls $(KIT_DRC_DIR)/windows/w*.gds; echo $(KIT_CELL_GDS); } | xargs -P $(KIT_DRC_JOBS) -I{} \
+	{ echo $(KIT_CELL_GDS); ls $(KIT_DRC_DIR)/windows/w*.gds; } | xargs -P $(KIT_DRC_JOBS) -I{} \
 	  sh -c 'scripts/kit_drc_window.sh {} $(KIT_DRC_DIR)/runs/$$(basename {} .gds)'
 	for part in density antenna; do \
 	  mkdir -p $(KIT_DRC_DIR)/$$part; \
