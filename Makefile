@@ -18,6 +18,7 @@ include tools/l4.mk
 include tools/lane.mk
 include tools/derivative.mk
 include tools/hold.mk
+include tools/l4_views.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
@@ -385,6 +386,191 @@ view-checks: $(VIEW_FILES) $(VIEW_CHECKS)/arcs_sweep.txt $(VIEW_CHECKS)/arcs_che
 	$(PYTHON) scripts/check_view_sdc.py --sdc $(VIEWS_DIR)/jarvis_glrt.sdc --rtl $(VIEW_RTL) --report $(VIEW_CHECKS)/sdc.txt
 
 views: view-checks
+
+# Hand-off views of release 2.0, the four-lane top
+# The layout tool writes the top's timing models and abstract and both levels'
+# netlists (tools/l4_views.mk). The slow model takes its port arcs from the
+# top's own timing under the grade, with the lanes inside timed through their
+# views and derated once, as the top's sign-off times them. The lane's own
+# views ship beside the top's, ungraded, for a tool that reads the hierarchy.
+L4_VIEW_CHECKS := $(L4_VIEWS_DIR)/checks
+L4_VIEW_RTL := rtl/jarvis_glrt_l4.sv
+L4_FINAL_FILES := $(foreach kind,odb def gds spef v,$(L4_RESULTS)/6_final.$(kind) $(LANE_RESULTS)/6_final.$(kind))
+L4_LANE_VIEWS := $(L4_VIEWS_DIR)/lane
+
+$(L4_VIEW_FINAL): $(L4_RESULTS)/6_final.gds $(LANE_VIEW_FILES) FORCE
+	@mkdir -p $(@D)
+	@for file in $(L4_FINAL_FILES); do test -s $$file || { echo "l4 views: no $$file"; exit 1; }; done
+	@sha256sum $(L4_FINAL_FILES) $(LANE_VIEW_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(L4_VIEWS_DIR)/jarvis_glrt_l4_typ.lib: $(L4_VIEW_MODEL_typ)
+	cp $< $@
+
+$(L4_VIEWS_DIR)/jarvis_glrt_l4_fast.lib: $(L4_VIEW_MODEL_fast)
+	cp $< $@
+
+$(L4_VIEWS_DIR)/jarvis_glrt_l4.gds: $(L4_VIEW_FINAL)
+	cp $(L4_RESULTS)/6_final.gds $@
+
+$(L4_VIEWS_DIR)/jarvis_glrt_l4.spef: $(L4_VIEW_FINAL)
+	cp $(L4_RESULTS)/6_final.spef $@
+
+$(L4_VIEWS_DIR)/glrt_lane.spef: $(L4_VIEW_FINAL)
+	cp $(LANE_RESULTS)/6_final.spef $@
+
+$(L4_VIEWS_DIR)/grade.tcl: $(GRADE_DIR)/grade.tcl
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The trunk over both levels, as the derivative's measures report it
+$(L4_VIEWS_DIR)/trunk.txt: $(L4_VIEW_FINAL)
+	$(MAKE) --no-print-directory derivative-trunk
+	cat $(DERIVATIVE_TRUNK)/levels.txt $(DERIVATIVE_TRUNK)/top.txt $(DERIVATIVE_TRUNK)/lane.txt > $@.new
+	mv $@.new $@
+
+# Abstract with each input's gate area on its pin's layer, as the lane's
+$(L4_VIEWS_DIR)/jarvis_glrt_l4.lef: $(L4_VIEW_MODEL_slow) scripts/lane_antenna.py
+	$(PYTHON) scripts/lane_antenna.py --abstract $(L4_VIEW_ABSTRACT) --out $@.new
+	mv $@.new $@
+
+L4_VIEW_LIBERTY_slow = $(LIBERTY_slow) $(LANE_LIB_slow)
+L4_VIEW_LIBERTY_typical = $(LIBERTY_typical) $(LANE_LIB_typ)
+L4_VIEW_LIBERTY_fast = $(LIBERTY_fast) $(LANE_LIB_fast)
+
+$(L4_VIEWS_DIR)/jarvis_glrt_l4.sdc: $(L4_VIEW_FINAL) scripts/write_sdc.tcl $(SYNTH_SDC) $(GRADE_DIR)/grade.tcl
+	@mkdir -p $(@D)
+	VIEW_LIBERTY="$(L4_VIEW_LIBERTY_slow)" VIEW_NETLIST=$(L4_RESULTS)/6_final.v VIEW_SPEF=$(L4_RESULTS)/6_final.spef \
+	  VIEW_TOP=jarvis_glrt_l4 VIEW_SDC=$(SYNTH_SDC) VIEW_OUT=$@ sta -no_splash -exit scripts/write_sdc.tcl \
+	  > $(L4_VIEWS_DIR)/write_sdc.log 2>&1 || { tail -5 $(L4_VIEWS_DIR)/write_sdc.log; rm -f $@; exit 1; }
+	@grep '^write_sdc' $(L4_VIEWS_DIR)/write_sdc.log
+	@test -s $@ || { echo "l4 views: no $@"; exit 1; }
+
+# Lane views beside the top's
+$(L4_LANE_VIEWS)/glrt_lane.gds: $(L4_VIEW_FINAL)
+	@mkdir -p $(@D)
+	cp $(LANE_RESULTS)/6_final.gds $@
+
+$(L4_LANE_VIEWS)/%: $(LANE_VIEWS)/% $(L4_VIEW_FINAL)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Port arcs of the routed top at each corner over the same grid as the
+# block's: the sweeps move the clock slew, the data slew and the output load
+# one at a time from the constraints' own point, and the check point moves all
+# three. The slow corner is timed under the grade and the others without
+# derates, as their views are written. Each view is then timed alone in a
+# wrapper under the same constraints.
+L4_ARCS := $(L4_VIEW_CHECKS)/arcs
+L4_ARCS_JOBS ?= 6
+L4_ARCS_SWEEPS := clock clock_high data data_high load
+L4_ARCS_ROLE_slow := slow
+L4_ARCS_ROLE_typ := typical
+L4_ARCS_ROLE_fast := fast
+L4_ARCS_DERATES_slow := grade
+L4_ARCS_DERATES_typ := none
+L4_ARCS_DERATES_fast := none
+
+$(L4_ARCS)/view_top.v: $(L4_VIEW_RTL) scripts/view_wrapper.py scripts/view_ports.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/view_wrapper.py --rtl $(L4_VIEW_RTL) --module jarvis_glrt_l4 --out $@
+
+# $(1) corner, $(2) part
+define l4_arcs_part
+$(L4_ARCS)/$(1)/top_$(2).txt: $(L4_VIEW_FINAL) $(L4_VIEWS_WORK)/views.sdc scripts/view_arcs.tcl $(GRADE_DIR)/grade.tcl
+	@mkdir -p $$(@D)
+	ARCS_LIBERTY="$$(L4_VIEW_LIBERTY_$(L4_ARCS_ROLE_$(1)))" ARCS_NETLIST=$(L4_RESULTS)/6_final.v ARCS_TOP=jarvis_glrt_l4 \
+	  ARCS_SPEF=$(L4_RESULTS)/6_final.spef ARCS_SDC=$(L4_VIEWS_WORK)/views.sdc ARCS_ROLE=$(L4_ARCS_ROLE_$(1)) \
+	  ARCS_DERATES=$(L4_ARCS_DERATES_$(1)) ARCS_POINTS="$$(ARCS_POINTS_$(2))" ARCS_OUT=$$@.new \
+	  sta -no_splash -exit scripts/view_arcs.tcl > $$(@D)/top_$(2).log 2>&1 || { tail -5 $$(@D)/top_$(2).log; exit 1; }
+	mv $$@.new $$@
+endef
+
+# $(1) corner
+define l4_arcs_corner
+$(foreach part,$(L4_ARCS_SWEEPS) check,$(eval $(call l4_arcs_part,$(1),$(part))))
+
+$(L4_ARCS)/$(1)/sweep.txt: $(foreach part,$(L4_ARCS_SWEEPS),$(L4_ARCS)/$(1)/top_$(part).txt)
+	{ head -1 $$<; for part in $$^; do tail -n +2 $$$$part; done; } > $$@
+
+$(L4_ARCS)/$(1)/top.txt: $(L4_ARCS)/$(1)/sweep.txt $(L4_ARCS)/$(1)/top_check.txt
+	{ cat $$<; tail -n +2 $(L4_ARCS)/$(1)/top_check.txt; } > $$@
+
+$(L4_ARCS)/$(1)/view.txt: $(L4_VIEWS_DIR)/jarvis_glrt_l4_$(1).lib $(L4_ARCS)/view_top.v $(L4_VIEWS_DIR)/jarvis_glrt_l4.sdc \
+  scripts/view_arcs.tcl
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $(L4_VIEWS_DIR)/jarvis_glrt_l4.sdc > $$(@D)/view_top.sdc
+	ARCS_LIBERTY=$$< ARCS_NETLIST=$(L4_ARCS)/view_top.v ARCS_TOP=view_top ARCS_SPEF=none \
+	  ARCS_SDC=$$(@D)/view_top.sdc ARCS_ROLE=$(L4_ARCS_ROLE_$(1)) ARCS_DERATES=none ARCS_EDGES=both \
+	  ARCS_POINTS="$$(foreach part,$(L4_ARCS_SWEEPS) check,$$(ARCS_POINTS_$$(part)))" ARCS_OUT=$$@.new \
+	  sta -no_splash -exit scripts/view_arcs.tcl > $$(@D)/view.log 2>&1 || { tail -5 $$(@D)/view.log; exit 1; }
+	mv $$@.new $$@
+endef
+$(foreach corner,slow typ fast,$(eval $(call l4_arcs_corner,$(corner))))
+
+# The slow model takes its port arcs from the sweeps under the grade
+$(L4_VIEWS_DIR)/jarvis_glrt_l4_slow.lib: $(L4_VIEW_MODEL_slow) $(L4_ARCS)/slow/sweep.txt scripts/derate_view.py
+	$(PYTHON) scripts/derate_view.py --model $(L4_VIEW_MODEL_slow) --arcs $(L4_ARCS)/slow/sweep.txt \
+	  --sweep $(L4_ARCS)/slow/sweep.txt --grade $(GRADE_DIR)/grade.json --load 0.020 --out $@.new \
+	  --report $(L4_VIEW_CHECKS)/derate.txt
+	mv $@.new $@
+
+L4_VIEW_FILES := $(addprefix $(L4_VIEWS_DIR)/,jarvis_glrt_l4.gds jarvis_glrt_l4.lef \
+  $(foreach corner,slow typ fast,jarvis_glrt_l4_$(corner).lib) jarvis_glrt_l4.v jarvis_glrt_l4_physical.v \
+  glrt_lane.v glrt_lane_physical.v jarvis_glrt_l4.spef glrt_lane.spef jarvis_glrt_l4.sdc grade.tcl trunk.txt) \
+  $(addprefix $(L4_LANE_VIEWS)/,glrt_lane.gds glrt_lane.lef $(foreach corner,slow typ fast,glrt_lane_$(corner).lib))
+
+l4-views: $(L4_VIEW_FILES)
+
+# Checks of the release's views, each of whose scripts rejects its bad case
+# in check-views-case and check-l4-views-case. The grid comparison of each
+# corner passes only while signoff/pending lists l4_views.
+L4_ARCS_TABLES := $(foreach corner,slow typ fast,$(L4_ARCS)/$(corner)/top.txt $(L4_ARCS)/$(corner)/view.txt)
+
+l4-view-checks: $(L4_VIEW_FILES)
+	$(MAKE) --no-print-directory -j$(L4_ARCS_JOBS) $(L4_ARCS_TABLES)
+	@mkdir -p $(L4_VIEW_CHECKS)
+	$(PYTHON) scripts/gds_digest.py $(L4_VIEWS_DIR)/jarvis_glrt_l4.gds $(L4_LANE_VIEWS)/glrt_lane.gds > $(L4_VIEW_CHECKS)/gds_digest.txt
+	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(L4_VIEWS_DIR)/jarvis_glrt_l4.gds --rtl $(L4_VIEW_RTL) \
+	  --layers $(VIEW_LYP) --def $(L4_RESULTS)/6_final.def --cell jarvis_glrt_l4 --report $(L4_VIEW_CHECKS)/gds.txt
+	$(PYTHON) scripts/check_view_lef.py --lef $(L4_VIEWS_DIR)/jarvis_glrt_l4.lef --rtl $(L4_VIEW_RTL) \
+	  --def $(L4_RESULTS)/6_final.def --cell jarvis_glrt_l4 --plan l4 --routed $(L4_RESULTS)/6_final.def \
+	  --kit-lef $(KIT_LEFS) $(LANE_LEF) --report $(L4_VIEW_CHECKS)/lef.txt
+	$(PYTHON) scripts/check_view_liberty.py --slow $(L4_VIEWS_DIR)/jarvis_glrt_l4_slow.lib \
+	  --typical $(L4_VIEWS_DIR)/jarvis_glrt_l4_typ.lib --fast $(L4_VIEWS_DIR)/jarvis_glrt_l4_fast.lib \
+	  --rtl $(L4_VIEW_RTL) --cell jarvis_glrt_l4 --report $(L4_VIEW_CHECKS)/liberty.txt
+	$(PYTHON) scripts/check_view_netlist.py --logical $(L4_VIEWS_DIR)/jarvis_glrt_l4.v \
+	  --physical $(L4_VIEWS_DIR)/jarvis_glrt_l4_physical.v --rtl $(L4_VIEW_RTL) --lef $(STDCELL_LEF) \
+	  --cell jarvis_glrt_l4 --report $(L4_VIEW_CHECKS)/netlist.txt
+	$(PYTHON) scripts/check_view_netlist.py --logical $(L4_VIEWS_DIR)/glrt_lane.v \
+	  --physical $(L4_VIEWS_DIR)/glrt_lane_physical.v --rtl rtl/glrt_lane.sv --lef $(STDCELL_LEF) \
+	  --cell glrt_lane --report $(L4_VIEW_CHECKS)/netlist_lane.txt
+	$(PYTHON) scripts/check_view_spef.py --spef $(L4_VIEWS_DIR)/jarvis_glrt_l4.spef --rtl $(L4_VIEW_RTL) \
+	  --cell jarvis_glrt_l4 --report $(L4_VIEW_CHECKS)/spef.txt
+	$(PYTHON) scripts/check_view_spef.py --spef $(L4_VIEWS_DIR)/glrt_lane.spef --rtl rtl/glrt_lane.sv \
+	  --cell glrt_lane --report $(L4_VIEW_CHECKS)/spef_lane.txt
+	$(PYTHON) scripts/check_view_sdc.py --sdc $(L4_VIEWS_DIR)/jarvis_glrt_l4.sdc --rtl $(L4_VIEW_RTL) \
+	  --cell jarvis_glrt_l4 --report $(L4_VIEW_CHECKS)/sdc.txt
+	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(L4_LANE_VIEWS)/glrt_lane.gds --rtl rtl/glrt_lane.sv --layers $(VIEW_LYP) \
+	  --def $(LANE_RESULTS)/6_final.def --cell glrt_lane --plan lane --report $(L4_VIEW_CHECKS)/gds_lane.txt
+	$(PYTHON) scripts/check_view_lef.py --lef $(L4_LANE_VIEWS)/glrt_lane.lef --rtl rtl/glrt_lane.sv \
+	  --def $(LANE_RESULTS)/6_final.def --cell glrt_lane --plan lane --routed $(LANE_ROUTED_DEF) --kit-lef $(KIT_LEFS) \
+	  --report $(L4_VIEW_CHECKS)/lef_lane.txt
+	$(PYTHON) scripts/check_view_liberty.py --slow $(L4_LANE_VIEWS)/glrt_lane_slow.lib \
+	  --typical $(L4_LANE_VIEWS)/glrt_lane_typ.lib --fast $(L4_LANE_VIEWS)/glrt_lane_fast.lib \
+	  --rtl rtl/glrt_lane.sv --cell glrt_lane --report $(L4_VIEW_CHECKS)/liberty_lane.txt
+	@failed=0; for corner in slow typ fast; do \
+	  status=0; $(PYTHON) scripts/check_view_arcs.py --grid --rising-latency --cell jarvis_glrt_l4 \
+	    --liberty $(L4_VIEWS_DIR)/jarvis_glrt_l4_$$corner.lib --model-arcs $(L4_ARCS)/$$corner/view.txt \
+	    --arcs $(L4_ARCS)/$$corner/top.txt --report $(L4_VIEW_CHECKS)/arcs_$$corner.txt \
+	    > $(L4_VIEW_CHECKS)/arcs_$$corner.log || status=$$?; \
+	  echo "l4 views $$corner: $$(head -1 $(L4_VIEW_CHECKS)/arcs_$$corner.log)"; \
+	  if [ $$status = 1 ]; then failed=1; elif [ $$status != 0 ]; then cat $(L4_VIEW_CHECKS)/arcs_$$corner.log; exit 1; fi; \
+	done; \
+	if [ $$failed = 1 ]; then $(call pending_miss,l4_views) \
+	  || { echo "l4_views: arcs beyond 1%, and signoff/pending lists no l4_views row"; exit 1; }; fi
+
+.PHONY: l4-views l4-view-checks
 
 # Each view check must first reject its bad case
 VIEW_CASE := tests/cases/views

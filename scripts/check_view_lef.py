@@ -13,11 +13,15 @@ SIGNAL_LAYERS = {"Metal2", "Metal3"}
 
 # Pin plans: the block's interfaces by edge, clock pins on the layer that the
 # clock trunk leaves them on, and straps as supply pins. A lane has every pin
-# on its east edge and routes no higher than Metal5.
+# on its east edge and routes no higher than Metal5. The four-lane top keeps
+# the block's plan and carries antenna values on its pins, as the lane does.
 PLANS = {
     "block": {"interfaces": INTERFACES, "clock_layers": {"clk": {"Metal4"}, "reg_clk": {"Metal5"}},
               "supply_layer": "TopMetal1",
               "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]},
+    "l4": {"interfaces": INTERFACES, "clock_layers": {"clk": {"Metal4"}, "reg_clk": {"Metal5"}},
+           "supply_layer": "TopMetal1",
+           "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"], "antenna": True},
     "lane": {"interfaces": [("lane", r".", "east")], "clock_layers": {"clk": {"Metal5"}},
              "supply_layer": "Metal5", "layers": ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"],
              "antenna": True},

@@ -12,7 +12,11 @@ foreach library $::env(VIEW_LIBERTY) {
   read_liberty $library
 }
 read_verilog $::env(VIEW_NETLIST)
-link_design jarvis_glrt
+if { [info exists ::env(VIEW_TOP)] && $::env(VIEW_TOP) ne "" } {
+  link_design $::env(VIEW_TOP)
+} else {
+  link_design jarvis_glrt
+}
 read_spef $::env(VIEW_SPEF)
 
 set ::env(SIGNOFF_MODE) func
