@@ -396,7 +396,7 @@ views: view-checks
 L4_VIEW_CHECKS := $(L4_VIEWS_DIR)/checks
 L4_VIEW_RTL := rtl/jarvis_glrt_l4.sv
 L4_FINAL_FILES := $(foreach kind,odb def gds spef v,$(L4_RESULTS)/6_final.$(kind) $(LANE_RESULTS)/6_final.$(kind))
-L4_LANE_VIEWS := $(L4_VIEWS_DIR)/lane
+L4_VIEWS_LANE := $(L4_VIEWS_DIR)/lane
 
 $(L4_VIEW_FINAL): $(L4_RESULTS)/6_final.gds $(LANE_VIEW_FILES) FORCE
 	@mkdir -p $(@D)
@@ -447,11 +447,11 @@ $(L4_VIEWS_DIR)/jarvis_glrt_l4.sdc: $(L4_VIEW_FINAL) scripts/write_sdc.tcl $(SYN
 	@test -s $@ || { echo "l4 views: no $@"; exit 1; }
 
 # Lane views beside the top's
-$(L4_LANE_VIEWS)/glrt_lane.gds: $(L4_VIEW_FINAL)
+$(L4_VIEWS_LANE)/glrt_lane.gds: $(L4_VIEW_FINAL)
 	@mkdir -p $(@D)
 	cp $(LANE_RESULTS)/6_final.gds $@
 
-$(L4_LANE_VIEWS)/%: $(LANE_VIEWS)/% $(L4_VIEW_FINAL)
+$(L4_VIEWS_LANE)/%: $(LANE_VIEWS)/% $(L4_VIEW_FINAL)
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -518,7 +518,7 @@ $(L4_VIEWS_DIR)/jarvis_glrt_l4_slow.lib: $(L4_VIEW_MODEL_slow) $(L4_ARCS)/slow/s
 L4_VIEW_FILES := $(addprefix $(L4_VIEWS_DIR)/,jarvis_glrt_l4.gds jarvis_glrt_l4.lef \
   $(foreach corner,slow typ fast,jarvis_glrt_l4_$(corner).lib) jarvis_glrt_l4.v jarvis_glrt_l4_physical.v \
   glrt_lane.v glrt_lane_physical.v jarvis_glrt_l4.spef glrt_lane.spef jarvis_glrt_l4.sdc grade.tcl trunk.txt) \
-  $(addprefix $(L4_LANE_VIEWS)/,glrt_lane.gds glrt_lane.lef $(foreach corner,slow typ fast,glrt_lane_$(corner).lib))
+  $(addprefix $(L4_VIEWS_LANE)/,glrt_lane.gds glrt_lane.lef $(foreach corner,slow typ fast,glrt_lane_$(corner).lib))
 
 l4-views: $(L4_VIEW_FILES)
 
@@ -530,7 +530,7 @@ L4_ARCS_TABLES := $(foreach corner,slow typ fast,$(L4_ARCS)/$(corner)/top.txt $(
 l4-view-checks: $(L4_VIEW_FILES)
 	$(MAKE) --no-print-directory -j$(L4_ARCS_JOBS) $(L4_ARCS_TABLES)
 	@mkdir -p $(L4_VIEW_CHECKS)
-	$(PYTHON) scripts/gds_digest.py $(L4_VIEWS_DIR)/jarvis_glrt_l4.gds $(L4_LANE_VIEWS)/glrt_lane.gds > $(L4_VIEW_CHECKS)/gds_digest.txt
+	$(PYTHON) scripts/gds_digest.py $(L4_VIEWS_DIR)/jarvis_glrt_l4.gds $(L4_VIEWS_LANE)/glrt_lane.gds > $(L4_VIEW_CHECKS)/gds_digest.txt
 	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(L4_VIEWS_DIR)/jarvis_glrt_l4.gds --rtl $(L4_VIEW_RTL) \
 	  --layers $(VIEW_LYP) --def $(L4_RESULTS)/6_final.def --cell jarvis_glrt_l4 --report $(L4_VIEW_CHECKS)/gds.txt
 	$(PYTHON) scripts/check_view_lef.py --lef $(L4_VIEWS_DIR)/jarvis_glrt_l4.lef --rtl $(L4_VIEW_RTL) \
@@ -551,13 +551,13 @@ l4-view-checks: $(L4_VIEW_FILES)
 	  --cell glrt_lane --report $(L4_VIEW_CHECKS)/spef_lane.txt
 	$(PYTHON) scripts/check_view_sdc.py --sdc $(L4_VIEWS_DIR)/jarvis_glrt_l4.sdc --rtl $(L4_VIEW_RTL) \
 	  --cell jarvis_glrt_l4 --report $(L4_VIEW_CHECKS)/sdc.txt
-	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(L4_LANE_VIEWS)/glrt_lane.gds --rtl rtl/glrt_lane.sv --layers $(VIEW_LYP) \
+	$(PYTHON_EXE) scripts/check_view_gds.py --gds $(L4_VIEWS_LANE)/glrt_lane.gds --rtl rtl/glrt_lane.sv --layers $(VIEW_LYP) \
 	  --def $(LANE_RESULTS)/6_final.def --cell glrt_lane --plan lane --report $(L4_VIEW_CHECKS)/gds_lane.txt
-	$(PYTHON) scripts/check_view_lef.py --lef $(L4_LANE_VIEWS)/glrt_lane.lef --rtl rtl/glrt_lane.sv \
+	$(PYTHON) scripts/check_view_lef.py --lef $(L4_VIEWS_LANE)/glrt_lane.lef --rtl rtl/glrt_lane.sv \
 	  --def $(LANE_RESULTS)/6_final.def --cell glrt_lane --plan lane --routed $(LANE_ROUTED_DEF) --kit-lef $(KIT_LEFS) \
 	  --report $(L4_VIEW_CHECKS)/lef_lane.txt
-	$(PYTHON) scripts/check_view_liberty.py --slow $(L4_LANE_VIEWS)/glrt_lane_slow.lib \
-	  --typical $(L4_LANE_VIEWS)/glrt_lane_typ.lib --fast $(L4_LANE_VIEWS)/glrt_lane_fast.lib \
+	$(PYTHON) scripts/check_view_liberty.py --slow $(L4_VIEWS_LANE)/glrt_lane_slow.lib \
+	  --typical $(L4_VIEWS_LANE)/glrt_lane_typ.lib --fast $(L4_VIEWS_LANE)/glrt_lane_fast.lib \
 	  --rtl rtl/glrt_lane.sv --cell glrt_lane --report $(L4_VIEW_CHECKS)/liberty_lane.txt
 	@failed=0; for corner in slow typ fast; do \
 	  status=0; $(PYTHON) scripts/check_view_arcs.py --grid --rising-latency --cell jarvis_glrt_l4 \
