@@ -592,6 +592,10 @@ check-views-case:
 	  --def $(VIEW_CASE)/die.def --plan lane --report $(VIEW_CHECKS)/lef_lane_unrecounted.txt,\
 	  $(VIEW_CHECKS)/lef_lane_unrecounted.log,check_view_lef (lane without its routed DEF),\
 	  $(VIEW_CASE)/expected_lef_unrecounted.txt)
+	$(call expect_failures,$(PYTHON) scripts/check_view_lef.py --lef $(VIEW_CASE)/bad.lef --rtl $(VIEW_CASE)/top.sv \
+	  --def $(VIEW_CASE)/die.def --plan l4 --routed $(VIEW_CASE)/antenna.def --kit-lef $(KIT_LEFS) \
+	  --report $(VIEW_CHECKS)/lef_l4_case.txt,$(VIEW_CHECKS)/lef_l4_case.log,\
+	  check_view_lef (four-lane top),$(VIEW_CASE)/expected_lef_l4.txt)
 	$(call expect_failures,$(PYTHON_EXE) scripts/check_view_gds.py --gds $(VIEW_CHECKS)/bad.gds --rtl $(VIEW_CASE)/top.sv \
 	  --layers $(VIEW_LYP) --def $(VIEW_CASE)/die.def --plan lane --report $(VIEW_CHECKS)/gds_lane_case.txt,\
 	  $(VIEW_CHECKS)/gds_lane_case.log,check_view_gds (lane),$(VIEW_CASE)/expected_gds_lane.txt)
@@ -800,6 +804,10 @@ check-kit-drc-case:
 	  --done "Completed running Antenna checks.",$(KIT_DRC_DIR)/part_unfinished_case.log,drc_windows part (unfinished),\
 	  tests/cases/kit_drc_part/expected_antenna.txt)
 
+# The GDS digest ignores the writer's dates and nothing else
+check-gds-digest-case:
+	$(PYTHON_EXE) tests/cases/gds_digest/run_case.py $(BUILD)/gds_digest_case
+
 # What stands where a straight stack would land, before and after the trunk ECO
 trunk-causes: $(LAYOUT_RESULTS)/6_final.odb
 	@mkdir -p $(CLOCK_DIR)
@@ -897,7 +905,7 @@ CI_DERIVATIVE := derivative-bench+lane-gds lane-views+lane-route-report+lane-ear
   l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures-ci hold-stages
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
   check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases check-l4-grt-case \
-  check-hold-case
+  check-hold-case check-gds-digest-case
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad
@@ -922,7 +930,7 @@ ci-derivative:
 routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
-.PHONY: l4-density floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
+.PHONY: check-gds-digest-case l4-density floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
   bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture \
   derivative-bench lane-early l4-early ci-derivative lane-routed-signoff l4-routed-signoff

@@ -137,8 +137,11 @@ def antenna_failures(pins, ports, recounted):
         if counted is None:
             failures.append(f"pin {name} is not in the routed DEF, so its antenna values are not recounted")
             continue
-        needed = ["ANTENNAPARTIALMETALAREA"]
-        needed.append("ANTENNAGATEAREA" if direction == "input" else "ANTENNADIFFAREA")
+        # A pin whose net joins nothing inside (reg_wdata[31:16] of the top) has no values to carry
+        needed = []
+        if any(counted[kind] for kind in ANTENNA_KEYWORDS.values()):
+            needed = ["ANTENNAPARTIALMETALAREA"]
+            needed.append("ANTENNAGATEAREA" if direction == "input" else "ANTENNADIFFAREA")
         for keyword in needed:
             if not pin.antenna[ANTENNA_KEYWORDS[keyword]]:
                 failures.append(f"pin {name} has no {keyword}")
@@ -249,10 +252,13 @@ def main():
             antenna = antenna_failures(pins, ports, recounted)
             failures += antenna
             carrying = sum(1 for name in ports if name in pins and pins[name].antenna["metal"])
+            bare = sum(1 for name in ports if name in recounted
+                       and not any(recounted[name][kind] for kind in ANTENNA_KEYWORDS.values()))
             gate = sum(sum(value["gate"].values()) for value in recounted.values())
             diff = sum(sum(value["diff"].values()) for value in recounted.values())
             diodes = sum(value["diodes"] for value in recounted.values())
-            antenna_line = (f"antenna values on {carrying} of {len(ports)} signal pins, {len(antenna)} faults "
+            antenna_line = (f"antenna values on {carrying} of {len(ports)} signal pins ({bare} join nothing inside), "
+                            f"{len(antenna)} faults "
                             f"against the recount (gate area {gate:.4f} um2, diffusion {diff:.4f} um2, "
                             f"diodes on the pins' nets {diodes})")
 
