@@ -36,11 +36,42 @@ def plant(text, cell, replacement, prefix):
     return text[: found.start()] + found.group(1) + replacement + found.group(2) + text[found.end():]
 
 
+def tie(text, cell, pin):
+    """Tie one input pin of every instance of a block to 0."""
+    pattern = re.compile(rf"^(\s*{re.escape(cell)}\s+\S+\s*\()(.*?)(\);)", re.M | re.S)
+    count = 0
+
+    def connections(found):
+        nonlocal count
+        body = found.group(2)
+        at = body.find(f".{pin}(")
+        if at < 0:
+            sys.exit(f"netlist_copy: an instance of {cell} has no pin {pin}")
+        start = at + len(pin) + 2
+        depth = 1
+        end = start
+        while depth:
+            depth += {"(": 1, ")": -1}.get(body[end], 0)
+            end += 1
+        value = body[start:end - 1].strip()
+        width = len(value[1:-1].split(",")) if value.startswith("{") else 1
+        count += 1
+        return found.group(1) + body[:start] + f"{{{width}{{1'b0}}}}" + body[end - 1:] + found.group(3)
+
+    text = pattern.sub(connections, text)
+    if count == 0:
+        sys.exit(f"netlist_copy: no instance of {cell}")
+    print(f"netlist_copy: tied {pin} of {count} instances of {cell} to 0")
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
     parser.add_argument("output")
     parser.add_argument("--remove-port", action="append", default=[], metavar="PORT")
+    parser.add_argument("--tie", nargs=2, action="append", default=[], metavar=("CELL", "PIN"),
+                        help="tie PIN of every instance of CELL to 0")
     parser.add_argument("--fault", nargs=3, metavar=("CELL", "REPLACEMENT", "PREFIX"),
                         help="swap the first CELL whose instance name begins with PREFIX")
     args = parser.parse_args()
@@ -48,6 +79,8 @@ def main():
         text = source.read()
     if args.remove_port:
         text = strip(text, args.remove_port)
+    for cell, pin in args.tie:
+        text = tie(text, cell, pin)
     if args.fault:
         text = plant(text, *args.fault)
     with open(args.output, "w") as target:

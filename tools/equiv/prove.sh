@@ -9,6 +9,22 @@ fault=("$@")
 tools=$(cd "$(dirname "$0")" && pwd)
 threads=${EQUIV_THREADS:-4}
 wall=${EQUIV_WALL:-900}
+top=${EQUIV_TOP:-jarvis_glrt}
+clocks=${EQUIV_CLOCKS:-"'clk', 'reg_clk'"}
+constants=${EQUIV_CONSTANTS:-"{scan_en: 0, test_mode: 0}"}
+
+# Hardened blocks inside, by their timing views, and block pins that the
+# layout drives and the RTL ties off (EQUIV_TIE="CELL PIN ...")
+box_libs=""
+for view in ${EQUIV_BOX_LIBS:-}; do
+  box_libs="$box_libs, '$(readlink -f "$view")'"
+done
+ties=()
+set -- ${EQUIV_TIE:-}
+while [ $# -ge 2 ]; do
+  ties+=(--tie "$1" "$2")
+  shift 2
+done
 
 command -v eqcheck >/dev/null || { echo "equiv: eqcheck is not installed"; exit 5; }
 for input in "$ref_dir/ref.v" "$ref_dir/ref.v.boxes" "$synth" "$stages/hints.lec" "$layout"; do
@@ -24,8 +40,8 @@ cp "$ref_dir/ref.v" "$ref_dir/ref.v.boxes" "$run_dir/in/"
 cp -r "$stages" "$run_dir/in/stages"
 
 # Netlists without the scan outputs, which the RTL ties off and layout drives
-python3 "$tools/netlist_copy.py" "$synth" "$run_dir/in/synth.v" --remove-port scan_out || exit 5
-copy=(python3 "$tools/netlist_copy.py" "$layout" "$run_dir/in/layout.v" --remove-port scan_out)
+python3 "$tools/netlist_copy.py" "$synth" "$run_dir/in/synth.v" --remove-port scan_out "${ties[@]}" || exit 5
+copy=(python3 "$tools/netlist_copy.py" "$layout" "$run_dir/in/layout.v" --remove-port scan_out "${ties[@]}")
 if [ ${#fault[@]} -eq 3 ]; then
   copy+=(--fault "${fault[@]}")
 fi
@@ -42,6 +58,7 @@ fi
 cd "$run_dir"
 for job in "${jobs[@]}"; do
   sed -e "s|@KIT@|$PDK_ROOT/ihp-sg13g2/libs.ref|g" -e "s|@THREADS@|$threads|" -e "s|@WALL@|$wall|" \
+    -e "s|@TOP@|$top|g" -e "s|@CLOCKS@|$clocks|" -e "s|@CONSTANTS@|$constants|" -e "s|@BOX_LIBS@|$box_libs|" \
     "$tools/$job.yaml" > "$job.yaml"
 
   # The checker keeps its own budget. The time-out behind it only catches a hang.
