@@ -19,6 +19,7 @@ include tools/lane.mk
 include tools/derivative.mk
 include tools/hold.mk
 include tools/l4_views.mk
+include tools/equiv_levels.mk
 
 PLACED_DEF := $(LAYOUT_DIR)/jarvis_glrt.placed.def
 FLOORPLAN_DEF := $(LAYOUT_DIR)/jarvis_glrt.floorplan.def
@@ -404,12 +405,6 @@ $(L4_VIEW_FINAL): $(L4_RESULTS)/6_final.gds $(LANE_VIEW_FILES) FORCE
 	@sha256sum $(L4_FINAL_FILES) $(LANE_VIEW_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(L4_VIEWS_DIR)/jarvis_glrt_l4_typ.lib: $(L4_VIEW_MODEL_typ)
-	cp $< $@
-
-$(L4_VIEWS_DIR)/jarvis_glrt_l4_fast.lib: $(L4_VIEW_MODEL_fast)
-	cp $< $@
-
 $(L4_VIEWS_DIR)/jarvis_glrt_l4.gds: $(L4_VIEW_FINAL)
 	cp $(L4_RESULTS)/6_final.gds $@
 
@@ -508,12 +503,24 @@ $(L4_ARCS)/$(1)/view.txt: $(L4_VIEWS_DIR)/jarvis_glrt_l4_$(1).lib $(L4_ARCS)/vie
 endef
 $(foreach corner,slow typ fast,$(eval $(call l4_arcs_corner,$(corner))))
 
-# The slow model takes its port arcs from the sweeps under the grade
+# Each model takes its port arcs from the sweeps, the slow one under the
+# grade. The typical and fast models need them too: as the layout tool
+# writes them, their clock latency counts the lanes' own insertion delay,
+# which no port path of the top passes (0.76 ns too late at typical).
 $(L4_VIEWS_DIR)/jarvis_glrt_l4_slow.lib: $(L4_VIEW_MODEL_slow) $(L4_ARCS)/slow/sweep.txt scripts/derate_view.py
 	$(PYTHON) scripts/derate_view.py --model $(L4_VIEW_MODEL_slow) --arcs $(L4_ARCS)/slow/sweep.txt \
 	  --sweep $(L4_ARCS)/slow/sweep.txt --grade $(GRADE_DIR)/grade.json --load 0.020 --out $@.new \
 	  --report $(L4_VIEW_CHECKS)/derate.txt
 	mv $@.new $@
+
+define l4_nominal_view
+$(L4_VIEWS_DIR)/jarvis_glrt_l4_$(1).lib: $(L4_VIEW_MODEL_$(1)) $(L4_ARCS)/$(1)/sweep.txt scripts/derate_view.py
+	$(PYTHON) scripts/derate_view.py --model $(L4_VIEW_MODEL_$(1)) --arcs $(L4_ARCS)/$(1)/sweep.txt \
+	  --sweep $(L4_ARCS)/$(1)/sweep.txt --grade $(GRADE_DIR)/grade.json --nominal --load 0.020 --out $$@.new \
+	  --report $(L4_VIEW_CHECKS)/derate_$(1).txt
+	mv $$@.new $$@
+endef
+$(foreach corner,typ fast,$(eval $(call l4_nominal_view,$(corner))))
 
 L4_VIEW_FILES := $(addprefix $(L4_VIEWS_DIR)/,jarvis_glrt_l4.gds jarvis_glrt_l4.lef \
   $(foreach corner,slow typ fast,jarvis_glrt_l4_$(corner).lib) jarvis_glrt_l4.v jarvis_glrt_l4_physical.v \

@@ -196,12 +196,16 @@ def main():
     parser.add_argument("--load", type=float, default=0.020, help="output load of the constraints, pF")
     parser.add_argument("--sweep", help="the block's arcs swept one variable at a time from the reference point "
                         "(scripts/view_arcs.tcl); each arc it holds takes its tables from it")
+    parser.add_argument("--nominal", action="store_true",
+                        help="a typical or fast model, whose arcs come from timing without derates")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
     derates = json.loads(Path(args.grade).read_text())["derates"]["slow"]
     late, early = derates["cell_late"], derates["cell_early"]
+    if args.nominal:
+        late, early = 1.0, 1.0
     measured = block_arcs(args.arcs, (0.0, 0.0, args.load))
     text = Path(args.model).read_text()
     lines = text.split("\n")
@@ -260,9 +264,13 @@ def main():
             continue
         output.append(lines[index])
         index += 1
-    output.insert(1, f"/* Derated to the long-life grade by scripts/derate_view.py: cell delays {late} late and "
-                     f"{early} early. Port arcs come from the block's own timing under the grade, swept over "
-                     f"each table's index points where the sweep holds them. */")
+    if args.nominal:
+        output.insert(1, "/* Port arcs taken by scripts/derate_view.py from the block's own timing without "
+                         "derates, swept over each table's index points where the sweep holds them. */")
+    else:
+        output.insert(1, f"/* Derated to the long-life grade by scripts/derate_view.py: cell delays {late} late and "
+                         f"{early} early. Port arcs come from the block's own timing under the grade, swept over "
+                         f"each table's index points where the sweep holds them. */")
     Path(args.out).write_text("\n".join(output))
     report = [f"Derated {args.model} to {args.out}", "",
               f"late cell derate {late}, early {early}, reference load {args.load} pF",

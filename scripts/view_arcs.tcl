@@ -94,24 +94,28 @@ proc input_arcs { handle at ports } {
     set port_name [get_full_name $port]
     foreach {kind delay} {setup max hold min} {
       foreach option $from {
-        foreach path_end [find_timing_paths $option $port -path_delay $delay -group_path_count 1 \
-            -endpoint_path_count 1] {
-          if { [$path_end is_unconstrained] || [$path_end target_clk] eq "NULL" } {
-            continue
+        # One search per capture clock, because a timing model holds a port's
+        # checks to both clocks on one pin and one search finds only the worst
+        foreach clock [all_clocks] {
+          foreach path_end [find_timing_paths $option $port -to $clock -path_delay $delay -group_path_count 1 \
+              -endpoint_path_count 1] {
+            if { [$path_end is_unconstrained] || [$path_end target_clk] eq "NULL" } {
+              continue
+            }
+            set origin [[$path_end path] start_path]
+            set edge [expr {[$origin edge] eq "^" ? "rise" : "fall"}]
+            set data [expr {[$path_end data_arrival_time] - [$origin arrival]}]
+            set latency [$path_end target_clk_delay]
+            set margin [$path_end margin]
+            if { $kind eq "setup" } {
+              set value [expr {$data + $margin - $latency}]
+            } else {
+              set value [expr {$latency + $margin - $data}]
+            }
+            puts $handle [format "%s %s %s %s %s %.5f %s" $at $port_name [clock_port [$path_end target_clk]] $kind \
+              $edge [expr {$value * 1e9}] [get_full_name [$path_end pin]]]
+            incr count
           }
-          set origin [[$path_end path] start_path]
-          set edge [expr {[$origin edge] eq "^" ? "rise" : "fall"}]
-          set data [expr {[$path_end data_arrival_time] - [$origin arrival]}]
-          set latency [$path_end target_clk_delay]
-          set margin [$path_end margin]
-          if { $kind eq "setup" } {
-            set value [expr {$data + $margin - $latency}]
-          } else {
-            set value [expr {$latency + $margin - $data}]
-          }
-          puts $handle [format "%s %s %s %s %s %.5f %s" $at $port_name [clock_port [$path_end target_clk]] $kind \
-            $edge [expr {$value * 1e9}] [get_full_name [$path_end pin]]]
-          incr count
         }
       }
     }
