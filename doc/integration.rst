@@ -2,15 +2,583 @@
 Jarvis-GLRT integration notes
 =============================
 
-Jarvis-GLRT is the adaptive Doppler detector of the radar processor, delivered
-as one flat hardened block, ``jarvis_glrt``, in IHP SG13G2. It contains two
-detector lanes and twelve 512x32 SRAM macros, six along each long edge, and it
-sits in a 4.5:1 strip between the pulse compressor to the south and the plot
-extractor to the north. Samples come in at the south edge, detection words
-leave at the north edge, the register port is on the west edge and the test
-pins are on the east edge. The ports and their protocols are specified in the
-interface document, and the function, floorplan and long-life grade in the
-specification.
+Jarvis-GLRT is the adaptive Doppler detector of the radar processor, in IHP
+SG13G2. It sits in a 4.5:1 strip between the pulse compressor to the south
+and the plot extractor to the north. Samples come in at the south edge,
+detection words leave at the north edge, the register port is on the west
+edge and the test pins are on the east edge. Release 2.0 is the four-lane top
+``jarvis_glrt_l4``, and release 1.2 the two-lane block ``jarvis_glrt``. The
+ports and their protocols are specified in the interface document, and the
+function, floorplan and long-life grade in the specification.
+
+******************************
+Release 2.0: the four-lane top
+******************************
+
+``jarvis_glrt_l4`` holds the detector with four lanes. The lane
+``glrt_lane`` is hardened once as a block of its own and placed four times,
+two at each end of the strip, and the top's own logic fills the middle with
+the twelve SRAM macros in three rows of four. The top has exactly the ports,
+clocks, modes and port budgets of the two-lane block, so the resets, the shift
+procedure and the budgets that the notes on release 1.2 give below hold for
+it as written, and the long-life grade is the same. The specification
+describes the top's outline and floorplan (Four-lane derivative) and the
+lane's own level (Lane level).
+
+Every figure in this part comes from the closure run of f67ac02, which is
+``make signoff-derivative`` in a clean clone of commit f67ac02 with an empty
+build folder (``runs/derivative_closure.rst``), unless the text names another
+run. The sign-off gave ``SIGNOFF PASS`` for the lane and ``SIGNOFF OPEN`` for
+the top in that run, with the top's ``mutants`` and the TopMetal2 density
+item open (``runs/signoff_lane.txt``, ``runs/signoff_l4.txt``).
+
+Top outline and pins
+====================
+
+The die is 6030.24 x 1353.24 um, with the core of 6021.60 x 1338.12 um at
+(4.32, 7.56) um, the block's margins. The top is placed as drawn (orientation
+N), with the stream pins facing the pulse compressor.
+
+``flow/jarvis_glrt_l4/pins.tcl`` gives each interface the edge that it has in
+the block. The stream and detection pins lie in the 100 um gap at the centre
+of the south and north macro rows, at least 10 um in from the macros. The
+register and test pins lie in the channel of 52.92 um between the two lanes
+of each end, at least 3 um in from the lanes, since the lanes cover the rest
+of both short edges. The clock pins have fixed places where their trunks
+start, ``clk`` at the centre of the south edge and ``reg_clk`` at the centre
+of the west channel. The pin placer chose the other positions.
+
+.. list-table:: Signal pins of the top, from its final DEF in the closure run of f67ac02
+   :header-rows: 1
+   :widths: 14 38 6 9 7 14 12
+
+   * - interface
+     - ports
+     - pins
+     - layer
+     - edge
+     - span (um)
+     - pitch (um)
+   * - sample stream
+     - ``rst_n``, ``smp_valid``, ``smp_first``, ``smp_last``,
+       ``smp_data[63:0]``, ``smp_ready``
+     - 69
+     - Metal2
+     - south
+     - x 2975.52 to 3036.48
+     - 0.48 or a multiple of it
+   * - core clock
+     - ``clk``
+     - 1
+     - Metal4
+     - south
+     - x 3015.36
+     -
+   * - detections
+     - ``det_valid``, ``det_data[39:0]``, ``det_ready``
+     - 42
+     - Metal2
+     - north
+     - x 2975.52 to 2995.20
+     - 0.48
+   * - register port
+     - ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``,
+       ``reg_wdata[31:0]``, ``reg_ack``, ``reg_rdata[31:0]``
+     - 76
+     - Metal3
+     - west
+     - y 653.52 to 699.72
+     - 0.42 or a multiple of it
+   * - register clock
+     - ``reg_clk``
+     - 1
+     - Metal5
+     - west
+     - y 676.62
+     -
+   * - test
+     - ``test_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 34
+     - Metal3
+     - east
+     - y 653.52 to 699.72
+     - 0.42, in three groups
+
+The 223 signal pins and their edges agree with the pin table of the
+specification (Floorplan and clocking, Placement), edge by edge: 70 on the
+south edge, 42 on the north, 77 on the west and 34 on the east. The pins
+have the block's sizes and layers. A Metal2 pin is 0.20 um wide and 0.72 um
+deep, a Metal3 pin 0.72 by 0.20 um, and each touches the die edge. ``clk`` is
+on Metal4 and ``reg_clk`` on Metal5, the layers of the trunks that start at
+them. The main change from the block is the spread. The block's register and
+test pins spread over 692 um between its macro rows, while the top's span
+46.2 um of their channels and sit mostly on every Metal3 track. The test
+pins form three groups, the chains of the two south lanes and chains 12 and
+13 with ``test_mode`` from y = 653.52 um, ``scan_en`` alone at 677.46 um, and
+the chains of the two north lanes and chains 14 and 15 up to 699.72 um.
+
+Top supplies
+============
+
+The top has the block's supplies, ``VDD`` at 1.2 V and ``VSS``, and its pins
+are vertical TopMetal1 straps, 2.2 um wide, at a pitch of 75.6 um. Inside,
+the grid has Metal1 rails, horizontal Metal5 straps and a Metal5 grid over
+each macro, as in the block. The top's Metal5 straps stop at the lanes. Each
+lane's supply pins are its own horizontal Metal5 straps, 11 of ``VDD`` and 11
+of ``VSS`` at a pitch of 60.48 um, and the top's TopMetal1 straps cross the
+lanes and join those straps with a via stack wherever the nets meet.
+
+.. list-table:: TopMetal1 supply straps of the top, closure run of f67ac02
+   :header-rows: 1
+
+   * - net
+     - straps
+     - first centre
+     - pitch
+     - last centre
+     - pin shapes
+   * - ``VSS``
+     - 80
+     - x = 17.92 um
+     - 75.6 um
+     - x = 5990.32 um
+     - 80
+   * - ``VDD``
+     - 79, and two short pieces
+     - x = 55.72 um
+     - 75.6 um
+     - x = 5952.52 um
+     - 110
+
+The straps run from y = 7.34 um to 1345.90 um, and five of the ``VSS`` straps
+reach 0.41 um further at each end. ``VDD`` also has two short pieces off the
+pitch in the passages of the middle macro row, at x = 2518.58 um and
+3512.66 um between y = 555.03 um and 798.21 um, written as 31 pin shapes.
+Seven of the feed points below lie on them.
+
+Chip straps over the top
+------------------------
+
+The chip must run horizontal TopMetal2 straps of both nets across the whole
+top, each net at a pitch of 75.6 um and the two nets half a pitch apart, as
+for the block, with a via stack at each crossing with a TopMetal1 strap of
+the same net. ``scripts/power_sources.py`` finds these crossings in the top's
+final DEF, and ``make derivative-drop`` feeds the grid there.
+
+.. list-table:: TopMetal2 straps and feed points of the top, die coordinates
+   :header-rows: 1
+
+   * - net
+     - strap centres
+     - straps
+     - feed points
+   * - ``VDD``
+     - y = 37.8 um + n x 75.6 um, n = 0 to 17
+     - 18
+     - 1,429
+   * - ``VSS``
+     - y = 75.6 um + n x 75.6 um, n = 0 to 16
+     - 17
+     - 1,360
+
+Top drop budget
+---------------
+
+The drop of the two levels adds, so the specification's 3% a rail is shared
+out. The limits give the top 1.5% from its supply pins to any cell pin or
+lane pin, and the lane 1.5% from its own supply pins, and ``make
+derivative-drop`` holds the sum to 3%. It runs at each level's sign-off
+power, from the bench's workload at the typical corner, which is 41.05 mW a
+lane and 211.59 mW for the top with its lanes.
+
+.. list-table:: Static drop at the typical corner, closure run of f67ac02
+   :header-rows: 1
+
+   * - part
+     - run
+     - VDD
+     - VSS
+   * - inside a lane, from its Metal5 pins
+     - ``make derivative-drop``
+     - 0.098% (1.17 mV)
+     - 0.097% (1.16 mV)
+   * - top, from the feed points to the lanes' pins
+     - ``make derivative-drop``
+     - 0.318% (3.81 mV)
+     - 0.348% (4.18 mV)
+   * - lane cells, from the feed points (the two rows above added)
+     - ``make derivative-drop``
+     - 0.415%
+     - 0.445%
+   * - top, from the feed points to any of its own cells
+     - ``make derivative-drop``
+     - 0.512% (6.14 mV)
+     - 0.617% (7.40 mV)
+   * - top, fed over every TopMetal1 pin shape as an ideal supply
+     - sign-off ``ir`` of the top
+     - 0.306% (3.67 mV)
+     - 0.335% (4.02 mV)
+
+The worst point is a cell of the top's estimator on ``VSS``, at 7.40 mV from
+the feed points. That leaves the chip 28.6 mV (2.38%) of each rail from the
+supply to the feed points. Like the block's, the share holds only for the
+feed points above, and a chip grid with another pitch or offset needs the
+analysis again on its own crossings. The sign-off's ``ir`` check feeds the whole
+length of every strap, so it reads less drop than the feed points give.
+
+TopMetal2, fill and density
+===========================
+
+The top routes and fills every layer from Metal1 to TopMetal1, so the chip
+must route nothing over it below TopMetal2. TopMetal2 belongs to the chip,
+and the top draws none, so its TopMetal2 density is 0%. The sign-off's ``drc`` runs the kit's density rules on the
+merged GDS and holds the top to the die's TopMetal2 minimum (TM2.c, 25%),
+which it fails with one marker at the die's centre (3015.12, 676.62) um. That
+item stands in ``signoff/pending`` as a ``tool:`` row
+(``jarvis_glrt_l4:drc:rule/TM2.c``), as the block's does. Every other density
+rule passed in the same run. The chip's TopMetal2 straps and its own
+TopMetal2 fill must bring the layer to between 25% and 70% over the chip, and
+they may cover the whole top.
+
+Both levels are filled in their final stage. The lane is filled on Metal1 to
+Metal5, with its Metal2 and Metal3 fill packed between the routed wires by
+``scripts/fill_pack.py``. The top is filled on Metal1 to TopMetal1 outside
+the macros, and on TopMetal1 over the lanes too, since the lanes leave that
+layer free. The merged GDS takes each lane from the lane's own GDS, fill
+included. The chip's own fill must leave Metal1 to TopMetal1 inside the top's
+outline alone.
+
+.. list-table:: Metal density, closure run of f67ac02 (``runs/derivative_density.rst``)
+   :header-rows: 1
+
+   * - layer
+     - die (%)
+     - lane window (%)
+     - the kit's minimum (%)
+   * - Metal1
+     - 44.30
+     - 42.87
+     - 35
+   * - Metal2
+     - 38.57
+     - 37.09
+     - 35
+   * - Metal3
+     - 40.70
+     - 40.41
+     - 35
+   * - Metal4
+     - 44.18
+     - 42.53
+     - 35
+   * - Metal5
+     - 46.91
+     - 43.84
+     - 35
+   * - TopMetal1
+     - 34.52
+     - not measured
+     - 25
+   * - TopMetal2
+     - 0
+     - 0
+     - 25, over the chip
+
+The die's figures come from the kit's density deck inside the sign-off's
+``drc``. A lane window is the lane's own GDS, which each of the four lane
+windows of the merged die holds unchanged. TopMetal1 over a lane is the top's
+metal, which only the merged GDS holds, and ``make l4-density`` was not run in
+the closure run, so that figure is missing. Activ is at 35.34% over the die,
+0.34 points above the kit's minimum, from the cells and fill cells alone.
+Nothing in the flow fills Activ, so that margin is thin.
+
+The kit's whole deck on the merged GDS (``make kit-drc``) is recorded with the
+release in ``runs/release.rst`` (Release 2.0). The top uses the block's SRAM,
+so the off-grid Metal1 pin shapes described under `The kit's SRAM`_ will show
+at its twelve instances too.
+
+Top clocks
+==========
+
+The clock pins, their clocks and periods are the block's. ``clk`` is on
+Metal4 at x = 3015.36 um on the south edge and ``reg_clk`` on Metal5 at
+y = 676.62 um on the west edge. Both trees are inside the top, and both
+clocks are asynchronous to each other as in the block. Every clock net above
+the final buffer level carries the rule ``CLOCK_TRUNK`` at both levels, so the
+chip's nets that bring the clocks to the top should take it as well, and can
+reach each pin on its own layer.
+
+The top's tree drives the lanes' clock pins earlier than its own registers,
+by the lane's insertion delay from the clock tree path of its view (1.362 ns
+at the slow corner and no input slew in the closure run), so that the
+arrivals at the lanes' registers line up with the top's. The table gives the insertion delay that the chip sees at every
+register and SRAM clock pin of both levels, measured from the clock pin
+driven by ``sg13g2_buf_2``. It comes from ``make derivative-skew``, which
+times both final netlists together with the sign-off's extraction of each
+level and the design's constraints in mode func. ``core_clk`` reaches 7,237
+registers of the top, 29,332 in the lanes and 12 macro clock pins, and
+``reg_clk`` 529 registers of the top.
+
+.. list-table:: Clock arrival, closure run of f67ac02 (``make derivative-skew``)
+   :header-rows: 1
+
+   * - corner
+     - clock
+     - late arrival (ns)
+     - early arrival (ns)
+     - skew (ns)
+   * - slow
+     - ``core_clk``
+     - 2.264 to 2.705
+     - 1.888 to 2.252
+     - 0.441
+   * - slow
+     - ``reg_clk``
+     - 1.535 to 1.669
+     - 1.272 to 1.400
+     - 0.133
+   * - typical
+     - ``core_clk``
+     - 1.437 to 1.768
+     - 1.256 to 1.538
+     - 0.331
+   * - typical
+     - ``reg_clk``
+     - 0.970 to 1.064
+     - 0.842 to 0.934
+     - 0.094
+   * - fast
+     - ``core_clk``
+     - 1.028 to 1.294
+     - 0.891 to 1.113
+     - 0.266
+   * - fast
+     - ``reg_clk``
+     - 0.682 to 0.763
+     - 0.586 to 0.665
+     - 0.081
+
+The port budgets count from the mean clock arrival at the registers, as in
+the block. The sign-off's ``clocks`` check reports that mean from the top's
+own timing, with the lanes read through their views, and the chip should
+clock the neighbours of each interface in step with it. The 194 registers on
+``core_clk`` port paths lie within 0.096 ns of it and the 269 on ``reg_clk``
+port paths within 0.079 ns, at every corner.
+
+.. list-table:: Mean clock arrival at the registers, sign-off ``clocks`` of the top, closure run of f67ac02
+   :header-rows: 1
+
+   * - clock
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``core_clk``
+     - 2.334
+     - 1.524
+     - 1.093
+   * - ``reg_clk``
+     - 1.482
+     - 0.958
+     - 0.674
+
+Top scan chains
+===============
+
+The top keeps the block's 16 chains on the same ports and the same shift
+procedure (see `Scan test`_). Chain 3i + j runs from ``scan_in[3i+j]``
+through chain j of lane i to ``scan_out[3i+j]``, and the top's own flops fill
+chains 12 to 15. ``make derivative-scan`` traced the chains through both
+final netlists and flushed all 16 in the simulator, with 37,098 scan flops.
+
+.. list-table:: Scan chains, closure run of f67ac02 (``make derivative-scan``)
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - clock
+     - flops each
+   * - 0 to 11 (3i + j)
+     - chain j of lane i
+     - ``clk``
+     - 2,444, and 2,445 for j = 2
+   * - 12, 13
+     - the top's
+     - ``clk``
+     - 2,412
+   * - 14
+     - the top's
+     - ``clk``
+     - 2,413
+   * - 15
+     - the top's
+     - ``reg_clk``
+     - 529
+
+The longest chain holds 2,445 flops, so a full shift takes 2,445 cycles of
+40 ns.
+
+The lanes as hard blocks
+========================
+
+The top reads each lane as a Liberty cell and an abstract, and its GDS holds
+the lane's GDS four times. A chip that takes the top as one block needs none
+of the lane's files. A chip tool that reads the hierarchy, for example a
+timer on the top's netlist and SPEF, needs the lane's views beside the top's.
+``make l4-views`` writes them into ``build/l4/views/lane``.
+
+.. list-table:: Views of the lane
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``glrt_lane.lef``
+     - abstract of 1918.08 x 642.60 um with 179 signal pins on one edge, on
+       Metal3 but for ``clk`` on Metal5, the supply straps on Metal5,
+       obstructions on Metal1 to Metal5 and antenna values on every signal pin
+   * - ``glrt_lane.gds``
+     - the routed and filled lane
+   * - ``glrt_lane_slow.lib``, ``glrt_lane_typ.lib``, ``glrt_lane_fast.lib``
+     - timing models of the three corners, without the grade
+
+Antenna values
+--------------
+
+The lane's abstract carries antenna values on every signal pin: the gate
+area behind each input, the diffusion area at each output (the driver's and
+any diode of the lane's own repair), and the partial metal and cut area of
+the lane's own wire by layer. Each input's gate area is given on the pin's
+own layer, although the lane's wire may join the gates higher up. That is the
+earliest layer at which the gates can join, so it is safe for a router, and
+it is the layer where the sign-off's antenna check reads the gate area.
+``make lane-view-checks`` recounts every value from the routed lane's DEF and
+the kit's LEFs, and ``make check-views-case`` runs its bad case.
+
+The top's router repairs the nets across the lanes' edges from these values.
+In the closure run it placed 12 diodes, where a diode had stood at each of the
+716 lane pins before (``runs/derivative_antenna.rst``), and the sign-off's
+``antenna`` check passed at both levels.
+
+The abstract's side areas and cumulative ratios are shipped as written and
+were not recounted. An output's diffusion stays on the layer that joins it,
+which a router honours and the sign-off's check does not, so that check reads
+a lane output as protected earlier than it is.
+
+The top's own abstract, ``build/l4/views/jarvis_glrt_l4.lef``, carries
+antenna values on its pins in the same way. ``make l4-views`` writes it and
+``make l4-view-checks`` checks it.
+
+Grade applied once
+------------------
+
+The grade derates cell delays at the slow corner by 1.1235 late, and it must
+reach every cell exactly once. The lane's views carry no grade, because the
+top's constraints derate every cell, the lane's Liberty cell included, and a
+graded view would be derated twice (1.262). The top's slow model
+(``jarvis_glrt_l4_slow.lib``) carries the grade, as the block's does. So the
+chip applies it in one of two ways:
+
+* A chip that reads the top as one cell takes the top's slow model as it is
+  and must not derate it again, for example with ``set_timing_derate
+  -cell_delay -late 1.0 [get_lib_cells jarvis_glrt_l4]`` and the same for
+  ``-early``.
+* A chip that reads the hierarchy must derate every cell of the top and each
+  lane's Liberty cell once by the grade, as the top's own constraints do with
+  ``grade.tcl``.
+
+``make lane-derate-once`` holds the second way on one arc, from ``clk`` to
+``res_hit[0]``, at a top that drives ``det_data[0]`` from a lane under the
+top's constraints.
+
+.. list-table:: One lane arc at the slow corner, closure run of f67ac02 (``make lane-derate-once``)
+   :header-rows: 1
+
+   * - timed
+     - arc (ns)
+     - ratio
+   * - in the routed lane, without the grade
+     - 2.060
+     -
+   * - from the lane's slow view, without the grade
+     - 2.112
+     - 1.0252 to the lane
+   * - from the lane's slow view at the top, graded
+     - 2.373
+     - 1.1235 to the view
+
+The view is 2.5% slower than the lane itself on this arc, and the top
+derates it by exactly the grade. ``make derivative-lane-views`` compares every
+port arc of the three views with the routed lane over a grid of slews and
+loads. About 515 of 7,302 arcs a corner are more than 1% and 5 ps off, mostly
+the clock-to-output arcs of ``res_*`` and ``ld_ready`` away from 20 fF, a miss
+that stands in ``signoff/pending`` as ``lane_views``. The lane's port budgets
+assume about 20 fF on each output, where the views agree within 1%, and flat
+timing reads the lane's netlist, not its views.
+
+Top hand-off views
+==================
+
+``make l4-views`` writes the top's views into ``build/l4/views`` from the
+final layouts of both levels, and ``make l4-view-checks`` checks every file
+in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 48 18
+
+   * - file
+     - use at the chip
+     - checked by
+   * - ``jarvis_glrt_l4.gds``
+     - the merged stream with the four lanes, as the top's DRC and LVS read
+       it, to be placed in the chip's GDS
+     - ``make l4-view-checks``
+   * - ``jarvis_glrt_l4.lef``
+     - abstract for floorplanning and routing the chip, with antenna values on
+       every signal pin
+     - ``make l4-view-checks``
+   * - ``jarvis_glrt_l4_slow.lib``
+     - timing model at the slow corner, derated to the grade
+     - ``make l4-view-checks``
+   * - ``jarvis_glrt_l4_typ.lib``, ``jarvis_glrt_l4_fast.lib``
+     - timing models at the typical and fast corners
+     - ``make l4-view-checks``
+   * - ``jarvis_glrt_l4.v``, ``glrt_lane.v``
+     - final netlists of the top and the lane without physical-only cells,
+       for simulation and timing
+     - ``make l4-view-checks``
+   * - ``jarvis_glrt_l4_physical.v``, ``glrt_lane_physical.v``
+     - the same with every fill, decap, tap and antenna cell and the
+       supplies, for the chip's LVS
+     - ``make l4-view-checks``
+   * - ``jarvis_glrt_l4.spef``, ``glrt_lane.spef``
+     - parasitics of each level, the lane's to be read under each of the four
+       instances
+     - ``make l4-view-checks``
+   * - ``jarvis_glrt_l4.sdc``
+     - the top's constraints in mode func at the slow corner
+     - ``make l4-view-checks``
+   * - ``grade.tcl``
+     - the derates by corner and the transition limits (see `Long-life
+       grade`_)
+     - ``make l4-view-checks``
+   * - ``trunk.txt``
+     - the clock trunk report over both levels, the lane counted four times
+     - ``make l4-view-checks``
+   * - ``lane/``
+     - the lane's views (see `The lanes as hard blocks`_)
+     - ``make lane-view-checks``
+
+The trunk report of the closure run gives 99.992% of 447,332 um of trunk on
+Metal4 and Metal5 at the rule's width, 99.994% in the lane and 99.985% in the
+top's own nets, with no spacing miss (``make derivative-trunk``). The
+shortfall stands in ``signoff/pending`` as ``derivative_trunk``.
+
+*******************************
+Release 1.2: the two-lane block
+*******************************
+
+Release 1.2 is one flat hardened block, ``jarvis_glrt``. It contains two
+detector lanes and twelve 512x32 SRAM macros, six along each long edge.
 
 These notes give what the chip must provide around the block. The layout
 figures come from run M, the layout of release 1.0 (RTL of commit 802f2aa,
@@ -781,20 +1349,3 @@ SDC           plain constraints only, both clocks, test       ``bad.sdc``
 The bad cases are in ``tests/cases/views`` and ``make check-views-case`` runs
 them in CI. ``make views`` itself is not part of CI, because it needs the
 routed layout.
-
-Four-lane derivative: the lane's abstract
-=========================================
-
-The four-lane derivative ``jarvis_glrt_l4`` places the lane ``glrt_lane`` four
-times as a hard block (``doc/derivative.rst``). The lane's LEF abstract
-carries antenna values on every signal pin: the gate area behind each input,
-the diffusion area at each output, and the partial metal and cut area of the
-lane's own wire by layer. Each input's gate area is given on the pin's own
-layer, where the sign-off's antenna check reads it. ``make lane-view-checks``
-recounts every value from the routed lane's DEF and the kit's LEFs, and its
-bad case is run by ``make check-views-case``. The top's router repairs the
-nets across the lanes' edges from these values, and in the clean-clone run of
-f67ac02 it placed 12 diodes, where a diode had stood at each of the 716 lane
-pins and driven gates before (``runs/derivative_antenna.rst``). The sign-off's
-``antenna`` check passes at both levels in that run. The rest of the
-derivative's hand-off belongs to its release.
