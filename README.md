@@ -5,18 +5,28 @@ processor. For every range cell it estimates the clutter covariance from the nei
 a sliding window, whitens the cell under test and twelve Doppler steering vectors with an order-11
 Levinson-Durbin recursion, and compares twelve normalized quadratic forms with their thresholds.
 Samples arrive on a 64-bit valid/ready stream, tiles of 256 cells are turned in twelve 512x32
-SRAM macros, and one 40-bit detection word leaves for every cell, in range order. The block is
+SRAM macros, and one 40-bit detection word leaves for every cell, in range order. The design is
 implemented in IHP SG13G2 at 130 MHz under a long-life grade (a late derate of 1.07 on top of 5%
-OCV at the slow corner), as one flat level with the lane count `LANES` = 2.
+OCV at the slow corner).
 
-![Routed layout of release 1.2](runs/routed_layout.png)
+Release 2.0 is the four-lane design `jarvis_glrt_l4`, which covers the radar's 2.4 kHz sweeps of
+4,096 cells. Four lanes come to about 215,000 cells, more than one level of the sign-off fits, so
+the lane is hardened once as the block `glrt_lane` and placed four times. The top holds the shared
+units and the twelve macros, with exactly the ports, clocks, modes and budgets of the two-lane
+block `jarvis_glrt` of release 1.2 (the specification, sections Four-lane derivative, Lane level
+and Flat timing across the levels). Both designs are built from the same RTL and tested by the
+same bench, which takes its design from the design's JSON (`design.json`,
+`designs/jarvis_glrt_l4.json`, `designs/glrt_lane.json`).
 
-The routed two-lane design of release 1.2, 4941.60 x 1111.32 um, drawn from its GDS without
-TopMetal1, TopMetal2 and the metal fill. The twelve corner-turn macros (yellow) line both long edges, and the
-Metal5 straps cross the core.
+![Routed four-lane top of release 2.0](runs/l4_routed.png)
 
-Jarvis-GLRT is hardened as one flat level, which is also its only sign-off level, so flat timing
-across a hierarchy does not apply to it.
+The routed four-lane top of the closure run of f67ac02, 6030.24 x 1353.24 um, drawn from its merged
+GDS without TopMetal1, TopMetal2 and the metal fill. The four lanes fill both ends of the strip, and
+the twelve SRAM macros (yellow) stand in three rows of four in the middle.
+
+The integration notes (`doc/integration.rst`) give what a chip needs around the top: pins, supplies,
+clocks, the lanes inside it and the hand-off views. Release 2.0 is not signed off, and the section
+What is open below gives the reasons.
 
 ## Releases
 
@@ -25,76 +35,134 @@ across a hierarchy does not apply to it.
 | 1.0 | run M, RTL 802f2aa | 588fdd2 | 254ea43 | first release (`runs/release.rst`, Release 1.0) |
 | 1.1 | run M's cells, placement and netlist, trunk ECO on its route | 748e2dd | 045925a | wires and vias only: the clock trunk's via stacks at the pins (`runs/trunk.rst`) |
 | 1.2 | run M's cells, placement and netlist, trunk ECO, trunk repair and metal fill on its route | 8d83809 | f23e42e | wires, vias and fill only: the trunk's last pieces redrawn (`runs/trunk.rst`), metal fill on Metal1 to TopMetal1 (`runs/fill.rst`), the kit's whole deck run on the release GDS (`runs/kit_drc.rst`) |
+| 2.0 | the derivative's closure layout, RTL 6d7c031 | RELEASE_COMMIT | see `runs/release.rst`, Release 2.0 | four lanes in two levels: the lane hardened once as `glrt_lane` and placed four times in `jarvis_glrt_l4` (`doc/derivative.rst`, `runs/derivative_closure.rst`) |
 
 Release 1.0 was tagged `v1.0` in the repository where it was made, but a clone does not carry the
-tag, so the table names the commits. Each release is rebuilt by `make signoff` in a clean clone of
-its build commit. The commits after a build commit change documents and run records only. The
-hand-off views (`make views`) are GDS, LEF, Liberty for the three corners (the slow one derated to
-the grade), the netlist with and without the physical-only cells, SPEF and the SDC of mode func,
-described in `doc/integration.rst`.
+tag, so the table names the commits. Each release is rebuilt in a clean clone of its build commit,
+and the commits after a build commit change documents and run records only.
 
-## Sign-off verdict
+The two-lane block at the present commit is not a release. Release 1.2 stays what commit 8d83809
+builds. The lane's boundary registers (design review row D5) changed the shared RTL after the
+block's freeze, and the block built from the present RTL and flow goes only through CI's layout and
+routed checks. It is not signed off. It keeps its detection words in every bench run, its
+throughput moves from 479.5 to 480.5 lane cycles a cell (one cycle a cell for the pin register), and
+its routed netlist is proved equal to its RTL (`make equiv`).
 
-The sign-off command's verdict on release 1.2, from the build of 8d83809 in a clean clone:
+## Release 2.0
+
+### Sign-off verdict
+
+Both levels are routed to GDS and signed off by the command, the lane first, since the top's
+`levels` and `lvs` checks read the lane's passing run on the same GDS. The figures of this section
+come from the closure run of f67ac02, which is `make signoff-derivative` in a clean clone of
+f67ac02 with an empty build folder and eight layout threads, run with nothing beside it (86
+minutes, `runs/derivative_closure.rst`).
+
+| run | verdict |
+|---|---|
+| `signoff run signoff/glrt_lane.toml --record` | SIGNOFF PASS, 28 checks passed, 10.5 minutes, 5.5 GB (`runs/signoff_lane.txt`) |
+| `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF OPEN, 28 checks passed and `mutants` and `drc` open as listed in `signoff/pending`, 39.0 minutes, 10.2 GB (`runs/signoff_l4.txt`) |
+
+Both runs judge the layout against the specification's limits in `signoff/glrt_lane.limits.toml`
+and `signoff/jarvis_glrt_l4.limits.toml`. The top's `drc` runs the kit's density rules on the merged
+GDS and fails only the die's TopMetal2 minimum (TM2.c), which is the chip's layer. Its `mutants`
+catch 25 of 30 against the 85% that the limits ask.
+
+### Targets and results
+
+"Sign-off" below is the whole `signoff run` of a level in the closure run of f67ac02, and the
+`make` targets ran in the same run unless a row names another.
+
+| target | specification | measured | run and commit |
+|---|---|---|---|
+| lane count | planned 4, accepted 2 to 5 | 4 | specification, Four-lane derivative |
+| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner, at both levels and flat (`slack`, `make derivative-levels-slack`) | closure run of f67ac02 |
+| register clock | 20 ns, asynchronous | met, as above | closure run of f67ac02 |
+| scan shift clock | 40 ns (25 MHz) | met in shift at every corner, as above | closure run of f67ac02 |
+| setup | 0.23 ns of uncertainty, no violation | lane +0.441 ns, top +0.741 ns (by the lane's views) at the slow corner; flat +0.280 ns in func and +0.693 ns in shift; flat +0.172 ns with the fill as grounded metal | sign-offs, `make derivative-levels-slack`, `make derivative-fill-timing`, closure run of f67ac02 |
+| hold | 0.05 ns of uncertainty, no violation | lane +0.053 ns, top +0.042 ns, flat +0.015 ns at the fast corner (+0.002 ns with the fill as grounded metal) | as above |
+| skew | 0.6 ns, macro clock pins included | `core_clk` 0.441 ns slow, 0.331 ns typical, 0.266 ns fast over the top's registers, the lanes' registers and the SRAMs' clock pins; `reg_clk` 0.133 ns slow | `make derivative-skew`, closure run of f67ac02 |
+| transition | 0.6 ns data, 0.3 ns clock | met at both levels (`electrical`), worst data slew 0.468 ns at the top | sign-offs, closure run of f67ac02 |
+| port budgets | stream 3.5 ns, detections 3.1 ns, register port 10 ns, scan a quarter of the period; `sg13g2_buf_2` drivers and 20 fF loads; the lane's buses 3.0 ns each side | met (`slack`); `sdc`, `constrained` and `exceptions` pass at both levels; port registers within 0.096 ns of the mean clock arrival (`clocks`) | sign-offs, closure run of f67ac02 |
+| throughput | at most 512 lane cycles a cell | 486.2 (`bench_lane_cycles_per_cell`), so four lanes cover 4,096-cell sweeps up to 2.98 kHz at the bound | sign-offs (`goals`), closure run of f67ac02 |
+| cells | 90,000 a lane and 80,000 at the top, as planned in the limits | lane 44,997 synthesized and 53,483 after routing; top 35,150 synthesized and 53,686 after routing; `size` passes at both levels | sign-offs, `make derivative-utilization`, closure run of f67ac02 |
+| outline | 4.5:1 at 62% utilization | core 6021.60 x 1338.12 um; 62.00% at the floorplan and 69.00% after routing as the outline counts it, the lane's own packing 75.45% | `make derivative-utilization`, closure run of f67ac02 |
+| die area | at most 8,160,400 um2, lane at most 1,232,600 um2 | 8,160,362 um2 (6030.24 x 1353.24 um), lane 1,232,558 um2 (1918.08 x 642.60 um) | sign-offs (`goals`), closure run of f67ac02 |
+| layers | Metal1 to TopMetal1, TopMetal2 for the chip | no net above TopMetal1 at the top or above Metal5 in the lane (`routing`) | sign-offs, closure run of f67ac02 |
+| static IR drop | 3% a rail, 1.5% at each level | lane 0.098% (VDD) and 0.097% (VSS); top to the lanes' pins 0.318% and 0.348%; together 0.415% and 0.445%; the top's own cells 0.512% and 0.617%; fed at the chip's TopMetal2 crossings every 75.6 um, at 41.05 mW a lane and 211.59 mW for the top with its lanes | `make derivative-drop`, closure run of f67ac02 |
+| clock trunk | all on Metal4 and Metal5 at double width and spacing | 99.992% of 447,332 um at the rule's width (lane 99.994%, top 99.985%), no spacing miss, open (`runs/derivative_trunk.rst`) | `make derivative-trunk`, closure run of f67ac02 |
+| DRC | clean, no waiver | lane clean on the kit's main rules (`drc`, 590 rules), its density judged on the merged GDS; top clean on the kit's main rules and on the density rules of every layer that it draws, with the die's TopMetal2 minimum open as a `tool:` row | sign-offs, closure run of f67ac02 |
+| metal density | 35% to 60% on Metal1 to Metal5, 25% to 70% on TopMetal1 | die 44.30, 38.57, 40.70, 44.18 and 46.91% on Metal1 to Metal5 and 34.52% on TopMetal1; each lane window 42.87, 37.09, 40.41, 42.53 and 43.84% (`runs/derivative_density.rst`) | sign-off `drc` of the top, the lane's GDS, closure run of f67ac02 |
+| LVS | clean | clean at both levels, the top with the lane as a block that passed at its own level (`lvs`) | sign-offs, closure run of f67ac02 |
+| antennas | clean | `antenna` passes at both levels; the top's router placed 12 diodes from the lane abstract's antenna values (`runs/derivative_antenna.rst`) | sign-offs, closure run of f67ac02 |
+| function | self-checking bench | every bench run passes at four lanes with the two-lane block's detection words, on the RTL and on the netlists (`bench`, `gatesim`) | sign-offs, closure run of f67ac02 |
+| coverage | 90% of lines and branches | lane 99.73% and 98.92%, top 99.57% and 98.81%, each exclusion with its reason (`coverage`) | sign-offs, closure run of f67ac02 |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 16 of 20; top 25 of 30, open, and 16 of 20 (`mutants`, `runs/bench.rst`) | sign-offs, closure run of f67ac02 |
+| equivalence | final netlist equal to the RTL | proved at both levels (`equiv`, `rtl`) | sign-offs, closure run of f67ac02 |
+| scan | every chain shifts | all 16 chains of the flat design flushed in the simulator, 37,098 flops | `make derivative-scan`, closure run of f67ac02 |
+| the kit's whole DRC deck | clean | see `runs/release.rst`, Release 2.0 | see `runs/release.rst`, Release 2.0 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, the grade script and the trunk report | see `runs/release.rst`, Release 2.0 | see `runs/release.rst`, Release 2.0 |
+
+The hold repair of the routed stages aims 0.09 ns past zero at both levels, and the derivative
+holds 11,444 hold buffers (1,181 a lane and 6,720 at the top, `make hold-stages` in CI's build of
+f67ac02). The global route leaves no edge over capacity and the router no violation and no
+unrouted net at either level (`make lane-route-report l4-route-report`). CI passed in 876 s in a
+fresh clone of f67ac02.
+
+The derivative's RTL is frozen at commit 6d7c031, the last change under `rtl/`, with the design
+files of cedfdc4. The outline for the limits is a die of 6030.24 x 1353.24 um with the lane at
+1918.08 x 642.60 um. Later RTL changes need a reason from a report, a review or a failing test.
+
+## What is open
+
+Every open item stands in `signoff/pending` with its figure and cause. The rows at the present
+commit are:
+
+| row | design | figure |
+|---|---|---|
+| `jarvis_glrt_l4:mutants:all` | four-lane top | 25 of 30 mutants caught (83.3%, at least 85%); four survivors cannot be reached from any port, and the fifth needs a coefficient update that the loading of lag 0 keeps out of the exact predictor's reach, which is no proof for the lane's own rounding |
+| `jarvis_glrt_l4:drc:rule/TM2.c` | four-lane top | `tool:` row, TopMetal2 at 0% against the die's 25% minimum, because TopMetal2 belongs to the chip |
+| `derivative_trunk` | four-lane top and lane | 99.992% of 447,332 um of clock trunk at the rule's width, 5.29 um off it in the lane and 15.42 um at the top, no spacing miss |
+| `lane_views` | lane | 513 of the slow view's 7,302 port arcs over the grid more than 1% and 5 ps off the lane's own timing, 521 at typical and 515 at fast; within 1% at the constraints' own point |
+| `loss_study` | both | the lag-tapered estimate needs more than 10 dB more SINR than the sample covariance in 13 of the 30 clutter cases |
+| `steady_clutter` | both | the lane's steady-clutter check misses its weak targets, 0 of 11 groups pass |
+| `reference_match` | both | 588 cell and bin pairs decide differently from the double-precision twin farther than 2^-10 from the threshold, though no decision differs at the four thresholds of the comparison run |
+| `trunk` | two-lane block, release 1.2 | 99.996% of 265,659 um of clock trunk at the rule's width, 11.6 um off it, no spacing miss |
+| `views` | two-lane block, release 1.2 | one of the slow view's 594 port arcs 2.17% off the block's own timing at 0.2 ns and 0.1 pF (`reg_wdata[15]` hold), on the safe side |
+| `jarvis_glrt:drc:rule/TM2.c` | two-lane block, release 1.2 | `tool:` row, TopMetal2 at 0% against the die's 25% minimum, the chip's layer |
+
+The three function rows (`loss_study`, `steady_clutter`, `reference_match`) concern the estimate and
+the lane arithmetic, which both designs share. A `tool:` row is a fault of the sign-off command, and
+the kit's density run of `make kit-drc`, which leaves TopMetal2 to the chip and fails on any other
+density marker, stands in for it (`runs/kit_drc.rst`).
+
+Release 2.0 is not signed off. Beside its TopMetal2 `tool:` row, the top's mutants, the
+derivative's trunk, the lane's views and the three function rows remain open. Release 1.2 is not
+signed off either, for its trunk, its slow view and the same three function rows.
+
+## Release 1.2
+
+Release 1.2 is the two-lane block `jarvis_glrt`, hardened as one flat level, which is also its only
+sign-off level. It keeps run M's cells, placement and netlist (RTL 802f2aa) and changes only the
+trunk's wiring and the metal fill. Its figures come from `make signoff` in a clean clone of
+8d83809, and "sign-off" is the whole `signoff run` inside it.
+
+![Routed layout of release 1.2](runs/routed_layout.png)
+
+The routed two-lane design of release 1.2, 4941.60 x 1111.32 um, drawn from its GDS without
+TopMetal1, TopMetal2 and the metal fill. The twelve corner-turn macros (yellow) line both long
+edges, and the Metal5 straps cross the core.
 
 | run | verdict |
 |---|---|
 | `signoff run signoff/jarvis_glrt.toml --record` (the whole sign-off, inside `make signoff`) | SIGNOFF OPEN, 28 checks passed and `drc` open only on the TopMetal2 density item listed in `signoff/pending`, in 2,152 s |
 | `signoff run signoff/jarvis_glrt.toml --release` | SIGNOFF FAIL, 29 checks passed and `drc` failed on the same TopMetal2 density item alone, since a release allows no open item, in 2,205 s |
 
-Both runs judge the layout against the specification's limits in `signoff/jarvis_glrt.limits.toml`.
-From release 1.2 on, the sign-off's DRC also runs the kit's density rules (`density = true`).
-They pass on every layer that the block draws, but the command also holds the block to the die's
-TopMetal2 minimum (TM2.c, 25%), and TopMetal2 belongs to the chip, so the block draws none. That
-item stands in `signoff/pending` as a fault of the command (a `tool:` row), and the density part
-of `make kit-drc`, which leaves TopMetal2 to the chip and fails on any other density marker,
-stands in for it (`runs/kit_drc.rst`).
-
-The command does not measure every target of the specification, and the project's own scripts
-measure the rest. Their misses stand in `signoff/pending`, and those are the specification's items
-that release 1.2 leaves open:
-
-| item | figure | row in `signoff/pending` |
-|---|---|---|
-| clock trunk on Metal4 and Metal5 at double width and spacing | 99.996% of 265,659 um at the rule's width, no spacing miss (worst gap 0.420 um against 0.42 um) | `trunk` |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point, and at 0.2 ns and 0.1 pF one hold arc (reg_wdata[15]) is 2.17% off, on the safe side, open | release 1.2, 8d83809 |
-| loss study | more than 10 dB of extra SINR in 13 of 30 clutter cases | `loss_study` |
-| steady clutter | 0 of 11 groups pass | `steady_clutter` |
-| match with the double-precision reference | 588 cell and bin pairs beyond 2^-10 | `reference_match` |
-
-So release 1.2 is not signed off: the sign-off command leaves the TopMetal2 density item open, and
-so fails the release run, and the project's own checks leave these five rows open.
-
-## RTL freeze
-
-The RTL is frozen again at commit 802f2aa. It changed after the first freeze (1ac0a79) for one
-reason from the project's own reports: the loss study found the diagonal-average estimate
-indefinite in most clutter windows, with false alarms up to 0.13 at the default threshold, and
-the limit rule that it needed broke the 12-cycle chain from error power to k. The estimator now
-gives the lag-tapered estimate r(k)/(12 K), the lane holds the last completed predictor at a k
-on the limit, and the default ETA is 6320 (`runs/closure.rst`). The outline stayed as frozen:
-
-| figure | value |
-|---|---|
-| die (width x height) | 4941.60 x 1111.32 um |
-| core | 4932.96 x 1096.20 um, 4.5:1 |
-| utilization at the floorplan (scan-ready netlist and macros) | 61.64% |
-| utilization after placement and repair | 65.23% |
-| utilization after routing, fill cells left out | 67.74% |
-| synthesized cells (registers) | 124,545 (22,002) |
-| cells after placement, after routing (no fill) | 146,888, 155,023 |
-
-Figures from run M (`make check-routed` and the synthesis log). That freeze holds for release 1.2.
-The shared RTL changed after it for the four-lane derivative, for a reason from its design review
-(row D5): the lane's boundary registers and scan ports, and the top's lane valid and ready flops.
-The two-lane block built from the present RTL is not a release (see Four-lane derivative below).
-
-## Targets and results
-
-Release 1.2 keeps run M's cells, placement and netlist (RTL 802f2aa) and changes only the trunk's
-wiring and the metal fill. Its figures come from `make signoff` in a clean clone of 8d83809, and
-"sign-off" is the whole `signoff run` inside it. The function rows come from the RTL, which did not change, and
-their figures are those of run M at 6f6a96d, repeated in the same sign-off.
+The RTL is frozen for release 1.2 at commit 802f2aa. It changed after the first freeze (1ac0a79)
+because the loss study found the diagonal-average estimate indefinite in most clutter windows, and
+the estimator now gives the lag-tapered estimate r(k)/(12 K) (`runs/closure.rst`). The function
+rows below come from the RTL, which did not change, and their figures are those of run M at
+6f6a96d, repeated in the same sign-off.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
@@ -102,8 +170,8 @@ their figures are those of run M at 6f6a96d, repeated in the same sign-off.
 | register clock | 20 ns, asynchronous | met, as above | sign-off of release 1.2, 8d83809 |
 | throughput | at most 512 lane cycles a cell | 479.5 (`bench_lane_cycles_per_cell`), so two lanes cover 4,096-cell sweeps up to 1.49 kHz at the bound | sign-off of run M, 6f6a96d |
 | lane count | planned 4, accepted 2 to 5 | 2, the accepted count that the corrected size gives | specification, Cell count |
-| size | corrected to the synthesized count | 124,545 synthesized cells | run M, 6f6a96d |
-| outline | 4.5:1 at 62% utilization | see RTL freeze above | run M, 6f6a96d |
+| size | corrected to the synthesized count | 124,545 synthesized cells (22,002 registers) | run M, 6f6a96d |
+| outline | 4.5:1 at 62% utilization | core 4932.96 x 1096.20 um; 61.64% at the floorplan, 65.23% after placement and repair, 67.74% after routing without fill cells | run M, 6f6a96d |
 | die area | at most 5,491,700 um2 | 5,491,699 um2 (4941.60 x 1111.32 um) | run M, 6f6a96d |
 | constraints | the specification's uncertainty, port budgets, derates, drivers and loads | `sdc`, `constrained` and `exceptions` pass, `scan_en` timed in shift | sign-off of run M, 6f6a96d |
 | function | self-checking bench | every bench run passes, on the RTL and on both netlists (`bench`, `gatesim`) | sign-off of run M, 6f6a96d |
@@ -119,87 +187,13 @@ their figures are those of run M at 6f6a96d, repeated in the same sign-off.
 | the kit's whole DRC deck | clean | every part finished on 1.2's GDS: main and extra rules in eight windows with no marker of the block's own, the 512 off-grid Metal1 pin shapes of each SRAM instance the same as in the kit's own GDS of the macro, density met on every layer the block draws, antennas clean (`runs/kit_drc.rst`) | `make kit-drc` on 1.2's GDS, 219be2f |
 | metal density | 35% to 60% on Metal1 to Metal5, 25% to 70% on TopMetal1 | 44.51, 36.33, 36.45, 42.49 and 46.46% on Metal1 to Metal5, 34.65% on TopMetal1, with fill; TopMetal2 is the chip's (`doc/integration.rst`) | `make kit-drc` on 1.2's GDS, 219be2f |
 | scan | every chain shifts | 16 chains flushed in the simulator (`make scan-shift`) | release 1.2, 8d83809 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point, and at 0.2 ns and 0.1 pF one hold arc (reg_wdata[15]) is 2.17% off, on the safe side, open | release 1.2, 8d83809 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | written and checked (`make views`); the slow Liberty, timed alone, is within 0.01% of the block's graded arcs at the constraints' point, and at 0.2 ns and 0.1 pF one hold arc (`reg_wdata[15]`) is 2.17% off, on the safe side, open | release 1.2, 8d83809 |
 
-## What is open
-
-Each open item stands in `signoff/pending` with its figure and cause:
-
-- **Clock trunk.** 99.996% of the trunk lies on Metal4 and Metal5 at double width, with no
-  spacing miss. The trunk repair after the ECO redrew 119 of release 1.1's 121 off-rule pieces.
-  Two detours lie under another trunk net's Metal4, and the router drew 5.3 um of new pieces in
-  three redrawn nets where a removed detour had given a stack landing its minimum area
-  (`runs/trunk.rst`, two attempts).
-- **Hand-off views.** With the fill in the flow's extraction, one hold arc of the slow view is
-  2.17% off the block's own timing at 0.2 ns and 0.1 pF, where the worst register of the port
-  changes between the model's index points. The view asks for 9.5 ps more hold than the block needs.
-- **TopMetal2 density in the sign-off.** The sign-off's DRC holds the block to the die's TopMetal2
-  minimum, which is the chip's to meet (`doc/integration.rst`, Metal fill).
-- **Loss study.** The lag-tapered estimate gives no false alarm in clutter at the default
-  threshold and the least detection loss of the admissible estimates, but its taper still costs
-  more than 10 dB against the sample covariance in 13 of the 30 clutter cases.
-- **Steady clutter.** The same taper keeps steady clutter from being nulled deeply, so the
-  lane's steady-clutter check misses its weak targets, with and without receiver noise. No
-  estimate that is positive semidefinite by construction from the lag sums can avoid this.
-- **Reference match.** With a threshold placed at the statistic, 588 cell and bin pairs decide
-  differently from the double-precision twin farther than the specification's 2^-10, although
-  no decision differs at the four thresholds of the comparison run.
-
-The review of the changed estimate is in the design review table (rows T1 to T8), and each
-class of the closure has its record in `runs/closure.rst`.
-
-## Four-lane derivative
-
-The radar needs 2.4 kHz sweeps of 4,096 cells, which take four lanes. Four lanes are about 215,000
-cells, more than one level of the sign-off fits, so the derivative `jarvis_glrt_l4` hardens the
-lane once as the level `glrt_lane` and places it four times, with exactly the ports, clocks, modes
-and budgets of `jarvis_glrt` (the specification, sections Four-lane derivative, Lane level and
-Flat timing across the levels). Both designs are built from the same RTL and tested by the same
-bench, which takes its design from the design's JSON (`design.json`, `designs/jarvis_glrt_l4.json`,
-`designs/glrt_lane.json`).
-
-Both levels are routed to GDS and signed off by the command, the lane first, since the top's
-`levels` and `lvs` checks read the lane's passing run on the same GDS. The figures below come from
-`make signoff-derivative` in a clean clone of f67ac02 with an empty build folder and eight layout
-threads, run with nothing beside it (86 minutes, `runs/derivative_closure.rst`).
-
-| run | verdict |
-|---|---|
-| `signoff run signoff/glrt_lane.toml --record` | SIGNOFF PASS, 28 checks passed, 10.5 minutes, 5.5 GB (`runs/signoff_lane.txt`) |
-| `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF OPEN, 28 checks passed, 39.0 minutes, 10.2 GB (`runs/signoff_l4.txt`). Open as listed: `mutants` (25 of 30, the five survivors argued out of reach in `runs/bench.rst`) and `drc` on the die's TopMetal2 (0%, the chip's layer, a `tool:` row). The top is not signed off |
-
-| item | figure | run |
-|---|---|---|
-| bench, four lanes | all twelve runs pass with the two-lane block's detection words; 486.2 lane cycles a cell against 512 | both sign-offs |
-| cells | lane 44,997 synthesized and 53,483 routed; top 35,150 synthesized and 53,686 routed | sign-offs (`size`), `make derivative-utilization` |
-| outline | die 6030.24 x 1353.24 um (8,160,362 um2) against the goal of 8,160,400 um2, lanes 1918.08 x 642.60 um against 1,232,600 um2 | `goals` of both sign-offs |
-| utilization as the outline counts it | 62.00% at the floorplan, 69.00% after routing; the lane's own packing 75.45% | `make derivative-utilization` |
-| setup, slow corner | lane +0.441 ns, top +0.741 ns (by the lane's views), flat +0.280 ns in func and +0.693 ns in shift on each corner's parasitics as the sign-off forms them; flat +0.172 ns with the fill as grounded metal | sign-offs, `make derivative-levels-slack`, `make derivative-fill-timing` |
-| hold, fast corner | lane +0.053 ns, top +0.042 ns, flat +0.015 ns (+0.002 ns with the fill as grounded metal); the routed repair aims 0.09 ns past zero, and the derivative holds 11,444 hold buffers (1,181 a lane, 6,720 at the top) against 24,400 before | as above, `make hold-stages` in CI's build of f67ac02 |
-| clock skew, flat | `core_clk` 0.441 ns slow, 0.331 ns typical, 0.266 ns fast over the top's registers, the lanes' registers and the SRAMs' clock pins; `reg_clk` 0.133 ns slow; limit 0.6 ns | `make derivative-skew` |
-| static drop | at each level's sign-off power (41.05 mW a lane, 211.59 mW the top with its lanes): lane 0.098% (VDD) and 0.097% (VSS); top to the lanes' pins 0.318% and 0.348%; together 0.445%, against 1.5%, 1.5% and 3% | `make derivative-drop` |
-| clock trunk | 99.992% of 447,332 um at the rule's width (lane 99.994%, top 99.985%), no spacing miss, open (`runs/derivative_trunk.rst`) | `make derivative-trunk` |
-| metal density | die 44.30, 38.57, 40.70, 44.18 and 46.91% on Metal1 to Metal5 and 34.52% on TopMetal1; each lane window 42.87, 37.09, 40.41, 42.53 and 43.84% (`runs/derivative_density.rst`) | sign-off `drc` of the top, the lane's GDS |
-| antennas | sign-off `antenna` passes at both levels; the lane's abstract carries every pin's antenna values, and the top's router placed 12 diodes where 716 stood before (`runs/derivative_antenna.rst`) | sign-offs |
-| scan | all 16 chains of the flat design flushed | `make derivative-scan` |
-| global-route overflow | 0 at both levels, the top with Metal2 and Metal3 adjusted by 0.25 and the middle row's macros 60 um apart (`runs/derivative_hold_grt.rst`) | the stages' gates |
-| router violations | 0 at both levels, no unrouted net | `make lane-route-report l4-route-report` |
-| CI | 876 s (14.6 minutes) in a fresh clone with an empty home folder, both levels through detailed routing, fill and GDS | `.ci/run` on f67ac02 |
-
-Open rows of the derivative in `signoff/pending`: `jarvis_glrt_l4:mutants:all` (25 of 30),
-`jarvis_glrt_l4:drc:rule/TM2.c` (`tool:`), `derivative_trunk` (99.992%) and `lane_views` (about
-515 of 7,302 arcs a corner beyond 1% over the grid). The top is therefore not signed off.
-
-The derivative's RTL is frozen at commit 6d7c031, the last change under `rtl/`, with the design
-files of cedfdc4. No run of this pass asked for an RTL change. The outline for the limits is a die
-of 6030.24 x 1353.24 um, 8,160,362 um2, with the lane at 1918.08 x 642.60 um. Later RTL changes need
-a reason from a report, a review or a failing test.
-
-The lane's boundary registers (design review row D5) changed the shared RTL after the two-lane
-block's freeze. The two-lane block keeps its detection words in every bench run, its throughput
-figure moves from 479.5 to 480.5 lane cycles a cell (one cycle a cell for the pin register), and
-its routed netlist is proved equal to its RTL (`make equiv`). Release 1.2 stays what commit 8d83809
-builds. The two-lane block at the present commit is not a release.
+The block's hand-off views (`make views`) are GDS, LEF, Liberty for the three corners (the slow one
+derated to the grade), the netlist with and without the physical-only cells, SPEF and the SDC of
+mode func, described in `doc/integration.rst`. The review of the changed estimate is in the design
+review table (rows T1 to T8), and each class of the block's closure has its record in
+`runs/closure.rst`.
 
 ## Building and testing
 
@@ -207,54 +201,73 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the unit tests, the four-state start-up run, the testbench, coverage and mutation check
-through the sign-off command, synthesis, the layout through detailed routing and the final
-report, the floorplan and scan check on the placed and routed design, the trunk, skew, view,
-DEF comparison, DRC-window and route-report checks on their bad cases, the router's own DRC
+For the four-lane derivative CI runs the bench at both levels through the sign-off command, the
+lane and then the top through detailed routing, fill and GDS, with the early sign-off on each
+placement and the sign-off's placement, macro, grid, slack and electrical items on each routed
+level. It also runs the lane's views and their checks, the route reports, the lane's grid and
+grade checks and the top's floorplan and scan check with their bad cases, and the measures across
+the routed levels that need no further sign-off run (flat timing and flat skew on the sign-off's
+parasitics, trunk, utilization and the scan flush), with the hold of each routed stage (`make
+hold-stages`), the global-route gate's bad cases and the lane route report's key case. The static
+drop at each level's sign-off power, fill timing, the flat slack beside each level's and the lane's
+views over the grid need about 26 minutes of power, slack and timing runs, so CI leaves them to
+`make signoff-derivative`.
+
+For the two-lane block CI runs the unit tests, the four-state start-up run, the testbench, coverage
+and mutation check through the sign-off command, synthesis, the layout through detailed routing and
+the final report, the floorplan and scan check on the placed and routed design, the trunk, skew,
+view, DEF comparison, DRC-window and route-report checks on their bad cases, the router's own DRC
 reports and a count of unrouted nets on the routed design, the trunk and skew reports, the
 comparison of the final DEF with the route before the trunk ECO and of the fill with the route
-before it, the scan flush, the equivalence
-proof with its planted fault, `signoff run --early` on the placed design and the sign-off's
-placement, macro, grid, slack and electrical items on the routed one, which pass only while each
-failing item is listed in `signoff/pending`. The sign-off's routing and clock checks run only in
-`make signoff`. For the four-lane derivative CI runs the bench at both levels through the sign-off
-command, the lane and then the top through detailed routing, fill and GDS, with the early
-sign-off on each placement and the sign-off's placement, macro, grid, slack and electrical items on
-each routed level, the lane's views and their checks, the route reports, the lane's grid and grade
-checks and the top's floorplan and scan check with their bad cases, and the measures across the
-routed levels that need no further sign-off run (flat timing and flat skew on the sign-off's parasitics, trunk, utilization and the scan flush), with the hold of each routed stage (`make hold-stages`), the global-route gate's bad cases and the lane route report's key case. The static drop at each level's sign-off power, fill timing, the flat slack beside each level's and the lane's views over the grid need about 26 minutes of power, slack and timing runs, so CI leaves them to `make signoff-derivative`. The bench, our own tests, the layout and the derivative
-run in four lanes side by side, and each step prints its time (`runs/closure.rst`, CI time).
+before it, the scan flush, the equivalence proof with its planted fault, `signoff run --early` on
+the placed design and the sign-off's placement, macro, grid, slack and electrical items on the
+routed one. The sign-off's routing and clock checks run only in `make signoff`. Every gate of CI, at
+either design, passes a failing item only while `signoff/pending` lists it. The bench, our own tests, the
+layout and the derivative run in four lanes side by side, and each step prints its time
+(`runs/closure.rst`, CI time).
 
 `make signoff-derivative` rebuilds both levels of the derivative to GDS, runs the lane's own checks,
 the lane's whole sign-off, the top's route report and whole sign-off, every measure across the
-levels and the drop's bad case, one step at a time, each with its time and peak memory. In a
-clean clone of f67ac02 it took 86 minutes (`runs/derivative_closure.rst`). `make l4-density` gives
-the merged GDS's metal density per layer and lane window (about 20 minutes).
+levels and the drop's bad case, one step at a time, each with its time and peak memory. In a clean
+clone of f67ac02 it took 86 minutes (`runs/derivative_closure.rst`). On the routed levels:
 
-`make signoff` rebuilds the design to the GDS, runs every check of our own (unit tests,
+- `make l4-views` writes the top's hand-off views into `build/l4/views` (merged GDS, LEF with
+  antenna values, Liberty for the three corners with the slow one derated to the grade, the
+  netlists and SPEF of both levels, the SDC of mode func, the grade script and the trunk report),
+  and the lane's views into `build/l4/views/lane` (`doc/integration.rst`, Top hand-off views).
+- `make l4-view-checks` checks each of those views.
+- `make kit-drc` runs the kit's whole DRC deck outside CI, by default on the four-lane top's merged
+  GDS, in fourteen windows seven at a time for about 40 GB. The block's GDS is checked with
+  `make kit-drc KIT_DRC_GDS=build/flow/results/ihp-sg13g2/jarvis_glrt/base/6_final.gds
+  KIT_DRC_NAME=jarvis_glrt KIT_DRC_WINDOWS=8`.
+- `signoff run signoff/glrt_lane.toml --release` and `signoff run signoff/jarvis_glrt_l4.toml
+  --release` give the release verdicts, which allow no open item.
+- `make l4-density` gives the merged GDS's metal density per layer and lane window (about 20
+  minutes).
+
+`make signoff` rebuilds the two-lane block to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, the DEF comparison, trunk, skew, scan flush,
 equivalence and the hand-off views with their checks) and then the whole sign-off, which records
-its figures in `runs/signoff.csv`. For release 1.2 it took 53 minutes (3,179 s) and exit 0 in a clean clone
-(`runs/release.rst`). `make kit-drc` runs the kit's whole DRC deck, outside CI, in about 90
-minutes and 45 GB, `make fill-timing` measures what the fill does to slack and skew, and
-`make trunk-causes` writes the trunk's cause table. `make views`
-writes the hand-off views into `build/views` (see `doc/integration.rst`). Other targets:
-`make synth`, `make place`, `make route`, `make gds`, `make picture`, `make check`,
-`make check-routed`, `make route-report`, `make trunk`, `make skew`, `make scan-shift`, `make equiv`, `make early`,
-`make bench`, `make unit`, `make four-state` and `make grade`. The derivative's targets are
-`make lane-synth`, `lane-place`, `lane-grt`, `lane-views`, `lane-derate-once`, `lane-early`,
-`l4-synth`, `l4-outline`, `l4-place`, `l4-global-route`, `l4-timing`, `check-l4`, `l4-early`,
-`flat-place`, `derivative-bench`, `lane-gds`, `lane-view-checks`, `lane-route-report`, `l4-gds`,
-`l4-route-report`, `derivative-measures` (with `derivative-flat`, `derivative-levels-slack`,
-`derivative-fill-timing`, `derivative-lane-views` and `derivative-drop`) and `signoff-derivative`.
-Every stage is redone only when the content of its inputs changes, and the layout repeats exactly at its fixed thread count.
-Results go to `build/`, which may be a link to a cache folder.
+its figures in `runs/signoff.csv`. For release 1.2 it took 53 minutes (3,179 s) and exit 0 in a
+clean clone (`runs/release.rst`). `make fill-timing` measures what the fill does to slack and skew,
+and `make trunk-causes` writes the trunk's cause table. `make views` writes the block's hand-off
+views into `build/views`. Other targets: `make synth`, `make place`, `make route`, `make gds`,
+`make picture`, `make check`, `make check-routed`, `make route-report`, `make trunk`, `make skew`,
+`make scan-shift`, `make equiv`, `make early`, `make bench`, `make unit`, `make four-state` and
+`make grade`. The derivative's other targets are `make lane-synth`, `lane-place`, `lane-grt`,
+`lane-views`, `lane-derate-once`, `lane-early`, `l4-synth`, `l4-outline`, `l4-place`,
+`l4-global-route`, `l4-timing`, `check-l4`, `l4-early`, `flat-place`, `derivative-bench`,
+`lane-gds`, `lane-view-checks`, `lane-route-report`, `l4-gds`, `l4-route-report`,
+`derivative-measures` (with `derivative-flat`, `derivative-levels-slack`,
+`derivative-fill-timing`, `derivative-lane-views` and `derivative-drop`) and `hold-stages`. Every
+stage is redone only when the content of its inputs changes, and the layout repeats exactly at its
+fixed thread count. Results go to `build/`, which may be a link to a cache folder.
 
-The project needs the installed `signoff` command, which is its sign-off (`signoff/jarvis_glrt.toml`
-includes the specification's limits in `signoff/jarvis_glrt.limits.toml`), the IHP SG13G2 kit in
-`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3 with NumPy. The
-synthesis, layout, simulation and equivalence tools, their versions and the step each one runs
-are listed in `tools/README.rst`.
+The project needs the installed `signoff` command, which is its sign-off (each level's
+configuration in `signoff/` includes the specification's limits in its `.limits.toml`), the IHP
+SG13G2 kit in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, Verilator and Python 3 with
+NumPy. The synthesis, layout, simulation and equivalence tools, their versions and the step each
+one runs are listed in `tools/README.rst`.
 
 ## Repository
 
