@@ -358,6 +358,14 @@ registers of the top, 29,332 in the lanes and 12 macro clock pins, and
      - 0.586 to 0.665
      - 0.081
 
+We also timed the top alone on the same files, with the lanes read through
+their views as the sign-off reads them, in a timer session run by hand for
+these notes and not part of any target. The top's registers then arrive within
+1 ps of the flat run (2.370 to 2.704 ns late at the slow corner), and the
+lanes' clock pins at 0.820 to 0.902 ns (late) at the slow corner, 0.545 to
+0.608 ns at typical and 0.403 to 0.450 ns at fast. The lane's own tree makes
+up the rest from its clock pin to its registers.
+
 The port budgets count from the mean clock arrival at the registers, as in
 the block. The sign-off's ``clocks`` check reports that mean from the top's
 own timing, with the lanes read through their views, and the chip should
