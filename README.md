@@ -132,9 +132,10 @@ commit are:
 | `jarvis_glrt:drc:rule/TM2.c` | two-lane block, release 1.2 | `tool:` row, TopMetal2 at 0% against the die's 25% minimum, the chip's layer |
 
 The three function rows (`loss_study`, `steady_clutter`, `reference_match`) concern the estimate and
-the lane arithmetic, which both designs share. A `tool:` row is a fault of the sign-off command, and
-the kit's density run of `make kit-drc`, which leaves TopMetal2 to the chip and fails on any other
-density marker, stands in for it (`runs/kit_drc.rst`).
+the lane arithmetic, which both designs share. A `tool:` row is a fault of the sign-off command. The
+density part of `make kit-drc`, which leaves TopMetal2 to the chip and fails on any other density
+marker, stands in for it, on release 1.2's GDS in `runs/kit_drc.rst` and on the four-lane top's
+merged GDS in `runs/release.rst` (Release 2.0).
 
 Release 2.0 is not signed off. Beside its TopMetal2 `tool:` row, the top's mutants, the
 derivative's trunk, the lane's views and the three function rows remain open. Release 1.2 is not
@@ -146,12 +147,6 @@ Release 1.2 is the two-lane block `jarvis_glrt`, hardened as one flat level, whi
 sign-off level. It keeps run M's cells, placement and netlist (RTL 802f2aa) and changes only the
 trunk's wiring and the metal fill. Its figures come from `make signoff` in a clean clone of
 8d83809, and "sign-off" is the whole `signoff run` inside it.
-
-![Routed layout of release 1.2](runs/routed_layout.png)
-
-The routed two-lane design of release 1.2, 4941.60 x 1111.32 um, drawn from its GDS without
-TopMetal1, TopMetal2 and the metal fill. The twelve corner-turn macros (yellow) line both long
-edges, and the Metal5 straps cross the core.
 
 | run | verdict |
 |---|---|
