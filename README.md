@@ -98,7 +98,8 @@ catch 25 of 30 against the 85% that the limits ask.
 | function | self-checking bench | every bench run passes at four lanes with the two-lane block's detection words, on the RTL and on the netlists (`bench`, `gatesim`) | sign-offs, closure run of f67ac02 |
 | coverage | 90% of lines and branches | lane 99.73% and 98.92%, top 99.57% and 98.81%, each exclusion with its reason (`coverage`) | sign-offs, closure run of f67ac02 |
 | mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 16 of 20; top 25 of 30, open, and 16 of 20 (`mutants`, `runs/bench.rst`) | sign-offs, closure run of f67ac02 |
-| equivalence | final netlist equal to the RTL | proved at both levels (`equiv`, `rtl`) | sign-offs, closure run of f67ac02 |
+| equivalence | final netlist equal to the RTL | the final netlist proved equal to the synthesized one at both levels (`equiv`); against the RTL (`rtl`) every compare point proved but 298 of 25,851 at the top and 637 of 22,062 in the lane, which passed 64 random runs of 20,000 cycles | sign-offs, closure run of f67ac02 |
+| clock-domain crossings | every crossing synchronized and listed with its reason | `crossings` passes at both levels | sign-offs, closure run of f67ac02 |
 | scan | every chain shifts | all 16 chains of the flat design flushed in the simulator, 37,098 flops | `make derivative-scan`, closure run of f67ac02 |
 | the kit's whole DRC deck | clean | see `runs/release.rst`, Release 2.0 | see `runs/release.rst`, Release 2.0 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, the grade script and the trunk report | see `runs/release.rst`, Release 2.0 | see `runs/release.rst`, Release 2.0 |
