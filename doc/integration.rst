@@ -223,22 +223,25 @@ The worst point is a cell of the top's estimator on ``VSS``, at 7.40 mV from
 the feed points. That leaves the chip 28.6 mV (2.38%) of each rail from the
 supply to the feed points. Like the block's, the share holds only for the
 feed points above, and a chip grid with another pitch or offset needs the
-analysis again on its own crossings. The sign-off's ``ir`` check feeds the whole
-length of every strap, so it reads less drop than the feed points give.
+analysis again on its own crossings. The top's sign-off configuration lists no
+feed points, unlike the block's, so its ``ir`` check takes all 110 ``VDD`` and
+80 ``VSS`` pin shapes on TopMetal1 as ideal supplies along their whole length.
+It therefore reads less drop than the feed points give, and the chip's grid
+should be planned from the figures of ``make derivative-drop``.
 
 TopMetal2, fill and density
 ===========================
 
 The top routes and fills every layer from Metal1 to TopMetal1, so the chip
-must route nothing over it below TopMetal2. TopMetal2 belongs to the chip,
-and the top draws none, so its TopMetal2 density is 0%. The sign-off's ``drc`` runs the kit's density rules on the
-merged GDS and holds the top to the die's TopMetal2 minimum (TM2.c, 25%),
-which it fails with one marker at the die's centre (3015.12, 676.62) um. That
-item stands in ``signoff/pending`` as a ``tool:`` row
-(``jarvis_glrt_l4:drc:rule/TM2.c``), as the block's does. Every other density
-rule passed in the same run. The chip's TopMetal2 straps and its own
-TopMetal2 fill must bring the layer to between 25% and 70% over the chip, and
-they may cover the whole top.
+must route nothing over it below TopMetal2. TopMetal2 belongs to the chip, and
+the top draws none, so its TopMetal2 density is 0%. The sign-off's ``drc``
+runs the kit's density rules on the merged GDS and holds the top to the die's
+TopMetal2 minimum (TM2.c, 25%), which it fails with one marker at the die's
+centre (3015.12, 676.62) um. That item stands in ``signoff/pending`` as a
+``tool:`` row (``jarvis_glrt_l4:drc:rule/TM2.c``), as the block's does. Every
+other density rule passed in the same run. The chip's TopMetal2 straps and its
+own TopMetal2 fill must bring the layer to between 25% and 70% over the chip,
+and they may cover the whole top.
 
 Both levels are filled in their final stage. The lane is filled on Metal1 to
 Metal5, with its Metal2 and Metal3 fill packed between the routed wires by
