@@ -577,7 +577,8 @@ in the table.
      - ``make l4-view-checks``
    * - ``lane/``
      - the lane's views (see `The lanes as hard blocks`_)
-     - ``make lane-view-checks``
+     - ``make lane-view-checks``, ``make lane-derate-once`` and ``make
+       derivative-lane-views`` on the lane's own views
 
 The trunk report of the closure run gives 99.992% of 447,332 um of trunk on
 Metal4 and Metal5 at the rule's width, 99.994% in the lane and 99.985% in the
