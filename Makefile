@@ -670,7 +670,8 @@ signoff: gds
 # run one after another, so one sign-off runs at a time with nothing beside
 # it. Each step prints its time and the peak memory of its largest process.
 SIGNOFF_DERIVATIVE_STEPS := lane-gds lane-views lane-view-checks lane-route-report lane-derate-once signoff-lane \
-  l4-gds l4-route-report signoff-l4 derivative-measures check-derivative-drop-case
+  l4-gds l4-route-report signoff-l4 derivative-measures check-derivative-drop-case l4-views l4-view-checks \
+  derivative-equiv
 
 signoff-lane:
 	$(SIGNOFF) run signoff/glrt_lane.toml --record
@@ -678,18 +679,38 @@ signoff-lane:
 signoff-l4:
 	$(SIGNOFF) run signoff/jarvis_glrt_l4.toml --record
 
+# The release bars at both levels on the same build, the lane first, after
+# make signoff-derivative. A release allows no open item, so a level whose
+# whole sign-off is OPEN fails here.
+RELEASE_DERIVATIVE_STEPS := release-lane release-l4
+
+release-lane:
+	$(SIGNOFF) run signoff/glrt_lane.toml --release
+
+release-l4:
+	$(SIGNOFF) run signoff/jarvis_glrt_l4.toml --release
+
+release-derivative:
+	$(call timed_steps,release-derivative,$(RELEASE_DERIVATIVE_STEPS))
+
 signoff-derivative:
-	@mkdir -p $(BUILD)/signoff-derivative && rm -f $(BUILD)/signoff-derivative/steps.txt
+	$(call timed_steps,signoff-derivative,$(SIGNOFF_DERIVATIVE_STEPS))
+
+# Steps one after another, each with its time and the peak memory of its largest process
+# $(1) name, $(2) steps
+define timed_steps
+	@mkdir -p $(BUILD)/$(1) && rm -f $(BUILD)/$(1)/steps.txt
 	@failed=""; \
-	for step in $(SIGNOFF_DERIVATIVE_STEPS); do \
+	for step in $(2); do \
 	  start=$$(date +%s); \
-	  if /usr/bin/time -f "%M" -o $(BUILD)/signoff-derivative/$$step.peak $(MAKE) --no-print-directory $$step; \
+	  if /usr/bin/time -f "%M" -o $(BUILD)/$(1)/$$step.peak $(MAKE) --no-print-directory $$step; \
 	  then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
-	  peak=$$(tail -1 $(BUILD)/signoff-derivative/$$step.peak); \
-	  echo "signoff-derivative: $$step $$result in $$(($$(date +%s) - start)) s, peak $$((peak / 1024)) MB" \
-	    | tee -a $(BUILD)/signoff-derivative/steps.txt; \
+	  peak=$$(tail -1 $(BUILD)/$(1)/$$step.peak); \
+	  echo "$(1): $$step $$result in $$(($$(date +%s) - start)) s, peak $$((peak / 1024)) MB" \
+	    | tee -a $(BUILD)/$(1)/steps.txt; \
 	done; \
-	if [ -n "$$failed" ]; then echo "signoff-derivative: failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "$(1): failed:$$failed"; exit 1; fi
+endef
 
 # Metal density of the merged four-lane GDS per layer, over the die and in
 # each lane's window, as a measure beside the sign-off's density rules
@@ -937,7 +958,7 @@ ci-derivative:
 routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
-.PHONY: check-gds-digest-case l4-density floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
+.PHONY: release-lane release-l4 release-derivative check-gds-digest-case l4-density floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
   bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture \
   derivative-bench lane-early l4-early ci-derivative lane-routed-signoff l4-routed-signoff
