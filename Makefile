@@ -527,14 +527,18 @@ L4_VIEW_FILES := $(addprefix $(L4_VIEWS_DIR)/,jarvis_glrt_l4.gds jarvis_glrt_l4.
   glrt_lane.v glrt_lane_physical.v jarvis_glrt_l4.spef glrt_lane.spef jarvis_glrt_l4.sdc grade.tcl trunk.txt) \
   $(addprefix $(L4_VIEWS_LANE)/,glrt_lane.gds glrt_lane.lef $(foreach corner,slow typ fast,glrt_lane_$(corner).lib))
 
-l4-views: $(L4_VIEW_FILES)
+# The sweeps run side by side first, since every model takes its arcs from them
+l4-views: $(L4_VIEW_FINAL)
+	$(MAKE) --no-print-directory -j$(L4_ARCS_JOBS) $(foreach corner,slow typ fast,$(L4_ARCS)/$(corner)/sweep.txt \
+	  $(L4_ARCS)/$(corner)/top_check.txt)
+	$(MAKE) --no-print-directory -j$(L4_ARCS_JOBS) $(L4_VIEW_FILES)
 
 # Checks of the release's views, each of whose scripts rejects its bad case
 # in check-views-case and check-l4-views-case. The grid comparison of each
 # corner passes only while signoff/pending lists l4_views.
 L4_ARCS_TABLES := $(foreach corner,slow typ fast,$(L4_ARCS)/$(corner)/top.txt $(L4_ARCS)/$(corner)/view.txt)
 
-l4-view-checks: $(L4_VIEW_FILES)
+l4-view-checks: l4-views
 	$(MAKE) --no-print-directory -j$(L4_ARCS_JOBS) $(L4_ARCS_TABLES)
 	@mkdir -p $(L4_VIEW_CHECKS)
 	$(PYTHON) scripts/gds_digest.py $(L4_VIEWS_DIR)/jarvis_glrt_l4.gds $(L4_VIEWS_LANE)/glrt_lane.gds > $(L4_VIEW_CHECKS)/gds_digest.txt
@@ -930,7 +934,7 @@ l4-routed-signoff: $(L4_RESULTS)/6_final.odb
 CI_LANES := ci-bench+ci-tests+ci-layout+ci-derivative
 CI_DERIVATIVE := derivative-bench+lane-gds lane-views+lane-route-report+lane-early+check-lane-grid-case \
   lane-view-checks+lane-derate-once+check-lane-derate-case+lane-routed-signoff+l4-gds \
-  l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures-ci hold-stages
+  l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures-ci hold-stages derivative-equiv
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
   check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases check-l4-grt-case \
   check-hold-case check-gds-digest-case
