@@ -454,8 +454,9 @@ $(L4_VIEWS_LANE)/%: $(LANE_VIEWS)/% $(L4_VIEW_FINAL)
 # block's: the sweeps move the clock slew, the data slew and the output load
 # one at a time from the constraints' own point, and the check point moves all
 # three. The slow corner is timed under the grade and the others without
-# derates, as their views are written. Each view is then timed alone in a
-# wrapper under the same constraints.
+# derates, as their views are written. Both data edges are timed, so that
+# each edge's table comes from its own paths. Each view is then timed alone
+# in a wrapper under the same constraints.
 L4_ARCS := $(L4_VIEW_CHECKS)/arcs
 L4_ARCS_JOBS ?= 6
 L4_ARCS_SWEEPS := clock clock_high data data_high load
@@ -476,7 +477,7 @@ $(L4_ARCS)/$(1)/top_$(2).txt: $(L4_VIEW_FINAL) $(L4_VIEWS_WORK)/views.sdc script
 	@mkdir -p $$(@D)
 	ARCS_LIBERTY="$$(L4_VIEW_LIBERTY_$(L4_ARCS_ROLE_$(1)))" ARCS_NETLIST=$(L4_RESULTS)/6_final.v ARCS_TOP=jarvis_glrt_l4 \
 	  ARCS_SPEF=$(L4_RESULTS)/6_final.spef ARCS_SDC=$(L4_VIEWS_WORK)/views.sdc ARCS_ROLE=$(L4_ARCS_ROLE_$(1)) \
-	  ARCS_DERATES=$(L4_ARCS_DERATES_$(1)) ARCS_POINTS="$$(ARCS_POINTS_$(2))" ARCS_OUT=$$@.new \
+	  ARCS_DERATES=$(L4_ARCS_DERATES_$(1)) ARCS_EDGES=both ARCS_POINTS="$$(ARCS_POINTS_$(2))" ARCS_OUT=$$@.new \
 	  sta -no_splash -exit scripts/view_arcs.tcl > $$(@D)/top_$(2).log 2>&1 || { tail -5 $$(@D)/top_$(2).log; exit 1; }
 	mv $$@.new $$@
 endef
