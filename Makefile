@@ -674,8 +674,8 @@ signoff: gds
 # check reads the lane's run, then the measures across both levels. The steps
 # run one after another, so one sign-off runs at a time with nothing beside
 # it. Each step prints its time and the peak memory of its largest process.
-SIGNOFF_DERIVATIVE_STEPS := lane-gds lane-views lane-view-checks lane-route-report lane-derate-once signoff-lane \
-  l4-gds l4-route-report signoff-l4 derivative-measures check-derivative-drop-case l4-views l4-view-checks \
+SIGNOFF_DERIVATIVE_STEPS := lane-gds lane-fill-space lane-views lane-view-checks lane-route-report lane-derate-once \
+  signoff-lane l4-gds l4-fill-space l4-route-report signoff-l4 derivative-measures check-derivative-drop-case l4-views l4-view-checks \
   derivative-equiv
 
 signoff-lane:
@@ -837,6 +837,24 @@ check-kit-drc-case:
 	  --done "Completed running Antenna checks.",$(KIT_DRC_DIR)/part_unfinished_case.log,drc_windows part (unfinished),\
 	  tests/cases/kit_drc_part/expected_antenna.txt)
 
+# Fill width and spacing of each level's GDS by the kit's fill rules, which
+# the sign-off's deck leaves to the kit's extra rules
+FILL_SPACE_DIR := $(BUILD)/fill_space
+
+lane-fill-space: $(LANE_RESULTS)/6_final.gds
+	@mkdir -p $(FILL_SPACE_DIR)
+	$(PYTHON_EXE) scripts/check_fill_space.py --gds $< --report $(FILL_SPACE_DIR)/lane.txt
+
+l4-fill-space: $(L4_RESULTS)/6_final.gds
+	@mkdir -p $(FILL_SPACE_DIR)
+	$(PYTHON_EXE) scripts/check_fill_space.py --gds $< --report $(FILL_SPACE_DIR)/l4.txt
+
+check-fill-space-case:
+	@mkdir -p $(FILL_SPACE_DIR)
+	$(PYTHON_EXE) tests/cases/fill_space/make_case.py $(FILL_SPACE_DIR)/case.gds
+	$(call expect_failures,$(PYTHON_EXE) scripts/check_fill_space.py --gds $(FILL_SPACE_DIR)/case.gds \
+	  --report $(FILL_SPACE_DIR)/case.txt,$(FILL_SPACE_DIR)/case.log,check_fill_space,tests/cases/fill_space/expected_failures.txt)
+
 # The GDS digest ignores the writer's dates and nothing else
 check-gds-digest-case:
 	$(PYTHON_EXE) tests/cases/gds_digest/run_case.py $(BUILD)/gds_digest_case
@@ -934,11 +952,11 @@ l4-routed-signoff: $(L4_RESULTS)/6_final.odb
 # with the measures across the routed levels.
 CI_LANES := ci-bench+ci-tests+ci-layout+ci-derivative
 CI_DERIVATIVE := derivative-bench+lane-gds lane-views+lane-route-report+lane-early+check-lane-grid-case \
-  lane-view-checks+lane-derate-once+check-lane-derate-case+lane-routed-signoff+l4-gds \
-  l4-route-report+l4-routed-signoff+check-l4+l4-early+derivative-measures-ci hold-stages derivative-equiv
+  lane-view-checks+lane-fill-space+lane-derate-once+check-lane-derate-case+lane-routed-signoff+l4-gds \
+  l4-route-report+l4-routed-signoff+l4-fill-space+check-l4+l4-early+derivative-measures-ci hold-stages derivative-equiv
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
   check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases check-l4-grt-case \
-  check-hold-case check-gds-digest-case
+  check-hold-case check-gds-digest-case check-fill-space-case
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad
@@ -963,7 +981,7 @@ ci-derivative:
 routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(call run_steps,routed-checks,$(ROUTED_CHECKS))
 
-.PHONY: release-lane release-l4 release-derivative check-gds-digest-case l4-density floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
+.PHONY: lane-fill-space l4-fill-space check-fill-space-case release-lane release-l4 release-derivative check-gds-digest-case l4-density floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
   bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture \
   derivative-bench lane-early l4-early ci-derivative lane-routed-signoff l4-routed-signoff

@@ -145,7 +145,41 @@ proc cut_away {piece box} {
   return $pieces
 }
 
+# Pieces of one shape either touch or keep the fill spacing (MFil.b), since
+# two cuts close together can leave a gap narrower than it; the smaller of
+# two such pieces is dropped
+proc spaced_pieces {pieces space} {
+  set kept {}
+  foreach piece [lsort -decreasing -command {apply {{a b} {
+      lassign $a l1 b1 r1 t1
+      lassign $b l2 b2 r2 t2
+      expr {($r1 - $l1) * ($t1 - $b1) < ($r2 - $l2) * ($t2 - $b2) ? -1 : 1}
+    }}} $pieces] {
+    lassign $piece left bottom right top
+    set clear 1
+    foreach other $kept {
+      lassign $other x1 y1 x2 y2
+      set dx [expr {max($x1, $left) - min($x2, $right)}]
+      set dy [expr {max($y1, $bottom) - min($y2, $top)}]
+      if {$dx <= 0 && $dy <= 0} {
+        continue
+      }
+      set gap [expr {$dx > 0 && $dy > 0 ? hypot($dx, $dy) : max($dx, $dy)}]
+      if {$gap < $space} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend kept $piece
+    }
+  }
+  return $kept
+}
+
 set least_width [expr {round(1.0 * $units)}]
+set fill_space [expr {round(0.42 * $units)}]
+set dropped 0
 set removed 0
 set cut 0
 set removed_on [dict create]
@@ -190,17 +224,25 @@ foreach fill [$block getFills] {
     }
     set pieces $next
   }
+  set wide {}
   foreach piece $pieces {
     lassign $piece x1 y1 x2 y2
     if {$x2 - $x1 >= $least_width && $y2 - $y1 >= $least_width} {
-      odb::dbFill_create $block 0 0 $layer $x1 $y1 $x2 $y2
-      incr cut
+      lappend wide $piece
     }
+  }
+  set spaced [spaced_pieces $wide $fill_space]
+  incr dropped [expr {[llength $wide] - [llength $spaced]}]
+  foreach piece $spaced {
+    lassign $piece x1 y1 x2 y2
+    odb::dbFill_create $block 0 0 $layer $x1 $y1 $x2 $y2
+    incr cut
   }
 }
 dict for {layer count} $removed_on {
   puts "fill_keepout: $count $layer fill shapes removed"
 }
-puts "fill_keepout: $removed of $total fill shapes removed or cut back ($cut pieces kept) near $macros macros, $trunk_nets trunk nets and $pins port pins"
+puts "fill_keepout: $removed of $total fill shapes removed or cut back ($cut pieces kept, $dropped dropped closer than\
+  the fill spacing to another piece) near $macros macros, $trunk_nets trunk nets and $pins port pins"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
