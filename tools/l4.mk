@@ -26,7 +26,7 @@ OUTLINE_DIR ?= $(BUILD)/outline
 LANE_NETLIST ?= $(BUILD)/glrt_lane/synth/glrt_lane.synth.v
 
 # Synthesis, the lane's slow view read last as a macro's
-$(L4_SYNTH_DIR)/inputs.sha256: $(GRADE_DIR)/grade.tcl FORCE
+$(L4_SYNTH_DIR)/inputs.sha256: $(GRADE_DIR)/grade.tcl $(LANE_LIB_slow) FORCE
 	$(call synth_stamp,$(L4_SOURCES) $(SYNTH_SDC) $(LANE_LIB_slow),TOP=jarvis_glrt_l4)
 
 $(L4_NETLIST): $(L4_SYNTH_DIR)/inputs.sha256
@@ -72,7 +72,7 @@ endef
 
 L4_STAMPS := $(L4_LAYOUT_DIR)/stamps
 
-$(L4_STAMPS)/1_synth.sha256: $(L4_NETLIST) $(SYNTH_SDC) $(L4_LANE_VIEWS) $(GRADE_DIR)/grade.tcl layout-tool FORCE
+$(L4_STAMPS)/1_synth.sha256: $(L4_NETLIST) $(SYNTH_SDC) $(L4_LANE_VIEWS) $(LANE_LIB_typ) $(GRADE_DIR)/grade.tcl layout-tool FORCE
 	$(call l4_stamp,$(L4_NETLIST) $(SYNTH_SDC) $(L4_LANE_VIEWS) $(GRADE_DIR)/grade.tcl)
 
 $(L4_RESULTS)/1_synth.odb: $(L4_STAMPS)/1_synth.sha256
