@@ -535,7 +535,7 @@ l4-views: $(L4_VIEW_FINAL)
 	$(MAKE) --no-print-directory -j$(L4_ARCS_JOBS) $(L4_VIEW_FILES)
 
 # Checks of the release's views, each of whose scripts rejects its bad case
-# in check-views-case and check-l4-views-case. The grid comparison of each
+# in check-views-case. The grid comparison of each
 # corner passes only while signoff/pending lists l4_views.
 L4_ARCS_TABLES := $(foreach corner,slow typ fast,$(L4_ARCS)/$(corner)/top.txt $(L4_ARCS)/$(corner)/view.txt)
 

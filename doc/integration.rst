@@ -529,8 +529,8 @@ Top hand-off views
 ==================
 
 ``make l4-views`` writes the top's views into ``build/l4/views`` from the
-final layouts of both levels, and ``make l4-view-checks`` checks every file
-in the table.
+final layouts of both levels. The last column gives the target that checks
+each file.
 
 .. list-table::
    :header-rows: 1
@@ -571,13 +571,15 @@ in the table.
    * - ``grade.tcl``
      - the derates by corner and the transition limits (see `Long-life
        grade`_)
-     - ``make l4-view-checks``
+     - a copy of the grade that ``make unit`` tests
    * - ``trunk.txt``
      - the clock trunk report over both levels, the lane counted four times
-     - ``make l4-view-checks``
+     - ``make derivative-trunk``, whose bad case runs in ``make
+       check-derivative-cases``
    * - ``lane/``
      - the lane's views (see `The lanes as hard blocks`_)
-     - ``make lane-view-checks``, ``make lane-derate-once`` and ``make
+     - ``make l4-view-checks`` on these copies, and ``make
+       lane-view-checks``, ``make lane-derate-once`` and ``make
        derivative-lane-views`` on the lane's own views
 
 The trunk report of the closure run gives 99.992% of 447,332 um of trunk on
