@@ -1230,10 +1230,11 @@ TopMetal1 or below over the block, its supply straps included, and reaches
 the signal pins from outside the outline. TopMetal2 belongs to the chip, which
 runs its supply straps there (see `Chip straps`_).
 
-The GDS has no metal fill. The kit's density rules, run on release 1.0's GDS
-(``runs/kit_drc.rst``), find every metal from Metal1 (30.6%) to TopMetal1
-(6.2%) under its minimum density, so the chip's fill must bring the block's
-area up to the kit's limits.
+The GDS of release 1.2 carries the block's own metal fill on Metal1 to
+TopMetal1 (see `Metal fill`_), so the chip adds no fill inside the outline
+below TopMetal2. Release 1.0 and 1.1 had no fill, and there the kit's density
+rules (``runs/kit_drc.rst``) found every metal from Metal1 (30.6%) to
+TopMetal1 (6.2%) under its minimum.
 
 Hand-off views
 ==============
