@@ -200,8 +200,10 @@ The test command, which CI runs through `.ci/run`, is
 For the four-lane derivative CI runs the bench at both levels through the sign-off command, the
 lane and then the top through detailed routing, fill and GDS, with the early sign-off on each
 placement and the sign-off's placement, macro, grid, slack and electrical items on each routed
-level. It also runs the lane's views and their checks, the route reports, the lane's grid and
-grade checks and the top's floorplan and scan check with their bad cases, and the measures across
+level. It also runs the lane's views and their checks, the route reports, the fill's width and
+spacing by the kit's fill rules at both levels, the lane's grid and grade checks and the top's
+floorplan and scan check with their bad cases, the proof of each level's final netlist against
+its RTL with a planted fault at each (`make derivative-equiv`), and the measures across
 the routed levels that need no further sign-off run (flat timing and flat skew on the sign-off's
 parasitics, trunk, utilization and the scan flush), with the hold of each routed stage (`make
 hold-stages`), the global-route gate's bad cases and the lane route report's key case. The static
@@ -212,7 +214,8 @@ views over the grid need about 26 minutes of power, slack and timing runs, so CI
 For the two-lane block CI runs the unit tests, the four-state start-up run, the testbench, coverage
 and mutation check through the sign-off command, synthesis, the layout through detailed routing and
 the final report, the floorplan and scan check on the placed and routed design, the trunk, skew,
-view, DEF comparison, DRC-window and route-report checks on their bad cases, the router's own DRC
+view, DEF comparison, DRC-window, route-report, GDS digest and fill-spacing checks on their bad
+cases, the router's own DRC
 reports and a count of unrouted nets on the routed design, the trunk and skew reports, the
 comparison of the final DEF with the route before the trunk ECO and of the fill with the route
 before it, the scan flush, the equivalence proof with its planted fault, `signoff run --early` on
@@ -236,8 +239,13 @@ clone of f67ac02 it took 86 minutes (`runs/derivative_closure.rst`). On the rout
   GDS, in fourteen windows seven at a time for about 40 GB. The block's GDS is checked with
   `make kit-drc KIT_DRC_GDS=build/flow/results/ihp-sg13g2/jarvis_glrt/base/6_final.gds
   KIT_DRC_NAME=jarvis_glrt KIT_DRC_WINDOWS=8`.
-- `signoff run signoff/glrt_lane.toml --release` and `signoff run signoff/jarvis_glrt_l4.toml
-  --release` give the release verdicts, which allow no open item.
+- `make release-derivative` runs `signoff run signoff/glrt_lane.toml --release` and then
+  `signoff run signoff/jarvis_glrt_l4.toml --release`, each with its time and peak memory. These
+  give the release verdicts, which allow no open item.
+- `make derivative-equiv` proves the final netlists of the lane and of the top, with the lanes as
+  black boxes, equal to their RTL, and shows that a planted fault at each level is found.
+- `make lane-fill-space` and `make l4-fill-space` check the width and spacing of the fill in each
+  level's GDS by the kit's fill rules.
 - `make l4-density` gives the merged GDS's metal density per layer and lane window (about 20
   minutes).
 
