@@ -671,12 +671,15 @@ signoff: gds
 
 # The four-lane derivative from a clean checkout: each level to GDS with its
 # own checks and its whole sign-off, the lane first because the top's levels
-# check reads the lane's run, then the measures across both levels. The steps
-# run one after another, so one sign-off runs at a time with nothing beside
-# it. Each step prints its time and the peak memory of its largest process.
+# check reads the lane's run, then the measures across both levels. Targets
+# joined by + run side by side. The top's views are written beside its
+# sign-off, which never runs beside another whole sign-off, and the measures
+# beside the views' checks. The views and the measures are kept apart because
+# both write the trunk report. Each step prints its time and the peak memory
+# of its largest process.
 SIGNOFF_DERIVATIVE_STEPS := lane-gds lane-fill-space lane-views lane-view-checks lane-route-report lane-derate-once \
-  signoff-lane l4-gds l4-fill-space l4-route-report signoff-l4 derivative-measures check-derivative-drop-case l4-views l4-view-checks \
-  derivative-equiv
+  signoff-lane l4-gds l4-fill-space l4-route-report signoff-l4+l4-views derivative-measures+l4-view-checks+derivative-equiv \
+  check-derivative-drop-case
 
 signoff-lane:
 	$(SIGNOFF) run signoff/glrt_lane.toml --record
@@ -702,13 +705,16 @@ signoff-derivative:
 	$(call timed_steps,signoff-derivative,$(SIGNOFF_DERIVATIVE_STEPS))
 
 # Steps one after another, each with its time and the peak memory of its largest process
-# $(1) name, $(2) steps
+# $(1) name, $(2) steps, the targets of one step joined by +
 define timed_steps
 	@mkdir -p $(BUILD)/$(1) && rm -f $(BUILD)/$(1)/steps.txt
 	@failed=""; \
 	for step in $(2); do \
 	  start=$$(date +%s); \
-	  if /usr/bin/time -f "%M" -o $(BUILD)/$(1)/$$step.peak $(MAKE) --no-print-directory $$step; \
+	  targets=$$(echo $$step | tr + ' '); \
+	  jobs=$$(echo $$targets | wc -w); \
+	  if /usr/bin/time -f "%M" -o $(BUILD)/$(1)/$$step.peak \
+	    $(MAKE) --no-print-directory -j$$jobs --output-sync=target $$targets; \
 	  then result=passed; else result=FAILED; failed="$$failed $$step"; fi; \
 	  peak=$$(tail -1 $(BUILD)/$(1)/$$step.peak); \
 	  echo "$(1): $$step $$result in $$(($$(date +%s) - start)) s, peak $$((peak / 1024)) MB" \
