@@ -6,6 +6,110 @@ its density rules. The kit's extra rules (``sg13g2_maximal.drc``) and its
 antenna deck are outside it. ``make kit-drc`` runs the whole deck through the
 kit's own driver, ``run_drc.py``, outside CI and ``make signoff``.
 
+Release 2.0
+-----------
+
+Release 2.0 is the four-lane top ``jarvis_glrt_l4``, whose merged GDS holds
+the top's own cells and fill, the twelve SRAM macros and four copies of the
+lane ``glrt_lane`` with the lane's fill. Its die is 6030.24 x 1353.24 um, 1.5
+times the block's, so ``make kit-drc`` cuts it into fourteen windows of
+430.7 um with 160 um of halo and runs seven at a time.
+
+The first run and the fill fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first run took the merged GDS of the closure run of f67ac02 (sha256
+e20d3b85...). Its windows and density part finished. The extra rules found
+60 markers of the design's own, on the filler shapes::
+
+    M2Fil.b   52   Metal2 fill closer than 0.42 um to other Metal2 fill
+    M3Fil.b    8   Metal3 fill, the same
+
+That is 13 on Metal2 and 2 on Metal3 in each of the four lanes, and none in
+the top's own fill. The lane's fill stage packs fill shapes and then cuts
+keep-out areas from them (``flow/fill_keepout.tcl``). Where two keep-out cuts
+fall close together across one packed shape, they leave two pieces of it from
+0.045 to 0.19 um apart, which the kit's fill spacing rule does not allow. The
+stage now drops the smaller of two pieces of one shape that lie closer than
+0.42 um, which takes out 15 of the lane's 207,740 fill shapes. A new check,
+``scripts/check_fill_space.py`` (``make lane-fill-space`` and ``make
+l4-fill-space``), measures fill width and spacing per layer by the kit's fill
+rules on the filler datatype. On the old merged GDS it reports the same 60
+pairs as the deck, on the rebuilt lane none, and its bad case runs in CI.
+
+The antenna part of that run was still running when the machine was
+restarted and gave no result. That run also shared the machine with timing
+and equivalence runs and, for its last hour, with a sign-off, so its times are
+not used here.
+
+The release run
+~~~~~~~~~~~~~~~
+
+The deck then ran on the merged GDS of the fixed layout, built by ``make
+l4-gds LAYOUT_THREADS=8`` in a clean clone of commit 4035cbc with an empty
+build folder (7:57, both levels from the RTL). Its digest is::
+
+    cfa668e64a53d0f161d620a84c2bf25fe9645ab45911ddaee4852feee8f6136c
+
+The later commits up to the release change no layout input, and the release
+run's GDS has the same digest (``runs/release.rst``, Release 2.0). ``make
+kit-drc`` took 2 h 36 min (00:21 to 02:57 UTC) with nothing else running on
+the machine apart from a two-second test of the make steps. It ended with exit
+0, and every part finished and reported:
+
+==============================  ==========  =========  ======================================
+part                            wall time   peak       markers
+==============================  ==========  =========  ======================================
+main and extra rules, w0, w13   37:41,      3.7 GB     none in the cores
+                                38:06
+main and extra rules, w1 to w4  47:47 to    4.6 to     none in the cores
+and w9 to w12                   55:05       5.1 GB
+main and extra rules, w5 to w8  1:03:22 to  5.8 to     none in the cores
+(the SRAM rows)                 1:06:56     6.0 GB
+the kit's SRAM cell alone       8:55        1.2 GB     512, all ``metal1_pin_Offgrid``
+density, whole GDS              20:46       2.0 GB     TM2.c only (TopMetal2, the chip's)
+antennas, whole GDS             34:35       9.2 GB     none
+==============================  ==========  =========  ======================================
+
+The windows ran seven at a time, and the machine's used memory stayed under
+26 GB. Density and antennas ran together after them, in deep mode on four
+threads. The antennas needed 9.2 GB, less than the block's 13.4 GB on a
+smaller die.
+
+The merge finds no marker of the design's own in any of the fourteen cores,
+so the fill fix cleared the 60 fill markers and left nothing new. Each of the
+twelve SRAM instances holds the 512 off-grid Metal1 pin markers that the same
+driver finds on the kit's own GDS of ``RM_IHPSG13_1P_512x32_c2_bm_bist``::
+
+    kit cell RM_IHPSG13_1P_512x32_c2_bm_bist at (2071.680, 582.120): 512 of the kit's 512 markers
+    ...
+    kit cell RM_IHPSG13_1P_512x32_c2_bm_bist at (3541.920, 582.120): 512 of the kit's 512 markers
+    markers: 0 in 0 rules, 14 windows
+    chip's rule TM2.c: 1 markers, first at (3015.12, 676.62)
+    markers: 0 in 0 rules, density
+    markers: 0 in 0 rules, antenna
+
+The markers that remain are therefore the kit's SRAM cell's own off-grid pin
+shapes (6,144 in all) and the die's TopMetal2 minimum, which is the chip's
+layer. Density passes on every layer that the top draws:
+
+=========  ========  ===========
+layer      global    kit's range
+=========  ========  ===========
+Activ      35.30%    35 to 55%
+GatPoly    19.73%    15% or more
+Metal1     44.35%    35 to 60%
+Metal2     38.67%    35 to 60%
+Metal3     40.75%    35 to 60%
+Metal4     44.30%    35 to 60%
+Metal5     46.95%    35 to 60%
+TopMetal1  34.61%    25 to 70%
+TopMetal2  0%        the chip's
+=========  ========  ===========
+
+Activ has 0.30 points of margin over its minimum. The top draws no Activ fill,
+so the figure comes from the cells, the taps and the macros alone.
+
 Release 1.2
 -----------
 
