@@ -672,13 +672,13 @@ signoff: gds
 # The four-lane derivative from a clean checkout: each level to GDS with its
 # own checks and its whole sign-off, the lane first because the top's levels
 # check reads the lane's run, then the measures across both levels. Targets
-# joined by + run side by side. The top's views are written beside its
-# sign-off, which never runs beside another whole sign-off, and the measures
-# beside the views' checks. The views and the measures are kept apart because
-# both write the trunk report. Each step prints its time and the peak memory
-# of its largest process.
+# joined by + run side by side. Only the top's views are written beside its
+# sign-off, which starts no make of its own. Two steps that both run make on
+# the layouts must never run together, because each rewrites the stages'
+# input stamps and one can move a stamp away under the other. Each step
+# prints its time and the peak memory of its largest process.
 SIGNOFF_DERIVATIVE_STEPS := lane-gds lane-fill-space lane-views lane-view-checks lane-route-report lane-derate-once \
-  signoff-lane l4-gds l4-fill-space l4-route-report signoff-l4+l4-views derivative-measures+l4-view-checks+derivative-equiv \
+  signoff-lane l4-gds l4-fill-space l4-route-report signoff-l4+l4-views derivative-measures l4-view-checks derivative-equiv \
   check-derivative-drop-case
 
 signoff-lane:

@@ -227,9 +227,8 @@ layout and the derivative run in four lanes side by side, and each step prints i
 
 `make signoff-derivative` rebuilds both levels of the derivative to GDS, runs the lane's own checks,
 the lane's whole sign-off, the top's route report and whole sign-off, every measure across the
-levels and the drop's bad case, each step with its time and peak memory. The top's views are
-written beside its sign-off, and the measures run beside the views' checks and the proofs, but
-never two whole sign-offs together. In a clean
+levels and the drop's bad case, each step with its time and peak memory. Only the top's views are
+written beside its sign-off, and every other step runs alone. In a clean
 clone of f67ac02 it took 86 minutes (`runs/derivative_closure.rst`). On the routed levels:
 
 - `make l4-views` writes the top's hand-off views into `build/l4/views` (merged GDS, LEF with
