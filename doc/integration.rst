@@ -25,12 +25,12 @@ it as written, and the long-life grade is the same. The specification
 describes the top's outline and floorplan (Four-lane derivative) and the
 lane's own level (Lane level).
 
-Every figure in this part comes from the closure run of f67ac02, which is
-``make signoff-derivative`` in a clean clone of commit f67ac02 with an empty
-build folder (``runs/derivative_closure.rst``), unless the text names another
-run. The sign-off gave ``SIGNOFF PASS`` for the lane and ``SIGNOFF OPEN`` for
-the top in that run, with the top's ``mutants`` and the TopMetal2 density
-item open (``runs/signoff_lane.txt``, ``runs/signoff_l4.txt``).
+Every figure in this part comes from the release run of e8fad4d, which is
+``make signoff-derivative`` in a clean clone of commit e8fad4d with an empty
+build folder and eight layout threads, unless the text names another run. The
+sign-off gave ``SIGNOFF PASS`` for the lane and ``SIGNOFF OPEN`` for the top in
+that run, with the top's ``mutants`` and the TopMetal2 density item open
+(``runs/signoff_lane.txt``, ``runs/signoff_l4.txt``).
 
 Top outline and pins
 ====================
@@ -48,7 +48,7 @@ of both short edges. The clock pins have fixed places where their trunks
 start, ``clk`` at the centre of the south edge and ``reg_clk`` at the centre
 of the west channel. The pin placer chose the other positions.
 
-.. list-table:: Signal pins of the top, from its final DEF in the closure run of f67ac02
+.. list-table:: Signal pins of the top, from its final DEF in the release run of e8fad4d
    :header-rows: 1
    :widths: 14 38 6 9 7 14 12
 
@@ -128,7 +128,7 @@ lane's supply pins are its own horizontal Metal5 straps, 11 of ``VDD`` and 11
 of ``VSS`` at a pitch of 60.48 um, and the top's TopMetal1 straps cross the
 lanes and join those straps with a via stack wherever the nets meet.
 
-.. list-table:: TopMetal1 supply straps of the top, closure run of f67ac02
+.. list-table:: TopMetal1 supply straps of the top, release run of e8fad4d
    :header-rows: 1
 
    * - net
@@ -189,9 +189,9 @@ out. The limits give the top 1.5% from its supply pins to any cell pin or
 lane pin, and the lane 1.5% from its own supply pins, and ``make
 derivative-drop`` holds the sum to 3%. It runs at each level's sign-off
 power, from the bench's workload at the typical corner, which is 41.05 mW a
-lane and 211.59 mW for the top with its lanes.
+lane and 211.04 mW for the top with its lanes.
 
-.. list-table:: Static drop at the typical corner, closure run of f67ac02
+.. list-table:: Static drop at the typical corner, release run of e8fad4d
    :header-rows: 1
 
    * - part
@@ -212,22 +212,23 @@ lane and 211.59 mW for the top with its lanes.
      - 0.445%
    * - top, from the feed points to any of its own cells
      - ``make derivative-drop``
-     - 0.512% (6.14 mV)
-     - 0.617% (7.40 mV)
+     - 0.580% (6.96 mV)
+     - 0.753% (9.03 mV)
    * - top, fed over every TopMetal1 pin shape as an ideal supply
      - sign-off ``ir`` of the top
      - 0.306% (3.67 mV)
      - 0.335% (4.02 mV)
 
-The worst point is a cell of the top's estimator on ``VSS``, at 7.40 mV from
-the feed points. That leaves the chip 28.6 mV (2.38%) of each rail from the
-supply to the feed points. Like the block's, the share holds only for the
-feed points above, and a chip grid with another pitch or offset needs the
-analysis again on its own crossings. The top's sign-off configuration lists no
-feed points, unlike the block's, so its ``ir`` check takes all 110 ``VDD`` and
-80 ``VSS`` pin shapes on TopMetal1 as ideal supplies along their whole length.
-It therefore reads less drop than the feed points give, and the chip's grid
-should be planned from the figures of ``make derivative-drop``.
+The worst point is a filler cell of the top at (4097.28, 514.08) um on
+``VSS``, at 9.03 mV from the feed points. That leaves the chip 27.0 mV (2.25%)
+of each rail from the supply to the feed points. Like the block's, the share
+holds only for the feed points above, and a chip grid with another pitch or
+offset needs the analysis again on its own crossings. The top's sign-off
+configuration lists no feed points, unlike the block's, so its ``ir`` check
+takes all 110 ``VDD`` and 80 ``VSS`` pin shapes on TopMetal1 as ideal supplies
+along their whole length. It therefore reads less drop than the feed points
+give, and the chip's grid should be planned from the figures of ``make
+derivative-drop``.
 
 TopMetal2, fill and density
 ===========================
@@ -251,7 +252,7 @@ layer free. The merged GDS takes each lane from the lane's own GDS, fill
 included. The chip's own fill must leave Metal1 to TopMetal1 inside the top's
 outline alone.
 
-.. list-table:: Metal density, closure run of f67ac02 (``runs/derivative_density.rst``)
+.. list-table:: Metal density, die in the release run of e8fad4d, lane window in the closure run of f67ac02 (``runs/derivative_density.rst``)
    :header-rows: 1
 
    * - layer
@@ -259,27 +260,27 @@ outline alone.
      - lane window (%)
      - the kit's minimum (%)
    * - Metal1
-     - 44.30
+     - 44.35
      - 42.87
      - 35
    * - Metal2
-     - 38.57
+     - 38.67
      - 37.09
      - 35
    * - Metal3
-     - 40.70
+     - 40.75
      - 40.41
      - 35
    * - Metal4
-     - 44.18
+     - 44.30
      - 42.53
      - 35
    * - Metal5
-     - 46.91
+     - 46.95
      - 43.84
      - 35
    * - TopMetal1
-     - 34.52
+     - 34.61
      - not measured
      - 25
    * - TopMetal2
@@ -291,8 +292,8 @@ The die's figures come from the kit's density deck inside the sign-off's
 ``drc``. A lane window is the lane's own GDS, which each of the four lane
 windows of the merged die holds unchanged. TopMetal1 over a lane is the top's
 metal, which only the merged GDS holds, and ``make l4-density`` was not run in
-the closure run, so that figure is missing. Activ is at 35.34% over the die,
-0.34 points above the kit's minimum, from the cells and fill cells alone.
+either run, so that figure is missing. Activ is at 35.30% over the die,
+0.30 points above the kit's minimum, from the cells and fill cells alone.
 Nothing in the flow fills Activ, so that margin is thin.
 
 The kit's whole deck on the merged GDS (``make kit-drc``) is recorded with the
@@ -313,8 +314,12 @@ reach each pin on its own layer.
 
 The top's tree drives the lanes' clock pins earlier than its own registers,
 by the lane's insertion delay from the clock tree path of its view (1.362 ns
-at the slow corner and no input slew in the closure run), so that the
-arrivals at the lanes' registers line up with the top's. The table gives the insertion delay that the chip sees at every
+at the slow corner and no input slew in the release run), so that the
+arrivals at the lanes' registers come near the top's. In the release run they
+do not line up well. At the slow corner the lanes' registers arrive from 2.206
+to 2.549 ns and the top's from 2.509 to 2.778 ns, and the skew of 0.572 ns
+leaves 28 ps of the 0.6 ns limit, where the closure layout of f67ac02 had
+0.441 ns. The table gives the insertion delay that the chip sees at every
 register and SRAM clock pin of both levels, measured from the clock pin
 driven by ``sg13g2_buf_2``. It comes from ``make derivative-skew``, which
 times both final netlists together with the sign-off's extraction of each
@@ -322,7 +327,7 @@ level and the design's constraints in mode func. ``core_clk`` reaches 7,237
 registers of the top, 29,332 in the lanes and 12 macro clock pins, and
 ``reg_clk`` 529 registers of the top.
 
-.. list-table:: Clock arrival, closure run of f67ac02 (``make derivative-skew``)
+.. list-table:: Clock arrival, release run of e8fad4d (``make derivative-skew``)
    :header-rows: 1
 
    * - corner
@@ -332,51 +337,51 @@ registers of the top, 29,332 in the lanes and 12 macro clock pins, and
      - skew (ns)
    * - slow
      - ``core_clk``
-     - 2.264 to 2.705
-     - 1.888 to 2.252
-     - 0.441
+     - 2.206 to 2.778
+     - 1.839 to 2.312
+     - 0.572
    * - slow
      - ``reg_clk``
-     - 1.535 to 1.669
-     - 1.272 to 1.400
-     - 0.133
+     - 1.564 to 1.693
+     - 1.291 to 1.414
+     - 0.129
    * - typical
      - ``core_clk``
-     - 1.437 to 1.768
-     - 1.256 to 1.538
-     - 0.331
+     - 1.382 to 1.794
+     - 1.209 to 1.566
+     - 0.412
    * - typical
      - ``reg_clk``
-     - 0.970 to 1.064
-     - 0.842 to 0.934
-     - 0.094
+     - 0.982 to 1.121
+     - 0.854 to 0.980
+     - 0.139
    * - fast
      - ``core_clk``
-     - 1.028 to 1.294
-     - 0.891 to 1.113
-     - 0.266
+     - 0.980 to 1.316
+     - 0.850 to 1.139
+     - 0.336
    * - fast
      - ``reg_clk``
-     - 0.682 to 0.763
-     - 0.586 to 0.665
-     - 0.081
+     - 0.690 to 0.832
+     - 0.595 to 0.719
+     - 0.142
 
-We also timed the top alone on the same files, with the lanes read through
-their views as the sign-off reads them, in a timer session run by hand for
-these notes and not part of any target. The top's registers then arrive within
-1 ps of the flat run (2.370 to 2.704 ns late at the slow corner), and the
-lanes' clock pins at 0.820 to 0.902 ns (late) at the slow corner, 0.545 to
-0.608 ns at typical and 0.403 to 0.450 ns at fast. The lane's own tree makes
-up the rest from its clock pin to its registers.
+We also timed the top alone on the closure run's files of f67ac02, with the
+lanes read through their views as the sign-off reads them, in a timer session
+run by hand for these notes and not part of any target. The top's registers
+then arrive within 1 ps of that run's flat timing (2.370 to 2.704 ns late at
+the slow corner), and the lanes' clock pins at 0.820 to 0.902 ns (late) at
+the slow corner, 0.545 to 0.608 ns at typical and 0.403 to 0.450 ns at fast.
+The lane's own tree makes up the rest from its clock pin to its registers.
 
 The port budgets count from the mean clock arrival at the registers, as in
 the block. The sign-off's ``clocks`` check reports that mean from the top's
 own timing, with the lanes read through their views, and the chip should
 clock the neighbours of each interface in step with it. The 194 registers on
-``core_clk`` port paths lie within 0.096 ns of it and the 269 on ``reg_clk``
-port paths within 0.079 ns, at every corner.
+``core_clk`` port paths lie within 0.079 ns of it and the 269 on ``reg_clk``
+port paths within 0.098 ns, at every corner.
 
-.. list-table:: Mean clock arrival at the registers, sign-off ``clocks`` of the top, closure run of f67ac02
+.. list-table:: Mean clock arrival at the registers, sign-off ``clocks`` of the top, release run of e8fad4d
    :header-rows: 1
 
    * - clock
@@ -384,13 +389,13 @@ port paths within 0.079 ns, at every corner.
      - typical (ns)
      - fast (ns)
    * - ``core_clk``
-     - 2.334
-     - 1.524
-     - 1.093
+     - 2.397
+     - 1.573
+     - 1.129
    * - ``reg_clk``
-     - 1.482
-     - 0.958
-     - 0.674
+     - 1.468
+     - 0.956
+     - 0.679
 
 Top scan chains
 ===============
@@ -401,7 +406,7 @@ through chain j of lane i to ``scan_out[3i+j]``, and the top's own flops fill
 chains 12 to 15. ``make derivative-scan`` traced the chains through both
 final netlists and flushed all 16 in the simulator, with 37,098 scan flops.
 
-.. list-table:: Scan chains, closure run of f67ac02 (``make derivative-scan``)
+.. list-table:: Scan chains, release run of e8fad4d (``make derivative-scan``)
    :header-rows: 1
 
    * - chains
@@ -465,8 +470,9 @@ it is the layer where the sign-off's antenna check reads the gate area.
 the kit's LEFs, and ``make check-views-case`` runs its bad case.
 
 The top's router repairs the nets across the lanes' edges from these values.
-In the closure run it placed 12 diodes, where a diode had stood at each of the
-716 lane pins before (``runs/derivative_antenna.rst``), and the sign-off's
+In the release run the top's final DEF holds 14 antenna diodes, 12 of them
+from the detailed router's repair, where a diode had stood at each of the 716
+lane pins before (``runs/derivative_antenna.rst``), and the sign-off's
 ``antenna`` check passed at both levels.
 
 The abstract's side areas and cumulative ratios are shipped as written and
@@ -500,7 +506,7 @@ chip applies it in one of two ways:
 ``res_hit[0]``, at a top that drives ``det_data[0]`` from a lane under the
 top's constraints.
 
-.. list-table:: One lane arc at the slow corner, closure run of f67ac02 (``make lane-derate-once``)
+.. list-table:: One lane arc at the slow corner, release run of e8fad4d (``make lane-derate-once``)
    :header-rows: 1
 
    * - timed
@@ -582,8 +588,8 @@ each file.
        lane-view-checks``, ``make lane-derate-once`` and ``make
        derivative-lane-views`` on the lane's own views
 
-The trunk report of the closure run gives 99.992% of 447,332 um of trunk on
-Metal4 and Metal5 at the rule's width, 99.994% in the lane and 99.985% in the
+The trunk report of the release run gives 99.993% of 447,769 um of trunk on
+Metal4 and Metal5 at the rule's width, 99.994% in the lane and 99.991% in the
 top's own nets, with no spacing miss (``make derivative-trunk``). The
 shortfall stands in ``signoff/pending`` as ``derivative_trunk``.
 
