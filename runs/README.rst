@@ -539,3 +539,13 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 915,390
      - 53,483
+   * - release 2.0, ``make signoff-derivative`` and ``make release-derivative`` in a clean clone (release.rst): lane SIGNOFF PASS at the record and at the release, top SIGNOFF OPEN on mutants and the TopMetal2 ``tool:`` row, flat hold missed at the fast corner; top figures
+     - e8fad4d
+     - GDS of both levels, both whole sign-offs and ``--release``, ``make derivative-measures``, the top's views, the kit's whole deck on the same GDS
+     - +0.833 (top sign-off)
+     - 0
+     - +0.022 (top sign-off); -0.012 flat
+     - 0 (both levels)
+     - 0
+     - 6,804,613
+     - 51,545

@@ -1,6 +1,166 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is the four-lane top ``jarvis_glrt_l4`` with the lane
+``glrt_lane`` hardened once and placed four times. It was built from a clean
+clone of commit e8fad4d with an empty build folder and an empty home folder,
+by ``make signoff-derivative LAYOUT_THREADS=8`` and then ``make
+release-derivative`` on the same build. The layout inputs are those of
+4035cbc, on whose merged GDS the kit's whole deck ran beforehand
+(``runs/kit_drc.rst``, Release 2.0), and the release run's merged GDS has the
+same digest, so the deck's result holds for it.
+
+``make signoff-derivative`` ran from 02:58 to 04:19 UTC (1 h 21 min, peak
+11.0 GB). Beside it ran only a one-minute picture of the same GDS from the
+kit deck's build and the lock checks, until a CI run in another clone started
+at about 04:03. It ended with exit 2:
+
+.. code-block:: text
+
+   signoff-derivative: lane-gds passed in 328 s, peak 826 MB
+   signoff-derivative: lane-fill-space passed in 7 s, peak 218 MB
+   signoff-derivative: lane-views passed in 9 s, peak 320 MB
+   signoff-derivative: lane-view-checks passed in 7 s, peak 282 MB
+   signoff-derivative: lane-route-report passed in 2 s, peak 260 MB
+   signoff-derivative: lane-derate-once passed in 3 s, peak 266 MB
+   signoff-derivative: signoff-lane passed in 616 s, peak 5629 MB
+   signoff-derivative: l4-gds passed in 164 s, peak 1017 MB
+   signoff-derivative: l4-fill-space passed in 24 s, peak 524 MB
+   signoff-derivative: l4-route-report passed in 2 s, peak 302 MB
+   signoff-derivative: signoff-l4+l4-views passed in 2209 s, peak 10767 MB
+   signoff-derivative: derivative-measures+l4-view-checks+derivative-equiv FAILED in 1403 s, peak 1468 MB
+   signoff-derivative: check-derivative-drop-case passed in 104 s, peak 1414 MB
+
+Two things failed in the step that ran the measures, the views' checks and the
+proofs side by side:
+
+- ``derivative-flat`` found a hold miss at the fast corner, flat across both
+  levels: 10 endpoints of the top's own logic, worst -0.012 ns (TNS -0.049
+  ns in func), ``u_output.det_valid`` and the scan-in pins of the SRAM
+  wrappers' registers of macros 9, 10 and 11. Slow and typical meet, and every
+  path into, out of and inside the lanes meets at all three corners. At e8fad4d
+  ``signoff/pending`` had no row for it, so ``derivative-levels-slack`` and
+  ``derivative-fill-timing``, which start from the flat run, failed with it.
+  CI's run of b2de411 found the same figures. It is now the row
+  ``flat_timing``. The top's own sign-off reads the same layout at +0.022 ns
+  of hold at the fast corner, and the closure layout had +0.042 ns there and
+  +0.015 ns flat. Why the flat reading of these paths, which stay inside the
+  top, lies 34 ps under the sign-off's was not traced.
+- The lane's equivalence proof stopped after 1 s on a missing stamp
+  (``mv: cannot stat 'build/glrt_lane/flow/stamps/5_route.sha256.new'``).
+  The measures and the proofs, run side by side, both checked the lane's
+  route stamp, and one moved the other's temporary file. That was a fault of
+  the step grouping at e8fad4d, not of the design. Commit 9bcab25 runs those
+  steps one after another again.
+
+On the same build we then ran ``make derivative-equiv`` alone (46 s, exit 0)
+and ``make derivative-measures`` with the ``signoff/pending`` of d0c97a4,
+which lists ``flat_timing`` (5 min 56 s, exit 2). Every measure passed but
+``derivative-fill-timing``, whose flat run with the fill as grounded metal
+misses hold at the fast corner by 0.019 ns on 41 of the top's own endpoints
+(TNS -0.253 ns). That is now the row ``flat_timing_fill``, and with it the
+fill timing passed on the same build. Setup with the fill stays met, +0.172
+ns flat at the slow corner.
+
+Release verdicts
+~~~~~~~~~~~~~~~~
+
+``make release-derivative`` then ran on the same build from 04:19 to 05:08
+UTC, with exit 2. The measures' reruns above and two CI runs in another clone
+shared the machine with it, so its times are long. By then the clone's
+``signoff/pending`` held the rows ``flat_timing`` and ``flat_timing_fill``,
+which are our own keys and which the sign-off does not judge.
+
+.. code-block:: text
+
+   release-derivative: release-lane passed in 746 s, peak 5406 MB
+   release-derivative: release-l4 FAILED in 2207 s, peak 9912 MB
+
+   SIGNOFF PASS glrt_lane: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 758 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent) [open: ...]
+   FAIL  drc          3 of 4 items passed, 2198 s
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (3015.12, 676.62) in jarvis_glrt_l4 [open: tool: ...]
+   SIGNOFF FAIL jarvis_glrt_l4 (not signed off): 28 passed; failed: mutants, drc; not applicable: lock, frozen, rebuilt, faults
+
+A release allows no open item, so the two items that the whole sign-off left
+open fail the top's release run, as planned for this release: the TopMetal2
+``tool:`` row and the mutants that closure left after three attempts. The
+``record`` check passed at both levels against the figures that the
+``--record`` runs had written. The lane passes its release bar.
+
+Both levels
+~~~~~~~~~~~
+
+.. list-table:: The release run of e8fad4d
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``signoff run signoff/glrt_lane.toml --record``
+     - SIGNOFF PASS, 27 passed (``runs/signoff_lane.txt``)
+   * - ``signoff run signoff/jarvis_glrt_l4.toml --record``
+     - SIGNOFF OPEN, 27 passed, ``mutants`` (25 of 30) and ``drc`` (TM2.c,
+       the ``tool:`` row) open (``runs/signoff_l4.txt``)
+   * - sign-off slack, lane
+     - setup +0.441 ns (slow), hold +0.053 ns (fast)
+   * - sign-off slack, top
+     - setup +0.833 ns (slow), hold +0.022 ns (fast)
+   * - flat timing across both levels
+     - setup +0.280 ns (slow, func); hold +0.191, +0.108 and -0.012 ns at
+       slow, typical and fast, 10 endpoints failing at fast, open as
+       ``flat_timing``
+   * - GDS digest of the merged top
+     - cfa668e6...f6136c, the same as the GDS on which the kit's whole deck
+       ran
+   * - the kit's whole deck
+     - every part finished, no marker of the design's own
+       (``runs/kit_drc.rst``, Release 2.0)
+   * - fill width and spacing by the kit's fill rules
+     - 0 faults in the lane's GDS and in the merged GDS (``lane-fill-space``,
+       ``l4-fill-space``)
+   * - the top's views (``l4-view-checks``)
+     - every check passed: GDS, LEF with antenna values on 207 of 223 pins (16
+       join nothing inside) and 0 faults against the recount, Liberty at three
+       corners with 13,312 arcs each and none outside 1% of the top's own
+       timing (worst 2.51%, 4.04% and 17.24% within the 5 ps floor), netlists
+       of the top (51,547 logical cells, 134,974 physical) and of the lane
+       (53,468 and 91,649), SPEF of the top (223 ports, 52,211 nets, 596.56
+       pF) and of the lane (179 ports, 53,599 nets, 380.11 pF), the SDC with
+       budgets on 219 of 223 ports, and the lane's copies
+   * - equivalence (``derivative-equiv``, the rerun)
+     - the lane's final netlist and the top's, the lanes and the macros as
+       boxes, proved equal to their RTL with ``scan_en`` (and at the top
+       ``test_mode``) at 0, register by register; a planted fault found at each
+       level
+   * - clock trunk over both levels
+     - 99.993% of 447,769 um at the rule's width, open as
+       ``derivative_trunk``
+   * - static drop, together
+     - 0.415% on VDD and 0.445% on VSS at 41.05 mW a lane and 211.04 mW for
+       the top with its lanes
+   * - the locked limits
+     - not compared in the clean clone, which has no locked copy beside it;
+       ``signoff lock`` and ``--only lock`` at all three levels passed on the
+       working copy of b2de411, whose ``signoff/`` equals e8fad4d's
+
+Not reached
+~~~~~~~~~~~
+
+Release 2.0 as built at e8fad4d does not meet the flat timing across the
+levels at the fast corner, and its top is not signed off. Beside the two open
+items of the top's sign-off, the rows ``flat_timing``, ``flat_timing_fill``,
+``derivative_trunk``, ``lane_views`` and the three function rows stay open in
+``signoff/pending``. The rebuilt top also holds less margin than the closure
+layout in two other figures: the slow skew of ``core_clk`` is 0.572 ns against
+0.441 ns, 28 ps inside the 0.6 ns limit, and the top's own sign-off hold at the
+fast corner is +0.022 ns against +0.042 ns. The flat hold miss is a layout
+matter of the top. Mending it changes the top's GDS, so the kit's deck and the
+release run must then be repeated on the new build commit.
+
 Release 1.2
 -----------
 

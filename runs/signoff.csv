@@ -29,17 +29,17 @@ jarvis_glrt,synth_cells,124533
 jarvis_glrt,timed_endpoints,114580
 jarvis_glrt,wire_length_um,8.15297e+06
 jarvis_glrt_l4,bench_lane_cycles_per_cell,486.2
-jarvis_glrt_l4,cell_area_um2,941329
+jarvis_glrt_l4,cell_area_um2,917742
 jarvis_glrt_l4,core_area_um2,8.05762e+06
 jarvis_glrt_l4,die_area_um2,8.16036e+06
 jarvis_glrt_l4,excepted_endpoints,28677
 jarvis_glrt_l4,exceptions,11
-jarvis_glrt_l4,hold_slack_ns,0.042351
+jarvis_glrt_l4,hold_slack_ns,0.022151
 jarvis_glrt_l4,max_delays_ns,47.692
 jarvis_glrt_l4,multicycles,3
 jarvis_glrt_l4,period_ns,7.692
-jarvis_glrt_l4,power_mw,211.594
-jarvis_glrt_l4,setup_slack_ns,0.740685
+jarvis_glrt_l4,power_mw,211.038
+jarvis_glrt_l4,setup_slack_ns,0.832827
 jarvis_glrt_l4,synth_cells,35150
 jarvis_glrt_l4,timed_endpoints,43846
-jarvis_glrt_l4,wire_length_um,3.54967e+06
+jarvis_glrt_l4,wire_length_um,3.51536e+06

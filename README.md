@@ -20,8 +20,9 @@ same bench, which takes its design from the design's JSON (`design.json`,
 
 ![Routed four-lane top of release 2.0](runs/l4_routed.png)
 
-The routed four-lane top of the closure run of f67ac02, 6030.24 x 1353.24 um, drawn from its merged
-GDS without TopMetal1, TopMetal2 and the metal fill. The four lanes fill both ends of the strip, and
+The routed four-lane top of release 2.0, 6030.24 x 1353.24 um, drawn by `make l4-routed-picture` from
+the merged GDS of 4035cbc, which has the release run's digest, without TopMetal1, TopMetal2 and the
+metal fill. The four lanes fill both ends of the strip, and
 the twelve SRAM macros (yellow) stand in three rows of four in the middle.
 
 The integration notes (`doc/integration.rst`) give what a chip needs around the top: pins, supplies,
@@ -35,7 +36,7 @@ What is open below gives the reasons.
 | 1.0 | run M, RTL 802f2aa | 588fdd2 | 254ea43 | first release (`runs/release.rst`, Release 1.0) |
 | 1.1 | run M's cells, placement and netlist, trunk ECO on its route | 748e2dd | 045925a | wires and vias only: the clock trunk's via stacks at the pins (`runs/trunk.rst`) |
 | 1.2 | run M's cells, placement and netlist, trunk ECO, trunk repair and metal fill on its route | 8d83809 | f23e42e | wires, vias and fill only: the trunk's last pieces redrawn (`runs/trunk.rst`), metal fill on Metal1 to TopMetal1 (`runs/fill.rst`), the kit's whole deck run on the release GDS (`runs/kit_drc.rst`) |
-| 2.0 | the derivative's closure layout, RTL 6d7c031 | RELEASE_COMMIT | see `runs/release.rst`, Release 2.0 | four lanes in two levels: the lane hardened once as `glrt_lane` and placed four times in `jarvis_glrt_l4` (`doc/derivative.rst`, `runs/derivative_closure.rst`) |
+| 2.0 | the derivative's layout with the lane's fill fix, RTL 6d7c031 | e8fad4d | RECORDS_COMMIT | four lanes in two levels: the lane hardened once as `glrt_lane` and placed four times in `jarvis_glrt_l4` (`doc/derivative.rst`, `runs/derivative_closure.rst`) |
 
 Release 1.0 was tagged `v1.0` in the repository where it was made, but a clone does not carry the
 tag, so the table names the commits. Each release is rebuilt in a clean clone of its build commit,
@@ -54,61 +55,68 @@ its routed netlist is proved equal to its RTL (`make equiv`).
 
 Both levels are routed to GDS and signed off by the command, the lane first, since the top's
 `levels` and `lvs` checks read the lane's passing run on the same GDS. The figures of this section
-come from the closure run of f67ac02, which is `make signoff-derivative` in a clean clone of
-f67ac02 with an empty build folder and eight layout threads, run with nothing beside it (86
-minutes, `runs/derivative_closure.rst`).
+come from the release run of e8fad4d, which is `make signoff-derivative` in a clean clone of
+e8fad4d with an empty build folder and eight layout threads, followed by `make release-derivative`
+on the same build (`runs/release.rst`, Release 2.0). Its merged GDS has the digest of the GDS on
+which the kit's whole deck ran.
 
 | run | verdict |
 |---|---|
-| `signoff run signoff/glrt_lane.toml --record` | SIGNOFF PASS, 28 checks passed, 10.5 minutes, 5.5 GB (`runs/signoff_lane.txt`) |
-| `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF OPEN, 28 checks passed and `mutants` and `drc` open as listed in `signoff/pending`, 39.0 minutes, 10.2 GB (`runs/signoff_l4.txt`) |
+| `signoff run signoff/glrt_lane.toml --record` | SIGNOFF PASS, 27 checks passed, 10.3 minutes, 5.6 GB (`runs/signoff_lane.txt`) |
+| `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF OPEN, 27 checks passed and `mutants` and `drc` open as listed in `signoff/pending`, 36.8 minutes beside the writing of the top's views, 10.8 GB (`runs/signoff_l4.txt`) |
+| `signoff run signoff/glrt_lane.toml --release` | SIGNOFF PASS, 28 checks passed, 12.4 minutes, 5.4 GB |
+| `signoff run signoff/jarvis_glrt_l4.toml --release` | SIGNOFF FAIL, 28 checks passed and `mutants` and `drc` failed on the same two open items, since a release allows none, 36.8 minutes, 9.9 GB |
+| `make signoff-derivative` | exit 2 after 81 minutes: the flat hold miss at the fast corner (now the row `flat_timing`) and a lane proof stopped by two steps run side by side, rerun alone on the same build and passed (`runs/release.rst`) |
 
-Both runs judge the layout against the specification's limits in `signoff/glrt_lane.limits.toml`
-and `signoff/jarvis_glrt_l4.limits.toml`. The top's `drc` runs the kit's density rules on the merged
-GDS and fails only the die's TopMetal2 minimum (TM2.c), which is the chip's layer. Its `mutants`
-catch 25 of 30 against the 85% that the limits ask.
+The locked limits cannot be compared in a clean clone, so `lock` is not applicable there. It passed
+at all three levels on the working copy, whose `signoff/` is the build commit's. Both runs judge the
+layout against the specification's limits in `signoff/glrt_lane.limits.toml` and
+`signoff/jarvis_glrt_l4.limits.toml`. The top's `drc` runs the kit's density rules on the merged GDS
+and fails only the die's TopMetal2 minimum (TM2.c), which is the chip's layer. Its `mutants` catch 25
+of 30 against the 85% that the limits ask.
 
 ### Targets and results
 
-"Sign-off" below is the whole `signoff run` of a level in the closure run of f67ac02, and the
-`make` targets ran in the same run unless a row names another.
+"Sign-off" below is the whole `signoff run` of a level in the release run of e8fad4d, and the `make`
+targets ran in the same run, or on its build where a row says so.
 
 | target | specification | measured | run and commit |
 |---|---|---|---|
 | lane count | planned 4, accepted 2 to 5 | 4 | specification, Four-lane derivative |
-| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner, at both levels and flat (`slack`, `make derivative-levels-slack`) | closure run of f67ac02 |
-| register clock | 20 ns, asynchronous | met, as above | closure run of f67ac02 |
-| scan shift clock | 40 ns (25 MHz) | met in shift at every corner, as above | closure run of f67ac02 |
-| setup | 0.23 ns of uncertainty, no violation | lane +0.441 ns, top +0.741 ns (by the lane's views) at the slow corner; flat +0.280 ns in func and +0.693 ns in shift; flat +0.172 ns with the fill as grounded metal | sign-offs, `make derivative-levels-slack`, `make derivative-fill-timing`, closure run of f67ac02 |
-| hold | 0.05 ns of uncertainty, no violation | lane +0.053 ns, top +0.042 ns, flat +0.015 ns at the fast corner (+0.002 ns with the fill as grounded metal) | as above |
-| skew | 0.6 ns, macro clock pins included | `core_clk` 0.441 ns slow, 0.331 ns typical, 0.266 ns fast over the top's registers, the lanes' registers and the SRAMs' clock pins; `reg_clk` 0.133 ns slow | `make derivative-skew`, closure run of f67ac02 |
-| transition | 0.6 ns data, 0.3 ns clock | met at both levels (`electrical`), worst data slew 0.468 ns at the top | sign-offs, closure run of f67ac02 |
-| port budgets | stream 3.5 ns, detections 3.1 ns, register port 10 ns, scan a quarter of the period; `sg13g2_buf_2` drivers and 20 fF loads; the lane's buses 3.0 ns each side | met (`slack`); `sdc`, `constrained` and `exceptions` pass at both levels; port registers within 0.096 ns of the mean clock arrival (`clocks`) | sign-offs, closure run of f67ac02 |
-| throughput | at most 512 lane cycles a cell | 486.2 (`bench_lane_cycles_per_cell`), so four lanes cover 4,096-cell sweeps up to 2.98 kHz at the bound | sign-offs (`goals`), closure run of f67ac02 |
-| cells | 90,000 a lane and 80,000 at the top, as planned in the limits | lane 44,997 synthesized and 53,483 after routing; top 35,150 synthesized and 53,686 after routing; `size` passes at both levels | sign-offs, `make derivative-utilization`, closure run of f67ac02 |
-| outline | 4.5:1 at 62% utilization | core 6021.60 x 1338.12 um; 62.00% at the floorplan and 69.00% after routing as the outline counts it, the lane's own packing 75.45% | `make derivative-utilization`, closure run of f67ac02 |
-| die area | at most 8,160,400 um2, lane at most 1,232,600 um2 | 8,160,362 um2 (6030.24 x 1353.24 um), lane 1,232,558 um2 (1918.08 x 642.60 um) | sign-offs (`goals`), closure run of f67ac02 |
-| layers | Metal1 to TopMetal1, TopMetal2 for the chip | no net above TopMetal1 at the top or above Metal5 in the lane (`routing`) | sign-offs, closure run of f67ac02 |
-| static IR drop | 3% a rail, 1.5% at each level | lane 0.098% (VDD) and 0.097% (VSS); top to the lanes' pins 0.318% and 0.348%; together 0.415% and 0.445%; the top's own cells 0.512% and 0.617%; fed at the chip's TopMetal2 crossings every 75.6 um, at 41.05 mW a lane and 211.59 mW for the top with its lanes | `make derivative-drop`, closure run of f67ac02 |
-| clock trunk | all on Metal4 and Metal5 at double width and spacing | 99.992% of 447,332 um at the rule's width (lane 99.994%, top 99.985%), no spacing miss, open (`runs/derivative_trunk.rst`) | `make derivative-trunk`, closure run of f67ac02 |
-| DRC | clean, no waiver | lane clean on the kit's main rules (`drc`, 590 rules), its density judged on the merged GDS; top clean on the kit's main rules and on the density rules of every layer that it draws, with the die's TopMetal2 minimum open as a `tool:` row | sign-offs, closure run of f67ac02 |
-| metal density | 35% to 60% on Metal1 to Metal5, 25% to 70% on TopMetal1 | die 44.30, 38.57, 40.70, 44.18 and 46.91% on Metal1 to Metal5 and 34.52% on TopMetal1; each lane window 42.87, 37.09, 40.41, 42.53 and 43.84% (`runs/derivative_density.rst`) | sign-off `drc` of the top, the lane's GDS, closure run of f67ac02 |
-| LVS | clean | clean at both levels, the top with the lane as a block that passed at its own level (`lvs`) | sign-offs, closure run of f67ac02 |
-| antennas | clean | `antenna` passes at both levels; the top's router placed 12 diodes from the lane abstract's antenna values (`runs/derivative_antenna.rst`) | sign-offs, closure run of f67ac02 |
-| function | self-checking bench | every bench run passes at four lanes with the two-lane block's detection words, on the RTL and on the netlists (`bench`, `gatesim`) | sign-offs, closure run of f67ac02 |
-| coverage | 90% of lines and branches | lane 99.73% and 98.92%, top 99.57% and 98.81%, each exclusion with its reason (`coverage`) | sign-offs, closure run of f67ac02 |
-| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 16 of 20; top 25 of 30, open, and 16 of 20 (`mutants`, `runs/bench.rst`) | sign-offs, closure run of f67ac02 |
-| equivalence | final netlist equal to the RTL | the final netlist proved equal to the synthesized one at both levels (`equiv`); against the RTL (`rtl`) every compare point proved but 298 of 25,851 at the top and 637 of 22,062 in the lane, which passed 64 random runs of 20,000 cycles | sign-offs, closure run of f67ac02 |
-| clock-domain crossings | every crossing synchronized and listed with its reason | `crossings` passes at both levels | sign-offs, closure run of f67ac02 |
-| scan | every chain shifts | all 16 chains of the flat design flushed in the simulator, 37,098 flops | `make derivative-scan`, closure run of f67ac02 |
-| the kit's whole DRC deck | clean | see `runs/release.rst`, Release 2.0 | see `runs/release.rst`, Release 2.0 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, the grade script and the trunk report | see `runs/release.rst`, Release 2.0 | see `runs/release.rst`, Release 2.0 |
+| core clock | 7.692 ns at slow, 1.08 V, 125 C, late derate 1.1235 | met in func and shift at every corner at both levels (`slack`); flat across the levels met at slow and typical and missed by 0.012 ns of hold at fast, open (`make derivative-flat`) | release run of e8fad4d |
+| register clock | 20 ns, asynchronous | met, as above | release run of e8fad4d |
+| scan shift clock | 40 ns (25 MHz) | met in shift at both levels; flat met at slow and typical, hold missed at fast as in func | release run of e8fad4d |
+| setup | 0.23 ns of uncertainty, no violation | lane +0.441 ns, top +0.833 ns (by the lane's views) at the slow corner; flat +0.280 ns in func and +2.371 ns in shift; flat +0.172 ns with the fill as grounded metal | sign-offs, `make derivative-flat`, `make derivative-fill-timing`, release run of e8fad4d |
+| hold | 0.05 ns of uncertainty, no violation | lane +0.053 ns, top +0.022 ns at the fast corner; flat -0.012 ns at fast on 10 of the top's own endpoints (TNS -0.049 ns), open as `flat_timing`; +0.191 and +0.108 ns flat at slow and typical; with the fill as grounded metal -0.019 ns flat at fast on 41 endpoints of the top, open as `flat_timing_fill` | as above |
+| skew | 0.6 ns, macro clock pins included | `core_clk` 0.572 ns slow, 0.412 ns typical, 0.336 ns fast over the top's registers, the lanes' registers and the SRAMs' clock pins; `reg_clk` 0.129 ns slow | `make derivative-skew`, release run of e8fad4d |
+| transition | 0.6 ns data, 0.3 ns clock | met at both levels (`electrical`), worst data slew 0.575 ns at the top | sign-offs, release run of e8fad4d |
+| port budgets | stream 3.5 ns, detections 3.1 ns, register port 10 ns, scan a quarter of the period; `sg13g2_buf_2` drivers and 20 fF loads; the lane's buses 3.0 ns each side | met (`slack`); `sdc`, `constrained` and `exceptions` pass at both levels; port registers within 0.098 ns of the mean clock arrival (`clocks`) | sign-offs, release run of e8fad4d |
+| throughput | at most 512 lane cycles a cell | 486.2 (`bench_lane_cycles_per_cell`), so four lanes cover 4,096-cell sweeps up to 2.98 kHz at the bound | sign-offs (`goals`), release run of e8fad4d |
+| cells | 90,000 a lane and 80,000 at the top, as planned in the limits | lane 44,997 synthesized and 53,483 after routing; top 35,150 synthesized and 51,545 after routing; `size` passes at both levels | sign-offs, `make derivative-utilization`, release run of e8fad4d |
+| outline | 4.5:1 at 62% utilization | core 6021.60 x 1338.12 um; 62.00% at the floorplan and 68.70% after routing as the outline counts it, the lane's own packing 75.45% | `make derivative-utilization`, release run of e8fad4d |
+| die area | at most 8,160,400 um2, lane at most 1,232,600 um2 | 8,160,362 um2 (6030.24 x 1353.24 um), lane 1,232,558 um2 (1918.08 x 642.60 um) | sign-offs (`goals`), release run of e8fad4d |
+| layers | Metal1 to TopMetal1, TopMetal2 for the chip | no net above TopMetal1 at the top or above Metal5 in the lane (`routing`) | sign-offs, release run of e8fad4d |
+| static IR drop | 3% a rail, 1.5% at each level | lane 0.098% (VDD) and 0.097% (VSS); top to the lanes' pins 0.318% and 0.348%; together 0.415% and 0.445%; the top's own cells 0.580% and 0.753%; fed at the chip's TopMetal2 crossings every 75.6 um, at 41.05 mW a lane and 211.04 mW for the top with its lanes | `make derivative-drop`, release run of e8fad4d |
+| clock trunk | all on Metal4 and Metal5 at double width and spacing | 99.993% of 447,769 um at the rule's width (lane 99.994%, top 99.991%), no spacing miss, open (`runs/derivative_trunk.rst`) | `make derivative-trunk`, release run of e8fad4d |
+| DRC | clean, no waiver | lane clean on the kit's main rules (`drc`, 590 rules), its density judged on the merged GDS; top clean on the kit's main rules and on the density rules of every layer that it draws, with the die's TopMetal2 minimum open as a `tool:` row | sign-offs, release run of e8fad4d |
+| the kit's whole DRC deck | clean | every part finished on the merged GDS (main and extra rules in fourteen windows, density, antennas): no marker of the design's own; the 512 off-grid Metal1 pin markers of each SRAM instance are the kit cell's own, and TM2.c is the chip's TopMetal2 (`runs/kit_drc.rst`, Release 2.0) | `make kit-drc` on the GDS of 4035cbc, the release's by digest |
+| fill | the kit's fill width and spacing | 0 faults in the lane's GDS and in the merged GDS (`make lane-fill-space l4-fill-space`) | release run of e8fad4d |
+| metal density | 35% to 60% on Metal1 to Metal5, 25% to 70% on TopMetal1 | die 44.35, 38.67, 40.75, 44.30 and 46.95% on Metal1 to Metal5 and 34.61% on TopMetal1, Activ 35.30% (`runs/kit_drc.rst`); the lane windows were last measured in the closure run of f67ac02 (`runs/derivative_density.rst`) | sign-off `drc` of the top and `make kit-drc`, release run of e8fad4d |
+| LVS | clean | clean at both levels, the top with the lane as a block that passed at its own level (`lvs`) | sign-offs, release run of e8fad4d |
+| antennas | clean | `antenna` passes at both levels and the kit's antenna deck finds nothing on the merged GDS; the top's final DEF holds 14 diodes placed by the router from the lane abstract's antenna values (`runs/derivative_antenna.rst`) | sign-offs, `make kit-drc`, release run of e8fad4d |
+| function | self-checking bench | every bench run passes at four lanes with the two-lane block's detection words, on the RTL and on the netlists (`bench`, `gatesim`) | sign-offs, release run of e8fad4d |
+| coverage | 90% of lines and branches | lane 99.73% and 98.92%, top 99.57% and 98.81%, each exclusion with its reason (`coverage`) | sign-offs, release run of e8fad4d |
+| mutants | 85% of 30, 70% of 20 in control | lane 27 of 30 and 16 of 20; top 25 of 30, open, and 16 of 20 (`mutants`, `runs/bench.rst`) | sign-offs, release run of e8fad4d |
+| equivalence | final netlist equal to the RTL | proved register by register at both levels, the top with the lanes and macros as boxes, and a planted fault found at each (`make derivative-equiv`, rerun alone on the release build); the sign-off's `equiv` proves the final netlist equal to the synthesized one, and its `rtl` leaves 300 of 25,851 compare points at the top and 637 of 22,062 in the lane to 64 random runs of 20,000 cycles | `make derivative-equiv` and sign-offs, release run of e8fad4d |
+| clock-domain crossings | every crossing synchronized and listed with its reason | `crossings` passes at both levels | sign-offs, release run of e8fad4d |
+| scan | every chain shifts | all 16 chains of the flat design flushed in the simulator, 37,098 flops | `make derivative-scan`, release run of e8fad4d |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, the grade script and the trunk report | written and checked (`make l4-views l4-view-checks`): LEF antenna values on 207 of 223 pins (16 join nothing inside) with no fault against the recount; 13,312 arcs a corner, none outside 1% or 5 ps of the top's own timing; netlists, SPEF and SDC of both levels pass (`runs/release.rst`, Release 2.0) | release run of e8fad4d |
 
 The hold repair of the routed stages aims 0.09 ns past zero at both levels, and the derivative
-holds 11,444 hold buffers (1,181 a lane and 6,720 at the top, `make hold-stages` in CI's build of
-f67ac02). The global route leaves no edge over capacity and the router no violation and no
-unrouted net at either level (`make lane-route-report l4-route-report`). CI passed in 876 s in a
-fresh clone of f67ac02.
+holds 9,391 hold buffers (1,181 a lane and 4,667 at the top, `make hold-stages` in CI's build of
+d0c97a4, whose merged GDS has the release run's digest). CI passed in 1,023 s in a fresh clone of
+d0c97a4. The global route leaves no edge over capacity and the router no violation and no
+unrouted net at either level (`make lane-route-report l4-route-report`, release run of e8fad4d).
 
 The derivative's RTL is frozen at commit 6d7c031, the last change under `rtl/`, with the design
 files of cedfdc4. The outline for the limits is a die of 6030.24 x 1353.24 um with the lane at
@@ -123,7 +131,9 @@ commit are:
 |---|---|---|
 | `jarvis_glrt_l4:mutants:all` | four-lane top | 25 of 30 mutants caught (83.3%, at least 85%); four survivors cannot be reached from any port, and the fifth needs a coefficient update that the loading of lag 0 keeps out of the exact predictor's reach, which is no proof for the lane's own rounding |
 | `jarvis_glrt_l4:drc:rule/TM2.c` | four-lane top | `tool:` row, TopMetal2 at 0% against the die's 25% minimum, because TopMetal2 belongs to the chip |
-| `derivative_trunk` | four-lane top and lane | 99.992% of 447,332 um of clock trunk at the rule's width, 5.29 um off it in the lane and 15.42 um at the top, no spacing miss |
+| `flat_timing` | four-lane top | flat hold at the fast corner -0.012 ns on 10 of the top's own endpoints (`det_valid` and the SRAM wrappers' scan-in hops of macros 9 to 11), TNS -0.049 ns, where the top's own sign-off reads +0.022 ns; the cause of the difference is not traced |
+| `flat_timing_fill` | four-lane top | with the fill read as grounded metal, flat hold at the fast corner -0.019 ns on 41 of the top's own endpoints, TNS -0.253 ns |
+| `derivative_trunk` | four-lane top and lane | 99.993% of 447,769 um of clock trunk at the rule's width, 5.29 um off it in the lane and 9.36 um at the top, no spacing miss |
 | `lane_views` | lane | 513 of the slow view's 7,302 port arcs over the grid more than 1% and 5 ps off the lane's own timing, 521 at typical and 515 at fast; within 1% at the constraints' own point |
 | `loss_study` | both | the lag-tapered estimate needs more than 10 dB more SINR than the sample covariance in 13 of the 30 clutter cases |
 | `steady_clutter` | both | the lane's steady-clutter check misses its weak targets, 0 of 11 groups pass |
@@ -138,8 +148,11 @@ density part of `make kit-drc`, which leaves TopMetal2 to the chip and fails on 
 marker, stands in for it, on release 1.2's GDS in `runs/kit_drc.rst` and on the four-lane top's
 merged GDS in `runs/release.rst` (Release 2.0).
 
-Release 2.0 is not signed off. Beside its TopMetal2 `tool:` row, the top's mutants, the
-derivative's trunk, the lane's views and the three function rows remain open. Release 1.2 is not
+Release 2.0 is not signed off. Beside its TopMetal2 `tool:` row, the flat hold at the fast corner
+(as routed and with the fill as grounded metal), the top's mutants, the derivative's trunk, the lane's views and the three function rows remain
+open. The flat hold miss is new in the release layout. The lane's fill fix changed the lane's
+views, the top was rebuilt on them, and its hold at the fast corner fell from +0.042 to +0.022 ns
+at sign-off, while its slow skew rose from 0.441 to 0.572 ns of the 0.6 ns allowed. Release 1.2 is not
 signed off either, for its trunk, its slow view and the same three function rows.
 
 ## Release 1.2
@@ -228,8 +241,9 @@ layout and the derivative run in four lanes side by side, and each step prints i
 `make signoff-derivative` rebuilds both levels of the derivative to GDS, runs the lane's own checks,
 the lane's whole sign-off, the top's route report and whole sign-off, every measure across the
 levels and the drop's bad case, each step with its time and peak memory. Only the top's views are
-written beside its sign-off, and every other step runs alone. In a clean
-clone of f67ac02 it took 86 minutes (`runs/derivative_closure.rst`). On the routed levels:
+written beside its sign-off, and every other step runs alone. In the release run, a clean
+clone of e8fad4d, it took 81 minutes and ended on the flat hold miss and a proof stopped by steps
+then run side by side (`runs/release.rst`). On the routed levels:
 
 - `make l4-views` writes the top's hand-off views into `build/l4/views` (merged GDS, LEF with
   antenna values, Liberty for the three corners with the slow one derated to the grade, the
