@@ -36,7 +36,7 @@ What is open below gives the reasons.
 | 1.0 | run M, RTL 802f2aa | 588fdd2 | 254ea43 | first release (`runs/release.rst`, Release 1.0) |
 | 1.1 | run M's cells, placement and netlist, trunk ECO on its route | 748e2dd | 045925a | wires and vias only: the clock trunk's via stacks at the pins (`runs/trunk.rst`) |
 | 1.2 | run M's cells, placement and netlist, trunk ECO, trunk repair and metal fill on its route | 8d83809 | f23e42e | wires, vias and fill only: the trunk's last pieces redrawn (`runs/trunk.rst`), metal fill on Metal1 to TopMetal1 (`runs/fill.rst`), the kit's whole deck run on the release GDS (`runs/kit_drc.rst`) |
-| 2.0 | the derivative's layout with the lane's fill fix, RTL 6d7c031 | e8fad4d | RECORDS_COMMIT | four lanes in two levels: the lane hardened once as `glrt_lane` and placed four times in `jarvis_glrt_l4` (`doc/derivative.rst`, `runs/derivative_closure.rst`) |
+| 2.0 | the derivative's layout with the lane's fill fix, RTL 6d7c031 | e8fad4d | a31f497 | four lanes in two levels: the lane hardened once as `glrt_lane` and placed four times in `jarvis_glrt_l4` (`doc/derivative.rst`, `runs/derivative_closure.rst`) |
 
 Release 1.0 was tagged `v1.0` in the repository where it was made, but a clone does not carry the
 tag, so the table names the commits. Each release is rebuilt in a clean clone of its build commit,
