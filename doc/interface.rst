@@ -188,8 +188,8 @@ last beat of its last tile, and the next beat must carry ``smp_first``.
 The block writes each cell as one word into a single-port memory, so it takes
 at most one beat every two cycles on average. It also holds ``smp_ready`` low
 while the estimator still reads the tile store that the next tile would
-overwrite, and while the detection path is stalled by ``det_ready``. No beat is
-lost by back-pressure.
+overwrite, and while the detection path is stalled by ``det_ready``, except while
+beats are discarded after a framing error. No beat is lost by back-pressure.
 
 Detections
 ----------
@@ -335,7 +335,8 @@ event arrives in the same cycle as the write that clears its bit, the bit stays
 set, so no event is lost. A read of ``STATUS`` returns the bits as they were
 before the edge at which ``reg_ack`` rises, and an event at that edge shows in
 the next read. ``FRAME_ERR`` is set within 200 ns of the beat that caused the
-error.
+error, also when a core reset follows, unless the reset starts within one core
+cycle of the beat.
 
 Configuration sets
 ------------------
@@ -385,6 +386,9 @@ The block checks the markers of every beat that it takes.
      - framing error, and beats are discarded until the next ``smp_first``
    * - beat without ``smp_first`` while beats are discarded
      - discarded without a further error
+   * - ``smp_first`` and ``smp_last`` on one beat
+     - one framing error, also when the beat cuts a sweep, and beats are
+       discarded until the next ``smp_first``
 
 A beat causes at most one framing error. While beats are discarded
 ``smp_ready`` stays high, so the source is never stalled by an error. Tiles that
@@ -444,7 +448,9 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer on its own clock, so the logic leaves reset at the second rising
 edge of its clock after the pin rises. Both clocks must run while a reset is
 released. Each reset pulse must be at least 80 ns long (four ``reg_clk``
-periods), with both clocks running. The specification derives this length.
+periods), with both clocks running. Either clock may stop between resets. The
+other side goes on, and a set committed while ``clk`` is stopped is pulled once
+``clk`` runs again. The specification derives this length.
 While a domain is in reset its ports accept nothing. ``smp_ready`` and
 ``det_valid`` are low while the core is in reset, and ``reg_ack`` is low while
 the register port is in reset.
@@ -455,14 +461,17 @@ pull in progress is abandoned. After the release the core pulls a fresh copy of
 the committed set, and only then raises ``smp_ready``. Until a ``smp_first``
 arrives every beat is discarded without error, so the source must restart with
 a new sweep. The register port is not touched. Its staging and committed banks
-and ``FRAME_ERR`` and ``WINDOW_ERR`` keep their values, and ``SET_CURRENT``
+and ``FRAME_ERR`` and ``WINDOW_ERR`` keep their values. ``SET_CURRENT`` may still
+read 1 in the first three ``reg_clk`` cycles after ``rst_n`` falls, and then
 reads 0 until the new pull completes. If the register port is in reset too,
 ``smp_ready`` stays low until it leaves reset and the pull has completed.
 
 **Register reset** (``reg_rst_n``) sets the staging and committed banks to their
 reset values and clears ``STATUS``. ``reg_ack`` drops at once and an access in
 progress is lost. A request that is still high when the reset ends is served as
-a new access, in the first cycle after the release. The core keeps its copy of
+a new access, in the first cycle after the release (``reg_ack`` rises at the
+third rising edge of ``reg_clk`` after ``reg_rst_n`` rises, or at the first with
+``test_mode`` high). The core keeps its copy of
 the set and goes on detecting with it, without a break in either stream. A pull
 in progress is thrown away, and when the register side leaves reset the core
 pulls the reset-value set, which then applies from the next sweep as after a
@@ -492,7 +501,10 @@ commit.
    * - ``reg_rst_n`` during a pull
      - pull thrown away, also when the reset meets the capture of the last
        word. The core keeps its set and pulls the reset values after the
-       release.
+       release. A register reset that starts less than three core cycles
+       before the pull completes may not stop it. The core then applies that
+       set, raises ``smp_ready`` if it was waiting for it, and pulls the reset
+       values after the release.
    * - ``reg_rst_n`` during samples or detections
      - no effect on either stream. The reset values apply from the first
        sweep that starts after the core has pulled them.

@@ -267,7 +267,10 @@ K \|U_d\|^2 > eta_d Q_d 2^r (1 + X), with no dependence on the input level left.
   multiplied with three real products, w_re (t_re - t_im), t_re (w_im - w_re)
   and t_im (w_re + w_im).
 * Each product is shifted by its exponent into a 48-bit saturating
-  accumulator with 16 fraction bits (X and Q unsigned, U signed).
+  accumulator with 16 fraction bits (X and Q unsigned, U signed). Each order
+  adds one term to each accumulator, in order m = 0 to 11, and the sum
+  saturates after each addition. The real products of a term are summed before
+  its shift.
 
 Test and x_power
 ----------------
