@@ -625,6 +625,17 @@ The partial tile is dropped, the block resynchronizes at the next
 ``smp_first``, and the output holds the words of the complete tiles only. The
 interface document gives every case.
 
+The error reaches the register side as a flip of a toggle, which a two-stage
+synchronizer on ``reg_clk`` turns into one pulse. The tile writer can flag
+errors on beats one core cycle apart, and two flips between two ``reg_clk``
+edges would cancel. The toggle's level therefore returns to the core through a
+second synchronizer, and the core makes no new flip until the last one has come
+back. An error in the meantime waits as a pending bit and merges into the next
+flip, which the sticky bit allows. An isolated error sets ``FRAME_ERR`` at most
+about 88 ns after its beat, and one that waits for a flip to return about
+171 ns, each with a late first stage in every synchronizer, so both stay within
+the 200 ns of the interface.
+
 Registers at reset
 ==================
 

@@ -83,6 +83,12 @@ scheme = "qualified"
 from = ["u_glrt.u_pull.cfg_index"]
 reason = "the word index is held while the request is high, and the register side reads it only once the request has passed its synchronizer"
 
+# Frame-error toggle, returned to the core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_glrt.u_frame_error.u_sync.sync_stage2"]
+reason = "the toggle as the register side has taken it, so that the core makes no new flip before the last one has arrived"
+
 # Registers that synthesis dropped or merged
 # Synthesis removes the lag normalizer's registers that are constant from
 # reset and merges equal ones, so the registers that they feed in the

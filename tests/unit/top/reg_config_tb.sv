@@ -705,6 +705,89 @@ module reg_config_tb;
     reg_expect(8'h02, 32'h1);
   endtask
 
+  // Two error pulses, sampled at core edges gap cycles apart, starting at a random phase of reg_clk.
+  // Returns the time of the edge that samples the first one.
+  task automatic pulse_frame_error_pair(int gap, output realtime first_at);
+    @(posedge reg_clk);
+    #(($urandom % 2000) / 100.0);
+    @(posedge clk);
+    #0.5;
+    frame_error = 1'b1;
+    @(posedge clk);
+    first_at = $realtime;
+    for (int cycle = 1; cycle <= gap; cycle++) begin
+      #0.5;
+      frame_error = (cycle == gap);
+      @(posedge clk);
+    end
+    #0.5;
+    frame_error = 1'b0;
+  endtask
+
+  int close_pairs[3];
+  int close_lost[3];
+  int close_late[3];
+
+  // A discarded beat leaves smp_ready high, so the tile writer can flag errors on consecutive beats.
+  // Every pair must set FRAME_ERR within 200 ns of its first pulse.
+  task automatic scenario_close_frame_errors(int pairs);
+    logic [31:0] status;
+    realtime first_at;
+    for (int pair = 0; pair < pairs; pair++) begin
+      int gap;
+      gap = 1 + pair % 3;
+      pulse_frame_error_pair(gap, first_at);
+      close_pairs[gap - 1]++;
+
+      #(first_at + 200.0 - $realtime);
+      checks++;
+      if (!u_reg.frame_err) begin
+        close_late[gap - 1]++;
+      end
+
+      reg_read(8'h02, status);
+      checks++;
+      if (!status[1]) begin
+        close_lost[gap - 1]++;
+        fail($sformatf("FRAME_ERR not set by two errors %0d core cycles apart", gap));
+      end
+
+      // Cleared for the next pair, and nothing arrives late to set it again
+      reg_write_word(8'h02, 32'h2);
+      reg_expect(8'h02, 32'h1);
+    end
+    for (int gap = 1; gap <= 3; gap++) begin
+      $display("close frame errors %0d cycles apart: %0d pairs, %0d lost, %0d later than 200 ns", gap,
+               close_pairs[gap - 1], close_lost[gap - 1], close_late[gap - 1]);
+      checks++;
+      if (close_late[gap - 1] != 0) begin
+        fail($sformatf("FRAME_ERR later than 200 ns in %0d pairs %0d cycles apart", close_late[gap - 1], gap));
+      end
+    end
+  endtask
+
+  // A register reset at a random time in the crossing's handshake drops the events in flight and
+  // must leave it idle, so the next error still sets FRAME_ERR.
+  task automatic scenario_close_frame_errors_reset(int rounds);
+    realtime first_at;
+    realtime reset_at;
+    for (int round = 0; round < rounds; round++) begin
+      pulse_frame_error_pair(1 + round % 3, first_at);
+      reset_at = first_at + 1.0 + ($urandom % 15000) / 100.0;
+      if (reset_at > $realtime) begin
+        #(reset_at - $realtime);
+      end
+      pulse_reg_reset();
+      wait_current();
+      reg_expect(8'h02, 32'h1);
+
+      pulse_frame_error();
+      reg_expect(8'h02, 32'h3);
+      reg_write_word(8'h02, 32'h2);
+      reg_expect(8'h02, 32'h1);
+    end
+  endtask
+
   // Watchdog
   initial begin
     #(20ms);
@@ -745,6 +828,8 @@ module reg_config_tb;
     end
     scenario_commit_in_core_reset();
     scenario_frame_error();
+    scenario_close_frame_errors(96);
+    scenario_close_frame_errors_reset(12);
 
     // Commit visibility, with no crossing delay and with 15 ns toward the core and 27 ns toward the
     // register side, just under one core period plus one period of the receiving clock
