@@ -134,11 +134,34 @@ check-routed: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF)
 	  --netlist $(SYNTH_DIR)/jarvis_glrt.synth.v \
 	  --floorplan $(FLOORPLAN_DEF) --placed $(ROUTED_DEF)
 
-# A check of our own that fails passes here only while signoff/pending lists
-# its miss under the check's key
+# A check of our own ends with 1 only after it has measured and found a miss,
+# which passes here while signoff/pending lists it under the check's key. Any
+# other failure, such as an input that could not be read, fails with or
+# without a row.
+# $(1) key, $(2) pending list in place of signoff/pending
 define pending_miss
-{ grep -q '^$(1) ' $(or $(2),signoff/pending) && echo "$(1): the miss is listed in $(or $(2),signoff/pending)"; }
+{ grep -q "^$(1) " $(or $(strip $(2)),signoff/pending) \
+  && echo "$(1): the miss is listed in $(or $(strip $(2)),signoff/pending)"; }
 endef
+
+# $(1) key, $(2) command, $(3) pending list in place of signoff/pending
+define pending_gate
+status=0; $(2) || status=$$?; \
+if [ $$status = 1 ]; then $(call pending_miss,$(1),$(3)) \
+  || { echo "$(1): missed, and $(or $(strip $(3)),signoff/pending) lists no $(1) row"; exit 1; }; \
+elif [ $$status != 0 ]; then echo "$(1): status $$status is not a measured miss and no row passes it"; exit 1; fi
+endef
+
+# A gate on its case must end as $(1) (passed or failed) and print $(5)
+# $(2) name, $(3) the gate, $(4) log
+define expect_gate
+	@if ( $(3) ) > $(4) 2>&1; then end=passed; else end=failed; fi; \
+	if [ $$end != $(1) ] || ! grep -qF -- "$(strip $(5))" $(4); then \
+	  cat $(4); echo "$(strip $(2)) $$end and should have $(1) with: $(strip $(5))"; exit 1; fi
+	@echo "$(strip $(2)) $(1) with: $(strip $(5))"
+endef
+
+PENDING_CASE := tests/cases/pending/pending
 
 # Clock trunk and skew of the routed design
 CLOCK_DIR := $(BUILD)/clock
@@ -150,8 +173,8 @@ LIBERTY_fast := $(CELL_LIBERTY)_fast_1p32V_m40C.lib $(SRAM_LIBERTY)_fast_1p32V_m
 
 trunk: $(LAYOUT_RESULTS)/6_final.odb
 	@mkdir -p $(CLOCK_DIR)
-	$(PYTHON) scripts/trunk_report.py --lef $(KIT_LEFS) --def $(ROUTED_DEF) --report $(CLOCK_DIR)/trunk.txt \
-	  || $(call pending_miss,trunk)
+	@$(call pending_gate,trunk,$(PYTHON) scripts/trunk_report.py --lef $(KIT_LEFS) --def $(ROUTED_DEF) \
+	  --report $(CLOCK_DIR)/trunk.txt)
 
 # One corner a session, with the design's constraints in mode func
 skew-%: $(LAYOUT_RESULTS)/6_final.odb
@@ -174,10 +197,20 @@ define expect_failures
 	@echo "$(3) rejects its bad case with every expected failure"
 endef
 
+# The gate passes the case's measured miss on its row and fails on a DEF that
+# is not there or a report that cannot be written, row or not
+TRUNK_GATE = $(call pending_gate,trunk,$(PYTHON) scripts/trunk_report.py --lef $(KIT_LEFS) --def $(1) --report $(2),$(PENDING_CASE))
+
 check-trunk-case:
 	@mkdir -p $(CLOCK_DIR)
 	$(call expect_failures,$(PYTHON) scripts/trunk_report.py --lef $(KIT_LEFS) --def tests/cases/trunk/bad.def \
 	  --report $(CLOCK_DIR)/trunk_case.txt,$(CLOCK_DIR)/trunk_case.log,trunk_report,tests/cases/trunk/expected_failures.txt)
+	$(call expect_gate,passed,trunk gate (listed miss),$(call TRUNK_GATE,tests/cases/trunk/bad.def,$(CLOCK_DIR)/trunk_case.txt),\
+	  $(CLOCK_DIR)/trunk_gate_miss.log,trunk: the miss is listed)
+	$(call expect_gate,failed,trunk gate (missing DEF),$(call TRUNK_GATE,tests/cases/trunk/absent.def,\
+	  $(CLOCK_DIR)/trunk_case.txt),$(CLOCK_DIR)/trunk_gate_missing.log,trunk: status 2 is not a measured miss)
+	$(call expect_gate,failed,trunk gate (report not written),$(call TRUNK_GATE,tests/cases/trunk/bad.def,\
+	  $(CLOCK_DIR)/trunk_case.log/trunk.txt),$(CLOCK_DIR)/trunk_gate_report.log,trunk: status 2 is not a measured miss)
 
 # Two layouts that differ only in routing, and one with a cell moved by a site
 COMPARE_CASE := tests/cases/def_compare
@@ -374,12 +407,12 @@ view-checks: $(VIEW_FILES) $(VIEW_CHECKS)/arcs_sweep.txt $(VIEW_CHECKS)/arcs_che
 	$(PYTHON) scripts/check_view_liberty.py --slow $(VIEWS_DIR)/jarvis_glrt_slow.lib \
 	  --typical $(VIEWS_DIR)/jarvis_glrt_typ.lib --fast $(VIEWS_DIR)/jarvis_glrt_fast.lib --rtl $(VIEW_RTL) \
 	  --report $(VIEW_CHECKS)/liberty.txt
-	$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib --model-arcs $(VIEW_CHECKS)/arcs_view.txt \
-	  --arcs $(VIEW_CHECKS)/arcs_sweep.txt --slew 0 --load 0.020 --report $(VIEW_CHECKS)/arcs_anchor_check.txt \
-	  || $(call pending_miss,views)
-	$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib --model-arcs $(VIEW_CHECKS)/arcs_view.txt \
-	  --arcs $(VIEW_CHECKS)/arcs_check.txt --slew 0.2 --load 0.1 --report $(VIEW_CHECKS)/arcs_check_check.txt \
-	  || $(call pending_miss,views)
+	@$(call pending_gate,views,$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib \
+	  --model-arcs $(VIEW_CHECKS)/arcs_view.txt --arcs $(VIEW_CHECKS)/arcs_sweep.txt --slew 0 --load 0.020 \
+	  --report $(VIEW_CHECKS)/arcs_anchor_check.txt)
+	@$(call pending_gate,views,$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEWS_DIR)/jarvis_glrt_slow.lib \
+	  --model-arcs $(VIEW_CHECKS)/arcs_view.txt --arcs $(VIEW_CHECKS)/arcs_check.txt --slew 0.2 --load 0.1 \
+	  --report $(VIEW_CHECKS)/arcs_check_check.txt)
 	$(PYTHON) scripts/check_view_netlist.py --logical $(VIEWS_DIR)/jarvis_glrt.v \
 	  --physical $(VIEWS_DIR)/jarvis_glrt_physical.v --rtl $(VIEW_RTL) --lef $(STDCELL_LEF) --report $(VIEW_CHECKS)/netlist.txt
 	$(PYTHON) scripts/check_view_spef.py --spef $(VIEWS_DIR)/jarvis_glrt.spef --rtl $(VIEW_RTL) \
@@ -577,15 +610,19 @@ l4-view-checks: l4-views
 	    --arcs $(L4_ARCS)/$$corner/top.txt --report $(L4_VIEW_CHECKS)/arcs_$$corner.txt \
 	    > $(L4_VIEW_CHECKS)/arcs_$$corner.log || status=$$?; \
 	  echo "l4 views $$corner: $$(head -1 $(L4_VIEW_CHECKS)/arcs_$$corner.log)"; \
-	  if [ $$status = 1 ]; then failed=1; elif [ $$status != 0 ]; then cat $(L4_VIEW_CHECKS)/arcs_$$corner.log; exit 1; fi; \
+	  if [ $$status = 1 ]; then failed=1; elif [ $$status != 0 ]; then cat $(L4_VIEW_CHECKS)/arcs_$$corner.log; \
+	    echo "l4_views: status $$status at $$corner is not a measured miss and no row passes it"; exit 1; fi; \
 	done; \
 	if [ $$failed = 1 ]; then $(call pending_miss,l4_views) \
 	  || { echo "l4_views: arcs beyond 1%, and signoff/pending lists no l4_views row"; exit 1; }; fi
 
 .PHONY: l4-views l4-view-checks
 
-# Each view check must first reject its bad case
+# Each view check must first reject its bad case, and the arcs' gate must
+# fail on a view or table that cannot be read while its row stands
 VIEW_CASE := tests/cases/views
+VIEWS_GATE = $(call pending_gate,views,$(PYTHON) scripts/check_view_arcs.py --liberty $(1) --model-arcs $(2) \
+  --arcs $(VIEW_CASE)/arcs.txt --report $(VIEW_CHECKS)/arcs_gate_case.txt,$(PENDING_CASE))
 
 check-views-case:
 	@mkdir -p $(VIEW_CHECKS)
@@ -621,6 +658,12 @@ check-views-case:
 	$(call expect_failures,$(PYTHON) scripts/check_view_arcs.py --liberty $(VIEW_CASE)/slow.lib \
 	  --model-arcs $(VIEW_CASE)/arcs_view.txt --arcs $(VIEW_CASE)/arcs.txt --report $(VIEW_CHECKS)/arcs_view_case.txt,\
 	  $(VIEW_CHECKS)/arcs_view_case.log,check_view_arcs (timed view),$(VIEW_CASE)/expected_arcs_view.txt)
+	$(call expect_gate,passed,views gate (listed miss),$(call VIEWS_GATE,$(VIEW_CASE)/slow.lib,$(VIEW_CASE)/arcs_view.txt),\
+	  $(VIEW_CHECKS)/arcs_gate_miss.log,views: the miss is listed)
+	$(call expect_gate,failed,views gate (missing arcs),$(call VIEWS_GATE,$(VIEW_CASE)/slow.lib,$(VIEW_CASE)/absent.txt),\
+	  $(VIEW_CHECKS)/arcs_gate_missing.log,views: status 2 is not a measured miss)
+	$(call expect_gate,failed,views gate (empty table),$(call VIEWS_GATE,$(VIEW_CASE)/empty_table.lib,$(VIEW_CASE)/arcs_view.txt),\
+	  $(VIEW_CHECKS)/arcs_gate_table.log,views: status 2 is not a measured miss)
 	$(call expect_failures,$(PYTHON) scripts/check_view_netlist.py --logical $(VIEW_CASE)/bad_logical.v \
 	  --physical $(VIEW_CASE)/bad_physical.v --rtl $(VIEW_CASE)/top.sv --lef $(STDCELL_LEF) \
 	  --report $(VIEW_CHECKS)/netlist_case.txt,$(VIEW_CHECKS)/netlist_case.log,check_view_netlist,\
@@ -745,7 +788,18 @@ unit:
 	bash tests/unit/est/run.sh
 	bash tests/unit/lane/run.sh
 	$(PYTHON_EXE) tests/unit/fill/test_fill_pack.py
-	$(PYTHON) tests/unit/lane/steady_clutter.py || $(call pending_miss,steady_clutter)
+	@$(call pending_gate,steady_clutter,$(PYTHON) tests/unit/lane/steady_clutter.py)
+
+# A copy of the steady-clutter check that finds no lane model must fail its
+# gate while the row stands
+STEADY_CASE_DIR := $(BUILD)/steady_clutter_case
+
+check-steady-clutter-case:
+	@mkdir -p $(STEADY_CASE_DIR)/tests/unit/lane
+	@cp tests/unit/lane/steady_clutter.py $(STEADY_CASE_DIR)/tests/unit/lane/
+	$(call expect_gate,failed,steady_clutter gate (no model),$(call pending_gate,steady_clutter,\
+	  $(PYTHON) $(STEADY_CASE_DIR)/tests/unit/lane/steady_clutter.py,$(PENDING_CASE)),$(STEADY_CASE_DIR)/gate.log,\
+	  steady_clutter: status 2 is not a measured miss)
 
 # No control output unknown after reset, in a four-state simulation
 four-state:
@@ -962,7 +1016,7 @@ CI_DERIVATIVE := derivative-bench+lane-gds lane-views+lane-route-report+lane-ear
   l4-route-report+l4-routed-signoff+l4-fill-space+check-l4+l4-early+derivative-measures-ci hold-stages derivative-equiv
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
   check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases check-l4-grt-case \
-  check-hold-case check-gds-digest-case check-fill-space-case
+  check-hold-case check-gds-digest-case check-fill-space-case check-steady-clutter-case
 CI_LAYOUT := place check+route+early routed-signoff+routed-checks
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad
@@ -989,5 +1043,5 @@ routed-checks: $(LAYOUT_RESULTS)/6_final.odb $(FLOORPLAN_DEF) $(PLACED_DEF)
 
 .PHONY: lane-fill-space l4-fill-space check-fill-space-case release-lane release-l4 release-derivative check-gds-digest-case l4-density floorplan place route gds picture lane-picture lane-routed-picture lane-view-checks signoff-lane signoff-l4 signoff-derivative lane-bus-estimate check check-bad-case check-routed trunk skew check-trunk-case check-compare-case \
   compare-eco kit-drc check-kit-drc-case trunk-causes check-skew-case check-views-case views view-checks scan-shift scan-shift-bad routed-signoff routed-checks signoff early \
-  bench unit four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture \
+  bench unit check-steady-clutter-case four-state ci ci-bench ci-tests ci-layout fill-timing l4-outline check-l4-case check-l4 l4-picture \
   derivative-bench lane-early l4-early ci-derivative lane-routed-signoff l4-routed-signoff

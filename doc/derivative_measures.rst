@@ -27,7 +27,7 @@ build's levels are measured by naming them on the command line, for example::
      - what it judges
      - limit
    * - flat timing
-     - ``derivative-flat``, ``flat_timing``
+     - ``derivative-flat``, ``flat_timing_CHECK_CORNER``
      - setup and hold of the whole design at every corner in ``func`` and
        ``shift``, with the grade and the clock uncertainty, on each corner's
        parasitics as the sign-off forms them
@@ -37,7 +37,7 @@ build's levels are measured by naming them on the command line, for example::
      - the flat slack beside each level's own sign-off slack
      - figures only
    * - fill timing
-     - ``derivative-fill-timing``, ``flat_timing_fill``
+     - ``derivative-fill-timing``, ``flat_timing_fill_CHECK_CORNER``
      - setup and hold of each level (by its sign-off) and flat, with the fill
        as grounded metal, against the same without it
      - no violated endpoint

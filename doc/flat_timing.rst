@@ -77,9 +77,13 @@ parts:
 ``make flat-place`` runs all three corners in both modes and gathers the
 figures in one table (``build/flat/place/figures.txt``). For example,
 ``make flat-place FLAT_CORNERS=slow FLAT_MODES=func`` runs only the slow
-corner in ``func``. ``make flat-final`` does the same on the routed levels,
-and fails on a violation unless ``signoff/pending`` lists it under
-``flat_timing``.
+corner in ``func``. ``make flat-final`` does the same on the routed levels.
+Each of these targets fails on a violation unless ``signoff/pending`` lists its
+check and corner under the stage's key with both appended (for example
+``flat_timing_hold_fast`` after ``make flat-final``, ``flat_timing_fill_...``
+and ``flat_timing_place_...`` for the other two), and the row's text begins
+with a worst slack no better than the measured one. Both modes share a row. A
+figures file that is missing or cannot be read fails the target, row or not.
 
 When the run stops
 ------------------

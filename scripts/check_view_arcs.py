@@ -3,6 +3,7 @@
 import argparse
 import re
 import sys
+import traceback
 from bisect import bisect_right
 from pathlib import Path
 
@@ -249,4 +250,11 @@ def main():
     return 1 if failures else 0
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Status 1 means a measured miss, so a crash must end with 2
+    try:
+        status = main()
+    except Exception:
+        traceback.print_exc()
+        print("view arcs: FAIL, stopped before a verdict")
+        status = 2
+    sys.exit(status)

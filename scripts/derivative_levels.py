@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+import traceback
 from pathlib import Path
 
 SHARE = re.compile(r"^Share on (.+) at the rule's width: ([\d.]+) % \(([\d.]+) of ([\d.]+) um\)$", re.M)
@@ -114,4 +115,11 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Status 1 means a measured miss, so a crash must end with 2
+    try:
+        status = main()
+    except Exception:
+        traceback.print_exc()
+        print("derivative_levels: stopped before a verdict")
+        status = 2
+    sys.exit(status)

@@ -5,6 +5,7 @@ import argparse
 import json
 import re
 import sys
+import traceback
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -163,4 +164,11 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Status 1 means a measured miss, so a crash must end with 2
+    try:
+        status = main()
+    except Exception:
+        traceback.print_exc()
+        print("routed_utilization: stopped before a verdict")
+        status = 2
+    sys.exit(status)

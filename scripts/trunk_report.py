@@ -529,4 +529,12 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Status 1 means a measured miss, so a crash must end with 2
+    try:
+        status = main()
+    except Exception:
+        import traceback
+        traceback.print_exc()
+        print("trunk: FAIL, stopped before a verdict")
+        status = 2
+    sys.exit(status)

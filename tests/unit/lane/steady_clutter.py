@@ -3,8 +3,21 @@
 
 import os
 import sys
+import traceback
 
-import numpy as np
+
+# Status 1 means a measured miss, but Python ends with 1 on any uncaught
+# error, also while it loads the model, so such an error ends with 2 here
+def stopped(kind, error, trace):
+    traceback.print_exception(kind, error, trace)
+    sys.stderr.flush()
+    print("steady clutter: stopped before a verdict", flush=True)
+    os._exit(2)
+
+
+sys.excepthook = stopped
+
+import numpy as np  # noqa: E402
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "model"))
