@@ -25,14 +25,22 @@ derivative-inputs:
 	@echo "derivative: top $(DERIVATIVE_TOP_RESULTS), lane $(DERIVATIVE_LANE_RESULTS), lane views $(LANE_VIEWS)"
 
 # A script that ends with 1 has written its figures and found a miss, which
-# passes only while signoff/pending lists it under the key; any other end
-# stops the target.
-# $(1) key, $(2) command, $(3) log
+# passes only while signoff/pending lists it under the key. Any other end
+# stops the target. laypnr and openroad also end with 1 on a Tcl error, so
+# status 1 counts as a miss only beside the script's own FAIL verdict.
+# $(1) key, $(2) command, $(3) log, $(4) pending list in place of signoff/pending
+define measured_gate
+status=0; $(2) > $(3) 2>&1 || status=$$?; \
+grep -E '^(skew|trunk|utilization|static_drop|drop levels|trunk levels)' $(3) || true; \
+if [ $$status = 1 ] && ! grep -qE ': FAIL$$|^SCAN SHIFT FAIL' $(3); then \
+  tail -5 $(3); echo "$(1): status 1 without a FAIL verdict is not a measured miss"; exit 1; \
+elif [ $$status = 1 ]; then $(call pending_miss,$(1),$(4)) \
+  || { echo "$(1): missed, and $(or $(strip $(4)),signoff/pending) lists no $(1) row"; exit 1; }; \
+elif [ $$status != 0 ]; then tail -5 $(3); echo "$(1): status $$status is not a measured miss and no row passes it"; exit 1; fi
+endef
+
 define measured
-	@status=0; $(2) > $(3) 2>&1 || status=$$?; \
-	grep -E '^(skew|trunk|utilization|static_drop|drop levels|trunk levels)' $(3) || true; \
-	if [ $$status = 1 ]; then $(call pending_miss,$(1)) || { echo "$(1): missed, and signoff/pending lists no $(1) row"; exit 1; }; \
-	elif [ $$status != 0 ]; then tail -5 $(3); echo "$(1): stopped with $$status"; exit 1; fi
+	@$(call measured_gate,$(1),$(2),$(3))
 endef
 
 # Both levels' parasitics at every corner as the sign-off forms them
@@ -233,7 +241,8 @@ derivative-lane-views: derivative-inputs
 	    --arcs $(LANE_ARCS)/$$corner/lane.txt --report $(LANE_ARCS)/$$corner/check.txt > $(LANE_ARCS)/$$corner/check.log \
 	    || status=$$?; \
 	  echo "lane views $$corner: $$(head -1 $(LANE_ARCS)/$$corner/check.log)"; \
-	  if [ $$status = 1 ]; then failed=1; elif [ $$status != 0 ]; then cat $(LANE_ARCS)/$$corner/check.log; exit 1; fi; \
+	  if [ $$status = 1 ]; then failed=1; elif [ $$status != 0 ]; then cat $(LANE_ARCS)/$$corner/check.log; \
+	    echo "lane_views: status $$status at $$corner is not a measured miss and no row passes it"; exit 1; fi; \
 	done; \
 	if [ $$failed = 1 ]; then $(call pending_miss,lane_views) \
 	  || { echo "lane_views: arcs beyond 1%, and signoff/pending lists no lane_views row"; exit 1; }; fi
@@ -270,6 +279,15 @@ DERIVATIVE_CASES := $(DERIVATIVE_DIR)/cases
 SKEW_FLAT_CASE := tests/cases/skew_flat
 FLAT_TIMING_CASE := tests/cases/flat_timing
 
+# The measures' gate passes a listed miss and fails, with the row, on a Tcl
+# error, a script that stops on its input and a netlist that is not there
+SKEW_GATE_CASE = $(call measured_gate,derivative_skew,SKEW_CORNER=slow SKEW_LIBERTY=$(CELL_LIBERTY)_slow_1p08V_125C.lib \
+  SKEW_NETLIST=$(1) SKEW_SPEF=$(FLAT_TIMING_CASE)/top.spef SKEW_TOP=case_top SKEW_SDC=$(FLAT_TIMING_CASE)/case.sdc \
+  SKEW_LANE=case_lane SKEW_LANE_NETLIST=$(FLAT_TIMING_CASE)/lane.v SKEW_LANE_SPEF=$(SKEW_FLAT_CASE)/lane_late.spef \
+  SKEW_LANE_INSTANCES="u_lane_0 {u_glrt.u_lane[1].lane}" SKEW_MACROS=0 SKEW_REPORT=$(DERIVATIVE_CASES)/skew_gate.txt \
+  SKEW_PINS=$(DERIVATIVE_CASES)/skew_gate.pins $(FLAT_EXE) -threads 1 -exit scripts/clock_skew.tcl,\
+  $(DERIVATIVE_CASES)/skew_gate.log,$(PENDING_CASE))
+
 check-derivative-cases:
 	@mkdir -p $(DERIVATIVE_CASES)
 	$(call expect_failures,SKEW_CORNER=slow SKEW_LIBERTY=$(CELL_LIBERTY)_slow_1p08V_125C.lib \
@@ -302,6 +320,22 @@ check-derivative-cases:
 	  --top-def tests/cases/utilization/top.def --lane-def tests/cases/utilization/lane.def \
 	  --outline $(OUTLINE_JSON) --report $(DERIVATIVE_CASES)/utilization.txt,$(DERIVATIVE_CASES)/utilization.log,routed_utilization,\
 	  tests/cases/utilization/expected_failures.txt)
+	$(call expect_gate,passed,skew gate (listed spread),$(call SKEW_GATE_CASE,$(FLAT_TIMING_CASE)/top.v),\
+	  $(DERIVATIVE_CASES)/skew_gate_miss.log,derivative_skew: the miss is listed)
+	$(call expect_gate,failed,skew gate (empty netlist),$(call SKEW_GATE_CASE,$(SKEW_FLAT_CASE)/empty.v),\
+	  $(DERIVATIVE_CASES)/skew_gate_empty.log,derivative_skew: status 1 without a FAIL verdict is not a measured miss)
+	$(call expect_gate,failed,drop gate (no figures),$(call measured_gate,derivative_drop,$(PYTHON) scripts/derivative_levels.py drop \
+	  --lane tests/cases/derivative_levels/empty_drop.json --top tests/cases/derivative_levels/top_drop.json \
+	  --report $(DERIVATIVE_CASES)/drop_gate.txt,$(DERIVATIVE_CASES)/drop_gate.log,$(PENDING_CASE)),\
+	  $(DERIVATIVE_CASES)/drop_gate_case.log,derivative_drop: status 2 is not a measured miss)
+	$(call expect_gate,failed,scan gate (missing netlist),$(call measured_gate,derivative_scan,\
+	  SCAN_NETLIST=$(DERIVATIVE_CASES)/absent.v SCAN_BUILD=$(DERIVATIVE_CASES)/scan bash tools/scan_shift.sh,\
+	  $(DERIVATIVE_CASES)/scan_gate.log,$(PENDING_CASE)),$(DERIVATIVE_CASES)/scan_gate_case.log,\
+	  derivative_scan: status 2 is not a measured miss)
+	$(call expect_gate,failed,lane views gate (empty table),$(call pending_gate,lane_views,$(PYTHON) scripts/check_view_arcs.py \
+	  --grid --rising-latency --liberty tests/cases/views/empty_table.lib --model-arcs tests/cases/lane_views/arcs_view.txt \
+	  --arcs tests/cases/lane_views/arcs.txt --report $(DERIVATIVE_CASES)/lane_views_gate.txt,$(PENDING_CASE)),\
+	  $(DERIVATIVE_CASES)/lane_views_gate.log,lane_views: status 2 is not a measured miss)
 
 # The top's drop fed only at the first source of each net, at its west end,
 # must break the limit

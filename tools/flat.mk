@@ -141,23 +141,48 @@ endef
 
 FLAT_RUNS = $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(FLAT_DIR)/$(1)/$(corner)_$(mode).txt))
 
+# A check violated at a corner passes only while signoff/pending lists it
+# under the stage's key with the check and the corner appended, as in
+# flat_timing_hold_fast, and only as far as the worst slack that begins the
+# row's text. Both modes share that row.
+# $(1) stage's key, $(2) figures of each corner and mode, $(3) pending list in place of signoff/pending
+define flat_gate
+misses=""; \
+for file in $(2); do \
+  row=$$(awk 'NR == 1 && $$1 != "corner" { exit 1 } NR == 2 && NF == 8 && $$5 ~ /^[0-9]+$$/ && $$8 ~ /^[0-9]+$$/ \
+    { print $$1, $$3, $$5, $$6, $$8 }' $$file) && [ -n "$$row" ] || { echo "$(1): cannot read the figures in $$file"; exit 1; }; \
+  set -- $$row; \
+  [ $$3 = 0 ] || misses="$$misses $(1)_setup_$$1=$$2"; \
+  [ $$5 = 0 ] || misses="$$misses $(1)_hold_$$1=$$4"; \
+done; \
+pending=$(or $(strip $(3)),signoff/pending); failed=0; \
+for miss in $$misses; do \
+  key=$${miss%%=*}; slack=$${miss#*=}; \
+  listed=$$(awk -v key=$$key '$$1 == key { print $$2; exit }' $$pending); \
+  if [ -z "$$listed" ]; then echo "$$key: violated by $$slack ns, and $$pending lists no $$key row"; failed=1; \
+  elif ! echo "$$listed" | grep -qE '^-[0-9]+\.[0-9]+$$'; then echo "$$key: the row does not begin with its worst slack"; failed=1; \
+  elif awk -v slack=$$slack -v listed=$$listed 'BEGIN { exit !(slack < listed - 0.0005) }'; then \
+    echo "$$key: $$slack ns is worse than the $$listed ns that $$pending lists"; failed=1; \
+  else echo "$$key: $$slack ns, within the $$listed ns that $$pending lists"; fi; \
+done; \
+[ $$failed = 0 ]
+endef
+
 flat-place: $(call FLAT_RUNS,place)
 	$(call flat_table,$^,place)
-	@if grep -q ': VIOLATED$$' $(FLAT_DIR)/place/*.log; then $(call pending_miss,flat_timing_place) \
-	  || { echo "flat_timing_place: violated, and signoff/pending lists no flat_timing_place row"; exit 1; }; fi
+	@$(call flat_gate,flat_timing_place,$^)
 
 flat-final: $(call FLAT_RUNS,final)
 	$(call flat_table,$^,final)
-	@if grep -q ': VIOLATED$$' $(FLAT_DIR)/final/*.log; then $(call pending_miss,flat_timing) \
-	  || { echo "flat_timing: violated, and signoff/pending lists no flat_timing row"; exit 1; }; fi
+	@$(call flat_gate,flat_timing,$^)
 
 flat-fill: $(call FLAT_RUNS,fill)
 	$(call flat_table,$^,fill)
-	@if grep -q ': VIOLATED$$' $(FLAT_DIR)/fill/*.log; then $(call pending_miss,flat_timing_fill) \
-	  || { echo "flat_timing_fill: violated, and signoff/pending lists no flat_timing_fill row"; exit 1; }; fi
+	@$(call flat_gate,flat_timing_fill,$^)
 
 # The script on a small case of two lanes: it must pass the good case and
-# stop on each bad one with every expected failure
+# stop on each bad one with every expected failure. The gate must pass only
+# the violated check and corner that a row names.
 FLAT_CASE := tests/cases/flat_timing
 FLAT_CASE_RUN = FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP=case_top FLAT_LANE=case_lane \
   FLAT_LANE_INSTANCES="u_lane_0 {u_glrt.u_lane[1].lane}" FLAT_LIBERTY=$(CELL_LIBERTY)_slow_1p08V_125C.lib \
@@ -165,6 +190,9 @@ FLAT_CASE_RUN = FLAT_CORNER=slow FLAT_MODE=func FLAT_TOP=case_top FLAT_LANE=case
   FLAT_LANE_SPEF=$(FLAT_CASE)/lane.spef FLAT_SDC=$(FLAT_CASE)/case.sdc FLAT_REPORT=$(FLAT_DIR)/case/$(1).rpt \
   FLAT_FIGURES=$(FLAT_DIR)/case/$(1).txt
 FLAT_CASE_TOOL = $(FLAT_EXE) -threads 1 -exit scripts/flat_timing.tcl
+
+# The gate on figures written by hand, with a row for the hold miss at the fast corner alone
+FLAT_GATE_CASE = $(call flat_gate,flat_timing,$(foreach name,$(1),$(FLAT_CASE)/figures/$(name).txt),$(FLAT_CASE)/pending)
 
 check-flat-case:
 	@mkdir -p $(FLAT_DIR)/case
@@ -179,5 +207,19 @@ check-flat-case:
 	$(call expect_failures,$(call FLAT_CASE_RUN,inputs) FLAT_LANE_INSTANCES="u_lane_0 u_lane_9" \
 	  FLAT_TOP_SPEF=$(FLAT_CASE)/top_unannotated.spef FLAT_SDC=$(FLAT_CASE)/bad.sdc $(FLAT_CASE_TOOL),\
 	  $(FLAT_DIR)/case/inputs.log,flat_timing (instances, parasitics and constraints),$(FLAT_CASE)/expected_inputs.txt)
+	$(call expect_gate,passed,flat gate (hold at fast),$(call FLAT_GATE_CASE,met hold_fast),$(FLAT_DIR)/case/gate_hold_fast.log,\
+	  within the -0.012 ns that)
+	$(call expect_gate,failed,flat gate (larger hold miss at fast),$(call FLAT_GATE_CASE,met hold_fast_larger),\
+	  $(FLAT_DIR)/case/gate_hold_larger.log,flat_timing_hold_fast: -0.120 ns is worse)
+	$(call expect_gate,failed,flat gate (row without its slack),$(call flat_gate,flat_timing,$(FLAT_CASE)/figures/hold_fast.txt,\
+	  $(FLAT_CASE)/pending_no_slack),$(FLAT_DIR)/case/gate_no_slack.log,flat_timing_hold_fast: the row does not begin)
+	$(call expect_gate,failed,flat gate (setup at fast),$(call FLAT_GATE_CASE,hold_fast setup_fast),\
+	  $(FLAT_DIR)/case/gate_setup_fast.log,flat_timing_setup_fast: violated)
+	$(call expect_gate,failed,flat gate (hold at slow),$(call FLAT_GATE_CASE,hold_fast hold_slow),\
+	  $(FLAT_DIR)/case/gate_hold_slow.log,flat_timing_hold_slow: violated)
+	$(call expect_gate,failed,flat gate (empty figures),$(call FLAT_GATE_CASE,hold_fast empty),$(FLAT_DIR)/case/gate_empty.log,\
+	  flat_timing: cannot read the figures)
+	$(call expect_gate,failed,flat gate (missing figures),$(call FLAT_GATE_CASE,hold_fast absent),\
+	  $(FLAT_DIR)/case/gate_missing.log,flat_timing: cannot read the figures)
 
 .PHONY: flat-place flat-final flat-fill check-flat-case

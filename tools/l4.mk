@@ -160,15 +160,16 @@ $(L4_RESULTS)/5_1_grt.odb: $(L4_STAMPS)/5_1_grt.sha256 tools/route/global_route.
 	rm -f $@ $(L4_REPORTS)/congestion*.rpt
 	$(L4_FLOW_MAKE) do-5_1_grt
 	@grep -h -E "GRT-9010|GRT-9011|antenna diodes" $(L4_LOGS)/5_1_grt.log || true
-	@status=0; $(L4_GRT_GATE) || status=$$?; \
-	  if [ $$status = 1 ] && $(call pending_miss,l4_global_route); then true; \
-	  elif [ $$status != 0 ]; then mv $@ $(L4_RESULTS)/5_1_grt-overflow.odb; exit 1; fi
+	@( $(call pending_gate,l4_global_route,$(L4_GRT_GATE)) ) || { mv $@ $(L4_RESULTS)/5_1_grt-overflow.odb; exit 1; }
 
-# The gate on its bad cases: each must fail with every expected line
+# The gate on its bad cases: each must fail with every expected line. With
+# a row, an overflow passes and a report that can't be read still fails.
 L4_GRT_CASE := tests/cases/l4_global_route
 L4_GRT_CASE_DIR := $(BUILD)/l4_global_route_case
 L4_GRT_CASE_RUN = $(call expect_failures,$(PYTHON) tools/route/global_route.py --log $(L4_GRT_CASE)/$(2) \
   --report $(L4_GRT_CASE)/$(3),$(L4_GRT_CASE_DIR)/$(1).log,global-route gate ($(1)),$(L4_GRT_CASE)/expected_$(1).txt)
+L4_GRT_PENDING_CASE = $(call pending_gate,l4_global_route,$(PYTHON) tools/route/global_route.py --log $(L4_GRT_CASE)/$(1) \
+  --report $(L4_GRT_CASE)/$(2),$(PENDING_CASE))
 
 check-l4-grt-case:
 	@mkdir -p $(L4_GRT_CASE_DIR)
@@ -180,6 +181,10 @@ check-l4-grt-case:
 	@$(PYTHON) tools/route/global_route.py --log $(L4_GRT_CASE)/clean.log --report $(L4_GRT_CASE)/absent.rpt \
 	  > $(L4_GRT_CASE_DIR)/clean.log || { cat $(L4_GRT_CASE_DIR)/clean.log; echo "global-route gate fails a clean route"; exit 1; }
 	@echo "global-route gate passes a clean route"
+	$(call expect_gate,passed,global-route gate (listed overflow),$(call L4_GRT_PENDING_CASE,overflow.log,overflow.rpt),\
+	  $(L4_GRT_CASE_DIR)/pending_overflow.log,l4_global_route: the miss is listed)
+	$(call expect_gate,failed,global-route gate (unreadable report),$(call L4_GRT_PENDING_CASE,overflow.log,unreadable.rpt),\
+	  $(L4_GRT_CASE_DIR)/pending_unreadable.log,l4_global_route: status 2 is not a measured miss)
 
 .PHONY: check-l4-grt-case
 

@@ -313,14 +313,14 @@ lane-route-report: $(LANE_RESULTS)/6_final.odb
 	@mkdir -p $(LANE_ROUTE_CHECK_DIR)
 	ROUTE_ODB=$(LANE_RESULTS)/6_final.odb $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit tools/route/routed.tcl \
 	  > $(LANE_ROUTE_CHECK_DIR)/routed.log 2>&1 || { tail -5 $(LANE_ROUTE_CHECK_DIR)/routed.log; exit 1; }
-	@$(PYTHON) tools/route/report.py --drc $(LANE_REPORTS)/5_route_drc.rpt --drc $(LANE_REPORTS)/5_4_trunk_drc.rpt \
-	  --drc $(LANE_REPORTS)/5_5_trunk_repair_drc.rpt --log $(LANE_LOGS)/5_2_route.log --log $(LANE_LOGS)/5_4_trunk_eco.log \
-	  --log $(LANE_LOGS)/5_5_trunk_repair.log --logs $(LANE_LOGS) --reports $(LANE_REPORTS) \
-	  --routed $(LANE_ROUTE_CHECK_DIR)/routed.log --report $(LANE_ROUTE_CHECK_DIR)/route.txt; status=$$?; \
-	  if [ $$status = 1 ]; then $(call pending_miss,lane_route); else exit $$status; fi
+	@$(call pending_gate,lane_route,$(PYTHON) tools/route/report.py --drc $(LANE_REPORTS)/5_route_drc.rpt \
+	  --drc $(LANE_REPORTS)/5_4_trunk_drc.rpt --drc $(LANE_REPORTS)/5_5_trunk_repair_drc.rpt --log $(LANE_LOGS)/5_2_route.log \
+	  --log $(LANE_LOGS)/5_4_trunk_eco.log --log $(LANE_LOGS)/5_5_trunk_repair.log --logs $(LANE_LOGS) \
+	  --reports $(LANE_REPORTS) --routed $(LANE_ROUTE_CHECK_DIR)/routed.log --report $(LANE_ROUTE_CHECK_DIR)/route.txt)
 
 # The key on the route case's violations: a pending list without it fails,
-# and one with it passes
+# and one with it passes. The same violations beside a DRC report that can't
+# be read fail with the row too.
 LANE_ROUTE_CASE := tests/cases/route
 
 check-lane-route-key-case:
@@ -333,5 +333,9 @@ check-lane-route-key-case:
 	  $(call pending_miss,lane_route,$(LANE_ROUTE_CASE)/pending_with_lane) \
 	    || { echo "lane route key: violations fail with a lane_route row"; exit 1; }
 	@echo "lane route key: violations fail without a lane_route row and pass with one"
+	$(call expect_gate,failed,lane route gate (unreadable report),$(call pending_gate,lane_route,\
+	  $(PYTHON) tools/route/report.py --drc $(LANE_ROUTE_CASE)/drc.rpt --drc $(LANE_ROUTE_CASE)/unreadable.rpt \
+	  --log $(LANE_ROUTE_CASE)/route.log --routed $(LANE_ROUTE_CASE)/routed.log,$(LANE_ROUTE_CASE)/pending_with_lane),\
+	  $(LANE_ROUTE_CHECK_DIR)/key_gate_unreadable.log,lane_route: status 2 is not a measured miss)
 
 .PHONY: lane-route-report check-lane-route-key-case

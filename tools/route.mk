@@ -19,10 +19,13 @@ route-report: $(LAYOUT_RESULTS)/6_final.odb
 	@mkdir -p $(ROUTE_CHECK_DIR)
 	ROUTE_ODB=$(LAYOUT_RESULTS)/6_final.odb $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit tools/route/routed.tcl \
 	  > $(ROUTE_CHECK_DIR)/routed.log 2>&1 || { tail -5 $(ROUTE_CHECK_DIR)/routed.log; exit 1; }
-	@$(ROUTE_REPORT) --routed $(ROUTE_CHECK_DIR)/routed.log --report $(ROUTE_CHECK_DIR)/route.txt; status=$$?; \
-	  if [ $$status = 1 ]; then $(call pending_miss,route); else exit $$status; fi
+	@$(call pending_gate,route,$(ROUTE_REPORT) --routed $(ROUTE_CHECK_DIR)/routed.log --report $(ROUTE_CHECK_DIR)/route.txt)
 
-# Each run must fail with every expected line, and only violations exit with 1
+# Each run must fail with every expected line, and only violations exit
+# with 1. The gate passes the violations on the case's row and fails on a
+# missing report with the same row.
+ROUTE_GATE = $(call pending_gate,route,$(PYTHON) tools/route/report.py --drc $(ROUTE_CASE)/$(1) --log $(ROUTE_CASE)/$(2) \
+  --routed $(ROUTE_CASE)/routed.log,$(PENDING_CASE))
 ROUTE_CASE_RUN = $(call expect_failures,$(PYTHON) tools/route/report.py $(2),$(ROUTE_CHECK_DIR)/case_$(1).log,route report ($(1)),\
   $(ROUTE_CASE)/expected_$(1).txt)
 
@@ -40,6 +43,10 @@ check-route-case:
 	  --routed $(ROUTE_CASE)/routed.log > $(ROUTE_CHECK_DIR)/case_restarted.log \
 	  || { cat $(ROUTE_CHECK_DIR)/case_restarted.log; echo "route report fails on a route that the router starts again"; exit 1; }
 	@echo "route report passes a route that the router starts again before it completes"
+	$(call expect_gate,passed,route gate (listed violations),$(call ROUTE_GATE,drc.rpt,route.log),\
+	  $(ROUTE_CHECK_DIR)/gate_violations.log,route: the miss is listed)
+	$(call expect_gate,failed,route gate (missing report),$(call ROUTE_GATE,absent.rpt,route.log),\
+	  $(ROUTE_CHECK_DIR)/gate_missing.log,route: status 2 is not a measured miss)
 
 .PHONY: route-report check-route-case
 
@@ -50,10 +57,9 @@ l4-route-report: l4-route
 	@mkdir -p $(L4_ROUTE_CHECK_DIR)
 	ROUTE_ODB=$(L4_RESULTS)/6_final.odb $(LAYOUT_EXE) -threads $(LAYOUT_THREADS) -no_splash -exit tools/route/routed.tcl \
 	  > $(L4_ROUTE_CHECK_DIR)/routed.log 2>&1 || { tail -5 $(L4_ROUTE_CHECK_DIR)/routed.log; exit 1; }
-	@$(PYTHON) tools/route/report.py --drc $(L4_REPORTS)/5_route_drc.rpt --drc $(L4_REPORTS)/5_4_trunk_drc.rpt \
-	  --drc $(L4_REPORTS)/5_5_trunk_repair_drc.rpt --log $(L4_LOGS)/5_2_route.log --log $(L4_LOGS)/5_4_trunk_eco.log \
-	  --log $(L4_LOGS)/5_5_trunk_repair.log --logs $(L4_LOGS) --reports $(L4_REPORTS) \
-	  --routed $(L4_ROUTE_CHECK_DIR)/routed.log --report $(L4_ROUTE_CHECK_DIR)/route.txt; status=$$?; \
-	  if [ $$status = 1 ]; then $(call pending_miss,l4_route); else exit $$status; fi
+	@$(call pending_gate,l4_route,$(PYTHON) tools/route/report.py --drc $(L4_REPORTS)/5_route_drc.rpt \
+	  --drc $(L4_REPORTS)/5_4_trunk_drc.rpt --drc $(L4_REPORTS)/5_5_trunk_repair_drc.rpt --log $(L4_LOGS)/5_2_route.log \
+	  --log $(L4_LOGS)/5_4_trunk_eco.log --log $(L4_LOGS)/5_5_trunk_repair.log --logs $(L4_LOGS) --reports $(L4_REPORTS) \
+	  --routed $(L4_ROUTE_CHECK_DIR)/routed.log --report $(L4_ROUTE_CHECK_DIR)/route.txt)
 
 .PHONY: l4-route-report

@@ -1,7 +1,15 @@
 #!/usr/bin/env bash
 # Scan shift flush of the stitched netlist with poppy (--bad: on broken copies),
 # with a hardened block's netlist beside it when SCAN_LANE_NETLIST is given
-set -euo pipefail
+set -Eeuo pipefail
+
+# Status 1 is kept for a flush that ran and failed, which signoff/pending may
+# list. Every other stop, a failed command included, ends with 2.
+fail() {
+  echo "scan shift: $*"
+  exit 2
+}
+trap 'fail "line $LINENO: a command failed"' ERR
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${SCAN_BUILD:-$root/build/scan}
@@ -14,12 +22,8 @@ lane_netlist=${SCAN_LANE_NETLIST:-}
 # Chains broken in the bad copies: one of the top's own, and one through the lanes
 top_chain=${SCAN_TOP_CHAIN:-7}
 lane_chain=${SCAN_LANE_CHAIN:-1}
-kit=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref
-
-fail() {
-  echo "scan shift: $*"
-  exit 1
-}
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 case $mode in
   good | --bad) ;;
@@ -119,6 +123,10 @@ if [ "$mode" = good ]; then
   verdict=$(grep -E "^SCAN SHIFT (PASS|FAIL)" "$good/flush.log" | tail -1 || true)
   printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
   [ "$status" -eq 124 ] && fail "the flush ran out of its $time_limit s"
+  if [ "$status" -eq 0 ] && [[ "$verdict" == "SCAN SHIFT FAIL"* ]]; then
+    echo "$verdict"
+    exit 1
+  fi
   if [ "$status" -ne 0 ] || [[ "$verdict" != "SCAN SHIFT PASS"* ]]; then
     fail "${verdict:-no verdict, see $good/flush.log}"
   fi

@@ -8,6 +8,7 @@ report cannot be judged.
 import argparse
 import re
 import sys
+import traceback
 from pathlib import Path
 
 TABLE = "Final congestion report:"
@@ -85,4 +86,11 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Status 1 means a measured miss, so a crash must end with 2
+    try:
+        status = main()
+    except Exception:
+        traceback.print_exc()
+        print("global route: cannot judge: stopped before a verdict")
+        status = 2
+    sys.exit(status)

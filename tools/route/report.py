@@ -4,6 +4,7 @@
 import argparse
 import re
 import sys
+import traceback
 from collections import Counter
 from pathlib import Path
 
@@ -195,4 +196,11 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    # Status 1 means a measured miss, so a crash must end with 2
+    try:
+        status = main()
+    except Exception:
+        traceback.print_exc()
+        print("route report: FAILED, stopped before a verdict (exit 2)")
+        status = 2
+    sys.exit(status)
