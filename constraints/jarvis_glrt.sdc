@@ -140,6 +140,11 @@ if {$test_controls eq "free" || $mode eq "shift"} {
   # Between the clocks the crossing bound would otherwise pair the reg_clk budget with core_clk flops
   # and the other way round, and the flow would time the enable at the func periods.
   set_max_delay $shift_period -from $scan_enable
+  # Each flop's hold against the enable is counted from its own clock's budget, as the tester drives it.
+  # The other clock's budget at the same flop is the pairing above, no path, now that the crossings
+  # keep their hold check in shift.
+  set_false_path -hold -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks core_clk] -through $scan_enable -to [get_clocks reg_clk]
 }
 
 # Asynchronous resets
@@ -151,12 +156,21 @@ set_max_delay -ignore_clock_latency $crossing_bound -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # Clock crossings
-# core_clk and reg_clk are asynchronous. Each crossing enters a two-stage synchronizer or is held data
-# whose enable follows one, so it must settle within one core period and has no hold check.
+# Each crossing enters a two-stage synchronizer or is held data whose enable follows one, so it must
+# settle within one core period.
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks core_clk] -to [get_clocks reg_clk]
 set_max_delay -ignore_clock_latency $crossing_bound -from [get_clocks reg_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+if {$test_controls eq "held" && $mode eq "func"} {
+  # In func core_clk and reg_clk are asynchronous, so a crossing has no hold check
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks core_clk]
+} elseif {$test_controls eq "free"} {
+  # A scan capture pulses both clocks at one edge, where shift times each crossing as a same-edge path.
+  # The flow times func, so it holds the crossings to a zero minimum delay between the two clock
+  # arrivals, which is that same-edge check, and its hold repair mends them.
+  set_min_delay 0.0 -from [get_clocks core_clk] -to [get_clocks reg_clk]
+  set_min_delay 0.0 -from [get_clocks reg_clk] -to [get_clocks core_clk]
+}
 
 # Corner-turn macro reads
 set store_macros [get_cells -hierarchical -filter "ref_name == RM_IHPSG13_1P_512x32_c2_bm_bist"]

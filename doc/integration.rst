@@ -977,8 +977,13 @@ chains at once, for 1,496 cycles (the longest chain and 64 more), and checks a
 marker and a pattern at each output. It passed on all 16 chains of run M.
 ``make scan-shift-bad`` builds two broken copies, on which the flush must fail.
 It did on run M's layout, rebuilt in a CI trial at commit 537c06d. Capture (``scan_en``
-low with ``test_mode`` high) was neither simulated nor timed separately. Its
-data paths are the functional ones, which are timed at 7.692 ns in mode func.
+low with ``test_mode`` high) is not simulated. Its data paths are the
+functional ones, whose setup is timed at 7.692 ns in mode func. A capture edge
+pulses both clocks at once, so mode shift times hold at that edge on every
+path, also on the paths between ``clk`` and ``reg_clk`` (the first stages of
+the crossings' synchronizers, the pulled words that the core takes from the
+register side's held word, and the frame-error toggle and its return), and the
+layout's hold repair holds them to the same check.
 
 In shift the tester runs ``clk`` and ``reg_clk`` in step. It may change
 ``scan_en`` between shift and capture in any cycle, as long as it drives the
