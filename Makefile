@@ -211,6 +211,12 @@ check-trunk-case:
 	  $(CLOCK_DIR)/trunk_case.txt),$(CLOCK_DIR)/trunk_gate_missing.log,trunk: status 2 is not a measured miss)
 	$(call expect_gate,failed,trunk gate (report not written),$(call TRUNK_GATE,tests/cases/trunk/bad.def,\
 	  $(CLOCK_DIR)/trunk_case.log/trunk.txt),$(CLOCK_DIR)/trunk_gate_report.log,trunk: status 2 is not a measured miss)
+	$(call expect_failures,$(PYTHON) scripts/trunk_report.py --lef $(KIT_LEFS) tests/cases/trunk_block/lane.lef \
+	  --def tests/cases/trunk_block/bad.def --ports clk --report $(CLOCK_DIR)/trunk_block_case.txt,\
+	  $(CLOCK_DIR)/trunk_block_case.log,trunk_report (lane clock pin),tests/cases/trunk_block/expected_failures.txt)
+	$(call expect_failures,$(PYTHON) scripts/derivative_levels.py trunk --lane tests/cases/trunk_block/lane_trunk.txt \
+	  --top tests/cases/trunk_block/top_trunk.txt --report $(CLOCK_DIR)/trunk_levels_case.txt,\
+	  $(CLOCK_DIR)/trunk_levels_case.log,trunk levels (lane clock pins),tests/cases/trunk_block/expected_levels.txt)
 
 # Two layouts that differ only in routing, and one with a cell moved by a site
 COMPARE_CASE := tests/cases/def_compare

@@ -18,11 +18,17 @@ source $::env(CLOCK_TREE_TCL)
 
 # Trunk nets
 # A clock net is above the final buffer level when every load is a buffer,
-# an inverter or a clock gate of the tree. These get the double-width rule
-# and keep to Metal4 and Metal5.
+# an inverter or a clock gate of the tree, or the clock pin of a hardened
+# lane (LANE_NAME), whose own tree lies under that pin. These get the
+# double-width rule and keep to Metal4 and Metal5. The SRAMs' clock pins are
+# leaves.
 proc tree_cell { inst } {
   set master [[$inst getMaster] getName]
   return [regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} $master]
+}
+
+proc tree_block { inst } {
+  return [expr { [info exists ::env(LANE_NAME)] && [[$inst getMaster] getName] eq $::env(LANE_NAME) }]
 }
 
 proc trunk_nets { } {
@@ -45,6 +51,9 @@ proc trunk_nets { } {
         continue
       }
       set inst [$iterm getInst]
+      if { [tree_block $inst] } {
+        continue
+      }
       if { ![tree_cell $inst] } {
         set above 0
         continue
@@ -69,7 +78,14 @@ foreach net $trunk {
 }
 set trunk_names [lmap net $trunk { $net getName }]
 source $::env(TRUNK_LAYERS_TCL)
-utl::report "[llength $trunk] clock nets above the final buffer level take CLOCK_TRUNK on Metal4 and Metal5"
+set block_pins 0
+foreach net $trunk {
+  foreach iterm [$net getITerms] {
+    incr block_pins [tree_block [$iterm getInst]]
+  }
+}
+utl::report "[llength $trunk] clock nets above the final buffer level take CLOCK_TRUNK on Metal4 and Metal5,\
+  $block_pins lane clock pins among their loads"
 
 # Tree cells on the trunk
 # The router tapers the rule to single width wherever the trunk runs along a
@@ -77,12 +93,25 @@ utl::report "[llength $trunk] clock nets above the final buffer level take CLOCK
 # inputs. sg13g2_buf_16 has a wide output bar on a Metal3 track, where a via
 # stack lands clear of its strips, and the x8 cells have wide inputs. Any
 # other cell that the builder left on a trunk net is resized to these.
+# A net that ends only at lane clock pins keeps the builder's leaf buffer.
+# The four lane drivers share their parent with the rest of the top's tree,
+# and as x16 cells they put the top's registers some 12 ps later and the
+# lanes' 4 to 7 ps earlier at the slow corner, which the skew can't spare.
 set db [ord::get_db]
 set resized 0
 foreach net $trunk {
+  set lane_only 1
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] && ![tree_block [$iterm getInst]] } {
+      set lane_only 0
+    }
+  }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    if { [$iterm isOutputSignal] && $lane_only } {
+      continue
+    }
     if { [$iterm isOutputSignal] && [regexp {^sg13g2_buf_(1|2|4|8)$} $master] } {
       $inst swapMaster [$db findMaster $tree_buffer]
       incr resized

@@ -11,6 +11,7 @@ from pathlib import Path
 SHARE = re.compile(r"^Share on (.+) at the rule's width: ([\d.]+) % \(([\d.]+) of ([\d.]+) um\)$", re.M)
 TRUNK_NETS = re.compile(r"^Trunk nets \(.*\): (\d+)$", re.M)
 VERDICT = re.compile(r"^(PASS|FAIL: \d+ failures)$", re.M)
+BLOCK_PINS = re.compile(r"^Hardened block clock pins on the trunk: (\d+)", re.M)
 
 
 def read_trunk(path):
@@ -20,8 +21,10 @@ def read_trunk(path):
     verdict = VERDICT.search(text)
     if not (share and nets and verdict):
         raise ValueError(f"{path} is not a complete trunk report")
+    block_pins = BLOCK_PINS.search(text)
     return {"nets": int(nets.group(1)), "on_rule": float(share.group(3)), "length": float(share.group(4)),
-            "layers": share.group(1), "verdict": verdict.group(1)}
+            "layers": share.group(1), "verdict": verdict.group(1),
+            "block_pins": int(block_pins.group(1)) if block_pins else None}
 
 
 def trunk(args):
@@ -44,6 +47,12 @@ def trunk(args):
                 if verdict != "PASS"]
     if whole[3] <= 0:
         failures.append("no trunk length at either level")
+    # The top's nets into the lanes' clock pins belong to the trunk, so the
+    # top's report must have counted every lane's pin
+    if top["block_pins"] is None:
+        failures.append("the top trunk report does not say which lane clock pins it counts")
+    elif top["block_pins"] != args.lanes:
+        failures.append(f"the top trunk report counts {top['block_pins']} lane clock pins, not {args.lanes}")
     lines += [""] + ([f"FAIL: {failure}" for failure in failures] or ["PASS"])
     Path(args.report).write_text("\n".join(lines) + "\n")
     share = 100.0 * whole[2] / whole[3] if whole[3] else 0.0

@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_db import read_lef  # noqa: E402
 from trunk_causes import Geometry, lef_shapes, trunk_routing  # noqa: E402
-from trunk_report import RoutedDesign, read_technology, trunk_nets  # noqa: E402
+from trunk_report import TREE_BLOCKS, RoutedDesign, read_technology, trunk_nets  # noqa: E402
 
 TRUNK_LAYERS = ("Metal4", "Metal5")
 HALF_WIDTH = {"Metal2": 100, "Metal3": 100, "Metal4": 200, "Metal5": 200}
@@ -163,13 +163,15 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--ports", nargs="+", default=["clk", "reg_clk"])
     parser.add_argument("--tree-cells", default=r"^sg13g2_(buf|inv|slgcp|lgcp)_")
+    parser.add_argument("--tree-blocks", default=TREE_BLOCKS)
     args = parser.parse_args()
 
     layers, technology_vias, _ = read_technology(args.lef)
     masters = read_lef(args.lef)
     lef_vias, cells = lef_shapes(args.lef)
     design = RoutedDesign(args.def_path, layers, technology_vias)
-    _, trunk = trunk_nets(design, masters, args.ports, re.compile(args.tree_cells))
+    tree_block = re.compile(args.tree_blocks)
+    _, trunk = trunk_nets(design, masters, args.ports, re.compile(args.tree_cells), tree_block)
     nets = read_paths(args.def_path, set(trunk))
 
     def via_pads(name, x, y, wanted):

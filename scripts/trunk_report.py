@@ -1,6 +1,7 @@
 """Routed length of the clock trunk nets by layer and width, from the kit's LEFs and a routed DEF."""
 
 import argparse
+import copy
 import math
 import re
 import sys
@@ -14,6 +15,9 @@ from trunk_spacing import LayerShapes, LefShapes, measure, section  # noqa: E402
 ORIENTATIONS = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
 ROUTE_STARTS = {"ROUTED", "FIXED", "COVER", "NOSHIELD"}
 SECTIONS = {"VIAS", "NONDEFAULTRULES", "COMPONENTS", "PINS", "NETS"}
+# Hardened blocks with a clock tree of their own under their clock pin. The
+# SRAMs are blocks too, but their clock pin is a leaf.
+TREE_BLOCKS = r"^glrt_lane$"
 
 
 class InputError(Exception):
@@ -249,10 +253,11 @@ class RoutedDesign:
         return (x, y)
 
 
-def trunk_nets(design, masters, ports, tree_cell):
+def trunk_nets(design, masters, ports, tree_cell, tree_block=re.compile(TREE_BLOCKS)):
     """Clock nets from each port through tree cells, with the nets above the final buffer level marked.
 
     A net's level counts the tree cells between it and its port, so the port's own net is level 0.
+    The clock pin of a hardened block counts as a tree load, but the block's outputs are not followed.
     """
     outputs = defaultdict(list)
     for net_name, net in design.nets.items():
@@ -288,9 +293,52 @@ def trunk_nets(design, masters, ports, tree_cell):
                 loads.append(master.name)
                 if tree_cell.match(master.name):
                     pending.extend((output, level + 1) for output in outputs[component])
-            if loads and all(tree_cell.match(name) for name in loads):
+            if loads and all(tree_cell.match(name) or tree_block.match(name) for name in loads):
                 trunk[net_name] = (port, len(loads), level)
     return clock_nets, trunk
+
+
+def land_on_blocks(shapes, design, trunk, tree_block, results, rule_spacings, tables, reach):
+    """Measure again, without the block's obstruction, each trunk shape that lands on a hardened block's clock pin.
+
+    The block's abstract draws its obstruction over the whole block, pin included, so a wire that lands on the
+    pin always touches it. Every other shape of the net stays held to the obstruction.
+    """
+    blocks = {component: name for name in trunk for component, pin in design.nets[name]["pins"]
+              if component != "PIN" and tree_block.match(design.components[component])}
+    owners = list(shapes.owners)
+    pin_owners = {}
+    for index, (label, net, spacing, width) in enumerate(owners):
+        instance = label.rsplit(" of ", 1)[-1]
+        if instance not in blocks or net not in (None, blocks[instance]):
+            continue
+        if label.startswith("obstruction of "):
+            owners[index] = (label, blocks[instance], spacing, width)
+        elif label.startswith("pin "):
+            pin_owners[index] = net
+
+    landing = defaultdict(list)
+    for layer in shapes.layers:
+        pins = [(shapes.coordinates[layer][4 * at:4 * at + 4], pin_owners[owner])
+                for at, owner in enumerate(shapes.owner[layer]) if owner in pin_owners]
+        for at, case in enumerate(results[layer]["cases"]):
+            x1, y1, x2, y2 = case["rect"]
+            if any(net == case["net"] and x1 < pin[2] and pin[0] < x2 and y1 < pin[3] and pin[1] < y2
+                   for pin, net in pins):
+                landing[layer].append(at)
+    if not landing:
+        return 0
+
+    unblocked = copy.copy(shapes)
+    unblocked.owners = owners
+    nets = {results[layer]["cases"][at]["net"] for layer in landing for at in landing[layer]}
+    again = measure(unblocked, nets, rule_spacings, tables, reach)
+    for layer, indices in landing.items():
+        found = {(case["net"], case["rect"], case["kind"], case["extra"]): case for case in again[layer]["cases"]}
+        for at in indices:
+            case = results[layer]["cases"][at]
+            results[layer]["cases"][at] = found[(case["net"], case["rect"], case["kind"], case["extra"])]
+    return sum(len(indices) for indices in landing.values())
 
 
 def main():
@@ -302,6 +350,8 @@ def main():
     parser.add_argument("--rule", default="CLOCK_TRUNK")
     parser.add_argument("--layers", nargs="+", default=["Metal4", "Metal5"])
     parser.add_argument("--tree-cells", default=r"^sg13g2_(buf|inv|slgcp|lgcp)_")
+    parser.add_argument("--tree-blocks", default=TREE_BLOCKS,
+                        help="masters of hardened blocks whose clock pins are loads of the tree")
     parser.add_argument("--spacing-reach", type=float, default=1.0,
                         help="um around each trunk shape searched for other nets' shapes")
     args = parser.parse_args()
@@ -319,7 +369,8 @@ def main():
         shapes = LayerShapes(lef_shapes, args.layers)
         design = RoutedDesign(args.def_path, layers, technology_vias, shapes)
         shapes.finish(design)
-        clock_nets, trunk = trunk_nets(design, masters, args.ports, re.compile(args.tree_cells))
+        tree_block = re.compile(args.tree_blocks)
+        clock_nets, trunk = trunk_nets(design, masters, args.ports, re.compile(args.tree_cells), tree_block)
         for net_name, net in design.nets.items():
             rule = net["rule"]
             if rule is not None and rule not in design.rules:
@@ -450,8 +501,15 @@ def main():
             tables[layer] = ([0.0], [(0.0, [round(lef_shapes.spacings[layer] * units, 3)])])
     reach = round(args.spacing_reach * units)
     spacing_results = measure(shapes, set(trunk), rule_spacings, tables, reach)
+    landed = land_on_blocks(shapes, design, trunk, tree_block, spacing_results, rule_spacings, tables, reach)
     spacing_lines, spacing_failures = section(spacing_results, shapes, args.layers, args.rule, units, reach)
+    spacing_lines += ["", f"Trunk shapes that land on a hardened block's clock pin, not held to that block's "
+                      f"obstruction, which covers the pin: {landed}"]
     failures += spacing_failures
+
+    # Hardened blocks' clock pins on the trunk
+    block_pins = sorted(f"{component}/{pin}" for name in trunk for component, pin in design.nets[name]["pins"]
+                        if component != "PIN" and tree_block.match(design.components[component]))
 
     # Rule holders
     holders = sorted(name for name, net in design.nets.items() if net["rule"] == args.rule)
@@ -468,7 +526,9 @@ def main():
         f"DEF: {args.def_path}",
         f"Clock ports: {' '.join(args.ports)}",
         f"Clock nets reached from the ports: {len(clock_nets)}",
-        f"Trunk nets (every load a buffer, inverter or clock gate): {len(trunk)}",
+        f"Trunk nets (every load a buffer, inverter, clock gate or hardened block's clock pin): {len(trunk)}",
+        f"Hardened block clock pins on the trunk: {len(block_pins)}"
+        + (f" ({', '.join(block_pins[:20])})" if block_pins else ""),
         f"Rule {args.rule}:",
         *rule_lines,
         "",

@@ -9,7 +9,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_db import read_lef  # noqa: E402
 from trunk_causes import BIN, lef_shapes, transform, trunk_routing  # noqa: E402
-from trunk_report import RoutedDesign, read_technology, trunk_nets  # noqa: E402
+from trunk_report import TREE_BLOCKS, RoutedDesign, read_technology, trunk_nets  # noqa: E402
 from trunk_repair import Shapes  # noqa: E402
 
 TRACK_X = 480
@@ -42,13 +42,15 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--ports", nargs="+", default=["clk", "reg_clk"])
     parser.add_argument("--tree-cells", default=r"^sg13g2_(buf|inv|slgcp|lgcp)_")
+    parser.add_argument("--tree-blocks", default=TREE_BLOCKS)
     args = parser.parse_args()
 
     layers, technology_vias, _ = read_technology(args.lef)
     masters = read_lef(args.lef)
     lef_vias, cells = lef_shapes(args.lef)
     design = RoutedDesign(args.def_path, layers, technology_vias)
-    _, trunk = trunk_nets(design, masters, args.ports, re.compile(args.tree_cells))
+    tree_block = re.compile(args.tree_blocks)
+    _, trunk = trunk_nets(design, masters, args.ports, re.compile(args.tree_cells), tree_block)
     routes = trunk_routing(args.def_path, set(trunk))
 
     # Where the router put each pin's first via
@@ -78,6 +80,9 @@ def main():
             if component == "PIN":
                 continue
             master, location, orientation = component_places[component]
+            # A block's clock pin is on the trunk layers already and takes no stack
+            if tree_block.match(master):
+                continue
             if master not in cells or pin not in cells[master]["pins"]:
                 continue
             rects = [transform(box, location, orientation, cells[master]["size"])
