@@ -783,6 +783,35 @@ l4-density: $(L4_RESULTS)/6_final.gds scripts/metal_density.py
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
+# Hold of the paths between core_clk and reg_clk in mode shift, one corner a
+# session, on the database and parasitics of a level's whole sign-off
+# (make crossing-hold CROSSING_LEVEL=jarvis_glrt_l4 for the four-lane top)
+CROSSING_LEVEL ?= jarvis_glrt
+CROSSING_RUN = $(BUILD)/signoff/$(CROSSING_LEVEL)
+CROSSING_CORNER_slow := slow_1p08V_125C
+CROSSING_CORNER_typical := typ_1p20V_25C
+CROSSING_CORNER_fast := fast_1p32V_m40C
+# The sign-off's cell libraries are the flow's, a revision apart from the kit's own
+CROSSING_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell
+CROSSING_LIBERTY_slow = $(CROSSING_CELLS)_slow_1p08V_125C.lib $(SRAM_LIBERTY)_slow_1p08V_125C.lib
+CROSSING_LIBERTY_typical = $(CROSSING_CELLS)_typ_1p20V_25C.lib $(SRAM_LIBERTY)_typ_1p20V_25C.lib
+CROSSING_LIBERTY_fast = $(CROSSING_CELLS)_fast_1p32V_m40C.lib $(SRAM_LIBERTY)_fast_1p32V_m55C.lib
+CROSSING_LIBERTY_jarvis_glrt = $(CROSSING_LIBERTY_$(1))
+CROSSING_LIBERTY_jarvis_glrt_l4 = $(CROSSING_LIBERTY_$(1)) $(LANE_LIB_$(subst typical,typ,$(1)))
+
+crossing-hold: crossing-hold-slow crossing-hold-typical crossing-hold-fast
+
+crossing-hold-%:
+	@mkdir -p $(CLOCK_DIR)
+	CROSS_DB=$(CROSSING_RUN)/layout/final.odb CROSS_SPEF=$(CROSSING_RUN)/parasitics/$(CROSSING_CORNER_$*).spef \
+	  CROSS_LIBERTY="$(call CROSSING_LIBERTY_$(CROSSING_LEVEL),$*)" CROSS_SDC=constraints/jarvis_glrt.sdc CROSS_ROLE=$* \
+	  GRADE_DIR=$(GRADE_DIR) openroad -no_splash -threads 4 -exit scripts/crossing_hold.tcl \
+	  > $(CLOCK_DIR)/crossing_hold_$(CROSSING_LEVEL)_$*.log 2>&1 || { grep crossing_hold $(CLOCK_DIR)/crossing_hold_$(CROSSING_LEVEL)_$*.log; \
+	  tail -3 $(CLOCK_DIR)/crossing_hold_$(CROSSING_LEVEL)_$*.log; exit 1; }
+	@grep '^crossing_hold:' $(CLOCK_DIR)/crossing_hold_$(CROSSING_LEVEL)_$*.log
+
+.PHONY: crossing-hold
+
 # Testbench and the locked limits
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff-bench
