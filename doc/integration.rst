@@ -308,26 +308,26 @@ The clock pins, their clocks and periods are the block's. ``clk`` is on
 Metal4 at x = 3015.36 um on the south edge and ``reg_clk`` on Metal5 at
 y = 676.62 um on the west edge. Both trees are inside the top, and both
 clocks are asynchronous to each other as in the block. Every clock net above
-the final buffer level carries the rule ``CLOCK_TRUNK`` at both levels, so the
-chip's nets that bring the clocks to the top should take it as well, and can
-reach each pin on its own layer.
+the final buffer level carries the rule ``CLOCK_TRUNK`` at both levels, the
+top's four nets into the lanes' clock pins among them, so the chip's nets that
+bring the clocks to the top should take it as well, and can reach each pin on
+its own layer.
 
 The top's tree drives the lanes' clock pins earlier than its own registers,
 by the lane's insertion delay from the clock tree path of its view (1.362 ns
-at the slow corner and no input slew in the release run), so that the
-arrivals at the lanes' registers come near the top's. In the release run they
-do not line up well. At the slow corner the lanes' registers arrive from 2.206
-to 2.549 ns and the top's from 2.509 to 2.778 ns, and the skew of 0.572 ns
-leaves 28 ps of the 0.6 ns limit, where the closure layout of f67ac02 had
-0.441 ns. The table gives the insertion delay that the chip sees at every
-register and SRAM clock pin of both levels, measured from the clock pin
-driven by ``sg13g2_buf_2``. It comes from ``make derivative-skew``, which
-times both final netlists together with the sign-off's extraction of each
-level and the design's constraints in mode func. ``core_clk`` reaches 7,237
-registers of the top, 29,332 in the lanes and 12 macro clock pins, and
-``reg_clk`` 529 registers of the top.
+at the slow corner and no input slew), so that the arrivals at the lanes'
+registers come near the top's. They do not line up well. On the build of
+ad159ab the lanes' registers arrive from 2.223 to 2.798 ns at the slow corner
+and the top's from 2.579 to 2.816 ns, and the skew of 0.593 ns leaves 7 ps of
+the 0.6 ns limit (0.572 ns in the release run of e8fad4d). The table gives the
+insertion delay that the chip sees at every register and SRAM clock pin of
+both levels, measured from the clock pin driven by ``sg13g2_buf_2``. It comes
+from ``make derivative-skew``, which times both final netlists together with
+the sign-off's extraction of each level and the design's constraints in mode
+func. ``core_clk`` reaches 7,240 registers of the top, 29,332 in the lanes and
+12 macro clock pins, and ``reg_clk`` 529 registers of the top.
 
-.. list-table:: Clock arrival, release run of e8fad4d (``make derivative-skew``)
+.. list-table:: Clock arrival, build of ad159ab (``make derivative-skew``)
    :header-rows: 1
 
    * - corner
@@ -337,34 +337,34 @@ registers of the top, 29,332 in the lanes and 12 macro clock pins, and
      - skew (ns)
    * - slow
      - ``core_clk``
-     - 2.206 to 2.778
-     - 1.839 to 2.312
-     - 0.572
+     - 2.223 to 2.816
+     - 1.856 to 2.345
+     - 0.593
    * - slow
      - ``reg_clk``
-     - 1.564 to 1.693
-     - 1.291 to 1.414
+     - 1.545 to 1.674
+     - 1.292 to 1.403
      - 0.129
    * - typical
      - ``core_clk``
-     - 1.382 to 1.794
-     - 1.209 to 1.566
-     - 0.412
+     - 1.411 to 1.827
+     - 1.237 to 1.590
+     - 0.416
    * - typical
      - ``reg_clk``
-     - 0.982 to 1.121
-     - 0.854 to 0.980
-     - 0.139
+     - 0.971 to 1.076
+     - 0.853 to 0.946
+     - 0.105
    * - fast
      - ``core_clk``
-     - 0.980 to 1.316
-     - 0.850 to 1.139
-     - 0.336
+     - 1.010 to 1.332
+     - 0.879 to 1.146
+     - 0.322
    * - fast
      - ``reg_clk``
-     - 0.690 to 0.832
-     - 0.595 to 0.719
-     - 0.142
+     - 0.686 to 0.775
+     - 0.593 to 0.676
+     - 0.089
 
 We also timed the top alone on the closure run's files of f67ac02, with the
 lanes read through their views as the sign-off reads them, in a timer session
@@ -588,9 +588,11 @@ each file.
        lane-view-checks``, ``make lane-derate-once`` and ``make
        derivative-lane-views`` on the lane's own views
 
-The trunk report of the release run gives 99.993% of 447,769 um of trunk on
-Metal4 and Metal5 at the rule's width, 99.994% in the lane and 99.991% in the
-top's own nets, with no spacing miss (``make derivative-trunk``). The
+The trunk report on the build of ad159ab gives 99.994% of 451,924 um of trunk
+on Metal4 and Metal5 at the rule's width, 99.994% in the lane and 99.996% in
+the top's own nets, with no spacing miss (``make derivative-trunk``). The
+top's only pieces off the rule are a 1.10 um single-width landing at each
+lane's ``clk`` pin, which lies inside the lane's Metal5 obstruction. The
 shortfall stands in ``signoff/pending`` as ``derivative_trunk``.
 
 *******************************

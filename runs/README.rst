@@ -549,3 +549,33 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 6,804,613
      - 51,545
+   * - the release's layouts (76cfa7f) timed with the crossings' hold in mode shift (capture_and_trunk.rst): the top misses it at every corner, the block meets it; top figures
+     - 76cfa7f
+     - GDS of both designs, ``signoff run --only slack``, ``make crossing-hold``
+     - +0.833 (top sign-off)
+     - 0
+     - -0.639 in shift at slow, 82 endpoints (top)
+     - 0 (both levels)
+     - 0
+     - 6,804,613
+     - 51,545
+   * - both designs laid out again with the frame-error fix, the crossings' hold at scan capture and the lanes' clock nets under the trunk rule (capture_and_trunk.rst): lane SIGNOFF PASS, top SIGNOFF OPEN on mutants and the TopMetal2 ``tool:`` row; top figures
+     - ad159ab
+     - GDS of both levels, both whole sign-offs, ``make derivative-measures``, the top's views
+     - +0.745 (top sign-off)
+     - 0
+     - +0.029 (top sign-off); +0.004 flat
+     - 0 (both levels)
+     - 0
+     - 6,829,827
+     - 54,445
+   * - the two-lane block on the same build (capture_and_trunk.rst): SIGNOFF OPEN on the TopMetal2 ``tool:`` row alone, every check of our own passed
+     - ad159ab
+     - GDS, ``make signoff``
+     - +0.474 (sign-off)
+     - 0
+     - +0.093 (sign-off)
+     - 0
+     - 0
+     - 3,789,644
+     - 164,630

@@ -13,33 +13,33 @@ glrt_lane,setup_slack_ns,0.440912
 glrt_lane,synth_cells,44997
 glrt_lane,timed_endpoints,37079
 glrt_lane,wire_length_um,2.24697e+06
-jarvis_glrt,bench_lane_cycles_per_cell,479.5
-jarvis_glrt,cell_area_um2,2.70659e+06
+jarvis_glrt,bench_lane_cycles_per_cell,480.5
+jarvis_glrt,cell_area_um2,2.833e+06
 jarvis_glrt,core_area_um2,5.40751e+06
 jarvis_glrt,die_area_um2,5.4917e+06
-jarvis_glrt,excepted_endpoints,72115
-jarvis_glrt,exceptions,11
-jarvis_glrt,hold_slack_ns,0.030559
+jarvis_glrt,excepted_endpoints,72655
+jarvis_glrt,exceptions,13
+jarvis_glrt,hold_slack_ns,0.092919
 jarvis_glrt,max_delays_ns,47.692
 jarvis_glrt,multicycles,3
 jarvis_glrt,period_ns,7.692
-jarvis_glrt,power_mw,120.148
-jarvis_glrt,setup_slack_ns,0.735517
-jarvis_glrt,synth_cells,124533
-jarvis_glrt,timed_endpoints,114580
-jarvis_glrt,wire_length_um,8.15297e+06
+jarvis_glrt,power_mw,120.116
+jarvis_glrt,setup_slack_ns,0.47411
+jarvis_glrt,synth_cells,123918
+jarvis_glrt,timed_endpoints,115892
+jarvis_glrt,wire_length_um,8.24729e+06
 jarvis_glrt_l4,bench_lane_cycles_per_cell,486.2
-jarvis_glrt_l4,cell_area_um2,917742
+jarvis_glrt_l4,cell_area_um2,942956
 jarvis_glrt_l4,core_area_um2,8.05762e+06
 jarvis_glrt_l4,die_area_um2,8.16036e+06
-jarvis_glrt_l4,excepted_endpoints,28677
-jarvis_glrt_l4,exceptions,11
-jarvis_glrt_l4,hold_slack_ns,0.022151
+jarvis_glrt_l4,excepted_endpoints,28440
+jarvis_glrt_l4,exceptions,13
+jarvis_glrt_l4,hold_slack_ns,0.028515
 jarvis_glrt_l4,max_delays_ns,47.692
 jarvis_glrt_l4,multicycles,3
 jarvis_glrt_l4,period_ns,7.692
-jarvis_glrt_l4,power_mw,211.038
-jarvis_glrt_l4,setup_slack_ns,0.832827
-jarvis_glrt_l4,synth_cells,35150
-jarvis_glrt_l4,timed_endpoints,43846
-jarvis_glrt_l4,wire_length_um,3.51536e+06
+jarvis_glrt_l4,power_mw,211.738
+jarvis_glrt_l4,setup_slack_ns,0.745447
+jarvis_glrt_l4,synth_cells,35312
+jarvis_glrt_l4,timed_endpoints,43867
+jarvis_glrt_l4,wire_length_um,3.56249e+06

@@ -18,16 +18,16 @@ and Flat timing across the levels). Both designs are built from the same RTL and
 same bench, which takes its design from the design's JSON (`design.json`,
 `designs/jarvis_glrt_l4.json`, `designs/glrt_lane.json`).
 
-![Routed four-lane top of release 2.0](runs/l4_routed.png)
+![Routed four-lane top at the present commit](runs/l4_routed.png)
 
-The routed four-lane top of release 2.0, 6030.24 x 1353.24 um, drawn by `make l4-routed-picture` from
-the merged GDS of 4035cbc, which has the release run's digest, without TopMetal1, TopMetal2 and the
+The routed four-lane top at the present commit, 6030.24 x 1353.24 um, drawn by `make
+l4-routed-picture` from the merged GDS of the build of ad159ab, without TopMetal1, TopMetal2 and the
 metal fill. The four lanes fill both ends of the strip, and
 the twelve SRAM macros (yellow) stand in three rows of four in the middle.
 
 The integration notes (`doc/integration.rst`) give what a chip needs around the top: pins, supplies,
-clocks, the lanes inside it and the hand-off views. Release 2.0 is not signed off, and the section
-What is open below gives the reasons.
+clocks, the lanes inside it and the hand-off views. Neither release 2.0 nor the layout of the
+present commit is signed off, and the section What is open below gives the reasons.
 
 ## Releases
 
@@ -42,12 +42,73 @@ Release 1.0 was tagged `v1.0` in the repository where it was made, but a clone d
 tag, so the table names the commits. Each release is rebuilt in a clean clone of its build commit,
 and the commits after a build commit change documents and run records only.
 
-The two-lane block at the present commit is not a release. Release 1.2 stays what commit 8d83809
-builds. The lane's boundary registers (design review row D5) changed the shared RTL after the
-block's freeze, and the block built from the present RTL and flow goes only through CI's layout and
-routed checks. It is not signed off. It keeps its detection words in every bench run, its
-throughput moves from 479.5 to 480.5 lane cycles a cell (one cycle a cell for the pin register), and
-its routed netlist is proved equal to its RTL (`make equiv`).
+## The present layout
+
+The present commit builds both designs from RTL that differs from release 2.0 in one crossing, and
+neither is a release. Four faults were mended together and both designs laid out again from
+synthesis (`runs/capture_and_trunk.rst`):
+
+- `FRAME_ERR` lost framing errors that came one to three core cycles apart, because two flips of
+  the frame-error toggle between two `reg_clk` edges cancelled. The toggle now waits until its last
+  flip has come back through a synchronizer on `clk`, and close errors merge into one flip.
+- Hold between `core_clk` and `reg_clk` was checked in no mode, although a scan capture edge pulses
+  both clocks. Mode shift now times every path between them as a same-edge path, and the flow's
+  hold repair holds them to the same check. Mode func keeps them asynchronous.
+- A gate that allowed a listed miss passed any failure of its check. Each gate now passes only a
+  check that ran and measured a miss, and the flat timing gates only the check and corner that a
+  row names, up to the row's worst slack.
+- The four-lane top's clock nets into the lanes' clock pins were leaf nets to the trunk rule. A
+  hardened lane's clock pin now counts as a tree load in the clock tree stage and in the trunk
+  report, so these nets carry `CLOCK_TRUNK` on Metal4 and Metal5.
+
+The lane's layout did not change (its DEF is the release's, byte for byte). The figures below
+come from the build of ad159ab with eight layout threads: `make signoff-derivative` (96 minutes,
+exit 0) and then `make signoff` on the same build. CI's clean clone of ad159ab built the same DEF at
+all three levels, and `.ci/run` passed there in 1,692 s beside the top's sign-off.
+
+| run | verdict |
+|---|---|
+| `signoff run signoff/glrt_lane.toml --record` | SIGNOFF PASS, 28 checks passed, 680 s, 5.7 GB (`runs/signoff_lane.txt`) |
+| `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF OPEN, 28 checks passed and `mutants` (25 of 30) and `drc` (TopMetal2, a `tool:` row, tried again) open, 2,797 s beside the writing of the top's views, 10.3 GB (`runs/signoff_l4.txt`) |
+| `signoff run signoff/jarvis_glrt.toml --record` (inside `make signoff`) | SIGNOFF OPEN, 28 checks passed and `drc` open on the TopMetal2 `tool:` row alone (tried again), 3,784 s (`runs/signoff_block.txt`) |
+| `make signoff-derivative` | exit 0 after 96 minutes: both levels' own checks, the measures across the levels, the views and their checks, and both proofs |
+| `make signoff` | exit 0 after 90 minutes, every check of our own passed: unit tests, four-state start-up, floorplan and scan, route report, DEF comparison, trunk (its listed miss), skew, scan flush, the proof of the routed netlist, and the hand-off views with their checks |
+
+| figure | release 2.0 (e8fad4d) | present (ad159ab) |
+|---|---|---|
+| hold between the clocks in mode shift, top, slow / typical / fast (`make crossing-hold`) | -0.639 / -0.370 / -0.297 ns, 82 / 45 / 108 endpoints failing | +0.407 / +0.261 / +0.065 ns |
+| the same, two-lane block | +0.145 / +0.132 / +0.056 ns (the block before the mends) | +0.868 / +0.583 / +0.358 ns |
+| top setup at slow / hold at fast (sign-off) | +0.833 / +0.022 ns | +0.745 / +0.029 ns |
+| lane setup at slow / hold at fast (sign-off) | +0.441 / +0.053 ns | the same |
+| flat setup at slow in func and shift (`make derivative-flat`) | +0.280 / +2.371 ns | +0.280 / +1.152 ns |
+| flat hold at slow / typical / fast | +0.191 / +0.108 / -0.012 ns | +0.162 / +0.112 / +0.004 ns |
+| flat hold at fast with the fill as grounded metal | -0.019 ns on 41 endpoints | -0.014 ns on 29 endpoints, open |
+| flat setup at slow with the fill as grounded metal | +0.172 ns | +0.068 ns |
+| skew of `core_clk` at slow / typical / fast, limit 0.6 ns | 0.572 / 0.412 / 0.336 ns | 0.593 / 0.416 / 0.322 ns |
+| skew of `reg_clk` at slow | 0.129 ns | 0.129 ns |
+| trunk at the rule's width, top and four lanes (`make derivative-trunk`) | 99.993% of 447,769 um, without the lanes' clock nets; 99.807% of 448,605 um with them | 99.994% of 451,924 um, open |
+| trunk at the top | 99.991% of 102,753 um (308 nets) | 99.996% of 106,908 um (324 nets) |
+| top cells after routing / hold buffers | 51,545 / 4,667 | 54,445 / 6,731 |
+| utilization as the outline counts it | 68.70% | 69.02% |
+| static drop, both levels together | 0.445% | 0.445% |
+| the top's power at sign-off | 211.04 mW | 211.74 mW |
+
+The top's slow skew now leaves 7 ps of the 0.6 ns limit. The flat run and our other measures read
+the kit's cell Liberty (revision 0.1.4), which the flow reads too, while the sign-off reads the flow
+platform's copy (revision 0.1.3). One crossing path read 42 ps apart between them at the block's
+fast corner, which is the likely cause of the flat hold lying under the top's own sign-off hold.
+`make crossing-hold` takes the sign-off's libraries.
+
+The two-lane block at the present commit is not a release either, and release 1.2 stays what
+commit 8d83809 builds. The block now comes from the same RTL and flow as the derivative, with the
+lane's boundary registers (design review row D5), so its throughput is 480.5 lane cycles a cell
+(479.5 in release 1.2). On the build of ad159ab it has 123,920 synthesized cells and 164,630 after
+routing, setup +0.474 ns at slow and hold +0.093 ns at fast (sign-off), `core_clk` skew 0.250 ns at
+slow (`make skew`), 120.12 mW, and 99.989% of its 285,250 um of clock trunk at the rule's width. Its
+slow view now agrees with its own timing within 1% at the check point (0.93%, `make views`), so the
+`views` row of release 1.2 is closed. The new layouts need no script of an earlier ECO removed
+from the build: the trunk ECO and the trunk repair are steps of every build, and the releases' own
+layouts are rebuilt at their build commits in the table above.
 
 ## Release 2.0
 
@@ -66,7 +127,7 @@ which the kit's whole deck ran.
 | `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF OPEN, 27 checks passed and `mutants` and `drc` open as listed in `signoff/pending`, 36.8 minutes beside the writing of the top's views, 10.8 GB (`runs/signoff_l4.txt`) |
 | `signoff run signoff/glrt_lane.toml --release` | SIGNOFF PASS, 28 checks passed, 12.4 minutes, 5.4 GB |
 | `signoff run signoff/jarvis_glrt_l4.toml --release` | SIGNOFF FAIL, 28 checks passed and `mutants` and `drc` failed on the same two open items, since a release allows none, 36.8 minutes, 9.9 GB |
-| `make signoff-derivative` | exit 2 after 81 minutes: the flat hold miss at the fast corner (now the row `flat_timing`) and a lane proof stopped by two steps run side by side, rerun alone on the same build and passed (`runs/release.rst`) |
+| `make signoff-derivative` | exit 2 after 81 minutes: the flat hold miss at the fast corner (listed then as `flat_timing`) and a lane proof stopped by two steps run side by side, rerun alone on the same build and passed (`runs/release.rst`) |
 
 The locked limits cannot be compared in a clean clone, so `lock` is not applicable there. It passed
 at all three levels on the working copy, whose `signoff/` is the build commit's. Both runs judge the
@@ -87,7 +148,7 @@ targets ran in the same run, or on its build where a row says so.
 | register clock | 20 ns, asynchronous | met, as above | release run of e8fad4d |
 | scan shift clock | 40 ns (25 MHz) | met in shift at both levels; flat met at slow and typical, hold missed at fast as in func | release run of e8fad4d |
 | setup | 0.23 ns of uncertainty, no violation | lane +0.441 ns, top +0.833 ns (by the lane's views) at the slow corner; flat +0.280 ns in func and +2.371 ns in shift; flat +0.172 ns with the fill as grounded metal | sign-offs, `make derivative-flat`, `make derivative-fill-timing`, release run of e8fad4d |
-| hold | 0.05 ns of uncertainty, no violation | lane +0.053 ns, top +0.022 ns at the fast corner; flat -0.012 ns at fast on 10 of the top's own endpoints (TNS -0.049 ns), open as `flat_timing`; +0.191 and +0.108 ns flat at slow and typical; with the fill as grounded metal -0.019 ns flat at fast on 41 endpoints of the top, open as `flat_timing_fill` | as above |
+| hold | 0.05 ns of uncertainty, no violation | lane +0.053 ns, top +0.022 ns at the fast corner; flat -0.012 ns at fast on 10 of the top's own endpoints (TNS -0.049 ns), listed then as `flat_timing`; +0.191 and +0.108 ns flat at slow and typical; with the fill as grounded metal -0.019 ns flat at fast on 41 endpoints of the top, listed then as `flat_timing_fill` | as above |
 | skew | 0.6 ns, macro clock pins included | `core_clk` 0.572 ns slow, 0.412 ns typical, 0.336 ns fast over the top's registers, the lanes' registers and the SRAMs' clock pins; `reg_clk` 0.129 ns slow | `make derivative-skew`, release run of e8fad4d |
 | transition | 0.6 ns data, 0.3 ns clock | met at both levels (`electrical`), worst data slew 0.575 ns at the top | sign-offs, release run of e8fad4d |
 | port budgets | stream 3.5 ns, detections 3.1 ns, register port 10 ns, scan a quarter of the period; `sg13g2_buf_2` drivers and 20 fF loads; the lane's buses 3.0 ns each side | met (`slack`); `sdc`, `constrained` and `exceptions` pass at both levels; port registers within 0.098 ns of the mean clock arrival (`clocks`) | sign-offs, release run of e8fad4d |
@@ -131,29 +192,28 @@ commit are:
 |---|---|---|
 | `jarvis_glrt_l4:mutants:all` | four-lane top | 25 of 30 mutants caught (83.3%, at least 85%); four survivors cannot be reached from any port, and the fifth needs a coefficient update that the loading of lag 0 keeps out of the exact predictor's reach, which is no proof for the lane's own rounding |
 | `jarvis_glrt_l4:drc:rule/TM2.c` | four-lane top | `tool:` row, TopMetal2 at 0% against the die's 25% minimum, because TopMetal2 belongs to the chip |
-| `flat_timing` | four-lane top | flat hold at the fast corner -0.012 ns on 10 of the top's own endpoints (`det_valid` and the SRAM wrappers' scan-in hops of macros 9 to 11), TNS -0.049 ns, where the top's own sign-off reads +0.022 ns; the cause of the difference is not traced |
-| `flat_timing_fill` | four-lane top | with the fill read as grounded metal, flat hold at the fast corner -0.019 ns on 41 of the top's own endpoints, TNS -0.253 ns |
-| `derivative_trunk` | four-lane top and lane | 99.993% of 447,769 um of clock trunk at the rule's width, 5.29 um off it in the lane and 9.36 um at the top, no spacing miss |
+| `flat_timing_fill_hold_fast` | four-lane top | with the fill read as grounded metal, flat hold at the fast corner -0.014 ns on 29 of the top's own endpoints, TNS -0.180 ns; met as routed (+0.004 ns) |
+| `derivative_trunk` | four-lane top and lane | 99.994% of 451,924 um of clock trunk at the rule's width, 5.29 um off it in the lane and 4.40 um at the top (a 1.10 um landing at each lane's clock pin), no spacing miss |
 | `lane_views` | lane | 513 of the slow view's 7,302 port arcs over the grid more than 1% and 5 ps off the lane's own timing, 521 at typical and 515 at fast; within 1% at the constraints' own point |
 | `loss_study` | both | the lag-tapered estimate needs more than 10 dB more SINR than the sample covariance in 13 of the 30 clutter cases |
 | `steady_clutter` | both | the lane's steady-clutter check misses its weak targets, 0 of 11 groups pass |
 | `reference_match` | both | 588 cell and bin pairs decide differently from the double-precision twin farther than 2^-10 from the threshold, though no decision differs at the four thresholds of the comparison run |
-| `trunk` | two-lane block, release 1.2 | 99.996% of 265,659 um of clock trunk at the rule's width, 11.6 um off it, no spacing miss |
-| `views` | two-lane block, release 1.2 | one of the slow view's 594 port arcs 2.17% off the block's own timing at 0.2 ns and 0.1 pF (`reg_wdata[15]` hold), on the safe side |
-| `jarvis_glrt:drc:rule/TM2.c` | two-lane block, release 1.2 | `tool:` row, TopMetal2 at 0% against the die's 25% minimum, the chip's layer |
+| `trunk` | two-lane block | 99.989% of 285,250 um of clock trunk at the rule's width, 31.89 um off it in seven nets, no spacing miss (release 1.2: 99.996% of 265,659 um) |
+| `jarvis_glrt:drc:rule/TM2.c` | two-lane block | `tool:` row, TopMetal2 at 0% against the die's 25% minimum, the chip's layer |
 
 The three function rows (`loss_study`, `steady_clutter`, `reference_match`) concern the estimate and
 the lane arithmetic, which both designs share. A `tool:` row is a fault of the sign-off command. The
 density part of `make kit-drc`, which leaves TopMetal2 to the chip and fails on any other density
 marker, stands in for it, on release 1.2's GDS in `runs/kit_drc.rst` and on the four-lane top's
-merged GDS in `runs/release.rst` (Release 2.0).
+merged GDS in `runs/release.rst` (Release 2.0). It was not run on the present commit's GDS, whose
+sign-off `drc` fails on TM2.c alone at both designs.
 
-Release 2.0 is not signed off. Beside its TopMetal2 `tool:` row, the flat hold at the fast corner
-(as routed and with the fill as grounded metal), the top's mutants, the derivative's trunk, the lane's views and the three function rows remain
-open. The flat hold miss is new in the release layout. The lane's fill fix changed the lane's
-views, the top was rebuilt on them, and its hold at the fast corner fell from +0.042 to +0.022 ns
-at sign-off, while its slow skew rose from 0.441 to 0.572 ns of the 0.6 ns allowed. Release 1.2 is not
-signed off either, for its trunk, its slow view and the same three function rows.
+The present layout is not signed off. At the four-lane top, beside its TopMetal2 `tool:` row, the
+top's mutants, the flat hold at the fast corner with the fill as grounded metal, the derivative's
+trunk, the lane's views and the three function rows remain open. The two-lane block is open on its TopMetal2 `tool:` row, its trunk and the same three function rows. Release 2.0 is not
+signed off either: at the release, the flat hold at the fast corner also missed as routed
+(`runs/release.rst`). Release 1.2 is not signed off, for its trunk, its slow view and the same
+three function rows.
 
 ## Release 1.2
 
@@ -273,7 +333,8 @@ and `make trunk-causes` writes the trunk's cause table. `make views` writes the 
 views into `build/views`. Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make picture`, `make check`, `make check-routed`, `make route-report`, `make trunk`, `make skew`,
 `make scan-shift`, `make equiv`, `make early`, `make bench`, `make unit`, `make four-state` and
-`make grade`. The derivative's other targets are `make lane-synth`, `lane-place`, `lane-grt`,
+`make grade`, and `make crossing-hold` (`CROSSING_LEVEL=jarvis_glrt_l4` for the top) reports the
+hold of the paths between the clocks in mode shift from a level's whole sign-off. The derivative's other targets are `make lane-synth`, `lane-place`, `lane-grt`,
 `lane-views`, `lane-derate-once`, `lane-early`, `l4-synth`, `l4-outline`, `l4-place`,
 `l4-global-route`, `l4-timing`, `check-l4`, `l4-early`, `flat-place`, `derivative-bench`,
 `lane-gds`, `lane-view-checks`, `lane-route-report`, `l4-gds`, `l4-route-report`,
