@@ -702,7 +702,8 @@ routed-signoff: $(LAYOUT_RESULTS)/6_final.odb
 # The whole sign-off on the routed design and its GDS, with every check of
 # our own, each with its time. The sign-off records its figures in
 # runs/signoff.csv. A failed own check does not stop the sign-off, whose
-# verdict comes last.
+# verdict comes last. The clock slew follows the sign-off, whose database
+# and parasitics it reads.
 SIGNOFF_STEPS := unit four-state check check-routed route-report compare-eco trunk skew scan-shift equiv views
 
 signoff: gds
@@ -715,6 +716,9 @@ signoff: gds
 	start=$$(date +%s); \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --record; status=$$?; \
 	echo "signoff: sign-off run ended with $$status in $$(($$(date +%s) - start)) s"; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory clock-slew; then result=passed; else result=FAILED; failed="$$failed clock-slew"; fi; \
+	echo "signoff: clock-slew $$result in $$(($$(date +%s) - start)) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: own checks failed:$$failed"; exit 1; fi; \
 	exit $$status
 
@@ -727,8 +731,8 @@ signoff: gds
 # input stamps and one can move a stamp away under the other. Each step
 # prints its time and the peak memory of its largest process.
 SIGNOFF_DERIVATIVE_STEPS := lane-gds lane-fill-space lane-views lane-view-checks lane-route-report lane-derate-once \
-  signoff-lane l4-gds l4-fill-space l4-route-report signoff-l4+l4-views derivative-measures l4-view-checks derivative-equiv \
-  check-derivative-drop-case
+  signoff-lane lane-clock-slew l4-gds l4-fill-space l4-route-report signoff-l4+l4-views l4-clock-slew derivative-measures \
+  l4-view-checks derivative-equiv check-derivative-drop-case
 
 signoff-lane:
 	$(SIGNOFF) run signoff/glrt_lane.toml --record
@@ -811,6 +815,73 @@ crossing-hold-%:
 	@grep '^crossing_hold:' $(CLOCK_DIR)/crossing_hold_$(CROSSING_LEVEL)_$*.log
 
 .PHONY: crossing-hold
+
+# Slew on every clock net against the grade's clock transition limit, in
+# modes func and shift at each corner, one session a mode and corner, on the
+# database and parasitics of a sign-off run of one level. CLOCK_SLEW_LEVEL is
+# glrt_lane, jarvis_glrt or jarvis_glrt_l4, and CLOCK_SLEW_RUN the run's
+# folder, by default the level's whole sign-off. The sign-off's electrical
+# check passed the two-lane block with one clock pin at 0.3295 ns, so this
+# check stands in for the clock limit; it reads the sign-off's cell libraries.
+CLOCK_SLEW_LEVEL ?= jarvis_glrt
+CLOCK_SLEW_RUN ?= $(BUILD)/signoff/$(CLOCK_SLEW_LEVEL)
+CLOCK_SLEW_SDC_glrt_lane := constraints/glrt_lane.sdc
+CLOCK_SLEW_SDC_jarvis_glrt := constraints/jarvis_glrt.sdc
+CLOCK_SLEW_SDC_jarvis_glrt_l4 := constraints/jarvis_glrt.sdc
+CLOCK_SLEW_LIBERTY_glrt_lane = $(CROSSING_LIBERTY_$(1))
+CLOCK_SLEW_LIBERTY_jarvis_glrt = $(CROSSING_LIBERTY_$(1))
+CLOCK_SLEW_LIBERTY_jarvis_glrt_l4 = $(CROSSING_LIBERTY_$(1)) $(LANE_LIB_$(subst typical,typ,$(1)))
+CLOCK_SLEW_ENV = SLEW_SDC=$(CLOCK_SLEW_SDC_$(CLOCK_SLEW_LEVEL)) SLEW_GRADE=$(GRADE_DIR)/grade.tcl GRADE_DIR=$(GRADE_DIR) \
+  SLEW_LIBERTY_slow="$(call CLOCK_SLEW_LIBERTY_$(CLOCK_SLEW_LEVEL),slow)" \
+  SLEW_LIBERTY_typical="$(call CLOCK_SLEW_LIBERTY_$(CLOCK_SLEW_LEVEL),typical)" \
+  SLEW_LIBERTY_fast="$(call CLOCK_SLEW_LIBERTY_$(CLOCK_SLEW_LEVEL),fast)"
+
+clock-slew: $(GRADE_DIR)/grade.tcl
+	$(CLOCK_SLEW_ENV) scripts/clock_slew.sh $(CLOCK_SLEW_LEVEL) $(CLOCK_SLEW_RUN) $(CLOCK_DIR)
+
+# Each level's clock slew in a whole sign-off, and on the routed sign-off's
+# run in CI
+lane-clock-slew:
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_LEVEL=glrt_lane
+
+l4-clock-slew:
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_LEVEL=jarvis_glrt_l4
+
+clock-slew-routed:
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_RUN=$(BUILD)/signoff-routed
+
+lane-clock-slew-routed:
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_LEVEL=glrt_lane CLOCK_SLEW_RUN=$(BUILD)/signoff-lane-routed
+
+l4-clock-slew-routed:
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_LEVEL=jarvis_glrt_l4 CLOCK_SLEW_RUN=$(BUILD)/signoff-l4-routed
+
+# Bad cases on the routed sign-off's run, at the slow corner in func: a
+# tighter clock limit must give a measured miss (exit 1), and a grade
+# without a clock limit and a missing parasitics file must give no figure
+# (exit 2)
+CLOCK_SLEW_CASE = SLEW_DB=$(BUILD)/signoff-routed/layout/final.odb SLEW_SDC=constraints/jarvis_glrt.sdc GRADE_DIR=$(GRADE_DIR) \
+  SLEW_LIBERTY="$(CROSSING_LIBERTY_slow)" SLEW_MODE=func SLEW_ROLE=slow \
+  openroad -no_splash -threads 2 -exit scripts/clock_slew.tcl
+
+check-clock-slew-case: $(GRADE_DIR)/grade.tcl
+	@mkdir -p $(CLOCK_DIR)/cases
+	@SLEW_SPEF=$(BUILD)/signoff-routed/parasitics/slow_1p08V_125C.spef \
+	  SLEW_GRADE=tests/cases/clock_slew/grade_tight.tcl $(CLOCK_SLEW_CASE) > $(CLOCK_DIR)/cases/tight.log 2>&1; rc=$$?; \
+	  grep '^clock_slew:' $(CLOCK_DIR)/cases/tight.log | head -3; \
+	  if [ $$rc -ne 1 ] || ! grep -Eq '^clock_slew: func slow: .* [1-9][0-9]* over$$' $(CLOCK_DIR)/cases/tight.log; then \
+	    echo "check-clock-slew-case: a 0.1 ns clock limit did not give a measured miss (exit $$rc)"; exit 1; fi
+	@SLEW_SPEF=$(BUILD)/signoff-routed/parasitics/slow_1p08V_125C.spef \
+	  SLEW_GRADE=tests/cases/clock_slew/grade_no_clock.tcl $(CLOCK_SLEW_CASE) > $(CLOCK_DIR)/cases/no_clock.log 2>&1; rc=$$?; \
+	  grep '^clock_slew:' $(CLOCK_DIR)/cases/no_clock.log; \
+	  if [ $$rc -ne 2 ]; then echo "check-clock-slew-case: a grade without a clock limit gave exit $$rc, not 2"; exit 1; fi
+	@SLEW_SPEF=$(CLOCK_DIR)/cases/missing.spef SLEW_GRADE=$(GRADE_DIR)/grade.tcl \
+	  $(CLOCK_SLEW_CASE) > $(CLOCK_DIR)/cases/no_spef.log 2>&1; rc=$$?; \
+	  grep '^clock_slew:' $(CLOCK_DIR)/cases/no_spef.log; \
+	  if [ $$rc -ne 2 ]; then echo "check-clock-slew-case: a missing parasitics file gave exit $$rc, not 2"; exit 1; fi
+	@echo "check-clock-slew-case: the three bad cases fail as they should"
+
+.PHONY: clock-slew lane-clock-slew l4-clock-slew clock-slew-routed lane-clock-slew-routed l4-clock-slew-routed check-clock-slew-case
 
 # Testbench and the locked limits
 bench:
@@ -1048,11 +1119,12 @@ l4-routed-signoff: $(L4_RESULTS)/6_final.odb
 CI_LANES := ci-bench+ci-tests+ci-layout+ci-derivative
 CI_DERIVATIVE := derivative-bench+lane-gds lane-views+lane-route-report+lane-early+check-lane-grid-case \
   lane-view-checks+lane-fill-space+lane-derate-once+check-lane-derate-case+lane-routed-signoff+l4-gds \
-  l4-route-report+l4-routed-signoff+l4-fill-space+check-l4+l4-early+derivative-measures-ci hold-stages derivative-equiv
+  l4-route-report+l4-routed-signoff+l4-fill-space+check-l4+l4-early+derivative-measures-ci \
+  lane-clock-slew-routed+l4-clock-slew-routed hold-stages derivative-equiv
 CI_TESTS := unit four-state check-trunk-case check-compare-case check-kit-drc-case check-skew-case check-views-case \
   check-route-case check-lane-route-key-case check-flat-case check-l4-case check-derivative-cases check-l4-grt-case \
   check-hold-case check-gds-digest-case check-fill-space-case check-steady-clutter-case
-CI_LAYOUT := place check+route+early routed-signoff+routed-checks
+CI_LAYOUT := place check+route+early routed-signoff+routed-checks clock-slew-routed check-clock-slew-case
 ROUTED_CHECKS := route-report check-routed compare-eco trunk skew-slow+skew-typical+skew-fast scan-shift scan-shift-bad \
   equiv equiv-bad
 
