@@ -83,6 +83,12 @@ export SETUP_SLACK_MARGIN = 0
 # which starts from the repaired placement.
 export CTS_SCRIPT = $(FLOW_DIR)/cts.tcl
 export TREE_CLOCK_PORTS = clk reg_clk
+# A load farther than this (um) from its clock driver gets a repeater
+# (flow/cts.tcl). Clock nets that span 575 um to 1.4 mm reached 0.29 to
+# 0.34 ns at the slow corner on the sign-off's extraction, against the clock
+# transition limit of 0.3 ns, while no tree buffer's net under 500 um passed
+# 0.21 ns at any level.
+export CLOCK_REPEATER_DISTANCE = 500
 export CLOCK_TREE_TCL = $(PROJECT_DIR)/tools/hooks/clock_tree.tcl
 export TRUNK_LAYERS_TCL = $(PROJECT_DIR)/tools/hooks/trunk_layers.tcl
 

@@ -16,6 +16,127 @@ set leaf_buffer sg13g2_buf_8
 repair_clock_inverters
 source $::env(CLOCK_TREE_TCL)
 
+# Repeaters on long clock nets
+# The builder drives a branch of over a millimetre with one tree buffer. At
+# the slow corner, on the sign-off's extraction, such nets reach 0.29 to
+# 0.33 ns at their loads, against the grade's clock transition limit of
+# 0.3 ns, while the placement estimate gives them a third of that, so the
+# limit is kept by distance here. Where a load lies farther than
+# CLOCK_REPEATER_DISTANCE (um, Manhattan, pin to pin) from its driver, that
+# load and the loads within half the distance of it get a tree buffer of
+# their own, halfway between the driver and their centre. Loads that sit
+# together, as a tree level's pair of buffers does, so keep one repeater and
+# stay balanced. The new nets are checked in turn. Unset, no net is touched.
+proc clock_tree_nets { } {
+  set nets {}
+  set pending {}
+  foreach port $::env(TREE_CLOCK_PORTS) {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if { $bterm eq "NULL" } {
+      utl::error FLW 922 "Clock port $port is not in the design."
+    }
+    lappend pending [$bterm getNet]
+  }
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isOutputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+          lappend pending [$out getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc pin_point { object } {
+  if { [string match "*dbBTerm*" $object] } {
+    set box [$object getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  lassign [$object getAvgXY] found x y
+  if { !$found } {
+    set box [[$object getInst] getBBox]
+    return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  }
+  return [list $x $y]
+}
+
+if { [env_var_exists_and_non_empty CLOCK_REPEATER_DISTANCE] } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr { round($::env(CLOCK_REPEATER_DISTANCE) * $dbu) }]
+  set repeaters 0
+  set pending [clock_tree_nets]
+  while { [llength $pending] > 0 } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver $iterm
+      }
+    }
+    if { $driver eq "" } {
+      set bterms [$net getBTerms]
+      if { [llength $bterms] != 1 } {
+        continue
+      }
+      set driver [lindex $bterms 0]
+    }
+    lassign [pin_point $driver] dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { $iterm ne $driver && ![$iterm isOutputSignal] } {
+        lassign [pin_point $iterm] x y
+        lappend loads [list $iterm $x $y [expr { abs($x - $dx) + abs($y - $dy) }]]
+      }
+    }
+    set loads [lsort -integer -decreasing -index 3 $loads]
+    while { [llength $loads] > 0 && [lindex $loads 0 3] > $reach } {
+      lassign [lindex $loads 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach load $loads {
+        lassign $load iterm x y
+        if { abs($x - $sx) + abs($y - $sy) <= $reach / 2 } {
+          lappend group $load
+        } else {
+          lappend rest $load
+        }
+      }
+      set loads $rest
+      set cx 0
+      set cy 0
+      set pins {}
+      foreach load $group {
+        lassign $load iterm x y
+        set cx [expr { $cx + $x }]
+        set cy [expr { $cy + $y }]
+        lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set cx [expr { double($cx) / [llength $group] }]
+      set cy [expr { double($cy) / [llength $group] }]
+      set location [list [expr { ($dx + $cx) / 2.0 / $dbu }] [expr { ($dy + $cy) / 2.0 / $dbu }]]
+      set repeater [insert_buffer -buffer_cell $tree_buffer -load_pins $pins -location $location \
+        -buffer_name clkrep -net_name clkrep]
+      set inst [sta::sta_to_db_inst $repeater]
+      set out [[$inst findITerm X] getNet]
+      utl::report "Repeater [$inst getName] on [$net getName] at [format {%.1f %.1f} {*}$location] drives\
+        [llength $group] loads, the farthest [format %.1f [expr { [lindex $group 0 3] / double($dbu) }]] um from the driver"
+      incr repeaters
+      lappend pending $out
+    }
+  }
+  utl::report "$repeaters repeaters on clock nets longer than $::env(CLOCK_REPEATER_DISTANCE) um"
+}
+
 # Trunk nets
 # A clock net is above the final buffer level when every load is a buffer,
 # an inverter or a clock gate of the tree, or the clock pin of a hardened
