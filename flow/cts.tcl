@@ -17,16 +17,18 @@ repair_clock_inverters
 source $::env(CLOCK_TREE_TCL)
 
 # Repeaters on long clock nets
-# The builder drives a branch of over a millimetre with one tree buffer. At
-# the slow corner, on the sign-off's extraction, such nets reach 0.29 to
-# 0.33 ns at their loads, against the grade's clock transition limit of
-# 0.3 ns, while the placement estimate gives them a third of that, so the
-# limit is kept by distance here. Where a load lies farther than
+# The builder drives branches of half a millimetre and more with one tree
+# buffer. At the slow corner, on the sign-off's extraction, which counts each
+# Via4 of the trunk's many steps between Metal4 and Metal5 at 20 ohms, such
+# nets reached 0.29 to 0.34 ns at their loads, against the grade's clock
+# transition limit of 0.3 ns, while the placement estimate gives them a third
+# of that, so the limit is kept by distance here. Where a load lies farther than
 # CLOCK_REPEATER_DISTANCE (um, Manhattan, pin to pin) from its driver, that
 # load and the loads within half the distance of it get a tree buffer of
 # their own, halfway between the driver and their centre. Loads that sit
 # together, as a tree level's pair of buffers does, so keep one repeater and
-# stay balanced. The new nets are checked in turn. Unset, no net is touched.
+# stay balanced. The new nets, and the nets that gained a repeater, are
+# checked in turn until no load is that far. Unset, no net is touched.
 proc clock_tree_nets { } {
   set nets {}
   set pending {}
@@ -99,6 +101,11 @@ if { [env_var_exists_and_non_empty CLOCK_REPEATER_DISTANCE] } {
       }
     }
     set loads [lsort -integer -decreasing -index 3 $loads]
+    if { [llength $loads] > 0 && [lindex $loads 0 3] > $reach } {
+      # Its repeaters are loads of this net too, and one halfway along a net
+      # of over twice the distance is itself too far, so the net comes back
+      lappend pending $net
+    }
     while { [llength $loads] > 0 && [lindex $loads 0 3] > $reach } {
       lassign [lindex $loads 0] seed sx sy
       set group {}
@@ -131,6 +138,9 @@ if { [env_var_exists_and_non_empty CLOCK_REPEATER_DISTANCE] } {
       utl::report "Repeater [$inst getName] on [$net getName] at [format {%.1f %.1f} {*}$location] drives\
         [llength $group] loads, the farthest [format %.1f [expr { [lindex $group 0 3] / double($dbu) }]] um from the driver"
       incr repeaters
+      if { $repeaters > 2000 } {
+        utl::error FLW 923 "More than 2000 clock repeaters; the distance does not converge."
+      }
       lappend pending $out
     }
   }
