@@ -1099,7 +1099,16 @@ delay carries a late derate of 1.07 on top of 5% OCV, 1.05 x 1.07 = 1.1235,
 while the early derate stays at 0.95. Scaling the Liberty tables instead would
 slow the early paths as well and give hold repair false credit. The data
 transition limit is 0.6 ns and the clock transition limit 0.3 ns, at all
-corners and in both modes.
+corners and in both modes. ``make clock-slew`` measures every pin of every
+clock net against the clock limit in both modes at each corner on a level's
+sign-off extraction, since the sign-off's electrical check does not show a
+clock pin over it. The block's clock nets reach 0.2180 ns at worst at the slow
+corner, the lane's 0.2352 ns and the four-lane top's 0.2836 ns (build of
+b90b266, whose lane and top are those of ad159ab byte for byte). Each Via4 is
+a single cut of 20 ohms in the kit, and the clock trunk steps between Metal4
+and Metal5 often, so a tree buffer's net of over 500 um can pass the limit.
+The block's tree therefore has a repeater wherever a load lies more than 500
+um from its driver.
 
 .. list-table:: Derates by corner
    :header-rows: 1

@@ -579,3 +579,33 @@ Area is standard-cell area plus macros, in um2.
      - 0
      - 3,789,644
      - 164,630
+   * - the two-lane block with repeaters on its clock nets over 1,000 um (clock_slew.rst): four clock pins of one 575 um net over 0.3 ns at slow, 0.3371 ns at worst
+     - fa58839 with the distance at 1,000 um, not committed
+     - GDS, ``make routed-signoff``, ``make clock-slew-routed``
+     - +0.726 (routed sign-off)
+     - 0
+     - +0.059 (routed sign-off)
+     - 0
+     - 0
+     - n/a
+     - n/a
+   * - the two-lane block with repeaters on its clock nets over 500 um, new nets only (clock_slew.rst): every clock pin within 0.3 ns, 0.2209 ns at worst, four driver-side halves still past 500 um; SIGNOFF OPEN on the TopMetal2 ``tool:`` row alone, every check of our own passed
+     - 795ec4d
+     - GDS, ``make signoff``
+     - +0.362 (sign-off)
+     - 0
+     - +0.105 (sign-off)
+     - 0
+     - 0
+     - 3,786,186
+     - 164,339
+   * - the two-lane block with repeaters until no clock load lies past 500 um (clock_slew.rst): every clock pin within 0.3 ns, 0.2180 ns at worst; SIGNOFF OPEN on the TopMetal2 ``tool:`` row alone, every check of our own passed
+     - b90b266
+     - GDS, ``make signoff``
+     - +0.729 (sign-off)
+     - 0
+     - +0.111 (sign-off)
+     - 0
+     - 0
+     - 3,797,106
+     - 164,616

@@ -14,20 +14,20 @@ glrt_lane,synth_cells,44997
 glrt_lane,timed_endpoints,37079
 glrt_lane,wire_length_um,2.24697e+06
 jarvis_glrt,bench_lane_cycles_per_cell,480.5
-jarvis_glrt,cell_area_um2,2.833e+06
+jarvis_glrt,cell_area_um2,2.84047e+06
 jarvis_glrt,core_area_um2,5.40751e+06
 jarvis_glrt,die_area_um2,5.4917e+06
 jarvis_glrt,excepted_endpoints,72655
 jarvis_glrt,exceptions,13
-jarvis_glrt,hold_slack_ns,0.092919
+jarvis_glrt,hold_slack_ns,0.111231
 jarvis_glrt,max_delays_ns,47.692
 jarvis_glrt,multicycles,3
 jarvis_glrt,period_ns,7.692
-jarvis_glrt,power_mw,120.116
-jarvis_glrt,setup_slack_ns,0.47411
+jarvis_glrt,power_mw,121.566
+jarvis_glrt,setup_slack_ns,0.729288
 jarvis_glrt,synth_cells,123918
 jarvis_glrt,timed_endpoints,115892
-jarvis_glrt,wire_length_um,8.24729e+06
+jarvis_glrt,wire_length_um,8.23832e+06
 jarvis_glrt_l4,bench_lane_cycles_per_cell,486.2
 jarvis_glrt_l4,cell_area_um2,942956
 jarvis_glrt_l4,core_area_um2,8.05762e+06

@@ -46,7 +46,8 @@ and the commits after a build commit change documents and run records only.
 
 The present commit builds both designs from RTL that differs from release 2.0 in one crossing, and
 neither is a release. Four faults were mended together and both designs laid out again from
-synthesis (`runs/capture_and_trunk.rst`):
+synthesis (`runs/capture_and_trunk.rst`), and the two-lane block's clock tree has repeaters
+(`runs/clock_slew.rst`):
 
 - `FRAME_ERR` lost framing errors that came one to three core cycles apart, because two flips of
   the frame-error toggle between two `reg_clk` edges cancelled. The toggle now waits until its last
@@ -60,24 +61,29 @@ synthesis (`runs/capture_and_trunk.rst`):
 - The four-lane top's clock nets into the lanes' clock pins were leaf nets to the trunk rule. A
   hardened lane's clock pin now counts as a tree load in the clock tree stage and in the trunk
   report, so these nets carry `CLOCK_TRUNK` on Metal4 and Metal5.
+- The sign-off's electrical check does not show a clock pin over the SDC's clock transition limit
+  of 0.3 ns. `make clock-slew` measures every clock pin against it in both modes at each corner on
+  a level's sign-off extraction. The clock trunk steps between Metal4 and Metal5 often, and each
+  Via4 is a single 20 ohm cut in the kit, so a tree buffer's net of over 500 um can pass the limit.
+  The two-lane block's tree has a repeater wherever a load lies more than 500 um from its clock
+  driver (75 of them), and its worst clock pin is 0.2180 ns at the slow corner.
 
-The lane's layout did not change (its DEF is the release's, byte for byte). The figures below
-come from the build of ad159ab with eight layout threads: `make signoff-derivative` (96 minutes,
-exit 0) and then `make signoff` on the same build. CI's clean clone of ad159ab built the same DEF at
-all three levels, and `.ci/run` passed there in 1,692 s beside the top's sign-off.
+The lane's layout did not change (its DEF is the release's, byte for byte), and the present commit
+builds the lane and the four-lane top of ad159ab, byte for byte. The derivative's figures below
+come from the build of ad159ab with eight layout threads and `make signoff-derivative` on it (96
+minutes, exit 0). CI's clean clone of ad159ab built the same DEF at all three levels.
 
 | run | verdict |
 |---|---|
 | `signoff run signoff/glrt_lane.toml --record` | SIGNOFF PASS, 28 checks passed, 680 s, 5.7 GB (`runs/signoff_lane.txt`) |
 | `signoff run signoff/jarvis_glrt_l4.toml --record` | SIGNOFF OPEN, 28 checks passed and `mutants` (25 of 30) and `drc` (TopMetal2, a `tool:` row, tried again) open, 2,797 s beside the writing of the top's views, 10.3 GB (`runs/signoff_l4.txt`) |
-| `signoff run signoff/jarvis_glrt.toml --record` (inside `make signoff`) | SIGNOFF OPEN, 28 checks passed and `drc` open on the TopMetal2 `tool:` row alone (tried again), 3,784 s (`runs/signoff_block.txt`) |
 | `make signoff-derivative` | exit 0 after 96 minutes: both levels' own checks, the measures across the levels, the views and their checks, and both proofs |
-| `make signoff` | exit 0 after 90 minutes, every check of our own passed: unit tests, four-state start-up, floorplan and scan, route report, DEF comparison, trunk (its listed miss), skew, scan flush, the proof of the routed netlist, and the hand-off views with their checks |
+| `make clock-slew` on each level's electrical run, build of d2b7e49 | lane 0.2352 ns and top 0.2836 ns at worst at the slow corner, within 0.3 ns (`runs/clock_slew.rst`) |
 
 | figure | release 2.0 (e8fad4d) | present (ad159ab) |
 |---|---|---|
 | hold between the clocks in mode shift, top, slow / typical / fast (`make crossing-hold`) | -0.639 / -0.370 / -0.297 ns, 82 / 45 / 108 endpoints failing | +0.407 / +0.261 / +0.065 ns |
-| the same, two-lane block | +0.145 / +0.132 / +0.056 ns (the block before the mends) | +0.868 / +0.583 / +0.358 ns |
+| the same, two-lane block | +0.145 / +0.132 / +0.056 ns (the block before the mends) | +0.627 / +0.431 / +0.262 ns (build of b90b266; +0.868 / +0.583 / +0.358 ns before the clock repeaters) |
 | top setup at slow / hold at fast (sign-off) | +0.833 / +0.022 ns | +0.745 / +0.029 ns |
 | lane setup at slow / hold at fast (sign-off) | +0.441 / +0.053 ns | the same |
 | flat setup at slow in func and shift (`make derivative-flat`) | +0.280 / +2.371 ns | +0.280 / +1.152 ns |
@@ -102,11 +108,21 @@ fast corner, which is the likely cause of the flat hold lying under the top's ow
 The two-lane block at the present commit is not a release either, and release 1.2 stays what
 commit 8d83809 builds. The block now comes from the same RTL and flow as the derivative, with the
 lane's boundary registers (design review row D5), so its throughput is 480.5 lane cycles a cell
-(479.5 in release 1.2). On the build of ad159ab it has 123,920 synthesized cells and 164,630 after
-routing, setup +0.474 ns at slow and hold +0.093 ns at fast (sign-off), `core_clk` skew 0.250 ns at
-slow (`make skew`), 120.12 mW, and 99.989% of its 285,250 um of clock trunk at the rule's width. Its
-slow view now agrees with its own timing within 1% at the check point (0.93%, `make views`), so the
-`views` row of release 1.2 is closed. The new layouts need no script of an earlier ECO removed
+(479.5 in release 1.2). Its figures come from the build of b90b266 with eight layout threads and
+`make signoff` on it (2,998 s, exit 0, largest process 16.4 GB):
+
+| run | verdict |
+|---|---|
+| `signoff run signoff/jarvis_glrt.toml --record` (inside `make signoff`) | SIGNOFF OPEN, 28 checks passed and `drc` open on the TopMetal2 `tool:` row alone (tried again), 2,037 s (`runs/signoff_block.txt`) |
+| `make signoff` | every check of our own passed: unit tests, four-state start-up, floorplan and scan, route report, DEF comparison, trunk (its listed miss), skew, scan flush, the proof of the routed netlist, the hand-off views with their checks, and the clock slew after the sign-off |
+
+It has 123,920 synthesized cells and 164,616 after routing, setup +0.729 ns at slow and hold
++0.111 ns at fast (sign-off), `core_clk` skew 0.421 ns at slow (`make skew`, 0.179 ns inside the
+limit), worst clock pin 0.2180 ns at slow (`make clock-slew`), hold in shift from `reg_clk` to
+`core_clk` +0.627 / +0.431 / +0.262 ns at slow / typical / fast (`make crossing-hold`),
+121.57 mW, and 99.994% of its 287,602 um of clock trunk at the rule's width. Its slow view agrees
+with its own timing within 1% at the check point (`make views` passes), so the `views` row of
+release 1.2 is closed. The new layouts need no script of an earlier ECO removed
 from the build: the trunk ECO and the trunk repair are steps of every build, and the releases' own
 layouts are rebuilt at their build commits in the table above.
 
@@ -150,7 +166,7 @@ targets ran in the same run, or on its build where a row says so.
 | setup | 0.23 ns of uncertainty, no violation | lane +0.441 ns, top +0.833 ns (by the lane's views) at the slow corner; flat +0.280 ns in func and +2.371 ns in shift; flat +0.172 ns with the fill as grounded metal | sign-offs, `make derivative-flat`, `make derivative-fill-timing`, release run of e8fad4d |
 | hold | 0.05 ns of uncertainty, no violation | lane +0.053 ns, top +0.022 ns at the fast corner; flat -0.012 ns at fast on 10 of the top's own endpoints (TNS -0.049 ns), listed then as `flat_timing`; +0.191 and +0.108 ns flat at slow and typical; with the fill as grounded metal -0.019 ns flat at fast on 41 endpoints of the top, listed then as `flat_timing_fill` | as above |
 | skew | 0.6 ns, macro clock pins included | `core_clk` 0.572 ns slow, 0.412 ns typical, 0.336 ns fast over the top's registers, the lanes' registers and the SRAMs' clock pins; `reg_clk` 0.129 ns slow | `make derivative-skew`, release run of e8fad4d |
-| transition | 0.6 ns data, 0.3 ns clock | met at both levels (`electrical`), worst data slew 0.575 ns at the top | sign-offs, release run of e8fad4d |
+| transition | 0.6 ns data, 0.3 ns clock | data met at both levels (`electrical`), worst data slew 0.575 ns at the top; clock not measured at this release, since `electrical` does not show a clock pin over the limit; the release's lane, which the present commit builds byte for byte, reads 0.2352 ns at worst (`make clock-slew`) | sign-offs, release run of e8fad4d |
 | port budgets | stream 3.5 ns, detections 3.1 ns, register port 10 ns, scan a quarter of the period; `sg13g2_buf_2` drivers and 20 fF loads; the lane's buses 3.0 ns each side | met (`slack`); `sdc`, `constrained` and `exceptions` pass at both levels; port registers within 0.098 ns of the mean clock arrival (`clocks`) | sign-offs, release run of e8fad4d |
 | throughput | at most 512 lane cycles a cell | 486.2 (`bench_lane_cycles_per_cell`), so four lanes cover 4,096-cell sweeps up to 2.98 kHz at the bound | sign-offs (`goals`), release run of e8fad4d |
 | cells | 90,000 a lane and 80,000 at the top, as planned in the limits | lane 44,997 synthesized and 53,483 after routing; top 35,150 synthesized and 51,545 after routing; `size` passes at both levels | sign-offs, `make derivative-utilization`, release run of e8fad4d |
@@ -198,7 +214,7 @@ commit are:
 | `loss_study` | both | the lag-tapered estimate needs more than 10 dB more SINR than the sample covariance in 13 of the 30 clutter cases |
 | `steady_clutter` | both | the lane's steady-clutter check misses its weak targets, 0 of 11 groups pass |
 | `reference_match` | both | 588 cell and bin pairs decide differently from the double-precision twin farther than 2^-10 from the threshold, though no decision differs at the four thresholds of the comparison run |
-| `trunk` | two-lane block | 99.989% of 285,250 um of clock trunk at the rule's width, 31.89 um off it in seven nets, no spacing miss (release 1.2: 99.996% of 265,659 um) |
+| `trunk` | two-lane block | 99.994% of 287,602 um of clock trunk at the rule's width, 16.97 um off it in six nets, and three spacing misses on two nets' tapered pieces, down to 0.275 um where the rule asks 0.420 um and the kit 0.21 um (release 1.2: 99.996% of 265,659 um, no spacing miss) |
 | `jarvis_glrt:drc:rule/TM2.c` | two-lane block | `tool:` row, TopMetal2 at 0% against the die's 25% minimum, the chip's layer |
 
 The three function rows (`loss_study`, `steady_clutter`, `reference_match`) concern the estimate and
@@ -214,6 +230,24 @@ trunk, the lane's views and the three function rows remain open. The two-lane bl
 signed off either: at the release, the flat hold at the fast corner also missed as routed
 (`runs/release.rst`). Release 1.2 is not signed off, for its trunk, its slow view and the same
 three function rows.
+
+## Known issues
+
+Misses against the kit's rules or the project's limits that the sign-off command does not show
+are listed here under the sign-off's own item names, with their figures. The misses of our own
+checks stay in `signoff/pending`, whose rows their gates read.
+
+| item | limit | present commit | check |
+|---|---|---|---|
+| `jarvis_glrt:electrical:slew/func/slow_1p08V_125C` | 0.3 ns at every clock pin | met: 0.2180 ns at `clkbuf_leaf_6_u_lane_1__lane__0862_/A` | `make clock-slew` after `make signoff`, build of b90b266 |
+| `jarvis_glrt:electrical:slew/shift/slow_1p08V_125C` | 0.3 ns at every clock pin | met: 0.2180 ns at the same pin | the same |
+
+None is open. The sign-off's electrical check does not show a clock pin over the SDC's clock limit
+(it passed the block's at 0.3295 ns on the build of d2b7e49), so `make clock-slew` stands in for
+that part of it at all three levels. The
+four-lane top's worst clock pin, `clkbuf_3_0_0_reg_clk/A`, reads 0.2836 ns at the slow corner,
+16 ps inside the limit; its tree has no repeaters, since only the block's configuration sets the
+repeater distance, and its layout was not built again for this.
 
 ## Release 1.2
 
@@ -249,7 +283,7 @@ rows below come from the RTL, which did not change, and their figures are those 
 | start-up | no control output unknown after reset | four-state run passes (`make four-state`) | `make signoff`, 6f6a96d |
 | equivalence | final netlist equal to the RTL | proved (`make equiv`, and the sign-off's `equiv`) | release 1.2, 8d83809 |
 | skew | 0.6 ns, macro clock pins included | 0.453 ns slow, 0.272 ns typical, 0.184 ns fast with the fill (`make skew`), 0.459, 0.276 and 0.183 ns before it (`make fill-timing`) | release 1.2, 8d83809 |
-| transition | 0.6 ns data, 0.3 ns clock | met (`electrical`) | sign-off of release 1.2, 8d83809 |
+| transition | 0.6 ns data, 0.3 ns clock | data met (`electrical`); clock not measured at this release, since `electrical` does not show a clock pin over the limit | sign-off of release 1.2, 8d83809 |
 | static IR drop | 3% a rail | 0.12% on VDD (1.41 mV) and 0.09% on VSS (1.14 mV), fed at the chip's TopMetal2 crossings every 75.6 um; 120.1 mW on the workload at the typical corner (`ir`) | sign-off of release 1.2, 8d83809 |
 | clock trunk | all on Metal4 and Metal5 at double width and spacing | 99.996% of 265,659 um at the rule's width, 11.6 um off it in five nets; no spacing miss, worst gap 0.420 um (`make trunk`, `runs/trunk_report.txt`), open | release 1.2, 8d83809 |
 | DRC, LVS, antennas | clean | the kit's main rules clean and its density rules met on every layer the block draws, with the die's TopMetal2 minimum open as a `tool:` row; LVS, antennas and the router's checker clean (`drc`, `lvs`, `antenna`, `routing`) | sign-off of release 1.2, 8d83809 |
@@ -293,14 +327,15 @@ reports and a count of unrouted nets on the routed design, the trunk and skew re
 comparison of the final DEF with the route before the trunk ECO and of the fill with the route
 before it, the scan flush, the equivalence proof with its planted fault, `signoff run --early` on
 the placed design and the sign-off's placement, macro, grid, slack and electrical items on the
-routed one. The sign-off's routing and clock checks run only in `make signoff`. Every gate of CI, at
+routed one, with `make clock-slew` on the routed run at each of the three levels and its bad
+cases on the block's. The sign-off's routing and clock checks run only in `make signoff`. Every gate of CI, at
 either design, passes a failing item only while `signoff/pending` lists it. The bench, our own tests, the
 layout and the derivative run in four lanes side by side, and each step prints its time
 (`runs/closure.rst`, CI time).
 
 `make signoff-derivative` rebuilds both levels of the derivative to GDS, runs the lane's own checks,
-the lane's whole sign-off, the top's route report and whole sign-off, every measure across the
-levels and the drop's bad case, each step with its time and peak memory. Only the top's views are
+the lane's whole sign-off, the top's route report and whole sign-off, the clock slew after each
+sign-off, every measure across the levels and the drop's bad case, each step with its time and peak memory. Only the top's views are
 written beside its sign-off, and every other step runs alone. In the release run, a clean
 clone of e8fad4d, it took 81 minutes and ended on the flat hold miss and a proof stopped by steps
 then run side by side (`runs/release.rst`). On the routed levels:
@@ -326,15 +361,18 @@ then run side by side (`runs/release.rst`). On the routed levels:
 
 `make signoff` rebuilds the two-lane block to the GDS, runs every check of our own (unit tests,
 four-state start-up, floorplan and scan checks, the DEF comparison, trunk, skew, scan flush,
-equivalence and the hand-off views with their checks) and then the whole sign-off, which records
-its figures in `runs/signoff.csv`. For release 1.2 it took 53 minutes (3,179 s) and exit 0 in a
+equivalence and the hand-off views with their checks), then the whole sign-off, which records
+its figures in `runs/signoff.csv`, and then `make clock-slew` on that sign-off run. For release 1.2 it took 53 minutes (3,179 s) and exit 0 in a
 clean clone (`runs/release.rst`). `make fill-timing` measures what the fill does to slack and skew,
 and `make trunk-causes` writes the trunk's cause table. `make views` writes the block's hand-off
 views into `build/views`. Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make picture`, `make check`, `make check-routed`, `make route-report`, `make trunk`, `make skew`,
 `make scan-shift`, `make equiv`, `make early`, `make bench`, `make unit`, `make four-state` and
 `make grade`, and `make crossing-hold` (`CROSSING_LEVEL=jarvis_glrt_l4` for the top) reports the
-hold of the paths between the clocks in mode shift from a level's whole sign-off. The derivative's other targets are `make lane-synth`, `lane-place`, `lane-grt`,
+hold of the paths between the clocks in mode shift from a level's whole sign-off. `make
+clock-slew` (`CLOCK_SLEW_LEVEL=glrt_lane` or `jarvis_glrt_l4`, `CLOCK_SLEW_RUN=` another sign-off
+run) checks every clock pin against the 0.3 ns clock transition limit on a level's whole sign-off,
+and stands in for the sign-off's electrical check there. The derivative's other targets are `make lane-synth`, `lane-place`, `lane-grt`,
 `lane-views`, `lane-derate-once`, `lane-early`, `l4-synth`, `l4-outline`, `l4-place`,
 `l4-global-route`, `l4-timing`, `check-l4`, `l4-early`, `flat-place`, `derivative-bench`,
 `lane-gds`, `lane-view-checks`, `lane-route-report`, `l4-gds`, `l4-route-report`,
