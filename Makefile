@@ -821,8 +821,8 @@ crossing-hold-%:
 # database and parasitics of a sign-off run of one level. CLOCK_SLEW_LEVEL is
 # glrt_lane, jarvis_glrt or jarvis_glrt_l4, and CLOCK_SLEW_RUN the run's
 # folder, by default the level's whole sign-off. The sign-off's electrical
-# check passed the two-lane block with one clock pin at 0.3295 ns, so this
-# check stands in for the clock limit; it reads the sign-off's cell libraries.
+# check does not show a clock pin over the SDC's clock limit, so this check
+# stands in for that limit; it reads the sign-off's cell libraries.
 CLOCK_SLEW_LEVEL ?= jarvis_glrt
 CLOCK_SLEW_RUN ?= $(BUILD)/signoff/$(CLOCK_SLEW_LEVEL)
 CLOCK_SLEW_SDC_glrt_lane := constraints/glrt_lane.sdc

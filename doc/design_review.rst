@@ -166,8 +166,8 @@ with ``LANES`` = 4, and at 07e9b47, 20d0b92 and 59674a2 with the chosen
      - The grade test passes, and so does the constrained check of
        ``signoff run --early`` for the crossing bound. ``make skew`` (0.315 ns
        at the slow corner) passes on run K. The sign-off's electrical check
-       does not show a clock pin over the SDC's clock limit (it passed one at
-       0.3295 ns on the build of d2b7e49), so ``make clock-slew`` measures every clock pin against it on each
+       does not show a clock pin over the SDC's clock limit, so ``make
+       clock-slew`` measures every clock pin against it on each
        level's sign-off extraction: worst 0.2180 ns at the slow corner on
        the block, 0.2352 ns in the lane and 0.2836 ns at the four-lane top
        (build of b90b266, whose lane and top are those of ad159ab).

@@ -84,10 +84,10 @@ export SETUP_SLACK_MARGIN = 0
 export CTS_SCRIPT = $(FLOW_DIR)/cts.tcl
 export TREE_CLOCK_PORTS = clk reg_clk
 # A load farther than this (um) from its clock driver gets a repeater
-# (flow/cts.tcl). Clock nets that span 575 um to 1.4 mm reached 0.29 to
-# 0.34 ns at the slow corner on the sign-off's extraction, against the clock
-# transition limit of 0.3 ns, while no tree buffer's net under 500 um passed
-# 0.21 ns at any level.
+# (flow/cts.tcl). On the sign-off's extraction at the slow corner, a tree
+# buffer's net that spans 575 um to 1.4 mm reads 0.18 to 0.34 ns at its loads
+# without a repeater, against the clock transition limit of 0.3 ns, and one
+# under 500 um reads at most 0.21 ns at every level (runs/clock_slew.rst).
 export CLOCK_REPEATER_DISTANCE = 500
 export CLOCK_TREE_TCL = $(PROJECT_DIR)/tools/hooks/clock_tree.tcl
 export TRUNK_LAYERS_TCL = $(PROJECT_DIR)/tools/hooks/trunk_layers.tcl

@@ -19,16 +19,16 @@ source $::env(CLOCK_TREE_TCL)
 # Repeaters on long clock nets
 # The builder drives branches of half a millimetre and more with one tree
 # buffer. At the slow corner, on the sign-off's extraction, which counts each
-# Via4 of the trunk's many steps between Metal4 and Metal5 at 20 ohms, such
-# nets reached 0.29 to 0.34 ns at their loads, against the grade's clock
-# transition limit of 0.3 ns, while the placement estimate gives them a third
-# of that, so the limit is kept by distance here. Where a load lies farther than
-# CLOCK_REPEATER_DISTANCE (um, Manhattan, pin to pin) from its driver, that
-# load and the loads within half the distance of it get a tree buffer of
-# their own, halfway between the driver and their centre. Loads that sit
-# together, as a tree level's pair of buffers does, so keep one repeater and
-# stay balanced. The new nets, and the nets that gained a repeater, are
-# checked in turn until no load is that far. Unset, no net is touched.
+# Via4 of the trunk's many steps between Metal4 and Metal5 at 20 ohms, such a
+# net can pass the grade's clock transition limit of 0.3 ns at its loads,
+# while the placement estimate gives it a third of that, so the limit is kept
+# by distance here. Where a load lies farther than CLOCK_REPEATER_DISTANCE
+# (um, Manhattan, pin to pin) from its driver, that load and the loads within
+# half the distance of it get a tree buffer of their own, halfway between the
+# driver and their centre. Loads that sit together, as a tree level's pair of
+# buffers does, thus share one repeater and stay balanced. The new nets, and
+# the nets that gained a repeater, are checked in turn until no load is that
+# far. Unset, no net is touched.
 proc clock_tree_nets { } {
   set nets {}
   set pending {}

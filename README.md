@@ -83,7 +83,7 @@ minutes, exit 0). CI's clean clone of ad159ab built the same DEF at all three le
 | figure | release 2.0 (e8fad4d) | present (ad159ab) |
 |---|---|---|
 | hold between the clocks in mode shift, top, slow / typical / fast (`make crossing-hold`) | -0.639 / -0.370 / -0.297 ns, 82 / 45 / 108 endpoints failing | +0.407 / +0.261 / +0.065 ns |
-| the same, two-lane block | +0.145 / +0.132 / +0.056 ns (the block before the mends) | +0.627 / +0.431 / +0.262 ns (build of b90b266; +0.868 / +0.583 / +0.358 ns before the clock repeaters) |
+| the same, two-lane block | +0.145 / +0.132 / +0.056 ns (the block before the mends) | +0.627 / +0.431 / +0.262 ns (build of b90b266) |
 | top setup at slow / hold at fast (sign-off) | +0.833 / +0.022 ns | +0.745 / +0.029 ns |
 | lane setup at slow / hold at fast (sign-off) | +0.441 / +0.053 ns | the same |
 | flat setup at slow in func and shift (`make derivative-flat`) | +0.280 / +2.371 ns | +0.280 / +1.152 ns |
@@ -243,11 +243,10 @@ checks stay in `signoff/pending`, whose rows their gates read.
 | `jarvis_glrt:electrical:slew/shift/slow_1p08V_125C` | 0.3 ns at every clock pin | met: 0.2180 ns at the same pin | the same |
 
 None is open. The sign-off's electrical check does not show a clock pin over the SDC's clock limit
-(it passed the block's at 0.3295 ns on the build of d2b7e49), so `make clock-slew` stands in for
-that part of it at all three levels. The
+(`runs/clock_slew.rst`), so `make clock-slew` stands in for that part of it at all three levels. The
 four-lane top's worst clock pin, `clkbuf_3_0_0_reg_clk/A`, reads 0.2836 ns at the slow corner,
 16 ps inside the limit; its tree has no repeaters, since only the block's configuration sets the
-repeater distance, and its layout was not built again for this.
+repeater distance.
 
 ## Release 1.2
 
